@@ -72,9 +72,9 @@ opcode, or a configuration command with an unknown register, is answered with
 status 15 and changes nothing.
 
 Insert
-  Arms a timer for the tenant that expires at the tick ``now + delay``, where
-  ``now`` is the tick count that the engine owes at that point (see Time). The
-  delay must be at least 1. The acknowledge returns the handle, which is the
+  Arms a timer for the tenant that is due at the tick ``now + delay``. Here
+  ``now`` is the tick count plus the ticks that the engine owes at that point
+  (see Time), which never runs behind real time. The delay must be at least 1. The acknowledge returns the handle, which is the
   timer's name until it expires or its cancel is acknowledged as a hit.
 
 Cancel
@@ -126,7 +126,7 @@ Bits       Field        Content
 
 Every accepted insert gives exactly one expiry, unless a cancel of it is
 acknowledged as a hit. An expiry leaves no earlier than the cycle in which the
-engine's tick count reaches the due tick, and normally within a few hundred
+engine's tick count (the held count of Time) reaches the due tick, and normally within a few hundred
 cycles after it. One tenant's expiries leave in the order of their due ticks;
 expiries with the same due tick leave in any order. The order between
 tenants follows their weights (see Fairness), and the order between the two
@@ -184,10 +184,12 @@ Fairness
 
 Each tenant has a virtual time. In each slice, the tenant with the least
 virtual time among those with due work is served next, for up to eight
-timers, and its virtual time grows by its stride, ``65535 / weight`` rounded down. A
-tenant that had nothing due comes back at no less than the virtual time of
-the last expiry that left, so it gains no credit for idle time. The slices'
-expiries are merged in order of virtual time. A tenant with weight 8 and
+timers. Its virtual time grows by its stride, ``65535 / weight`` rounded
+down, when it is picked, and by one more stride for each expiry after the
+first that the turn sends, so service follows the weight in expiries, not in
+turns. A tenant that had nothing due comes back at no less than the virtual
+time of its slice's last pick, so it gains no credit for idle time. The
+slices' expiries are merged in order of virtual time. A tenant with weight 8 and
 four tenants with weight 1, all with long backlogs in one slice, get 8/12 and
 1/12 of that slice's expiries.
 
@@ -235,7 +237,7 @@ Second cancel of one timer                                  miss
 Configuration of a tenant whose timers are being drained    draining goes on; see Configuration registers
 Insert when the tenant is at its quota                      status 2; nothing stalls
 Insert when the slice's pool is full                        status 4; nothing stalls
-A cancelled timer                                           keeps its pool entry and quota share until its due tick
+A cancelled timer                                           keeps its pool entry and quota share until its bucket is next drained
 An acknowledge lane held off                                its command lane stops after 32 outstanding commands
 An expiry lane held off                                     the other lane goes on; ticks are held past 128 ticks of lag
 ``time_rst_n`` or a NIC time step                           ticks pause; no timer expires early

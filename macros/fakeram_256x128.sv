@@ -22,4 +22,18 @@ module fakeram_256x128 (
     end
   end
 
+  // Flag any access after +sram_quiet_after_ns (in the time unit, 1 ns)
+  longint quiet_after_ns;
+  logic   quiet_check;
+
+  initial begin
+    quiet_check = $value$plusargs("sram_quiet_after_ns=%d", quiet_after_ns);
+  end
+
+  always @(posedge clk) begin
+    if (quiet_check && $time >= quiet_after_ns && ce_in) begin
+      $error("fakeram_256x128: memory enabled at %0t while the engine must be idle", $time);
+    end
+  end
+
 endmodule

@@ -28,4 +28,18 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Flag any access after +sram_quiet_after_ns (in the time unit, 1 ns)
+  longint quiet_after_ns;
+  logic   quiet_check;
+
+  initial begin
+    quiet_check = $value$plusargs("sram_quiet_after_ns=%d", quiet_after_ns);
+  end
+
+  always @(posedge wclk) begin
+    if (quiet_check && $time >= quiet_after_ns && (wen_in | ren_in)) begin
+      $error("fakeregfile_128x64: memory enabled at %0t while the engine must be idle", $time);
+    end
+  end
+
 endmodule

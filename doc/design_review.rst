@@ -1,0 +1,213 @@
+Design review
+=============
+
+Two reviews of the plan were made before design work, each by reading only
+the plan and the requirements and working concrete cases through them. One
+more fault was found while the specification was written. The tables keep
+every fault that held, with its fix as the specification now states it, or
+the reason it is still open, and the testbench run or flow check that covers
+it. Runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tenant has 12 timers due in one bucket. Its grant detaches the
+       bucket, expires 8 and stops. The rest of the list is held only in the
+       walker, the next search finds the bucket empty, and 4 timers never
+       expire nor return to the pool.
+     - high
+     - A resume pointer for each tenant. The next grant continues there
+       before it searches, and the drain position and leaf bit move only at
+       list end.
+     - ``+test=capacity``
+   * - 2
+     - A cancel reads a pool word between the walker's read and its re-file
+       write and writes back the old next pointer, which loses or loops the
+       list. A late cancel can also hit a reallocated entry, or report a hit
+       for a timer that already left.
+     - high
+     - A pool scoreboard settles every overlap (walker's copy, chosen for
+       expiry, no reuse while a cancel is in flight, liveness from the free
+       map).
+     - ``+test=cancel``
+   * - 3
+     - Picks still in the tree name the tenant just picked and are dropped,
+       so 64 tenants with one due timer each take 192 cycles. Four slices
+       then give at most 1.33 expiries per cycle.
+     - high
+     - Tree nodes keep their two least, a grant queue of four, and the next
+       search overlapped with the walk. At least 0.5 expiries per cycle for
+       each slice.
+     - ``+test=capacity``, scheduler assertion
+   * - 4
+     - With 10 round bits, an entry due at D fires at an earlier drain t when
+       (D − t) / 256 is a multiple of 1,024. After a long idle, a slice's
+       stale drain position makes the first insert fire at once.
+     - high
+     - Delay limit 256 × 1,023 ticks, the arming insert sets the drain
+       position, and the top holds the tick count at 128 ticks of lag.
+     - ``+test=range``
+   * - 5
+     - With commands steered in order per lane, two random head commands name
+       the same slice one cycle in four, and one lane waits. Inserts top out
+       at 1.75 per cycle.
+     - medium
+     - A queue for each lane and slice after decode, and acknowledges
+       reordered per lane.
+     - ``+test=workload`` (insert rate)
+   * - 6
+     - The slice's root gate is enabled only by wake or busy, both low or
+       unknown at power-up. The synchronous reset never sees a clock edge,
+       and the slice and its macros keep random state.
+     - high
+     - The gate enable also takes the slice's reset, the init pass and BIST.
+       The reset synchronizer is ahead of the gate, and a 256-cycle pass
+       clears heads and leaf words before credits are returned.
+     - four-state reset simulation, ``+test=resets``
+   * - 7
+     - The top's registered insert to a sleeping slice is gone before the
+       gate opens. Its acknowledge never comes and the lane's reorder buffer
+       stalls.
+     - high
+     - Four-phase wake handshake with ``awake`` from behind the gate, and
+       sleep only after ``wake`` has been low for the round trip.
+     - ``+test=walk``
+   * - 8
+     - A time-domain reset clears the Gray capture register, many bits change
+       at once, and a sample reads a time 67 ms ahead. Every timer due in
+       that span fires.
+     - high
+     - Capture register without reset, accept only the last value or one
+       more, and re-seed from two agreeing samples without counting ticks.
+     - ``+test=time``
+   * - 9
+     - The 256x64 tenant table is 42 um tall in every legal orientation, and
+       the band was 40 um.
+     - high
+     - Band height from the table, its halos and a corridor, 52.11 um.
+     - floorplan check in CI
+   * - 10
+     - A 200 ms timeout (25,000 ticks, 168 mod 256) with bank = bucket[2:0]
+       sends the inserts of tick T to the bank being detached, two accesses a
+       cycle on one single-port bank.
+     - high
+     - Bank = bucket[2:0] XOR tenant[2:0], and a push pipeline with
+       forwarding for each bank.
+     - ``+test=capacity``
+   * - 11
+     - The macro area was taken from Liberty. The LEF outlines give
+       14,607 um², so 190 × 180 um is 63.2% and off the site and row grid.
+     - medium
+     - Slice 194.022 × 179.82 um (3,593 sites × 666 rows) at 61.9%, derived
+       again from the frozen netlist.
+     - utilization check in CI
+   * - 12
+     - The 265,000-cell target counts placed cells, which are 13 to 15% more
+       than synthesis counts.
+     - medium
+     - ``TENANTS`` is set from the first synthesis count plus the expected
+       additions, and the first placement confirms it.
+     - ``runs/`` record of the first placement
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - At tick 1000 an insert with delay 1 is due at 1001. The count moves
+       to 1001 while the insert is still in the pipeline, the walker finds
+       the bucket empty and moves the drain position past it. The timer is
+       re-filed every lap and fires when the round field wraps, 2.1 s late.
+     - high
+     - The walker's window takes a new tick only after every insert that
+       sampled an earlier tick has written its head and leaf bit. Arming
+       uses the insert's sampled tick.
+     - ``+test=walk``
+   * - 14
+     - During the walk of bucket 232 an insert with delay 256 is pushed on
+       its empty head. At list end the walker clears the leaf bit, the
+       bucket looks empty at tick 1256, and the timer and its entry are lost.
+     - high
+     - The leaf bit is cleared at list end only if the current head,
+       including pushes in flight, is empty, checked in order in the bank's
+       push pipeline.
+     - ``+test=walk``
+   * - 15
+     - The tick count is held at 1000 with 50 ticks owed. An insert with
+       delay 40 is made due at 1040 and fires during the catch-up, about
+       300 us early.
+     - high
+     - The due tick is the held count plus the owed ticks plus the delay,
+       and the range check is owed ticks plus delay.
+     - ``+test=range``
+   * - 16
+     - A tenant with weight 8 and four with weight 1, all backlogged. The
+       grant queue fills with four tenants, and a queued tenant may not be
+       picked, so the weight-8 tenant gets one grant in four (25% instead of
+       67%) and waits at least 24 cycles to compete again.
+     - high
+     - A tenant is excluded only while it is being charged. It may hold
+       several queued grants, served in order.
+     - ``+test=fairness``, scheduler assertion
+   * - 17
+     - Tenants A and B have equal weight and are backlogged. A's buckets hold
+       eight timers and B's one. Each grant costs one stride, so A gets 89%
+       of the expiries and B 11%.
+     - medium
+     - Open. The charge stays one stride per grant. Charging per expiry
+       needs the count of each grant's expiries returned from the walker to
+       the scheduler, which the unit interfaces do not yet carry.
+     - to be added with the fix
+   * - 18
+     - A tenant idles at virtual time 0 until ``vt_system`` is 0x80000001.
+       The modular difference reads as ahead, so the tenant is not raised
+       and loses every comparison for almost 2\ :sup:`31` more.
+     - high
+     - Whenever ``vt_system[31:30]`` changes, every tenant without due work
+       that is behind ``vt_system`` is raised to it, so the signed compare at
+       resume stays exact.
+     - not yet covered
+
+Found since
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Slice 0 serves one backlogged tenant of weight 1 and slice 1 one of
+       weight 255, with the expiry lanes always ready. Slice 0's virtual
+       time grows 255 times faster and passes slice 1's by 2\ :sup:`31`
+       after about 33,000 grants. The merge's modular compare then reverses,
+       ``vt_system`` swings between the two slices' scales, and a slice 1
+       tenant that resumes at ``vt_system`` can wait millions of grants while
+       its drain lag holds the tick count for every tenant.
+     - high
+     - Open. The resume value and the merge need a reference that follows
+       each slice's own virtual time, or a bound on the drift between
+       slices.
+     - to be added with the fix
