@@ -15,8 +15,7 @@ module tmr_ack
   input  logic [SLICES-1:0]                rsp_valid,
   input  logic [SLICES-1:0]                rsp_lane,
   input  logic [SLICES-1:0][TAG_BITS-1:0]  rsp_tag,
-  input  logic [SLICES-1:0][3:0]           rsp_status,
-  input  logic [SLICES-1:0][ENTRY_BITS-1:0] rsp_entry,
+  input  logic [SLICES-1:0][ACK_BITS-1:0]  rsp_data,
 
   // Answers made at decode, one lane each
   input  logic [1:0]                       local_valid,
@@ -50,25 +49,23 @@ module tmr_ack
   logic [1:0][SLOTS-1:0][ACK_BITS-1:0] write_data;
   logic [ACK_BITS-1:0]                slot_data [2][SLOTS];
 
-  logic [1:0][TAG_BITS-1:0]           head;
+  logic [1:0][SLOTS-1:0]              head_select;
+  logic [1:0]                         head_done;
+  logic [1:0][ACK_BITS-1:0]           slot_head_data;
+  logic [1:0][COUNT_BITS-1:0]         count_up;
+  logic [1:0][COUNT_BITS-1:0]         count_down;
   logic [1:0][TAG_BITS-1:0]           tail;
   logic [1:0][COUNT_BITS-1:0]         count;
   logic [1:0]                         take;
   logic [1:0]                         load;
-  logic [1:0]                         head_hit;
-  logic [1:0][ACK_BITS-1:0]           head_data;
 
-  // Format the slice responses; handles carry the slice number
+  // Gather the answer sources
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       src_valid[s] = rsp_valid[s];
       src_lane[s] = rsp_lane[s];
       src_tag[s] = rsp_tag[s];
-      if (rsp_status[s] == ACK_INSERTED || rsp_status[s] == ACK_CANCEL_HIT || rsp_status[s] == ACK_CANCEL_MISS) begin
-        src_data[s] = {rsp_status[s], 2'(s), rsp_entry[s]};
-      end else begin
-        src_data[s] = {rsp_status[s], 12'd0};
-      end
+      src_data[s] = rsp_data[s];
     end
     for (int l = 0; l < 2; l++) begin
       src_valid[SLICES+l] = local_valid[l];
@@ -110,54 +107,64 @@ module tmr_ack
     end
   end
 
-  // Release the head slot into the port register; an answer for the head slot goes straight there
+  // Release the head slot into the port register
+  // Every answer lands in its slot first, and the head is kept one-hot, so the release
+  // reads registers only.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      head_hit[l] = 1'b0;
-      head_data[l] = '0;
-      for (int k = 0; k < SOURCES; k++) begin
-        if (src_valid[k] && src_lane[k] == 1'(l) && src_tag[k] == head[l]) begin
-          head_hit[l] = 1'b1;
-          head_data[l] = head_data[l] | src_data[k];
-        end
+      head_done[l] = |(done[l] & head_select[l]);
+      slot_head_data[l] = '0;
+      for (int e = 0; e < SLOTS; e++) begin
+        slot_head_data[l] = slot_head_data[l] | (slot_data[l][e] & {ACK_BITS{head_select[l][e]}});
       end
       take[l] = ack_valid[l] & ack_ready[l];
-      load[l] = (~ack_valid[l] | ack_ready[l]) & (done[l][head[l]] | head_hit[l]);
+      load[l] = (~ack_valid[l] | ack_ready[l]) & head_done[l];
+      count_up[l] = count[l] + 1'b1;
+      count_down[l] = count[l] - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
-      head <= '0;
+      head_select <= {SLOTS'(1), SLOTS'(1)};
       tail <= '0;
       count <= '0;
       ack_valid <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
         for (int e = 0; e < SLOTS; e++) begin
-          if (load[l] && head[l] == TAG_BITS'(e)) begin
+          if (load[l] && head_select[l][e]) begin
             done[l][e] <= 1'b0;
           end else if (write[l][e]) begin
             done[l][e] <= 1'b1;
           end
         end
         if (load[l]) begin
-          head[l] <= head[l] + 1'b1;
+          head_select[l] <= {head_select[l][SLOTS-2:0], head_select[l][SLOTS-1]};
         end
         if (alloc[l]) begin
           tail[l] <= tail[l] + 1'b1;
         end
-        count[l] <= count[l] + COUNT_BITS'(alloc[l]) - COUNT_BITS'(take[l]);
+        // Select the new count last, since alloc and take come from the ports
+        unique case ({alloc[l], take[l]})
+          2'b10   : count[l] <= count_up[l];
+          2'b01   : count[l] <= count_down[l];
+          default : count[l] <= count[l];
+        endcase
         ack_valid[l] <= load[l] | (ack_valid[l] & ~ack_ready[l]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (load[l]) begin
-        ack_data[l] <= done[l][head[l]] ? slot_data[l][head[l]] : head_data[l];
+    if (!rst_n) begin
+      ack_data <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (load[l]) begin
+          ack_data[l] <= slot_head_data[l];
+        end
       end
     end
   end

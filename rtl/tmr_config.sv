@@ -3,7 +3,7 @@
 module tmr_config
   import tmr_pkg::*;
 #(
-  parameter int TENANTS = 64
+  parameter int TENANTS = SLICE_TENANTS
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

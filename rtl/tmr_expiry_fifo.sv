@@ -51,6 +51,9 @@ module tmr_expiry_fifo
 
   logic                  pop;
   logic                  out_free;
+  logic                  out_load;
+  logic                  next_valid;
+  logic [EXP_BITS-1:0]   next_data;
   logic                  out_from_spare;
   logic                  out_from_memory;
   logic [COUNT_BITS-1:0] stored_next;
@@ -78,8 +81,12 @@ module tmr_expiry_fifo
   );
 
   // Steer returning words to the output register or the spares
+  // The next word is chosen from registers alone, so exp_ready only enables the output register.
+  assign next_valid = (spare_count != 2'd0) | read_done;
+  assign next_data = (spare_count != 2'd0) ? spare[spare_head] : read_data;
   assign pop = exp_valid & exp_ready;
   assign out_free = ~exp_valid | pop;
+  assign out_load = out_free & next_valid;
   assign out_from_spare = out_free & (spare_count != 2'd0);
   assign out_from_memory = out_free & (spare_count == 2'd0) & read_done;
   assign spare_write = read_done & ~out_from_memory;
@@ -106,7 +113,12 @@ module tmr_expiry_fifo
       stored <= stored_next;
       read_done <= read;
       ahead <= ahead + 2'(read) - 2'(pop);
-      room <= stored_next <= COUNT_BITS'(DEPTH - 4);
+      // Compare the count before the push and read are known, then pick
+      unique case ({push_valid, read})
+        2'b10   : room <= stored <= COUNT_BITS'(DEPTH - 5);
+        2'b01   : room <= stored <= COUNT_BITS'(DEPTH - 3);
+        default : room <= stored <= COUNT_BITS'(DEPTH - 4);
+      endcase
     end
   end
 
@@ -119,7 +131,7 @@ module tmr_expiry_fifo
       spare_tail <= 1'b0;
     end else begin
       if (out_free) begin
-        exp_valid <= out_from_spare | read_done;
+        exp_valid <= next_valid;
       end
       if (spare_read) begin
         spare_head <= ~spare_head;
@@ -131,13 +143,20 @@ module tmr_expiry_fifo
     end
   end
 
+  // Load the output register
   always_ff @(posedge clk) begin
-    if (out_from_spare) begin
-      exp_data <= spare[spare_head];
-    end else if (out_from_memory) begin
-      exp_data <= read_data;
+    if (!rst_n) begin
+      exp_data <= '0;
+    end else if (out_load) begin
+      exp_data <= next_data;
     end
-    if (spare_write) begin
+  end
+
+  // Write every returning word into the free spare
+  // Both spares are full only while the head one leaves for the output register in the same cycle,
+  // so the write never lands on a word that is still wanted.
+  always_ff @(posedge clk) begin
+    if (read_done) begin
       spare[spare_tail] <= read_data;
     end
   end

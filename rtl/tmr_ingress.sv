@@ -3,7 +3,7 @@
 module tmr_ingress
   import tmr_pkg::*;
 #(
-  parameter int TENANTS = 64,
+  parameter int TENANTS = SLICE_TENANTS,
   parameter int QUEUE_DEPTH = 6,
   parameter int CONFIG_DEPTH = 2
 ) (
@@ -72,6 +72,7 @@ module tmr_ingress
   localparam int CONFIG_POINTER_BITS = (CONFIG_DEPTH > 1) ? $clog2(CONFIG_DEPTH) : 1;
   localparam int CONFIG_COUNT_BITS = $clog2(CONFIG_DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(CMD_CREDITS + 1);
+  localparam int ROUTE_LSB = CMD_HANDLE_LSB + HANDLE_BITS - 2;
 
   typedef struct packed {
     logic                   cancel;
@@ -109,15 +110,15 @@ module tmr_ingress
   logic [1:0][3:0]              head_register;
   logic [1:0][TENANT_BITS-1:0]  head_tenant;
   logic [1:0][HANDLE_BITS-1:0]  head_handle;
-  logic [1:0]                   in_engine;
   logic [1:0][1:0]              head_slice;
   logic [1:0][LOCAL_BITS-1:0]   head_local;
-  logic [1:0]                   to_slice;
-  logic [1:0]                   to_config;
-  logic [1:0]                   to_local;
   logic [1:0][ACK_BITS-1:0]     answer;
   logic [1:0]                   pop;
   logic [1:0]                   head_room;
+  logic [1:0][1:0]              slot_room;
+  logic [1:0][1:0]              slot_to_config;
+  logic [1:0][1:0]              slot_to_local;
+  logic [1:0][1:0][SLICES-1:0]  slot_push;
   slice_cmd_t [1:0]             decoded;
   config_cmd_t [1:0]            decoded_config;
 
@@ -129,6 +130,7 @@ module tmr_ingress
   logic [1:0][SLICES-1:0]       push;
   logic [1:0][SLICES-1:0]       take;
   logic [1:0][SLICES-1:0]       held;
+  logic [1:0][SLICES-1:0]       full;
   slice_cmd_t [1:0][SLICES-1:0] queue_head;
 
   // Per lane configuration queues
@@ -145,6 +147,7 @@ module tmr_ingress
 
   // Slice issue
   logic [SLICES-1:0][CREDIT_BITS-1:0] credits;
+  logic [SLICES-1:0]            has_credit;
   logic [SLICES-1:0]            slice_up;
   logic [SLICES-1:0]            wake_held;
   logic [SLICES-1:0]            wake_settled;
@@ -213,7 +216,6 @@ module tmr_ingress
       head_handle[l] = head[l][CMD_HANDLE_LSB +: HANDLE_BITS];
 
       // Split the tenant into slice and local tenant
-      in_engine[l] = {1'b0, head_tenant[l]} < 9'(SLICES * TENANTS);
       head_slice[l] = 2'd0;
       head_local[l] = LOCAL_BITS'(head_tenant[l]);
       for (int s = 1; s < SLICES; s++) begin
@@ -223,26 +225,12 @@ module tmr_ingress
         end
       end
 
-      // Pick the destination
-      to_slice[l] = 1'b0;
-      to_config[l] = 1'b0;
-      answer[l] = {ACK_BAD_COMMAND, 12'd0};
+      // Form the answer given here when the command goes to no slice and no configuration
       case (head_op[l])
-        OP_INSERT: begin
-          to_slice[l] = in_engine[l];
-          answer[l] = {ACK_DISABLED, 12'd0};
-        end
-        OP_CANCEL: begin
-          to_slice[l] = in_engine[l] && head_handle[l][HANDLE_BITS-1 -: 2] == head_slice[l];
-          answer[l] = {ACK_CANCEL_MISS, head_handle[l]};
-        end
-        OP_CFG_WRITE, OP_CFG_READ: begin
-          to_config[l] = head_register[l] == REG_TICK_LENGTH || (head_register[l] < REG_TICK_LENGTH && in_engine[l]);
-        end
-        default: begin
-        end
+        OP_INSERT: answer[l] = {ACK_DISABLED, 12'd0};
+        OP_CANCEL: answer[l] = {ACK_CANCEL_MISS, head_handle[l]};
+        default: answer[l] = {ACK_BAD_COMMAND, 12'd0};
       endcase
-      to_local[l] = ~to_slice[l] & ~to_config[l];
 
       decoded[l].cancel = head_op[l] == OP_CANCEL;
       decoded[l].tenant = head_local[l];
@@ -265,20 +253,61 @@ module tmr_ingress
     end
   end
 
+  // Route both buffer slots of a lane in parallel and pick the head's result last,
+  // so the read pointer selects a few flags rather than the whole command
+  function automatic logic [SLICES+1:0] route(logic [CMD_BITS-1:ROUTE_LSB] command);
+    logic [3:0]             op;
+    logic [3:0]             register;
+    logic [TENANT_BITS-1:0] tenant;
+    logic [1:0]             slice;
+    logic                   engine;
+    logic                   slice_bound;
+    logic                   config_bound;
+    op = command[CMD_OP_LSB +: 4];
+    register = command[CMD_REG_LSB +: 4];
+    tenant = command[CMD_TENANT_LSB +: TENANT_BITS];
+    engine = {1'b0, tenant} < 9'(SLICES * TENANTS);
+    slice = 2'd0;
+    for (int s = 1; s < SLICES; s++) begin
+      if ({1'b0, tenant} >= 9'(s * TENANTS)) begin
+        slice = 2'(s);
+      end
+    end
+    slice_bound = (op == OP_INSERT && engine) ||
+                  (op == OP_CANCEL && engine && command[CMD_HANDLE_LSB + HANDLE_BITS - 2 +: 2] == slice);
+    config_bound = (op == OP_CFG_WRITE || op == OP_CFG_READ) &&
+                   (register == REG_TICK_LENGTH || (register < REG_TICK_LENGTH && engine));
+    route = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      route[s] = slice_bound && slice == 2'(s);
+    end
+    route[SLICES] = config_bound;
+    route[SLICES+1] = !slice_bound && !config_bound;
+  endfunction
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [SLICES+1:0] target;
+        target = route(in_data[l][k][CMD_BITS-1:ROUTE_LSB]);
+        slot_push[l][k] = target[SLICES-1:0];
+        slot_to_config[l][k] = target[SLICES];
+        slot_to_local[l][k] = target[SLICES+1];
+        slot_room[l][k] = (|(target[SLICES-1:0] & ~full[l])) |
+                          (target[SLICES] & (config_count[l] != CONFIG_COUNT_BITS'(CONFIG_DEPTH))) |
+                          target[SLICES+1];
+      end
+    end
+  end
+
   // Move the head on when its queue has room
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (to_slice[l]) begin
-        head_room[l] = queue_count[l][head_slice[l]] != COUNT_BITS'(QUEUE_DEPTH);
-      end else if (to_config[l]) begin
-        head_room[l] = config_count[l] != CONFIG_COUNT_BITS'(CONFIG_DEPTH);
-      end else begin
-        head_room[l] = 1'b1;
-      end
+      head_room[l] = slot_room[l][in_read[l]];
       pop[l] = head_valid[l] & head_room[l];
-      config_push[l] = pop[l] & to_config[l];
+      config_push[l] = pop[l] & slot_to_config[l][in_read[l]];
       for (int s = 0; s < SLICES; s++) begin
-        push[l][s] = pop[l] & to_slice[l] & (head_slice[l] == 2'(s));
+        push[l][s] = pop[l] & slot_push[l][in_read[l]][s];
       end
     end
   end
@@ -289,14 +318,14 @@ module tmr_ingress
       local_valid <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        local_valid[l] <= pop[l] & to_local[l];
+        local_valid[l] <= pop[l] & slot_to_local[l][in_read[l]];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (pop[l] && to_local[l]) begin
+      if (pop[l] && slot_to_local[l][in_read[l]]) begin
         local_tag[l] <= head_tag[l];
         local_data[l] <= answer[l];
       end
@@ -321,6 +350,8 @@ module tmr_ingress
           queue_write[l][s] <= '0;
           queue_read[l][s] <= '0;
           queue_count[l][s] <= '0;
+          held[l][s] <= 1'b0;
+          full[l][s] <= 1'b0;
         end
       end
     end else begin
@@ -333,6 +364,13 @@ module tmr_ingress
             queue_read[l][s] <= (queue_read[l][s] == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_read[l][s] + 1'b1;
           end
           queue_count[l][s] <= queue_count[l][s] + COUNT_BITS'(push[l][s]) - COUNT_BITS'(take[l][s]);
+
+          // Keep the empty and full flags beside the count, so the decode and the slice issue
+          // start from flops
+          held[l][s] <= push[l][s] | (queue_count[l][s] > COUNT_BITS'(1)) |
+                        ((queue_count[l][s] == COUNT_BITS'(1)) & ~take[l][s]);
+          full[l][s] <= ~take[l][s] & (push[l][s] ? queue_count[l][s] == COUNT_BITS'(QUEUE_DEPTH - 1)
+                                                  : queue_count[l][s] == COUNT_BITS'(QUEUE_DEPTH));
         end
       end
     end
@@ -341,7 +379,6 @@ module tmr_ingress
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int s = 0; s < SLICES; s++) begin
-        held[l][s] = queue_count[l][s] != '0;
         queue_head[l][s] = queue[l][s][queue_read[l][s]];
       end
     end
@@ -405,7 +442,7 @@ module tmr_ingress
   always_comb begin
     scfg_taken = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      can_send[s] = wake[s] & wake_settled[s] & awake[s] & (credits[s] != '0);
+      can_send[s] = wake[s] & wake_settled[s] & awake[s] & has_credit[s];
       want_config[s] = scfg_valid & (scfg_slice == 2'(s));
       pick_config[s] = can_send[s] & want_config[s];
       pick_lane[s][0] = can_send[s] & ~want_config[s] & held[0][s] & (~held[1][s] | ~turn[s]);
@@ -424,6 +461,7 @@ module tmr_ingress
       for (int s = 0; s < SLICES; s++) begin
         credits[s] <= CREDIT_BITS'(CMD_CREDITS);
       end
+      has_credit <= '1;
       slice_up <= '0;
       turn <= '0;
       wake <= '0;
@@ -432,6 +470,7 @@ module tmr_ingress
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         credits[s] <= credits[s] - CREDIT_BITS'(issue[s]) + CREDIT_BITS'(cmd_credit[s]);
+        has_credit[s] <= cmd_credit[s] | (credits[s] > CREDIT_BITS'(1)) | ((credits[s] == CREDIT_BITS'(1)) & ~issue[s]);
         if (awake[s]) begin
           slice_up[s] <= 1'b1;
         end
@@ -483,6 +522,11 @@ module tmr_ingress
   for (genvar s = 0; s < SLICES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) credits[s] <= CREDIT_BITS'(CMD_CREDITS));
     assert property (@(posedge clk) disable iff (!rst_n) issue[s] |-> wake[s] && awake[s]);
+    assert property (@(posedge clk) disable iff (!rst_n) has_credit[s] == (credits[s] != '0));
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      assert property (@(posedge clk) disable iff (!rst_n) held[l][s] == (queue_count[l][s] != '0));
+      assert property (@(posedge clk) disable iff (!rst_n) full[l][s] == (queue_count[l][s] == COUNT_BITS'(QUEUE_DEPTH)));
+    end
   end
 
 endmodule

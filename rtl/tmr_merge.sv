@@ -3,7 +3,7 @@
 module tmr_merge
   import tmr_pkg::*;
 #(
-  parameter int TENANTS = 64
+  parameter int TENANTS = SLICE_TENANTS
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -27,9 +27,9 @@ module tmr_merge
   input  logic [1:0]                           lane_room
 );
 
-  // A candidate always passes through the store, so the head register and the
-  // store together hold EXP_CREDITS entries
-  localparam int STORE = EXP_CREDITS - 1;
+  // A candidate passes through the store and the follow register to the head, so
+  // the three together hold EXP_CREDITS entries
+  localparam int STORE = EXP_CREDITS - 2;
   localparam int PTR_BITS = $clog2(STORE);
   localparam int COUNT_BITS = $clog2(STORE + 1);
 
@@ -45,14 +45,17 @@ module tmr_merge
   candidate_t [SLICES-1:0]                 incoming;
   candidate_t [SLICES-1:0][STORE-1:0]      store;
   candidate_t [SLICES-1:0]                 head;
-  candidate_t [SLICES-1:0]                 next_head;
+  candidate_t [SLICES-1:0]                 follow;
+  candidate_t [SLICES-1:0]                 store_head;
   logic       [SLICES-1:0]                 head_valid;
+  logic       [SLICES-1:0]                 follow_valid;
   logic       [SLICES-1:0]                 store_any;
   logic       [SLICES-1:0][PTR_BITS-1:0]   read_ptr;
   logic       [SLICES-1:0][PTR_BITS-1:0]   write_ptr;
   logic       [SLICES-1:0][COUNT_BITS-1:0] stored;
   logic       [SLICES-1:0][COUNT_BITS-1:0] stored_next;
   logic       [SLICES-1:0]                 load;
+  logic       [SLICES-1:0]                 refill;
 
   logic [SLICES-1:0][SLICES-1:0] vt_first;
   logic [SLICES-1:0][SLICES-1:0] earlier;
@@ -78,13 +81,13 @@ module tmr_merge
     end
   end
 
-  // Select the entry that follows each head
+  // Select the oldest stored entry of each slice
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      next_head[s] = '0;
+      store_head[s] = '0;
       for (int k = 0; k < STORE; k++) begin
         if (read_ptr[s] == PTR_BITS'(k)) begin
-          next_head[s] = store[s][k];
+          store_head[s] = store[s][k];
         end
       end
     end
@@ -158,17 +161,20 @@ module tmr_merge
     end
   end
 
-  // Refill every head that is empty or taken from its store
+  // Refill every head that is empty or taken from its follow register, and the follow
+  // register from the store
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      load[s] = (~head_valid[s] | take[s]) & store_any[s];
-      stored_next[s] = stored[s] + COUNT_BITS'(cand_valid[s]) - COUNT_BITS'(load[s]);
+      load[s] = (~head_valid[s] | take[s]) & follow_valid[s];
+      refill[s] = (~follow_valid[s] | load[s]) & store_any[s];
+      stored_next[s] = stored[s] + COUNT_BITS'(cand_valid[s]) - COUNT_BITS'(refill[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= '0;
+      follow_valid <= '0;
       store_any <= '0;
       read_ptr <= '0;
       write_ptr <= '0;
@@ -176,9 +182,10 @@ module tmr_merge
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         head_valid[s] <= load[s] | (head_valid[s] & ~take[s]);
+        follow_valid[s] <= refill[s] | (follow_valid[s] & ~load[s]);
         store_any[s] <= stored_next[s] != '0;
         stored[s] <= stored_next[s];
-        if (load[s]) begin
+        if (refill[s]) begin
           read_ptr[s] <= (read_ptr[s] == PTR_BITS'(STORE - 1)) ? '0 : read_ptr[s] + 1'b1;
         end
         if (cand_valid[s]) begin
@@ -191,7 +198,10 @@ module tmr_merge
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (load[s]) begin
-        head[s] <= next_head[s];
+        head[s] <= follow[s];
+      end
+      if (refill[s]) begin
+        follow[s] <= store_head[s];
       end
       if (cand_valid[s]) begin
         store[s][write_ptr[s]] <= incoming[s];
@@ -199,24 +209,44 @@ module tmr_merge
     end
   end
 
-  // Order next cycle's heads a cycle early, so the pick starts from registers.
-  // A new head comes only from its own store, and three compares a pair cover
-  // every case.
+  // Compare two virtual times modulo 2^32
+  // The sign of time_b - time_a is the top bits and the borrow out of the lower bits. The borrow
+  // is written as a tree of four-bit compares, so that synthesis keeps it shallow.
   function automatic logic goes_first(logic [VT_BITS-1:0] time_a, logic [VT_BITS-1:0] time_b);
-    logic [VT_BITS-1:0] difference;
-    difference = time_b - time_a;
-    return ~difference[VT_BITS-1];
+    logic [VT_BITS-1:0] low_a;
+    logic [VT_BITS-1:0] low_b;
+    logic [7:0]         less;
+    logic [7:0]         equal;
+    logic [1:0]         half_less;
+    logic               upper_equal;
+    logic               borrow;
+    low_a = {1'b0, time_a[VT_BITS-2:0]};
+    low_b = {1'b0, time_b[VT_BITS-2:0]};
+    for (int g = 0; g < 8; g++) begin
+      less[g] = low_b[4*g +: 4] < low_a[4*g +: 4];
+      equal[g] = low_b[4*g +: 4] == low_a[4*g +: 4];
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_less[h] = less[4*h+3] | (equal[4*h+3] & less[4*h+2]) | (&equal[4*h+2 +: 2] & less[4*h+1]) |
+                     (&equal[4*h+1 +: 3] & less[4*h]);
+    end
+    upper_equal = &equal[7:4];
+    borrow = half_less[1] | (upper_equal & half_less[0]);
+    return ~(time_a[VT_BITS-1] ^ time_b[VT_BITS-1] ^ borrow);
   endfunction
 
+  // Order next cycle's heads a cycle early, so the pick starts from registers.
+  // A new head comes only from its own follow register, and three compares a pair
+  // cover every case.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLICES; i++) begin
       for (int j = i + 1; j < SLICES; j++) begin
         logic next_head_first;
         logic head_next_first;
         logic next_next_first;
-        next_head_first = goes_first(next_head[i].vt, head[j].vt);
-        head_next_first = goes_first(head[i].vt, next_head[j].vt);
-        next_next_first = goes_first(next_head[i].vt, next_head[j].vt);
+        next_head_first = goes_first(follow[i].vt, head[j].vt);
+        head_next_first = goes_first(head[i].vt, follow[j].vt);
+        next_next_first = goes_first(follow[i].vt, follow[j].vt);
         unique case ({load[i], load[j]})
           2'b10   : vt_first[i][j] <= next_head_first;
           2'b01   : vt_first[i][j] <= head_next_first;
@@ -271,7 +301,7 @@ module tmr_merge
   // The credit loop keeps every buffer within its size
   for (genvar s = 0; s < SLICES; s++) begin : g_check
     overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
-      !(cand_valid[s] && !load[s] && stored[s] == COUNT_BITS'(STORE)));
+      !(cand_valid[s] && !refill[s] && stored[s] == COUNT_BITS'(STORE)));
   end
 
 endmodule

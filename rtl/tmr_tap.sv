@@ -165,7 +165,9 @@ module tmr_tap
   end
 
   always_ff @(negedge tck) begin
-    if (state == SHIFT_IR) begin
+    if (!trst_sync_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
     end else if (state == SHIFT_DR) begin
       tdo <= dr_out;

@@ -15,8 +15,10 @@ module tmr_time
   output logic [TICK_BITS-1:0]        tick_owed
 );
 
-  localparam int GROUP = 8;
-  localparam int GROUPS = TIME_BITS / GROUP;
+  localparam int NIBBLE = 4;
+  localparam int BLOCK = 16;
+  localparam int NIBBLES_PER_BLOCK = BLOCK / NIBBLE;
+  localparam int BLOCKS = TIME_BITS / BLOCK;
   localparam logic [2:0] RELEASE_GAP = 3'd7;
 
   logic [TIME_BITS-1:0]        gray_capture;
@@ -24,7 +26,8 @@ module tmr_time
   logic                        time_rst_local_n;
   logic                        time_rst_sync_n;
 
-  logic [TIME_BITS-1:0]        group_binary;
+  logic [TIME_BITS-1:0]        nibble_binary;
+  logic [TIME_BITS-1:0]        block_binary;
   logic [TIME_BITS-1:0]        time_binary;
   logic [TIME_BITS-1:0]        time_sample;
   logic [TIME_BITS-1:0]        time_now;
@@ -73,30 +76,44 @@ module tmr_time
     .sync_out (time_rst_sync_n)
   );
 
-  // Convert Gray to binary in two stages, first within each byte
+  // Convert Gray to binary in three registered steps of a few gates each, first within each
+  // nibble, then within each 16-bit block, then across the blocks. The Gray bits arrive from
+  // synchronizers at the ports, so a longer chain of gates here would also carry long wires.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+    for (int n = 0; n < TIME_BITS / NIBBLE; n++) begin
       logic parity;
       parity = 1'b0;
-      for (int b = GROUP - 1; b >= 0; b--) begin
-        parity ^= gray_sync[g * GROUP + b];
-        group_binary[g * GROUP + b] <= parity;
+      for (int b = NIBBLE - 1; b >= 0; b--) begin
+        parity ^= gray_sync[n * NIBBLE + b];
+        nibble_binary[n * NIBBLE + b] <= parity;
       end
     end
   end
 
-  // Then fold in the parity of the bytes above
-  always_comb begin
-    logic [TIME_BITS-1:0] binary;
-    logic                 upper;
-    upper = 1'b0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      for (int b = 0; b < GROUP; b++) begin
-        binary[g * GROUP + b] = group_binary[g * GROUP + b] ^ upper;
+  // Fold in the parity of the nibbles above within the block
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BLOCKS; k++) begin
+      logic upper;
+      upper = 1'b0;
+      for (int n = NIBBLES_PER_BLOCK - 1; n >= 0; n--) begin
+        for (int b = 0; b < NIBBLE; b++) begin
+          block_binary[k * BLOCK + n * NIBBLE + b] <= nibble_binary[k * BLOCK + n * NIBBLE + b] ^ upper;
+        end
+        upper ^= nibble_binary[k * BLOCK + n * NIBBLE];
       end
-      upper ^= group_binary[g * GROUP];
     end
-    time_binary = binary;
+  end
+
+  // Fold in the parity of the blocks above
+  always_comb begin
+    logic upper;
+    upper = 1'b0;
+    for (int k = BLOCKS - 1; k >= 0; k--) begin
+      for (int b = 0; b < BLOCK; b++) begin
+        time_binary[k * BLOCK + b] = block_binary[k * BLOCK + b] ^ upper;
+      end
+      upper ^= block_binary[k * BLOCK];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -162,8 +179,8 @@ module tmr_time
   end
 
   // Hold ticks while a drain lags, and pay them back one per eight cycles
-  assign owed_any = tick_owed != '0;
-  assign owed_full = &tick_owed;
+  // owed_any and owed_full are kept as registers beside the count, so the 18-bit
+  // compares stay off the path into the count.
   assign direct = tick & ~lag_any & ~owed_any;
   assign owe = tick & (lag_any | owed_any);
   assign release_tick = ~lag_any & owed_any & (release_wait == '0);
@@ -172,6 +189,8 @@ module tmr_time
     if (!rst_n) begin
       tick_count <= '0;
       tick_owed <= '0;
+      owed_any <= 1'b0;
+      owed_full <= 1'b0;
       release_wait <= RELEASE_GAP;
     end else begin
       if (direct | release_tick) begin
@@ -181,9 +200,13 @@ module tmr_time
       if (owe & ~release_tick) begin
         if (!owed_full) begin
           tick_owed <= tick_owed + 1'b1;
+          owed_any <= 1'b1;
+          owed_full <= tick_owed == {{(TICK_BITS-1){1'b1}}, 1'b0};
         end
       end else if (release_tick & ~owe) begin
         tick_owed <= tick_owed - 1'b1;
+        owed_any <= tick_owed != TICK_BITS'(1);
+        owed_full <= 1'b0;
       end
 
       if (lag_any | release_tick) begin

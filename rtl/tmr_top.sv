@@ -48,7 +48,7 @@ module tmr_top
   output logic [EXP_BITS-1:0]    exp1_data
 );
 
-  localparam int TENANTS = 64;
+  localparam int TENANTS = SLICE_TENANTS;
 
   // Core reset and BIST control
   logic                                  rst_sync_n;
@@ -103,8 +103,7 @@ module tmr_top
   logic [SLICES-1:0]                     rsp_valid;
   logic [SLICES-1:0]                     rsp_lane;
   logic [SLICES-1:0][TAG_BITS-1:0]       rsp_tag;
-  logic [SLICES-1:0][3:0]                rsp_status;
-  logic [SLICES-1:0][ENTRY_BITS-1:0]     rsp_entry;
+  logic [SLICES-1:0][ACK_BITS-1:0]       rsp_data;
   logic [SLICES-1:0]                     cand_valid;
   logic [SLICES-1:0][LOCAL_BITS-1:0]     cand_tenant;
   logic [SLICES-1:0][ENTRY_BITS-1:0]     cand_entry;
@@ -343,8 +342,7 @@ module tmr_top
     .rsp_valid     (rsp_valid),
     .rsp_lane      (rsp_lane),
     .rsp_tag       (rsp_tag),
-    .rsp_status    (rsp_status),
-    .rsp_entry     (rsp_entry),
+    .rsp_data      (rsp_data),
     .local_valid   (local_valid),
     .local_tag     (local_tag),
     .local_data    (local_data),
@@ -453,8 +451,6 @@ module tmr_top
       if (slice_rsp_valid[s]) begin
         rsp_lane[s] <= slice_rsp_lane[s];
         rsp_tag[s] <= slice_rsp_tag[s];
-        rsp_status[s] <= slice_rsp_status[s];
-        rsp_entry[s] <= slice_rsp_entry[s];
       end
       if (slice_exp_valid[s]) begin
         cand_tenant[s] <= slice_exp_tenant[s];
@@ -467,15 +463,24 @@ module tmr_top
     end
   end
 
-  // Drive the credit returns and the time broadcast from registers
+  // Format the acknowledge word on capture; handles carry the slice number
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      exp_credit <= '0;
-    end else begin
-      exp_credit <= cand_credit;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_rsp_valid[s]) begin
+        if (slice_rsp_status[s] == ACK_INSERTED || slice_rsp_status[s] == ACK_CANCEL_HIT ||
+            slice_rsp_status[s] == ACK_CANCEL_MISS) begin
+          rsp_data[s] <= {slice_rsp_status[s], 2'(s), slice_rsp_entry[s]};
+        end else begin
+          rsp_data[s] <= {slice_rsp_status[s], 12'd0};
+        end
+      end
     end
   end
 
+  // Return expiry credits straight from the merge's credit register
+  assign exp_credit = cand_credit;
+
+  // Drive the time broadcast from registers
   always_ff @(posedge clk) begin
     slice_tick_count <= tick_count;
     slice_tick_owed <= tick_owed;
