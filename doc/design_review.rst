@@ -172,19 +172,19 @@ Second review
        eight timers and B's one. Each grant costs one stride, so A gets 89%
        of the expiries and B 11%.
      - medium
-     - Open. The charge stays one stride per grant. Charging per expiry
-       needs the count of each grant's expiries returned from the walker to
-       the scheduler, which the unit interfaces do not yet carry.
-     - to be added with the fix
+     - The pick's stride pays for the first expiry. The walker reports each
+       further expiry of the turn, which adds a stride, and a turn with no
+       expiry is refunded.
+     - ``+test=fairness``, scheduler unit test
    * - 18
      - A tenant idles at virtual time 0 until ``vt_system`` is 0x80000001.
        The modular difference reads as ahead, so the tenant is not raised
        and loses every comparison for almost 2\ :sup:`31` more.
      - high
-     - Whenever ``vt_system[31:30]`` changes, every tenant without due work
-       that is behind ``vt_system`` is raised to it, so the signed compare at
-       resume stays exact.
-     - not yet covered
+     - A resuming tenant restarts at its slice's last pick if it is behind
+       it or leads it by more than 2\ :sup:`24`. A floor sweep also keeps
+       every tenant within 2\ :sup:`30` of ``vt_system``.
+     - scheduler unit test (wrap case); not reachable in a bench run
 
 Found since
 -----------
@@ -207,7 +207,8 @@ Found since
        tenant that resumes at ``vt_system`` can wait millions of grants while
        its drain lag holds the tick count for every tenant.
      - high
-     - Open. The resume value and the merge need a reference that follows
-       each slice's own virtual time, or a bound on the drift between
-       slices.
-     - to be added with the fix
+     - A tenant resumes in its own slice's frame (its slice's last pick), and
+       a floor sweep raises every tenant that falls 2\ :sup:`30` behind
+       ``vt_system``, so no two virtual times that the merge compares lie
+       2\ :sup:`31` apart.
+     - scheduler unit test (frames); not reachable in a bench run

@@ -442,28 +442,31 @@ for each slice even with one due timer per tenant. An assertion in the RTL
 holds the 6-cycle target.
 
 Virtual times are compared as 32-bit modular differences read as signed
-numbers. A tenant whose ``eligible`` rises resumes at the greater of its own
-virtual time and ``vt_system``, so idle time earns no credit and candidates of
-different slices compare fairly. That comparison is only exact while the
-difference stays below 2\ :sup:`31`, which a long-idle tenant would pass.
-Therefore, whenever ``vt_system[31:30]`` changes, every tenant that is not
-eligible and whose virtual time is behind ``vt_system`` is raised to
-``vt_system``. An idle tenant then never falls more than about 2\ :sup:`30`
-behind, so the comparison at its resume stays exact.
+numbers, which is exact while two virtual times lie less than 2\ :sup:`31`
+apart. Three rules keep them so.
 
-Within one slice the tenants with due work stay within a few strides of each
-other, because the least is always picked. Between slices nothing holds their
-virtual times together while the expiry lanes keep up, so a slice of
-low-weight tenants runs ahead of a slice of high-weight tenants without limit.
-The merge order and the resume value can then be wrong by a large amount.
-This is listed as open in ``doc/design_review.rst``.
+* Resume in the slice's frame. The scheduler keeps the virtual time of the
+  slice's last pick. A tenant whose ``eligible`` rises restarts at that value
+  if it is behind it, or if it leads it by more than 2\ :sup:`24`, which no
+  tenant with due work can reach. Otherwise it keeps its own virtual time.
+  Idle time so earns no credit, and a tenant that idled while the slice moved
+  on by 2\ :sup:`31` or more is not taken for one far ahead.
+* Floor sweep. One tenant a cycle, in turn, is raised to
+  ``vt_system - 2^30`` if it is behind that value. ``vt_system`` is the
+  virtual time of the last candidate that the merge took, across the four
+  slices. Every tenant therefore stays within 2\ :sup:`30` of it, and the
+  merge's comparisons between slices never reverse.
+* Charge by expiry. The stride charged at the pick pays for the first expiry
+  of the turn. The walker reports each further expiry of the turn, and each
+  report adds one more stride. A turn that finds nothing to expire is
+  refunded its stride. A tenant therefore pays one stride for each expiry,
+  however its timers are grouped in buckets, and the slice's expiries follow
+  the weights (a tenant with weight 8 and four with weight 1, all
+  backlogged, get 8/12 and 1/12 each).
 
-Note that the charge is one stride for each grant, whether the grant sends one
-expiry or eight. Tenants whose grants all send eight expiries share the
-slice's expiries by weight (a tenant with weight 8 and four with weight 1, all
-with long lists, get 8/12 and 1/12 each). A tenant whose buckets hold fewer
-timers gets fewer expiries per stride. This is listed as open in
-``doc/design_review.rst``.
+Resumes and the floor sweep share one read and write port on the virtual
+times. A resuming tenant stays out of the comparison until its new value is
+written, about three cycles.
 
 The top's merge takes, each cycle, up to two of the four slices' candidate
 heads with the least virtual times (same modular comparison) and hands each to
