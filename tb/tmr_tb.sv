@@ -1,0 +1,1978 @@
+// Timer engine testbench
+
+module tmr_tb;
+  import tmr_model_pkg::*;
+
+  // Clocks and resets
+  logic clk;
+  logic time_clk;
+  logic rst_n;
+  logic time_rst_n;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n;
+
+  // NIC time
+  logic [47:0] time_gray;
+
+  // Lanes, index 0 and 1
+  logic [1:0] cmd_valid;
+  logic [1:0] cmd_ready;
+  logic [95:0] cmd_data [2];
+  logic [1:0] ack_valid;
+  logic [1:0] ack_ready;
+  logic [15:0] ack_data [2];
+  logic [1:0] exp_valid;
+  logic [1:0] exp_ready;
+  logic [63:0] exp_data [2];
+
+  // Scan, held off
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  tmr_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .time_clk   (time_clk),
+    .time_rst_n (time_rst_n),
+    .time_gray  (time_gray),
+    .cmd0_valid (cmd_valid[0]),
+    .cmd0_ready (cmd_ready[0]),
+    .cmd0_data  (cmd_data[0]),
+    .cmd1_valid (cmd_valid[1]),
+    .cmd1_ready (cmd_ready[1]),
+    .cmd1_data  (cmd_data[1]),
+    .ack0_valid (ack_valid[0]),
+    .ack0_ready (ack_ready[0]),
+    .ack0_data  (ack_data[0]),
+    .ack1_valid (ack_valid[1]),
+    .ack1_ready (ack_ready[1]),
+    .ack1_data  (ack_data[1]),
+    .exp0_valid (exp_valid[0]),
+    .exp0_ready (exp_ready[0]),
+    .exp0_data  (exp_data[0]),
+    .exp1_valid (exp_valid[1]),
+    .exp1_ready (exp_ready[1]),
+    .exp1_data  (exp_data[1])
+  );
+
+  tmr_tap_driver u_tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int high_ps;
+  int low_ps;
+  longint quiet_after_ns;
+  tmr_random random;
+  tmr_model model;
+
+  // Bench state
+  longint cycle;
+  longint nic;
+  longint incr;
+  bit nic_freeze;
+  longint nic_step;
+  event cycle_done;
+  tmr_command queue[2][$];
+  tmr_command current[2];
+  int ack_ready_percent[2];
+  int exp_ready_percent[2];
+  int reset_edges;
+  bit in_init;
+  longint release_cycle;
+  bit init_late_reported;
+  bit ignore_outputs;
+  bit expect_not_ready;
+  bit expect_silence;
+  bit counting;
+  longint count_inserts;
+  longint count_expiries;
+  int errors;
+  logic [1:0] ack_waiting;
+  logic [1:0] exp_waiting;
+  logic [15:0] ack_held [2];
+  logic [63:0] exp_held [2];
+
+  // Traffic control
+  bit traffic_stop;
+  bit traffic_pause;
+  int traffic_percent;
+  int delay_low;
+  int delay_high;
+  int delay_align;
+  int tenant_span;
+  int tenant_low;
+  int tenant_high;
+  int deck[$];
+
+  // Report a bench-level mismatch
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    #1ns;
+    forever begin
+      #(high_ps * 1ps);
+      clk = 1'b1;
+      #(low_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    time_clk = 1'b0;
+    forever begin
+      #2ns;
+      time_clk = ~time_clk;
+    end
+  end
+
+  // Drive NIC time mid-cycle so that every bit changes at once
+  always @(negedge time_clk) begin
+    if (nic_step != 0) begin
+      nic = nic + nic_step;
+      nic_step = 0;
+      model.incr_now = incr;
+      model.time_pause();
+    end else if (!nic_freeze) begin
+      nic = nic + 1;
+      if (time_rst_n === 1'b1) begin
+        incr = incr + 1;
+      end
+    end
+    time_gray = nic[47:0] ^ (nic[47:0] >> 1);
+  end
+
+  // Sample every lane on the rising edge
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.advance(cycle, incr, $realtime);
+    if (rst_n !== 1'b1 || ignore_outputs) begin
+      ack_waiting = '0;
+      exp_waiting = '0;
+    end
+    // Allow two edges for the reset to pass its synchronizer and reach the port registers,
+    // which covers a power-on from any start state
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      if (reset_edges >= 3 && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
+        fail($sformatf("during rst_n: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
+      end
+    end else if (ignore_outputs) begin
+      reset_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (in_init) begin
+        if (ack_valid !== 2'b00 || exp_valid !== 2'b00) begin
+          fail($sformatf("after rst_n, before ready: ack_valid %b exp_valid %b", ack_valid, exp_valid));
+        end
+        if (cmd_ready !== 2'b00) begin
+          in_init = 1'b0;
+          note($sformatf("engine ready %0d cycles after rst_n", cycle - release_cycle));
+        end else if (cycle - release_cycle > 3000 && !init_late_reported) begin
+          fail("command lanes not ready 3000 cycles after rst_n");
+          init_late_reported = 1'b1;
+        end
+      end
+      if (!in_init && $isunknown({cmd_ready, ack_valid, exp_valid})) begin
+        fail($sformatf("unknown handshake: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
+      end
+      if (expect_not_ready && cmd_ready !== 2'b00) begin
+        fail($sformatf("command lanes ready (%b) while BIST is selected", cmd_ready));
+      end
+      if (expect_silence && (ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
+        fail($sformatf("idle engine shows ack_valid %b exp_valid %b", ack_valid, exp_valid));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        // Check that a waiting acknowledge or expiry stays until it is taken
+        if (ack_waiting[lane] && (ack_valid[lane] !== 1'b1 || ack_data[lane] !== ack_held[lane])) begin
+          fail($sformatf("acknowledge lane %0d changed %h to valid %b data %h before it was taken", lane, ack_held[lane],
+                         ack_valid[lane], ack_data[lane]));
+        end
+        if (exp_waiting[lane] && (exp_valid[lane] !== 1'b1 || exp_data[lane] !== exp_held[lane])) begin
+          fail($sformatf("expiry lane %0d changed %h to valid %b data %h before it was taken", lane, exp_held[lane],
+                         exp_valid[lane], exp_data[lane]));
+        end
+        ack_waiting[lane] = ack_valid[lane] === 1'b1 && !ack_ready[lane];
+        ack_held[lane] = ack_data[lane];
+        exp_waiting[lane] = exp_valid[lane] === 1'b1 && !exp_ready[lane];
+        exp_held[lane] = exp_data[lane];
+
+        if (cmd_valid[lane] && cmd_ready[lane] === 1'b1) begin
+          model.accept(lane, current[lane]);
+          if (counting && current[lane].opcode == OP_INSERT) begin
+            count_inserts++;
+          end
+          current[lane] = null;
+        end
+        if (ack_valid[lane] === 1'b1 && ack_ready[lane]) begin
+          model.acknowledge(lane, ack_data[lane]);
+        end
+        if (exp_valid[lane] === 1'b1 && exp_ready[lane]) begin
+          model.expiry(lane, exp_data[lane]);
+          if (counting) begin
+            count_expiries++;
+          end
+        end
+      end
+    end
+    ->cycle_done;
+  end
+
+  // Drive the lanes on the falling edge
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (current[lane] == null && queue[lane].size() > 0) begin
+        current[lane] = queue[lane].pop_front();
+      end
+      if (current[lane] != null) begin
+        cmd_valid[lane] = 1'b1;
+        cmd_data[lane] = current[lane].pack();
+      end else begin
+        cmd_valid[lane] = 1'b0;
+        cmd_data[lane] = '0;
+      end
+      ack_ready[lane] = random.chance(ack_ready_percent[lane]);
+      exp_ready[lane] = random.chance(exp_ready_percent[lane]);
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_ns(input real delay_ns);
+    #(delay_ns * 1ns);
+  endtask
+
+  function automatic bit lanes_idle();
+    return queue[0].size() == 0 && queue[1].size() == 0 && current[0] == null && current[1] == null;
+  endfunction
+
+  // Wait until every queued command is taken and answered
+  task automatic wait_answers(input string label, input int limit = 6000);
+    longint start;
+    start = cycle;
+    while (!(lanes_idle() && model.open_commands() == 0)) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: commands not taken or answered within %0d cycles (queued %0d/%0d, open %0d)", label, limit,
+                       queue[0].size(), queue[1].size(), model.open_commands()));
+        return;
+      end
+    end
+  endtask
+
+  // Commands
+  function automatic tmr_command make_insert(input int tenant, input int delay, input int cookie = -1);
+    tmr_command command;
+    command = new(OP_INSERT, tenant);
+    command.delay = delay;
+    if (cookie < 0) begin
+      command.cookie = random.range(0, 8191);
+    end else begin
+      command.cookie = cookie;
+    end
+    command.flow = model.next_flow();
+    command.add_noise(random);
+    return command;
+  endfunction
+
+  function automatic tmr_command make_cancel(input int tenant, input int handle, input int cookie);
+    tmr_command command;
+    command = new(OP_CANCEL, tenant);
+    command.handle = handle;
+    command.cookie = cookie;
+    command.add_noise(random);
+    return command;
+  endfunction
+
+  function automatic tmr_command cancel_of(input tmr_timer timer);
+    if (timer == null) begin
+      return make_cancel(0, 0, 0);
+    end
+    return make_cancel(timer.tenant, timer.handle, timer.cookie);
+  endfunction
+
+  function automatic tmr_command make_write(input int tenant, input int register_number, input int data);
+    tmr_command command;
+    command = new(OP_WRITE, tenant);
+    command.register_number = register_number;
+    command.flow = data & 12'hfff;
+    command.add_noise(random);
+    return command;
+  endfunction
+
+  function automatic tmr_command make_read(input int tenant, input int register_number);
+    tmr_command command;
+    command = new(OP_READ, tenant);
+    command.register_number = register_number;
+    command.add_noise(random);
+    return command;
+  endfunction
+
+  function automatic tmr_command make_bad(input int opcode);
+    tmr_command command;
+    command = new(opcode, random.range(0, 255));
+    command.register_number = random.range(0, 15);
+    command.handle = random.range(0, 4095);
+    command.delay = random.range(0, 262143);
+    command.cookie = random.range(0, 8191);
+    command.flow = random.range(0, 24'hffffff);
+    return command;
+  endfunction
+
+  task automatic send(input int lane, input tmr_command command);
+    queue[lane].push_back(command);
+  endtask
+
+  // Send one command and wait for its acknowledge
+  task automatic send_wait(input int lane, input tmr_command command, input int limit = 4000);
+    longint start;
+    send(lane, command);
+    start = cycle;
+    while (command.ack_cycle < 0) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("lane %0d %s: no acknowledge within %0d cycles", lane, command.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(input int tenant, input int register_number, input int data, input int lane = 0);
+    send_wait(lane, make_write(tenant, register_number, data));
+  endtask
+
+  task automatic read_register(input int tenant, input int register_number, input int lane = 0);
+    send_wait(lane, make_read(tenant, register_number));
+  endtask
+
+  // Wait for one timer to leave
+  task automatic wait_expiry(input tmr_timer timer, input int limit);
+    longint start;
+    start = cycle;
+    while (timer.delivered_cycle < 0) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("flow %0h (tenant %0d delay %0d) did not expire within %0d cycles", timer.flow, timer.tenant,
+                       timer.delay, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until a number of NIC counts have passed
+  task automatic wait_counts(input longint counts);
+    longint target;
+    target = incr + counts;
+    while (incr < target) @(cycle_done);
+  endtask
+
+  // Stop NIC time and let the engine settle on its last value
+  task automatic freeze_time();
+    nic_freeze = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  task automatic thaw_time();
+    nic_freeze = 1'b0;
+  endtask
+
+  // Resets
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    model.core_reset_assert();
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    in_init = 1'b1;
+    init_late_reported = 1'b0;
+    model.incr_now = incr;
+    model.core_reset_release();
+  endtask
+
+  task automatic core_reset(input real length_ns);
+    assert_core_reset();
+    note($sformatf("rst_n asserted for %0.3f ns", length_ns));
+    wait_ns(length_ns);
+    release_core_reset();
+  endtask
+
+  task automatic time_reset(input real length_ns);
+    time_rst_n = 1'b0;
+    model.incr_now = incr;
+    model.time_pause();
+    wait_ns(length_ns);
+    time_rst_n = 1'b1;
+    model.incr_now = incr;
+    model.time_pause();
+  endtask
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (in_init || rst_n !== 1'b1) begin
+      @(cycle_done);
+      if (cycle - start > 4000) begin
+        fail("engine not ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Find the tenants per slice from configuration reads
+  task automatic find_tenants();
+    tmr_command command;
+    int low;
+    int high;
+    command = make_read(255, REG_WEIGHT);
+    send_wait(0, command);
+    if (command.ack_status == ST_READ) begin
+      model.set_tenants_per_slice(64);
+      return;
+    end
+    low = SLICES * FEWEST_TENANTS;
+    high = 255;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      command = make_read(middle, REG_WEIGHT);
+      send_wait(0, command);
+      if (command.ack_status == ST_READ) begin
+        low = middle + 1;
+      end else begin
+        high = middle;
+      end
+    end
+    if (low % SLICES != 0) begin
+      fail($sformatf("first tenant beyond the engine is %0d, not a multiple of four", low));
+    end
+    model.set_tenants_per_slice(low / SLICES);
+  endtask
+
+  // Insert a timer of delay 1 and wait for it, so that the new tick length is in effect
+  task automatic probe_tick();
+    tmr_command command;
+    command = make_insert(random.range(0, model.engine_tenants() - 1), 1);
+    send_wait(0, command);
+    if (command.timer != null && command.timer.status == 0) begin
+      wait_expiry(command.timer, 12000);
+    end
+  endtask
+
+  task automatic init_engine(input int tick_length, input bit probe);
+    wait_ready();
+    find_tenants();
+    read_register(0, REG_TICK_LENGTH);
+    if (tick_length > 0) begin
+      write_register(0, REG_TICK_LENGTH, tick_length);
+      read_register(random.range(0, 255), REG_TICK_LENGTH, 1);
+    end
+    if (probe) begin
+      probe_tick();
+    end
+    note($sformatf("engine ready: %0d tenants per slice, tick length %0d", model.tenants_per_slice, model.tick_length));
+  endtask
+
+  // Take every expiry until all armed timers have left
+  task automatic drain(input string label, input int limit = 40000);
+    longint start;
+    longint quiet_since;
+    int seen;
+    ack_ready_percent = '{100, 100};
+    exp_ready_percent = '{100, 100};
+    wait_answers(label);
+    start = cycle;
+    quiet_since = cycle;
+    seen = model.expiries;
+    while (model.outstanding_timers() > 0) begin
+      wait_cycles(16);
+      if (model.expiries != seen) begin
+        seen = model.expiries;
+        quiet_since = cycle;
+      end
+      if (model.tick_lo() > model.latest_due() + 4 && cycle - quiet_since > 3000) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        break;
+      end
+    end
+    model.check_complete(label);
+    note($sformatf("%s: drained, %0d expiries so far", label, model.expiries));
+  endtask
+
+  // Tenant helpers
+  function automatic int slice_tenant(input int slice, input int index);
+    return slice * model.tenants_per_slice + (index % model.tenants_per_slice);
+  endfunction
+
+  function automatic int random_tenant();
+    return random.range(0, model.engine_tenants() - 1);
+  endfunction
+
+  // Delay for generated inserts; with delay_align set the due tick falls on a multiple of it
+  function automatic int traffic_delay();
+    longint now;
+    longint due;
+    if (delay_align <= 0) begin
+      return random.range(delay_low, delay_high);
+    end
+    now = model.tick_hi();
+    due = ((now + delay_low + delay_align - 1) / delay_align) * delay_align;
+    return int'(due - now);
+  endfunction
+
+  // Two inserts a cycle, every pair of cycles one to each slice
+  task automatic full_rate_traffic();
+    while (!traffic_stop) begin
+      @(cycle_done);
+      for (int lane = 0; lane < 2; lane++) begin
+        while (queue[lane].size() < 4) begin
+          if (deck.size() == 0) begin
+            deck = '{0, 1, 2, 3};
+            for (int i = 3; i > 0; i--) begin
+              int j;
+              int swap;
+              j = random.range(0, i);
+              swap = deck[i];
+              deck[i] = deck[j];
+              deck[j] = swap;
+            end
+          end
+          queue[lane].push_back(make_insert(slice_tenant(deck.pop_front(), random.range(0, tenant_span - 1)),
+                                            traffic_delay()));
+        end
+      end
+    end
+  endtask
+
+  // A random command within the tenant range
+  function automatic tmr_command random_command();
+    int kind;
+    int tenant;
+    tmr_timer target;
+    kind = random.range(0, 99);
+    tenant = random.range(tenant_low, tenant_high);
+    if (model.engine_tenants() < TENANT_COUNT && random.chance(3)) begin
+      tenant = random.range(model.engine_tenants(), TENANT_COUNT - 1);
+    end
+    if (kind < 58) begin
+      int delay;
+      delay = random.range(delay_low, delay_high);
+      if (random.chance(4)) begin
+        if (random.chance(50)) begin
+          delay = 0;
+        end else begin
+          delay = MAX_DELAY + random.range(1, 200);
+        end
+      end
+      return make_insert(tenant, delay);
+    end
+    if (kind < 78) begin
+      target = model.pick_armed(random, tenant_low, tenant_high);
+      if (target != null && random.chance(85)) begin
+        if (random.chance(90)) begin
+          return cancel_of(target);
+        end
+        return make_cancel(target.tenant, target.handle, target.cookie ^ 1);
+      end
+      return make_cancel(tenant, random.range(0, 4095), random.range(0, 8191));
+    end
+    if (kind < 88) begin
+      if (random.chance(95)) begin
+        return make_read(tenant, random.range(0, 3));
+      end
+      return make_read(tenant, random.range(4, 15));
+    end
+    if (kind < 97) begin
+      case (random.range(0, 5))
+        0: return make_write(tenant, REG_ENABLE, random.chance(80));
+        1, 2: return make_write(tenant, REG_WEIGHT, random.range(0, 255));
+        default: begin
+          if (random.chance(70)) begin
+            return make_write(tenant, REG_QUOTA, random.range(900, 1500));
+          end
+          return make_write(tenant, REG_QUOTA, random.range(0, 12));
+        end
+      endcase
+    end
+    if (random.chance(50)) begin
+      return make_bad(0);
+    end
+    return make_bad(random.range(5, 15));
+  endfunction
+
+  task automatic random_traffic();
+    while (!traffic_stop) begin
+      @(cycle_done);
+      if (traffic_pause) begin
+        continue;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (queue[lane].size() < 2 && random.chance(traffic_percent)) begin
+          queue[lane].push_back(random_command());
+        end
+      end
+    end
+  endtask
+
+  task automatic start_traffic(input bit full_rate);
+    traffic_stop = 1'b0;
+    traffic_pause = 1'b0;
+    fork
+      if (full_rate) begin
+        full_rate_traffic();
+      end else begin
+        random_traffic();
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // Put a tenant's registers back to their reset values
+  task automatic restore_tenant(input int tenant);
+    write_register(tenant, REG_ENABLE, 1);
+    write_register(tenant, REG_QUOTA, 1024);
+    write_register(tenant, REG_WEIGHT, 1);
+  endtask
+
+  // Rate over a window
+  function automatic real rate(input longint count, input longint cycles);
+    return cycles > 0 ? real'(count) / real'(cycles) : 0.0;
+  endfunction
+
+  // TAP reads
+  task automatic read_idcode(input string label);
+    logic [63:0] out;
+    u_tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] !== 32'h1000_0001) begin
+      fail($sformatf("%s: IDCODE %h, expected 10000001", label, out[31:0]));
+    end
+  endtask
+
+  task automatic check_bypass();
+    logic [63:0] pattern;
+    logic [63:0] out;
+    pattern = 64'h1d5;
+    u_tap.load(4'b1111);
+    u_tap.shift_dr(9, pattern, out);
+    if (out[8:0] !== {pattern[7:0], 1'b0}) begin
+      fail($sformatf("BYPASS returned %b for %b", out[8:0], pattern[8:0]));
+    end
+    u_tap.load(4'b0001);
+  endtask
+
+  // Workload: full rate on both lanes over all slices
+  // Due ticks are aligned to multiples of 16 ticks, so that each tenant holds several
+  // timers in one bucket, as it does with the 8 us tick in use.
+  task automatic test_workload();
+    longint window;
+    real start_ns;
+    real end_ns;
+    real insert_rate;
+    real expiry_rate;
+    init_engine(4, 1);
+    note("building a backlog of due timers");
+    exp_ready_percent = '{0, 0};
+    delay_low = 2;
+    delay_align = 16;
+    start_traffic(1);
+    wait_cycles(600);
+
+    note("measuring with both expiry lanes open");
+    delay_low = 20;
+    exp_ready_percent = '{100, 100};
+    wait_cycles(40);
+    window = 2000;
+    count_inserts = 0;
+    count_expiries = 0;
+    counting = 1'b1;
+    start_ns = $realtime;
+    wait_cycles(window);
+    counting = 1'b0;
+    end_ns = $realtime;
+    stop_traffic();
+    delay_align = 0;
+
+    insert_rate = rate(count_inserts, window);
+    expiry_rate = rate(count_expiries, window);
+    $display("FIGURE insert_rate %0.3f", insert_rate);
+    $display("FIGURE expiry_rate %0.3f", expiry_rate);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+    if (count_inserts < 2 * window) begin
+      fail($sformatf("insert rate %0.3f below 2.0 (%0d inserts in %0d cycles)", insert_rate, count_inserts, window));
+    end
+    if (count_expiries < 2 * window) begin
+      fail($sformatf("expiry rate %0.3f below 2.0 (%0d expiries in %0d cycles)", expiry_rate, count_expiries, window));
+    end
+    drain("workload");
+  endtask
+
+  // Idle: no armed timers and no traffic while NIC time runs
+  task automatic test_idle();
+    real start_ns;
+    init_engine(4, 1);
+    if ($realtime > quiet_after_ns - 200) begin
+      fail($sformatf("setup ended at %0.1f ns, after +sram_quiet_after_ns=%0d less 200 ns", $realtime, quiet_after_ns));
+    end
+    while ($realtime < quiet_after_ns) @(cycle_done);
+    start_ns = $realtime;
+    expect_silence = 1'b1;
+    note("idle window");
+    wait_ns(4000);
+    expect_silence = 1'b0;
+    $display("FIGURE idle_start_ns %0.1f", start_ns);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    model.check_complete("idle");
+  endtask
+
+  // Partial load: slice 0 at one insert every four cycles
+  task automatic partial_traffic();
+    while (!traffic_stop) begin
+      @(cycle_done);
+      if (random.chance(25)) begin
+        send(random.range(0, 1), make_insert(slice_tenant(0, random.range(0, 63)), random.range(4, 40)));
+      end
+    end
+  endtask
+
+  task automatic test_partial();
+    real start_ns;
+    longint window;
+    init_engine(2, 1);
+    traffic_stop = 1'b0;
+    fork
+      partial_traffic();
+    join_none
+    wait_cycles(800);
+    window = 3000;
+    count_inserts = 0;
+    count_expiries = 0;
+    counting = 1'b1;
+    start_ns = $realtime;
+    wait_cycles(window);
+    counting = 1'b0;
+    $display("FIGURE partial_start_ns %0.1f", start_ns);
+    $display("FIGURE partial_end_ns %0.1f", $realtime);
+    $display("FIGURE partial_insert_rate %0.3f", rate(count_inserts, window));
+    $display("FIGURE partial_expiry_rate %0.3f", rate(count_expiries, window));
+    stop_traffic();
+    drain("partial");
+  endtask
+
+  // rst_n in mid-traffic, with commands offered from the first cycle after it
+  task automatic reset_in_traffic(input real length_ns);
+    wait_ns(random.range(0, high_ps + low_ps - 1) * 0.001);
+    traffic_pause = 1'b1;
+    queue[0].delete();
+    queue[1].delete();
+    assert_core_reset();
+    note($sformatf("rst_n asserted for %0.3f ns in traffic", length_ns));
+    wait_ns(length_ns);
+    send(0, make_write(0, REG_TICK_LENGTH, 2));
+    send(1, make_insert(random_tenant(), random.range(1, 4)));
+    release_core_reset();
+    wait_answers("first commands after rst_n");
+    traffic_pause = 1'b0;
+  endtask
+
+  // A few timers that rst_n must clear
+  task automatic arm_doomed_timers();
+    for (int i = 0; i < 12; i++) begin
+      send(i % 2, make_insert(random_tenant(), random.range(10, 60)));
+    end
+  endtask
+
+  task automatic tap_reset_in_scan();
+    logic [63:0] out;
+    fork
+      begin
+        u_tap.shift_dr(32, 64'h0, out);
+      end
+      begin
+        repeat (random.range(6, 20)) @(posedge tck);
+        u_tap.abort = 1'b1;
+        u_tap.pulse_reset(2);
+      end
+    join
+    u_tap.abort = 1'b0;
+    note("trst_n released; reading IDCODE from the next cycle");
+    u_tap.leave_reset();
+    read_idcode("after trst_n");
+    check_bypass();
+    read_idcode("after BYPASS");
+  endtask
+
+  // Release just after a clock edge, so that the insert is offered in the first cycle
+  task automatic time_reset_alone(input real length_ns);
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    traffic_pause = 1'b1;
+    wait_answers("before time reset");
+    wait_cycles(random.range(1, 5));
+    wait_ns(20 * period + 0.05 - length_ns);
+    note($sformatf("time_rst_n asserted for %0.3f ns", length_ns));
+    time_reset(length_ns);
+    send(0, make_insert(random_tenant(), random.range(1, 5)));
+    wait_answers("first insert after time reset");
+    traffic_pause = 1'b0;
+  endtask
+
+  task automatic all_resets(input real core_ns, input real time_ns, input real tap_ns, input real stagger_ns);
+    traffic_pause = 1'b1;
+    queue[0].delete();
+    queue[1].delete();
+    note($sformatf("all resets: rst_n %0.3f ns, time_rst_n %0.3f ns, trst_n %0.3f ns", core_ns, time_ns, tap_ns));
+    fork
+      begin
+        assert_core_reset();
+        wait_ns(core_ns);
+        send(0, make_write(0, REG_TICK_LENGTH, 2));
+        send(1, make_insert(random_tenant(), random.range(1, 4)));
+        release_core_reset();
+      end
+      begin
+        wait_ns(stagger_ns * random.range(0, 100) * 0.01);
+        time_reset(time_ns);
+      end
+      begin
+        wait_ns(stagger_ns * random.range(0, 100) * 0.01);
+        u_tap.hold_reset(tap_ns);
+      end
+    join
+    fork
+      begin
+        wait_answers("first commands after all resets");
+      end
+      begin
+        u_tap.leave_reset();
+        read_idcode("after all resets");
+      end
+    join
+    traffic_pause = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    init_engine(2, 1);
+    u_tap.reset_state();
+    read_idcode("after power-on");
+    tenant_low = 0;
+    tenant_high = model.engine_tenants() - 1;
+    delay_low = 1;
+    delay_high = 20;
+    traffic_percent = 40;
+    ack_ready_percent = '{85, 85};
+    exp_ready_percent = '{85, 85};
+    start_traffic(0);
+
+    note("rst_n alone at its minimum length");
+    arm_doomed_timers();
+    wait_cycles(300);
+    reset_in_traffic(8 * period);
+    wait_cycles(400);
+
+    note("rst_n alone, random length and phase");
+    arm_doomed_timers();
+    wait_cycles(200);
+    reset_in_traffic(random.range(9, 40) * period + random.range(0, 999) * 0.001 * period);
+    wait_cycles(300);
+
+    note("trst_n alone during a scan");
+    tap_reset_in_scan();
+    wait_cycles(200);
+
+    note("time_rst_n alone at its minimum length");
+    time_reset_alone(12.0);
+    wait_cycles(300);
+
+    note("all resets together at their minimum lengths");
+    arm_doomed_timers();
+    wait_cycles(100);
+    all_resets(8 * period, 12.0, 20.0, 0.0);
+    wait_cycles(300);
+
+    note("all resets, random lengths and starts");
+    all_resets(random.range(8, 30) * period + 0.3, random.range(12, 30) * 1.0, random.range(20, 50) * 1.0, 10.0);
+    wait_cycles(300);
+
+    stop_traffic();
+    wait_answers("resets");
+    probe_tick();
+    drain("resets");
+  endtask
+
+  // Time resets over every phase of the time crossing, and NIC time steps
+  task automatic step_time(input longint delta);
+    note($sformatf("NIC time steps by %0d", delta));
+    nic_step = delta;
+    wait_cycles(random.range(60, 120));
+  endtask
+
+  task automatic test_time();
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    init_engine(1, 1);
+    tenant_low = 0;
+    tenant_high = model.engine_tenants() - 1;
+    delay_low = 1;
+    delay_high = 30;
+    traffic_percent = 35;
+    ack_ready_percent = '{90, 90};
+    exp_ready_percent = '{90, 90};
+    start_traffic(0);
+
+    for (int repeat_index = 0; repeat_index < 24; repeat_index++) begin
+      real hold;
+      wait_cycles(random.range(30, 60));
+      @(posedge time_clk);
+      wait_ns((repeat_index % 6) * period + (repeat_index / 6) * 0.21 + 0.05);
+      hold = 12.0;
+      if (repeat_index % 3 != 0) begin
+        hold = 12.0 + random.range(0, 8000) * 0.001;
+      end
+      time_reset(hold);
+      send(0, make_insert(random_tenant(), random.range(1, 6)));
+    end
+    note("time reset sweep done");
+
+    step_time(2);
+    step_time(1000);
+    step_time(-1);
+    step_time(-1000);
+    nic_freeze = 1'b1;
+    wait_ns(200);
+    nic_freeze = 1'b0;
+    wait_cycles(80);
+    step_time(7);
+    time_reset(16.0);
+    wait_cycles(80);
+    for (int i = 0; i < 6; i++) begin
+      longint delta;
+      delta = random.range(-50, 50);
+      if (delta == 0 || delta == 1) begin
+        delta = 3;
+      end
+      step_time(delta);
+    end
+
+    stop_traffic();
+    wait_answers("time");
+    probe_tick();
+    drain("time");
+  endtask
+
+  // Rate of one batch from first to last expiry
+  function automatic real batch_rate(input tmr_command batch[$]);
+    longint first;
+    longint last;
+    int count;
+    first = -1;
+    last = -1;
+    count = 0;
+    foreach (batch[i]) begin
+      if (batch[i].timer != null && batch[i].timer.delivered_cycle >= 0) begin
+        count++;
+        if (first < 0 || batch[i].timer.delivered_cycle < first) first = batch[i].timer.delivered_cycle;
+        if (batch[i].timer.delivered_cycle > last) last = batch[i].timer.delivered_cycle;
+      end
+    end
+    return count > 0 ? real'(count) / real'(last - first + 1) : 0.0;
+  endfunction
+
+  task automatic wait_batch(input tmr_command batch[$], input int limit, input string label);
+    longint start;
+    bit done;
+    start = cycle;
+    done = 0;
+    while (!done) begin
+      done = 1;
+      foreach (batch[i]) begin
+        if (batch[i].timer != null && batch[i].timer.outstanding()) done = 0;
+      end
+      if (!done) begin
+        wait_cycles(4);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: timers still armed after %0d cycles", label, limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Let a batch become due, then stop NIC time while it drains, so that no drain lags
+  task automatic drain_batch_frozen(input tmr_command batch[$], input int limit, input string label);
+    longint latest;
+    latest = 0;
+    foreach (batch[i]) begin
+      if (batch[i].timer != null && batch[i].timer.status == 0 && batch[i].timer.due_hi > latest) begin
+        latest = batch[i].timer.due_hi;
+      end
+    end
+    thaw_time();
+    while (model.tick_lo() < latest) @(cycle_done);
+    freeze_time();
+    wait_batch(batch, limit, label);
+    thaw_time();
+  endtask
+
+  task automatic expect_insert(input int lane, input tmr_command command, input int status);
+    send_wait(lane, command);
+    if (command.ack_status != status) begin
+      fail($sformatf("%s: status %0d, the test expects %0d", command.describe(), command.ack_status, status));
+    end
+  endtask
+
+  // Configuration read-back, bad commands, reject order, pool and rates
+  task automatic test_capacity();
+    tmr_command batch[$];
+    tmr_command bucket[$];
+    tmr_command command;
+    tmr_command held[$];
+    int tenant;
+    longint mark_expiries;
+    init_engine(1, 1);
+
+    note("configuration registers");
+    tenant = slice_tenant(1, 3);
+    read_register(tenant, REG_ENABLE);
+    read_register(tenant, REG_WEIGHT, 1);
+    read_register(tenant, REG_QUOTA);
+    write_register(tenant, REG_WEIGHT, 0);
+    read_register(tenant, REG_WEIGHT, 1);
+    write_register(tenant, REG_WEIGHT, 255, 1);
+    read_register(tenant, REG_WEIGHT);
+    write_register(tenant, REG_QUOTA, 1500);
+    read_register(tenant, REG_QUOTA);
+    write_register(tenant, REG_QUOTA, 0);
+    read_register(tenant, REG_QUOTA, 1);
+    write_register(tenant, REG_ENABLE, 0);
+    read_register(tenant, REG_ENABLE);
+    write_register(tenant, REG_TICK_LENGTH, 0);
+    read_register(tenant, REG_TICK_LENGTH);
+    restore_tenant(tenant);
+    read_register(tenant, REG_QUOTA);
+
+    note("bad commands");
+    send_wait(0, make_bad(0));
+    send_wait(1, make_bad(5));
+    send_wait(0, make_bad(9));
+    send_wait(1, make_bad(15));
+    command = make_write(tenant, 4, 7);
+    send_wait(0, command);
+    command = make_read(tenant, 15);
+    send_wait(1, command);
+    if (model.engine_tenants() < 256) begin
+      read_register(255, REG_WEIGHT);
+      write_register(255, REG_QUOTA, 4);
+      expect_insert(0, make_insert(255, 4), ST_DISABLED);
+    end
+
+    note("reject order");
+    tenant = slice_tenant(0, 7);
+    write_register(tenant, REG_ENABLE, 0);
+    expect_insert(0, make_insert(tenant, 0), ST_DISABLED);
+    expect_insert(1, make_insert(tenant, 5), ST_DISABLED);
+    write_register(tenant, REG_ENABLE, 1);
+    tenant = slice_tenant(0, 8);
+    write_register(tenant, REG_QUOTA, 2);
+    held.delete();
+    for (int i = 0; i < 2; i++) begin
+      command = make_insert(tenant, 400);
+      expect_insert(i, command, ST_INSERTED);
+      held.push_back(command);
+    end
+    expect_insert(0, make_insert(tenant, 0), ST_RANGE);
+    expect_insert(1, make_insert(tenant, MAX_DELAY + 1), ST_RANGE);
+    expect_insert(0, make_insert(tenant, 5), ST_QUOTA);
+    send_wait(1, cancel_of(held[0].timer));
+    expect_insert(0, make_insert(tenant, 5), ST_QUOTA);
+    write_register(tenant, REG_QUOTA, 1);
+    expect_insert(1, make_insert(tenant, 5), ST_QUOTA);
+    send_wait(0, cancel_of(held[1].timer));
+    write_register(tenant, REG_QUOTA, 1024);
+
+    note("a disabled tenant keeps its timers and cancels");
+    tenant = slice_tenant(3, 12);
+    held.delete();
+    for (int i = 0; i < 3; i++) begin
+      command = make_insert(tenant, 30);
+      expect_insert(i % 2, command, ST_INSERTED);
+      held.push_back(command);
+    end
+    write_register(tenant, REG_ENABLE, 0);
+    command = cancel_of(held[0].timer);
+    send_wait(1, command);
+    if (command.ack_status != ST_HIT) fail("cancel of a disabled tenant's timer did not hit");
+    expect_insert(0, make_insert(tenant, 30), ST_DISABLED);
+    wait_batch(held, 3000, "timers of a disabled tenant");
+    write_register(tenant, REG_ENABLE, 1);
+
+    note("both lanes insert for one tenant at its quota less one");
+    tenant = slice_tenant(2, 11);
+    write_register(tenant, REG_QUOTA, 3);
+    held.delete();
+    for (int i = 0; i < 2; i++) begin
+      command = make_insert(tenant, 400);
+      expect_insert(i, command, ST_INSERTED);
+      held.push_back(command);
+    end
+    wait_answers("before the quota race");
+    held.push_back(make_insert(tenant, 400));
+    held.push_back(make_insert(tenant, 400));
+    queue[0].push_back(held[2]);
+    queue[1].push_back(held[3]);
+    wait_answers("quota race");
+    if ((held[2].ack_status == ST_INSERTED) + (held[3].ack_status == ST_INSERTED) != 1
+        || (held[2].ack_status == ST_QUOTA) + (held[3].ack_status == ST_QUOTA) != 1) begin
+      fail($sformatf("two inserts at quota less one gave status %0d and %0d, expected one 0 and one 2",
+                     held[2].ack_status, held[3].ack_status));
+    end
+    foreach (held[i]) begin
+      if (held[i].ack_status == ST_INSERTED) send(i % 2, cancel_of(held[i].timer));
+    end
+    wait_answers("quota race cancels");
+    write_register(tenant, REG_QUOTA, 1024);
+
+    note("one bucket with more due and not-due timers than a grant");
+    tenant = slice_tenant(1, 9);
+    bucket.delete();
+    freeze_time();
+    for (int i = 0; i < 50; i++) begin
+      command = make_insert(tenant, i < 20 ? 3 : (i < 40 ? 259 : 515));
+      send(i % 2, command);
+      bucket.push_back(command);
+    end
+    wait_answers("bucket");
+    for (int i = 0; i < 3; i++) begin
+      send(0, cancel_of(bucket[i].timer));
+      send(1, cancel_of(bucket[20 + i].timer));
+    end
+    wait_answers("bucket cancels");
+    thaw_time();
+
+    note("one due timer for every tenant of slice 2");
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < model.tenants_per_slice; i++) begin
+      command = make_insert(slice_tenant(2, i), 1);
+      send(i % 2, command);
+      batch.push_back(command);
+    end
+    wait_answers("slice batch");
+    thaw_time();
+    wait_batch(batch, 4000, "slice batch");
+    $display("FIGURE slice_expiry_rate %0.3f", batch_rate(batch));
+    if (batch_rate(batch) < 0.5) begin
+      fail($sformatf("one slice with one due timer per tenant gave %0.3f expiries per cycle, below 0.5",
+                     batch_rate(batch)));
+    end
+
+    note("one due timer for every tenant");
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < model.engine_tenants(); i++) begin
+      command = make_insert(i, 1);
+      send(i % 2, command);
+      batch.push_back(command);
+    end
+    wait_answers("engine batch");
+    thaw_time();
+    wait_batch(batch, 4000, "engine batch");
+    $display("FIGURE engine_expiry_rate %0.3f", batch_rate(batch));
+
+    // Fill the pool of the slice that held the long bucket, once it is empty
+    note("wait for the long bucket to drain");
+    wait_batch(bucket, 6000, "long bucket");
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("fill the pool of slice 1, round %0d", round));
+      batch.delete();
+      freeze_time();
+      for (int i = 0; i < POOL_ENTRIES; i++) begin
+        command = make_insert(slice_tenant(1, 16 + i % 4), 2);
+        send(i % 2, command);
+        batch.push_back(command);
+      end
+      wait_answers("pool fill", 8000);
+      foreach (batch[i]) begin
+        if (batch[i].ack_status != ST_INSERTED) begin
+          fail($sformatf("pool fill round %0d: insert %0d got status %0d", round, i, batch[i].ack_status));
+          break;
+        end
+      end
+      expect_insert(0, make_insert(slice_tenant(1, 5), 2), ST_POOL);
+      command = make_insert(slice_tenant(2, 5), 2);
+      expect_insert(1, command, ST_INSERTED);
+      batch.push_back(command);
+      if (round == 0) begin
+        for (int i = 0; i < 4; i++) begin
+          send(i % 2, cancel_of(batch[i * 100].timer));
+        end
+        wait_answers("cancels in a full pool");
+        expect_insert(0, make_insert(slice_tenant(1, 6), 2), ST_POOL);
+      end
+      drain_batch_frozen(batch, 6000, "pool fill");
+    end
+
+    // A delay of 24 ticks is a multiple of eight, so inserts go to the bank that the
+    // walker drains. Sixteen tenants a slice give several timers a bucket at 8 counts a tick.
+    note("one shared timeout on every insert");
+    write_register(0, REG_TICK_LENGTH, 8);
+    probe_tick();
+    delay_low = 24;
+    delay_high = 24;
+    tenant_span = 16;
+    exp_ready_percent = '{0, 0};
+    count_inserts = 0;
+    count_expiries = 0;
+    counting = 1'b1;
+    start_traffic(1);
+    wait_cycles(1000);
+    exp_ready_percent = '{100, 100};
+    wait_cycles(50);
+    mark_expiries = count_expiries;
+    wait_cycles(200);
+    counting = 1'b0;
+    stop_traffic();
+    tenant_span = 64;
+    $display("FIGURE shared_insert_rate %0.3f", rate(count_inserts, 1250));
+    $display("FIGURE shared_expiry_rate %0.3f", rate(count_expiries - mark_expiries, 200));
+    if (count_inserts < 2 * 1250) begin
+      fail($sformatf("shared timeout: %0d inserts in 1250 cycles, below 2.0 a cycle", count_inserts));
+    end
+    if (count_expiries - mark_expiries < 2 * 200) begin
+      fail($sformatf("shared timeout: %0d expiries in 200 cycles, below 2.0 a cycle", count_expiries - mark_expiries));
+    end
+
+    note("acknowledge lane held off");
+    wait_answers("before ack hold");
+    ack_ready_percent[0] = 0;
+    for (int i = 0; i < 40; i++) begin
+      send(0, make_cancel(random_tenant(), random.range(0, 4095), random.range(0, 8191)));
+    end
+    wait_cycles(300);
+    if (model.pending[0].size() != ACK_OUTSTANDING) begin
+      fail($sformatf("acknowledge lane held: %0d commands taken, expected %0d", model.pending[0].size(), ACK_OUTSTANDING));
+    end
+    ack_ready_percent[0] = 100;
+    wait_answers("after ack hold");
+
+    drain("capacity");
+  endtask
+
+  // Cancels swept over the life of their timers
+  task automatic cancel_sweep(input int count, input int slice, input int spacing, input int offset_span);
+    tmr_command inserts[$];
+    int offsets[$];
+    bit sent[$];
+    int remaining;
+    for (int k = 0; k < count || remaining > 0; k++) begin
+      if (k < count) begin
+        tmr_command command;
+        int tenant;
+        int cookie;
+        if (slice < 0) begin
+          tenant = random_tenant();
+        end else if (k % 2 == 0) begin
+          tenant = slice_tenant(slice, 30);
+        end else begin
+          tenant = slice_tenant(slice, random.range(0, 63));
+        end
+        if (slice >= 0 && k % 2 == 0) begin
+          cookie = 77;
+        end else begin
+          cookie = random.range(0, 8191);
+        end
+        command = make_insert(tenant, 3, cookie);
+        send(0, command);
+        inserts.push_back(command);
+        offsets.push_back(2 + (k * 37) % offset_span);
+        sent.push_back(1'b0);
+      end
+      repeat (spacing) begin
+        @(cycle_done);
+        foreach (inserts[j]) begin
+          if (!sent[j] && inserts[j].ack_cycle >= 0 && cycle >= inserts[j].ack_cycle + offsets[j] && queue[1].size() == 0) begin
+            sent[j] = 1'b1;
+            if (inserts[j].ack_status == ST_INSERTED) begin
+              tmr_timer timer;
+              timer = inserts[j].timer;
+              send(1, make_cancel(timer.tenant, timer.handle, j % 9 == 4 ? timer.cookie ^ 3 : timer.cookie));
+            end
+          end
+        end
+      end
+      remaining = 0;
+      foreach (sent[j]) begin
+        if (!sent[j]) remaining++;
+      end
+      if (k > count + 4000) begin
+        fail("cancel sweep did not finish");
+        break;
+      end
+    end
+    wait_answers("cancel sweep");
+  endtask
+
+  task automatic test_cancel();
+    tmr_command command;
+    tmr_command other;
+    tmr_command held[$];
+    int tenant;
+    init_engine(2, 1);
+
+    note("cancel outcome rules");
+    tenant = slice_tenant(0, 5);
+    command = make_insert(tenant, 300);
+    expect_insert(0, command, ST_INSERTED);
+    if (command.timer == null) begin
+      return;
+    end
+    send_wait(1, make_cancel(tenant, command.timer.handle, command.timer.cookie ^ 5));
+    send_wait(0, make_cancel(tenant + 1, command.timer.handle, command.timer.cookie));
+    other = cancel_of(command.timer);
+    send_wait(1, other);
+    if (other.ack_status != ST_HIT) fail("cancel of an armed timer did not hit");
+    other = cancel_of(command.timer);
+    send_wait(0, other);
+    if (other.ack_status != ST_MISS) fail("second cancel of a timer did not miss");
+
+    note("both lanes cancel one handle in one cycle");
+    command = make_insert(slice_tenant(1, 6), 300);
+    expect_insert(0, command, ST_INSERTED);
+    wait_answers("before double cancel");
+    other = cancel_of(command.timer);
+    held.delete();
+    held.push_back(cancel_of(command.timer));
+    queue[0].push_back(held[0]);
+    queue[1].push_back(other);
+    wait_answers("double cancel");
+    if ((held[0].ack_status == ST_HIT) + (other.ack_status == ST_HIT) != 1) begin
+      fail($sformatf("two cancels of one armed timer in one cycle gave %0d and %0d, expected one hit", held[0].ack_status,
+                     other.ack_status));
+    end
+
+    note("cancel after expiry");
+    command = make_insert(slice_tenant(2, 7), 1);
+    expect_insert(1, command, ST_INSERTED);
+    wait_expiry(command.timer, 3000);
+    other = cancel_of(command.timer);
+    send_wait(0, other);
+    if (other.ack_status != ST_MISS) fail("cancel of a timer that has left did not miss");
+
+    note("a cancelled timer keeps its quota share");
+    tenant = slice_tenant(3, 8);
+    write_register(tenant, REG_QUOTA, 4);
+    held.delete();
+    for (int i = 0; i < 4; i++) begin
+      command = make_insert(tenant, 400);
+      expect_insert(i % 2, command, ST_INSERTED);
+      held.push_back(command);
+    end
+    send_wait(0, cancel_of(held[0].timer));
+    send_wait(1, cancel_of(held[1].timer));
+    expect_insert(0, make_insert(tenant, 5), ST_QUOTA);
+    write_register(tenant, REG_QUOTA, 1024);
+    send_wait(0, cancel_of(held[2].timer));
+    send_wait(1, cancel_of(held[3].timer));
+
+    note("cancels around expiry, all slices");
+    cancel_sweep(160, -1, 2, 90);
+
+    note("cancels around entry reuse in a nearly full pool");
+    held.delete();
+    for (int i = 0; i < POOL_ENTRIES - 24; i++) begin
+      command = make_insert(slice_tenant(1, 20 + i % 4), 5000);
+      send(i % 2, command);
+      held.push_back(command);
+    end
+    wait_answers("pool nearly full", 8000);
+    cancel_sweep(120, 1, 3, 150);
+
+    note("cancel the long timers");
+    foreach (held[i]) begin
+      if (held[i].ack_status == ST_INSERTED) begin
+        send(i % 2, cancel_of(held[i].timer));
+      end
+    end
+    wait_answers("long cancels", 8000);
+    drain("cancel");
+  endtask
+
+  // Range limit, long idle, expiry lanes held off
+  task automatic test_range();
+    tmr_command command;
+    tmr_command long_timers[$];
+    tmr_command batch[$];
+    tmr_command late[$];
+    int tenant;
+    int baseline;
+    longint latest;
+    longint earliest;
+    int rounds[7];
+    rounds = '{1, 2, 3, 511, 1000, 1022, 1023};
+    init_engine(1, 1);
+
+    note("delay range");
+    tenant = slice_tenant(0, 2);
+    command = make_insert(tenant, MAX_DELAY);
+    expect_insert(0, command, ST_INSERTED);
+    long_timers.push_back(command);
+    expect_insert(1, make_insert(tenant, MAX_DELAY + 1), ST_RANGE);
+    expect_insert(0, make_insert(tenant, 0), ST_RANGE);
+    expect_insert(1, make_insert(tenant, 262143), ST_RANGE);
+    foreach (rounds[r]) begin
+      int k;
+      k = rounds[r];
+      for (int offset = -1; offset <= 1; offset++) begin
+        if (256 * k + offset > MAX_DELAY) continue;
+        command = make_insert(slice_tenant(k % 4, k % 64), 256 * k + offset);
+        expect_insert(offset & 1, command, ST_INSERTED);
+        if (k > 3) long_timers.push_back(command);
+      end
+    end
+
+    note("one expiry lane held off");
+    batch.delete();
+    for (int i = 0; i < 200; i++) begin
+      command = make_insert(random_tenant(), random.range(1, 3));
+      send(i % 2, command);
+      batch.push_back(command);
+    end
+    exp_ready_percent = '{0, 100};
+    baseline = model.lane_expiries[1];
+    wait_cycles(400);
+    if (model.lane_expiries[1] - baseline < 60) begin
+      fail($sformatf("lane 1 gave %0d expiries while lane 0 was held", model.lane_expiries[1] - baseline));
+    end
+    exp_ready_percent = '{100, 100};
+    wait_batch(batch, 4000, "one lane held");
+
+    note("insert after a long idle");
+    command = make_insert(slice_tenant(3, 0), 2);
+    expect_insert(0, command, ST_INSERTED);
+    wait_expiry(command.timer, 3000);
+    wait_counts(300 * model.tick_length + 16);
+    batch.delete();
+    batch.push_back(make_insert(slice_tenant(3, 0), 5));
+    batch.push_back(make_insert(slice_tenant(3, 7), 5));
+    batch.push_back(make_insert(slice_tenant(3, 7), 300));
+    batch.push_back(make_insert(slice_tenant(2, 1), 2));
+    foreach (batch[i]) send(i % 2, batch[i]);
+    wait_answers("after idle");
+    wait_expiry(batch[0].timer, 3000);
+    wait_expiry(batch[1].timer, 3000);
+
+    note("both expiry lanes held past 128 ticks of lag");
+    exp_ready_percent = '{0, 0};
+    batch.delete();
+    for (int i = 0; i < 700; i++) begin
+      command = make_insert(random_tenant(), random.range(1, 5));
+      send(i % 2, command);
+      batch.push_back(command);
+    end
+    wait_answers("held batch");
+    latest = 0;
+    earliest = -1;
+    foreach (batch[i]) begin
+      if (batch[i].timer != null && batch[i].timer.status == 0) begin
+        if (batch[i].timer.due_hi > latest) latest = batch[i].timer.due_hi;
+        if (earliest < 0 || batch[i].timer.due_lo < earliest) earliest = batch[i].timer.due_lo;
+      end
+    end
+    while (model.tick_lo() < latest + LAG_TICKS + 40) @(cycle_done);
+    model.set_owed(1, int'(model.tick_hi() - earliest + 400));
+    note("ticks are owed now");
+    expect_insert(0, make_insert(tenant, MAX_DELAY), ST_RANGE);
+    command = make_insert(tenant, MAX_DELAY - 2000);
+    expect_insert(1, command, ST_INSERTED);
+    long_timers.push_back(command);
+    late.delete();
+    for (int i = 0; i < 30; i++) begin
+      command = make_insert(random_tenant(), i < 20 ? 40 : 10);
+      send(i % 2, command);
+      late.push_back(command);
+    end
+    wait_answers("inserts while ticks are owed");
+    wait_cycles(100);
+    exp_ready_percent = '{100, 100};
+    wait_batch(batch, 8000, "held batch");
+    wait_batch(late, 8000, "inserts while owed");
+    wait_cycles(2000);
+    model.set_owed(0, 0);
+
+    note("cancel the long timers");
+    foreach (long_timers[i]) begin
+      if (long_timers[i].ack_status == ST_INSERTED) send(i % 2, cancel_of(long_timers[i].timer));
+    end
+    wait_answers("long cancels");
+    foreach (long_timers[i]) begin
+      if (long_timers[i].ack_status == ST_INSERTED && long_timers[i].timer.cancel_hit_cycle < 0) begin
+        fail($sformatf("cancel of long timer %s did not hit", long_timers[i].describe()));
+      end
+    end
+    drain("range");
+  endtask
+
+  // Due tick of the first expiry of a tenant in a batch, or -1
+  function automatic longint first_due(input tmr_command batch[$], input int tenant);
+    foreach (batch[i]) begin
+      if (batch[i].tenant == tenant && batch[i].timer != null && batch[i].timer.delivered_cycle >= 0) begin
+        return batch[i].timer.due_full;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Inserts that meet a walk, and commands around a slice going to sleep
+  task automatic test_walk();
+    tmr_command batch[$];
+    tmr_command command;
+    int first;
+    int second;
+    longint start;
+    longint walked;
+    init_engine(1, 1);
+
+    note("insert into a bucket while its list is walked");
+    first = slice_tenant(0, 2);
+    second = slice_tenant(0, 10);
+    exp_ready_percent = '{10, 10};
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < 360; i++) begin
+      command = make_insert(i < 300 ? first : second, 2);
+      send(i % 2, command);
+      batch.push_back(command);
+    end
+    wait_answers("long list");
+    thaw_time();
+    start = cycle;
+    while (first_due(batch, first) < 0 && cycle - start < 4000) @(cycle_done);
+    freeze_time();
+    walked = first_due(batch, first);
+    if (walked < 0) begin
+      fail("no due tick known for the walked bucket");
+      walked = model.tick_lo();
+    end
+    note($sformatf("bucket of tick %0d is walked, tick now %0d..%0d", walked, model.tick_lo(), model.tick_hi()));
+    for (longint tick = model.tick_lo(); tick <= model.tick_hi(); tick++) begin
+      for (int i = 0; i < 2; i++) begin
+        send(i % 2, make_insert(first, int'(256 - (tick - walked))));
+      end
+    end
+    wait_answers("inserts into the walked bucket");
+    exp_ready_percent = '{100, 100};
+    if (model.tenant_outstanding(first) < 200) begin
+      fail($sformatf("the walk of tenant %0d ended before the inserts (%0d timers left)", first,
+                     model.tenant_outstanding(first)));
+    end
+    drain_batch_frozen(batch, 6000, "long list");
+    drain("walked bucket");
+
+    // A tick of four counts lets one tenant take a timer in every tick without lagging
+    write_register(0, REG_TICK_LENGTH, 4);
+    probe_tick();
+
+    note("short timers as the tick advances");
+    first = slice_tenant(0, 3);
+    second = slice_tenant(0, 4);
+    freeze_time();
+    for (int i = 0; i < 40; i++) begin
+      send(i % 2, make_insert(first, 1));
+    end
+    wait_answers("backlog for tenant 3");
+    thaw_time();
+    exp_ready_percent = '{60, 60};
+    for (int i = 0; i < 600; i++) begin
+      if (i % 5 == 0) send(1, make_insert(first, 1 + (i / 5) % 2));
+      if (i % 7 == 0) send(0, make_insert(second, 1));
+      @(cycle_done);
+    end
+    exp_ready_percent = '{100, 100};
+    wait_answers("short timers");
+
+    note("commands around a slice going to sleep");
+    for (int gap = 0; gap < 64; gap++) begin
+      send_wait(gap % 2, make_cancel(slice_tenant(2, gap), random.range(2048, 3071), random.range(0, 8191)));
+      wait_cycles(gap);
+      command = make_insert(slice_tenant(2, gap + 1), 1);
+      send_wait((gap + 1) % 2, command);
+    end
+    for (int gap = 0; gap < 64; gap += 2) begin
+      command = make_insert(slice_tenant(2, gap), 1);
+      send_wait(gap % 4 / 2, command);
+      if (command.timer != null && command.timer.status == 0) wait_expiry(command.timer, 3000);
+      wait_cycles(gap);
+      send_wait(1 - gap % 4 / 2, make_cancel(slice_tenant(2, gap), random.range(2048, 3071), random.range(0, 8191)));
+    end
+    drain("walk");
+  endtask
+
+  // Let NIC time run until a frozen backlog is due, then stop it again, so that no drain
+  // lags while the shares are measured
+  task automatic settle_due(input int ticks);
+    thaw_time();
+    wait_counts(ticks * model.tick_length + SEED_COUNTS + SYNC_COUNTS);
+    freeze_time();
+  endtask
+
+  // Weighted shares in one slice
+  task automatic test_fairness();
+    int tenants[5];
+    int counts[5];
+    int baseline[5];
+    int total;
+    real share;
+    real expected;
+    init_engine(1, 1);
+    for (int i = 0; i < 5; i++) begin
+      tenants[i] = slice_tenant(1, 5 + i);
+      write_register(tenants[i], REG_WEIGHT, i == 0 ? 8 : 1, i % 2);
+      read_register(tenants[i], REG_WEIGHT, 1 - i % 2);
+    end
+    freeze_time();
+    for (int i = 0; i < 920; i++) begin
+      int which;
+      which = i < 600 ? 0 : 1 + (i - 600) / 80;
+      send(i % 2, make_insert(tenants[which], 1 + i % 3));
+    end
+    wait_answers("fairness backlog", 8000);
+    for (int i = 0; i < 5; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    thaw_time();
+    total = 0;
+    while (total < 720) begin
+      @(cycle_done);
+      total = 0;
+      for (int i = 0; i < 5; i++) begin
+        counts[i] = model.tenant_expiries[tenants[i]] - baseline[i];
+        total += counts[i];
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      share = real'(counts[i]) / real'(total);
+      expected = i == 0 ? 8.0 / 12.0 : 1.0 / 12.0;
+      $display("FIGURE share_tenant_%0d %0.3f", i, share);
+      if (share < expected - 0.05 || share > expected + 0.05) begin
+        fail($sformatf("tenant %0d with weight %0d got %0.3f of %0d expiries, expected %0.3f within 0.05", tenants[i],
+                       i == 0 ? 8 : 1, share, total, expected));
+      end
+    end
+    drain("fairness in one slice");
+
+    // Throttle both expiry lanes, so that the merge of the slices sets the shares. The first
+    // 300 expiries, which the merge took while the expiry FIFOs had room, are not counted.
+    note("weights 8 and 1 in two slices behind throttled lanes");
+    tenants[0] = slice_tenant(2, 5);
+    tenants[1] = slice_tenant(3, 5);
+    write_register(tenants[0], REG_WEIGHT, 8);
+    write_register(tenants[1], REG_WEIGHT, 1, 1);
+    freeze_time();
+    for (int i = 0; i < 900; i++) begin
+      send(i % 2, make_insert(tenants[i < 650 ? 0 : 1], 1 + i % 3));
+    end
+    wait_answers("two-slice backlog", 8000);
+    exp_ready_percent = '{20, 20};
+    settle_due(4);
+    for (int i = 0; i < 2; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    total = 0;
+    while (total < 300) begin
+      @(cycle_done);
+      total = model.tenant_expiries[tenants[0]] + model.tenant_expiries[tenants[1]] - baseline[0] - baseline[1];
+    end
+    for (int i = 0; i < 2; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    total = 0;
+    while (total < 360) begin
+      @(cycle_done);
+      total = 0;
+      for (int i = 0; i < 2; i++) begin
+        counts[i] = model.tenant_expiries[tenants[i]] - baseline[i];
+        total += counts[i];
+      end
+    end
+    exp_ready_percent = '{100, 100};
+    thaw_time();
+    for (int i = 0; i < 2; i++) begin
+      share = real'(counts[i]) / real'(total);
+      expected = i == 0 ? 8.0 / 9.0 : 1.0 / 9.0;
+      $display("FIGURE merge_share_tenant_%0d %0.3f", i, share);
+      if (share < expected - 0.05 || share > expected + 0.05) begin
+        fail($sformatf("tenant %0d with weight %0d got %0.3f of %0d expiries across slices, expected %0.3f within 0.05",
+                       tenants[i], i == 0 ? 8 : 1, share, total, expected));
+      end
+    end
+    drain("fairness across slices");
+
+    // Equal weights, one tenant with eight timers a bucket and one with three: each must pay
+    // for every expiry, so each gets half of the slice's expiries. The lanes are throttled
+    // far below one tenant's walk rate, and the first 300 expiries, which the expiry FIFOs
+    // held, are not counted.
+    note("equal weights, timers grouped eight and three a bucket");
+    tenants[0] = slice_tenant(0, 20);
+    tenants[1] = slice_tenant(0, 21);
+    exp_ready_percent = '{10, 10};
+    freeze_time();
+    for (int i = 0; i < 840; i++) begin
+      if (i < 480) begin
+        send(i % 2, make_insert(tenants[0], 1 + i / 8));
+      end else begin
+        send(i % 2, make_insert(tenants[1], 1 + (i - 480) / 3));
+      end
+    end
+    wait_answers("grouped backlog", 8000);
+    settle_due(121);
+    for (int i = 0; i < 2; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    total = 0;
+    while (total < 300) begin
+      @(cycle_done);
+      total = model.tenant_expiries[tenants[0]] + model.tenant_expiries[tenants[1]] - baseline[0] - baseline[1];
+    end
+    for (int i = 0; i < 2; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    total = 0;
+    while (total < 200) begin
+      @(cycle_done);
+      total = 0;
+      for (int i = 0; i < 2; i++) begin
+        counts[i] = model.tenant_expiries[tenants[i]] - baseline[i];
+        total += counts[i];
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      share = real'(counts[i]) / real'(total);
+      $display("FIGURE grouped_share_tenant_%0d %0.3f", i, share);
+      if (share < 0.5 - 0.08 || share > 0.5 + 0.08) begin
+        fail($sformatf("tenant %0d with %0d timers a bucket got %0.3f of %0d expiries, expected 0.5 within 0.08",
+                       tenants[i], i == 0 ? 8 : 3, share, total));
+      end
+    end
+    exp_ready_percent = '{100, 100};
+    thaw_time();
+    drain("grouped timers");
+  endtask
+
+  // Memory BIST through the test access port
+  task automatic test_bist(input bit fault);
+    logic [63:0] out;
+    int polls;
+    init_engine(0, 0);
+    u_tap.reset_state();
+    read_idcode("baseline BIST");
+
+    note("select BIST");
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b01, out);
+    wait_cycles(40);
+    expect_not_ready = 1'b1;
+    note("start BIST");
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b11, out);
+    u_tap.load(4'b0011);
+    polls = 0;
+    out = '0;
+    while (out[4:0] !== 5'h1f && polls < 80) begin
+      u_tap.shift_dr(10, 64'h0, out);
+      polls++;
+    end
+    note($sformatf("BIST_STATUS %b after %0d polls", out[9:0], polls));
+    if (out[4:0] !== 5'h1f) begin
+      fail($sformatf("BIST not done: status %b", out[9:0]));
+    end
+    if (out[9:5] !== (fault ? 5'h1f : 5'h00)) begin
+      fail($sformatf("BIST fail bits %b, expected %b", out[9:5], fault ? 5'h1f : 5'h00));
+    end
+
+    expect_not_ready = 1'b0;
+    ignore_outputs = 1'b1;
+    ack_ready_percent = '{0, 0};
+    exp_ready_percent = '{0, 0};
+    if (fault) begin
+      u_tap.load(4'b0010);
+      u_tap.shift_dr(2, 64'b00, out);
+    end else begin
+      u_tap.pulse_reset(2);
+      u_tap.leave_reset();
+      read_idcode("after trst_n");
+    end
+    wait_cycles(10);
+    assert_core_reset();
+    ignore_outputs = 1'b0;
+    wait_ns(8 * (high_ps + low_ps) * 0.001);
+    release_core_reset();
+    ack_ready_percent = '{100, 100};
+    exp_ready_percent = '{100, 100};
+
+    note("commands after BIST and rst_n");
+    init_engine(2, 1);
+    for (int i = 0; i < 30; i++) begin
+      send(i % 2, make_insert(random_tenant(), random.range(1, 4)));
+    end
+    write_register(slice_tenant(2, 2), REG_WEIGHT, 9);
+    read_register(slice_tenant(2, 2), REG_WEIGHT, 1);
+    wait_answers("after BIST");
+    drain("bist");
+  endtask
+
+  // Summary
+  task automatic finish_run();
+    errors = model.errors + u_tap.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE most_late_ticks %0d", model.most_late);
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d+%0d commands, %0d expiries, due ticks checked %0d (%0d unchecked), %0d errors",
+             test_name, seed, cycle, model.accepted_commands[0], model.accepted_commands[1], model.expiries,
+             model.due_checked, model.due_unchecked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Run settings and power-on
+  initial begin
+    int period_ps;
+    int name_hash;
+    longint watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    if (!$value$plusargs("sram_quiet_after_ns=%d", quiet_after_ns)) quiet_after_ns = 10000;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = (period_ps + 1) / 2;
+    low_ps = period_ps - high_ps;
+    name_hash = 0;
+    for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 31 + test_name[i];
+    random = new(longint'(seed) * 1000003 + name_hash);
+    model = new(random.range(0, 24'hffffff));
+    if (!$value$plusargs("trace_from=%d", model.trace_from)) model.trace_from = -1;
+
+    rst_n = 1'b0;
+    time_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cmd_valid = '0;
+    cmd_data[0] = '0;
+    cmd_data[1] = '0;
+    ack_ready = '0;
+    exp_ready = '0;
+    ack_waiting = '0;
+    exp_waiting = '0;
+    ack_ready_percent = '{100, 100};
+    exp_ready_percent = '{100, 100};
+    nic = longint'(random.next() & 64'h0000_00ff_ffff_fff0);
+    incr = 0;
+    nic_step = 0;
+    nic_freeze = 1'b0;
+    time_gray = nic[47:0] ^ (nic[47:0] >> 1);
+    cycle = 0;
+    in_init = 1'b1;
+    reset_edges = 0;
+    release_cycle = 0;
+    init_late_reported = 1'b0;
+    ignore_outputs = 1'b0;
+    expect_not_ready = 1'b0;
+    expect_silence = 1'b0;
+    counting = 1'b0;
+    count_inserts = 0;
+    count_expiries = 0;
+    errors = 0;
+    traffic_stop = 1'b1;
+    traffic_pause = 1'b0;
+    deck.delete();
+    traffic_percent = 30;
+    tenant_low = 0;
+    tenant_high = 255;
+    delay_low = 1;
+    delay_high = 20;
+    delay_align = 0;
+    tenant_span = 64;
+
+    $display("test %s seed %0d clk period %0d ps", test_name, seed, period_ps);
+    // Allow a few times the normal length, and 8 us for a first tick of the reset length
+    case (test_name)
+      "workload": watchdog_ns = 25000;
+      "idle": watchdog_ns = quiet_after_ns + 12000;
+      "partial": watchdog_ns = 25000;
+      "resets": watchdog_ns = 50000;
+      "time": watchdog_ns = 25000;
+      "capacity": watchdog_ns = 50000;
+      "cancel": watchdog_ns = 30000;
+      "range": watchdog_ns = 40000;
+      "walk": watchdog_ns = 40000;
+      "fairness": watchdog_ns = 25000;
+      default: watchdog_ns = 30000;
+    endcase
+    fork
+      begin
+        wait_ns(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    // Power-on resets
+    wait_ns(12.0);
+    time_rst_n = 1'b1;
+    wait_ns(10.0);
+    u_tap.release_reset();
+    wait_ns(8.0);
+    release_core_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "partial": test_partial();
+      "resets": test_resets();
+      "time": test_time();
+      "capacity": test_capacity();
+      "cancel": test_cancel();
+      "range": test_range();
+      "walk": test_walk();
+      "fairness": test_fairness();
+      "bist_pass": test_bist(1'b0);
+      "bist_fault": test_bist(1'b1);
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
