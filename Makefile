@@ -1,0 +1,151 @@
+# Timer expiry engine build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM)/lib/NLDM
+
+.PHONY: all lint synth place views early check-floorplan signoff-design FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Slow corner libraries: cells by threshold, low first, then macros
+CELL_LIBS := $(foreach vt,LVT RVT, \
+	$(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SLICE_VIEWS := $(BUILD)/tmr_slice/views
+MACRO_LIBS_tmr_slice := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib
+MACRO_LIBS_tmr_top := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib $(SLICE_VIEWS)/tmr_slice_ss.lib
+MACRO_LEFS_tmr_slice :=
+MACRO_LEFS_tmr_top := $(SLICE_VIEWS)/tmr_slice.lef
+# Synchronizers stay units, so that their flops and the reset bypass are not merged into the logic around them
+SYNTH_KEEP := tmr_reset_sync* tmr_sync*
+BLACKBOX_tmr_slice :=
+BLACKBOX_tmr_top := tmr_slice
+
+# RTL of a block, as its design description lists it
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+RTL_tmr_slice := $(call rtl_files,tmr_slice)
+RTL_tmr_top := $(call rtl_files,tmr_top)
+
+# Record the checksums of a stage's inputs, and touch the record only when they change
+# $(1) record, $(2) input files, $(3) settings text
+define checksum
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl
+SDC_tmr_slice := $(wildcard constraints/tmr_slice/*.sdc)
+SDC_tmr_top := $(wildcard constraints/tmr_top/*.sdc)
+
+# Synthesis, floorplan, power grid, scan swap, global placement, repair and detailed placement of one block
+define block
+
+$(BUILD)/$(1)/1_synth.sum: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl tools/tools.mk $(MACRO_LIBS_$(1)) FORCE
+	$$(call checksum,$$@,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $(MACRO_LIBS_$(1)),$(CELL_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_KEEP) $(BLACKBOX_$(1)))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
+	@echo "synthesis: $(1)"
+	@$$(call synth_run,$(1),$$@,$(RTL_$(1)),constraints/$(1)/func.sdc,$(CELL_LIBS),$(MACRO_LIBS_$(1)),$(BLACKBOX_$(1)))
+	@grep -E "FLOW-040|SDC-00[26]" $$(@:.v=.log) || true
+
+$(BUILD)/$(1)/2_floorplan.sum: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/3_power_grid.sum: $(BUILD)/$(1)/2_floorplan.odb flow/power_grid.tcl flow/$(1)/power_grid.tcl $(FLOW_COMMON) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/4_scan.sum: $(BUILD)/$(1)/3_power_grid.odb flow/scan.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/5_global_place.sum: $(BUILD)/$(1)/4_scan.odb flow/place.tcl flow/scan_chains.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/6_repair.sum: $(BUILD)/$(1)/5_global_place.odb flow/repair.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/7_detail_place.sum: $(BUILD)/$(1)/6_repair.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/8_clock_tree.sum: $(BUILD)/$(1)/7_detail_place.odb flow/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/9_route.sum: $(BUILD)/$(1)/8_clock_tree.odb flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/2_floorplan.odb: STAGE = floorplan
+$(BUILD)/$(1)/3_power_grid.odb: STAGE = power_grid
+$(BUILD)/$(1)/4_scan.odb: STAGE = scan
+$(BUILD)/$(1)/5_global_place.odb: STAGE = place
+$(BUILD)/$(1)/6_repair.odb: STAGE = repair
+$(BUILD)/$(1)/7_detail_place.odb: STAGE = detail_place
+$(BUILD)/$(1)/8_clock_tree.odb: STAGE = clock_tree
+$(BUILD)/$(1)/9_route.odb: STAGE = route
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
+	@echo "$$(STAGE): $(1)"
+	@FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) $$(call pnr_run,flow/$$(STAGE).tcl,$(BUILD)/$(1)/$$*)
+	@grep -h "figures: [0-9]" $(BUILD)/$(1)/$$*.log || true
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/7_detail_place.odb
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/3_power_grid.odb
+place-$(1): $(BUILD)/$(1)/placed.def
+cts-$(1): $(BUILD)/$(1)/8_clock_tree.odb
+route-$(1): $(BUILD)/$(1)/9_route.odb
+
+early-$(1): $(BUILD)/$(1)/placed.def
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def --out $(BUILD)/signoff-early/$(1)
+
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	@set -o pipefail; for stage in 4_scan 7_detail_place; do \
+		FLOW_CHECK_STAGE=$$$$stage FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) $(PNR_RUN_SCRIPT) scripts/check_floorplan.tcl \
+			| grep '^check:' || exit 1; \
+	done
+
+signoff-design-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench
+
+lint-$(1): $(BUILD)/lint/cells.sv
+	$(LINT) $(BUILD)/lint/cells.sv $(RTL_$(1)) macros/*.sv --top-module $(1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) early-$(1) check-floorplan-$(1) signoff-design-$(1) lint-$(1)
+endef
+
+$(foreach name,tmr_slice tmr_top,$(eval $(call block,$(name))))
+
+# Port-only stand-in for the kit's clock gate, which has no model
+$(BUILD)/lint/cells.sv:
+	@mkdir -p $(@D)
+	@printf '%s\n' '/* verilator lint_off UNUSEDSIGNAL */' \
+		'module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
+		'  assign GCLK = CLK;' 'endmodule' > $@
+
+# Abstract and timing view of the placed slice for the top
+$(SLICE_VIEWS)/views.sum: $(BUILD)/tmr_slice/7_detail_place.odb flow/views.tcl $(FLOW_COMMON) $(SDC_tmr_slice) FORCE
+	$(call checksum,$@,$(filter-out FORCE,$^))
+
+# Each corner's view is written in a session of its own, so that no corner's delays leak into another's
+$(SLICE_VIEWS)/tmr_slice_ss.lib $(SLICE_VIEWS)/tmr_slice_tt.lib $(SLICE_VIEWS)/tmr_slice_ff.lib $(SLICE_VIEWS)/tmr_slice.lef &: $(SLICE_VIEWS)/views.sum
+	@for corner in SS TT FF; do \
+		echo "views: tmr_slice $$corner"; \
+		FLOW_CORNER=$$corner FLOW_DESIGN=tmr_slice FLOW_BUILD=$(BUILD)/tmr_slice $(call pnr_run,flow/views.tcl,$(SLICE_VIEWS)/views_$$corner); \
+	done
+
+views: $(SLICE_VIEWS)/tmr_slice_ss.lib
+
+synth: synth-tmr_slice synth-tmr_top
+place: place-tmr_slice place-tmr_top
+early: early-tmr_slice early-tmr_top
+check-floorplan: check-floorplan-tmr_slice check-floorplan-tmr_top
+lint: lint-tmr_slice lint-tmr_top
+signoff-design: signoff-design-tmr_slice signoff-design-tmr_top

@@ -1,0 +1,90 @@
+{
+  "top": "tmr_slice",
+  "files": [
+    "rtl/tmr_pkg.sv",
+    "rtl/tmr_sram_1rw_256x128.sv",
+    "rtl/tmr_sram_1rw_256x64.sv",
+    "rtl/tmr_sram_2p_128x64.sv",
+    "rtl/tmr_clock_gate.sv",
+    "rtl/tmr_sync.sv",
+    "rtl/tmr_reset_sync.sv",
+    "rtl/tmr_mbist.sv",
+    "rtl/tmr_sched_node.sv",
+    "rtl/tmr_scheduler.sv",
+    "rtl/tmr_insert.sv",
+    "rtl/tmr_calendar.sv",
+    "rtl/tmr_walker.sv",
+    "rtl/tmr_slice_ctrl.sv",
+    "rtl/tmr_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tmr_tb",
+    "files": [
+      "rtl/tmr_time.sv",
+      "rtl/tmr_tap.sv",
+      "rtl/tmr_ingress.sv",
+      "rtl/tmr_config.sv",
+      "rtl/tmr_ack.sv",
+      "rtl/tmr_merge.sv",
+      "rtl/tmr_expiry_fifo.sv",
+      "rtl/tmr_top.sv",
+      "model/tmr_model_pkg.sv",
+      "tb/tmr_tap_driver.sv",
+      "tb/tmr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +sram_quiet_after_ns=10000",
+      "+test=partial +seed=2",
+      "+test=resets +seed=3",
+      "+test=time +seed=4",
+      "+test=capacity +seed=5",
+      "+test=cancel +seed=6",
+      "+test=range +seed=7",
+      "+test=walk +seed=8",
+      "+test=fairness +seed=9",
+      "+test=bist_pass",
+      "+test=bist_fault +sram_fault"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tmr_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tmr_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

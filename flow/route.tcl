@@ -1,0 +1,23 @@
+# Routing stage
+
+source flow/common.tcl
+source flow/$design/setup.tcl
+open_stage 8_clock_tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# Route globally, repair on the routes' parasitics, then route in detail
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+global_route -congestion_report_file $build/9_route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+source flow/$design/eco.tcl
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $build/9_route.drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+
+estimate_parasitics -global_routing
+report_stage 9_route
+save_stage 9_route

@@ -1,0 +1,103 @@
+# Scan chain stitching by location
+
+# Collect the scan flops clocked by one clock alone
+proc scan_flops {clock_name} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+    if {$clocks eq [list $clock_name]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Order flops in a serpentine over horizontal bands, so each link is short
+proc serpentine {flops band} {
+  set rows {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend rows [list [expr {int($y / ($band * 1000))}] $x $inst]
+  }
+  set ordered {}
+  set direction increasing
+  foreach row [lsort -unique -integer [lmap entry $rows { lindex $entry 0 }]] {
+    set members [lsearch -all -inline -index 0 $rows $row]
+    foreach entry [lsort -$direction -integer -index 1 $members] {
+      lappend ordered [lindex $entry 2]
+    }
+    set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
+  }
+  return $ordered
+}
+
+# Net of a port, made if the netlist left the port unconnected
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Drive an output port from a net, removing the tie cell that held it at 0
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    $bterm disconnect
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# Stitch flops into chains between scan_in[index] and scan_out[index], equal in length
+proc stitch_chains {flops indexes} {
+  set count [llength $indexes]
+  set length [expr {int(ceil([llength $flops] / double($count)))}]
+  foreach index $indexes {
+    set chain [lrange $flops 0 [expr {$length - 1}]]
+    set flops [lrange $flops $length end]
+    set net [port_net "scan_in\[$index\]"]
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    drive_port "scan_out\[$index\]" $net
+    puts "scan: chain $index, [llength $chain] flops"
+  }
+}
+
+# Take each hardened block's chains out to the next top scan_out ports, in instance order
+proc chain_through_blocks {instances per_block} {
+  set index 0
+  foreach name $instances {
+    set inst [[ord::get_db_block] findInst $name]
+    for {set chain 0} {$chain < $per_block} {incr chain} {
+      set pin [$inst findITerm "scan_out\[$chain\]"]
+      set net [$pin getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "${name}_scan_out_$chain"]
+        $pin connect $net
+      }
+      drive_port "scan_out\[$index\]" $net
+      incr index
+    }
+  }
+}

@@ -1,0 +1,32 @@
+# Top power grid
+
+# Rails and M5/M6 straps in the band and the channels; the slices block M1 to M6
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+
+# M7 straps over the whole die, down to the slices' M6 pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.736 -pitch 5.12 -offset 1.0
+
+# M8 and M9 meshes under the bumps: VDD centred at 25 um plus multiples of 50, VSS 25 um further
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -starts_with POWER
+
+# Vias; the M6-M7 and M8-M9 cut pitches keep the kit's via spacing
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join each slice's M6 supply pins to the M7 straps that cross it
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells tmr_slice -halo [list $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# Reach the memories' M4 supply bars from the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeregfile_128x64} -halo [list $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,46 @@
+# Top settings
+
+set sdc_func constraints/tmr_top/func.sdc
+
+# Macros and the hardened slice
+set slice_views build/tmr_slice/views
+set macro_lefs [list \
+  $platform/lef/fakeram_256x64.lef \
+  $platform/lef/fakeregfile_128x64.lef \
+  $slice_views/tmr_slice.lef]
+set macro_libs [list \
+  $platform/lib/NLDM/fakeram_256x64.lib \
+  $platform/lib/NLDM/fakeregfile_128x64.lib \
+  $slice_views/tmr_slice_ss.lib]
+
+# Outline
+set core_margin 1.08
+set band_height 52.0
+set channel_width 10.0
+set macro_halo 1.08
+set slice_halo 1.08
+
+# Routing
+set min_layer M2
+set max_layer M7
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# Scan: flops that stay plain
+set scan_exclude {*sync_meta* u_tap.*}
+
+# Placement
+set place_density 0.60
+set setup_margin 0
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree and routing
+set hold_margin 10
+set clock_min_layer M4
+
+# Scan chains: the top's clk flops on three chains, its time_clk flops on one of their own
+# Chains 0 to 11 run through the slices, three each.
+set scan_chains {{clk {12 13 14}} {time_clk {15}}}
+set scan_band 5.0
+set scan_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
+set scan_block_chains 3

@@ -1,0 +1,40 @@
+# Abstract and timing view of a placed block, one corner a session
+
+source flow/common.tcl
+source flow/$design/setup.tcl
+
+# Read the constraints without the port drivers
+# The timing model would otherwise count the driving cell into every arc from a port.
+set ::port_drivers 0
+open_stage 7_detail_place
+estimate_parasitics -placement
+
+# Cut the reset pin's test-mode bypass by hand
+# The timing model ignores case analysis, so without this it would charge the bypass into the reset pin's setup.
+# Outside scan test test_mode is 0 and cuts the bypass; the model is for the functional and BIST modes.
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm rst_n] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $cell]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] ne "RESETN"} {
+      set_disable_timing [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+set views $build/views
+file mkdir $views
+set suffix [string tolower $corner]
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
