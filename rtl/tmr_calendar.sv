@@ -27,7 +27,7 @@ module tmr_calendar
   input  logic                     push_epoch,
   output logic [1:0]               epoch_busy,
 
-  // Cancel read-modify-write; cancel_hit comes two cycles after the grant
+  // Cancel read-modify-write; cancel_hit comes three cycles after the grant
   input  logic                     cancel_valid,
   output logic                     cancel_grant,
   input  logic [ENTRY_BITS-1:0]    cancel_entry,
@@ -38,34 +38,33 @@ module tmr_calendar
   // Walker bank operations: refile, detach, check; the side port takes a detach or check for
   // another bank in the same cycle
   input  logic                     op_valid,
-  output logic                     op_ready,
+  output logic [7:0]               bank_room,
   input  logic [1:0]               op_kind,
   input  logic [LOCAL_BITS-1:0]    op_tenant,
   input  logic [7:0]               op_bucket,
-  input  logic [1:0]               op_engine,
+  input  logic [2:0]               op_engine,
   input  logic [ENTRY_BITS-1:0]    op_entry,
   input  logic [ROUND_BITS-1:0]    op_round,
   input  logic [COOKIE_BITS-1:0]   op_cookie,
   input  logic [FLOW_BITS-1:0]     op_flow,
   input  logic                     side_valid,
-  output logic                     side_ready,
   input  logic [1:0]               side_kind,
   input  logic [LOCAL_BITS-1:0]    side_tenant,
   input  logic [7:0]               side_bucket,
-  input  logic [1:0]               side_engine,
+  input  logic [2:0]               side_engine,
   output logic                     detach_valid,
-  output logic [1:0]               detach_engine,
+  output logic [2:0]               detach_engine,
   output logic                     detach_head_valid,
   output logic [ENTRY_BITS-1:0]    detach_head,
 
-  // Walker pool reads; read_word comes two cycles after the grant
+  // Walker pool reads; read_word comes three cycles after the grant
   input  logic                     read_valid,
   output logic                     read_grant,
   input  logic [ENTRY_BITS-1:0]    read_entry,
   output pool_entry_t              read_word,
   output logic [3:0]               read_bank_free,
-  input  logic [3:0]               hold_valid,
-  input  logic [3:0][ENTRY_BITS-1:0] hold_entry,
+  input  logic [7:0]               hold_valid,
+  input  logic [7:0][ENTRY_BITS-1:0] hold_entry,
 
   // Walker leaf reads; leaf_data comes two cycles after the read
   input  logic                     leaf_valid,
@@ -73,6 +72,9 @@ module tmr_calendar
   input  logic [1:0]               leaf_word,
   output logic [63:0]              leaf_data,
   output logic [TENANTS-1:0][3:0]  summary,
+  output logic [1:0]               set_valid,
+  output logic [1:0][LOCAL_BITS-1:0] set_tenant,
+  output logic [1:0][7:0]          set_bucket,
 
   // Walker frees
   input  logic                     free_valid,
@@ -94,7 +96,7 @@ module tmr_calendar
 
   localparam int BANKS = 8;
   localparam int POOL_BANKS = 4;
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 8;
   localparam int DEPTH = 4;
   localparam int GROUPS = ENTRIES / 32;
   localparam int PAYLOAD_BITS = ROUND_BITS + COOKIE_BITS + FLOW_BITS;
@@ -116,19 +118,14 @@ module tmr_calendar
 
   // Rotating priority pick among eight requesters
   function automatic logic [BANKS-1:0] pick(input logic [BANKS-1:0] request, input logic [2:0] start);
-    logic [BANKS-1:0] grant;
-    logic found;
-    logic [2:0] index;
-    grant = '0;
-    found = 1'b0;
-    for (int i = 0; i < BANKS; i++) begin
-      index = start + 3'(i);
-      if (request[index] && !found) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
-      end
+    logic [BANKS-1:0] upper;
+    logic [BANKS-1:0] masked;
+    upper = {BANKS{1'b1}} << start;
+    masked = request & upper;
+    if (masked != '0) begin
+      return masked & (~masked + BANKS'(1));
     end
-    return grant;
+    return request & (~request + BANKS'(1));
   endfunction
 
   // Initialisation pass
@@ -478,15 +475,22 @@ module tmr_calendar
     insert_op.epoch = push_epoch;
   end
 
-  // Walker operations need one free place; inserts need two, so both fit in one cycle
-  assign op_ready = init_done && queue_count[walker_bank] < 3'(DEPTH);
-  assign side_ready = init_done && queue_count[side_bank] < 3'(DEPTH);
+  // Report room for a walker operation a cycle ahead: the walker registers its operations and
+  // sends none to a bank that one in flight names, so two free places cover it and an insert
+  logic op_ready;
+  logic side_ready;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_room
+    assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 2);
+  end
+
+  assign op_ready = queue_count[walker_bank] < 3'(DEPTH);
+  assign side_ready = queue_count[side_bank] < 3'(DEPTH);
   assign push_ready = init_done && cand_valid && queue_count[insert_bank] <= 3'(DEPTH - 2);
   assign take = push_valid && push_ready;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign walker_enqueue[b] = (op_valid && op_ready && walker_bank == 3'(b))
-      || (side_valid && side_ready && side_bank == 3'(b));
+    assign walker_enqueue[b] = (op_valid && walker_bank == 3'(b)) || (side_valid && side_bank == 3'(b));
     assign bank_walker_op[b] = op_valid && walker_bank == 3'(b) ? walker_op : side_op;
     assign insert_enqueue[b] = take && insert_bank == 3'(b);
     assign head_op[b] = queue[b][0];
@@ -583,6 +587,8 @@ module tmr_calendar
 
   // The walker sends its two operations of a cycle to different banks
   assert property (@(posedge clk) disable iff (!rst_n) !(op_valid && side_valid && walker_bank == side_bank));
+  assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) side_valid |-> side_ready);
 
   // Rotate merge priority every cycle
   always_ff @(posedge clk) begin
@@ -599,6 +605,12 @@ module tmr_calendar
   logic [1:0]                  read_stage_bank;
   logic [LOCAL_BITS-1:0]       read_stage_tenant;
   logic [COOKIE_BITS-1:0]      read_stage_cookie;
+  logic                        fetch_stage_valid;
+  logic                        fetch_stage_live;
+  logic [ENTRY_BITS-1:0]       fetch_stage_entry;
+  logic [1:0]                  fetch_stage_bank;
+  logic [LOCAL_BITS-1:0]       fetch_stage_tenant;
+  logic [COOKIE_BITS-1:0]      fetch_stage_cookie;
   logic                        compare_valid;
   logic [ENTRY_BITS-1:0]       compare_entry;
   pool_entry_t                 compare_word;
@@ -667,7 +679,7 @@ module tmr_calendar
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (fire[b] && wants_detach[b]) begin
-        detach_engine <= head_op[b].entry[1:0];
+        detach_engine <= head_op[b].entry[2:0];
         detach_head_valid <= old_head[b][15];
         detach_head <= old_head[b][ENTRY_BITS-1:0];
       end
@@ -716,6 +728,13 @@ module tmr_calendar
         end
       end
     end
+  end
+
+  // Tell the walker of every leaf bit set, as the macro is written
+  for (genvar m = 0; m < 2; m++) begin : g_set
+    assign set_valid[m] = leaf_set[m];
+    assign set_tenant[m] = leaf_write_addr[m][7:2];
+    assign set_bucket[m] = {leaf_write_addr[m][1:0], leaf_write_bit[m]};
   end
 
   always_comb begin
@@ -812,10 +831,15 @@ module tmr_calendar
     end
   end
 
-  // Hold a cancel while its entry has a pool write pending, is held by the walker, or
-  // meets an earlier cancel still in flight
+  // Hold a cancel while its entry has a pool write pending, is being allocated, is held by the
+  // walker or its refile is on the way, or meets an earlier cancel still in flight. The entry's
+  // live bit is taken in the cycle of the read, because an entry allocated after it still holds
+  // the old word in the pool.
   always_comb begin
     cancel_clash = (read_stage_valid && read_stage_entry == cancel_entry)
+      || (take && cand_entry == cancel_entry)
+      || (op_valid && op_kind == KIND_REFILE && op_entry == cancel_entry)
+      || (fetch_stage_valid && fetch_stage_entry == cancel_entry)
       || (compare_valid && compare_entry == cancel_entry)
       || (write_valid && write_entry == cancel_entry)
       || (write_valid && write_entry[1:0] == cancel_entry[1:0]);
@@ -840,11 +864,13 @@ module tmr_calendar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stage_valid <= 1'b0;
+      fetch_stage_valid <= 1'b0;
       compare_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       read_stage_valid <= cancel_grant;
-      compare_valid <= read_stage_valid;
+      fetch_stage_valid <= read_stage_valid;
+      compare_valid <= fetch_stage_valid;
       write_valid <= cancel_hit;
     end
   end
@@ -854,11 +880,18 @@ module tmr_calendar
     read_stage_bank <= cancel_entry[1:0];
     read_stage_tenant <= cancel_tenant;
     read_stage_cookie <= cancel_cookie;
-    compare_entry <= read_stage_entry;
-    compare_word <= pool_entry_t'(pool_rdata[read_stage_bank]);
-    compare_tenant <= read_stage_tenant;
-    compare_cookie <= read_stage_cookie;
-    compare_live <= live[read_stage_entry];
+    fetch_stage_entry <= read_stage_entry;
+    fetch_stage_bank <= read_stage_bank;
+    fetch_stage_tenant <= read_stage_tenant;
+    fetch_stage_cookie <= read_stage_cookie;
+    compare_entry <= fetch_stage_entry;
+    if (fetch_stage_valid) begin
+      compare_word <= pool_entry_t'(pool_rdata[fetch_stage_bank]);
+    end
+    compare_tenant <= fetch_stage_tenant;
+    compare_cookie <= fetch_stage_cookie;
+    fetch_stage_live <= live[read_stage_entry];
+    compare_live <= fetch_stage_live;
     write_entry <= compare_entry;
     write_word <= compare_word;
     write_word.cancelled <= 1'b1;
@@ -868,6 +901,8 @@ module tmr_calendar
     && compare_word.tenant == compare_tenant && compare_word.cookie == compare_cookie;
 
   // Walker pool reads take a bank that nothing else wants
+  logic                        walk_request;
+  logic [1:0]                  request_bank;
   logic                        walk_pending;
   logic [1:0]                  walk_bank;
   logic                        walk_clash;
@@ -878,6 +913,7 @@ module tmr_calendar
   end
 
   assign walk_clash = (read_stage_valid && read_stage_entry == read_entry)
+    || (fetch_stage_valid && fetch_stage_entry == read_entry)
     || (compare_valid && compare_entry == read_entry)
     || (write_valid && write_entry == read_entry);
   // Read even when a cancel of the entry is in flight, and report that read as not granted
@@ -888,16 +924,17 @@ module tmr_calendar
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_request <= 1'b0;
       walk_pending <= 1'b0;
     end else begin
-      walk_pending <= read_access;
+      walk_request <= read_access;
+      walk_pending <= walk_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_access) begin
-      walk_bank <= read_entry[1:0];
-    end
+    request_bank <= read_entry[1:0];
+    walk_bank <= request_bank;
     if (walk_pending) begin
       read_word <= pool_entry_t'(pool_rdata[walk_bank]);
     end
@@ -913,17 +950,22 @@ module tmr_calendar
     assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = head_op[b].payload;
   end
 
-  // Drive the pool banks; address and data selects use requests, so the grants only gate the
-  // enables
+  // Choose each pool bank's access a cycle ahead and drive the macro from registers, because
+  // the wires to the macro pins and its setup leave no room for the arbitration; address and
+  // data selects use requests, so the grants only gate the enables
   logic [POOL_BANKS-1:0] merge_on;
   logic [POOL_BANKS-1:0] merge_fire;
+  logic [POOL_BANKS-1:0]        pool_ce_next;
+  logic [POOL_BANKS-1:0]        pool_we_next;
+  logic [POOL_BANKS-1:0][7:0]   pool_addr_next;
+  logic [POOL_BANKS-1:0][63:0]  pool_wdata_next;
 
   always_comb begin
     for (int p = 0; p < POOL_BANKS; p++) begin
       merge_on[p] = pool_request[p] != '0;
       merge_fire[p] = 1'b0;
-      pool_addr[p] = read_entry[9:2];
-      pool_wdata[p] = write_word;
+      pool_addr_next[p] = read_entry[9:2];
+      pool_wdata_next[p] = write_word;
       for (int b = 0; b < BANKS; b++) begin
         if (pool_grant[p][b]) begin
           merge_fire[p] = fire[b];
@@ -932,25 +974,40 @@ module tmr_calendar
       if (!pool_reserved[p]) begin
         for (int b = 0; b < BANKS; b++) begin
           if (pool_grant[p][b]) begin
-            pool_wdata[p] = push_word[b];
+            pool_wdata_next[p] = push_word[b];
           end
         end
       end
       if (pool_reserved[p]) begin
-        pool_addr[p] = write_entry[9:2];
+        pool_addr_next[p] = write_entry[9:2];
       end else if (merge_on[p]) begin
         for (int b = 0; b < BANKS; b++) begin
           if (pool_grant[p][b]) begin
-            pool_addr[p] = head_op[b].entry[9:2];
+            pool_addr_next[p] = head_op[b].entry[9:2];
           end
         end
       end else if (cancel_valid && cancel_entry[1:0] == 2'(p)) begin
-        pool_addr[p] = cancel_entry[9:2];
+        pool_addr_next[p] = cancel_entry[9:2];
       end
-      pool_we[p] = pool_reserved[p] || merge_fire[p];
-      pool_ce[p] = pool_we[p] || (cancel_grant && cancel_entry[1:0] == 2'(p))
+      pool_we_next[p] = pool_reserved[p] || merge_fire[p];
+      pool_ce_next[p] = pool_we_next[p] || (cancel_grant && cancel_entry[1:0] == 2'(p))
         || (read_access && read_entry[1:0] == 2'(p));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_ce <= '0;
+      pool_we <= '0;
+    end else begin
+      pool_ce <= pool_ce_next;
+      pool_we <= pool_we_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pool_addr <= pool_addr_next;
+    pool_wdata <= pool_wdata_next;
   end
 
   // Busy while any operation or cancel is in flight
@@ -958,8 +1015,8 @@ module tmr_calendar
     if (!rst_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= !init_done || queue_valid != '0 || read_stage_valid || compare_valid || write_valid
-        || walk_pending || leaf_pending;
+      busy <= !init_done || queue_valid != '0 || read_stage_valid || fetch_stage_valid || compare_valid
+        || write_valid || walk_request || walk_pending || leaf_pending || pool_ce != '0;
     end
   end
 

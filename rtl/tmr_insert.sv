@@ -191,6 +191,12 @@ module tmr_insert
   logic [TAG_BITS-1:0]     answer_tag;
   logic [3:0]              answer_status;
   logic [ENTRY_BITS-1:0]   answer_entry;
+  logic                    middle_valid;
+  logic                    middle_cancel;
+  logic                    middle_lane;
+  logic [TAG_BITS-1:0]     middle_tag;
+  logic [3:0]              middle_status;
+  logic [ENTRY_BITS-1:0]   middle_entry;
   logic                    final_valid;
   logic                    final_cancel;
   logic                    final_lane;
@@ -249,10 +255,20 @@ module tmr_insert
     end
   end
 
+  // Reset the fields that pick the calendar's bank, so no unknown index reaches its ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_tenant <= '0;
+      commit_due <= '0;
+    end else if (advance) begin
+      commit_tenant <= head.tenant;
+      commit_due <= sample_now + head.delay;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       commit_kind <= head.kind;
-      commit_tenant <= head.tenant;
       commit_flow <= head.flow;
       commit_cookie <= head.cookie;
       commit_entry <= head.entry;
@@ -267,7 +283,6 @@ module tmr_insert
       commit_over[2] <= {1'b0, head_armed} + (QUOTA_BITS+1)'(2) >= {1'b0, head_quota};
       commit_zero <= head_armed == '0;
       commit_bump <= 2'(push_valid && push_ready && push_tenant == head.tenant) + 2'(took && took_tenant == head.tenant);
-      commit_due <= sample_now + head.delay;
       commit_tick <= sample_tick;
       commit_epoch <= epoch;
     end
@@ -355,15 +370,17 @@ module tmr_insert
     arm_tick <= commit_tick;
   end
 
-  // Answer inserts and cancels two cycles after the commit, when the cancel's compare is known
+  // Answer inserts and cancels three cycles after the commit, when the cancel's compare is known
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
+      middle_valid <= 1'b0;
       final_valid <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
       answer_valid <= commit_valid && commit_done && commit_kind != KIND_CONFIG;
-      final_valid <= answer_valid;
+      middle_valid <= answer_valid;
+      final_valid <= middle_valid;
       rsp_valid <= final_valid;
     end
   end
@@ -374,11 +391,16 @@ module tmr_insert
     answer_tag <= commit_tag;
     answer_status <= commit_status;
     answer_entry <= commit_kind == KIND_CANCEL ? commit_entry : (commit_status == ACK_INSERTED ? alloc_entry : '0);
-    final_cancel <= answer_cancel;
-    final_lane <= answer_lane;
-    final_tag <= answer_tag;
-    final_status <= answer_status;
-    final_entry <= answer_entry;
+    middle_cancel <= answer_cancel;
+    middle_lane <= answer_lane;
+    middle_tag <= answer_tag;
+    middle_status <= answer_status;
+    middle_entry <= answer_entry;
+    final_cancel <= middle_cancel;
+    final_lane <= middle_lane;
+    final_tag <= middle_tag;
+    final_status <= middle_status;
+    final_entry <= middle_entry;
     rsp_lane <= final_lane;
     rsp_tag <= final_tag;
     rsp_entry <= final_entry;
@@ -394,7 +416,7 @@ module tmr_insert
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= queue_count != '0 || commit_valid || answer_valid || final_valid
+      busy <= queue_count != '0 || commit_valid || answer_valid || middle_valid || final_valid
         || sample_tick != tick_count || sample_owed != tick_owed || walk_tick != sample_tick;
     end
   end

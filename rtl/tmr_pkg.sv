@@ -4,7 +4,7 @@ package tmr_pkg;
 
   // Engine size; tenants per slice may be set from 24 to 64
   localparam int SLICES = 4;
-  localparam int SLICE_TENANTS = 64;
+  localparam int SLICE_TENANTS = 24;
   localparam int TENANT_BITS = 8;
   localparam int LOCAL_BITS = 6;
   localparam int ENTRIES = 1024;

@@ -5,88 +5,91 @@ module tmr_sched_node
 #(
   parameter int DATA_BITS = VT_BITS
 ) (
-  input  logic [3:0][1:0]                in_valid,
-  input  logic [3:0][1:0][DATA_BITS-1:0] in_data,
+  input  logic [1:0]                     in_swap,
+  input  logic [1:0][1:0]                in_valid,
+  input  logic [1:0][1:0]                in_phantom,
+  input  logic [1:0][1:0]                in_kill,
+  input  logic [1:0]                     in_more,
+  input  logic [1:0][1:0][DATA_BITS-1:0] in_data,
+  input  logic [1:0][1:0]                in_first,
   output logic [1:0]                     out_valid,
-  output logic [1:0][1:0]                out_node,
+  output logic [1:0]                     out_phantom,
+  output logic                           out_more,
   output logic [1:0][DATA_BITS-1:0]      out_data
 );
 
-  // Modular order on the low VT_BITS of the data
-  function automatic logic vt_before(input logic [VT_BITS-1:0] a, input logic [VT_BITS-1:0] b);
-    logic [VT_BITS-1:0] diff;
-    diff = a - b;
-    return diff[VT_BITS-1];
-  endfunction
+  // Each side is a pair, in_swap[s] set when its raw slot 1 is ahead of raw slot 0. Valid,
+  // phantom, kill, data and the compares in_first[i][j] (side 0 raw slot i is ahead of
+  // side 1 raw slot j, side 0 winning ties) all come in raw order, so that the pair order
+  // only steers single bits and each output takes its data through one select.
+  // in_more says that the side's subtree held further entries, all behind its slot 1. A
+  // phantom entry stands for such hidden entries: its time is a lower bound, and it is
+  // never granted.
+  logic [1:0][1:0] valid, phantom, kill;
+  logic [1:0]      live0, live1;
+  logic [1:0]      has0, has1;
+  logic [1:0]      ghost0, ghost1;
+  logic [1:0][1:0] raw;
+  logic [1:0][1:0] first;
+  logic            lead_a, lead_b;
+  logic            run_a1, run_fb, run_fa, run_b1;
+  logic [1:0][3:0] pick;
+  logic [1:0][1:0][1:0] select;
 
-  // The least of an input pair is its slot 0, and slot 1 is valid only with slot 0.
-  // Ties go to the lower input, which keeps the order total.
-  logic [3:0][3:0] first_beats;
-  logic [3:0][3:0] first_beats_second;
-  logic [3:0]      least;
-  logic [3:0]      next_first;
-  logic [3:0]      next_second;
-  logic [3:0]      least_blocked;
-  logic [3:0]      first_blocked;
-  logic [3:0]      second_blocked;
-
-  // Compare every pair of inputs
+  // Drop killed entries; a killed entry with hidden entries behind it leaves a phantom
+  // at slot 1's time, which bounds them
   always_comb begin
-    first_beats = '0;
-    first_beats_second = '0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (i < j) begin
-          first_beats[i][j] = !vt_before(in_data[j][0][VT_BITS-1:0], in_data[i][0][VT_BITS-1:0]);
-          first_beats_second[i][j] = !vt_before(in_data[j][1][VT_BITS-1:0], in_data[i][0][VT_BITS-1:0]);
-        end else if (i > j) begin
-          first_beats[i][j] = vt_before(in_data[i][0][VT_BITS-1:0], in_data[j][0][VT_BITS-1:0]);
-          first_beats_second[i][j] = vt_before(in_data[i][0][VT_BITS-1:0], in_data[j][1][VT_BITS-1:0]);
-        end
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 2; j++) begin
+        valid[s][j] = in_swap[s] ? in_valid[s][1-j] : in_valid[s][j];
+        phantom[s][j] = in_swap[s] ? in_phantom[s][1-j] : in_phantom[s][j];
+        kill[s][j] = in_swap[s] ? in_kill[s][1-j] : in_kill[s][j];
+      end
+      live0[s] = valid[s][0] & (phantom[s][0] | !kill[s][0]);
+      live1[s] = valid[s][1] & (phantom[s][1] | !kill[s][1]);
+      has0[s] = live0[s] | live1[s] | in_more[s];
+      has1[s] = (live0[s] & (live1[s] | in_more[s])) | (!live0[s] & live1[s] & in_more[s]);
+      ghost0[s] = live0[s] ? phantom[s][0] : (!live1[s] | phantom[s][1]);
+      ghost1[s] = !(live0[s] & live1[s]) | phantom[s][1];
+      raw[s][0] = live0[s] ^ in_swap[s] ? 1'b0 : 1'b1;
+      raw[s][1] = !in_swap[s];
+    end
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        first[i][j] = in_first[raw[0][i]][raw[1][j]];
       end
     end
   end
 
-  // Find the least, then the runner-up among the other firsts and the winner's second
+  // Find the leader, then the runner-up: the leader's own second against the other
+  // side's first
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      least_blocked[i] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        if (k != i) begin
-          least_blocked[i] = least_blocked[i] | (in_valid[k][0] & !first_beats[i][k]);
-        end
-      end
-      least[i] = in_valid[i][0] & !least_blocked[i];
-    end
-
-    for (int j = 0; j < 4; j++) begin
-      first_blocked[j] = 1'b0;
-      second_blocked[j] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        if (k != j) begin
-          first_blocked[j] = first_blocked[j] | (in_valid[k][0] & !least[k] & !first_beats[j][k]);
-          first_blocked[j] = first_blocked[j] | (least[k] & in_valid[k][1] & !first_beats_second[j][k]);
-          second_blocked[j] = second_blocked[j] | (in_valid[k][0] & first_beats_second[k][j]);
-        end
-      end
-      next_first[j] = in_valid[j][0] & !least[j] & !first_blocked[j];
-      next_second[j] = least[j] & in_valid[j][1] & !second_blocked[j];
-    end
+    lead_a = has0[0] & (!has0[1] | first[0][0]);
+    lead_b = has0[1] & !lead_a;
+    run_a1 = lead_a & has1[0] & (!has0[1] | first[1][0]);
+    run_fb = lead_a & !run_a1 & has0[1];
+    run_fa = lead_b & has0[0] & (!has1[1] | first[0][1]);
+    run_b1 = lead_b & !run_fa & has1[1];
   end
 
-  // Select the two winners
+  // Select the two winners straight from the raw inputs
   always_comb begin
-    out_node = '0;
-    out_data = '0;
-    for (int i = 0; i < 4; i++) begin
-      out_node[0] = out_node[0] | ({2{least[i]}} & 2'(i));
-      out_data[0] = out_data[0] | ({DATA_BITS{least[i]}} & in_data[i][0]);
-      out_node[1] = out_node[1] | ({2{next_first[i] | next_second[i]}} & 2'(i));
-      out_data[1] = out_data[1] | ({DATA_BITS{next_first[i]}} & in_data[i][0]);
-      out_data[1] = out_data[1] | ({DATA_BITS{next_second[i]}} & in_data[i][1]);
+    pick[0] = {1'b0, lead_b, 1'b0, lead_a};
+    pick[1] = {run_b1, run_fb, run_a1, run_fa};
+    out_valid[0] = has0[0] | has0[1];
+    out_valid[1] = run_a1 | run_fb | run_fa | run_b1;
+    out_more = in_more[0] | in_more[1] | (has1[0] & has0[1]) | (has1[1] & has0[0]);
+    for (int k = 0; k < 2; k++) begin
+      out_phantom[k] = (pick[k][0] & ghost0[0]) | (pick[k][1] & ghost1[0])
+                     | (pick[k][2] & ghost0[1]) | (pick[k][3] & ghost1[1]);
+      out_data[k] = '0;
+      for (int s = 0; s < 2; s++) begin
+        for (int r = 0; r < 2; r++) begin
+          select[k][s][r] = (pick[k][2*s] & (raw[s][0] == 1'(r))) | (pick[k][2*s+1] & (raw[s][1] == 1'(r)));
+          out_data[k] = out_data[k] | ({DATA_BITS{select[k][s][r]}} & in_data[s][r]);
+        end
+      end
     end
-    out_valid[0] = |least;
-    out_valid[1] = (|least) & ((|next_first) | (|next_second));
   end
 
 endmodule

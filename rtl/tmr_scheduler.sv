@@ -15,15 +15,24 @@ module tmr_scheduler
   input  logic [VT_BITS-1:0]     vt_system,
   input  logic                   extra_valid,
   input  logic [LOCAL_BITS-1:0]  extra_tenant,
+  input  logic                   extra_refund,
   output logic                   grant_valid,
   input  logic                   grant_ready,
   output logic [LOCAL_BITS-1:0]  grant_tenant,
   output logic [VT_BITS-1:0]     grant_vt
 );
 
-  localparam int SLOTS = 64;
-  localparam int STEP_BITS = STRIDE_BITS + 3;
+  localparam int LEVELS = $clog2(TENANTS);
+  localparam int SLOTS = 1 << LEVELS;
+  localparam int NODES = SLOTS / 2;
+  localparam int RECENT = LEVELS + 1;
+  localparam int CANDIDATES = 2 + RECENT;
+  localparam int ORDER_BITS = (RECENT - 1) * (RECENT - 2) / 2;
+  localparam int NODE_BITS = LEVELS + VT_BITS;
   localparam logic [STRIDE_BITS-1:0] RESET_STRIDE = '1;
+  localparam logic [VT_BITS-1:0] MAX_LEAD = VT_BITS'(1) << 24;
+  localparam logic [VT_BITS-1:0] FLOOR_GAP = VT_BITS'(1) << 30;
+  localparam int SLACK_BITS = 16;
 
   function automatic logic vt_before(input logic [VT_BITS-1:0] a, input logic [VT_BITS-1:0] b);
     logic [VT_BITS-1:0] diff;
@@ -31,34 +40,58 @@ module tmr_scheduler
     return diff[VT_BITS-1];
   endfunction
 
+  // Ahead in the pick order: a wins a tie
+  function automatic logic vt_ahead(input logic [VT_BITS-1:0] a, input logic [VT_BITS-1:0] b);
+    return !vt_before(b, a);
+  endfunction
+
+  function automatic int order_index(input int a, input int b);
+    return (b - 1) * (b - 2) / 2 + (a - 1);
+  endfunction
+
   // Per-tenant state
   logic [TENANTS-1:0]                  eligible_q;
   logic [TENANTS-1:0]                  rise_pending;
   logic [TENANTS-1:0][VT_BITS-1:0]     vt_q;
   logic [TENANTS-1:0][STRIDE_BITS-1:0] stride_q;
-  logic [TENANTS-1:0]                  ready;
+  logic [SLOTS-1:0]                    ready;
+  logic [SLOTS-1:0][VT_BITS-1:0]       leaf_vt;
 
-  // Picks in flight, newest first: the pick of the last cycle is being charged
-  logic                   charge_valid_q;
-  logic [LOCAL_BITS-1:0]  charge_tenant_q;
-  logic [VT_BITS-1:0]     charge_vt_q;
-  logic [2:0]             recent_valid_q;
-  logic [2:0][LOCAL_BITS-1:0] recent_tenant_q;
-  logic [2:0][VT_BITS-1:0] recent_vt_q;
-  logic [STEP_BITS-1:0]   charge_step_q;
-  logic [STEP_BITS-1:0]   charge_step_join_q;
+  always_comb begin
+    ready = '0;
+    leaf_vt = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      ready[t] = eligible_q[t] & !rise_pending[t];
+      leaf_vt[t] = vt_q[t];
+    end
+  end
 
-  // Finalists of the grant stage
-  logic [1:0]                 final_valid_q;
-  logic [1:0][LOCAL_BITS-1:0] final_tenant;
+  function automatic logic [STRIDE_BITS-1:0] stride_of(input logic [LOCAL_BITS-1:0] tenant);
+    logic [STRIDE_BITS-1:0] stride;
+    stride = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      if (tenant == LOCAL_BITS'(t)) begin
+        stride = stride_q[t];
+      end
+    end
+    return stride;
+  endfunction
 
-  // Each port that writes vt_q reads the time at least a cycle before it writes.
-  // A write to the same tenant in between is forwarded, counted into the charge, or
-  // makes the operation drop, so no charge is lost when the ports meet.
+  // Recent picks, newest first, with their charged times. Slot s holds the pick of s + 1
+  // cycles ago; the slot 0 tenant is being charged. The tree's passes still carry the old
+  // times of these tenants, so the grant stage takes them from here until a pass that read
+  // the charged time reaches the top.
+  logic [RECENT-1:0]                  recent_valid_q;
+  logic [RECENT-1:0][LOCAL_BITS-1:0]  recent_tenant_q;
+  logic [RECENT-1:0][VT_BITS-1:0]     recent_vt_q;
+  logic [RECENT-1:1][VT_BITS-1:0]     recent_next_q;
+  logic [RECENT-1:0][STRIDE_BITS-1:0] recent_stride_q;
+  logic [ORDER_BITS-1:0]              recent_order_q;
 
-  // Register the extra charge pulses
+  // Register the extra charge port
   logic                  extra_valid_q;
   logic [LOCAL_BITS-1:0] extra_tenant_q;
+  logic                  extra_refund_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,147 +103,234 @@ module tmr_scheduler
 
   always_ff @(posedge clk) begin
     extra_tenant_q <= extra_tenant;
+    extra_refund_q <= extra_refund;
   end
 
-  // Write ports of the pick's charge and the extra charge
-  logic                   extra_write_valid_q;
-  logic [LOCAL_BITS-1:0]  extra_write_tenant_q;
-  logic [VT_BITS-1:0]     extra_base_q;
-  logic [STRIDE_BITS-1:0] extra_stride_q;
-  logic                   extra_joins;
-  logic                   extra_alone;
-  logic [VT_BITS-1:0]     extra_sum;
-  logic [TENANTS-1:0]     extra_hit;
-  logic [VT_BITS-1:0]     charge_sum;
-  logic [TENANTS-1:0]     charge_hit;
+  // Flag the writes of this cycle. The pick's charge and the extra charge are decoded a
+  // cycle ahead into one-hot registers, so that each tenant's adder starts from a flop.
+  // The charge lands two cycles after the pick, in the cycle when the tenant can first
+  // be picked again from recent slot 1, which holds the charged time already.
+  logic                  charge_valid;
+  logic [LOCAL_BITS-1:0] charge_tenant;
+  logic                  charge_valid_q;
+  logic [TENANTS-1:0]    charge_hit_q;
+  logic                  extra_write_q;
+  logic [LOCAL_BITS-1:0] extra_write_tenant_q;
+  logic [TENANTS-1:0]    add_q;
+  logic [TENANTS-1:0]    twice_q;
+  logic [TENANTS-1:0]    down_q;
+  logic [TENANTS-1:0]    upkeep_hit;
+  logic [SLOTS-1:0]      rewrite_hit;
+  logic                  upkeep_wrote;
+  logic [LOCAL_BITS-1:0] upkeep_tenant;
+  logic [VT_BITS-1:0]    upkeep_value;
 
-  // Add the stride of the pick and of an extra charge that meets it
-  always_comb begin
-    extra_joins = extra_write_valid_q & charge_valid_q & (extra_write_tenant_q == charge_tenant_q);
-    extra_alone = extra_write_valid_q & !extra_joins;
-    extra_sum = extra_base_q + VT_BITS'(extra_stride_q);
-    charge_hit = '0;
-    extra_hit = '0;
-    for (int t = 0; t < TENANTS; t++) begin
-      if (charge_tenant_q == LOCAL_BITS'(t)) begin
-        charge_hit[t] = charge_valid_q;
-      end
-      if (extra_write_tenant_q == LOCAL_BITS'(t)) begin
-        extra_hit[t] = extra_alone;
-      end
-    end
-    charge_sum = charge_vt_q + VT_BITS'(extra_joins ? charge_step_join_q : charge_step_q);
-  end
-
-  // Read the time and stride for the extra charge
-  logic [VT_BITS-1:0]     extra_read;
-  logic [STRIDE_BITS-1:0] extra_read_stride;
-
-  always_comb begin
-    extra_read = '0;
-    extra_read_stride = '0;
-    for (int t = 0; t < TENANTS; t++) begin
-      if (extra_tenant_q == LOCAL_BITS'(t)) begin
-        extra_read = vt_q[t];
-        extra_read_stride = stride_q[t];
-      end
-    end
-    if (charge_valid_q && charge_tenant_q == extra_tenant_q) begin
-      extra_read = charge_sum;
-    end else if (extra_alone && extra_write_tenant_q == extra_tenant_q) begin
-      extra_read = extra_sum;
-    end
-  end
+  assign charge_valid = charge_valid_q;
+  assign charge_tenant = recent_tenant_q[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      extra_write_valid_q <= 1'b0;
+      charge_valid_q <= 1'b0;
+      charge_hit_q <= '0;
+      extra_write_q <= 1'b0;
+      add_q <= '0;
+      twice_q <= '0;
+      down_q <= '0;
     end else begin
-      extra_write_valid_q <= extra_valid_q;
+      charge_valid_q <= recent_valid_q[0];
+      extra_write_q <= extra_valid_q;
+      for (int t = 0; t < TENANTS; t++) begin
+        logic charge;
+        logic extra;
+        logic refund;
+        charge = recent_valid_q[0] & (recent_tenant_q[0] == LOCAL_BITS'(t));
+        extra = extra_valid_q & !extra_refund_q & (extra_tenant_q == LOCAL_BITS'(t));
+        refund = extra_valid_q & extra_refund_q & (extra_tenant_q == LOCAL_BITS'(t));
+        charge_hit_q[t] <= charge;
+        add_q[t] <= (charge ^ refund) | extra;
+        twice_q[t] <= charge & extra;
+        down_q[t] <= refund & !charge;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     extra_write_tenant_q <= extra_tenant_q;
-    extra_base_q <= extra_read;
-    extra_stride_q <= extra_read_stride;
   end
 
-  // Record the writes of the last three cycles, which a pass in flight has not seen
-  logic [2:0]                 extra_seen_valid_q;
-  logic [2:0][LOCAL_BITS-1:0] extra_seen_tenant_q;
-  logic [2:0]                 upkeep_seen_valid_q;
-  logic [2:0][LOCAL_BITS-1:0] upkeep_seen_tenant_q;
-  logic                       upkeep_wrote;
-  logic [LOCAL_BITS-1:0]      upkeep_tenant;
-  logic [VT_BITS-1:0]         upkeep_value;
+  always_comb begin
+    upkeep_hit = '0;
+    rewrite_hit = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      upkeep_hit[t] = upkeep_wrote & (upkeep_tenant == LOCAL_BITS'(t));
+      rewrite_hit[t] = charge_hit_q[t] | upkeep_hit[t];
+    end
+  end
+
+  function automatic logic changed_now(input logic [LOCAL_BITS-1:0] tenant);
+    return (charge_valid & (tenant == charge_tenant))
+         | (extra_write_q & (tenant == extra_write_tenant_q))
+         | (upkeep_wrote & (tenant == upkeep_tenant));
+  endfunction
+
+  // Record the rewrites of the last cycles per tenant: stale_q[j] covers the last j cycles.
+  // A tree entry read more recently than its tenant's last rewrite is dropped.
+  // Extra charges and refunds are not counted: they land in place and only shift the
+  // order for the few cycles that a pass takes.
+  logic [LEVELS-2:1][SLOTS-1:0] stale_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      extra_seen_valid_q <= '0;
-      upkeep_seen_valid_q <= '0;
+      stale_q <= '0;
     end else begin
-      extra_seen_valid_q <= {extra_seen_valid_q[1:0], extra_alone};
-      upkeep_seen_valid_q <= {upkeep_seen_valid_q[1:0], upkeep_wrote};
+      stale_q[1] <= rewrite_hit;
+      for (int j = 2; j < LEVELS - 1; j++) begin
+        stale_q[j] <= stale_q[j-1] | rewrite_hit;
+      end
+    end
+  end
+
+  // Update the virtual times in place: the pick's charge, an extra charge or refund, or
+  // a resume or floor write. The upkeep port never writes a tenant that is charged in the
+  // same cycle. Each adder adds the stride to the low bits and takes the high bits from
+  // their increment or decrement, which keeps the carry chain short.
+  logic [TENANTS-1:0]              vt_add;
+  logic [TENANTS-1:0][VT_BITS-1:0] vt_sum;
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      logic [STRIDE_BITS:0]           step;
+      logic [STRIDE_BITS+1:0]         low;
+      logic [VT_BITS-STRIDE_BITS-2:0] high;
+      step = twice_q[t] ? {stride_q[t], 1'b0} : {1'b0, stride_q[t]};
+      low = {1'b0, vt_q[t][STRIDE_BITS:0]} + {1'b0, step ^ {(STRIDE_BITS + 1){down_q[t]}}}
+          + (STRIDE_BITS + 2)'(down_q[t]);
+      high = vt_q[t][VT_BITS-1:STRIDE_BITS+1];
+      if (low[STRIDE_BITS+1] && !down_q[t]) begin
+        high = high + 1'b1;
+      end else if (!low[STRIDE_BITS+1] && down_q[t]) begin
+        high = high - 1'b1;
+      end
+      vt_add[t] = add_q[t];
+      vt_sum[t] = {high, low[STRIDE_BITS:0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    extra_seen_tenant_q <= {extra_seen_tenant_q[1:0], extra_write_tenant_q};
-    upkeep_seen_tenant_q <= {upkeep_seen_tenant_q[1:0], upkeep_tenant};
+    if (!rst_n) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        vt_q[t] <= '0;
+        stride_q[t] <= RESET_STRIDE;
+      end
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (vt_add[t]) begin
+          vt_q[t] <= vt_sum[t];
+        end else if (upkeep_hit[t]) begin
+          vt_q[t] <= upkeep_value;
+        end
+        if (cfg_valid && cfg_sel == CFG_STRIDE && cfg_tenant == LOCAL_BITS'(t)) begin
+          stride_q[t] <= cfg_data;
+        end
+      end
+    end
   end
 
-  // Resume and floor port, one tenant a cycle.
-  // A pending resume is served first, but every fourth cycle the floor sweep goes
-  // ahead, so the sweep is never starved. The port reads the time in one cycle,
-  // applies the rules in the next and writes in the third. An operation whose tenant
-  // another port writes in the meantime, or reads or writes in the third cycle, is
-  // dropped, and a dropped resume is tried again.
-  localparam logic [VT_BITS-1:0] MAX_LEAD = VT_BITS'(1) << 24;
-  localparam logic [VT_BITS-1:0] FLOOR_GAP = VT_BITS'(1) << 30;
-
-  logic [VT_BITS-1:0]    vt_slice;
+  // Resume and floor port, one operation a cycle through read, rule, decide and apply.
+  // A resume is served first, but every third cycle the floor sweep goes ahead, so the
+  // sweep is never starved. An operation whose tenant is written by anything else
+  // between its read and its write is dropped, and a dropped resume is tried again.
   logic [VT_BITS-1:0]    vt_floor;
   logic [1:0]            turn_q;
   logic [LOCAL_BITS-1:0] sweep_tenant_q;
+  logic                  resume_found_q;
+  logic [LOCAL_BITS-1:0] resume_tenant_q;
+  logic                  resume_go;
   logic                  read_valid_q;
   logic                  read_resume_q;
   logic [LOCAL_BITS-1:0] read_tenant_q;
   logic [VT_BITS-1:0]    read_vt;
   logic                  rule_valid_q;
   logic                  rule_resume_q;
+  logic                  rule_clash_q;
   logic [LOCAL_BITS-1:0] rule_tenant_q;
   logic [VT_BITS-1:0]    rule_vt_q;
-  logic                  rule_clash_q;
+  logic [VT_BITS-1:0]    rule_slice_q;
+  logic [VT_BITS-1:0]    rule_floor_q;
   logic [VT_BITS-1:0]    rule_lead;
-  logic                  rule_lift;
-  logic                  rule_raise;
+  logic                  decide_valid_q;
+  logic                  decide_resume_q;
+  logic                  decide_clash_q;
+  logic [LOCAL_BITS-1:0] decide_tenant_q;
+  logic                  decide_lift_q;
+  logic                  decide_vt_low_q;
+  logic                  decide_slice_low_q;
+  logic [VT_BITS-1:0]    decide_slice_q;
+  logic [VT_BITS-1:0]    decide_floor_q;
+  logic                  decide_raise;
   logic                  apply_valid_q;
   logic                  apply_resume_q;
+  logic                  apply_clash_q;
   logic                  apply_write_q;
   logic [LOCAL_BITS-1:0] apply_tenant_q;
-  logic                  apply_raise_q;
-  logic                  apply_clash_q;
+  logic [VT_BITS-1:0]    apply_value_q;
   logic                  apply_go;
-  logic [TENANTS-1:0]    upkeep_hit;
-  logic [TENANTS-1:0]    resume_done;
   logic [TENANTS-1:0]    resume_busy;
   logic [TENANTS-1:0]    resume_open;
-  logic                  resume_next_valid;
-  logic [LOCAL_BITS-1:0] resume_next;
-  logic                  sweep_next;
+  logic [TENANTS-1:0]    resume_done;
 
-  assign vt_slice = grant_vt;
   assign vt_floor = vt_system - FLOOR_GAP;
 
-  // Flag a tenant that another port writes in this cycle
-  function automatic logic written_now(input logic [LOCAL_BITS-1:0] tenant);
-    return (charge_valid_q & (tenant == charge_tenant_q))
-         | (extra_alone & (tenant == extra_write_tenant_q))
-         | (upkeep_wrote & (tenant == upkeep_tenant));
-  endfunction
+  // Find the lowest pending resume that is not in flight, a cycle ahead of its issue
+  always_comb begin
+    resume_busy = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      resume_busy[t] = (read_valid_q & read_resume_q & (read_tenant_q == LOCAL_BITS'(t)))
+                     | (rule_valid_q & rule_resume_q & (rule_tenant_q == LOCAL_BITS'(t)))
+                     | (decide_valid_q & decide_resume_q & (decide_tenant_q == LOCAL_BITS'(t)))
+                     | (apply_valid_q & apply_resume_q & (apply_tenant_q == LOCAL_BITS'(t)));
+    end
+    resume_open = rise_pending & ~resume_busy;
+  end
 
-  // Read the time of the chosen tenant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_found_q <= 1'b0;
+      resume_tenant_q <= '0;
+    end else begin
+      resume_found_q <= |resume_open;
+      resume_tenant_q <= '0;
+      for (int t = TENANTS - 1; t >= 0; t--) begin
+        if (resume_open[t]) begin
+          resume_tenant_q <= LOCAL_BITS'(t);
+        end
+      end
+    end
+  end
+
+  // Issue a resume or the next sweep step
+  assign resume_go = resume_found_q & (turn_q != 2'd2)
+                   & !(read_valid_q & read_resume_q & (read_tenant_q == resume_tenant_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_q <= '0;
+      sweep_tenant_q <= '0;
+      read_valid_q <= 1'b0;
+      read_resume_q <= 1'b0;
+      read_tenant_q <= '0;
+    end else begin
+      turn_q <= (turn_q == 2'd2) ? 2'd0 : turn_q + 2'd1;
+      read_valid_q <= 1'b1;
+      read_resume_q <= resume_go;
+      read_tenant_q <= resume_go ? resume_tenant_q : sweep_tenant_q;
+      if (!resume_go) begin
+        sweep_tenant_q <= (sweep_tenant_q == LOCAL_BITS'(TENANTS - 1)) ? '0 : sweep_tenant_q + 1'b1;
+      end
+    end
+  end
+
+  // Read the tenant's time
   always_comb begin
     read_vt = '0;
     for (int t = 0; t < TENANTS; t++) begin
@@ -223,371 +343,357 @@ module tmr_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rule_valid_q <= 1'b0;
+      decide_valid_q <= 1'b0;
+      apply_valid_q <= 1'b0;
     end else begin
       rule_valid_q <= read_valid_q;
+      decide_valid_q <= rule_valid_q;
+      apply_valid_q <= decide_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     rule_resume_q <= read_resume_q;
     rule_tenant_q <= read_tenant_q;
+    rule_clash_q <= changed_now(read_tenant_q);
     rule_vt_q <= read_vt;
-    rule_clash_q <= written_now(read_tenant_q);
+    rule_slice_q <= grant_vt;
+    rule_floor_q <= vt_floor;
+  end
+
+  // Compare against the slice time and the floor
+  assign rule_lead = rule_vt_q - rule_slice_q;
+
+  always_ff @(posedge clk) begin
+    decide_resume_q <= rule_resume_q;
+    decide_tenant_q <= rule_tenant_q;
+    decide_clash_q <= rule_clash_q | changed_now(rule_tenant_q);
+    decide_lift_q <= rule_resume_q & (rule_lead > MAX_LEAD);
+    decide_vt_low_q <= vt_before(rule_vt_q, rule_floor_q);
+    decide_slice_low_q <= vt_before(rule_slice_q, rule_floor_q);
+    decide_slice_q <= rule_slice_q;
+    decide_floor_q <= rule_floor_q;
   end
 
   // Resume at the slice time when behind it or too far ahead of it, and raise a time
   // that fell too far behind the system time
-  always_comb begin
-    rule_lead = rule_vt_q - vt_slice;
-    rule_lift = rule_resume_q & (rule_lead > MAX_LEAD);
-    rule_raise = rule_lift ? vt_before(vt_slice, vt_floor) : vt_before(rule_vt_q, vt_floor);
-  end
+  assign decide_raise = decide_lift_q ? decide_slice_low_q : decide_vt_low_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_valid_q <= 1'b0;
-    end else begin
-      apply_valid_q <= rule_valid_q;
-    end
+    apply_resume_q <= decide_resume_q;
+    apply_tenant_q <= decide_tenant_q;
+    apply_clash_q <= decide_clash_q | changed_now(decide_tenant_q);
+    apply_write_q <= decide_lift_q | decide_raise;
+    apply_value_q <= decide_raise ? decide_floor_q : decide_slice_q;
   end
 
-  always_ff @(posedge clk) begin
-    apply_resume_q <= rule_resume_q;
-    apply_write_q <= rule_lift | rule_raise;
-    apply_tenant_q <= rule_tenant_q;
-    apply_raise_q <= rule_raise;
-    apply_clash_q <= rule_clash_q | written_now(rule_tenant_q);
-  end
-
-  // Write unless another port writes the tenant now or reads it for a later write
+  // Write unless the tenant is picked, charged or extra charged now
   always_comb begin
     apply_go = apply_valid_q & !apply_clash_q
-             & !(charge_valid_q & (apply_tenant_q == charge_tenant_q))
-             & !(extra_write_valid_q & (apply_tenant_q == extra_write_tenant_q))
-             & !(extra_valid_q & (apply_tenant_q == extra_tenant_q))
-             & !(final_valid_q[0] & (apply_tenant_q == final_tenant[0]))
-             & !(final_valid_q[1] & (apply_tenant_q == final_tenant[1]));
+             & !(recent_valid_q[0] & (apply_tenant_q == recent_tenant_q[0]))
+             & !(charge_valid & (apply_tenant_q == charge_tenant))
+             & !(extra_write_q & (apply_tenant_q == extra_write_tenant_q));
     upkeep_wrote = apply_go & apply_write_q;
     upkeep_tenant = apply_tenant_q;
-    upkeep_value = apply_raise_q ? vt_floor : vt_slice;
-
-    upkeep_hit = '0;
+    upkeep_value = apply_value_q;
     resume_done = '0;
-    resume_busy = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      if (apply_tenant_q == LOCAL_BITS'(t)) begin
-        upkeep_hit[t] = upkeep_wrote;
-        resume_done[t] = apply_go & apply_resume_q;
-        resume_busy[t] = apply_valid_q & apply_resume_q;
-      end
-      if (rule_tenant_q == LOCAL_BITS'(t)) begin
-        resume_busy[t] = resume_busy[t] | (rule_valid_q & rule_resume_q);
-      end
-      if (read_tenant_q == LOCAL_BITS'(t)) begin
-        resume_busy[t] = resume_busy[t] | (read_valid_q & read_resume_q);
-      end
+      resume_done[t] = apply_go & apply_resume_q & (apply_tenant_q == LOCAL_BITS'(t));
     end
   end
 
-  // Choose the next tenant to read: the lowest pending resume that is not in flight,
-  // or the sweep
-  always_comb begin
-    resume_open = rise_pending & ~resume_busy;
-    resume_next_valid = |resume_open;
-    resume_next = '0;
-    for (int t = TENANTS - 1; t >= 0; t--) begin
-      if (resume_open[t]) begin
-        resume_next = LOCAL_BITS'(t);
-      end
-    end
-    sweep_next = (turn_q == 2'd2) | !resume_next_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn_q <= '0;
-      sweep_tenant_q <= '0;
-      read_valid_q <= 1'b0;
-      read_resume_q <= 1'b0;
-      read_tenant_q <= '0;
-    end else begin
-      turn_q <= turn_q + 2'd1;
-      read_valid_q <= 1'b1;
-      read_resume_q <= !sweep_next;
-      read_tenant_q <= sweep_next ? sweep_tenant_q : resume_next;
-      if (sweep_next) begin
-        sweep_tenant_q <= (sweep_tenant_q == LOCAL_BITS'(TENANTS - 1)) ? '0 : sweep_tenant_q + 1'b1;
-      end
-    end
-  end
-
-  // Update the tenant state.
-  // A rise is held as a pending resume, and the tenant stays out of the comparison
-  // until the resume port has served it.
+  // Hold a rise as a pending resume; the tenant stays out of the comparison until the
+  // resume port has served it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible_q <= '0;
       rise_pending <= '0;
-      for (int t = 0; t < TENANTS; t++) begin
-        vt_q[t] <= '0;
-        stride_q[t] <= RESET_STRIDE;
-      end
     end else begin
       eligible_q <= eligible;
       rise_pending <= (rise_pending & ~resume_done) | (eligible & ~eligible_q);
-      for (int t = 0; t < TENANTS; t++) begin
-        if (charge_hit[t]) begin
-          vt_q[t] <= charge_sum;
-        end else if (extra_hit[t]) begin
-          vt_q[t] <= extra_sum;
-        end else if (upkeep_hit[t]) begin
-          vt_q[t] <= upkeep_value;
-        end
-        if (cfg_valid && cfg_sel == CFG_STRIDE && cfg_tenant == LOCAL_BITS'(t)) begin
-          stride_q[t] <= cfg_data;
-        end
-      end
     end
   end
 
-  assign ready = eligible_q & ~rise_pending;
+  // Cycles 1 and up: two-least nodes, one level a cycle, stored as a heap (node 1 is the
+  // top, node n has children 2n and 2n+1). A node drops every entry whose tenant was
+  // rewritten after the entry's pass read it. Entries that a node dropped earlier are
+  // then no longer seen, so the node leaves a phantom that bounds them and blocks any
+  // grant behind it.
+  logic [NODES-1:1][1:0]                 node_valid_q;
+  logic [NODES-1:1][1:0]                 node_phantom_q;
+  logic [NODES-1:1]                      node_more_q;
+  logic [NODES-1:1][1:0][NODE_BITS-1:0]  node_data_q;
 
-  // Leaves: eligible tenants, without the one being charged
-  logic [SLOTS-1:0] leaf_eligible;
-  logic [SLOTS-1:0] leaf_valid;
-  logic [SLOTS-1:0][VT_BITS-1:0] leaf_vt;
+  // Reduce each group of four leaves from the current times
+  for (genvar n = NODES / 2; n < NODES; n++) begin : g_bottom
+    localparam int BASE = 4 * (n - NODES / 2);
+    logic [1:0]                         swap;
+    logic [1:0][1:0]                    valid;
+    logic [1:0][1:0][NODE_BITS-1:0]     data;
+    logic [1:0][1:0]                    first;
+    logic [1:0]                         out_valid;
+    logic [1:0]                         out_phantom;
+    logic                               out_more;
+    logic [1:0][NODE_BITS-1:0]          out_data;
 
-  always_comb begin
-    leaf_eligible = SLOTS'(ready);
-    leaf_valid = '0;
-    leaf_vt = '0;
-    for (int t = 0; t < TENANTS; t++) begin
-      leaf_valid[t] = ready[t] & !charge_hit[t];
-      leaf_vt[t] = vt_q[t];
-    end
-  end
-
-  // Cycle 1: 64 to 16
-  localparam int L1_BITS = 2 + VT_BITS;
-
-  logic [15:0][1:0]              l1_valid;
-  logic [15:0][1:0][1:0]         l1_node;
-  logic [15:0][1:0][VT_BITS-1:0] l1_vt;
-  logic [15:0][1:0]              l1_valid_q;
-  logic [15:0][1:0][L1_BITS-1:0] l1_data_q;
-
-  for (genvar n = 0; n < 16; n++) begin : g_level1
-    logic [3:0][1:0]              node_valid;
-    logic [3:0][1:0][VT_BITS-1:0] node_vt;
-
+    // Order each pair and compare across the pairs
     always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        node_valid[i][0] = leaf_valid[4*n+i];
-        node_valid[i][1] = 1'b0;
-        node_vt[i][0] = leaf_vt[4*n+i];
-        node_vt[i][1] = '0;
+      for (int s = 0; s < 2; s++) begin
+        swap[s] = vt_before(leaf_vt[BASE+2*s+1], leaf_vt[BASE+2*s]);
+        for (int i = 0; i < 2; i++) begin
+          valid[s][i] = ready[BASE+2*s+i];
+          data[s][i] = {LEVELS'(BASE+2*s+i), leaf_vt[BASE+2*s+i]};
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          first[i][j] = vt_ahead(leaf_vt[BASE+i], leaf_vt[BASE+2+j]);
+        end
       end
     end
 
     tmr_sched_node #(
-      .DATA_BITS(VT_BITS)
+      .DATA_BITS(NODE_BITS)
     ) u_node (
-      .in_valid (node_valid),
-      .in_data  (node_vt),
-      .out_valid(l1_valid[n]),
-      .out_node (l1_node[n]),
-      .out_data (l1_vt[n])
+      .in_swap    (swap),
+      .in_valid   (valid),
+      .in_phantom ('0),
+      .in_kill    ('0),
+      .in_more    ('0),
+      .in_data    (data),
+      .in_first   (first),
+      .out_valid  (out_valid),
+      .out_phantom(out_phantom),
+      .out_more   (out_more),
+      .out_data   (out_data)
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        l1_valid_q[n] <= '0;
+        node_valid_q[n] <= '0;
+        node_phantom_q[n] <= '0;
+        node_more_q[n] <= 1'b0;
       end else begin
-        l1_valid_q[n] <= l1_valid[n];
+        node_valid_q[n] <= out_valid;
+        node_phantom_q[n] <= out_phantom;
+        node_more_q[n] <= out_more;
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int s = 0; s < 2; s++) begin
-        l1_data_q[n][s] <= {l1_node[n][s], l1_vt[n][s]};
-      end
+      node_data_q[n] <= out_data;
     end
   end
 
-  // Cycle 2: 16 to 4
-  localparam int L2_BITS = 4 + VT_BITS;
+  for (genvar n = 1; n < NODES / 2; n++) begin : g_upper
+    localparam int DEPTH = $clog2(n + 1) - 1;
+    localparam int AGE = LEVELS - 2 - DEPTH;
+    logic [1:0][1:0]                    valid;
+    logic [1:0][1:0]                    phantom;
+    logic [1:0][1:0]                    kill;
+    logic [1:0]                         more;
+    logic [1:0][1:0][NODE_BITS-1:0]     data;
+    logic [1:0][1:0]                    first;
+    logic [1:0]                         out_valid;
+    logic [1:0]                         out_phantom;
+    logic                               out_more;
+    logic [1:0][NODE_BITS-1:0]          out_data;
 
-  logic [3:0][1:0]              l2_valid;
-  logic [3:0][1:0][1:0]         l2_node;
-  logic [3:0][1:0][L1_BITS-1:0] l2_data;
-  logic [3:0][1:0]              l2_valid_q;
-  logic [3:0][1:0][L2_BITS-1:0] l2_data_q;
+    // Look up the rewrites that this pass has not seen
+    always_comb begin
+      for (int s = 0; s < 2; s++) begin
+        more[s] = node_more_q[2*n+s];
+        for (int i = 0; i < 2; i++) begin
+          data[s][i] = node_data_q[2*n+s][i];
+          valid[s][i] = node_valid_q[2*n+s][i];
+          phantom[s][i] = node_phantom_q[2*n+s][i];
+          kill[s][i] = stale_q[AGE][node_data_q[2*n+s][i][NODE_BITS-1:VT_BITS]];
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          first[i][j] = vt_ahead(node_data_q[2*n][i][VT_BITS-1:0], node_data_q[2*n+1][j][VT_BITS-1:0]);
+        end
+      end
+    end
 
-  for (genvar n = 0; n < 4; n++) begin : g_level2
     tmr_sched_node #(
-      .DATA_BITS(L1_BITS)
+      .DATA_BITS(NODE_BITS)
     ) u_node (
-      .in_valid (l1_valid_q[4*n+3:4*n]),
-      .in_data  (l1_data_q[4*n+3:4*n]),
-      .out_valid(l2_valid[n]),
-      .out_node (l2_node[n]),
-      .out_data (l2_data[n])
+      .in_swap    ('0),
+      .in_valid   (valid),
+      .in_phantom (phantom),
+      .in_kill    (kill),
+      .in_more    (more),
+      .in_data    (data),
+      .in_first   (first),
+      .out_valid  (out_valid),
+      .out_phantom(out_phantom),
+      .out_more   (out_more),
+      .out_data   (out_data)
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        l2_valid_q[n] <= '0;
+        node_valid_q[n] <= '0;
+        node_phantom_q[n] <= '0;
+        node_more_q[n] <= 1'b0;
       end else begin
-        l2_valid_q[n] <= l2_valid[n];
+        node_valid_q[n] <= out_valid;
+        node_phantom_q[n] <= out_phantom;
+        node_more_q[n] <= out_more;
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int s = 0; s < 2; s++) begin
-        l2_data_q[n][s] <= {l2_node[n][s], l2_data[n][s]};
-      end
+      node_data_q[n] <= out_data;
     end
   end
 
-  // Cycle 3: 4 to 1
-  localparam int L3_BITS = LOCAL_BITS + VT_BITS;
+  // Grant stage: the least of the top pair and the recent picks.
+  // Candidates 0 and 1 are the top pair, candidate 2 + s is recent slot s. Slot 0 is
+  // being charged and a phantom stands for entries not seen, so neither is granted, but
+  // both bound the others: no grant is made while one of them is least.
+  logic [1:0]                            top_kill;
+  logic [1:0]                            top_live;
+  logic [1:0][VT_BITS-1:0]               top_next;
+  logic [1:0][STRIDE_BITS-1:0]           top_stride;
+  logic [CANDIDATES-1:0]                 cand_live;
+  logic [CANDIDATES-1:0]                 cand_grantable;
+  logic [CANDIDATES-1:0][LOCAL_BITS-1:0] cand_tenant;
+  logic [CANDIDATES-1:0][VT_BITS-1:0]    cand_vt;
+  logic [CANDIDATES-1:0][VT_BITS-1:0]    cand_next;
+  logic [CANDIDATES-1:0][STRIDE_BITS-1:0] cand_stride;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] cand_first;
+  logic [1:0][RECENT-1:0]                top_first;
+  logic [1:0][RECENT-1:0]                top_near;
+  logic [CANDIDATES-1:0]                 cand_least;
+  logic [CANDIDATES-1:0]                 cand_winner;
+  logic [ORDER_BITS-1:0]                 order_next;
+  logic                                  pick;
+  logic [CANDIDATES-1:0]                 pick_one;
+  logic [LOCAL_BITS-1:0]                 pick_tenant;
+  logic [VT_BITS-1:0]                    pick_vt;
+  logic [VT_BITS-1:0]                    pick_next;
+  logic [STRIDE_BITS-1:0]                pick_stride;
 
-  logic [1:0]              l3_valid;
-  logic [1:0][1:0]         l3_node;
-  logic [1:0][L2_BITS-1:0] l3_data;
-  logic [1:0][L3_BITS-1:0] final_data_q;
-
-  tmr_sched_node #(
-    .DATA_BITS(L2_BITS)
-  ) u_level3 (
-    .in_valid (l2_valid_q),
-    .in_data  (l2_data_q),
-    .out_valid(l3_valid),
-    .out_node (l3_node),
-    .out_data (l3_data)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      final_valid_q <= '0;
-    end else begin
-      final_valid_q <= l3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      final_data_q[s] <= {l3_node[s], l3_data[s]};
-    end
-  end
-
-  // Cycle 4: grant stage
-  logic [1:0][VT_BITS-1:0]    final_vt;
-  logic [1:0][STRIDE_BITS-1:0] final_stride;
-  logic [1:0][2:0]            final_extras;
-  logic [1:0][STEP_BITS-1:0]  final_triple;
-  logic [1:0][STEP_BITS-1:0]  final_fivefold;
-  logic [1:0][STEP_BITS-1:0]  final_step;
-  logic [1:0][STEP_BITS-1:0]  final_step_join;
-  logic [1:0]                 final_stale;
-  logic [1:0]                 final_fair;
-  logic [1:0][2:0]            final_ahead;
-  logic [1:0]                 final_usable;
-  logic [2:0]                 recent_blocks;
-  logic                       pick;
-  logic                       pick_second;
-  logic [LOCAL_BITS-1:0]      pick_tenant;
-  logic [VT_BITS-1:0]         pick_vt;
-
-  // Check each finalist against the picks that its pass could not see.
-  // A tenant picked since the pass began appears with its old virtual time, so it is
-  // skipped, and its charged time bounds the finalist to keep the weighted order. The
-  // charge of the last cycle is not summed yet, so its old time bounds instead.
   always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      recent_blocks[r] = 1'b0;
-      for (int t = 0; t < TENANTS; t++) begin
-        if (recent_tenant_q[r] == LOCAL_BITS'(t)) begin
-          recent_blocks[r] = recent_valid_q[r] & eligible_q[t];
-        end
+    // Drop top entries rewritten since their pass read them, or without due work now
+    for (int i = 0; i < 2; i++) begin
+      logic [LEVELS-1:0]     leaf;
+      logic [LOCAL_BITS-1:0] tenant;
+      leaf = node_data_q[1][i][NODE_BITS-1:VT_BITS];
+      tenant = LOCAL_BITS'(leaf);
+      top_kill[i] = !ready[leaf] | stale_q[1][leaf]
+                  | (recent_valid_q[0] & (tenant == recent_tenant_q[0]))
+                  | (charge_valid & (tenant == charge_tenant))
+                  | (upkeep_wrote & (tenant == upkeep_tenant));
+      top_live[i] = node_valid_q[1][i] & (node_phantom_q[1][i] | !top_kill[i]);
+      top_stride[i] = stride_of(tenant);
+      top_next[i] = node_data_q[1][i][VT_BITS-1:0] + VT_BITS'(top_stride[i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      int raw;
+      raw = (i == 0 && top_live[0]) ? 0 : 1;
+      cand_tenant[i] = LOCAL_BITS'(node_data_q[1][raw][NODE_BITS-1:VT_BITS]);
+      cand_vt[i] = node_data_q[1][raw][VT_BITS-1:0];
+      cand_next[i] = top_next[raw];
+      cand_stride[i] = top_stride[raw];
+    end
+    cand_live[0] = top_live[0] | top_live[1] | node_more_q[1];
+    cand_live[1] = (top_live[0] & (top_live[1] | node_more_q[1])) | (!top_live[0] & top_live[1] & node_more_q[1]);
+    cand_grantable[0] = top_live[0] ? !node_phantom_q[1][0] : (top_live[1] & !node_phantom_q[1][1]);
+    cand_grantable[1] = top_live[0] & top_live[1] & !node_phantom_q[1][1];
+
+    // Take the recent picks that still have due work
+    for (int s = 0; s < RECENT; s++) begin
+      cand_tenant[2+s] = recent_tenant_q[s];
+      cand_vt[2+s] = recent_vt_q[s];
+      cand_next[2+s] = '0;
+      cand_stride[2+s] = '0;
+      if (s > 0) begin
+        cand_next[2+s] = recent_next_q[s];
+        cand_stride[2+s] = recent_stride_q[s];
+      end
+      cand_live[2+s] = recent_valid_q[s] & ready[recent_tenant_q[s][LEVELS-1:0]]
+                     & !(upkeep_wrote & (recent_tenant_q[s] == upkeep_tenant));
+      cand_grantable[2+s] = (s > 0);
+    end
+
+    // Order every pair; the older recent slots keep the order found when they were slot 0
+    for (int i = 0; i < 2; i++) begin
+      for (int s = 0; s < RECENT; s++) begin
+        top_first[i][s] = vt_ahead(node_data_q[1][i][VT_BITS-1:0], recent_vt_q[s]);
+        top_near[i][s] = vt_before(recent_vt_q[s], node_data_q[1][i][VT_BITS-1:0])
+                       | ((recent_vt_q[s] - node_data_q[1][i][VT_BITS-1:0]) >> SLACK_BITS) == '0;
+      end
+    end
+    cand_first = '0;
+    cand_first[0][1] = 1'b1;
+    for (int s = 0; s < RECENT; s++) begin
+      cand_first[0][2+s] = top_live[0] ? top_first[0][s] : top_first[1][s];
+      cand_first[1][2+s] = top_first[1][s];
+    end
+    for (int s = 1; s < RECENT; s++) begin
+      cand_first[2][2+s] = vt_ahead(cand_vt[2], cand_vt[2+s]);
+    end
+    for (int b = 2; b < RECENT; b++) begin
+      for (int a = 1; a < b; a++) begin
+        cand_first[2+a][2+b] = recent_order_q[order_index(a, b)];
+      end
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        cand_first[i][j] = !cand_first[j][i];
       end
     end
 
-    for (int s = 0; s < 2; s++) begin
-      final_tenant[s] = final_data_q[s][L3_BITS-1:VT_BITS];
-      final_vt[s] = final_data_q[s][VT_BITS-1:0];
-      final_stale[s] = charge_valid_q & (final_tenant[s] == charge_tenant_q);
-      final_fair[s] = !(charge_valid_q & vt_before(charge_vt_q, final_vt[s]));
-      for (int r = 0; r < 3; r++) begin
-        final_stale[s] = final_stale[s] | (recent_valid_q[r] & (final_tenant[s] == recent_tenant_q[r]));
-        final_stale[s] = final_stale[s] | (upkeep_seen_valid_q[r] & (final_tenant[s] == upkeep_seen_tenant_q[r]));
-        final_ahead[s][r] = vt_before(final_vt[s], recent_vt_q[r]);
-        final_ahead[s][r] = final_ahead[s][r] | (final_vt[s] == recent_vt_q[r] & final_tenant[s] < recent_tenant_q[r]);
-        final_fair[s] = final_fair[s] & !(recent_blocks[r] & !final_ahead[s][r]);
+    // Let a recent pick pass a phantom that lies less than 2^SLACK_BITS below it. The
+    // tree keeps two entries a node, so a pass that lost both to picks made while it was
+    // in flight holds only a phantom; waiting for the next pass would halve the grant rate.
+    for (int s = 0; s < RECENT; s++) begin
+      if (!cand_grantable[0]) begin
+        cand_first[2+s][0] = top_live[0] ? top_near[0][s] : top_near[1][s];
       end
-      final_usable[s] = final_valid_q[s] & !final_stale[s] & final_fair[s];
-      for (int t = TENANTS; t < SLOTS; t++) begin
-        if (final_tenant[s] == LOCAL_BITS'(t)) begin
-          final_usable[s] = 1'b0;
-        end
-      end
-      for (int t = 0; t < TENANTS; t++) begin
-        if (final_tenant[s] == LOCAL_BITS'(t)) begin
-          final_usable[s] = final_usable[s] & ready[t];
-        end
+      if (!cand_grantable[1]) begin
+        cand_first[2+s][1] = top_near[1][s];
       end
     end
 
-    pick_second = final_valid_q[0] & final_stale[0] & final_usable[1];
-    pick = (final_usable[0] | pick_second) & (!grant_valid | grant_ready);
-    pick_tenant = pick_second ? final_tenant[1] : final_tenant[0];
-    pick_vt = pick_second ? final_vt[1] : final_vt[0];
-  end
+    // Find the least live candidate, and grant it if it is a real tenant not being charged
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cand_least[i] = cand_live[i];
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j != i) begin
+          cand_least[i] = cand_least[i] & (!cand_live[j] | cand_first[i][j]);
+        end
+      end
+    end
+    cand_winner = cand_least & cand_grantable;
+    pick = (|cand_winner) & (!grant_valid | grant_ready);
+    pick_one = pick ? cand_winner : '0;
 
-  // Size the charge of each finalist.
-  // The pass saw the times of three cycles ago. The charge starts from that time, so
-  // each extra charge written since then adds one stride to it, and a resume or floor
-  // raise since then makes the finalist stale above. The join step also covers an
-  // extra charge that meets the write-back.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      final_stride[s] = '0;
-      for (int t = 0; t < TENANTS; t++) begin
-        if (final_tenant[s] == LOCAL_BITS'(t)) begin
-          final_stride[s] = stride_q[t];
+    pick_tenant = '0;
+    pick_vt = '0;
+    pick_next = '0;
+    pick_stride = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      pick_stride = pick_stride | ({STRIDE_BITS{cand_winner[i]}} & cand_stride[i]);
+      pick_tenant = pick_tenant | ({LOCAL_BITS{cand_winner[i]}} & cand_tenant[i]);
+      pick_vt = pick_vt | ({VT_BITS{cand_winner[i]}} & cand_vt[i]);
+      pick_next = pick_next | ({VT_BITS{cand_winner[i]}} & cand_next[i]);
+    end
+
+    // Shift the order of the recent slots along with them
+    order_next = '0;
+    for (int b = 2; b < RECENT; b++) begin
+      for (int a = 1; a < b; a++) begin
+        if (a == 1) begin
+          order_next[order_index(a, b)] = cand_first[2][1+b];
+        end else begin
+          order_next[order_index(a, b)] = recent_order_q[order_index(a - 1, b - 1)];
         end
       end
-      final_triple[s] = STEP_BITS'(final_stride[s]) + (STEP_BITS'(final_stride[s]) << 1);
-      final_fivefold[s] = STEP_BITS'(final_stride[s]) + (STEP_BITS'(final_stride[s]) << 2);
-      final_extras[s] = 3'(extra_alone & (extra_write_tenant_q == final_tenant[s]));
-      for (int r = 0; r < 3; r++) begin
-        final_extras[s] = final_extras[s]
-                        + 3'(extra_seen_valid_q[r] & (extra_seen_tenant_q[r] == final_tenant[s]));
-      end
-      final_step[s] = '0;
-      final_step_join[s] = '0;
-      case (final_extras[s])
-        3'd0: begin
-          final_step[s] = STEP_BITS'(final_stride[s]);
-          final_step_join[s] = STEP_BITS'(final_stride[s]) << 1;
-        end
-        3'd1: begin
-          final_step[s] = STEP_BITS'(final_stride[s]) << 1;
-          final_step_join[s] = final_triple[s];
-        end
-        3'd2: begin
-          final_step[s] = final_triple[s];
-          final_step_join[s] = STEP_BITS'(final_stride[s]) << 2;
-        end
-        3'd3: begin
-          final_step[s] = STEP_BITS'(final_stride[s]) << 2;
-          final_step_join[s] = final_fivefold[s];
-        end
-        default: begin
-          final_step[s] = final_fivefold[s];
-          final_step_join[s] = final_triple[s] << 1;
-        end
-      endcase
     end
   end
 
@@ -606,78 +712,87 @@ module tmr_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_vt <= '0;
+      grant_tenant <= '0;
     end else if (pick) begin
       grant_vt <= pick_vt;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick) begin
       grant_tenant <= pick_tenant;
     end
   end
 
-  // Cycle 5: charge pipeline and the record of recent picks
+  // Shift the recent picks; a slot is emptied when its tenant is picked again or
+  // rewritten by the upkeep port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      charge_valid_q <= 1'b0;
       recent_valid_q <= '0;
+      recent_order_q <= '0;
     end else begin
-      charge_valid_q <= pick;
-      recent_valid_q <= {recent_valid_q[1:0], charge_valid_q};
+      recent_valid_q[0] <= pick;
+      for (int s = 1; s < RECENT; s++) begin
+        recent_valid_q[s] <= recent_valid_q[s-1] & !pick_one[1+s]
+                           & !(upkeep_wrote & (recent_tenant_q[s-1] == upkeep_tenant));
+      end
+      recent_order_q <= order_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    charge_tenant_q <= pick_tenant;
-    charge_vt_q <= pick_vt;
-    charge_step_q <= pick_second ? final_step[1] : final_step[0];
-    charge_step_join_q <= pick_second ? final_step_join[1] : final_step_join[0];
-    recent_tenant_q <= {recent_tenant_q[1:0], charge_tenant_q};
-    recent_vt_q <= {recent_vt_q[1:0], charge_sum};
+    recent_tenant_q[0] <= pick_tenant;
+    recent_vt_q[0] <= pick_next;
+    recent_stride_q[0] <= pick_stride;
+    for (int s = 1; s < RECENT; s++) begin
+      recent_stride_q[s] <= recent_stride_q[s-1];
+    end
+    recent_next_q[1] <= recent_vt_q[0] + VT_BITS'(recent_stride_q[0]);
+    for (int s = 1; s < RECENT; s++) begin
+      recent_tenant_q[s] <= recent_tenant_q[s-1];
+      recent_vt_q[s] <= recent_vt_q[s-1];
+    end
+    for (int s = 2; s < RECENT; s++) begin
+      recent_next_q[s] <= recent_next_q[s-1];
+    end
   end
 
-  // The picked tenant is back in the comparison two cycles after its pick, which is
-  // cycle 6 of the pass that picked it
+  // A picked tenant competes again two cycles after its pick, from recent slot 1
   assert property (@(posedge clk) disable iff (!rst_n)
-    charge_valid_q |=> leaf_valid[$past(charge_tenant_q)] == leaf_eligible[$past(charge_tenant_q)])
-  else $error("charged tenant not back in the comparison");
+    $past(pick, 2) |-> recent_valid_q[1] && recent_tenant_q[1] == $past(pick_tenant, 2))
+  else $error("picked tenant not back in the comparison");
 
+  // No grant names the tenant being charged or a tenant without due work
   assert property (@(posedge clk) disable iff (!rst_n)
-    charge_valid_q |=> vt_q[$past(charge_tenant_q)] == $past(charge_sum))
-  else $error("charge not written back");
-
-  // No grant names the tenant being charged
-  assert property (@(posedge clk) disable iff (!rst_n)
-    pick |-> !(charge_valid_q && pick_tenant == charge_tenant_q))
+    pick |-> !(recent_valid_q[0] && pick_tenant == recent_tenant_q[0]))
   else $error("grant to a tenant being charged");
 
-  // No grant names a tenant whose resume is still pending
   assert property (@(posedge clk) disable iff (!rst_n)
-    pick |-> !rise_pending[pick_tenant])
-  else $error("grant before the resume rule was applied");
+    pick |-> ready[pick_tenant[LEVELS-1:0]] && int'(pick_tenant) < TENANTS)
+  else $error("grant to a tenant that is not ready");
 
-  // The charge and the extra charge add to the tenant's current time
+  // The grant stage's order is total, so exactly one candidate is least
   assert property (@(posedge clk) disable iff (!rst_n)
-    charge_valid_q |-> charge_vt_q + VT_BITS'(charge_step_q) - VT_BITS'(charge_step_join_q - charge_step_q)
-                       == vt_q[charge_tenant_q])
-  else $error("charge started from a stale time");
+    $onehot0(cand_winner))
+  else $error("grant stage found two least candidates");
+
+  // No tenant is granted from a pass that read it before its last rewrite
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pick && (pick_one[0] || pick_one[1]) |-> !stale_q[1][pick_tenant[LEVELS-1:0]])
+  else $error("grant from a stale pass");
+
+  // The charge lands in place three cycles after the pick, together with an extra charge
+  // of the same cycle, so every pass that starts after that reads the charged time
+  assert property (@(posedge clk) disable iff (!rst_n)
+    charge_valid && !(extra_write_q && extra_write_tenant_q == charge_tenant)
+    |=> vt_q[$past(charge_tenant)] == $past(vt_q[charge_tenant] + VT_BITS'(stride_q[charge_tenant])))
+  else $error("charge not written");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    extra_alone |-> extra_base_q == vt_q[extra_write_tenant_q])
-  else $error("extra charge read a stale time");
+    extra_write_q && !(charge_valid && extra_write_tenant_q == charge_tenant)
+    |=> vt_q[$past(extra_write_tenant_q)]
+        == $past((|down_q) ? vt_q[extra_write_tenant_q] - VT_BITS'(stride_q[extra_write_tenant_q])
+                                      : vt_q[extra_write_tenant_q] + VT_BITS'(stride_q[extra_write_tenant_q])))
+  else $error("extra charge not written");
 
+  // The upkeep port writes only a time that nothing else changed since its read
   assert property (@(posedge clk) disable iff (!rst_n)
-    apply_go |-> $past(rule_vt_q) == vt_q[apply_tenant_q])
-  else $error("resume or floor read a stale time");
-
-  // Every extra charge lands, alone or together with the write-back of its tenant
-  assert property (@(posedge clk) disable iff (!rst_n)
-    extra_write_valid_q |=> vt_q[$past(extra_write_tenant_q)]
-      == $past(vt_q[extra_write_tenant_q]
-               + ((charge_valid_q && charge_tenant_q == extra_write_tenant_q)
-                  ? (VT_BITS'(charge_step_join_q - charge_step_q) << 1)
-                  : VT_BITS'(extra_stride_q))))
-  else $error("extra charge lost");
+    upkeep_wrote |-> $past(rule_vt_q, 2) == vt_q[upkeep_tenant])
+  else $error("resume or floor write over a newer time");
 
 endmodule

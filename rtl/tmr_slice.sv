@@ -3,7 +3,7 @@
 module tmr_slice
   import tmr_pkg::*;
 #(
-  parameter int TENANTS = 64
+  parameter int TENANTS = SLICE_TENANTS
 ) (
   // Clock, reset and test
   input  logic                   clk,
@@ -144,6 +144,9 @@ module tmr_slice
   logic                    walker_busy;
   logic                    calendar_armed;
   logic                    walker_lag;
+  logic                    walker_extra_valid;
+  logic [LOCAL_BITS-1:0]   walker_extra_tenant;
+  logic                    walker_extra_refund;
   logic                    init_done;
 
   // Insert and calendar
@@ -175,23 +178,22 @@ module tmr_slice
   // Calendar and walker
   logic [TENANTS-1:0]      tenant_armed;
   logic                    op_valid;
-  logic                    op_ready;
+  logic [7:0]              bank_room;
   logic [1:0]              op_kind;
   logic [LOCAL_BITS-1:0]   op_tenant;
   logic [7:0]              op_bucket;
-  logic [1:0]              op_engine;
+  logic [2:0]              op_engine;
   logic [ENTRY_BITS-1:0]   op_entry;
   logic [ROUND_BITS-1:0]   op_round;
   logic [COOKIE_BITS-1:0]  op_cookie;
   logic                    side_valid;
-  logic                    side_ready;
   logic [1:0]              side_kind;
   logic [LOCAL_BITS-1:0]   side_tenant;
   logic [7:0]              side_bucket;
-  logic [1:0]              side_engine;
+  logic [2:0]              side_engine;
   logic [FLOW_BITS-1:0]    op_flow;
   logic                    detach_valid;
-  logic [1:0]              detach_engine;
+  logic [2:0]              detach_engine;
   logic                    detach_head_valid;
   logic [ENTRY_BITS-1:0]   detach_head;
   logic                    read_valid;
@@ -199,13 +201,16 @@ module tmr_slice
   logic [ENTRY_BITS-1:0]   read_entry;
   pool_entry_t             read_word;
   logic [3:0]              read_bank_free;
-  logic [3:0]              hold_valid;
-  logic [3:0][ENTRY_BITS-1:0] hold_entry;
+  logic [7:0]              hold_valid;
+  logic [7:0][ENTRY_BITS-1:0] hold_entry;
   logic                    leaf_valid;
   logic [LOCAL_BITS-1:0]   leaf_tenant;
   logic [1:0]              leaf_word;
   logic [63:0]             leaf_data;
   logic [TENANTS-1:0][3:0] summary;
+  logic [1:0]              set_valid;
+  logic [1:0][LOCAL_BITS-1:0] set_tenant;
+  logic [1:0][7:0]         set_bucket;
   logic                    free_valid;
   logic [ENTRY_BITS-1:0]   free_entry;
   logic [LOCAL_BITS-1:0]   free_tenant;
@@ -448,7 +453,7 @@ module tmr_slice
     .cancel_cookie     (cancel_cookie),
     .cancel_hit        (cancel_hit),
     .op_valid          (op_valid),
-    .op_ready          (op_ready),
+    .bank_room         (bank_room),
     .op_kind           (op_kind),
     .op_tenant         (op_tenant),
     .op_bucket         (op_bucket),
@@ -458,7 +463,6 @@ module tmr_slice
     .op_cookie         (op_cookie),
     .op_flow           (op_flow),
     .side_valid        (side_valid),
-    .side_ready        (side_ready),
     .side_kind         (side_kind),
     .side_tenant       (side_tenant),
     .side_bucket       (side_bucket),
@@ -479,6 +483,9 @@ module tmr_slice
     .leaf_word         (leaf_word),
     .leaf_data         (leaf_data),
     .summary           (summary),
+    .set_valid         (set_valid),
+    .set_tenant        (set_tenant),
+    .set_bucket        (set_bucket),
     .free_valid        (free_valid),
     .free_entry        (free_entry),
     .free_tenant       (free_tenant),
@@ -509,8 +516,11 @@ module tmr_slice
     .arm_tenant        (arm_tenant),
     .arm_tick          (arm_tick),
     .tenant_armed      (tenant_armed),
+    .set_valid         (set_valid),
+    .set_tenant        (set_tenant),
+    .set_bucket        (set_bucket),
     .op_valid          (op_valid),
-    .op_ready          (op_ready),
+    .bank_room         (bank_room),
     .op_kind           (op_kind),
     .op_tenant         (op_tenant),
     .op_bucket         (op_bucket),
@@ -520,7 +530,6 @@ module tmr_slice
     .op_cookie         (op_cookie),
     .op_flow           (op_flow),
     .side_valid        (side_valid),
-    .side_ready        (side_ready),
     .side_kind         (side_kind),
     .side_tenant       (side_tenant),
     .side_bucket       (side_bucket),
@@ -552,6 +561,9 @@ module tmr_slice
     .exq_cookie        (exq_cookie),
     .exq_due           (exq_due),
     .exq_vt            (exq_vt),
+    .extra_valid       (walker_extra_valid),
+    .extra_tenant      (walker_extra_tenant),
+    .extra_refund      (walker_extra_refund),
     .lag               (walker_lag),
     .busy              (walker_busy)
   );
@@ -568,8 +580,9 @@ module tmr_slice
     .cfg_sel      (cfg_sel_q),
     .cfg_data     (cfg_data_q),
     .vt_system    (vt_system_q),
-    .extra_valid  (1'b0),
-    .extra_tenant ('0),
+    .extra_valid  (walker_extra_valid),
+    .extra_tenant (walker_extra_tenant),
+    .extra_refund (walker_extra_refund),
     .grant_valid  (grant_valid),
     .grant_ready  (grant_ready),
     .grant_tenant (grant_tenant),

@@ -21,26 +21,28 @@ module tmr_walker
   input  logic [LOCAL_BITS-1:0]    arm_tenant,
   input  logic [TICK_BITS-1:0]     arm_tick,
   input  logic [TENANTS-1:0]       tenant_armed,
+  input  logic [1:0]               set_valid,
+  input  logic [1:0][LOCAL_BITS-1:0] set_tenant,
+  input  logic [1:0][7:0]          set_bucket,
 
   // Calendar: bank operations
   output logic                     op_valid,
-  input  logic                     op_ready,
   output logic [1:0]               op_kind,
   output logic [LOCAL_BITS-1:0]    op_tenant,
   output logic [7:0]               op_bucket,
-  output logic [1:0]               op_engine,
+  output logic [2:0]               op_engine,
   output logic [ENTRY_BITS-1:0]    op_entry,
   output logic [ROUND_BITS-1:0]    op_round,
   output logic [COOKIE_BITS-1:0]   op_cookie,
   output logic [FLOW_BITS-1:0]     op_flow,
   output logic                     side_valid,
-  input  logic                     side_ready,
+  input  logic [7:0]               bank_room,
   output logic [1:0]               side_kind,
   output logic [LOCAL_BITS-1:0]    side_tenant,
   output logic [7:0]               side_bucket,
-  output logic [1:0]               side_engine,
+  output logic [2:0]               side_engine,
   input  logic                     detach_valid,
-  input  logic [1:0]               detach_engine,
+  input  logic [2:0]               detach_engine,
   input  logic                     detach_head_valid,
   input  logic [ENTRY_BITS-1:0]    detach_head,
 
@@ -50,8 +52,8 @@ module tmr_walker
   output logic [ENTRY_BITS-1:0]    read_entry,
   input  pool_entry_t              read_word,
   input  logic [3:0]               read_bank_free,
-  output logic [3:0]               hold_valid,
-  output logic [3:0][ENTRY_BITS-1:0] hold_entry,
+  output logic [7:0]               hold_valid,
+  output logic [7:0][ENTRY_BITS-1:0] hold_entry,
 
   // Calendar: leaf reads and summary
   output logic                     leaf_valid,
@@ -75,12 +77,17 @@ module tmr_walker
   output logic [6:0]               exq_due,
   output logic [VT_BITS-1:0]       exq_vt,
 
+  // Charge feedback towards the scheduler
+  output logic                     extra_valid,
+  output logic [LOCAL_BITS-1:0]    extra_tenant,
+  output logic                     extra_refund,
+
   output logic                     lag,
   output logic                     busy
 );
 
   localparam int INDEX_BITS = $clog2(TENANTS);
-  localparam int ENGINES = 4;
+  localparam int ENGINES = 8;
 
   // Bank operation kinds
   localparam logic [1:0] KIND_REFILE = 2'd0;
@@ -152,23 +159,27 @@ module tmr_walker
 
   // Port picks
   logic [ENGINES-1:0]                  leaf_pick;
-  logic [ENGINES-1:0]                  op_pick;
   logic [ENGINES-1:0]                  side_pick;
   logic [ENGINES-1:0]                  op_sent;
+  logic                                op_ready;
   logic [ENGINES-1:0][2:0]             engine_bank;
-  logic [2:0]                          op_bank;
   logic [ENGINES-1:0]                  read_pick;
   logic [ENGINES-1:0]                  write_pick;
   logic [ENGINES-1:0]                  load_pick;
-  logic [1:0]                          turn;
+  logic [2:0]                          turn;
 
   // Decide stage
   logic                                fetch_1;
   logic                                fetch_granted_1;
   logic [3:0]                          bank_hint;
-  logic [1:0]                          fetch_engine_1;
+  logic [2:0]                          fetch_engine_1;
+  logic                                fetch_2;
+  logic [2:0]                          fetch_engine_2;
+  logic [ENTRY_BITS-1:0]               fetch_entry_2;
+  logic [TICK_BITS-1:0]                fetch_tick_2;
+  logic [LOCAL_BITS-1:0]               fetch_tenant_2;
   logic                                decide;
-  logic [1:0]                          decide_engine;
+  logic [2:0]                          decide_engine;
   logic [ENTRY_BITS-1:0]               fetch_entry_1;
   logic [TICK_BITS-1:0]                fetch_tick_1;
   logic [LOCAL_BITS-1:0]               fetch_tenant_1;
@@ -186,26 +197,85 @@ module tmr_walker
 
   // Leaf search stage
   logic                                leaf_1;
-  logic [1:0]                          leaf_engine_1;
+  logic [2:0]                          leaf_engine_1;
   logic                                leaf_2;
-  logic [1:0]                          leaf_engine_2;
+  logic [2:0]                          leaf_engine_2;
   logic [5:0]                          leaf_offset_1;
-  logic [5:0]                          leaf_offset_2;
+  logic [8:0]                          leaf_limit_1;
+  logic [63:0]                         leaf_mask_2;
+  logic [8:0]                          leaf_limit_2;
+  logic                                leaf_3;
+  logic [2:0]                          leaf_engine_3;
+  logic [8:0]                          leaf_limit_3;
+  logic [7:0]                          group_any;
+  logic [7:0][2:0]                     group_first;
   logic                                found_valid;
-  logic [1:0]                          found_engine;
-  logic                                found_any;
+  logic [2:0]                          found_engine;
+  logic                                found_hit;
   logic [5:0]                          found_index;
+  logic [7:0]                          found_window;
   logic [63:0]                         leaf_masked;
   logic                                leaf_any;
   logic [5:0]                          leaf_index;
 
   // Expiry queue
-  expiry_t [1:0]                       expiry;
-  logic [1:0]                          expiry_count;
-  logic                                expiry_read;
+  expiry_t [3:0]                       expiry;
+  logic [2:0]                          expiry_count;
+  logic [1:0]                          expiry_read;
   logic                                expiry_write;
-  logic                                expiry_write_pointer;
+  logic [1:0]                          expiry_write_pointer;
   logic                                expiry_room;
+  logic                                extra_room;
+
+  // Prefetch of the next bucket while a list is walked
+  logic [ENGINES-1:0][TICK_BITS-1:0]   next_tick;
+  logic [ENGINES-1:0]                  wants_prefetch;
+  logic [ENGINES-1:0]                  pre_issued;
+  logic [ENGINES-1:0]                  pre_flight;
+  logic [ENGINES-1:0]                  pre_valid;
+  logic [ENGINES-1:0]                  pre_hit;
+  logic [ENGINES-1:0][5:0]             pre_index;
+  logic [ENGINES-1:0][7:0]             pre_window;
+  logic [ENGINES-1:0][7:0]             pre_advance;
+  logic [ENGINES-1:0]                  moved;
+  logic [ENGINES-1:0]                  gap_start;
+  logic                                found_prefetch;
+  logic [7:0]                          found_advance;
+
+  // Buckets known to hold no leaf bit from a tenant's drain position on
+  logic [ENGINES-1:0]                  clear_set;
+  logic [ENGINES-1:0][7:0]             clear_value;
+  logic [ENGINES-1:0]                  clear_valid;
+  logic [ENGINES-1:0][7:0]             clear_to;
+  logic [ENGINES-1:0]                  pre_any;
+  logic                                found_any;
+  logic [ENGINES-1:0]                  touched;
+  logic [ENGINES-1:0]                  touched_now;
+  logic [ENGINES-1:0]                  finish_clear;
+  logic [ENGINES-1:0][7:0]             finish_to;
+  logic                                back_hint_valid;
+  logic [7:0]                          back_hint;
+  logic [TENANTS-1:0]                  hint_valid;
+  logic [TENANTS-1:0][7:0]             hint;
+  logic [TENANTS-1:0][7:0]             hint_gap;
+  logic [TENANTS-1:0]                  hint_on;
+
+  // Charge feedback
+  logic [ENGINES-1:0]                  refund_pending;
+  logic [ENGINES-1:0]                  follow_valid;
+  logic [ENGINES-1:0][VT_BITS-1:0]     follow_vt;
+  logic [ENGINES-1:0]                  free;
+  logic [ENGINES-1:0]                  sent;
+  logic [ENGINES-1:0][LOCAL_BITS-1:0]  refund_tenant;
+  logic [3:0][LOCAL_BITS-1:0]          extra_queue;
+  logic [2:0]                          extra_count;
+  logic [1:0]                          extra_read;
+  logic [1:0]                          extra_write;
+  logic                                extra_push;
+  logic                                extra_pop;
+  logic [ENGINES-1:0]                  refund_pick;
+  logic [ENGINES-1:0]                  ended;
+  logic [ENGINES-1:0]                  expired_now;
   expiry_t                             expiry_new;
 
   // Table write-back register, and recent table writes, so a load never reads a pending count
@@ -223,29 +293,24 @@ module tmr_walker
   logic                                armed_recent;
   logic [LOCAL_BITS-1:0]               armed_recent_tenant;
 
-  // Fixed priority pick starting from the rotating turn
-  function automatic logic [ENGINES-1:0] pick(input logic [ENGINES-1:0] request, input logic [1:0] start);
-    logic [ENGINES-1:0] grant;
-    logic found;
-    logic [1:0] index;
-    grant = '0;
-    found = 1'b0;
-    for (int i = 0; i < ENGINES; i++) begin
-      index = start + 2'(i);
-      if (request[index] && !found) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
-      end
+  // Rotating priority pick among the engines
+  function automatic logic [ENGINES-1:0] pick(input logic [ENGINES-1:0] request, input logic [2:0] start);
+    logic [ENGINES-1:0] upper;
+    logic [ENGINES-1:0] masked;
+    upper = {ENGINES{1'b1}} << start;
+    masked = request & upper;
+    if (masked != '0) begin
+      return masked & (~masked + ENGINES'(1));
     end
-    return grant;
+    return request & (~request + ENGINES'(1));
   endfunction
 
-  function automatic logic [1:0] encode(input logic [ENGINES-1:0] onehot);
-    logic [1:0] index;
+  function automatic logic [2:0] encode(input logic [ENGINES-1:0] onehot);
+    logic [2:0] index;
     index = '0;
     for (int i = 0; i < ENGINES; i++) begin
       if (onehot[i]) begin
-        index = 2'(i);
+        index = 3'(i);
       end
     end
     return index;
@@ -255,7 +320,7 @@ module tmr_walker
     if (!rst_n) begin
       turn <= '0;
     end else begin
-      turn <= turn + 2'd1;
+      turn <= turn + 3'd1;
     end
   end
 
@@ -295,13 +360,45 @@ module tmr_walker
     end
   end
 
+  // Drop a tenant whose grant has ended with nothing left as soon as the write-back is known,
+  // ahead of its pending window. A tenant with work left is never dropped, because a fall
+  // and rise of eligible makes the scheduler resume it at the slice's time.
+  logic               back_done;
+  logic               wrote_done;
+  logic [TENANTS-1:0] claimed;
+
+  assign back_done = !back_resume && back_start + TICK_BITS'(back_step) == walk_local;
+
+  always_ff @(posedge clk) begin
+    wrote_done <= back_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_on <= '0;
+    end else begin
+      hint_on <= hint_valid;
+    end
+  end
+
+  always_comb begin
+    claimed = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      if ((back_valid && back_done && back_tenant == LOCAL_BITS'(t))
+          || (wrote_valid && wrote_done && wrote_tenant == LOCAL_BITS'(t))) begin
+        claimed[t] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= '0;
       lag <= 1'b0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
-        eligible[t] <= (tenant_armed[t] && pending[t] != '0) || resume_valid[t];
+        eligible[t] <= ((tenant_armed[t] && pending[t] != '0 && !(hint_on[t] && pending[t] <= hint_gap[t]))
+          || resume_valid[t]) && !claimed[t];
       end
       lag <= |(behind & tenant_armed);
     end
@@ -321,7 +418,8 @@ module tmr_walker
   logic [ENTRY_BITS-1:0]               load_entry;
   logic [3:0]                          load_occupied;
 
-  assign load_index = |load_pick ? INDEX_BITS'(tenant[encode(load_pick)]) : INDEX_BITS'(grant_tenant);
+  // A waiting engine loads only in its turn, which keeps the engine pick out of the table read
+  assign load_index = wants_load[turn] ? INDEX_BITS'(tenant[turn]) : INDEX_BITS'(grant_tenant);
   assign load_start = undrained[load_index];
   assign load_window = pending[load_index];
   assign load_resume = resume_valid[load_index];
@@ -336,89 +434,119 @@ module tmr_walker
     assign skip[e] = window[e] < 8'(room) ? window[e] : 8'(room);
     assign word_set[e] = occupied[e][tick[e][7:6]];
     assign wants_leaf[e] = state[e] == SEARCH && window[e] > 8'd1 && word_set[e];
+    assign next_tick[e] = tick[e] + TICK_BITS'(1);
+    assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
+      && !pre_issued[e] && !pre_flight[e] && window[e] != '0 && occupied[e][next_tick[e][7:6]];
     assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH
       || state[e] == FINISH;
     assign wants_read[e] = state[e] == ISSUE
-      || (state[e] == DETACHING && detach_valid && detach_engine == 2'(e) && detach_head_valid);
+      || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
     assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
     assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window[e] == '0 && dirty[e]);
-    assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e]);
+    assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e])
+      && !refund_pending[e] && !pre_flight[e];
     assign idle[e] = state[e] == IDLE;
     assign hold_valid[e] = state[e] == READING;
     assign hold_entry[e] = entry[e];
   end
 
-  // Decide on the entry read two cycles ago
+  // Decide on the entry read three cycles ago
   assign decide_cancelled = read_word.cancelled;
   assign decide_due = read_word.round == decide_tick[TICK_BITS-1:8];
   assign decide_refile = !decide_cancelled && !decide_due;
   assign decide_last = read_word.next == decide_entry;
-  assign expiry_room = expiry_count != 2'd2;
-  assign decide_expire = decide && !decide_cancelled && decide_due && expiry_room;
+  assign expiry_room = expiry_count != 3'd4;
+  assign decide_expire = decide && !decide_cancelled && decide_due && expiry_room
+    && (extra_room || !sent[decide_engine]);
   assign decide_check = decide_last && (decide_cancelled || decide_expire);
   assign decide_op = decide && (decide_refile || decide_check);
   assign decide_done = decide && (decide_cancelled || decide_expire || (decide_refile && op_ready));
 
-  // Share the ports; the decide stage owns the bank operation port when it needs it
-  logic [ENGINES-1:0] other;
+  // Share the ports. The decide stage owns the bank operation port, the engines' detaches and
+  // checks take the side port. Both are registered towards the calendar, so an operation
+  // is only picked for a bank with room that no operation in flight names.
+  logic [7:0]         room_ok;
+  logic [2:0]         decide_bank;
+  logic [2:0]         op_bank_q;
+  logic [2:0]         side_bank_q;
+  logic [ENGINES-1:0] side_request;
+  logic [ENGINES-1:0] prefetch_pick;
+  logic [2:0]         side_chosen;
+  logic [2:0]         leaf_chosen;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_bank
     assign engine_bank[e] = tick[e][2:0] ^ tenant[e][2:0];
   end
 
+  assign decide_bank = decide_tick[2:0] ^ decide_tenant[2:0];
+
+  always_comb begin
+    room_ok = bank_room;
+    if (op_valid) begin
+      room_ok[op_bank_q] = 1'b0;
+    end
+    if (side_valid) begin
+      room_ok[side_bank_q] = 1'b0;
+    end
+  end
+
+  assign op_ready = room_ok[decide_bank];
+
   always_comb begin
     logic [ENGINES-1:0] readable;
-    leaf_pick = pick(wants_leaf, turn);
-    op_pick = decide_op ? '0 : pick(wants_op, turn);
-    op_bank = decide_op ? decide_tick[2:0] ^ decide_tenant[2:0] : engine_bank[encode(op_pick)];
     for (int e = 0; e < ENGINES; e++) begin
-      other[e] = wants_op[e] && !op_pick[e] && !((decide_op || op_pick != '0) && engine_bank[e] == op_bank);
+      side_request[e] = wants_op[e] && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
     end
-    side_pick = pick(other, turn);
-    op_sent = (op_pick & {ENGINES{op_ready}}) | (side_pick & {ENGINES{side_ready}});
+    side_pick = pick(side_request, turn);
+    prefetch_pick = pick(wants_prefetch, turn);
+    leaf_pick = wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
     for (int e = 0; e < ENGINES; e++) begin
       readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
     end
     read_pick = pick(readable, turn);
-    write_pick = decide_done ? '0 : pick(wants_write, turn);
-    load_pick = pick(wants_load, turn);
+    load_pick = '0;
+    load_pick[turn] = wants_load[turn];
   end
 
-  assign leaf_valid = |leaf_pick;
-  assign leaf_tenant = tenant[encode(leaf_pick)];
-  assign leaf_word = tick[encode(leaf_pick)][7:6];
+  assign op_sent = side_pick;
+  assign write_pick = decide_done ? '0 : pick(wants_write, turn);
+  assign side_chosen = encode(side_pick);
+  assign leaf_chosen = wants_prefetch != '0 ? encode(prefetch_pick) : encode(leaf_pick);
+
+  // Read the leaf word of the bucket after the position for a prefetch, else at the position
+  assign leaf_valid = |leaf_pick || |prefetch_pick;
+  assign leaf_tenant = tenant[leaf_chosen];
+  assign leaf_word = wants_prefetch != '0 ? next_tick[leaf_chosen][7:6] : tick[leaf_chosen][7:6];
 
   assign read_valid = |read_pick;
   assign read_entry = read_target[encode(read_pick)];
 
-  // Bank operation port
-  always_comb begin
-    logic [1:0] chosen;
-    chosen = decide_op ? decide_engine : encode(op_pick);
-    op_valid = decide_op || |op_pick;
-    op_tenant = decide_op ? decide_tenant : tenant[chosen];
-    op_bucket = decide_op ? decide_tick[7:0] : tick[chosen][7:0];
-    op_engine = chosen;
-    op_entry = decide_entry;
-    op_round = read_word.round;
-    op_cookie = read_word.cookie;
-    op_flow = read_word.flow;
-    if (decide_op) begin
-      op_kind = decide_refile ? KIND_REFILE : KIND_CHECK;
+  // Register both bank operation ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      side_valid <= 1'b0;
     end else begin
-      op_kind = state[chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
+      op_valid <= decide_op && op_ready;
+      side_valid <= |side_pick;
     end
   end
 
-  // Side port: a second detach or check, for another bank
-  always_comb begin
-    logic [1:0] chosen;
-    chosen = encode(side_pick);
-    side_valid = |side_pick;
-    side_tenant = tenant[chosen];
-    side_bucket = tick[chosen][7:0];
-    side_engine = chosen;
-    side_kind = state[chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
+  always_ff @(posedge clk) begin
+    op_kind <= decide_refile ? KIND_REFILE : KIND_CHECK;
+    op_tenant <= decide_tenant;
+    op_bucket <= decide_tick[7:0];
+    op_engine <= decide_engine;
+    op_entry <= decide_entry;
+    op_round <= read_word.round;
+    op_cookie <= read_word.cookie;
+    op_flow <= read_word.flow;
+    op_bank_q <= decide_bank;
+    side_kind <= state[side_chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
+    side_tenant <= tenant[side_chosen];
+    side_bucket <= tick[side_chosen][7:0];
+    side_engine <= side_chosen;
+    side_bank_q <= engine_bank[side_chosen];
   end
 
   // Free cancelled and expired entries
@@ -431,7 +559,9 @@ module tmr_walker
     for (int e = 0; e < ENGINES; e++) begin
       logic [7:0] advance;
       logic       step;
-      logic [5:0] distance;
+      logic       jump;
+      logic       follow;
+      logic       arriving;
       state_next[e] = state[e];
       entry_next[e] = entry[e];
       count_next[e] = count[e];
@@ -443,7 +573,12 @@ module tmr_walker
       finish_step[e] = 1'b0;
       advance = '0;
       step = 1'b0;
-      distance = found_index - offset[e];
+      jump = 1'b0;
+      follow = 1'b0;
+      gap_start[e] = 1'b0;
+      clear_set[e] = 1'b0;
+      clear_value[e] = '0;
+      arriving = found_valid && found_prefetch && found_engine == 3'(e);
 
       case (state[e])
         WAIT: begin
@@ -462,6 +597,8 @@ module tmr_walker
           end else if (!word_set[e]) begin
             advance = skip[e];
             step = 1'b1;
+            clear_set[e] = 1'b1;
+            clear_value[e] = {tick[e][7:6] + 2'd1, 6'd0};
           end else if (window[e] == 8'd1) begin
             if (op_sent[e]) begin
               state_next[e] = DETACHING;
@@ -471,15 +608,16 @@ module tmr_walker
           end
         end
         LEAF: begin
-          if (found_valid && found_engine == 2'(e)) begin
-            if (found_any && 8'(distance) < window[e]) begin
-              advance = 8'(distance);
+          if (found_valid && found_engine == 3'(e)) begin
+            if (found_hit) begin
               step = 1'b1;
               state_next[e] = DETACH;
             end else begin
               advance = skip[e];
               step = 1'b1;
               state_next[e] = SEARCH;
+              clear_set[e] = 1'b1;
+              clear_value[e] = found_any ? {tick[e][7:6], found_index} : {tick[e][7:6] + 2'd1, 6'd0};
             end
           end
         end
@@ -489,7 +627,7 @@ module tmr_walker
           end
         end
         DETACHING: begin
-          if (detach_valid && detach_engine == 2'(e)) begin
+          if (detach_valid && detach_engine == 3'(e)) begin
             if (detach_head_valid) begin
               entry_next[e] = detach_head;
               state_next[e] = read_pick[e] ? READING : ISSUE;
@@ -504,9 +642,9 @@ module tmr_walker
           end
         end
         READING: begin
-          if (fetch_1 && !fetch_granted_1 && fetch_engine_1 == 2'(e)) begin
+          if (fetch_1 && !fetch_granted_1 && fetch_engine_1 == 3'(e)) begin
             state_next[e] = ISSUE;
-          end else if (decide && decide_engine == 2'(e)) begin
+          end else if (decide && decide_engine == 3'(e)) begin
             if (!decide_done) begin
               state_next[e] = ISSUE;
             end else begin
@@ -522,7 +660,7 @@ module tmr_walker
                     finish_step[e] = 1'b1;
                     state_next[e] = IDLE;
                   end else begin
-                    state_next[e] = SEARCH;
+                    follow = 1'b1;
                   end
                 end else begin
                   state_next[e] = FINISH;
@@ -546,7 +684,11 @@ module tmr_walker
             step = 1'b1;
             resume_next[e] = 1'b0;
             dirty_next[e] = 1'b1;
-            state_next[e] = count[e] == 4'(GRANT_ENTRIES) || window[e] == 8'd1 ? WRITE : SEARCH;
+            if (count[e] == 4'(GRANT_ENTRIES) || window[e] == 8'd1) begin
+              state_next[e] = WRITE;
+            end else begin
+              follow = 1'b1;
+            end
           end
         end
         WRITE: begin
@@ -558,10 +700,41 @@ module tmr_walker
         end
       endcase
 
+      // Go on to the next bucket from the prefetch: detach the bucket found, step over a word
+      // without one, or wait in LEAF for a prefetch still under way
+      if (follow) begin
+        if (pre_valid[e] || arriving) begin
+          if (pre_valid[e] ? pre_hit[e] : found_hit) begin
+            jump = 1'b1;
+            state_next[e] = DETACH;
+            gap_start[e] = 1'b1;
+          end else begin
+            advance = pre_valid[e] ? pre_advance[e] : found_advance;
+            state_next[e] = SEARCH;
+            clear_set[e] = 1'b1;
+            if (pre_valid[e] ? pre_any[e] : found_any) begin
+              clear_value[e] = {next_tick[e][7:6], pre_valid[e] ? pre_index[e] : found_index};
+            end else begin
+              clear_value[e] = {next_tick[e][7:6] + 2'd1, 6'd0};
+            end
+          end
+        end else begin
+          state_next[e] = pre_flight[e] || prefetch_pick[e] ? LEAF : SEARCH;
+          gap_start[e] = 1'b1;
+        end
+      end
+      moved[e] = step;
+
       // Move the drain position over buckets known to be drained or empty
       if (state[e] == WAIT && load_pick[e]) begin
         tick_next[e] = load_start;
         window_next[e] = load_window;
+      end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && found_hit) begin
+        tick_next[e] = {tick[e][TICK_BITS-1:6], found_index};
+        window_next[e] = found_window;
+      end else if (jump) begin
+        tick_next[e] = {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index};
+        window_next[e] = pre_valid[e] ? pre_window[e] : found_window;
       end else begin
         tick_next[e] = tick[e] + TICK_BITS'(advance);
         window_next[e] = window[e] - advance;
@@ -581,20 +754,58 @@ module tmr_walker
   logic [ENGINES-1:0] same_tenant;
   logic               take_load;
 
-  assign grant_ready = |idle;
+  // An engine takes a new grant only once its refund has left
+  assign free = idle & ~refund_pending & ~pre_flight;
+  assign grant_ready = |free;
+
+  // A grant for a tenant that exactly one engine serves waits in that engine's follow-up slot,
+  // so it holds no engine of its own; the engine starts it when the grant before ends
+  logic [ENGINES-1:0] attach;
+  logic [ENGINES-1:0] follow_start;
 
   always_comb begin
-    take = '0;
+    logic [ENGINES-1:0] any_take;
+    any_take = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (idle[e]) begin
-        take = '0;
-        take[e] = grant_valid;
+      if (free[e]) begin
+        any_take = '0;
+        any_take[e] = grant_valid;
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
       same_tenant[e] = !idle[e] && tenant[e] == grant_tenant;
     end
+    attach = '0;
+    if ($onehot(same_tenant)) begin
+      attach = same_tenant & ~follow_valid & {ENGINES{grant_valid && grant_ready}};
+    end
+    take = attach != '0 ? '0 : any_take;
     take_load = load_pick == '0 && same_tenant == '0 && !recent(grant_tenant);
+    for (int e = 0; e < ENGINES; e++) begin
+      follow_start[e] = state_next[e] == IDLE && !idle[e] && (follow_valid[e] || attach[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_valid <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (follow_start[e]) begin
+          follow_valid[e] <= 1'b0;
+        end else if (attach[e]) begin
+          follow_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (attach[e]) begin
+        follow_vt[e] <= grant_vt;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -606,6 +817,8 @@ module tmr_walker
       for (int e = 0; e < ENGINES; e++) begin
         if (take[e]) begin
           state[e] <= !take_load ? WAIT : load_resume ? ISSUE : SEARCH;
+        end else if (follow_start[e]) begin
+          state[e] <= WAIT;
         end else begin
           state[e] <= state_next[e];
         end
@@ -615,6 +828,9 @@ module tmr_walker
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
+      if (follow_start[e]) begin
+        vt[e] <= follow_valid[e] ? follow_vt[e] : grant_vt;
+      end
       if (take[e]) begin
         tenant[e] <= grant_tenant;
         vt[e] <= grant_vt;
@@ -627,7 +843,7 @@ module tmr_walker
         count[e] <= '0;
         dirty[e] <= 1'b0;
       end else begin
-        wait_mask[e] <= wait_mask_next[e];
+        wait_mask[e] <= follow_start[e] ? '0 : wait_mask_next[e];
         tick[e] <= tick_next[e];
         window[e] <= window_next[e];
         occupied[e] <= occupied_next[e];
@@ -640,8 +856,8 @@ module tmr_walker
   end
 
   // Write back drain positions and resume pointers through one register; arming from zero wins
-  logic [1:0] writer;
-  logic [1:0] finisher;
+  logic [2:0] writer;
+  logic [2:0] finisher;
 
   assign writer = encode(write_pick);
   assign finisher = encode(finish);
@@ -662,12 +878,53 @@ module tmr_walker
       back_step <= finish_step[finisher];
       back_resume <= resume_next[finisher];
       back_entry <= entry_next[finisher];
+      back_hint_valid <= finish_step[finisher] && finish_clear[finisher] && !touched_now[finisher];
+      back_hint <= finish_to[finisher];
     end else begin
       back_tenant <= tenant[writer];
       back_start <= tick[writer];
       back_step <= 1'b0;
       back_resume <= resume[writer];
       back_entry <= entry[writer];
+      back_hint_valid <= clear_valid[writer] && !touched_now[writer];
+      back_hint <= clear_to[writer];
+    end
+  end
+
+  // Keep per tenant the first bucket that may hold a leaf bit, so a tenant whose window lies
+  // before it draws no grant; a leaf bit set before it moves it back, two at once void it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_valid <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        logic [1:0] hit;
+        for (int m = 0; m < 2; m++) begin
+          hit[m] = set_valid[m] && set_tenant[m] == LOCAL_BITS'(t);
+        end
+        if ((arm_valid && arm_tenant == LOCAL_BITS'(t)) || hit == 2'b11
+            || (back_valid && back_tenant == LOCAL_BITS'(t) && hit != '0)) begin
+          hint_valid[t] <= 1'b0;
+        end else if (back_valid && back_tenant == LOCAL_BITS'(t)) begin
+          hint_valid[t] <= back_hint_valid;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TENANTS; t++) begin
+      if (back_valid && back_tenant == LOCAL_BITS'(t)) begin
+        hint[t] <= back_hint;
+      end else begin
+        for (int m = 0; m < 2; m++) begin
+          if (set_valid[m] && set_tenant[m] == LOCAL_BITS'(t)
+              && set_bucket[m] - undrained[t][7:0] < hint[t] - undrained[t][7:0]) begin
+            hint[t] <= set_bucket[m];
+          end
+        end
+      end
+      hint_gap[t] <= hint[t] - undrained[t][7:0];
     end
   end
 
@@ -703,10 +960,12 @@ module tmr_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_1 <= 1'b0;
+      fetch_2 <= 1'b0;
       decide <= 1'b0;
     end else begin
       fetch_1 <= read_valid;
-      decide <= fetch_1 && fetch_granted_1;
+      fetch_2 <= fetch_1 && fetch_granted_1;
+      decide <= fetch_2;
     end
   end
 
@@ -717,20 +976,41 @@ module tmr_walker
     fetch_entry_1 <= read_entry;
     fetch_tick_1 <= tick[encode(read_pick)];
     fetch_tenant_1 <= tenant[encode(read_pick)];
-    decide_engine <= fetch_engine_1;
-    decide_entry <= fetch_entry_1;
-    decide_tick <= fetch_tick_1;
-    decide_tenant <= fetch_tenant_1;
+    fetch_engine_2 <= fetch_engine_1;
+    fetch_entry_2 <= fetch_entry_1;
+    fetch_tick_2 <= fetch_tick_1;
+    fetch_tenant_2 <= fetch_tenant_1;
+    decide_engine <= fetch_engine_2;
+    decide_entry <= fetch_entry_2;
+    decide_tick <= fetch_tick_2;
+    decide_tenant <= fetch_tenant_2;
   end
 
-  // Leaf search pipeline: mask the buckets before the position, find the first set
+  // Leaf search pipeline: make the mask of the buckets before the position while the word is
+  // read, find the first set bit of each byte, then the first byte; the bucket found gives the
+  // new position and the window left, with no add in the engine
   always_comb begin
-    leaf_masked = leaf_data & ({64{1'b1}} << leaf_offset_2);
-    leaf_any = leaf_masked != '0;
+    leaf_masked = leaf_data & leaf_mask_2;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = leaf_masked[g*8 +: 8] != '0;
+      group_first[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (leaf_masked[g*8 + i]) begin
+          group_first[g] = 3'(i);
+        end
+      end
+    end
+  end
+
+  logic [7:0]      group_any_3;
+  logic [7:0][2:0] group_first_3;
+
+  always_comb begin
+    leaf_any = group_any_3 != '0;
     leaf_index = '0;
-    for (int i = 63; i >= 0; i--) begin
-      if (leaf_masked[i]) begin
-        leaf_index = 6'(i);
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any_3[g]) begin
+        leaf_index = {3'(g), group_first_3[g]};
       end
     end
   end
@@ -739,25 +1019,141 @@ module tmr_walker
     if (!rst_n) begin
       leaf_1 <= 1'b0;
       leaf_2 <= 1'b0;
+      leaf_3 <= 1'b0;
       found_valid <= 1'b0;
     end else begin
       leaf_1 <= leaf_valid;
       leaf_2 <= leaf_1;
-      found_valid <= leaf_2;
+      leaf_3 <= leaf_2;
+      found_valid <= leaf_3;
+    end
+  end
+
+  // A prefetch searches from the bucket after the position to the end of the window
+  logic       leaf_prefetch_1;
+  logic       leaf_prefetch_2;
+  logic       leaf_prefetch_3;
+  logic [7:0] leaf_window_1;
+  logic [7:0] leaf_window_2;
+  logic [7:0] leaf_window_3;
+  logic [5:0] leaf_offset_2;
+  logic [5:0] leaf_offset_3;
+
+  always_ff @(posedge clk) begin
+    leaf_engine_1 <= leaf_chosen;
+    leaf_engine_2 <= leaf_engine_1;
+    leaf_engine_3 <= leaf_engine_2;
+    leaf_prefetch_1 <= wants_prefetch != '0;
+    leaf_prefetch_2 <= leaf_prefetch_1;
+    leaf_prefetch_3 <= leaf_prefetch_2;
+    leaf_window_1 <= window[leaf_chosen];
+    leaf_window_2 <= leaf_window_1;
+    leaf_window_3 <= leaf_window_2;
+    if (wants_prefetch != '0) begin
+      leaf_offset_1 <= next_tick[leaf_chosen][5:0];
+      leaf_limit_1 <= 9'(next_tick[leaf_chosen][5:0]) + 9'(window[leaf_chosen]) - 9'd1;
+    end else begin
+      leaf_offset_1 <= offset[leaf_chosen];
+      leaf_limit_1 <= 9'(offset[leaf_chosen]) + 9'(window[leaf_chosen]);
+    end
+    leaf_mask_2 <= {64{1'b1}} << leaf_offset_1;
+    leaf_offset_2 <= leaf_offset_1;
+    leaf_offset_3 <= leaf_offset_2;
+    leaf_limit_2 <= leaf_limit_1;
+    leaf_limit_3 <= leaf_limit_2;
+    group_any_3 <= group_any;
+    group_first_3 <= group_first;
+    found_engine <= leaf_engine_3;
+    found_prefetch <= leaf_prefetch_3;
+    found_hit <= leaf_any && 9'(leaf_index) < leaf_limit_3;
+    found_any <= leaf_any;
+    found_index <= leaf_index;
+    found_window <= 8'(leaf_limit_3 - 9'(leaf_index));
+    found_advance <= leaf_limit_3 > 9'd64 ? 8'd65 - 8'(leaf_offset_3) : leaf_window_3;
+  end
+
+  // Keep what the engine's last search found empty, and whether a leaf bit of its tenant was
+  // set since the grant was taken, which voids it
+  for (genvar e = 0; e < ENGINES; e++) begin : g_touch
+    assign touched_now[e] = touched[e] || (set_valid[0] && set_tenant[0] == tenant[e])
+      || (set_valid[1] && set_tenant[1] == tenant[e]);
+    assign finish_clear[e] = pre_valid[e] || !occupied[e][next_tick[e][7:6]];
+    assign finish_to[e] = pre_valid[e] && pre_any[e] ? {next_tick[e][7:6], pre_index[e]}
+      : {next_tick[e][7:6] + 2'd1, 6'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= '0;
+      touched <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (take[e]) begin
+          clear_valid[e] <= 1'b0;
+        end else if (clear_set[e]) begin
+          clear_valid[e] <= 1'b1;
+        end else if (moved[e]) begin
+          clear_valid[e] <= 1'b0;
+        end
+        if (take[e]) begin
+          touched[e] <= (set_valid[0] && set_tenant[0] == grant_tenant) || (set_valid[1] && set_tenant[1] == grant_tenant);
+        end else begin
+          touched[e] <= touched_now[e];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    leaf_engine_1 <= encode(leaf_pick);
-    leaf_engine_2 <= leaf_engine_1;
-    leaf_offset_1 <= offset[encode(leaf_pick)];
-    leaf_offset_2 <= leaf_offset_1;
-    found_engine <= leaf_engine_2;
-    found_any <= leaf_any;
-    found_index <= leaf_index;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (clear_set[e]) begin
+        clear_to[e] <= clear_value[e];
+      end
+    end
   end
 
-  // Expiry queue of two
+  // Keep a prefetch result until the list ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pre_issued <= '0;
+      pre_flight <= '0;
+      pre_valid <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (take[e] || moved[e] || state_next[e] == IDLE) begin
+          pre_issued[e] <= 1'b0;
+          pre_valid[e] <= 1'b0;
+        end else begin
+          if (prefetch_pick[e]) begin
+            pre_issued[e] <= 1'b1;
+          end
+          if (found_valid && found_prefetch && found_engine == 3'(e) && state[e] != LEAF) begin
+            pre_valid[e] <= 1'b1;
+          end
+        end
+        if (prefetch_pick[e]) begin
+          pre_flight[e] <= 1'b1;
+        end else if (found_valid && found_prefetch && found_engine == 3'(e)) begin
+          pre_flight[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (found_valid && found_prefetch && found_engine == 3'(e)) begin
+        pre_hit[e] <= found_hit;
+        pre_any[e] <= found_any;
+        pre_index[e] <= found_index;
+        pre_window[e] <= found_window;
+        pre_advance[e] <= found_advance;
+      end
+    end
+  end
+
+  // Expiry queue of four, so a short hold-off of the slice's queue does not send entries back
+  // to be read again
   assign expiry_write = decide_expire;
   assign expiry_new.tenant = decide_tenant;
   assign expiry_new.entry = decide_entry;
@@ -773,15 +1169,15 @@ module tmr_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expiry_count <= '0;
-      expiry_read <= 1'b0;
-      expiry_write_pointer <= 1'b0;
+      expiry_read <= '0;
+      expiry_write_pointer <= '0;
     end else begin
-      expiry_count <= expiry_count + 2'(expiry_write) - 2'(expiry_pop);
+      expiry_count <= expiry_count + 3'(expiry_write) - 3'(expiry_pop);
       if (expiry_write) begin
-        expiry_write_pointer <= ~expiry_write_pointer;
+        expiry_write_pointer <= expiry_write_pointer + 2'd1;
       end
       if (expiry_pop) begin
-        expiry_read <= ~expiry_read;
+        expiry_read <= expiry_read + 2'd1;
       end
     end
   end
@@ -800,31 +1196,103 @@ module tmr_walker
   assign exq_due = expiry[expiry_read].due;
   assign exq_vt = expiry[expiry_read].vt;
 
+  // Charge feedback: an extra stride for every expiry after a grant's first, a refund for a
+  // grant that ends without one
+  for (genvar e = 0; e < ENGINES; e++) begin : g_charge
+    assign expired_now[e] = decide_expire && decide_engine == 3'(e);
+    assign ended[e] = !idle[e] && state_next[e] == IDLE;
+  end
+
+  assign extra_room = extra_count != 3'd4;
+  assign extra_push = decide_expire && sent[decide_engine];
+  assign refund_pick = pick(refund_pending, turn);
+  assign extra_pop = refund_pending == '0 && extra_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= '0;
+      refund_pending <= '0;
+      extra_count <= '0;
+      extra_read <= '0;
+      extra_write <= '0;
+      extra_valid <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (take[e] || follow_start[e]) begin
+          sent[e] <= 1'b0;
+        end else if (expired_now[e]) begin
+          sent[e] <= 1'b1;
+        end
+        if (ended[e] && !sent[e] && !expired_now[e]) begin
+          refund_pending[e] <= 1'b1;
+        end else if (refund_pick[e]) begin
+          refund_pending[e] <= 1'b0;
+        end
+      end
+      extra_count <= extra_count + 3'(extra_push) - 3'(extra_pop);
+      if (extra_push) begin
+        extra_write <= extra_write + 2'd1;
+      end
+      if (extra_pop) begin
+        extra_read <= extra_read + 2'd1;
+      end
+      extra_valid <= refund_pending != '0 || extra_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (ended[e]) begin
+        refund_tenant[e] <= tenant[e];
+      end
+    end
+    if (extra_push) begin
+      extra_queue[extra_write] <= decide_tenant;
+    end
+    extra_refund <= refund_pending != '0;
+    extra_tenant <= refund_pending != '0 ? refund_tenant[encode(refund_pick)] : extra_queue[extra_read];
+  end
+
   // Next head read: a grant that goes on after a list ends asks for the next bucket's head
   // within five cycles, counting only cycles in which it is not refused a port, when that bucket
   // lies in the leaf word being searched (the bank reads it in the next cycle if its queue is
   // empty)
+  // A prefetch refused the leaf port while the list was walked counts as refused here too
   logic [ENGINES-1:0]      gap_run;
   logic [ENGINES-1:0][3:0] gap;
+  logic [ENGINES-1:0][2:0] refused;
+  logic [ENGINES-1:0][2:0] credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap_run <= '0;
       gap <= '0;
+      refused <= '0;
+      credit <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if ((state[e] == READING || state[e] == FINISH) && state_next[e] == SEARCH) begin
+        if (take[e] || moved[e]) begin
+          refused[e] <= '0;
+        end else if (wants_prefetch[e] && !prefetch_pick[e] && refused[e] != 3'd7) begin
+          refused[e] <= refused[e] + 3'd1;
+        end
+        if (gap_start[e]) begin
           gap_run[e] <= 1'b1;
           gap[e] <= '0;
+          credit[e] <= refused[e];
         end else if (gap_run[e]) begin
           if (state[e] != SEARCH && state[e] != LEAF && state[e] != DETACH) begin
             gap_run[e] <= 1'b0;
           end else if (state[e] == SEARCH && !word_set[e] && window[e] != '0) begin
             gap_run[e] <= 1'b0;
-          end else if (state[e] == LEAF && found_valid && found_engine == 2'(e) && state_next[e] != DETACH) begin
+          end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && state_next[e] != DETACH) begin
             gap_run[e] <= 1'b0;
           end else if (!(wants_leaf[e] && !leaf_pick[e]) && !(wants_op[e] && !op_sent[e])) begin
-            gap[e] <= gap[e] + 4'd1;
+            if (credit[e] != '0) begin
+              credit[e] <= credit[e] - 3'd1;
+            end else begin
+              gap[e] <= gap[e] + 4'd1;
+            end
           end
         end
       end
@@ -833,7 +1301,7 @@ module tmr_walker
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_gap
     assert property (@(posedge clk) disable iff (!rst_n)
-      gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd4);
+      gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd3);
   end
 
   // Busy while any grant, read or expiry is in flight, or any tenant has work
@@ -841,8 +1309,8 @@ module tmr_walker
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= !(&idle) || expiry_count != '0 || fetch_1 || decide || leaf_1 || leaf_2 || found_valid
-        || eligible != '0;
+      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_1 || leaf_2 || leaf_3
+        || found_valid || eligible != '0 || refund_pending != '0 || extra_count != '0 || extra_valid || follow_valid != '0;
     end
   end
 
