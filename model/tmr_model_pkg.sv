@@ -1175,6 +1175,22 @@ package tmr_model_pkg;
       return latest;
     endfunction
 
+    // Timers past their due tick by every bound that have not left yet
+    function int due_backlog();
+      longint now_lo;
+      int count;
+      now_lo = tick_lo();
+      count = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int i = 0; i < slice_timers[slice].size(); i++) begin
+          tmr_timer timer;
+          timer = slice_timers[slice][i];
+          if (timer.outstanding() && timer.status == 0 && timer.due_hi <= now_lo) count++;
+        end
+      end
+      return count;
+    endfunction
+
     function int tenant_outstanding(int tenant);
       int count;
       count = 0;

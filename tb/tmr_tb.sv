@@ -108,6 +108,7 @@ module tmr_tb;
   bit counting;
   longint count_inserts;
   longint count_expiries;
+  longint count_idle_lanes;
   int errors;
   logic [1:0] ack_waiting;
   logic [1:0] exp_waiting;
@@ -125,6 +126,14 @@ module tmr_tb;
   int tenant_low;
   int tenant_high;
   int deck[$];
+
+  // Seed offset for a test, so that each test draws its own numbers
+  function automatic int name_hash(input string name);
+    int hash;
+    hash = 0;
+    for (int i = 0; i < name.len(); i++) hash = hash * 31 + name[i];
+    return hash;
+  endfunction
 
   // Report a bench-level mismatch
   function automatic void fail(string message);
@@ -241,6 +250,8 @@ module tmr_tb;
           if (counting) begin
             count_expiries++;
           end
+        end else if (counting && exp_ready[lane]) begin
+          count_idle_lanes++;
         end
       end
     end
@@ -678,6 +689,17 @@ module tmr_tb;
     return cycles > 0 ? real'(count) / real'(cycles) : 0.0;
   endfunction
 
+  // Wait out a window and return the smallest due backlog seen at any cycle of it
+  task automatic watch_backlog(input longint cycles, output int least);
+    int backlog;
+    least = -1;
+    repeat (cycles) begin
+      @(cycle_done);
+      backlog = model.due_backlog();
+      if (least < 0 || backlog < least) least = backlog;
+    end
+  endtask
+
   // TAP reads
   task automatic read_idcode(input string label);
     logic [63:0] out;
@@ -708,13 +730,14 @@ module tmr_tb;
     real end_ns;
     real insert_rate;
     real expiry_rate;
+    int least_backlog;
     init_engine(4, 1);
     note("building a backlog of due timers");
     exp_ready_percent = '{0, 0};
     delay_low = 2;
     delay_align = 16;
     start_traffic(1);
-    wait_cycles(600);
+    wait_cycles(900);
 
     note("measuring with both expiry lanes open");
     delay_low = 20;
@@ -725,7 +748,7 @@ module tmr_tb;
     count_expiries = 0;
     counting = 1'b1;
     start_ns = $realtime;
-    wait_cycles(window);
+    watch_backlog(window, least_backlog);
     counting = 1'b0;
     end_ns = $realtime;
     stop_traffic();
@@ -737,6 +760,10 @@ module tmr_tb;
     $display("FIGURE expiry_rate %0.3f", expiry_rate);
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", end_ns);
+    $display("FIGURE window_min_backlog %0d", least_backlog);
+    if (least_backlog <= 0) begin
+      fail("no due timer was waiting in some cycle of the window, so the expiry rate does not measure the engine");
+    end
     if (count_inserts < 2 * window) begin
       fail($sformatf("insert rate %0.3f below 2.0 (%0d inserts in %0d cycles)", insert_rate, count_inserts, window));
     end
@@ -1039,8 +1066,8 @@ module tmr_tb;
     end
   endtask
 
-  // Let a batch become due, then stop NIC time while it drains, so that no drain lags
-  task automatic drain_batch_frozen(input tmr_command batch[$], input int limit, input string label);
+  // Let NIC time run until every timer of a batch is due, then stop it again
+  task automatic settle_batch(input tmr_command batch[$]);
     longint latest;
     latest = 0;
     foreach (batch[i]) begin
@@ -1051,6 +1078,11 @@ module tmr_tb;
     thaw_time();
     while (model.tick_lo() < latest) @(cycle_done);
     freeze_time();
+  endtask
+
+  // Let a batch become due, then stop NIC time while it drains, so that no drain lags
+  task automatic drain_batch_frozen(input tmr_command batch[$], input int limit, input string label);
+    settle_batch(batch);
     wait_batch(batch, limit, label);
     thaw_time();
   endtask
@@ -1070,6 +1102,7 @@ module tmr_tb;
     tmr_command held[$];
     int tenant;
     longint mark_expiries;
+    int least_backlog;
     init_engine(1, 1);
 
     note("configuration registers");
@@ -1190,17 +1223,20 @@ module tmr_tb;
     wait_answers("bucket cancels");
     thaw_time();
 
-    note("one due timer for every tenant of slice 2");
+    // Give each tenant one timer in each of ten ticks, so that the rate is that of a steady
+    // drain and not the pipeline latency of a single batch
+    note("one due timer per tenant of slice 2 in each of ten ticks");
     batch.delete();
     freeze_time();
-    for (int i = 0; i < model.tenants_per_slice; i++) begin
-      command = make_insert(slice_tenant(2, i), 1);
-      send(i % 2, command);
-      batch.push_back(command);
+    for (int tick = 1; tick <= 10; tick++) begin
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(2, i), tick);
+        send((tick + i) % 2, command);
+        batch.push_back(command);
+      end
     end
     wait_answers("slice batch");
-    thaw_time();
-    wait_batch(batch, 4000, "slice batch");
+    drain_batch_frozen(batch, 4000, "slice batch");
     $display("FIGURE slice_expiry_rate %0.3f", batch_rate(batch));
     if (batch_rate(batch) < 0.5) begin
       fail($sformatf("one slice with one due timer per tenant gave %0.3f expiries per cycle, below 0.5",
@@ -1264,20 +1300,26 @@ module tmr_tb;
     exp_ready_percent = '{0, 0};
     count_inserts = 0;
     count_expiries = 0;
-    counting = 1'b1;
     start_traffic(1);
-    wait_cycles(1000);
+    // Start counting one cycle later, when the first inserts are offered
+    wait_cycles(1);
+    counting = 1'b1;
+    wait_cycles(1400);
     exp_ready_percent = '{100, 100};
     wait_cycles(50);
     mark_expiries = count_expiries;
-    wait_cycles(200);
+    watch_backlog(200, least_backlog);
     counting = 1'b0;
     stop_traffic();
     tenant_span = 64;
-    $display("FIGURE shared_insert_rate %0.3f", rate(count_inserts, 1250));
+    $display("FIGURE shared_insert_rate %0.3f", rate(count_inserts, 1650));
     $display("FIGURE shared_expiry_rate %0.3f", rate(count_expiries - mark_expiries, 200));
-    if (count_inserts < 2 * 1250) begin
-      fail($sformatf("shared timeout: %0d inserts in 1250 cycles, below 2.0 a cycle", count_inserts));
+    $display("FIGURE shared_min_backlog %0d", least_backlog);
+    if (least_backlog <= 0) begin
+      fail("shared timeout: no due timer was waiting in some cycle of the expiry window");
+    end
+    if (count_inserts < 2 * 1650) begin
+      fail($sformatf("shared timeout: %0d inserts in 1650 cycles, below 2.0 a cycle", count_inserts));
     end
     if (count_expiries - mark_expiries < 2 * 200) begin
       fail($sformatf("shared timeout: %0d expiries in 200 cycles, below 2.0 a cycle", count_expiries - mark_expiries));
@@ -1300,7 +1342,8 @@ module tmr_tb;
   endtask
 
   // Cancels swept over the life of their timers
-  task automatic cancel_sweep(input int count, input int slice, input int spacing, input int offset_span);
+  task automatic cancel_sweep(input int count, input int slice, input int spacing, input int offset_span,
+                              input int phase);
     tmr_command inserts[$];
     int offsets[$];
     bit sent[$];
@@ -1325,7 +1368,7 @@ module tmr_tb;
         command = make_insert(tenant, 3, cookie);
         send(0, command);
         inserts.push_back(command);
-        offsets.push_back(2 + (k * 37) % offset_span);
+        offsets.push_back(2 + (k * 37 + phase) % offset_span);
         sent.push_back(1'b0);
       end
       repeat (spacing) begin
@@ -1358,6 +1401,8 @@ module tmr_tb;
     tmr_command other;
     tmr_command held[$];
     int tenant;
+    int sub_seeds[3];
+    sub_seeds = '{seed, 41, 53};
     init_engine(2, 1);
 
     note("cancel outcome rules");
@@ -1415,26 +1460,36 @@ module tmr_tb;
     send_wait(0, cancel_of(held[2].timer));
     send_wait(1, cancel_of(held[3].timer));
 
-    note("cancels around expiry, all slices");
-    cancel_sweep(160, -1, 2, 90);
-
-    note("cancels around entry reuse in a nearly full pool");
-    held.delete();
-    for (int i = 0; i < POOL_ENTRIES - 24; i++) begin
-      command = make_insert(slice_tenant(1, 20 + i % 4), 5000);
-      send(i % 2, command);
-      held.push_back(command);
-    end
-    wait_answers("pool nearly full", 8000);
-    cancel_sweep(120, 1, 3, 150);
-
-    note("cancel the long timers");
-    foreach (held[i]) begin
-      if (held[i].ack_status == ST_INSERTED) begin
-        send(i % 2, cancel_of(held[i].timer));
+    // Sweep with the run's own random numbers, then with those of two more seeds. Each pass
+    // fills the pool of another slice, because cancelled long timers keep their entries for
+    // up to a lap of the wheel.
+    foreach (sub_seeds[pass]) begin
+      int slice;
+      slice = 1 + pass % 3;
+      if (pass > 0) begin
+        random = new(longint'(sub_seeds[pass]) * 1000003 + name_hash(test_name));
       end
+      note($sformatf("cancels around expiry, all slices, sub-seed %0d", sub_seeds[pass]));
+      cancel_sweep(160, -1, 2, 90, pass == 0 ? 0 : random.range(0, 89));
+
+      note($sformatf("cancels around entry reuse in a nearly full pool of slice %0d", slice));
+      held.delete();
+      for (int i = 0; i < POOL_ENTRIES - 24; i++) begin
+        command = make_insert(slice_tenant(slice, 20 + i % 4), 5000);
+        send(i % 2, command);
+        held.push_back(command);
+      end
+      wait_answers("pool nearly full", 8000);
+      cancel_sweep(120, slice, 3, 150, pass == 0 ? 0 : random.range(0, 149));
+
+      note("cancel the long timers");
+      foreach (held[i]) begin
+        if (held[i].ack_status == ST_INSERTED) begin
+          send(i % 2, cancel_of(held[i].timer));
+        end
+      end
+      wait_answers("long cancels", 8000);
     end
-    wait_answers("long cancels", 8000);
     drain("cancel");
   endtask
 
@@ -1658,6 +1713,10 @@ module tmr_tb;
 
   // Weighted shares in one slice
   task automatic test_fairness();
+    tmr_command command;
+    tmr_command filler[$];
+    tmr_command measured[$];
+    int missed;
     int tenants[5];
     int counts[5];
     int baseline[5];
@@ -1699,29 +1758,45 @@ module tmr_tb;
     end
     drain("fairness in one slice");
 
-    // Throttle both expiry lanes, so that the merge of the slices sets the shares. The first
-    // 300 expiries, which the merge took while the expiry FIFOs had room, are not counted.
+    // The merge orders the slices only while the expiry lanes are the bottleneck. A filler
+    // tenant in slice 0 fills both expiry FIFOs while the lanes are held, before the two
+    // measured tenants are due. Had they filled the FIFOs themselves, each would have been
+    // charged for that share, and the weight-8 tenant would then take every slot until its
+    // virtual time caught up. Each lane is then open one cycle in twenty, below the rate at
+    // which a slice drains one backlogged tenant.
     note("weights 8 and 1 in two slices behind throttled lanes");
     tenants[0] = slice_tenant(2, 5);
     tenants[1] = slice_tenant(3, 5);
+    tenants[2] = slice_tenant(0, 5);
     write_register(tenants[0], REG_WEIGHT, 8);
     write_register(tenants[1], REG_WEIGHT, 1, 1);
+    exp_ready_percent = '{0, 0};
     freeze_time();
-    for (int i = 0; i < 900; i++) begin
-      send(i % 2, make_insert(tenants[i < 650 ? 0 : 1], 1 + i % 3));
+    filler.delete();
+    for (int i = 0; i < 320; i++) begin
+      command = make_insert(tenants[2], 1);
+      send(i % 2, command);
+      filler.push_back(command);
+    end
+    for (int i = 0; i < 1200; i++) begin
+      command = make_insert(tenants[i < 900 ? 0 : 1], 40 + i % 3);
+      send(i % 2, command);
+      measured.push_back(command);
     end
     wait_answers("two-slice backlog", 8000);
-    exp_ready_percent = '{20, 20};
-    settle_due(4);
+    settle_batch(filler);
+    note("expiry lanes held while the filler fills the FIFOs");
+    wait_cycles(800);
+    note($sformatf("filler due, tick %0d..%0d", model.tick_lo(), model.tick_hi()));
+    settle_batch(measured);
+    note($sformatf("measured tenants due, tick %0d..%0d; lanes open one cycle in twenty", model.tick_lo(),
+                   model.tick_hi()));
+    exp_ready_percent = '{5, 5};
     for (int i = 0; i < 2; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    count_idle_lanes = 0;
+    counting = 1'b1;
     total = 0;
-    while (total < 300) begin
-      @(cycle_done);
-      total = model.tenant_expiries[tenants[0]] + model.tenant_expiries[tenants[1]] - baseline[0] - baseline[1];
-    end
-    for (int i = 0; i < 2; i++) baseline[i] = model.tenant_expiries[tenants[i]];
-    total = 0;
-    while (total < 360) begin
+    while (total < 720) begin
       @(cycle_done);
       total = 0;
       for (int i = 0; i < 2; i++) begin
@@ -1729,8 +1804,14 @@ module tmr_tb;
         total += counts[i];
       end
     end
+    counting = 1'b0;
+    missed = count_idle_lanes;
     exp_ready_percent = '{100, 100};
     thaw_time();
+    $display("FIGURE merge_idle_lane_cycles %0d", missed);
+    if (missed > 0) begin
+      fail($sformatf("an expiry lane was ready with nothing to send in %0d cycles of the window", missed));
+    end
     for (int i = 0; i < 2; i++) begin
       share = real'(counts[i]) / real'(total);
       expected = i == 0 ? 8.0 / 9.0 : 1.0 / 9.0;
@@ -1870,7 +1951,6 @@ module tmr_tb;
   // Run settings and power-on
   initial begin
     int period_ps;
-    int name_hash;
     longint watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1879,9 +1959,7 @@ module tmr_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = (period_ps + 1) / 2;
     low_ps = period_ps - high_ps;
-    name_hash = 0;
-    for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 31 + test_name[i];
-    random = new(longint'(seed) * 1000003 + name_hash);
+    random = new(longint'(seed) * 1000003 + name_hash(test_name));
     model = new(random.range(0, 24'hffffff));
     if (!$value$plusargs("trace_from=%d", model.trace_from)) model.trace_from = -1;
 
@@ -1915,6 +1993,7 @@ module tmr_tb;
     counting = 1'b0;
     count_inserts = 0;
     count_expiries = 0;
+    count_idle_lanes = 0;
     errors = 0;
     traffic_stop = 1'b1;
     traffic_pause = 1'b0;
