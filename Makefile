@@ -7,7 +7,7 @@ BUILD := build
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
 
-.PHONY: all lint synth place views early check-floorplan signoff-design FORCE
+.PHONY: all ci pictures lint synth place views early check-floorplan signoff-design FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -149,3 +149,15 @@ early: early-tmr_slice early-tmr_top
 check-floorplan: check-floorplan-tmr_slice check-floorplan-tmr_top
 lint: lint-tmr_slice lint-tmr_top
 signoff-design: signoff-design-tmr_slice signoff-design-tmr_top
+
+# Checks that CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
+# Pictures of the placed levels for the records
+pictures: $(BUILD)/tmr_slice/placed.def $(BUILD)/tmr_top/placed.def
+	@mkdir -p runs/layout
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=1.2 PICTURE_BLOCK=tmr_top PICTURE_OUT=runs/layout/tmr_top.png \
+		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.6 PICTURE_BLOCK=tmr_slice PICTURE_OUT=runs/layout/tmr_slice.png \
+		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture_slice.log 2>&1

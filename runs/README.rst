@@ -1,0 +1,222 @@
+Runs
+====
+
+Every layout run of both levels is listed here with the last stage it reached.
+All runs use the slow corner (SS, 0.63 V, 100 C) with LVT and RVT cells, the
+833 ps clock, 25 ps of setup uncertainty and 5% derates, an ideal clock
+before the tree, scan flops swapped in after the floorplan and clock gates
+from synthesis. Slack is in ps, TNS in ns, area in um2 of standard cells
+without taps, and utilization counts cells and macros over the core (the
+top's counts the four slices as macros). Global-route overflow is in tracks,
+from the estimate at the end of detailed placement (runs 14 on). No run has
+reached detailed routing, so no DRC count exists yet. The RTL changed between
+most runs. A record (``.rst`` beside this page) explains each run that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Util. %
+     - Note
+   * - 1
+     - tmr_slice
+     - detailed placement
+     - -353.5
+     - -716.3
+     - +17.8
+     - not run
+     - not run
+     - 109,418
+     - 15,871
+     - 66.5
+     - first full-size placement, 64 tenants (record 01)
+   * - 2
+     - tmr_slice
+     - detailed placement
+     - -420.7
+     - -1,246.3
+     - +18.2
+     - not run
+     - not run
+     - 113,944
+     - 16,158
+     - 64.3
+     - core now counts scan flops
+   * - 3
+     - tmr_top
+     - detailed placement
+     - -142.0
+     - -0.8
+     - +18.1
+     - not run
+     - not run
+     - 30,792
+     - 5,993
+     - 90.3
+     - slices by their placed views; merge path
+   * - 4
+     - tmr_slice
+     - detailed placement
+     - -435.1
+     - -1,041.8
+     - +26.4
+     - not run
+     - not run
+     - 113,043
+     - 16,219
+     - 63.8
+     - core 230.5 x 209.5 um
+   * - 5
+     - tmr_top
+     - detailed placement
+     - +6.0
+     - 0
+     - +19.7
+     - not run
+     - not run
+     - 30,723
+     - 5,985
+     - 90.4
+     - die 477.6 x 477.6 um
+   * - 7
+     - tmr_slice
+     - detailed placement
+     - -280.7
+     - -323.1
+     - +26.3
+     - not run
+     - not run
+     - 112,966
+     - 16,145
+     - 63.9
+     - scheduler tree leads
+   * - 8
+     - tmr_top
+     - detailed placement
+     - -284.3
+     - -2.0
+     - +21.5
+     - not run
+     - not run
+     - 30,802
+     - 6,000
+     - 90.3
+     - reset pin in the slice view (record 08)
+   * - 9
+     - tmr_slice
+     - detailed placement
+     - -132.5
+     - -134.7
+     - +18.0
+     - not run
+     - not run
+     - 113,784
+     - 16,190
+     - 64.1
+     - pool and leaf inputs registered
+   * - 12
+     - tmr_slice
+     - clock tree (trial)
+     - -147.7
+     - -417.0
+     - +19.7
+     - not run
+     - not run
+     - 120,591
+     - 16,845
+     - 64.8
+     - insertion 432 to 451 ps, skew 19 ps
+   * - 13
+     - tmr_top
+     - detailed placement
+     - -698.9
+     - -0.7
+     - +26.2
+     - not run
+     - not run
+     - 30,650
+     - 5,971
+     - 90.4
+     - chains stitched; time_clk chain timed from clk (record 13)
+   * - 14
+     - tmr_slice
+     - detailed placement
+     - -218.7
+     - -169.1
+     - +26.3
+     - 3
+     - not run
+     - 147,180
+     - 20,615
+     - 63.9
+     - eight walk engines, 64 tenants
+   * - 15
+     - tmr_slice
+     - detailed placement
+     - -90.0
+     - -49.5
+     - +26.7
+     - 3
+     - not run
+     - 151,350
+     - 20,976
+     - 64.4
+     - 64 tenants
+   * - 15
+     - tmr_top
+     - detailed placement
+     - +64.1
+     - 0
+     - +23.3
+     - 1
+     - not run
+     - 31,005
+     - 6,024
+     - 90.8
+     - scan setup paths cut outside shift
+   * - 16
+     - tmr_top
+     - clock tree (trial)
+     - +5.1
+     - 0
+     - +14.2
+     - not run
+     - not run
+     - 32,023
+     - 6,250
+     - 90.9
+     - clk insertion 430 to 454 ps, skew 23.9 ps
+   * - 17
+     - tmr_slice
+     - detailed placement
+     - -65.8
+     - -18.4
+     - +26.8
+     - 6
+     - not run
+     - 93,971
+     - 13,305
+     - 63.8
+     - 24 tenants a slice (record 17)
+   * - 17
+     - tmr_top
+     - detailed placement
+     - +50.1
+     - 0
+     - +21.2
+     - 1
+     - not run
+     - 30,691
+     - 5,995
+     - 90.1
+     - die 456.4 x 456.6 um
