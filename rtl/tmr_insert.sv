@@ -237,9 +237,25 @@ module tmr_insert
 
   // Take a configuration write in the commit stage ahead of the tables
   assign forward = commit_valid && commit_kind == KIND_CONFIG && commit_tenant == head.tenant;
-  assign head_armed = armed_count[INDEX_BITS'(head.tenant)];
-  assign head_quota = forward && commit_select == CFG_QUOTA ? commit_data : quota[INDEX_BITS'(head.tenant)];
-  assign head_enable = forward && commit_select == CFG_ENABLE ? commit_data[0] : enable[INDEX_BITS'(head.tenant)];
+  logic [QUOTA_BITS-1:0]   table_quota;
+  logic                    table_enable;
+
+  // Look the tenant up by compare, so a number past the last tenant reads zero
+  always_comb begin
+    head_armed = '0;
+    table_quota = '0;
+    table_enable = 1'b0;
+    for (int t = 0; t < TENANTS; t++) begin
+      if (head.tenant == LOCAL_BITS'(t)) begin
+        head_armed = armed_count[t];
+        table_quota = quota[t];
+        table_enable = enable[t];
+      end
+    end
+  end
+
+  assign head_quota = forward && commit_select == CFG_QUOTA ? commit_data : table_quota;
+  assign head_enable = forward && commit_select == CFG_ENABLE ? commit_data[0] : table_enable;
 
   // Hold an insert until the sampled tick is current, so no insert counts from a stale tick
   logic sample_stale;
@@ -289,7 +305,8 @@ module tmr_insert
   end
 
   // Decide the insert in the order enable, range, quota, pool
-  assign quota_full = commit_over[commit_bump];
+  // Index with the low bit only, because a bump of three never occurs
+  assign quota_full = commit_bump[1] ? commit_over[2] : commit_over[{1'b0, commit_bump[0]}];
 
   always_comb begin
     if (commit_disabled) begin

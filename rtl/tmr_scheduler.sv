@@ -19,7 +19,8 @@ module tmr_scheduler
   output logic                   grant_valid,
   input  logic                   grant_ready,
   output logic [LOCAL_BITS-1:0]  grant_tenant,
-  output logic [VT_BITS-1:0]     grant_vt
+  output logic [VT_BITS-1:0]     grant_vt,
+  output logic [STRIDE_BITS-1:0] grant_stride
 );
 
   localparam int LEVELS = $clog2(TENANTS);
@@ -30,7 +31,6 @@ module tmr_scheduler
   localparam int ORDER_BITS = (RECENT - 1) * (RECENT - 2) / 2;
   localparam int NODE_BITS = LEVELS + VT_BITS;
   localparam logic [STRIDE_BITS-1:0] RESET_STRIDE = '1;
-  localparam logic [VT_BITS-1:0] MAX_LEAD = VT_BITS'(1) << 24;
   localparam logic [VT_BITS-1:0] FLOOR_GAP = VT_BITS'(1) << 30;
   localparam int SLACK_BITS = 16;
 
@@ -257,13 +257,19 @@ module tmr_scheduler
   logic [VT_BITS-1:0]    rule_vt_q;
   logic [VT_BITS-1:0]    rule_slice_q;
   logic [VT_BITS-1:0]    rule_floor_q;
-  logic [VT_BITS-1:0]    rule_lead;
+  logic                  decide_lead_borrow_q;
+  logic                  decide_lead_low_q;
+  logic [7:0]            decide_lead_high_q;
+  logic                  decide_floor_borrow_q;
+  logic [7:0]            decide_floor_high_q;
+  logic [7:0]            lead_high;
+  logic                  floor_sign;
   logic                  decide_valid_q;
   logic                  decide_resume_q;
   logic                  decide_clash_q;
   logic [LOCAL_BITS-1:0] decide_tenant_q;
-  logic                  decide_lift_q;
-  logic                  decide_vt_low_q;
+  logic                  decide_lift;
+  logic                  decide_vt_low;
   logic                  decide_slice_low_q;
   logic [VT_BITS-1:0]    decide_slice_q;
   logic [VT_BITS-1:0]    decide_floor_q;
@@ -361,15 +367,18 @@ module tmr_scheduler
     rule_floor_q <= vt_floor;
   end
 
-  // Compare against the slice time and the floor
-  assign rule_lead = rule_vt_q - rule_slice_q;
-
+  // Compare against the slice time and the floor in two halves: the low 24 bits give a
+  // borrow in this cycle, and the top byte finishes the compare in the next one. A lead
+  // over 2^24 is a top byte above 1, or 1 with a nonzero low part.
   always_ff @(posedge clk) begin
     decide_resume_q <= rule_resume_q;
     decide_tenant_q <= rule_tenant_q;
     decide_clash_q <= rule_clash_q | changed_now(rule_tenant_q);
-    decide_lift_q <= rule_resume_q & (rule_lead > MAX_LEAD);
-    decide_vt_low_q <= vt_before(rule_vt_q, rule_floor_q);
+    decide_lead_borrow_q <= rule_vt_q[23:0] < rule_slice_q[23:0];
+    decide_lead_low_q <= rule_vt_q[23:0] != rule_slice_q[23:0];
+    decide_lead_high_q <= rule_vt_q[31:24] - rule_slice_q[31:24];
+    decide_floor_borrow_q <= rule_vt_q[23:0] < rule_floor_q[23:0];
+    decide_floor_high_q <= rule_vt_q[31:24] - rule_floor_q[31:24];
     decide_slice_low_q <= vt_before(rule_slice_q, rule_floor_q);
     decide_slice_q <= rule_slice_q;
     decide_floor_q <= rule_floor_q;
@@ -377,13 +386,17 @@ module tmr_scheduler
 
   // Resume at the slice time when behind it or too far ahead of it, and raise a time
   // that fell too far behind the system time
-  assign decide_raise = decide_lift_q ? decide_slice_low_q : decide_vt_low_q;
+  assign lead_high = decide_lead_high_q - 8'(decide_lead_borrow_q);
+  assign floor_sign = decide_floor_high_q[7] ^ (decide_floor_borrow_q & (decide_floor_high_q[6:0] == 7'd0));
+  assign decide_lift = decide_resume_q & ((lead_high >= 8'd2) | ((lead_high == 8'd1) & decide_lead_low_q));
+  assign decide_vt_low = floor_sign;
+  assign decide_raise = decide_lift ? decide_slice_low_q : decide_vt_low;
 
   always_ff @(posedge clk) begin
     apply_resume_q <= decide_resume_q;
     apply_tenant_q <= decide_tenant_q;
     apply_clash_q <= decide_clash_q | changed_now(decide_tenant_q);
-    apply_write_q <= decide_lift_q | decide_raise;
+    apply_write_q <= decide_lift | decide_raise;
     apply_value_q <= decide_raise ? decide_floor_q : decide_slice_q;
   end
 
@@ -716,6 +729,13 @@ module tmr_scheduler
     end else if (pick) begin
       grant_vt <= pick_vt;
       grant_tenant <= pick_tenant;
+    end
+  end
+
+  // Give the charged stride with the grant, so each expiry of the turn carries its own time
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      grant_stride <= pick_stride;
     end
   end
 

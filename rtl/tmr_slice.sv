@@ -221,6 +221,7 @@ module tmr_slice
   logic                    grant_ready;
   logic [LOCAL_BITS-1:0]   grant_tenant;
   logic [VT_BITS-1:0]      grant_vt;
+  logic [STRIDE_BITS-1:0]  grant_stride;
 
   // Walker and expiry queue
   logic                    exq_valid;
@@ -510,6 +511,7 @@ module tmr_slice
     .grant_ready       (grant_ready),
     .grant_tenant      (grant_tenant),
     .grant_vt          (grant_vt),
+    .grant_stride      (grant_stride),
     .eligible          (eligible),
     .walk_tick         (walk_tick),
     .arm_valid         (arm_valid),
@@ -586,7 +588,8 @@ module tmr_slice
     .grant_valid  (grant_valid),
     .grant_ready  (grant_ready),
     .grant_tenant (grant_tenant),
-    .grant_vt     (grant_vt)
+    .grant_vt     (grant_vt),
+    .grant_stride (grant_stride)
   );
 
   // Memory BIST engine for the 14 macros

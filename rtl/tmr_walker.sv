@@ -13,6 +13,7 @@ module tmr_walker
   output logic                     grant_ready,
   input  logic [LOCAL_BITS-1:0]    grant_tenant,
   input  logic [VT_BITS-1:0]       grant_vt,
+  input  logic [STRIDE_BITS-1:0]   grant_stride,
   output logic [TENANTS-1:0]       eligible,
 
   // Time and arming
@@ -128,6 +129,8 @@ module tmr_walker
   state_t                              state_next [ENGINES];
   logic [ENGINES-1:0][LOCAL_BITS-1:0]  tenant;
   logic [ENGINES-1:0][VT_BITS-1:0]     vt;
+  logic [ENGINES-1:0][VT_BITS-1:0]     vt_step;
+  logic [ENGINES-1:0][STRIDE_BITS-1:0] stride;
   logic [ENGINES-1:0][TICK_BITS-1:0]   tick;
   logic [ENGINES-1:0][TICK_BITS-1:0]   tick_next;
   logic [ENGINES-1:0][7:0]             window;
@@ -194,6 +197,11 @@ module tmr_walker
   logic                                decide_done;
   logic                                decide_check;
   logic                                decide_op;
+  logic                                chain_try;
+  logic                                chain;
+  logic [ENGINES-1:0]                  chain_pick;
+  logic [ENGINES-1:0]                  other_pick;
+  logic [2:0]                          read_engine;
 
   // Leaf search stage
   logic                                leaf_1;
@@ -229,6 +237,9 @@ module tmr_walker
 
   // Prefetch of the next bucket while a list is walked
   logic [ENGINES-1:0][TICK_BITS-1:0]   next_tick;
+  logic [ENGINES-1:0][1:0]             next_word;
+  logic [ENGINES-1:0][8:0]             limit_here;
+  logic [ENGINES-1:0][8:0]             limit_next;
   logic [ENGINES-1:0]                  wants_prefetch;
   logic [ENGINES-1:0]                  pre_issued;
   logic [ENGINES-1:0]                  pre_flight;
@@ -264,6 +275,7 @@ module tmr_walker
   logic [ENGINES-1:0]                  refund_pending;
   logic [ENGINES-1:0]                  follow_valid;
   logic [ENGINES-1:0][VT_BITS-1:0]     follow_vt;
+  logic [ENGINES-1:0][STRIDE_BITS-1:0] follow_stride;
   logic [ENGINES-1:0]                  free;
   logic [ENGINES-1:0]                  sent;
   logic [ENGINES-1:0][LOCAL_BITS-1:0]  refund_tenant;
@@ -404,11 +416,22 @@ module tmr_walker
     end
   end
 
-  // A tenant's tables are being written or were written a cycle ago
-  function automatic logic recent(input logic [LOCAL_BITS-1:0] who);
-    return (back_valid && back_tenant == who) || (wrote_valid && wrote_tenant == who)
-      || (armed_recent && armed_recent_tenant == who) || (arm_valid && arm_tenant == who);
+  // Flag a tenant whose tables are being written or were written a cycle ago
+  function automatic logic recent(input logic [LOCAL_BITS-1:0] who, input logic [3:0] valid,
+                                  input logic [3:0][LOCAL_BITS-1:0] writer);
+    logic hit;
+    hit = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      hit = hit || (valid[i] && writer[i] == who);
+    end
+    return hit;
   endfunction
+
+  logic [3:0]                 table_write;
+  logic [3:0][LOCAL_BITS-1:0] table_tenant;
+
+  assign table_write = {arm_valid, armed_recent, wrote_valid, back_valid};
+  assign table_tenant = {arm_tenant, armed_recent_tenant, wrote_tenant, back_tenant};
 
   // One table read a cycle, for a waiting engine or else for the grant being taken
   logic [INDEX_BITS-1:0]               load_index;
@@ -418,13 +441,29 @@ module tmr_walker
   logic [ENTRY_BITS-1:0]               load_entry;
   logic [3:0]                          load_occupied;
 
-  // A waiting engine loads only in its turn, which keeps the engine pick out of the table read
-  assign load_index = wants_load[turn] ? INDEX_BITS'(tenant[turn]) : INDEX_BITS'(grant_tenant);
-  assign load_start = undrained[load_index];
-  assign load_window = pending[load_index];
-  assign load_resume = resume_valid[load_index];
-  assign load_entry = resume_entry[load_index];
-  assign load_occupied = summary[load_index];
+  // Choose the waiting engine that loads a cycle ahead, which keeps the engine pick out of the
+  // table read
+  logic [2:0] load_engine;
+  logic       load_engine_valid;
+
+  assign load_index = load_engine_valid ? INDEX_BITS'(tenant[load_engine]) : INDEX_BITS'(grant_tenant);
+  // Look the tenant up by compare, so a number past the last tenant reads zero
+  always_comb begin
+    load_start = '0;
+    load_window = '0;
+    load_resume = 1'b0;
+    load_entry = '0;
+    load_occupied = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      if (load_index == INDEX_BITS'(t)) begin
+        load_start = undrained[t];
+        load_window = pending[t];
+        load_resume = resume_valid[t];
+        load_entry = resume_entry[t];
+        load_occupied = summary[t];
+      end
+    end
+  end
 
   // Engine views
   for (genvar e = 0; e < ENGINES; e++) begin : g_view
@@ -435,15 +474,19 @@ module tmr_walker
     assign word_set[e] = occupied[e][tick[e][7:6]];
     assign wants_leaf[e] = state[e] == SEARCH && window[e] > 8'd1 && word_set[e];
     assign next_tick[e] = tick[e] + TICK_BITS'(1);
+    assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
-      && !pre_issued[e] && !pre_flight[e] && window[e] != '0 && occupied[e][next_tick[e][7:6]];
+      && !pre_issued[e] && !pre_flight[e] && window[e] != '0 && occupied[e][next_word[e]];
+    assign limit_here[e] = 9'(offset[e]) + 9'(window[e]);
+    assign limit_next[e] = &offset[e] ? 9'(window[e]) - 9'd1 : limit_here[e];
     assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH
       || state[e] == FINISH;
     assign wants_read[e] = state[e] == ISSUE
       || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
     assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
+    assign chain_pick[e] = chain && decide_engine == 3'(e);
     assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window[e] == '0 && dirty[e]);
-    assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e])
+    assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e], table_write, table_tenant)
       && !refund_pending[e] && !pre_flight[e];
     assign idle[e] = state[e] == IDLE;
     assign hold_valid[e] = state[e] == READING;
@@ -461,6 +504,13 @@ module tmr_walker
   assign decide_check = decide_last && (decide_cancelled || decide_expire);
   assign decide_op = decide && (decide_refile || decide_check);
   assign decide_done = decide && (decide_cancelled || decide_expire || (decide_refile && op_ready));
+
+  // Read the next entry of the list in the decide cycle, ahead of every other read, when the
+  // grant goes on with it and its bank is expected to be free. The port is held for it before
+  // the outcome is known, which keeps the outcome out of the read address.
+  assign chain_try = decide && !decide_last && count[decide_engine] != 4'(GRANT_ENTRIES - 1)
+    && bank_hint[read_word.next[1:0]];
+  assign chain = chain_try && decide_done;
 
   // Share the ports. The decide stage owns the bank operation port, the engines' detaches and
   // checks take the side port. Both are registered towards the calendar, so an operation
@@ -503,9 +553,20 @@ module tmr_walker
     for (int e = 0; e < ENGINES; e++) begin
       readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
     end
-    read_pick = pick(readable, turn);
+    other_pick = pick(readable, turn);
+    read_pick = chain_try ? chain_pick : other_pick;
     load_pick = '0;
-    load_pick[turn] = wants_load[turn];
+    load_pick[load_engine] = load_engine_valid && wants_load[load_engine];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_engine <= '0;
+      load_engine_valid <= 1'b0;
+    end else begin
+      load_engine <= encode(pick(wants_load & ~load_pick, turn));
+      load_engine_valid <= (wants_load & ~load_pick) != '0;
+    end
   end
 
   assign op_sent = side_pick;
@@ -516,10 +577,11 @@ module tmr_walker
   // Read the leaf word of the bucket after the position for a prefetch, else at the position
   assign leaf_valid = |leaf_pick || |prefetch_pick;
   assign leaf_tenant = tenant[leaf_chosen];
-  assign leaf_word = wants_prefetch != '0 ? next_tick[leaf_chosen][7:6] : tick[leaf_chosen][7:6];
+  assign leaf_word = wants_prefetch != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
 
   assign read_valid = |read_pick;
-  assign read_entry = read_target[encode(read_pick)];
+  assign read_engine = chain_try ? decide_engine : encode(other_pick);
+  assign read_entry = chain_try ? read_word.next : read_target[read_engine];
 
   // Register both bank operation ports
   always_ff @(posedge clk) begin
@@ -672,7 +734,7 @@ module tmr_walker
                   finish[e] = 1'b1;
                   state_next[e] = IDLE;
                 end else begin
-                  state_next[e] = ISSUE;
+                  state_next[e] = chain_pick[e] ? READING : ISSUE;
                 end
               end
             end
@@ -713,9 +775,9 @@ module tmr_walker
             state_next[e] = SEARCH;
             clear_set[e] = 1'b1;
             if (pre_valid[e] ? pre_any[e] : found_any) begin
-              clear_value[e] = {next_tick[e][7:6], pre_valid[e] ? pre_index[e] : found_index};
+              clear_value[e] = {next_word[e], pre_valid[e] ? pre_index[e] : found_index};
             end else begin
-              clear_value[e] = {next_tick[e][7:6] + 2'd1, 6'd0};
+              clear_value[e] = {next_word[e] + 2'd1, 6'd0};
             end
           end
         end else begin
@@ -776,11 +838,11 @@ module tmr_walker
       same_tenant[e] = !idle[e] && tenant[e] == grant_tenant;
     end
     attach = '0;
-    if ($onehot(same_tenant)) begin
+    if (same_tenant != '0 && (same_tenant & (same_tenant - ENGINES'(1))) == '0) begin
       attach = same_tenant & ~follow_valid & {ENGINES{grant_valid && grant_ready}};
     end
     take = attach != '0 ? '0 : any_take;
-    take_load = load_pick == '0 && same_tenant == '0 && !recent(grant_tenant);
+    take_load = !load_engine_valid && same_tenant == '0 && !recent(grant_tenant, table_write, table_tenant);
     for (int e = 0; e < ENGINES; e++) begin
       follow_start[e] = state_next[e] == IDLE && !idle[e] && (follow_valid[e] || attach[e]);
     end
@@ -804,6 +866,7 @@ module tmr_walker
     for (int e = 0; e < ENGINES; e++) begin
       if (attach[e]) begin
         follow_vt[e] <= grant_vt;
+        follow_stride[e] <= grant_stride;
       end
     end
   end
@@ -828,12 +891,18 @@ module tmr_walker
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
+      vt_step[e] <= vt[e] + VT_BITS'(stride[e]);
+      if (expired_now[e]) begin
+        vt[e] <= vt_step[e];
+      end
       if (follow_start[e]) begin
         vt[e] <= follow_valid[e] ? follow_vt[e] : grant_vt;
+        stride[e] <= follow_valid[e] ? follow_stride[e] : grant_stride;
       end
       if (take[e]) begin
         tenant[e] <= grant_tenant;
         vt[e] <= grant_vt;
+        stride[e] <= grant_stride;
         wait_mask[e] <= same_tenant;
         tick[e] <= load_start;
         window[e] <= load_window;
@@ -970,12 +1039,12 @@ module tmr_walker
   end
 
   always_ff @(posedge clk) begin
-    fetch_engine_1 <= encode(read_pick);
+    fetch_engine_1 <= read_engine;
     fetch_granted_1 <= read_grant;
     bank_hint <= read_bank_free;
     fetch_entry_1 <= read_entry;
-    fetch_tick_1 <= tick[encode(read_pick)];
-    fetch_tenant_1 <= tenant[encode(read_pick)];
+    fetch_tick_1 <= tick[read_engine];
+    fetch_tenant_1 <= tenant[read_engine];
     fetch_engine_2 <= fetch_engine_1;
     fetch_entry_2 <= fetch_entry_1;
     fetch_tick_2 <= fetch_tick_1;
@@ -1050,11 +1119,11 @@ module tmr_walker
     leaf_window_2 <= leaf_window_1;
     leaf_window_3 <= leaf_window_2;
     if (wants_prefetch != '0) begin
-      leaf_offset_1 <= next_tick[leaf_chosen][5:0];
-      leaf_limit_1 <= 9'(next_tick[leaf_chosen][5:0]) + 9'(window[leaf_chosen]) - 9'd1;
+      leaf_offset_1 <= offset[leaf_chosen] + 6'd1;
+      leaf_limit_1 <= limit_next[leaf_chosen];
     end else begin
       leaf_offset_1 <= offset[leaf_chosen];
-      leaf_limit_1 <= 9'(offset[leaf_chosen]) + 9'(window[leaf_chosen]);
+      leaf_limit_1 <= limit_here[leaf_chosen];
     end
     leaf_mask_2 <= {64{1'b1}} << leaf_offset_1;
     leaf_offset_2 <= leaf_offset_1;
@@ -1077,9 +1146,9 @@ module tmr_walker
   for (genvar e = 0; e < ENGINES; e++) begin : g_touch
     assign touched_now[e] = touched[e] || (set_valid[0] && set_tenant[0] == tenant[e])
       || (set_valid[1] && set_tenant[1] == tenant[e]);
-    assign finish_clear[e] = pre_valid[e] || !occupied[e][next_tick[e][7:6]];
-    assign finish_to[e] = pre_valid[e] && pre_any[e] ? {next_tick[e][7:6], pre_index[e]}
-      : {next_tick[e][7:6] + 2'd1, 6'd0};
+    assign finish_clear[e] = pre_valid[e] || !occupied[e][next_word[e]];
+    assign finish_to[e] = pre_valid[e] && pre_any[e] ? {next_word[e], pre_index[e]}
+      : {next_word[e] + 2'd1, 6'd0};
   end
 
   always_ff @(posedge clk) begin
