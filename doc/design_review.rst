@@ -175,7 +175,7 @@ Second review
      - The pick's stride pays for the first expiry. The walker reports each
        further expiry of the turn, which adds a stride, and a turn with no
        expiry is refunded.
-     - ``+test=fairness``, scheduler unit test
+     - ``+test=fairness`` (equal weights, eight and three timers a bucket)
    * - 18
      - A tenant idles at virtual time 0 until ``vt_system`` is 0x80000001.
        The modular difference reads as ahead, so the tenant is not raised
@@ -184,7 +184,8 @@ Second review
      - A resuming tenant restarts at its slice's last pick if it is behind
        it or leads it by more than 2\ :sup:`24`. A floor sweep also keeps
        every tenant within 2\ :sup:`30` of ``vt_system``.
-     - scheduler unit test (wrap case); not reachable in a bench run
+     - No run covers it: a bench run cannot move virtual time by
+       2\ :sup:`31`. Open as a test gap.
 
 Found since
 -----------
@@ -211,4 +212,5 @@ Found since
        a floor sweep raises every tenant that falls 2\ :sup:`30` behind
        ``vt_system``, so no two virtual times that the merge compares lie
        2\ :sup:`31` apart.
-     - scheduler unit test (frames); not reachable in a bench run
+     - ``+test=fairness`` checks the merge's order across slices; no run
+       reaches a drift of 2\ :sup:`30`. Open as a test gap.

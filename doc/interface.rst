@@ -1,8 +1,13 @@
 Interface
 =========
 
-The engine keeps up to 4,096 timers for 256 tenants and returns each one on an
-expiry lane when its tick is reached, unless it was cancelled first. You talk
+The engine keeps up to 4,096 timers for its tenants and returns each one on an
+expiry lane when its tick is reached, unless it was cancelled first. Tenant
+numbers are eight bits wide. Each of the four slices serves ``SLICE_TENANTS``
+of them (24 in this build, set in ``rtl/tmr_pkg.sv`` within 24 to 64), so the
+engine serves tenants 0 to 95, slice ``s`` holding tenants ``24 s`` to
+``24 s + 23``. A command for a higher tenant is answered as for a tenant
+beyond the engine. You talk
 to it over two command lanes, read one acknowledge per command from the
 acknowledge lane of the same number, and take expiries from two expiry lanes.
 NIC time arrives as a Gray-coded count. This page gives everything that is

@@ -406,7 +406,9 @@ Scheduler
 The scheduler picks, among the eligible tenants that are not being charged,
 the one with the least virtual time, grants it a walk of up to eight entries,
 and charges it one stride at the pick. The stride is 65535 / weight (reset
-65535, weight 1).
+65535, weight 1). The pick runs as a pipeline of one 32-bit comparison a
+cycle, because one comparison with its select takes about 350 ps at the slow
+corner after placement.
 
 .. list-table::
    :header-rows: 1
@@ -414,32 +416,41 @@ and charges it one stride at the pick. The stride is 65535 / weight (reset
 
    * - Cycle
      - Work
-   * - 0
-     - register each tenant's eligibility and virtual time
    * - 1
-     - reduce 64 to 16, each node keeping its two least
-   * - 2
-     - reduce 16 to 4
-   * - 3
-     - reduce 4 to 1, then the grant stage takes the lesser of the two
-       whose tenant is not being charged
-   * - 4
-     - add the winner's stride
-   * - 5
-     - write the new virtual time back
+     - each leaf node reads four tenants' eligibility and virtual time and
+       keeps its two least
+   * - 2 to 5
+     - one binary merge of two pairs a cycle (four comparisons in parallel);
+       an entry read before its tenant's latest charge is dropped
    * - 6
-     - the tenant competes again
+     - grant stage: the least of the tree's final pair and the seven most
+       recent picks, which carry their charged virtual times; the newest
+       pick is being charged and is never granted
+   * - pick + 1
+     - the charge and any report from the walker are decoded per tenant
+   * - pick + 2
+     - each tenant's own adder writes its new virtual time
+   * - pick + 3
+     - every new pass reads the charged value, so the tenant competes again
+       three cycles after its pick
 
-A tenant is excluded only while it is being charged, from its pick to its
-write-back. Because each node carries two candidates, a pass that started
+With 24 to 32 tenants the tree has one merge stage fewer. A tenant is
+excluded only while it is being charged. Because each node carries two
+candidates and the grant stage also sees the recent picks, a pass that started
 before an earlier pick still yields a grant. A tenant is not excluded while it
 has grants queued in the walker. It may hold several queued grants, which the
 walker serves in order, each starting from the resume pointer and drain
 position that the previous one left. A grant is issued only while the
-walker's grant queue has room. The scheduler gives at least one grant every
-two cycles while enough tenants are eligible, which is 0.5 expiries per cycle
-for each slice even with one due timer per tenant. An assertion in the RTL
-holds the 6-cycle target.
+walker's grant queue has room.
+
+When a tree entry was dropped, its node passes up a lower bound in its place,
+which is never granted. A recent pick may pass such a bound only if it is less
+than 2\ :sup:`16` above it, so a grant can go to a tenant whose virtual time
+is up to one weight-1 stride above the true least. This keeps the grant rate
+above one grant every two cycles (0.53 with 64 equally weighted tenants, 0.67
+with weights 8, 1, 1, 1, 1) at the cost of that bounded slip. Assertions in
+the RTL hold the 6-cycle target (re-entry three cycles after the pick) and
+that no grant names a tenant being charged.
 
 Virtual times are compared as 32-bit modular differences read as signed
 numbers, which is exact while two virtual times lie less than 2\ :sup:`31`
