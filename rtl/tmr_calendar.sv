@@ -57,7 +57,7 @@ module tmr_calendar
   output logic                     detach_head_valid,
   output logic [ENTRY_BITS-1:0]    detach_head,
 
-  // Walker pool reads; read_word comes three cycles after the grant
+  // Walker pool reads; read_grant comes a cycle after the read, read_word three cycles after it
   input  logic                     read_valid,
   output logic                     read_grant,
   input  logic [ENTRY_BITS-1:0]    read_entry,
@@ -238,6 +238,7 @@ module tmr_calendar
   logic [ENTRY_BITS-1:0]       cand_entry;
   logic [31:0]                 cur_word;
   logic [4:0]                  cur_group;
+  logic                        cur_held;
   logic [31:0]                 next_word;
   logic [4:0]                  next_group;
   logic                        next_valid;
@@ -287,10 +288,13 @@ module tmr_calendar
     end
   end
 
-  // Pick the next group to fetch, an unused one if there is one, never the one being handed out
+  // Pick the next group to fetch, an unused one if there is one, never the one being handed out.
+  // The group in hand is left out by a registered flag, which stays set for a cycle after any
+  // change of the word, so an empty word can hold up a fetch for a cycle but never lets its
+  // own group be fetched again.
   always_comb begin
     fetch_mask = group_free;
-    if (cur_word != '0) begin
+    if (cur_held) begin
       fetch_mask[cur_group] = 1'b0;
     end
     if ((group_empty & fetch_mask) != '0) begin
@@ -338,26 +342,32 @@ module tmr_calendar
       cand_entry <= '0;
       cur_word <= '0;
       cur_group <= '0;
+      cur_held <= 1'b0;
       next_word <= '0;
       next_group <= '0;
       next_valid <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_group <= '0;
     end else begin
+      cur_held <= cur_word != '0;
+
       // Refill the candidate
       if (!cand_valid || take) begin
         cand_valid <= source_word != '0 && (!source_next || next_valid);
         cand_entry <= {source_group, cur_first};
         if (!source_next) begin
           cur_word <= cur_word & (cur_word - 32'd1);
+          cur_held <= 1'b1;
         end else if (next_valid) begin
           cur_word <= next_word & (next_word - 32'd1);
           cur_group <= next_group;
+          cur_held <= 1'b1;
           next_valid <= 1'b0;
         end
       end else if (source_next && next_valid) begin
         cur_word <= next_word;
         cur_group <= next_group;
+        cur_held <= 1'b1;
         next_valid <= 1'b0;
       end
 
@@ -912,15 +922,37 @@ module tmr_calendar
       && !(cancel_valid && cancel_entry[1:0] == 2'(p));
   end
 
-  assign walk_clash = (read_stage_valid && read_stage_entry == read_entry)
-    || (fetch_stage_valid && fetch_stage_entry == read_entry)
-    || (compare_valid && compare_entry == read_entry)
-    || (write_valid && write_entry == read_entry);
-  // Read even when a cancel of the entry is in flight, and report that read as not granted
-  logic read_access;
+  // Read even when a cancel of the entry is in flight, and report that read as not granted.
+  // The grant is answered a cycle later, against the cancel stages as they stood at the read,
+  // to keep the entry compare off the walker's select.
+  logic                  read_access;
+  logic [ENTRY_BITS-1:0] walk_entry;
+  logic                  compare_valid_1;
+  logic                  write_valid_1;
+  logic [ENTRY_BITS-1:0] write_entry_1;
 
   assign read_access = read_valid && init_done && read_bank_free[read_entry[1:0]];
-  assign read_grant = read_access && !walk_clash;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid_1 <= 1'b0;
+      write_valid_1 <= 1'b0;
+    end else begin
+      compare_valid_1 <= compare_valid;
+      write_valid_1 <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_entry <= read_entry;
+    write_entry_1 <= write_entry;
+  end
+
+  assign walk_clash = (fetch_stage_valid && fetch_stage_entry == walk_entry)
+    || (compare_valid && compare_entry == walk_entry)
+    || (compare_valid_1 && write_entry == walk_entry)
+    || (write_valid_1 && write_entry_1 == walk_entry);
+  assign read_grant = walk_request && !walk_clash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -498,7 +498,7 @@ module tmr_scheduler
     end
   end
 
-  for (genvar n = 1; n < NODES / 2; n++) begin : g_upper
+  for (genvar n = 2; n < NODES / 2; n++) begin : g_upper
     localparam int DEPTH = $clog2(n + 1) - 1;
     localparam int AGE = LEVELS - 2 - DEPTH;
     logic [1:0][1:0]                    valid;
@@ -563,25 +563,122 @@ module tmr_scheduler
     end
   end
 
+  // Top node, a cycle ahead of the grant stage. Each of its four inputs is also ordered
+  // against the recent picks of the next cycle, which are the current slots shifted by
+  // one, and the order bits travel with the entry through the node's select. This takes
+  // the wide compares out of the grant stage, except those against the new slot 0.
+  localparam int LATER = RECENT - 1;
+  localparam int TOP_BITS = NODE_BITS + 2 * LATER;
+
+  logic [1:0][LATER:1] top_first_q;
+  logic [1:0][LATER:1] top_near_q;
+
+  if (1) begin : g_top
+    localparam int AGE = LEVELS - 2;
+    logic [1:0][1:0]                    valid;
+    logic [1:0][1:0]                    phantom;
+    logic [1:0][1:0]                    kill;
+    logic [1:0]                         more;
+    logic [1:0][1:0][TOP_BITS-1:0]      data;
+    logic [1:0][1:0]                    first;
+    logic [1:0]                         out_valid;
+    logic [1:0]                         out_phantom;
+    logic                               out_more;
+    logic [1:0][TOP_BITS-1:0]           out_data;
+    logic [LATER:1]                     empty_ahead;
+    logic [LATER:1]                     empty_near;
+
+    // Order every input against the recent slots it will meet. An empty output slot
+    // holds time 0, which still bounds the grant stage as a hidden entry, so it gets the
+    // order of time 0.
+    always_comb begin
+      for (int r = 1; r <= LATER; r++) begin
+        empty_ahead[r] = !recent_vt_q[r-1][VT_BITS-1];
+        empty_near[r] = recent_vt_q[r-1][VT_BITS-1] | (recent_vt_q[r-1][VT_BITS-1:SLACK_BITS] == '0);
+      end
+      for (int s = 0; s < 2; s++) begin
+        more[s] = node_more_q[2+s];
+        for (int i = 0; i < 2; i++) begin
+          logic [LATER:1] ahead;
+          logic [LATER:1] near;
+          for (int r = 1; r <= LATER; r++) begin
+            logic [VT_BITS-1:0] lead;
+            lead = recent_vt_q[r-1] - node_data_q[2+s][i][VT_BITS-1:0];
+            ahead[r] = !lead[VT_BITS-1];
+            near[r] = lead[VT_BITS-1] | (lead[VT_BITS-1:SLACK_BITS] == '0);
+          end
+          data[s][i] = {near, ahead, node_data_q[2+s][i]};
+          valid[s][i] = node_valid_q[2+s][i];
+          phantom[s][i] = node_phantom_q[2+s][i];
+          kill[s][i] = stale_q[AGE][node_data_q[2+s][i][NODE_BITS-1:VT_BITS]];
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          first[i][j] = vt_ahead(node_data_q[2][i][VT_BITS-1:0], node_data_q[3][j][VT_BITS-1:0]);
+        end
+      end
+    end
+
+    tmr_sched_node #(
+      .DATA_BITS(TOP_BITS)
+    ) u_node (
+      .in_swap    ('0),
+      .in_valid   (valid),
+      .in_phantom (phantom),
+      .in_kill    (kill),
+      .in_more    (more),
+      .in_data    (data),
+      .in_first   (first),
+      .out_valid  (out_valid),
+      .out_phantom(out_phantom),
+      .out_more   (out_more),
+      .out_data   (out_data)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        node_valid_q[1] <= '0;
+        node_phantom_q[1] <= '0;
+        node_more_q[1] <= 1'b0;
+      end else begin
+        node_valid_q[1] <= out_valid;
+        node_phantom_q[1] <= out_phantom;
+        node_more_q[1] <= out_more;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 2; k++) begin
+        node_data_q[1][k] <= out_data[k][NODE_BITS-1:0];
+        top_first_q[k] <= out_valid[k] ? out_data[k][NODE_BITS +: LATER] : empty_ahead;
+        top_near_q[k] <= out_valid[k] ? out_data[k][NODE_BITS + LATER +: LATER] : empty_near;
+      end
+    end
+  end
+
   // Grant stage: the least of the top pair and the recent picks.
   // Candidates 0 and 1 are the top pair, candidate 2 + s is recent slot s. Slot 0 is
   // being charged and a phantom stands for entries not seen, so neither is granted, but
   // both bound the others: no grant is made while one of them is least.
+  // The least is found without slot 0, whose compares are the only wide ones left in this
+  // cycle. Slot 0 then only gates the grant, so the wide select does not wait for them.
   logic [1:0]                            top_kill;
   logic [1:0]                            top_live;
+  logic [1:0][LOCAL_BITS-1:0]            top_tenant;
+  logic [1:0][VT_BITS-1:0]               top_vt;
   logic [1:0][VT_BITS-1:0]               top_next;
   logic [1:0][STRIDE_BITS-1:0]           top_stride;
   logic [CANDIDATES-1:0]                 cand_live;
   logic [CANDIDATES-1:0]                 cand_grantable;
-  logic [CANDIDATES-1:0][LOCAL_BITS-1:0] cand_tenant;
-  logic [CANDIDATES-1:0][VT_BITS-1:0]    cand_vt;
-  logic [CANDIDATES-1:0][VT_BITS-1:0]    cand_next;
-  logic [CANDIDATES-1:0][STRIDE_BITS-1:0] cand_stride;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] cand_first;
   logic [1:0][RECENT-1:0]                top_first;
   logic [1:0][RECENT-1:0]                top_near;
   logic [CANDIDATES-1:0]                 cand_least;
+  logic [CANDIDATES-1:0]                 cand_clear;
+  logic [CANDIDATES-1:0]                 cand_choice;
   logic [CANDIDATES-1:0]                 cand_winner;
+  logic [CANDIDATES-1:0]                 take;
   logic [ORDER_BITS-1:0]                 order_next;
   logic                                  pick;
   logic [CANDIDATES-1:0]                 pick_one;
@@ -593,25 +690,17 @@ module tmr_scheduler
   always_comb begin
     // Drop top entries rewritten since their pass read them, or without due work now
     for (int i = 0; i < 2; i++) begin
-      logic [LEVELS-1:0]     leaf;
-      logic [LOCAL_BITS-1:0] tenant;
+      logic [LEVELS-1:0] leaf;
       leaf = node_data_q[1][i][NODE_BITS-1:VT_BITS];
-      tenant = LOCAL_BITS'(leaf);
+      top_tenant[i] = LOCAL_BITS'(leaf);
+      top_vt[i] = node_data_q[1][i][VT_BITS-1:0];
       top_kill[i] = !ready[leaf] | stale_q[1][leaf]
-                  | (recent_valid_q[0] & (tenant == recent_tenant_q[0]))
-                  | (charge_valid & (tenant == charge_tenant))
-                  | (upkeep_wrote & (tenant == upkeep_tenant));
+                  | (recent_valid_q[0] & (top_tenant[i] == recent_tenant_q[0]))
+                  | (charge_valid & (top_tenant[i] == charge_tenant))
+                  | (upkeep_wrote & (top_tenant[i] == upkeep_tenant));
       top_live[i] = node_valid_q[1][i] & (node_phantom_q[1][i] | !top_kill[i]);
-      top_stride[i] = stride_of(tenant);
-      top_next[i] = node_data_q[1][i][VT_BITS-1:0] + VT_BITS'(top_stride[i]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      int raw;
-      raw = (i == 0 && top_live[0]) ? 0 : 1;
-      cand_tenant[i] = LOCAL_BITS'(node_data_q[1][raw][NODE_BITS-1:VT_BITS]);
-      cand_vt[i] = node_data_q[1][raw][VT_BITS-1:0];
-      cand_next[i] = top_next[raw];
-      cand_stride[i] = top_stride[raw];
+      top_stride[i] = stride_of(top_tenant[i]);
+      top_next[i] = top_vt[i] + VT_BITS'(top_stride[i]);
     end
     cand_live[0] = top_live[0] | top_live[1] | node_more_q[1];
     cand_live[1] = (top_live[0] & (top_live[1] | node_more_q[1])) | (!top_live[0] & top_live[1] & node_more_q[1]);
@@ -620,25 +709,21 @@ module tmr_scheduler
 
     // Take the recent picks that still have due work
     for (int s = 0; s < RECENT; s++) begin
-      cand_tenant[2+s] = recent_tenant_q[s];
-      cand_vt[2+s] = recent_vt_q[s];
-      cand_next[2+s] = '0;
-      cand_stride[2+s] = '0;
-      if (s > 0) begin
-        cand_next[2+s] = recent_next_q[s];
-        cand_stride[2+s] = recent_stride_q[s];
-      end
       cand_live[2+s] = recent_valid_q[s] & ready[recent_tenant_q[s][LEVELS-1:0]]
                      & !(upkeep_wrote & (recent_tenant_q[s] == upkeep_tenant));
       cand_grantable[2+s] = (s > 0);
     end
 
-    // Order every pair; the older recent slots keep the order found when they were slot 0
+    // Order every pair; the older recent slots keep the order found when they were slot 0,
+    // and the top pair's order against slots 1 and up came with it from the top node
     for (int i = 0; i < 2; i++) begin
-      for (int s = 0; s < RECENT; s++) begin
-        top_first[i][s] = vt_ahead(node_data_q[1][i][VT_BITS-1:0], recent_vt_q[s]);
-        top_near[i][s] = vt_before(recent_vt_q[s], node_data_q[1][i][VT_BITS-1:0])
-                       | ((recent_vt_q[s] - node_data_q[1][i][VT_BITS-1:0]) >> SLACK_BITS) == '0;
+      logic [VT_BITS-1:0] lead;
+      lead = recent_vt_q[0] - top_vt[i];
+      top_first[i][0] = !lead[VT_BITS-1];
+      top_near[i][0] = lead[VT_BITS-1] | (lead[VT_BITS-1:SLACK_BITS] == '0);
+      for (int s = 1; s < RECENT; s++) begin
+        top_first[i][s] = top_first_q[i][s];
+        top_near[i][s] = top_near_q[i][s];
       end
     end
     cand_first = '0;
@@ -648,7 +733,7 @@ module tmr_scheduler
       cand_first[1][2+s] = top_first[1][s];
     end
     for (int s = 1; s < RECENT; s++) begin
-      cand_first[2][2+s] = vt_ahead(cand_vt[2], cand_vt[2+s]);
+      cand_first[2][2+s] = vt_ahead(recent_vt_q[0], recent_vt_q[s]);
     end
     for (int b = 2; b < RECENT; b++) begin
       for (int a = 1; a < b; a++) begin
@@ -673,28 +758,44 @@ module tmr_scheduler
       end
     end
 
-    // Find the least live candidate, and grant it if it is a real tenant not being charged
+    // Find the least live candidate apart from slot 0, and grant it if it is a real
+    // tenant that is also ahead of slot 0
     for (int i = 0; i < CANDIDATES; i++) begin
-      cand_least[i] = cand_live[i];
+      cand_least[i] = cand_live[i] & (i != 2);
+      cand_clear[i] = !cand_live[2] | cand_first[i][2];
       for (int j = 0; j < CANDIDATES; j++) begin
-        if (j != i) begin
+        if (j != i && j != 2) begin
           cand_least[i] = cand_least[i] & (!cand_live[j] | cand_first[i][j]);
         end
       end
     end
-    cand_winner = cand_least & cand_grantable;
+    cand_choice = cand_least & cand_grantable;
+    cand_winner = cand_choice & cand_clear;
     pick = (|cand_winner) & (!grant_valid | grant_ready);
     pick_one = pick ? cand_winner : '0;
 
+    // Select the chosen entry's fields straight from the top pair's raw slots and the
+    // recent slots. The select goes ahead of the slot 0 check, which only enables the
+    // registers behind it, so slot 0 can load a choice that was not granted. Its valid
+    // bit is clear then.
+    take = cand_choice;
+    take[0] = cand_choice[0] & top_live[0];
+    take[1] = cand_choice[1] | (cand_choice[0] & !top_live[0]);
     pick_tenant = '0;
     pick_vt = '0;
     pick_next = '0;
     pick_stride = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      pick_stride = pick_stride | ({STRIDE_BITS{cand_winner[i]}} & cand_stride[i]);
-      pick_tenant = pick_tenant | ({LOCAL_BITS{cand_winner[i]}} & cand_tenant[i]);
-      pick_vt = pick_vt | ({VT_BITS{cand_winner[i]}} & cand_vt[i]);
-      pick_next = pick_next | ({VT_BITS{cand_winner[i]}} & cand_next[i]);
+    for (int i = 0; i < 2; i++) begin
+      pick_stride = pick_stride | ({STRIDE_BITS{take[i]}} & top_stride[i]);
+      pick_tenant = pick_tenant | ({LOCAL_BITS{take[i]}} & top_tenant[i]);
+      pick_vt = pick_vt | ({VT_BITS{take[i]}} & top_vt[i]);
+      pick_next = pick_next | ({VT_BITS{take[i]}} & top_next[i]);
+    end
+    for (int s = 1; s < RECENT; s++) begin
+      pick_stride = pick_stride | ({STRIDE_BITS{take[2+s]}} & recent_stride_q[s]);
+      pick_tenant = pick_tenant | ({LOCAL_BITS{take[2+s]}} & recent_tenant_q[s]);
+      pick_vt = pick_vt | ({VT_BITS{take[2+s]}} & recent_vt_q[s]);
+      pick_next = pick_next | ({VT_BITS{take[2+s]}} & recent_next_q[s]);
     end
 
     // Shift the order of the recent slots along with them

@@ -135,6 +135,8 @@ module tmr_walker
   logic [ENGINES-1:0][TICK_BITS-1:0]   tick_next;
   logic [ENGINES-1:0][7:0]             window;
   logic [ENGINES-1:0][7:0]             window_next;
+  logic [ENGINES-1:0][TICK_BITS-1:0]   tick_over;
+  logic [ENGINES-1:0][7:0]             window_over;
   logic [ENGINES-1:0][3:0]             occupied;
   logic [ENGINES-1:0][3:0]             occupied_next;
   logic [ENGINES-1:0][ENTRY_BITS-1:0]  entry;
@@ -151,7 +153,6 @@ module tmr_walker
 
   // Per-engine views
   logic [ENGINES-1:0][5:0]             offset;
-  logic [ENGINES-1:0][7:0]             skip;
   logic [ENGINES-1:0]                  word_set;
   logic [ENGINES-1:0]                  wants_leaf;
   logic [ENGINES-1:0]                  wants_op;
@@ -212,9 +213,6 @@ module tmr_walker
   logic [8:0]                          leaf_limit_1;
   logic [63:0]                         leaf_mask_2;
   logic [8:0]                          leaf_limit_2;
-  logic                                leaf_3;
-  logic [2:0]                          leaf_engine_3;
-  logic [8:0]                          leaf_limit_3;
   logic [7:0]                          group_any;
   logic [7:0][2:0]                     group_first;
   logic                                found_valid;
@@ -238,8 +236,6 @@ module tmr_walker
   // Prefetch of the next bucket while a list is walked
   logic [ENGINES-1:0][TICK_BITS-1:0]   next_tick;
   logic [ENGINES-1:0][1:0]             next_word;
-  logic [ENGINES-1:0][8:0]             limit_here;
-  logic [ENGINES-1:0][8:0]             limit_next;
   logic [ENGINES-1:0]                  wants_prefetch;
   logic [ENGINES-1:0]                  pre_issued;
   logic [ENGINES-1:0]                  pre_flight;
@@ -470,15 +466,24 @@ module tmr_walker
     logic [6:0] room;
     assign offset[e] = tick[e][5:0];
     assign room = 7'd64 - 7'(offset[e]);
-    assign skip[e] = window[e] < 8'(room) ? window[e] : 8'(room);
     assign word_set[e] = occupied[e][tick[e][7:6]];
     assign wants_leaf[e] = state[e] == SEARCH && window[e] > 8'd1 && word_set[e];
     assign next_tick[e] = tick[e] + TICK_BITS'(1);
+
+    // Add up the moves that do not wait for the decide stage ahead of it: the rest of the word
+    // or window when searching, the prefetch's advance when a list ends
+    logic [7:0] follow_advance;
+    logic       searching;
+    assign follow_advance = pre_valid[e] ? pre_advance[e] : found_advance;
+    assign searching = state[e] == SEARCH || state[e] == LEAF;
+    assign tick_over[e] = !searching ? tick[e] + TICK_BITS'(follow_advance)
+      : window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
+      : {tick[e][TICK_BITS-1:6] + (TICK_BITS-6)'(1), 6'd0};
+    assign window_over[e] = !searching ? window[e] - follow_advance
+      : window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
       && !pre_issued[e] && !pre_flight[e] && window[e] != '0 && occupied[e][next_word[e]];
-    assign limit_here[e] = 9'(offset[e]) + 9'(window[e]);
-    assign limit_next[e] = &offset[e] ? 9'(window[e]) - 9'd1 : limit_here[e];
     assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH
       || state[e] == FINISH;
     assign wants_read[e] = state[e] == ISSUE
@@ -574,10 +579,21 @@ module tmr_walker
   assign side_chosen = encode(side_pick);
   assign leaf_chosen = wants_prefetch != '0 ? encode(prefetch_pick) : encode(leaf_pick);
 
-  // Read the leaf word of the bucket after the position for a prefetch, else at the position
-  assign leaf_valid = |leaf_pick || |prefetch_pick;
-  assign leaf_tenant = tenant[leaf_chosen];
-  assign leaf_word = wants_prefetch != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
+  // Read the leaf word of the bucket after the position for a prefetch, else at the position.
+  // The request is registered because the leaf macro's address pins leave no time for the
+  // engine select, so the word comes a cycle later than the pick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_valid <= 1'b0;
+    end else begin
+      leaf_valid <= |leaf_pick || |prefetch_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leaf_tenant <= tenant[leaf_chosen];
+    leaf_word <= wants_prefetch != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
+  end
 
   assign read_valid = |read_pick;
   assign read_engine = chain_try ? decide_engine : encode(other_pick);
@@ -619,7 +635,8 @@ module tmr_walker
   // Engine next state
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      logic [7:0] advance;
+      logic       bump;
+      logic       over;
       logic       step;
       logic       jump;
       logic       follow;
@@ -633,7 +650,8 @@ module tmr_walker
       wait_mask_next[e] = wait_mask[e] & ~idle;
       finish[e] = 1'b0;
       finish_step[e] = 1'b0;
-      advance = '0;
+      bump = 1'b0;
+      over = 1'b0;
       step = 1'b0;
       jump = 1'b0;
       follow = 1'b0;
@@ -657,7 +675,7 @@ module tmr_walker
               state_next[e] = IDLE;
             end
           end else if (!word_set[e]) begin
-            advance = skip[e];
+            over = 1'b1;
             step = 1'b1;
             clear_set[e] = 1'b1;
             clear_value[e] = {tick[e][7:6] + 2'd1, 6'd0};
@@ -675,7 +693,7 @@ module tmr_walker
               step = 1'b1;
               state_next[e] = DETACH;
             end else begin
-              advance = skip[e];
+              over = 1'b1;
               step = 1'b1;
               state_next[e] = SEARCH;
               clear_set[e] = 1'b1;
@@ -714,7 +732,7 @@ module tmr_walker
               dirty_next[e] = 1'b1;
               if (decide_last) begin
                 if (decide_check && op_ready) begin
-                  advance = 8'd1;
+                  bump = 1'b1;
                   step = 1'b1;
                   resume_next[e] = 1'b0;
                   if (count[e] == 4'(GRANT_ENTRIES - 1) || window[e] == 8'd1) begin
@@ -742,7 +760,7 @@ module tmr_walker
         end
         FINISH: begin
           if (op_sent[e]) begin
-            advance = 8'd1;
+            bump = 1'b1;
             step = 1'b1;
             resume_next[e] = 1'b0;
             dirty_next[e] = 1'b1;
@@ -771,7 +789,7 @@ module tmr_walker
             state_next[e] = DETACH;
             gap_start[e] = 1'b1;
           end else begin
-            advance = pre_valid[e] ? pre_advance[e] : found_advance;
+            over = 1'b1;
             state_next[e] = SEARCH;
             clear_set[e] = 1'b1;
             if (pre_valid[e] ? pre_any[e] : found_any) begin
@@ -797,9 +815,15 @@ module tmr_walker
       end else if (jump) begin
         tick_next[e] = {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index};
         window_next[e] = pre_valid[e] ? pre_window[e] : found_window;
+      end else if (over) begin
+        tick_next[e] = tick_over[e];
+        window_next[e] = window_over[e];
+      end else if (bump) begin
+        tick_next[e] = next_tick[e];
+        window_next[e] = window[e] - 8'd1;
       end else begin
-        tick_next[e] = tick[e] + TICK_BITS'(advance);
-        window_next[e] = window[e] - advance;
+        tick_next[e] = tick[e];
+        window_next[e] = window[e];
       end
       if (step) begin
         dirty_next[e] = 1'b1;
@@ -1038,9 +1062,11 @@ module tmr_walker
     end
   end
 
+  // The calendar answers a read in the cycle after it
+  assign fetch_granted_1 = read_grant;
+
   always_ff @(posedge clk) begin
     fetch_engine_1 <= read_engine;
-    fetch_granted_1 <= read_grant;
     bank_hint <= read_bank_free;
     fetch_entry_1 <= read_entry;
     fetch_tick_1 <= tick[read_engine];
@@ -1055,9 +1081,9 @@ module tmr_walker
     decide_tenant <= fetch_tenant_2;
   end
 
-  // Leaf search pipeline: make the mask of the buckets before the position while the word is
-  // read, find the first set bit of each byte, then the first byte; the bucket found gives the
-  // new position and the window left, with no add in the engine
+  // Leaf search pipeline: make the masks of the buckets from the position and of the window
+  // while the word is read, then find the first set bit in the cycle the word arrives; the
+  // bucket found gives the new position and the window left, with no add in the engine
   always_comb begin
     leaf_masked = leaf_data & leaf_mask_2;
     for (int g = 0; g < 8; g++) begin
@@ -1071,15 +1097,12 @@ module tmr_walker
     end
   end
 
-  logic [7:0]      group_any_3;
-  logic [7:0][2:0] group_first_3;
-
   always_comb begin
-    leaf_any = group_any_3 != '0;
+    leaf_any = group_any != '0;
     leaf_index = '0;
     for (int g = 7; g >= 0; g--) begin
-      if (group_any_3[g]) begin
-        leaf_index = {3'(g), group_first_3[g]};
+      if (group_any[g]) begin
+        leaf_index = {3'(g), group_first[g]};
       end
     end
   end
@@ -1088,57 +1111,56 @@ module tmr_walker
     if (!rst_n) begin
       leaf_1 <= 1'b0;
       leaf_2 <= 1'b0;
-      leaf_3 <= 1'b0;
       found_valid <= 1'b0;
     end else begin
       leaf_1 <= leaf_valid;
       leaf_2 <= leaf_1;
-      leaf_3 <= leaf_2;
-      found_valid <= leaf_3;
+      found_valid <= leaf_2;
     end
   end
 
   // A prefetch searches from the bucket after the position to the end of the window
   logic       leaf_prefetch_1;
   logic       leaf_prefetch_2;
-  logic       leaf_prefetch_3;
   logic [7:0] leaf_window_1;
   logic [7:0] leaf_window_2;
-  logic [7:0] leaf_window_3;
   logic [5:0] leaf_offset_2;
-  logic [5:0] leaf_offset_3;
+  logic [63:0] leaf_range_2;
+
+  // Take the picked engine's position with the request, and add up its limit a cycle later
+  logic [2:0] leaf_engine_0;
+  logic       leaf_prefetch_0;
+  logic [7:0] leaf_window_0;
+  logic [5:0] leaf_offset_0;
+  logic [8:0] leaf_limit_0;
+
+  assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_window_0) - 9'd1
+    : 9'(leaf_offset_0) + 9'(leaf_window_0);
 
   always_ff @(posedge clk) begin
-    leaf_engine_1 <= leaf_chosen;
+    leaf_engine_0 <= leaf_chosen;
+    leaf_prefetch_0 <= wants_prefetch != '0;
+    leaf_window_0 <= window[leaf_chosen];
+    leaf_offset_0 <= offset[leaf_chosen];
+    leaf_engine_1 <= leaf_engine_0;
     leaf_engine_2 <= leaf_engine_1;
-    leaf_engine_3 <= leaf_engine_2;
-    leaf_prefetch_1 <= wants_prefetch != '0;
+    leaf_prefetch_1 <= leaf_prefetch_0;
     leaf_prefetch_2 <= leaf_prefetch_1;
-    leaf_prefetch_3 <= leaf_prefetch_2;
-    leaf_window_1 <= window[leaf_chosen];
+    leaf_window_1 <= leaf_window_0;
     leaf_window_2 <= leaf_window_1;
-    leaf_window_3 <= leaf_window_2;
-    if (wants_prefetch != '0) begin
-      leaf_offset_1 <= offset[leaf_chosen] + 6'd1;
-      leaf_limit_1 <= limit_next[leaf_chosen];
-    end else begin
-      leaf_offset_1 <= offset[leaf_chosen];
-      leaf_limit_1 <= limit_here[leaf_chosen];
-    end
+    leaf_offset_1 <= leaf_offset_0 + 6'(leaf_prefetch_0);
+    leaf_limit_1 <= leaf_limit_0;
     leaf_mask_2 <= {64{1'b1}} << leaf_offset_1;
+    leaf_range_2 <= ({64{1'b1}} << leaf_offset_1) & (leaf_limit_1 > 9'd63 ? {64{1'b1}} : ~({64{1'b1}} << leaf_limit_1[5:0]));
     leaf_offset_2 <= leaf_offset_1;
-    leaf_offset_3 <= leaf_offset_2;
     leaf_limit_2 <= leaf_limit_1;
-    leaf_limit_3 <= leaf_limit_2;
-    group_any_3 <= group_any;
-    group_first_3 <= group_first;
-    found_engine <= leaf_engine_3;
-    found_prefetch <= leaf_prefetch_3;
-    found_hit <= leaf_any && 9'(leaf_index) < leaf_limit_3;
+    found_engine <= leaf_engine_2;
+    found_prefetch <= leaf_prefetch_2;
+    found_hit <= (leaf_data & leaf_range_2) != '0;
     found_any <= leaf_any;
     found_index <= leaf_index;
-    found_window <= 8'(leaf_limit_3 - 9'(leaf_index));
-    found_advance <= leaf_limit_3 > 9'd64 ? 8'd65 - 8'(leaf_offset_3) : leaf_window_3;
+    found_window <= 8'(leaf_limit_2 - 9'(leaf_index));
+    found_advance <= leaf_limit_2 > 9'd64 ? 8'd65 - 8'(leaf_offset_2) : leaf_window_2;
   end
 
   // Keep what the engine's last search found empty, and whether a leaf bit of its tenant was
@@ -1378,7 +1400,7 @@ module tmr_walker
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_1 || leaf_2 || leaf_3
+      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_valid || leaf_1 || leaf_2
         || found_valid || eligible != '0 || refund_pending != '0 || extra_count != '0 || extra_valid || follow_valid != '0;
     end
   end
