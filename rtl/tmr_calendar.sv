@@ -511,17 +511,28 @@ module tmr_calendar
     assign held_next[b] = need_read[b] ? head_op[b].addr : held_addr[b];
     assign old_head[b] = held_word[b][head_op[b].slot*16 +: 16];
 
-    // Merge the head operation into the held word
+    // Merge the head operation into the held word. Each slot is written through a constant
+    // part-select: the Verilog that Yosys writes for a variable-base select on the left
+    // carries a negative base, which Verilator 5.046 places at bit 0, so the mutation
+    // check's bench would see every push land in slot 0.
     always_comb begin
       new_word[b] = held_word[b];
       word_write[b] = 1'b0;
       case (head_op[b].kind)
         KIND_REFILE, KIND_INSERT: begin
-          new_word[b][head_op[b].slot*16 +: 16] = {1'b1, 5'b0, head_op[b].entry};
+          for (int s = 0; s < 8; s++) begin
+            if (head_op[b].slot == 3'(s)) begin
+              new_word[b][s*16 +: 16] = {1'b1, 5'b0, head_op[b].entry};
+            end
+          end
           word_write[b] = 1'b1;
         end
         KIND_DETACH: begin
-          new_word[b][head_op[b].slot*16 +: 16] = '0;
+          for (int s = 0; s < 8; s++) begin
+            if (head_op[b].slot == 3'(s)) begin
+              new_word[b][s*16 +: 16] = '0;
+            end
+          end
           word_write[b] = old_head[b][15];
         end
         default: begin
