@@ -27,7 +27,9 @@ set die_height [expr {[$die yMax] / 1000.0}]
 set band_bottom [expr {$y0 + $slice_height}]
 set band_top [snap_down [expr {$y1 - $slice_height}]]
 set channel_west [expr {$x0 + $slice_width}]
-set east_column [snap_down [expr {$x1 - $slice_width}]]
+# Keep one grid step in hand on the east side: place_macro moves a mirrored slice onto
+# its pin tracks, up to 24 nm to the right, which put the east slices 12 nm past the core
+set east_column [snap_down [expr {$x1 - $slice_width - 0.048}]]
 set channel_width [expr {$east_column - $channel_west}]
 set band_height [expr {$band_top - $band_bottom}]
 set places [list \
