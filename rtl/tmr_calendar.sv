@@ -249,6 +249,8 @@ module tmr_calendar
   logic                        fetch_found;
   logic [31:0]                 fetch_word;
   logic [4:0]                  cur_first;
+  logic [4:0]                  next_first;
+  logic                        cur_empty;
 
   // Report the pool full only when every entry is live; an insert waits while the next
   // candidate is being fetched
@@ -319,28 +321,38 @@ module tmr_calendar
   end
 
   // Hand out the current group's entries, then the fetched group's without a gap
-  logic [31:0] source_word;
   logic [4:0]  source_group;
   logic        source_next;
 
-  assign source_next = cur_word == '0;
-  assign source_word = source_next ? next_word : cur_word;
+  // Switch words on a registered empty flag and search both words at once, so the candidate
+  // waits on neither the zero test nor the word select
+  assign source_next = cur_empty;
   assign source_group = source_next ? next_group : cur_group;
 
   always_comb begin
     cur_first = '0;
+    next_first = '0;
     for (int i = 31; i >= 0; i--) begin
-      if (source_word[i]) begin
+      if (cur_word[i]) begin
         cur_first = 5'(i);
+      end
+      if (next_word[i]) begin
+        next_first = 5'(i);
       end
     end
   end
+
+  // Flag a word that clearing its lowest bit empties
+  function automatic logic single(input logic [31:0] word);
+    return (word & (word - 32'd1)) == '0;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
       cand_entry <= '0;
       cur_word <= '0;
+      cur_empty <= 1'b1;
       cur_group <= '0;
       cur_held <= 1'b0;
       next_word <= '0;
@@ -353,19 +365,22 @@ module tmr_calendar
 
       // Refill the candidate
       if (!cand_valid || take) begin
-        cand_valid <= source_word != '0 && (!source_next || next_valid);
-        cand_entry <= {source_group, cur_first};
+        cand_valid <= !source_next || (next_valid && next_word != '0);
+        cand_entry <= {source_group, source_next ? next_first : cur_first};
         if (!source_next) begin
           cur_word <= cur_word & (cur_word - 32'd1);
+          cur_empty <= single(cur_word);
           cur_held <= 1'b1;
         end else if (next_valid) begin
           cur_word <= next_word & (next_word - 32'd1);
+          cur_empty <= single(next_word);
           cur_group <= next_group;
           cur_held <= 1'b1;
           next_valid <= 1'b0;
         end
       end else if (source_next && next_valid) begin
         cur_word <= next_word;
+        cur_empty <= next_word == '0;
         cur_group <= next_group;
         cur_held <= 1'b1;
         next_valid <= 1'b0;
@@ -610,6 +625,9 @@ module tmr_calendar
   assert property (@(posedge clk) disable iff (!rst_n) !(op_valid && side_valid && walker_bank == side_bank));
   assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_ready);
   assert property (@(posedge clk) disable iff (!rst_n) side_valid |-> side_ready);
+
+  // The empty flag follows the current word
+  assert property (@(posedge clk) disable iff (!rst_n) cur_empty == (cur_word == '0));
 
   // Rotate merge priority every cycle
   always_ff @(posedge clk) begin

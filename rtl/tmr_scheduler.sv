@@ -33,6 +33,7 @@ module tmr_scheduler
   localparam logic [STRIDE_BITS-1:0] RESET_STRIDE = '1;
   localparam logic [VT_BITS-1:0] FLOOR_GAP = VT_BITS'(1) << 30;
   localparam int SLACK_BITS = 16;
+  localparam int HIGH_BITS = VT_BITS - SLACK_BITS;
 
   function automatic logic vt_before(input logic [VT_BITS-1:0] a, input logic [VT_BITS-1:0] b);
     logic [VT_BITS-1:0] diff;
@@ -43,6 +44,27 @@ module tmr_scheduler
   // Ahead in the pick order: a wins a tie
   function automatic logic vt_ahead(input logic [VT_BITS-1:0] a, input logic [VT_BITS-1:0] b);
     return !vt_before(b, a);
+  endfunction
+
+  // Order a top entry against a recent slot: ahead when it is not behind the slot, near
+  // when it lies less than 2^SLACK_BITS below the slot or above it. The upper half of the
+  // difference is zero exactly when the upper halves are equal or, with a borrow from the
+  // lower half, differ by one. Both tests are made on the inputs without a carry chain and
+  // only the borrow selects between them, so near settles with the sign.
+  function automatic logic [1:0] vt_order(input logic [VT_BITS-1:0] slot, input logic [VT_BITS-1:0] entry);
+    logic [VT_BITS-1:0]   lead;
+    logic                 borrow;
+    logic [HIGH_BITS-1:0] slot_high, entry_high;
+    logic [HIGH_BITS-1:0] same;
+    logic                 equal, one_above;
+    lead = slot - entry;
+    borrow = slot[SLACK_BITS-1:0] < entry[SLACK_BITS-1:0];
+    slot_high = slot[VT_BITS-1:SLACK_BITS];
+    entry_high = entry[VT_BITS-1:SLACK_BITS];
+    same = ~(slot_high ^ entry_high);
+    equal = &same;
+    one_above = same == {slot_high[HIGH_BITS-2:0] | ~entry_high[HIGH_BITS-2:0], 1'b0};
+    return {lead[VT_BITS-1] | (borrow ? one_above : equal), !lead[VT_BITS-1]};
   endfunction
 
   function automatic int order_index(input int a, input int b);
@@ -602,10 +624,7 @@ module tmr_scheduler
           logic [LATER:1] ahead;
           logic [LATER:1] near;
           for (int r = 1; r <= LATER; r++) begin
-            logic [VT_BITS-1:0] lead;
-            lead = recent_vt_q[r-1] - node_data_q[2+s][i][VT_BITS-1:0];
-            ahead[r] = !lead[VT_BITS-1];
-            near[r] = lead[VT_BITS-1] | (lead[VT_BITS-1:SLACK_BITS] == '0);
+            {near[r], ahead[r]} = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
           end
           data[s][i] = {near, ahead, node_data_q[2+s][i]};
           valid[s][i] = node_valid_q[2+s][i];
@@ -717,10 +736,7 @@ module tmr_scheduler
     // Order every pair; the older recent slots keep the order found when they were slot 0,
     // and the top pair's order against slots 1 and up came with it from the top node
     for (int i = 0; i < 2; i++) begin
-      logic [VT_BITS-1:0] lead;
-      lead = recent_vt_q[0] - top_vt[i];
-      top_first[i][0] = !lead[VT_BITS-1];
-      top_near[i][0] = lead[VT_BITS-1] | (lead[VT_BITS-1:SLACK_BITS] == '0);
+      {top_near[i][0], top_first[i][0]} = vt_order(recent_vt_q[0], top_vt[i]);
       for (int s = 1; s < RECENT; s++) begin
         top_first[i][s] = top_first_q[i][s];
         top_near[i][s] = top_near_q[i][s];

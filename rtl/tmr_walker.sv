@@ -137,6 +137,9 @@ module tmr_walker
   logic [ENGINES-1:0][7:0]             window_next;
   logic [ENGINES-1:0][TICK_BITS-1:0]   tick_over;
   logic [ENGINES-1:0][7:0]             window_over;
+  logic [ENGINES-1:0]                  window_zero;
+  logic [ENGINES-1:0]                  window_zero_next;
+  logic [ENGINES-1:0]                  window_over_zero;
   logic [ENGINES-1:0][3:0]             occupied;
   logic [ENGINES-1:0][3:0]             occupied_next;
   logic [ENGINES-1:0][ENTRY_BITS-1:0]  entry;
@@ -248,6 +251,8 @@ module tmr_walker
   logic [ENGINES-1:0]                  gap_start;
   logic                                found_prefetch;
   logic [7:0]                          found_advance;
+  logic [7:0]                          leaf_advance;
+  logic [ENGINES-1:0][7:0]             found_step;
 
   // Buckets known to hold no leaf bit from a tenant's drain position on
   logic [ENGINES-1:0]                  clear_set;
@@ -474,23 +479,24 @@ module tmr_walker
     // or window when searching, the prefetch's advance when a list ends
     logic [7:0] follow_advance;
     logic       searching;
-    assign follow_advance = pre_valid[e] ? pre_advance[e] : found_advance;
+    assign follow_advance = pre_valid[e] ? pre_advance[e] : found_step[e];
     assign searching = state[e] == SEARCH || state[e] == LEAF;
     assign tick_over[e] = !searching ? tick[e] + TICK_BITS'(follow_advance)
       : window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
       : {tick[e][TICK_BITS-1:6] + (TICK_BITS-6)'(1), 6'd0};
     assign window_over[e] = !searching ? window[e] - follow_advance
       : window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
+    assign window_over_zero[e] = !searching ? window[e] == follow_advance : window[e] <= 8'(room);
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
-      && !pre_issued[e] && !pre_flight[e] && window[e] != '0 && occupied[e][next_word[e]];
+      && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
     assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH
       || state[e] == FINISH;
     assign wants_read[e] = state[e] == ISSUE
       || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
     assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
     assign chain_pick[e] = chain && decide_engine == 3'(e);
-    assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window[e] == '0 && dirty[e]);
+    assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window_zero[e] && dirty[e]);
     assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e], table_write, table_tenant)
       && !refund_pending[e] && !pre_flight[e];
     assign idle[e] = state[e] == IDLE;
@@ -670,7 +676,7 @@ module tmr_walker
           end
         end
         SEARCH: begin
-          if (window[e] == '0) begin
+          if (window_zero[e]) begin
             if (!dirty[e] || write_pick[e]) begin
               state_next[e] = IDLE;
             end
@@ -809,21 +815,27 @@ module tmr_walker
       if (state[e] == WAIT && load_pick[e]) begin
         tick_next[e] = load_start;
         window_next[e] = load_window;
+        window_zero_next[e] = load_window == '0;
       end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && found_hit) begin
         tick_next[e] = {tick[e][TICK_BITS-1:6], found_index};
         window_next[e] = found_window;
+        window_zero_next[e] = found_window == '0;
       end else if (jump) begin
         tick_next[e] = {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index};
         window_next[e] = pre_valid[e] ? pre_window[e] : found_window;
+        window_zero_next[e] = pre_valid[e] ? pre_window[e] == '0 : found_window == '0;
       end else if (over) begin
         tick_next[e] = tick_over[e];
         window_next[e] = window_over[e];
+        window_zero_next[e] = window_over_zero[e];
       end else if (bump) begin
         tick_next[e] = next_tick[e];
         window_next[e] = window[e] - 8'd1;
+        window_zero_next[e] = window[e] == 8'd1;
       end else begin
         tick_next[e] = tick[e];
         window_next[e] = window[e];
+        window_zero_next[e] = window_zero[e];
       end
       if (step) begin
         dirty_next[e] = 1'b1;
@@ -930,6 +942,7 @@ module tmr_walker
         wait_mask[e] <= same_tenant;
         tick[e] <= load_start;
         window[e] <= load_window;
+        window_zero[e] <= load_window == '0;
         occupied[e] <= load_occupied;
         entry[e] <= load_entry;
         resume[e] <= load_resume;
@@ -939,6 +952,7 @@ module tmr_walker
         wait_mask[e] <= follow_start[e] ? '0 : wait_mask_next[e];
         tick[e] <= tick_next[e];
         window[e] <= window_next[e];
+        window_zero[e] <= window_zero_next[e];
         occupied[e] <= occupied_next[e];
         entry[e] <= entry_next[e];
         count[e] <= count_next[e];
@@ -950,10 +964,8 @@ module tmr_walker
 
   // Write back drain positions and resume pointers through one register; arming from zero wins
   logic [2:0] writer;
-  logic [2:0] finisher;
 
-  assign writer = encode(write_pick);
-  assign finisher = encode(finish);
+  assign writer = encode(pick(wants_write, turn));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -964,15 +976,17 @@ module tmr_walker
   end
 
   always_ff @(posedge clk) begin
-    // A list that ends with the grant moves the start past its bucket as it is written
-    if (|finish) begin
-      back_tenant <= tenant[finisher];
-      back_start <= tick[finisher];
-      back_step <= finish_step[finisher];
-      back_resume <= resume_next[finisher];
-      back_entry <= entry_next[finisher];
-      back_hint_valid <= finish_step[finisher] && finish_clear[finisher] && !touched_now[finisher];
-      back_hint <= finish_to[finisher];
+    // A list that ends with the grant moves the start past its bucket as it is written. Only the
+    // decide stage's engine can finish, and no write is picked while a decide is done, so the
+    // decide outcome selects the source and the late finish only sets back_valid.
+    if (decide_done) begin
+      back_tenant <= tenant[decide_engine];
+      back_start <= tick[decide_engine];
+      back_step <= finish_step[decide_engine];
+      back_resume <= resume_next[decide_engine];
+      back_entry <= entry_next[decide_engine];
+      back_hint_valid <= finish_step[decide_engine] && finish_clear[decide_engine] && !touched_now[decide_engine];
+      back_hint <= finish_to[decide_engine];
     end else begin
       back_tenant <= tenant[writer];
       back_start <= tick[writer];
@@ -1137,6 +1151,8 @@ module tmr_walker
   assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_window_0) - 9'd1
     : 9'(leaf_offset_0) + 9'(leaf_window_0);
 
+  assign leaf_advance = leaf_limit_2 > 9'd64 ? 8'd65 - 8'(leaf_offset_2) : leaf_window_2;
+
   always_ff @(posedge clk) begin
     leaf_engine_0 <= leaf_chosen;
     leaf_prefetch_0 <= wants_prefetch != '0;
@@ -1160,7 +1176,7 @@ module tmr_walker
     found_any <= leaf_any;
     found_index <= leaf_index;
     found_window <= 8'(leaf_limit_2 - 9'(leaf_index));
-    found_advance <= leaf_limit_2 > 9'd64 ? 8'd65 - 8'(leaf_offset_2) : leaf_window_2;
+    found_advance <= leaf_advance;
   end
 
   // Keep what the engine's last search found empty, and whether a leaf bit of its tenant was
@@ -1239,6 +1255,16 @@ module tmr_walker
         pre_index[e] <= found_index;
         pre_window[e] <= found_window;
         pre_advance[e] <= found_advance;
+      end
+    end
+  end
+
+  // Copy a prefetch's advance into its engine as it is found, so the tick sum of a list end
+  // starts from a local register and not from the shared result
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (leaf_2 && leaf_prefetch_2 && leaf_engine_2 == 3'(e)) begin
+        found_step[e] <= leaf_advance;
       end
     end
   end
@@ -1374,7 +1400,7 @@ module tmr_walker
         end else if (gap_run[e]) begin
           if (state[e] != SEARCH && state[e] != LEAF && state[e] != DETACH) begin
             gap_run[e] <= 1'b0;
-          end else if (state[e] == SEARCH && !word_set[e] && window[e] != '0) begin
+          end else if (state[e] == SEARCH && !word_set[e] && !window_zero[e]) begin
             gap_run[e] <= 1'b0;
           end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && state_next[e] != DETACH) begin
             gap_run[e] <= 1'b0;
@@ -1393,6 +1419,17 @@ module tmr_walker
   for (genvar e = 0; e < ENGINES; e++) begin : g_gap
     assert property (@(posedge clk) disable iff (!rst_n)
       gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd3);
+  end
+
+  // The zero flag follows the window of a busy engine
+  for (genvar e = 0; e < ENGINES; e++) begin : g_zero
+    assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_zero[e] == (window[e] == '0));
+  end
+
+  // The engine's copy of the advance matches the result arriving for it
+  for (genvar e = 0; e < ENGINES; e++) begin : g_step
+    assert property (@(posedge clk) disable iff (!rst_n)
+      found_valid && found_prefetch && found_engine == 3'(e) |-> found_step[e] == found_advance);
   end
 
   // Busy while any grant, read or expiry is in flight, or any tenant has work
