@@ -50,6 +50,8 @@ module tmr_mbist
   logic       check_q;
   logic       expect_q;
   logic       last_check_q;
+  logic       error_check_q;
+  logic       last_error_q;
   logic       done_q;
   logic       fail_q;
 
@@ -104,6 +106,8 @@ module tmr_mbist
       check_q <= 1'b0;
       expect_q <= 1'b0;
       last_check_q <= 1'b0;
+      error_check_q <= 1'b0;
+      last_error_q <= 1'b0;
     end else begin
       running <= next_running;
       element <= next_element;
@@ -117,10 +121,13 @@ module tmr_mbist
       check_q <= re_q;
       expect_q <= ~element[0];
       last_check_q <= last_read_q;
+      error_check_q <= check_q;
+      last_error_q <= last_check_q;
     end
   end
 
-  // Collect the result of every check
+  // Collect the result of every check; the wrappers register their compare, so each
+  // result arrives one cycle after its check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
@@ -129,10 +136,10 @@ module tmr_mbist
       done_q <= 1'b0;
       fail_q <= 1'b0;
     end else if (bist_en) begin
-      if (last_check_q) begin
+      if (last_error_q) begin
         done_q <= 1'b1;
       end
-      if (check_q && (|bist_error)) begin
+      if (error_check_q && (|bist_error)) begin
         fail_q <= 1'b1;
       end
     end

@@ -41,7 +41,10 @@ module tmr_sram_1rw_256x128 (
     .ce_in   (mem_ce)
   );
 
-  // Compare read data with the expected background
-  assign bist_error = bist_check & (rdata != {128{bist_expect}});
+  // Compare read data with the expected background beside the macro, and register the
+  // result, so the long wire to the BIST engine starts from a flop
+  always_ff @(posedge clk) begin
+    bist_error <= bist_check & (rdata != {128{bist_expect}});
+  end
 
 endmodule

@@ -58,7 +58,10 @@ module tmr_sram_2p_128x64 (
     check_low <= ~bist_addr[7];
   end
 
-  // Compare read data with the expected background
-  assign bist_error = bist_check & check_low & (rdata != {64{bist_expect}});
+  // Compare read data with the expected background beside the macro, and register the
+  // result, so the long wire to the BIST engine starts from a flop
+  always_ff @(posedge clk) begin
+    bist_error <= bist_check & check_low & (rdata != {64{bist_expect}});
+  end
 
 endmodule
