@@ -883,7 +883,7 @@ value in the accepted range leaves the engine above 265,000 placed cells, and
 24 comes nearest. ``SLICE_TENANTS`` is therefore 24 and the engine serves 96
 tenants. The placed slice core is then 222.2 x 201.2 um at 62% starting
 utilization and the top die 460.8 x 460.9 um, in place of the estimate
-above. The engine places to about 415,000 cells, which the targets list as
+above. The engine places to about 410,000 cells, which the targets list as
 open.
 
 Targets

@@ -220,3 +220,99 @@ decided something.
      - 5,995
      - 90.1
      - die 456.4 x 456.6 um
+   * - 18
+     - tmr_slice
+     - detailed placement
+     - -105.4
+     - -5,988.6
+     - +18.2
+     - not read
+     - not run
+     - 89,948
+     - 13,010
+     - 63.1
+     - commit 4a822ad; scheduler resume compare leads
+   * - 18
+     - tmr_top
+     - detailed placement
+     - +51.1
+     - 0
+     - +25.0
+     - not read
+     - not run
+     - 30,858
+     - 6,016
+     - 90.1
+     - commit 4a822ad
+   * - 19
+     - tmr_slice
+     - detailed placement
+     - -69.7
+     - -3,177.9
+     - +26.8
+     - not read
+     - not run
+     - 96,003
+     - 13,704
+     - 63.4
+     - commit b2f41ad; top-pair compare, allocator, walker
+   * - 19
+     - tmr_top
+     - detailed placement
+     - +58.4
+     - 0
+     - +20.2
+     - not read
+     - not run
+     - 30,670
+     - 6,008
+     - 90.2
+     - commit b2f41ad; east slices 12 nm past the core
+   * - 20
+     - tmr_slice
+     - detailed placement
+     - -16.2
+     - -135.2
+     - +26.8
+     - not read
+     - not run
+     - 95,213
+     - 13,663
+     - 63.2
+     - commit 6939276 (record 20)
+   * - 20
+     - tmr_top
+     - detailed placement
+     - -133.3
+     - -133.3
+     - +21.1
+     - not read
+     - not run
+     - 30,727
+     - 6,004
+     - 90.2
+     - commit 6939276; BIST compare path (record 20)
+   * - 21
+     - tmr_slice
+     - detailed placement
+     - -61.5
+     - -2,458.1
+     - +26.7
+     - 3
+     - not run
+     - 94,382
+     - 13,666
+     - 63.2
+     - commit e63ddb1; scheduler top entry's charge (record 20)
+   * - 21
+     - tmr_top
+     - detailed placement
+     - +54.2
+     - 0
+     - +28.4
+     - 1
+     - not run
+     - 30,736
+     - 6,002
+     - 90.2
+     - commit e63ddb1
