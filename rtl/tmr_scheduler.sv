@@ -589,11 +589,20 @@ module tmr_scheduler
   // against the recent picks of the next cycle, which are the current slots shifted by
   // one, and the order bits travel with the entry through the node's select. This takes
   // the wide compares out of the grant stage, except those against the new slot 0.
+  // The entry's stride and charged time are found here too, so the grant stage only
+  // selects them. A stride write of this cycle is forwarded, so the entry gets the value
+  // that stride_q holds in the grant cycle. Both sums are formed and the write only
+  // selects between them, to keep the configuration port off the adder. The time is the
+  // pass's own, so no charge or refund can change it in between. The reset value of the
+  // strides is not forwarded because no entry that the top loads during reset is valid.
   localparam int LATER = RECENT - 1;
-  localparam int TOP_BITS = NODE_BITS + 2 * LATER;
+  localparam int ORDER_TOP = NODE_BITS + 2 * LATER;
+  localparam int TOP_BITS = ORDER_TOP + STRIDE_BITS + VT_BITS;
 
-  logic [1:0][LATER:1] top_first_q;
-  logic [1:0][LATER:1] top_near_q;
+  logic [1:0][LATER:1]           top_first_q;
+  logic [1:0][LATER:1]           top_near_q;
+  logic [1:0][STRIDE_BITS-1:0]   top_stride_q;
+  logic [1:0][VT_BITS-1:0]       top_next_q;
 
   if (1) begin : g_top
     localparam int AGE = LEVELS - 2;
@@ -621,12 +630,38 @@ module tmr_scheduler
       for (int s = 0; s < 2; s++) begin
         more[s] = node_more_q[2+s];
         for (int i = 0; i < 2; i++) begin
-          logic [LATER:1] ahead;
-          logic [LATER:1] near;
+          logic [LATER:1]                 ahead;
+          logic [LATER:1]                 near;
+          logic [LOCAL_BITS-1:0]          tenant;
+          logic [VT_BITS-1:0]             vt;
+          logic                           written;
+          logic [STRIDE_BITS-1:0]         stride;
+          logic [STRIDE_BITS:0]           low_held;
+          logic [STRIDE_BITS:0]           low_written;
+          logic [VT_BITS-1:STRIDE_BITS]   high;
+          logic [VT_BITS-1:STRIDE_BITS]   high_carry;
+          logic [VT_BITS-1:0]             next_held;
+          logic [VT_BITS-1:0]             next_written;
           for (int r = 1; r <= LATER; r++) begin
             {near[r], ahead[r]} = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
           end
-          data[s][i] = {near, ahead, node_data_q[2+s][i]};
+
+          // Charge with the held stride and with the one being written
+          tenant = LOCAL_BITS'(node_data_q[2+s][i][NODE_BITS-1:VT_BITS]);
+          vt = node_data_q[2+s][i][VT_BITS-1:0];
+          written = cfg_valid && cfg_sel == CFG_STRIDE && cfg_tenant == tenant && int'(tenant) < TENANTS;
+          stride = stride_of(tenant);
+          low_held = {1'b0, vt[STRIDE_BITS-1:0]} + {1'b0, stride};
+          low_written = {1'b0, vt[STRIDE_BITS-1:0]} + {1'b0, cfg_data};
+          high = vt[VT_BITS-1:STRIDE_BITS];
+          high_carry = high + 1'b1;
+          next_held = {low_held[STRIDE_BITS] ? high_carry : high, low_held[STRIDE_BITS-1:0]};
+          next_written = {low_written[STRIDE_BITS] ? high_carry : high, low_written[STRIDE_BITS-1:0]};
+          if (written) begin
+            data[s][i] = {next_written, cfg_data, near, ahead, node_data_q[2+s][i]};
+          end else begin
+            data[s][i] = {next_held, stride, near, ahead, node_data_q[2+s][i]};
+          end
           valid[s][i] = node_valid_q[2+s][i];
           phantom[s][i] = node_phantom_q[2+s][i];
           kill[s][i] = stale_q[AGE][node_data_q[2+s][i][NODE_BITS-1:VT_BITS]];
@@ -672,6 +707,8 @@ module tmr_scheduler
         node_data_q[1][k] <= out_data[k][NODE_BITS-1:0];
         top_first_q[k] <= out_valid[k] ? out_data[k][NODE_BITS +: LATER] : empty_ahead;
         top_near_q[k] <= out_valid[k] ? out_data[k][NODE_BITS + LATER +: LATER] : empty_near;
+        top_stride_q[k] <= out_data[k][ORDER_TOP +: STRIDE_BITS];
+        top_next_q[k] <= out_data[k][ORDER_TOP + STRIDE_BITS +: VT_BITS];
       end
     end
   end
@@ -718,8 +755,8 @@ module tmr_scheduler
                   | (charge_valid & (top_tenant[i] == charge_tenant))
                   | (upkeep_wrote & (top_tenant[i] == upkeep_tenant));
       top_live[i] = node_valid_q[1][i] & (node_phantom_q[1][i] | !top_kill[i]);
-      top_stride[i] = stride_of(top_tenant[i]);
-      top_next[i] = top_vt[i] + VT_BITS'(top_stride[i]);
+      top_stride[i] = top_stride_q[i];
+      top_next[i] = top_next_q[i];
     end
     cand_live[0] = top_live[0] | top_live[1] | node_more_q[1];
     cand_live[1] = (top_live[0] & (top_live[1] | node_more_q[1])) | (!top_live[0] & top_live[1] & node_more_q[1]);
