@@ -201,13 +201,13 @@ four tenants with weight 1, all with long backlogs in one slice, get 8/12 and
 Resets
 ------
 
-======================  ===================  =====================================================
-Reset                   Minimum length       Effect
-======================  ===================  =====================================================
-``rst_n``               8 ``clk`` cycles     clears every timer, configuration register and queue
+======================  =====================  =====================================================
+Reset                   Minimum length         Effect
+======================  =====================  =====================================================
+``rst_n``               8 ``clk`` cycles       clears every timer, configuration register and queue
 ``time_rst_n``          3 ``time_clk`` cycles  holds the tick count until time is seeded again
-``trst_n``              2 ``tck`` cycles     resets the test access port; BIST control returns to 0
-======================  ===================  =====================================================
+``trst_n``              2 ``tck`` cycles       resets the test access port; BIST control returns to 0
+======================  =====================  =====================================================
 
 Each reset is asserted asynchronously and released through two flip-flops in
 its own clock domain. While ``rst_n`` is asserted, and afterwards while the

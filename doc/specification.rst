@@ -878,12 +878,12 @@ The first synthesis gave about 98,000 cells for the slice at 64 tenants, and
 the pipelined RTL later 133,000, against the plan's 60,000. Most of it does
 not scale with tenants: the eight walk engines, the bank queues with their
 held words, and the 1,024-entry free map with its allocator. At 24 tenants a
-slice synthesizes to about 84,000 cells and places to about 96,000, so every
+slice synthesizes to about 84,000 cells and places to about 95,000 to 98,000, so every
 value in the accepted range leaves the engine above 265,000 placed cells, and
 24 comes nearest. ``SLICE_TENANTS`` is therefore 24 and the engine serves 96
 tenants. The placed slice core is then 222.2 x 201.2 um at 62% starting
 utilization and the top die 460.8 x 460.9 um, in place of the estimate
-above. The engine places to about 410,000 cells, which the targets list as
+above. The engine places to about 420,000 cells, which the targets list as
 open.
 
 Targets

@@ -316,3 +316,27 @@ decided something.
      - 6,002
      - 90.2
      - commit e63ddb1
+   * - 22
+     - tmr_slice
+     - detailed placement
+     - -91.2
+     - -2,443.5
+     - +26.7
+     - 1
+     - not run
+     - 97,658
+     - 13,993
+     - 63.4
+     - commit 72a3ea0; calendar queue count to detach head (record 20)
+   * - 22
+     - tmr_top
+     - detailed placement
+     - +67.1
+     - 0
+     - +22.2
+     - 1
+     - not run
+     - 30,749
+     - 6,007
+     - 90.2
+     - commit 72a3ea0

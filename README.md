@@ -11,9 +11,9 @@ each) under a top level (`tmr_top`, 3 SRAM macros).
 
 ## Targets and results
 
-Figures come from commit e63ddb1: the bench figures from the sign-off
+Figures come from commit 72a3ea0: the bench figures from the sign-off
 command's bench check, the layout figures from the flow's detailed placement
-(run 21 in `runs/`), at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+(run 22 in `runs/`), at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 and an ideal clock, since no clock tree or routing has been run yet.
 
 | Target | Specification | Measured | Where |
@@ -21,13 +21,13 @@ and an ideal clock, since no clock tree or routing has been run yet.
 | Inserts accepted per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
 | Expiries delivered per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
 | One slice, one due timer per tenant | at least 0.5 a cycle | 0.541 | bench `+test=capacity` |
-| Core clock, setup slack at SS | 0 ps (833 ps period, 25 ps uncertainty) | slice -61.5 ps (open), top +54.2 ps | placement, run 21 |
-| Placed setup slack for this stage | no worse than -42 ps | slice -61.5 ps (open; -16.2 in run 20), top +54.2 ps | placement, run 21 |
-| Hold slack at SS, ideal clock | 0 ps (10 ps uncertainty) | slice +26.7 ps, top +28.4 ps | placement, run 21 |
+| Core clock, setup slack at SS | 0 ps (833 ps period, 25 ps uncertainty) | slice -91.2 ps (open), top +67.1 ps | placement, run 22 |
+| Placed setup slack for this stage | no worse than -42 ps | slice -91.2 ps (open; -16.2 in run 20), top +67.1 ps | placement, run 22 |
+| Hold slack at SS, ideal clock | 0 ps (10 ps uncertainty) | slice +26.7 ps, top +22.2 ps | placement, run 22 |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | synthesis |
 | Slice starting utilization | 62% | 61.98% | floorplan check |
 | Channels between slices | at most 12 um | 10.03 um | floorplan check |
-| Placed cells, engine | about 265,000 | 408,264 (4 x 94,382 + 30,736) | placement, run 21 |
+| Placed cells, engine | about 265,000 | 421,381 (4 x 97,658 + 30,749) | placement, run 22 |
 | A picked tenant competes again | within 6 cycles | 3 cycles | scheduler assertion, every bench run |
 | Next bucket's head read after the last entry | within 6 cycles | at most 3 (assertion bound) | walker assertion, every bench run |
 | Static IR drop at 1.25 x peak | at most 3% (0.8% slice, 1.6% top) | not measured | needs routing |
@@ -70,7 +70,7 @@ Open:
   lags, so the tick count is held.
 - The mutation check runs in CI but needs every bench run to pass first, so it
   stays open with the fairness run. Coverage has not been run.
-- Size: the engine places to about 410,000 cells against the planned 265,000,
+- Size: the engine places to about 420,000 cells against the planned 265,000,
   even at 24 tenants a slice, the lowest accepted value (`runs/17-tenants.rst`).
 - The scheduler may grant a tenant whose virtual time is up to one weight-1
   stride above the least, a bounded slip that keeps the grant rate above one
