@@ -214,3 +214,51 @@ Found since
        2\ :sup:`31` apart.
      - ``+test=fairness`` checks the merge's order across slices; no run
        reaches a drift of 2\ :sup:`30`. Open as a test gap.
+   * - 20
+     - Tenant A (slice 2, weight 8) and tenant B (slice 3, weight 1) are
+       both backlogged behind expiry lanes open one cycle in twenty. Each
+       slice picks its lone tenant again while the grant before is still
+       walked, so the new grant's virtual time is read before the earlier
+       grant reports its further expiries. Its expiries reach the merge up
+       to six strides low, and B gets 0.17 of the expiries instead of 0.11
+       (bench ``+test=fairness``, seeds 10 to 32, before the fix).
+     - high
+     - A grant that follows on the same engine goes on from the virtual time
+       that the grant before reached, and a grant that waits on other
+       engines of its tenant takes the virtual time that the last of them
+       reached (``doc/specification.rst``, Scheduler). A grant taken by a
+       free engine after its tenant's engines have all gone idle still
+       keeps the virtual time of its pick; that window is a few cycles and
+       no run measures its effect.
+     - ``+test=fairness`` (weights 8 and 1 across slices: 0.889 and 0.111,
+       seed 9; 0.883 to 0.890 over seeds 10, 11, 12, 31 and 32)
+   * - 21
+     - One tenant holds 900 timers due 40 ticks after the sum of the held
+       count and 152 owed ticks, so they lie one wheel lap past its drain
+       position. Each drain of those buckets walks and re-files about 50
+       entries of the one list, at about 0.28 entries a cycle, while a
+       one-count tick comes every 4.8 cycles. The drain falls 128 ticks
+       behind, ``lag`` holds the tick count of the whole engine for about
+       1,700 cycles, and due timers of every other tenant wait.
+     - medium
+     - None in the design: the hold is the specified way to keep the round
+       compare exact, and timers are late, never early. A walk of one list
+       is serial, one pool read after another. The case needs a tick far
+       shorter than the 8 us default together with owed ticks. The
+       ``+test=fairness`` run now waits for the owed ticks of its first
+       phase to be paid before it inserts the next backlog.
+     - Seen in ``+test=fairness`` (seed 9) before the bench waited for the
+       owed ticks: an expiry lane ready with nothing to send in 203 cycles.
+       Open as a weakness; no run now measures it.
+   * - 22
+     - Slice 3 has served nothing for a long time while the merge served
+       slices 0 to 2 and ``vt_system`` moved on by D. A tenant of slice 3
+       that becomes backlogged resumes at slice 3's last pick, D behind
+       the tenants that the merge is serving, and while the expiry lanes are
+       the bottleneck it takes every slot until it has spent D.
+     - medium
+     - None beyond the floor sweep, which bounds D at 2\ :sup:`30` (16,384
+       weight-1 strides). Resuming at ``vt_system`` instead reopens case 19,
+       where the slices run at their own rates with the lanes not the
+       bottleneck. The choice keeps case 19 closed.
+     - No run covers it. Open as a weakness.

@@ -475,6 +475,19 @@ apart. Three rules keep them so.
   the weights (a tenant with weight 8 and four with weight 1, all
   backlogged, get 8/12 and 1/12 each).
 
+Each expiry carries its tenant's virtual time at that expiry to the merge:
+the first expiry of a turn carries the virtual time read at the pick, and
+each further one adds a stride. A grant picked while an earlier grant of its
+tenant is still being walked read its virtual time before that grant reported
+its further expiries, so the walker does not use it: a grant that follows on
+the same engine goes on from the virtual time that the grant before reached,
+and a grant that waits on other engines takes the virtual time that the last
+of them reached when it ends. The labels of one tenant therefore rise by one
+stride an expiry and never step back, and the merge sees the same virtual
+time that the scheduler charged. One case is left: a grant that a free engine
+takes after every engine of its tenant has gone idle keeps the virtual time of
+its pick, which can be low by the further expiries of the grant before.
+
 Resumes and the floor sweep share one read and write port on the virtual
 times. A resuming tenant stays out of the comparison until its new value is
 written, about three cycles.

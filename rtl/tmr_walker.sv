@@ -275,7 +275,6 @@ module tmr_walker
   // Charge feedback
   logic [ENGINES-1:0]                  refund_pending;
   logic [ENGINES-1:0]                  follow_valid;
-  logic [ENGINES-1:0][VT_BITS-1:0]     follow_vt;
   logic [ENGINES-1:0][STRIDE_BITS-1:0] follow_stride;
   logic [ENGINES-1:0]                  free;
   logic [ENGINES-1:0]                  sent;
@@ -901,7 +900,6 @@ module tmr_walker
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (attach[e]) begin
-        follow_vt[e] <= grant_vt;
         follow_stride[e] <= grant_stride;
       end
     end
@@ -931,9 +929,18 @@ module tmr_walker
       if (expired_now[e]) begin
         vt[e] <= vt_step[e];
       end
+      // A grant that follows one of its tenant's grants on this engine goes on from the
+      // virtual time that the grant before reached, since its own was read before the
+      // grant before reported its further expiries
       if (follow_start[e]) begin
-        vt[e] <= follow_valid[e] ? follow_vt[e] : grant_vt;
         stride[e] <= follow_valid[e] ? follow_stride[e] : grant_stride;
+      end
+      // A grant that waits for other engines serving its tenant takes the virtual time
+      // that the last of them reached when it ends
+      for (int p = 0; p < ENGINES; p++) begin
+        if (state[e] == WAIT && wait_mask[e][p] && idle[p]) begin
+          vt[e] <= vt[p];
+        end
       end
       if (take[e]) begin
         tenant[e] <= grant_tenant;

@@ -1723,6 +1723,8 @@ module tmr_tb;
     int total;
     real share;
     real expected;
+    longint first_tick;
+    int owed_bound;
     init_engine(1, 1);
     for (int i = 0; i < 5; i++) begin
       tenants[i] = slice_tenant(1, 5 + i);
@@ -1737,6 +1739,7 @@ module tmr_tb;
     end
     wait_answers("fairness backlog", 8000);
     for (int i = 0; i < 5; i++) baseline[i] = model.tenant_expiries[tenants[i]];
+    first_tick = model.tick_lo();
     thaw_time();
     total = 0;
     while (total < 720) begin
@@ -1757,6 +1760,18 @@ module tmr_tb;
       end
     end
     drain("fairness in one slice");
+
+    // A lone backlogged tenant drains slower than a one-count tick, so the engine may hold
+    // its tick count and owe the ticks that NIC time ran during the first phase. While ticks
+    // are owed an insert is filed from the held count plus the owed ticks, a wheel lap or
+    // more past its tenant's drain position, and each drain of those buckets re-files it
+    // (doc/specification.rst, Timing wheel). The owed ticks are paid one per 8 cycles once
+    // no slice lags, so with NIC time stopped the bench waits for that bound before the
+    // next backlog is inserted.
+    freeze_time();
+    owed_bound = int'(model.tick_hi() - first_tick);
+    note($sformatf("waiting for up to %0d owed ticks to be paid", owed_bound));
+    wait_cycles(8 * owed_bound + 64);
 
     // The merge orders the slices only while the expiry lanes are the bottleneck. A filler
     // tenant in slice 0 fills both expiry FIFOs while the lanes are held, before the two
