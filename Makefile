@@ -72,7 +72,7 @@ $(BUILD)/$(1)/5_global_place.sum: $(BUILD)/$(1)/4_scan.odb flow/place.tcl flow/s
 $(BUILD)/$(1)/6_repair.sum: $(BUILD)/$(1)/5_global_place.odb flow/repair.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/7_detail_place.sum: $(BUILD)/$(1)/6_repair.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/7_detail_place.sum: $(BUILD)/$(1)/6_repair.odb flow/detail_place.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/8_clock_tree.sum: $(BUILD)/$(1)/7_detail_place.odb flow/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE

@@ -421,7 +421,10 @@ corner after placement.
        keeps its two least
    * - 2 to 5
      - one binary merge of two pairs a cycle (four comparisons in parallel);
-       an entry read before its tenant's latest charge is dropped
+       an entry read before its tenant's latest charge is dropped; the
+       merge below the top also looks up each entry's stride, forwarding a
+       stride write of its cycle, so the top's charge adder starts from a
+       register
    * - 6
      - grant stage: the least of the tree's final pair and the seven most
        recent picks, which carry their charged virtual times; the newest

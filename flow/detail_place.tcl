@@ -6,6 +6,14 @@ open_stage 6_repair
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing moves cells off the places that setup repair assumed, and in the runs so far
+# it cost the worst path up to 46 ps. Repair setup once more on the legal placement and
+# legalize the cells that this repair changed.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

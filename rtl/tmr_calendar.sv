@@ -521,8 +521,8 @@ module tmr_calendar
     assign head_op[b] = queue[b][0];
     assign queue_base[b] = queue_count[b] - 3'(fire[b]);
     assign queue_next[b] = queue_base[b] + 3'(walker_enqueue[b]) + 3'(insert_enqueue[b]);
-    assign head_hit[b] = queue_count[b] != '0 && held_valid[b] && !reading[b] && match[b][0];
-    assign need_read[b] = queue_count[b] != '0 && !head_hit[b] && !reading[b];
+    assign head_hit[b] = queue_valid[b][0] && held_valid[b] && !reading[b] && match[b][0];
+    assign need_read[b] = queue_valid[b][0] && !head_hit[b] && !reading[b];
     assign held_next[b] = need_read[b] ? head_op[b].addr : held_addr[b];
     assign old_head[b] = held_word[b][head_op[b].slot*16 +: 16];
 
@@ -706,24 +706,39 @@ module tmr_calendar
     end
   end
 
-  // Return detached heads
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      detach_valid <= 1'b0;
-    end else begin
-      detach_valid <= |(fire & wants_detach);
+  // Return detached heads. A detach needs neither the pool nor a leaf, so it fires exactly
+  // when its bank holds the one-hot detach grant, and the grant selects the head directly.
+  logic [2:0]  detach_engine_pick;
+  logic [15:0] detach_head_pick;
+
+  always_comb begin
+    detach_engine_pick = '0;
+    detach_head_pick = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      detach_engine_pick = detach_engine_pick | ({3{detach_grant[b]}} & head_op[b].entry[2:0]);
+      detach_head_pick = detach_head_pick | ({16{detach_grant[b]}} & old_head[b]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (fire[b] && wants_detach[b]) begin
-        detach_engine <= head_op[b].entry[2:0];
-        detach_head_valid <= old_head[b][15];
-        detach_head <= old_head[b][ENTRY_BITS-1:0];
-      end
+    if (!rst_n) begin
+      detach_valid <= 1'b0;
+    end else begin
+      detach_valid <= |detach_grant;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (|detach_grant) begin
+      detach_engine <= detach_engine_pick;
+      detach_head_valid <= detach_head_pick[15];
+      detach_head <= detach_head_pick[ENTRY_BITS-1:0];
+    end
+  end
+
+  // The grant is one-hot and equals the detaches that fire
+  assert property (@(posedge clk) disable iff (!rst_n) (detach_grant & (detach_grant - BANKS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) detach_grant == (fire & wants_detach));
 
   // Leaf writes: set on an insert push, clear on a check that finds the head empty
   logic [1:0]                  leaf_set;

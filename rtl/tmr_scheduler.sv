@@ -520,6 +520,12 @@ module tmr_scheduler
     end
   end
 
+  // The two children of the top node also look up each entry's stride, so that the top
+  // node's charge adder starts from a register. A stride write of this cycle is forwarded,
+  // so the register holds the value that stride_q holds in the next cycle, and the top node
+  // forwards a write of its own cycle.
+  logic [3:2][1:0][STRIDE_BITS-1:0] node_stride_q;
+
   for (genvar n = 2; n < NODES / 2; n++) begin : g_upper
     localparam int DEPTH = $clog2(n + 1) - 1;
     localparam int AGE = LEVELS - 2 - DEPTH;
@@ -552,21 +558,69 @@ module tmr_scheduler
       end
     end
 
-    tmr_sched_node #(
-      .DATA_BITS(NODE_BITS)
-    ) u_node (
-      .in_swap    ('0),
-      .in_valid   (valid),
-      .in_phantom (phantom),
-      .in_kill    (kill),
-      .in_more    (more),
-      .in_data    (data),
-      .in_first   (first),
-      .out_valid  (out_valid),
-      .out_phantom(out_phantom),
-      .out_more   (out_more),
-      .out_data   (out_data)
-    );
+    if (n < 4) begin : g_stride
+      logic [1:0][1:0][STRIDE_BITS+NODE_BITS-1:0] wide_data;
+      logic [1:0][STRIDE_BITS+NODE_BITS-1:0]      wide_out;
+
+      always_comb begin
+        for (int s = 0; s < 2; s++) begin
+          for (int i = 0; i < 2; i++) begin
+            logic [LOCAL_BITS-1:0]  tenant;
+            logic [STRIDE_BITS-1:0] stride;
+            tenant = LOCAL_BITS'(node_data_q[2*n+s][i][NODE_BITS-1:VT_BITS]);
+            stride = stride_of(tenant);
+            if (cfg_valid && cfg_sel == CFG_STRIDE && cfg_tenant == tenant && int'(tenant) < TENANTS) begin
+              stride = cfg_data;
+            end
+            wide_data[s][i] = {stride, data[s][i]};
+          end
+        end
+      end
+
+      tmr_sched_node #(
+        .DATA_BITS(STRIDE_BITS + NODE_BITS)
+      ) u_node (
+        .in_swap    ('0),
+        .in_valid   (valid),
+        .in_phantom (phantom),
+        .in_kill    (kill),
+        .in_more    (more),
+        .in_data    (wide_data),
+        .in_first   (first),
+        .out_valid  (out_valid),
+        .out_phantom(out_phantom),
+        .out_more   (out_more),
+        .out_data   (wide_out)
+      );
+
+      always_comb begin
+        for (int k = 0; k < 2; k++) begin
+          out_data[k] = wide_out[k][NODE_BITS-1:0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        for (int k = 0; k < 2; k++) begin
+          node_stride_q[n][k] <= wide_out[k][NODE_BITS +: STRIDE_BITS];
+        end
+      end
+    end else begin : g_plain
+      tmr_sched_node #(
+        .DATA_BITS(NODE_BITS)
+      ) u_node (
+        .in_swap    ('0),
+        .in_valid   (valid),
+        .in_phantom (phantom),
+        .in_kill    (kill),
+        .in_more    (more),
+        .in_data    (data),
+        .in_first   (first),
+        .out_valid  (out_valid),
+        .out_phantom(out_phantom),
+        .out_more   (out_more),
+        .out_data   (out_data)
+      );
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -589,9 +643,10 @@ module tmr_scheduler
   // against the recent picks of the next cycle, which are the current slots shifted by
   // one, and the order bits travel with the entry through the node's select. This takes
   // the wide compares out of the grant stage, except those against the new slot 0.
-  // The entry's stride and charged time are found here too, so the grant stage only
-  // selects them. A stride write of this cycle is forwarded, so the entry gets the value
-  // that stride_q holds in the grant cycle. Both sums are formed and the write only
+  // The entry's charged time is found here too, from the stride that the node below looked
+  // up, so the grant stage only selects them. An entry whose tenant gets a stride write in
+  // this cycle is dropped in the grant stage, so a granted entry carries the value that
+  // stride_q holds in the grant cycle. Both sums are formed and the write only
   // selects between them, to keep the configuration port off the adder. The time is the
   // pass's own, so no charge or refund can change it in between. The reset value of the
   // strides is not forwarded because no entry that the top loads during reset is valid.
@@ -632,36 +687,24 @@ module tmr_scheduler
         for (int i = 0; i < 2; i++) begin
           logic [LATER:1]                 ahead;
           logic [LATER:1]                 near;
-          logic [LOCAL_BITS-1:0]          tenant;
           logic [VT_BITS-1:0]             vt;
-          logic                           written;
           logic [STRIDE_BITS-1:0]         stride;
           logic [STRIDE_BITS:0]           low_held;
-          logic [STRIDE_BITS:0]           low_written;
           logic [VT_BITS-1:STRIDE_BITS]   high;
           logic [VT_BITS-1:STRIDE_BITS]   high_carry;
           logic [VT_BITS-1:0]             next_held;
-          logic [VT_BITS-1:0]             next_written;
           for (int r = 1; r <= LATER; r++) begin
             {near[r], ahead[r]} = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
           end
 
-          // Charge with the held stride and with the one being written
-          tenant = LOCAL_BITS'(node_data_q[2+s][i][NODE_BITS-1:VT_BITS]);
+          // Charge with the stride that the node below looked up
           vt = node_data_q[2+s][i][VT_BITS-1:0];
-          written = cfg_valid && cfg_sel == CFG_STRIDE && cfg_tenant == tenant && int'(tenant) < TENANTS;
-          stride = stride_of(tenant);
+          stride = node_stride_q[2+s][i];
           low_held = {1'b0, vt[STRIDE_BITS-1:0]} + {1'b0, stride};
-          low_written = {1'b0, vt[STRIDE_BITS-1:0]} + {1'b0, cfg_data};
           high = vt[VT_BITS-1:STRIDE_BITS];
           high_carry = high + 1'b1;
           next_held = {low_held[STRIDE_BITS] ? high_carry : high, low_held[STRIDE_BITS-1:0]};
-          next_written = {low_written[STRIDE_BITS] ? high_carry : high, low_written[STRIDE_BITS-1:0]};
-          if (written) begin
-            data[s][i] = {next_written, cfg_data, near, ahead, node_data_q[2+s][i]};
-          end else begin
-            data[s][i] = {next_held, stride, near, ahead, node_data_q[2+s][i]};
-          end
+          data[s][i] = {next_held, stride, near, ahead, node_data_q[2+s][i]};
           valid[s][i] = node_valid_q[2+s][i];
           phantom[s][i] = node_phantom_q[2+s][i];
           kill[s][i] = stale_q[AGE][node_data_q[2+s][i][NODE_BITS-1:VT_BITS]];
@@ -713,6 +756,24 @@ module tmr_scheduler
     end
   end
 
+  // A stride write in the top node's cycle is not forwarded there: the top entry of that
+  // tenant carries the old stride, so the grant stage drops it, and the next pass reads
+  // the new one
+  logic                  stride_write_q;
+  logic [LOCAL_BITS-1:0] stride_write_tenant_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stride_write_q <= 1'b0;
+    end else begin
+      stride_write_q <= cfg_valid && cfg_sel == CFG_STRIDE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stride_write_tenant_q <= cfg_tenant;
+  end
+
   // Grant stage: the least of the top pair and the recent picks.
   // Candidates 0 and 1 are the top pair, candidate 2 + s is recent slot s. Slot 0 is
   // being charged and a phantom stands for entries not seen, so neither is granted, but
@@ -753,7 +814,8 @@ module tmr_scheduler
       top_kill[i] = !ready[leaf] | stale_q[1][leaf]
                   | (recent_valid_q[0] & (top_tenant[i] == recent_tenant_q[0]))
                   | (charge_valid & (top_tenant[i] == charge_tenant))
-                  | (upkeep_wrote & (top_tenant[i] == upkeep_tenant));
+                  | (upkeep_wrote & (top_tenant[i] == upkeep_tenant))
+                  | (stride_write_q & (top_tenant[i] == stride_write_tenant_q));
       top_live[i] = node_valid_q[1][i] & (node_phantom_q[1][i] | !top_kill[i]);
       top_stride[i] = top_stride_q[i];
       top_next[i] = top_next_q[i];
@@ -949,6 +1011,12 @@ module tmr_scheduler
   assert property (@(posedge clk) disable iff (!rst_n)
     pick && (pick_one[0] || pick_one[1]) |-> !stale_q[1][pick_tenant[LEVELS-1:0]])
   else $error("grant from a stale pass");
+
+  // A grant from the top pair carries the stride that its tenant holds in the grant cycle,
+  // and the charged time is its time plus that stride
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pick && (pick_one[0] || pick_one[1]) |-> pick_stride == stride_q[pick_tenant] && pick_next == pick_vt + VT_BITS'(pick_stride))
+  else $error("grant with a stale stride");
 
   // The charge lands in place three cycles after the pick, together with an extra charge
   // of the same cycle, so every pass that starts after that reads the charged time

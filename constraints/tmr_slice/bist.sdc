@@ -14,6 +14,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Case analysis on the bist_en port stops at the register that captures it, so it goes on that register's inverted output.
 set_case_analysis 0 [get_pins u_ctrl.bist_select*/QN]
 
+# Cut the scan chains' setup paths outside shift mode
+# The RTL reads no scan_in; the flow joins each scan_in only to its chain's first SI pin and each scan_out only to its
+# chain's last flop. With scan_en held low no SI is selected, and nothing samples scan_out outside shift, which the
+# shift mode times at its 10 ns period. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Derate cells and wires by 5% for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
