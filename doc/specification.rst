@@ -423,11 +423,12 @@ corner after placement.
      - one binary merge of two pairs a cycle (four comparisons in parallel);
        an entry read before its tenant's latest charge is dropped; the
        merge below the top also looks up each entry's stride, forwarding a
-       stride write of its cycle, so the top's charge adder starts from a
-       register
+       stride write of its cycle, and the top carries it to the grant stage
    * - 6
      - grant stage: the least of the tree's final pair and the seven most
-       recent picks, which carry their charged virtual times; the newest
+       recent picks, which carry their charged virtual times (the pair's
+       charged times are added beside the compares; an entry whose tenant's
+       stride was written in the cycle before is dropped); the newest
        pick is being charged and is never granted
    * - pick + 1
      - the charge and any report from the walker are decoded per tenant

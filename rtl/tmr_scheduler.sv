@@ -643,21 +643,20 @@ module tmr_scheduler
   // against the recent picks of the next cycle, which are the current slots shifted by
   // one, and the order bits travel with the entry through the node's select. This takes
   // the wide compares out of the grant stage, except those against the new slot 0.
-  // The entry's charged time is found here too, from the stride that the node below looked
-  // up, so the grant stage only selects them. An entry whose tenant gets a stride write in
-  // this cycle is dropped in the grant stage, so a granted entry carries the value that
-  // stride_q holds in the grant cycle. Both sums are formed and the write only
+  // The entry carries the stride that the node below looked up, and the grant stage adds it
+  // to the entry's time beside its compares, to give the charged time. An entry whose
+  // tenant gets a stride write in this cycle is dropped in the grant stage, so a granted
+  // entry carries the value that stride_q holds in the grant cycle. Both sums are formed and the write only
   // selects between them, to keep the configuration port off the adder. The time is the
   // pass's own, so no charge or refund can change it in between. The reset value of the
   // strides is not forwarded because no entry that the top loads during reset is valid.
   localparam int LATER = RECENT - 1;
   localparam int ORDER_TOP = NODE_BITS + 2 * LATER;
-  localparam int TOP_BITS = ORDER_TOP + STRIDE_BITS + VT_BITS;
+  localparam int TOP_BITS = ORDER_TOP + STRIDE_BITS;
 
   logic [1:0][LATER:1]           top_first_q;
   logic [1:0][LATER:1]           top_near_q;
   logic [1:0][STRIDE_BITS-1:0]   top_stride_q;
-  logic [1:0][VT_BITS-1:0]       top_next_q;
 
   if (1) begin : g_top
     localparam int AGE = LEVELS - 2;
@@ -687,24 +686,12 @@ module tmr_scheduler
         for (int i = 0; i < 2; i++) begin
           logic [LATER:1]                 ahead;
           logic [LATER:1]                 near;
-          logic [VT_BITS-1:0]             vt;
-          logic [STRIDE_BITS-1:0]         stride;
-          logic [STRIDE_BITS:0]           low_held;
-          logic [VT_BITS-1:STRIDE_BITS]   high;
-          logic [VT_BITS-1:STRIDE_BITS]   high_carry;
-          logic [VT_BITS-1:0]             next_held;
           for (int r = 1; r <= LATER; r++) begin
             {near[r], ahead[r]} = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
           end
 
-          // Charge with the stride that the node below looked up
-          vt = node_data_q[2+s][i][VT_BITS-1:0];
-          stride = node_stride_q[2+s][i];
-          low_held = {1'b0, vt[STRIDE_BITS-1:0]} + {1'b0, stride};
-          high = vt[VT_BITS-1:STRIDE_BITS];
-          high_carry = high + 1'b1;
-          next_held = {low_held[STRIDE_BITS] ? high_carry : high, low_held[STRIDE_BITS-1:0]};
-          data[s][i] = {next_held, stride, near, ahead, node_data_q[2+s][i]};
+          // Carry the stride that the node below looked up; the grant stage adds it
+          data[s][i] = {node_stride_q[2+s][i], near, ahead, node_data_q[2+s][i]};
           valid[s][i] = node_valid_q[2+s][i];
           phantom[s][i] = node_phantom_q[2+s][i];
           kill[s][i] = stale_q[AGE][node_data_q[2+s][i][NODE_BITS-1:VT_BITS]];
@@ -751,7 +738,6 @@ module tmr_scheduler
         top_first_q[k] <= out_valid[k] ? out_data[k][NODE_BITS +: LATER] : empty_ahead;
         top_near_q[k] <= out_valid[k] ? out_data[k][NODE_BITS + LATER +: LATER] : empty_near;
         top_stride_q[k] <= out_data[k][ORDER_TOP +: STRIDE_BITS];
-        top_next_q[k] <= out_data[k][ORDER_TOP + STRIDE_BITS +: VT_BITS];
       end
     end
   end
@@ -818,7 +804,7 @@ module tmr_scheduler
                   | (stride_write_q & (top_tenant[i] == stride_write_tenant_q));
       top_live[i] = node_valid_q[1][i] & (node_phantom_q[1][i] | !top_kill[i]);
       top_stride[i] = top_stride_q[i];
-      top_next[i] = top_next_q[i];
+      top_next[i] = top_vt[i] + VT_BITS'(top_stride_q[i]);
     end
     cand_live[0] = top_live[0] | top_live[1] | node_more_q[1];
     cand_live[1] = (top_live[0] & (top_live[1] | node_more_q[1])) | (!top_live[0] & top_live[1] & node_more_q[1]);
