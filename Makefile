@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD := build
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
+PYTHON_EXE ?= python3
 
 .PHONY: all ci pictures lint synth place views early check-floorplan signoff-design FORCE
 .DELETE_ON_ERROR:
@@ -23,6 +24,15 @@ SLICE_VIEWS := $(BUILD)/tmr_slice/views
 MACRO_LIBS_tmr_slice := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib
 MACRO_LIBS_tmr_top := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib $(SLICE_VIEWS)/tmr_slice_ss.lib
 MACRO_LEFS_tmr_slice :=
+# Layouts for the GDS: the technology and cell LEFs, the cells' GDS, and each level's macros
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+MACRO_LEF_FILES_tmr_slice := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+MACRO_LEF_FILES_tmr_top := $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/tmr_slice.lef
+MACRO_GDS_tmr_slice :=
+MACRO_GDS_tmr_top := $(BUILD)/tmr_slice/final.gds
+GDS_INPUTS_tmr_top := $(BUILD)/tmr_slice/final.gds
 MACRO_LEFS_tmr_top := $(SLICE_VIEWS)/tmr_slice.lef
 # Synchronizers stay units, so that their flops and the reset bypass are not merged into the logic around them
 SYNTH_KEEP := tmr_reset_sync* tmr_sync*
@@ -81,6 +91,9 @@ $(BUILD)/$(1)/8_clock_tree.sum: $(BUILD)/$(1)/7_detail_place.odb flow/clock_tree
 $(BUILD)/$(1)/9_route.sum: $(BUILD)/$(1)/8_clock_tree.odb flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
+$(BUILD)/$(1)/10_final.sum: $(BUILD)/$(1)/9_route.odb flow/finish.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
 $(BUILD)/$(1)/2_floorplan.odb: STAGE = floorplan
 $(BUILD)/$(1)/3_power_grid.odb: STAGE = power_grid
 $(BUILD)/$(1)/4_scan.odb: STAGE = scan
@@ -89,6 +102,7 @@ $(BUILD)/$(1)/6_repair.odb: STAGE = repair
 $(BUILD)/$(1)/7_detail_place.odb: STAGE = detail_place
 $(BUILD)/$(1)/8_clock_tree.odb: STAGE = clock_tree
 $(BUILD)/$(1)/9_route.odb: STAGE = route
+$(BUILD)/$(1)/10_final.odb: STAGE = finish
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
 	@echo "$$(STAGE): $(1)"
@@ -96,12 +110,22 @@ $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
 	@grep -h "figures: [0-9]" $(BUILD)/$(1)/$$*.log || true
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/7_detail_place.odb
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/10_final.odb
+
+# The GDS: the routed DEF streamed with the cells' own layouts
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/gds_merge.py $(GDS_INPUTS_$(1))
+	@echo "gds: $(1)"
+	@$(PYTHON_EXE) scripts/gds_merge.py $$< $$@ $(1) $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF_FILES_$(1)) --gds $(CELL_GDS) $(MACRO_GDS_$(1)) > $$(@:.gds=.gds.log) 2>&1 \
+		|| { tail -20 $$(@:.gds=.gds.log); exit 1; }
+	@tail -1 $$(@:.gds=.gds.log)
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/3_power_grid.odb
 place-$(1): $(BUILD)/$(1)/placed.def
 cts-$(1): $(BUILD)/$(1)/8_clock_tree.odb
 route-$(1): $(BUILD)/$(1)/9_route.odb
+final-$(1): $(BUILD)/$(1)/final.gds
 
 early-$(1): $(BUILD)/$(1)/placed.def
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def --out $(BUILD)/signoff-early/$(1)
@@ -118,7 +142,7 @@ signoff-design-$(1):
 lint-$(1): $(BUILD)/lint/cells.sv
 	$(LINT) $(BUILD)/lint/cells.sv $(RTL_$(1)) macros/*.sv --top-module $(1)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) early-$(1) check-floorplan-$(1) signoff-design-$(1) lint-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) early-$(1) check-floorplan-$(1) signoff-design-$(1) lint-$(1)
 endef
 
 $(foreach name,tmr_slice tmr_top,$(eval $(call block,$(name))))
@@ -130,8 +154,8 @@ $(BUILD)/lint/cells.sv:
 		'module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
 		'  assign GCLK = CLK;' 'endmodule' > $@
 
-# Abstract and timing view of the placed slice for the top
-$(SLICE_VIEWS)/views.sum: $(BUILD)/tmr_slice/7_detail_place.odb flow/views.tcl $(FLOW_COMMON) $(SDC_tmr_slice) FORCE
+# Abstract and timing view of the routed slice for the top
+$(SLICE_VIEWS)/views.sum: $(BUILD)/tmr_slice/10_final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_tmr_slice) FORCE
 	$(call checksum,$@,$(filter-out FORCE,$^))
 
 # Each corner's view is written in a session of its own, so that no corner's delays leak into another's

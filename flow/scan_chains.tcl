@@ -46,20 +46,58 @@ proc port_net {name} {
   return $net
 }
 
-# Drive an output port from a net, removing the tie cell that held it at 0
+# Whether a net still has a load: an input pin or a port
+proc has_load {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Remove a net that lost its last load, with the tie cells and buffers that drove only it
+proc remove_dead_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {![has_load $input]} {
+        remove_dead_net $input
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Drive an output port from a net, removing the tie-off that held it at 0
+# Synthesis drives a tied output through a buffer from a shared tie cell, so the buffer, and the tie
+# once it drives nothing else, go too; a left-over net named after the port would be a second driver.
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
     $bterm disconnect
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
+    if {![has_load $old]} {
+      remove_dead_net $old
     }
   }
   $bterm connect $net

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed block, one corner a session
+# Abstract and timing view of the routed block, one corner a session
 
 source flow/common.tcl
 source flow/$design/setup.tcl
@@ -6,8 +6,13 @@ source flow/$design/setup.tcl
 # Read the constraints without the port drivers
 # The timing model would otherwise count the driving cell into every arc from a port.
 set ::port_drivers 0
-open_stage 7_detail_place
-estimate_parasitics -placement
+open_stage 10_final
+
+# Time with the built tree and the extracted wires, so that the view carries the insertion delay
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # Cut the reset pin's test-mode bypass by hand
 # The timing model ignores case analysis, so without this it would charge the bypass into the reset pin's setup.

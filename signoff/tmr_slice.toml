@@ -59,8 +59,3 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the core reset is asserted asynchronously and released through the slice's two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the synchronizer is bypassed and the reset pin drives the registers directly"

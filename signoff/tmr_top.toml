@@ -61,8 +61,3 @@ from = ["rst_n", "time_rst_n", "trst_n"]
 modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "time_rst_n", "trst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the reset pins drive the registers directly"

@@ -21,7 +21,7 @@ set head_width 16.72
 set head_height 84.0
 set row_width [expr {$pool_width + $leaf_width + 8 * $head_width}]
 set core_width [expr {max($core_width, $row_width + 6 * $min_macro_channel)}]
-set core_height [expr {max($core_height, 4 * $pool_height + $min_macro_channel)}]
+set core_height [expr {max($core_height, 4 * $pool_height + 3 * $macro_halo + $min_macro_channel)}]
 
 # Snap to sites and rows
 set site_width 0.054
@@ -46,20 +46,24 @@ set gap [expr {($core_width - $row_width) / 6}]
 set gap [expr {floor($gap / $site_width) * $site_width}]
 puts "floorplan: macro channels [format %.3f $gap] um"
 
-# Stack the pool macros down the west edge, pins east
+# Stack the pool macros down the west edge, pins east, a halo apart
+# Each macro's lowest pin lies 48 nm above its edge, and with the macros abutted the router
+# could not reach it without breaking M4 spacing to the macro below (run 25).
 set x $x0
 set y $y1
 foreach inst $pool {
   set y [snap_down [expr {$y - $pool_height}]]
   place_macro -macro_name $inst -location [list $x $y] -orientation MY
+  set y [expr {$y - $macro_halo}]
 }
 
-# Stack the leaf macros beside them, pins east
+# Stack the leaf macros beside them, pins east, a halo apart
 set x [expr {$x0 + $pool_width + $gap}]
 set y $y1
 foreach inst $leaf {
   set y [snap_down [expr {$y - $leaf_height}]]
   place_macro -macro_name $inst -location [list $x $y] -orientation MY
+  set y [expr {$y - $macro_halo}]
 }
 
 # Pair the bucket-head macros back to back along the north edge, pins out
