@@ -48,7 +48,6 @@ module tmr_mbist
   logic       data_q;
   logic       last_read_q;
   logic       check_q;
-  logic       expect_q;
   logic       last_check_q;
   logic       error_check_q;
   logic       last_error_q;
@@ -104,7 +103,6 @@ module tmr_mbist
       data_q <= 1'b0;
       last_read_q <= 1'b0;
       check_q <= 1'b0;
-      expect_q <= 1'b0;
       last_check_q <= 1'b0;
       error_check_q <= 1'b0;
       last_error_q <= 1'b0;
@@ -119,7 +117,6 @@ module tmr_mbist
       data_q <= next_element[0];
       last_read_q <= next_read && next_last;
       check_q <= re_q;
-      expect_q <= ~element[0];
       last_check_q <= last_read_q;
       error_check_q <= check_q;
       last_error_q <= last_check_q;
@@ -150,8 +147,10 @@ module tmr_mbist
   assign bist_re = bist_en & re_q;
   assign bist_addr = bist_en ? addr_q : 8'd0;
   assign bist_data = bist_en & data_q;
-  assign bist_expect = bist_en & expect_q;
-  assign bist_check = bist_en & check_q;
+  // Expected background and check flag of each read, in the cycle of the read: each wrapper
+  // registers them beside its macro and compares in the next cycle, when the data comes
+  assign bist_expect = bist_en & ~element[0];
+  assign bist_check = bist_en & re_q;
   assign bist_done = bist_en & done_q;
   assign bist_fail = bist_en & fail_q;
 

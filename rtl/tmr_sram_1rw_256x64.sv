@@ -41,10 +41,20 @@ module tmr_sram_1rw_256x64 (
     .ce_in   (mem_ce)
   );
 
-  // Compare read data with the expected background beside the macro, and register the
-  // result, so the long wire to the BIST engine starts from a flop
+  // Take the expected background and the check flag of each read in the cycle of the read,
+  // so that the wire from the BIST engine ends on a flop beside the macro
+  logic expect_q;
+  logic check_q;
+
   always_ff @(posedge clk) begin
-    bist_error <= bist_check & (rdata != {64{bist_expect}});
+    expect_q <= bist_expect;
+    check_q <= bist_check;
+  end
+
+  // Compare the read data with them in the next cycle, and register the result, so the
+  // long wire back to the BIST engine starts from a flop
+  always_ff @(posedge clk) begin
+    bist_error <= check_q & (rdata != {64{expect_q}});
   end
 
 endmodule
