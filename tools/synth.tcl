@@ -34,7 +34,8 @@ link_design $top
 # Constrain with the functional mode
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $env(SYNTH_SDC)
 
-synthesize -effort medium
+# The inner stages guide the equivalence check of the layout's netlist; they do not change the netlist
+synthesize -effort medium -stages [file dirname $out]/stages
 write_netlist -flat $out
 
 # Report what was built
