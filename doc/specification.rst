@@ -105,7 +105,12 @@ The wrappers are ``tmr_clock_gate`` (ICG with enable and test enable),
 ``tmr_sync`` (two-flop synchronizer) and the three memory wrappers
 ``tmr_sram_1rw_256x128``, ``tmr_sram_1rw_256x64`` and ``tmr_sram_2p_128x64``.
 Each memory wrapper holds a BIST multiplexer and a read compare, so the BIST
-engines reach every macro through one shared bus per level. The project
+engines reach every macro through one shared bus per level. The engine sends
+the expected background and the check flag of each read in the cycle of the
+read; the wrapper registers them beside its macro, compares the read data with
+them in the next cycle and registers the result. Every wire between an engine
+and its macros therefore runs from a flop to a flop (at core speed the direct
+compare from the engine missed the slow corner by 393 ps, run 26). The project
 writes its own simulation models of the three macros, because the kit's
 register file model does not have the macro's ports.
 
@@ -826,7 +831,9 @@ chain passes from one clock domain to another (``time_clk`` to ``clk`` in the
 top). The TAP and the reset synchronizers stay off the chains, and no chain
 ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 In ``test_mode`` the reset synchronizers pass the pin reset straight through
-and every clock gate is open.
+and each slice's root clock gate is open. The clock gates that synthesis adds
+take their test enable from ``scan_en``, so they are open while the chains
+shift and follow their enables in capture.
 
 The TAP starts memory BIST. Writing ``BIST_CTRL`` selects BIST and starts it.
 The select and a start toggle cross into ``clk`` through ``tmr_sync``, the top

@@ -1,5 +1,6 @@
 # Clock tree stage
 
+set flow_corners {SS FF}
 source flow/common.tcl
 source flow/$design/setup.tcl
 open_stage 7_detail_place
@@ -12,7 +13,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 
-# Repair setup, then hold, on the propagated clocks
+# Repair slew and load that the tree and its moves left, then setup, then hold at both corners
+repair_design_case_free
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
 detailed_placement

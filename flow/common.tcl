@@ -9,14 +9,25 @@ set corner SS
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
 }
-set cell_libs {}
-foreach flavour {LVT RVT} {
-  lappend cell_libs \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+proc corner_libs {corner} {
+  global platform
+  set libs {}
+  foreach flavour {LVT RVT} {
+    lappend libs \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+  }
+  return $libs
+}
+set cell_libs [corner_libs $corner]
+
+# Stages that repair hold set flow_corners to {SS FF} before sourcing this file, so that
+# hold is repaired where it is shortest; the others time the slow corner alone
+if {![info exists flow_corners]} {
+  set flow_corners [list $corner]
 }
 
 # Read the technology, the cells and the block's macros
@@ -29,11 +40,24 @@ proc read_libraries {} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib $::cell_libs {
-    read_liberty $lib
+  if {[llength $::flow_corners] == 1} {
+    foreach lib $::cell_libs {
+      read_liberty $lib
+    }
+    foreach lib $::macro_libs {
+      read_liberty $lib
+    }
+    return
   }
-  foreach lib $::macro_libs {
-    read_liberty $lib
+  # Several corners; the memories have one view, which serves each
+  define_corners {*}$::flow_corners
+  foreach corner $::flow_corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $::macro_libs {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -123,4 +147,27 @@ proc report_stage {stage} {
   set file [open $build/figures.tsv a]
   puts $file $line
   close $file
+}
+
+# Repair slew, load and fanout with the mode constants lifted
+# A register held constant by case analysis, such as the BIST select, still switches in another mode, and
+# sign-off judges its nets in every mode; the timer skips a constant net, so repair sees them with the
+# constants lifted and then puts them back. The block's setup lists them under case_pins as pattern and value.
+proc repair_design_case_free {args} {
+  global case_pins
+  set lifted {}
+  if {[info exists case_pins]} {
+    foreach {pattern value} $case_pins {
+      set pins [get_pins -quiet $pattern]
+      if {[llength $pins]} {
+        unset_case_analysis $pins
+        lappend lifted $pins $value
+      }
+    }
+  }
+  puts "repair: [expr {[llength $lifted] / 2}] case analysis patterns lifted for electrical repair"
+  repair_design {*}$args
+  foreach {pins value} $lifted {
+    set_case_analysis $value $pins
+  }
 }

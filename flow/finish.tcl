@@ -12,3 +12,8 @@ check_placement -verbose
 save_stage 10_final
 write_def $build/final.def
 write_verilog $build/final.v
+
+# Extract the wires for timing outside the flow (one RC set serves every corner of the kit)
+# Extraction comes after the database and the DEF are written, since it drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef

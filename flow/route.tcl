@@ -1,5 +1,6 @@
 # Routing stage
 
+set flow_corners {SS FF}
 source flow/common.tcl
 source flow/$design/setup.tcl
 open_stage 8_clock_tree
@@ -11,6 +12,7 @@ read_sdc $sdc_func
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 global_route -congestion_report_file $build/9_route.congestion.rpt
 estimate_parasitics -global_routing
+repair_design_case_free
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
 detailed_placement

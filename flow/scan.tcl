@@ -51,6 +51,44 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to scan flops, $kept left out"
 
+# Open the clock gates that synthesis added while the chains shift
+# Synthesis ties each inferred gate's test enable low, which would stop the clock of every register behind
+# a closed gate in shift mode and break its chain. Their test enables go to scan_en, with the swapped flops;
+# a gate whose test enable the RTL drives (the slice's root gate, on test_mode) keeps it.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  set tie ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      }
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  incr opened
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: $opened clock gates take their test enable from scan_en"
+
 # Report flops that stay without scan
 set plain 0
 foreach inst [$block getInsts] {

@@ -316,19 +316,20 @@ if {$design eq "tmr_slice"} {
     judge [expr {$upper <= 12.0 && $lower <= 12.0 && $upper > 0 && $lower > 0}] [format "channels %.3f and %.3f um, at most 12 um" $upper $lower]
     judge [expr {$band >= 42.0 + 2 * $macro_halo}] [format "band %.3f um holds the 42 um tenant table with its halos" $band]
 
-    # Band macros: tenant table at the west end, pins east; expiry FIFOs at the east end, pins west
+    # Band macros: tenant table at the west end, pins east; expiry FIFOs at the east end, pins east into
+    # channels of their own
     set wrong {}
     foreach macro [concat [macros_of fakeram_256x64] [macros_of fakeregfile_128x64]] {
       lassign [box_of $macro] x0 y0 x1 y1
       set west_end [expr {[[$macro getMaster] getName] eq "fakeram_256x64"}]
-      set orient [expr {$west_end ? "MY" : "R0"}]
+      set orient MY
       set in_band [expr {$y0 >= $ll_y1 + $macro_halo - 0.01 && $y1 <= $ul_y0 - $macro_halo + 0.01}]
       set at_end [expr {$west_end ? $x1 < $dx0 + 0.25 * $width : $x0 > $dx1 - 0.25 * $width}]
       if {[$macro getOrient] ne $orient || !$in_band || !$at_end} {
         lappend wrong "[$macro getName] [$macro getOrient] at [format %.2f $x0] [format %.2f $y0]"
       }
     }
-    judge [expr {![llength $wrong]}] "tenant table west and expiry FIFOs east in the band, pins facing the logic[expr {[llength $wrong] ? ": $wrong" : ""}]"
+    judge [expr {![llength $wrong]}] "tenant table west and expiry FIFOs east in the band, pins east[expr {[llength $wrong] ? ": $wrong" : ""}]"
 
     # Ports on their edges: lanes within the band, time and test at the channel mouths
     judge_ports {cmd0_* cmd1_* ack0_* ack1_*} west $ll_y1 $ul_y0 y "host lanes"
@@ -397,6 +398,23 @@ foreach inst $cells {
 }
 judge [expr {$scan > 0 && ![llength $plain]}] "$scan scan flops, no plain flop left unswapped[expr {[llength $plain] ? ": [llength $plain], such as [lrange $plain 0 2]" : ""}]"
 judge [expr {!$off_enable && !$open_input}] "every scan flop has SE on scan_en and SI connected ($off_enable off scan_en, $open_input open)"
+
+# Clock gates: each gate's test enable comes from scan_en or test_mode, so no gate stops a chain in shift mode
+set gates 0
+set closed {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || !([from_port $net scan_en] || [from_port $net test_mode])} {
+    lappend closed [$inst getName]
+  }
+}
+if {$stage ni {2_floorplan 3_power_grid}} {
+  judge [expr {![llength $closed]}] "$gates clock gates take their test enable from scan_en or test_mode[expr {[llength $closed] ? ": [llength $closed] do not, such as [lrange $closed 0 2]" : ""}]"
+}
 
 # Scan chains: each runs from scan_in[k] through its flops to scan_out[k], and together they hold every scan flop
 # A link may pass the buffers and inverter pairs that repair put in.

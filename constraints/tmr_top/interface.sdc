@@ -58,3 +58,8 @@ set_output_delay {*}$tap_outside -min 0 $tap_outputs
 set_max_delay 833 -ignore_clock_latency -from $async_ports -to [concat [all_registers -async_pins] [get_pins u_slice*/rst_n]]
 set_false_path -hold -from $async_ports
 
+# Give the core reset an edge of its clock, so that each slice's reset pin is a constrained endpoint
+# The slice's timing view checks only the release of rst_n against clk; from an unclocked port the timer
+# counted the four pins as unconstrained. The bound above still governs every path from the port.
+set_input_delay 0 -clock clk [get_ports rst_n]
+

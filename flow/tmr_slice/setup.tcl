@@ -35,3 +35,7 @@ set clock_min_layer M4
 # Scan chains: all flops are on clk, stitched in bands of 5 um
 set scan_chains {{clk {0 1 2}}}
 set scan_band 5.0
+
+# Register pins that the functional constraints hold by case analysis, with their values there;
+# electrical repair lifts them, since they switch in another mode
+set case_pins {u_ctrl.bist_select*/QN 1}

@@ -48,12 +48,17 @@ set table_x [expr {$x0 + 20.0}]
 set table_y [expr {$band_bottom + ($band_height - 42.0) / 2}]
 place_macro -macro_name [get_full_name $table] -location [list $table_x $table_y] -orientation MY
 
-# Put the expiry FIFOs at the band's east end, pins west, a routing channel apart
+# Put the expiry FIFOs at the band's east end, pins east: each faces a channel of its own, the western one
+# the 20 um between the two and the eastern one the 10 um to the core's edge, where the expiry lane ports
+# leave. Facing west, into the band that carries every east-west route of the top, the router reached a
+# FIFO's pins only by vias whose patches crossed the macro's M4 supply bars (262 to 707 markers in runs 30
+# to 32, at one FIFO or the other as the die moved).
 set fifo_y [expr {$band_bottom + ($band_height - 33.6) / 2}]
-set x [expr {$x1 - 20.0 - 2 * 8.36 - 10.0}]
+set x [expr {$x1 - 10.0 - 2 * 8.36 - 20.0}]
 foreach fifo [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] { get_full_name $cell }]] {
-  place_macro -macro_name $fifo -location [list $x $fifo_y] -orientation R0
-  set x [expr {$x + 8.36 + 10.0}]
+  set x [snap_down $x]
+  place_macro -macro_name $fifo -location [list $x $fifo_y] -orientation MY
+  set x [expr {$x + 8.36 + 20.0}]
 }
 
 # Keep logic out of the channels between slices; buffers may still go there

@@ -3,7 +3,7 @@
 set sdc_func constraints/tmr_top/func.sdc
 
 # Macros and the hardened slice
-set slice_views build/tmr_slice/views
+set slice_views [file dirname $build]/tmr_slice/views
 set macro_lefs [list \
   $platform/lef/fakeram_256x64.lef \
   $platform/lef/fakeregfile_128x64.lef \
@@ -44,3 +44,7 @@ set scan_chains {{clk {12 13 14}} {time_clk {15}}}
 set scan_band 5.0
 set scan_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 set scan_block_chains 3
+
+# Register pins that the functional constraints hold by case analysis, with their values there;
+# electrical repair lifts them, since they switch in another mode
+set case_pins {bist_en*/QN 1}
