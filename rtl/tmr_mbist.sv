@@ -45,7 +45,6 @@ module tmr_mbist
   logic       we_q;
   logic       re_q;
   logic [7:0] addr_q;
-  logic       data_q;
   logic       last_read_q;
   logic       check_q;
   logic       last_check_q;
@@ -100,7 +99,6 @@ module tmr_mbist
       we_q <= 1'b0;
       re_q <= 1'b0;
       addr_q <= 8'd0;
-      data_q <= 1'b0;
       last_read_q <= 1'b0;
       check_q <= 1'b0;
       last_check_q <= 1'b0;
@@ -114,7 +112,6 @@ module tmr_mbist
       we_q <= next_write;
       re_q <= next_read;
       addr_q <= next_address;
-      data_q <= next_element[0];
       last_read_q <= next_read && next_last;
       check_q <= re_q;
       last_check_q <= last_read_q;
@@ -146,7 +143,9 @@ module tmr_mbist
   assign bist_we = bist_en & we_q;
   assign bist_re = bist_en & re_q;
   assign bist_addr = bist_en ? addr_q : 8'd0;
-  assign bist_data = bist_en & data_q;
+  // Write background of the next step, a cycle ahead of its write: each wrapper registers it
+  // beside its macro, where it fans out to the macro's data pins
+  assign bist_data = bist_en & next_element[0];
   // Expected background and check flag of each read, in the cycle of the read: each wrapper
   // registers them beside its macro and compares in the next cycle, when the data comes
   assign bist_expect = bist_en & ~element[0];

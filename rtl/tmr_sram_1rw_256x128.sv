@@ -26,11 +26,19 @@ module tmr_sram_1rw_256x128 (
   logic [7:0]   mem_addr;
   logic [127:0] mem_wdata;
 
+  // The BIST write background comes a cycle ahead and is registered here, so that the wire from
+  // the BIST engine ends on one flop and its fan-out to the data pins stays beside the macro
+  logic data_q;
+
+  always_ff @(posedge clk) begin
+    data_q <= bist_data;
+  end
+
   // Select the BIST port
   assign mem_ce = bist_en ? (bist_we | bist_re) : ce;
   assign mem_we = bist_en ? bist_we : we;
   assign mem_addr = bist_en ? bist_addr : addr;
-  assign mem_wdata = bist_en ? {128{bist_data}} : wdata;
+  assign mem_wdata = bist_en ? {128{data_q}} : wdata;
 
   fakeram_256x128 u_mem (
     .rd_out  (rdata),

@@ -33,12 +33,20 @@ module tmr_sram_2p_128x64 (
   logic [63:0] mem_wmask;
   logic        check_low;
 
+  // The BIST write background comes a cycle ahead and is registered here, so that the wire from
+  // the BIST engine ends on one flop and its fan-out to the data pins stays beside the macro
+  logic data_q;
+
+  always_ff @(posedge clk) begin
+    data_q <= bist_data;
+  end
+
   // Select the BIST port
   assign mem_we = bist_en ? (bist_we & ~bist_addr[7]) : we;
   assign mem_re = bist_en ? (bist_re & ~bist_addr[7]) : re;
   assign mem_waddr = bist_en ? bist_addr[6:0] : waddr;
   assign mem_raddr = bist_en ? bist_addr[6:0] : raddr;
-  assign mem_wdata = bist_en ? {64{bist_data}} : wdata;
+  assign mem_wdata = bist_en ? {64{data_q}} : wdata;
   assign mem_wmask = bist_en ? {64{1'b1}} : wmask;
 
   fakeregfile_128x64 u_mem (
