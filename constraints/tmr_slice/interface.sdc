@@ -30,9 +30,10 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Bound the asynchronous reset to one core period at the synchronizer's clear pins
+# Bound the asynchronous reset at the synchronizer's clear pins to the slice's share of one core period
 # rst_n is asserted asynchronously and released through the slice's own two-flop synchronizer. Its other
 # paths run through the synchronizer's test-mode bypass, which is off outside scan test, so they get no bound.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+# The top's constraints give the reset 600 ps from its port to this pin, so the slice keeps the rest of the period.
+set_max_delay 233 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -55,7 +55,11 @@ set_output_delay {*}$tap_outside -min 0 $tap_outputs
 # Bound the asynchronous resets to one core period at the synchronizers' clear pins and the slices' reset pins
 # Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Their
 # other paths run through the synchronizers' test-mode bypass, which is off outside scan test, so they get no bound.
-set_max_delay 833 -ignore_clock_latency -from $async_ports -to [concat [all_registers -async_pins] [get_pins u_slice*/rst_n]]
+set_max_delay 833 -ignore_clock_latency -from $async_ports -to [all_registers -async_pins]
+
+# Of that period the core reset gets 600 ps to the slices' pins, and each slice keeps 233 ps from its pin to its
+# synchronizer (its own constraints); the flat timing of run 33 saw 927 ps from the port to the far slices' synchronizers.
+set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
 set_false_path -hold -from $async_ports
 
 # Give the core reset an edge of its clock, so that each slice's reset pin is a constrained endpoint

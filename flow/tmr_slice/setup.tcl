@@ -29,7 +29,8 @@ set setup_margin 0
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree and routing
-set hold_margin 10
+# Hold is repaired with 20 ps in hand: timed flat with the top, hold inside the slice read 11 ps worse (run 34)
+set hold_margin 20
 set clock_min_layer M4
 
 # Scan chains: all flops are on clk, stitched in bands of 5 um
