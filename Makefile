@@ -46,9 +46,11 @@ RTL_tmr_top := $(call rtl_files,tmr_top)
 
 # Record the checksums of a stage's inputs, and touch the record only when they change
 # $(1) record, $(2) input files, $(3) settings text
+# A stage's inputs by content: each file's hash, the build folder named as BUILD, so that a build moved to
+# another folder is not taken as changed, and the settings that the recipe passes
 define checksum
 	@mkdir -p $(dir $(1))
-	@{ md5sum $(2); echo '$(3)'; } > $(1).new
+	@{ md5sum $(2) | sed 's| $(BUILD)/| BUILD/|'; echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
@@ -185,3 +187,45 @@ pictures: $(BUILD)/tmr_slice/placed.def $(BUILD)/tmr_top/placed.def
 		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.6 PICTURE_BLOCK=tmr_slice PICTURE_OUT=runs/layout/tmr_slice.png \
 		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture_slice.log 2>&1
+
+# The top's bump feed points for sign-off, from the straps that the power grid put under the bumps
+signoff/tmr_top.bumps.toml: $(BUILD)/tmr_top/3_power_grid.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/tmr_top/3_power_grid.def $@
+
+bumps: signoff/tmr_top.bumps.toml
+
+# Checks of the project's own on the final netlists, beside the sign-off command
+OWN := $(BUILD)/own
+
+scan-shift: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	bash scripts/scan_shift.sh tmr_slice $(BUILD)/tmr_slice/final.v $(OWN)/scan_slice
+	bash scripts/scan_shift.sh tmr_top $(BUILD)/tmr_top/final.v $(OWN)/scan_top $(BUILD)/tmr_slice/final.v
+
+four-state: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	bash scripts/four_state.sh $(BUILD)/tmr_top/final.v $(BUILD)/tmr_slice/final.v $(OWN)/four_state
+
+flat-timing: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	PNR_RUN='$(PNR_RUN_SCRIPT)' bash scripts/flat_timing.sh $(OWN)/flat_timing
+
+vt-share: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	python3 scripts/vt_share.py $(BUILD)/tmr_slice/final.v $(BUILD)/tmr_top/final.v
+
+# Equivalence of each level's final netlist with its RTL, guided by its synthesis stages
+equivalence: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	bash tools/equivalence.sh tmr_slice $(BUILD)/tmr_slice/final.v $(BUILD)/tmr_slice/stages $(OWN)/equivalence_slice
+	bash tools/equivalence.sh tmr_top $(BUILD)/tmr_top/final.v $(BUILD)/tmr_top/stages $(OWN)/equivalence_top
+
+# The routed layouts against the constraint, macro, supply, routing and slack rules of CI
+check-route: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	@set -o pipefail; for block in tmr_slice tmr_top; do \
+		FLOW_DESIGN=$$block FLOW_BUILD=$(BUILD)/$$block $(PNR_RUN_SCRIPT) scripts/check_route.tcl | grep '^check:' || exit 1; \
+	done
+
+own-checks: scan-shift four-state flat-timing vt-share equivalence
+
+# Both levels from the sources to GDS, the sign-off command's whole run on each with the idle and
+# partial-load power runs, then the project's own checks
+signoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
+	bash scripts/signoff.sh
+
+.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route

@@ -51,20 +51,48 @@ placed_slack() {
 # Lint the RTL of both levels
 check lint make lint
 
-# Check the lock, the design description and the bench at both levels
-check signoff_slice signoff run signoff/tmr_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice -j 4
-check signoff_top signoff run signoff/tmr_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top -j 4
+# Check the lock, the design description, the bench and the mutants at both levels, beside the flow
+mkdir -p build/ci
+signoff_level() {
+  signoff run "signoff/$1.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$1" -j 4
+}
+signoff_level tmr_slice > build/ci/signoff_slice.log 2>&1 &
+slice_job=$!
+signoff_level tmr_top > build/ci/signoff_top.log 2>&1 &
+top_job=$!
 
-# Take both levels through placement at full size
+# Take both levels through detailed routing to GDS at full size
 check place_slice make place-tmr_slice
-check views_slice make views
-check place_top make place-tmr_top
 check slack_slice placed_slack tmr_slice
+check route_slice make final-tmr_slice
+check place_top make place-tmr_top
 check slack_top placed_slack tmr_top
+check route_top make final-tmr_top
 
-# Hold the placed layouts to the constraints and the floorplan targets
+# Hold the placed layouts to the constraints and the floorplan targets, the routed ones to the routing rules
 check early make early
 check floorplan make check-floorplan
+check routed make check-route
+
+# Prove each level's last netlist equal to its RTL
+check equivalence make equivalence
+
+# Collect the sign-off checks that ran beside the flow
+collect() {
+  local name=$1 job=$2
+  echo "ci: $name"
+  if wait "$job"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+collect signoff_slice "$slice_job"
+collect signoff_top "$top_job"
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,4 +1,4 @@
-# Timer expiry engine slice: sign-off configuration
+# Timer expiry engine slice: sign-off configuration shared by the full, idle and partial load runs
 
 include = "signoff/tmr_slice.limits.toml"
 design = "designs/tmr_slice.json"

@@ -1,6 +1,6 @@
-# Timer expiry engine top level: sign-off configuration
+# Timer expiry engine top level: sign-off configuration shared by the full, idle and partial load runs
 
-include = "signoff/tmr_top.limits.toml"
+include = ["signoff/tmr_top.limits.toml", "signoff/tmr_top.bumps.toml"]
 design = "designs/tmr_top.json"
 
 [vars]
