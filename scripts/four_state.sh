@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state check after reset on the engine's final netlists, in the four-state simulator
+# Four-state check after reset on the engine's final netlists, in the four-state simulator (tools/four_state_sim.sh)
 #
 # Usage: scripts/four_state.sh TOP_NETLIST SLICE_NETLIST OUT_DIR
 set -euo pipefail
@@ -39,6 +39,6 @@ cat "$top" "$slice" | grep -oE '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*' | sort -
   echo "$here/four_state/reset_x_tb.sv"
 } > "$out/files.f"
 
-poppy sim -f "$out/files.f" --top reset_x_tb --timescale 1ns/1ps -nospecify --threads 8 > "$out/run.log" 2>&1 || true
+bash tools/four_state_sim.sh "$out/files.f" reset_x_tb "$out/run.log" || true
 grep '^XCHECK' "$out/run.log" || { tail -20 "$out/run.log"; echo "four-state check: the simulation did not finish"; exit 1; }
 grep -q '^XCHECK PASS' "$out/run.log"

@@ -36,7 +36,8 @@ defines=()
 if [ "$level" = tmr_top ]; then
   slice=${4:?the top needs the slice netlist for its port list}
   # The slice's header and port declarations, with a two-flop shift register in each chain
-  awk '/^module tmr_slice/ { on = 1 } on && /^ *(module|input|output)/ { print } on && /^ *wire/ { exit }' "$slice" > "$out/slice_stub.v"
+  awk '/^module tmr_slice/ { on = 1 } on && !head { print; if (/\);/) head = 1; next }
+       on && /^ *(input|output)/ { print } on && /^ *wire/ { exit }' "$slice" > "$out/slice_stub.v"
   cat >> "$out/slice_stub.v" <<'STUB'
   reg [2:0] stage_0;
   reg [2:0] stage_1;
