@@ -105,12 +105,16 @@ The wrappers are ``tmr_clock_gate`` (ICG with enable and test enable),
 ``tmr_sync`` (two-flop synchronizer) and the three memory wrappers
 ``tmr_sram_1rw_256x128``, ``tmr_sram_1rw_256x64`` and ``tmr_sram_2p_128x64``.
 Each memory wrapper holds a BIST multiplexer and a read compare, so the BIST
-engines reach every macro through one shared bus per level. The engine sends
-the expected background and the check flag of each read in the cycle of the
-read; the wrapper registers them beside its macro, compares the read data with
-them in the next cycle and registers the result. Every wire between an engine
-and its macros therefore runs from a flop to a flop (at core speed the direct
-compare from the engine missed the slow corner by 393 ps, run 26). The project
+engines reach every macro through one shared bus per level. Each wrapper
+registers the whole BIST port beside its macro (write and read enables,
+address, write background, and the expected background and check flag of each
+read), so the test runs a cycle later at the macros; it compares the read data
+with the expected background when the data comes and registers the result,
+which reaches the engine two cycles after the check. Every wire between an
+engine and its macros therefore runs from a flop to a flop, and the fan-out to
+a macro's 128 data pins stays beside it (at core speed the engine's direct
+compare missed the slow corner by 393 ps in run 26, and its direct write data
+by 270 ps in run 34). The project
 writes its own simulation models of the three macros, because the kit's
 register file model does not have the macro's ports.
 
@@ -839,7 +843,7 @@ The TAP starts memory BIST. Writing ``BIST_CTRL`` selects BIST and starts it.
 The select and a start toggle cross into ``clk`` through ``tmr_sync``, the top
 makes a one-cycle start pulse, and each slice captures both on its free clock.
 Each of the five engines runs March C- (10 operations on 256 addresses) on all
-of its macros at once at core speed and finishes 2,561 cycles after the start.
+of its macros at once at core speed and finishes 2,563 cycles after the start.
 The done and fail bits cross back into ``tck`` inside the TAP. A gate-level
 simulation of the final netlist runs BIST through the TAP twice, once passing
 and once with a faulty macro model.

@@ -46,7 +46,10 @@ module tmr_mbist
   logic       re_q;
   logic [7:0] addr_q;
   logic       last_read_q;
+  logic       data_q;
   logic       check_q;
+  logic       check_port_q;
+  logic       last_port_q;
   logic       last_check_q;
   logic       error_check_q;
   logic       last_error_q;
@@ -100,7 +103,10 @@ module tmr_mbist
       re_q <= 1'b0;
       addr_q <= 8'd0;
       last_read_q <= 1'b0;
+      data_q <= 1'b0;
       check_q <= 1'b0;
+      check_port_q <= 1'b0;
+      last_port_q <= 1'b0;
       last_check_q <= 1'b0;
       error_check_q <= 1'b0;
       last_error_q <= 1'b0;
@@ -113,15 +119,18 @@ module tmr_mbist
       re_q <= next_read;
       addr_q <= next_address;
       last_read_q <= next_read && next_last;
+      data_q <= next_element[0];
       check_q <= re_q;
       last_check_q <= last_read_q;
-      error_check_q <= check_q;
-      last_error_q <= last_check_q;
+      check_port_q <= check_q;
+      last_port_q <= last_check_q;
+      error_check_q <= check_port_q;
+      last_error_q <= last_port_q;
     end
   end
 
-  // Collect the result of every check; the wrappers register their compare, so each
-  // result arrives one cycle after its check
+  // Collect the result of every check; the wrappers register the port and their compare, so
+  // each result arrives two cycles after its check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
@@ -143,11 +152,9 @@ module tmr_mbist
   assign bist_we = bist_en & we_q;
   assign bist_re = bist_en & re_q;
   assign bist_addr = bist_en ? addr_q : 8'd0;
-  // Write background of the next step, a cycle ahead of its write: each wrapper registers it
-  // beside its macro, where it fans out to the macro's data pins
-  assign bist_data = bist_en & next_element[0];
+  assign bist_data = bist_en & data_q;
   // Expected background and check flag of each read, in the cycle of the read: each wrapper
-  // registers them beside its macro and compares in the next cycle, when the data comes
+  // registers them with the rest of the port and compares when the data comes
   assign bist_expect = bist_en & ~element[0];
   assign bist_check = bist_en & re_q;
   assign bist_done = bist_en & done_q;

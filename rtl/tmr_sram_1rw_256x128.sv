@@ -26,19 +26,29 @@ module tmr_sram_1rw_256x128 (
   logic [7:0]   mem_addr;
   logic [127:0] mem_wdata;
 
-  // The BIST write background comes a cycle ahead and is registered here, so that the wire from
-  // the BIST engine ends on one flop and its fan-out to the data pins stays beside the macro
-  logic data_q;
+  // Register the BIST port beside the macro, so that every wire from the BIST engine ends on a
+  // flop here and the fan-out to the macro's pins stays local; the whole test runs a cycle later
+  logic       port_we;
+  logic       port_re;
+  logic [7:0] port_addr;
+  logic       port_data;
+  logic       port_expect;
+  logic       port_check;
 
   always_ff @(posedge clk) begin
-    data_q <= bist_data;
+    port_we <= bist_we;
+    port_re <= bist_re;
+    port_addr <= bist_addr;
+    port_data <= bist_data;
+    port_expect <= bist_expect;
+    port_check <= bist_check;
   end
 
   // Select the BIST port
-  assign mem_ce = bist_en ? (bist_we | bist_re) : ce;
-  assign mem_we = bist_en ? bist_we : we;
-  assign mem_addr = bist_en ? bist_addr : addr;
-  assign mem_wdata = bist_en ? {128{data_q}} : wdata;
+  assign mem_ce = bist_en ? (port_we | port_re) : ce;
+  assign mem_we = bist_en ? port_we : we;
+  assign mem_addr = bist_en ? port_addr : addr;
+  assign mem_wdata = bist_en ? {128{port_data}} : wdata;
 
   fakeram_256x128 u_mem (
     .rd_out  (rdata),
@@ -49,14 +59,13 @@ module tmr_sram_1rw_256x128 (
     .ce_in   (mem_ce)
   );
 
-  // Take the expected background and the check flag of each read in the cycle of the read,
-  // so that the wire from the BIST engine ends on a flop beside the macro
+  // Carry the expected background and the check flag of each read to the cycle of its data
   logic expect_q;
   logic check_q;
 
   always_ff @(posedge clk) begin
-    expect_q <= bist_expect;
-    check_q <= bist_check;
+    expect_q <= port_expect;
+    check_q <= port_check;
   end
 
   // Compare the read data with them in the next cycle, and register the result, so the

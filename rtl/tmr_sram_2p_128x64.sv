@@ -33,20 +33,30 @@ module tmr_sram_2p_128x64 (
   logic [63:0] mem_wmask;
   logic        check_low;
 
-  // The BIST write background comes a cycle ahead and is registered here, so that the wire from
-  // the BIST engine ends on one flop and its fan-out to the data pins stays beside the macro
-  logic data_q;
+  // Register the BIST port beside the macro, so that every wire from the BIST engine ends on a
+  // flop here and the fan-out to the macro's pins stays local; the whole test runs a cycle later
+  logic       port_we;
+  logic       port_re;
+  logic [7:0] port_addr;
+  logic       port_data;
+  logic       port_expect;
+  logic       port_check;
 
   always_ff @(posedge clk) begin
-    data_q <= bist_data;
+    port_we <= bist_we;
+    port_re <= bist_re;
+    port_addr <= bist_addr;
+    port_data <= bist_data;
+    port_expect <= bist_expect;
+    port_check <= bist_check;
   end
 
   // Select the BIST port
-  assign mem_we = bist_en ? (bist_we & ~bist_addr[7]) : we;
-  assign mem_re = bist_en ? (bist_re & ~bist_addr[7]) : re;
-  assign mem_waddr = bist_en ? bist_addr[6:0] : waddr;
-  assign mem_raddr = bist_en ? bist_addr[6:0] : raddr;
-  assign mem_wdata = bist_en ? {64{data_q}} : wdata;
+  assign mem_we = bist_en ? (port_we & ~port_addr[7]) : we;
+  assign mem_re = bist_en ? (port_re & ~port_addr[7]) : re;
+  assign mem_waddr = bist_en ? port_addr[6:0] : waddr;
+  assign mem_raddr = bist_en ? port_addr[6:0] : raddr;
+  assign mem_wdata = bist_en ? {64{port_data}} : wdata;
   assign mem_wmask = bist_en ? {64{1'b1}} : wmask;
 
   fakeregfile_128x64 u_mem (
@@ -63,17 +73,16 @@ module tmr_sram_2p_128x64 (
 
   // Remember whether the last read was in range
   always_ff @(posedge clk) begin
-    check_low <= ~bist_addr[7];
+    check_low <= ~port_addr[7];
   end
 
-  // Take the expected background and the check flag of each read in the cycle of the read,
-  // so that the wire from the BIST engine ends on a flop beside the macro
+  // Carry the expected background and the check flag of each read to the cycle of its data
   logic expect_q;
   logic check_q;
 
   always_ff @(posedge clk) begin
-    expect_q <= bist_expect;
-    check_q <= bist_check;
+    expect_q <= port_expect;
+    check_q <= port_check;
   end
 
   // Compare the read data with them in the next cycle, and register the result, so the
