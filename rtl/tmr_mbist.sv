@@ -34,18 +34,16 @@ module tmr_mbist
   logic       next_write_half;
   logic       next_read;
   logic       next_write;
-  logic       next_last;
 
   logic       pair;
   logic       down;
   logic       element_end;
   logic       next_pair;
-  logic       next_down;
 
   logic       we_q;
   logic       re_q;
   logic [7:0] addr_q;
-  logic       last_read_q;
+  logic       last_read;
   logic       data_q;
   logic       check_q;
   logic       check_port_q;
@@ -87,10 +85,12 @@ module tmr_mbist
 
   // Decode the operation of the next step
   assign next_pair = (next_element != 3'd0) && (next_element != LAST_ELEMENT);
-  assign next_down = (next_element == 3'd3) || (next_element == 3'd4);
   assign next_read = next_running && (next_element == LAST_ELEMENT || (next_pair && !next_write_half));
   assign next_write = next_running && (next_element == 3'd0 || (next_pair && next_write_half));
-  assign next_last = next_element == LAST_ELEMENT && (next_down ? next_address == 8'd0 : next_address == 8'hff);
+
+  // The read of the last step: the registered step's own element and address, which the
+  // registers of the read issued with it hold
+  assign last_read = re_q && element == LAST_ELEMENT && element_end;
 
   // Register the sequence and the memory controls
   always_ff @(posedge clk) begin
@@ -102,7 +102,6 @@ module tmr_mbist
       we_q <= 1'b0;
       re_q <= 1'b0;
       addr_q <= 8'd0;
-      last_read_q <= 1'b0;
       data_q <= 1'b0;
       check_q <= 1'b0;
       check_port_q <= 1'b0;
@@ -118,10 +117,9 @@ module tmr_mbist
       we_q <= next_write;
       re_q <= next_read;
       addr_q <= next_address;
-      last_read_q <= next_read && next_last;
       data_q <= next_element[0];
       check_q <= re_q;
-      last_check_q <= last_read_q;
+      last_check_q <= last_read;
       check_port_q <= check_q;
       last_port_q <= last_check_q;
       error_check_q <= check_port_q;
