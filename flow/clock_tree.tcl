@@ -10,11 +10,11 @@ source flow/$design/clock.tcl
 # Time with the built tree; port budgets now count from the mean register arrival
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_sdc
 estimate_parasitics -placement
 
 # Repair slew and load that the tree and its moves left, then setup, then hold at both corners
-repair_design_case_free
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
 detailed_placement

@@ -79,7 +79,7 @@ proc open_stage {stage} {
   global build
   read_libraries
   read_db $build/$stage.odb
-  read_sdc $::sdc_func
+  read_flow_sdc
   set_wire_values
   set_cell_choice
 }
@@ -149,25 +149,23 @@ proc report_stage {stage} {
   close $file
 }
 
-# Repair slew, load and fanout with the mode constants lifted
-# A register held constant by case analysis, such as the BIST select, still switches in another mode, and
-# sign-off judges its nets in every mode; the timer skips a constant net, so repair sees them with the
-# constants lifted and then puts them back. The block's setup lists them under case_pins as pattern and value.
-proc repair_design_case_free {args} {
-  global case_pins
-  set lifted {}
+# Read the functional constraints for the flow, with the BIST select free
+# The functional mode holds the BIST select register by case analysis, which turns off the BIST side of every
+# memory wrapper's multiplexer and the BIST engine's paths; the bist mode runs them at the same clock. The flow
+# therefore lifts that case analysis, so that setup, hold and electrical repair see the union of both modes'
+# paths (sign-off times each mode on its own). The block's setup lists the pins under case_pins.
+proc read_flow_sdc {} {
+  global case_pins sdc_func
+  read_sdc $sdc_func
+  set lifted 0
   if {[info exists case_pins]} {
-    foreach {pattern value} $case_pins {
+    foreach pattern $case_pins {
       set pins [get_pins -quiet $pattern]
       if {[llength $pins]} {
         unset_case_analysis $pins
-        lappend lifted $pins $value
+        incr lifted [llength $pins]
       }
     }
   }
-  puts "repair: [expr {[llength $lifted] / 2}] case analysis patterns lifted for electrical repair"
-  repair_design {*}$args
-  foreach {pins value} $lifted {
-    set_case_analysis $value $pins
-  }
+  puts "constraints: $sdc_func, case analysis lifted on $lifted pins"
 }

@@ -7,7 +7,7 @@ source flow/$design/setup.tcl
 read_libraries
 read_verilog $build/1_synth.v
 link_design $design
-read_sdc $sdc_func
+read_flow_sdc
 
 # Draw the block's outline, macros and pins
 source flow/$design/floorplan.tcl

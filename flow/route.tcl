@@ -6,13 +6,13 @@ source flow/$design/setup.tcl
 open_stage 8_clock_tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_flow_sdc
 
 # Route globally, repair on the routes' parasitics, then route in detail
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 global_route -congestion_report_file $build/9_route.congestion.rpt
 estimate_parasitics -global_routing
-repair_design_case_free
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
 detailed_placement

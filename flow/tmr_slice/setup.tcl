@@ -37,6 +37,6 @@ set clock_min_layer M4
 set scan_chains {{clk {0 1 2}}}
 set scan_band 5.0
 
-# Register pins that the functional constraints hold by case analysis, with their values there;
-# electrical repair lifts them, since they switch in another mode
-set case_pins {u_ctrl.bist_select*/QN 1}
+# Register pins that the functional constraints hold by case analysis and the bist mode frees;
+# the flow lifts the case analysis on them (read_flow_sdc)
+set case_pins {u_ctrl.bist_select*/QN}

@@ -45,6 +45,6 @@ set scan_band 5.0
 set scan_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 set scan_block_chains 3
 
-# Register pins that the functional constraints hold by case analysis, with their values there;
-# electrical repair lifts them, since they switch in another mode
-set case_pins {bist_en*/QN 1}
+# Register pins that the functional constraints hold by case analysis and the bist mode frees;
+# the flow lifts the case analysis on them (read_flow_sdc)
+set case_pins {bist_en*/QN}
