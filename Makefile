@@ -180,8 +180,8 @@ signoff-design: signoff-design-tmr_slice signoff-design-tmr_top
 ci:
 	bash scripts/ci.sh
 
-# Pictures of the placed levels for the records
-pictures: $(BUILD)/tmr_slice/placed.def $(BUILD)/tmr_top/placed.def
+# Pictures of the routed levels for the records
+pictures: $(BUILD)/tmr_slice/final.def $(BUILD)/tmr_top/final.def
 	@mkdir -p runs/layout
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=1.2 PICTURE_BLOCK=tmr_top PICTURE_OUT=runs/layout/tmr_top.png \
 		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1
@@ -221,11 +221,15 @@ check-route: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 		FLOW_DESIGN=$$block FLOW_BUILD=$(BUILD)/$$block $(PNR_RUN_SCRIPT) scripts/check_route.tcl | grep '^check:' || exit 1; \
 	done
 
-own-checks: scan-shift four-state flat-timing vt-share equivalence
+# The two 6-cycle targets, measured on the RTL over the bench's load runs
+six-cycle:
+	bash scripts/six_cycle.sh $(OWN)/six_cycle
+
+own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle
 
 # Both levels from the sources to GDS, the sign-off command's whole run on each with the idle and
 # partial-load power runs, then the project's own checks
 signoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 	bash scripts/signoff.sh
 
-.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route
+.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle

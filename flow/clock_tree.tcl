@@ -14,7 +14,7 @@ read_flow_sdc
 estimate_parasitics -placement
 
 # Repair slew and load that the tree and its moves left, then setup, then hold at both corners
-repair_design
+repair_design_free
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
 detailed_placement

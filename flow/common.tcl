@@ -149,23 +149,43 @@ proc report_stage {stage} {
   close $file
 }
 
-# Read the functional constraints for the flow, with the BIST select free
+# Read the functional constraints for the flow, with the BIST select free where the block asks for it
 # The functional mode holds the BIST select register by case analysis, which turns off the BIST side of every
-# memory wrapper's multiplexer and the BIST engine's paths; the bist mode runs them at the same clock. The flow
-# therefore lifts that case analysis, so that setup, hold and electrical repair see the union of both modes'
-# paths (sign-off times each mode on its own). The block's setup lists the pins under case_pins.
-proc read_flow_sdc {} {
-  global case_pins sdc_func
-  read_sdc $sdc_func
-  set lifted 0
+# memory wrapper's multiplexer and the BIST engine's paths; the bist mode runs them at the same clock. A block
+# whose setup sets case_lift to "timing" has the flow lift that case analysis at every read, so that setup,
+# hold and electrical repair see the union of both modes' paths (sign-off times each mode on its own); with
+# "electrical" only repair_design sees them (repair_design_free). The block's setup lists the pins.
+proc lift_case_analysis {} {
+  global case_pins
+  set lifted {}
   if {[info exists case_pins]} {
     foreach pattern $case_pins {
       set pins [get_pins -quiet $pattern]
       if {[llength $pins]} {
         unset_case_analysis $pins
-        incr lifted [llength $pins]
+        lappend lifted $pins
       }
     }
   }
-  puts "constraints: $sdc_func, case analysis lifted on $lifted pins"
+  return $lifted
+}
+
+proc read_flow_sdc {} {
+  global case_lift sdc_func
+  read_sdc $sdc_func
+  if {[info exists case_lift] && $case_lift eq "timing"} {
+    puts "constraints: $sdc_func, case analysis lifted on [llength [lift_case_analysis]] pin groups"
+  }
+}
+
+proc repair_design_free {args} {
+  global case_lift
+  set lifted {}
+  if {[info exists case_lift] && $case_lift eq "electrical"} {
+    set lifted [lift_case_analysis]
+  }
+  repair_design {*}$args
+  foreach pins $lifted {
+    set_case_analysis 1 $pins
+  }
 }

@@ -8,7 +8,7 @@ open_stage 5_global_place
 # Nets of ports under case analysis (scan_en, test_mode) are buffered too, or each keeps its thousands of loads.
 buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_free -case_ports
 
 # Repair setup against the ideal clock
 repair_timing -setup -setup_margin $setup_margin

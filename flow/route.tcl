@@ -12,7 +12,7 @@ read_flow_sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 global_route -congestion_report_file $build/9_route.congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design_free
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
 detailed_placement

@@ -8,10 +8,13 @@ before the tree, scan flops swapped in after the floorplan and clock gates
 from synthesis. Slack is in ps, TNS in ns, area in um2 of standard cells
 without taps, and utilization counts cells and macros over the core (the
 top's counts the four slices as macros). Global-route overflow is in tracks,
-from the estimate at the end of detailed placement (runs 14 on). No run has
-reached detailed routing, so no DRC count exists yet. The RTL changed between
-most runs. A record (``.rst`` beside this page) explains each run that
-decided something.
+from the estimate at the end of detailed placement (runs 14 on). From run 25
+the levels go through the clock tree and routing: slack is then the router's
+estimate after detailed routing, with the hold repaired at SS and, from run
+30, at FF as well; DRC is the router's count of markers. "not read" marks a
+figure that the run's log did not keep. The RTL changed between most runs.
+A record (``.rst`` beside this page) explains each run that decided
+something.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +343,243 @@ decided something.
      - 6,007
      - 90.2
      - commit 72a3ea0
+   * - 23
+     - tmr_slice
+     - detailed placement
+     - -104.4
+     - -8,762.9
+     - +26.7
+     - not read
+     - not run
+     - 98,110
+     - 14,010
+     - 63.4
+     - detach capture one-hot; scheduler stride-adder path (record 23)
+   * - 24
+     - tmr_slice
+     - detailed placement
+     - -30.6
+     - -898.0
+     - +26.8
+     - not read
+     - not run
+     - 98,563
+     - 14,105
+     - 63.3
+     - stride looked up a level down
+   * - 25
+     - tmr_slice
+     - routing
+     - -8.7
+     - -27.8
+     - +22.4
+     - 0
+     - 3
+     - 102,590
+     - 14,537
+     - 64.4
+     - placed -1.2; first clock tree and routing; M4 at abutted pool macros
+   * - 25
+     - tmr_top
+     - detailed placement
+     - +49.1
+     - 0
+     - +29.4
+     - not read
+     - not run
+     - 30,731
+     - 6,004
+     - 90.2
+     - not run
+   * - 26
+     - tmr_slice
+     - GDS
+     - +14.1
+     - 0
+     - +23.7
+     - 0
+     - 0
+     - 104,902
+     - 14,837
+     - 65.1
+     - macros a halo apart; first GDS and sign-off run (record 26)
+   * - 26
+     - tmr_top
+     - routing
+     - +22.1
+     - 0
+     - +15.5
+     - 0
+     - not read
+     - 34,130
+     - 6,378
+     - 90.4
+     - first top routing
+   * - 27
+     - tmr_slice
+     - detailed placement
+     - -53.2
+     - -1,678.0
+     - +18.2
+     - not read
+     - not run
+     - 98,033
+     - 14,018
+     - 63.3
+     - dead scan tie-offs removed; the same adder path; stopped in the clock tree
+   * - 28
+     - tmr_slice
+     - GDS
+     - +9.4
+     - 0
+     - +22.5
+     - 0
+     - 0
+     - 102,647
+     - 14,620
+     - 64.6
+     - placed +4.0; charge add in the grant stage
+   * - 28
+     - tmr_top
+     - GDS
+     - +17.0
+     - 0
+     - +14.8
+     - 0
+     - 12
+     - 34,272
+     - 6,396
+     - 90.4
+     - markers at the eastern FIFO's pins (record 30)
+   * - 29
+     - tmr_slice
+     - GDS
+     - +16.5
+     - 0
+     - +20.5
+     - 0
+     - 0
+     - 104,500
+     - 14,760
+     - 64.9
+     - placed -35.7; SDC scan cut, clock gates of scan
+   * - 29
+     - tmr_top
+     - GDS
+     - +25.4
+     - 0
+     - +12.4
+     - 0
+     - not read
+     - 33,644
+     - 6,391
+     - 90.4
+     - not run
+   * - 30
+     - tmr_slice
+     - GDS
+     - +8.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 106,897
+     - 14,840
+     - 65.1
+     - placed -34.6; hold at SS and FF; gates open in shift
+   * - 30
+     - tmr_top
+     - routing
+     - +3.1
+     - 0
+     - +7.0
+     - 0
+     - 262
+     - 34,384
+     - 6,419
+     - 90.4
+     - western FIFO's pins; extraction stopped on shorts
+   * - 31
+     - tmr_top
+     - routing
+     - +10.2
+     - 0
+     - +10.3
+     - 0
+     - 707
+     - 34,082
+     - 6,425
+     - 90.4
+     - FIFOs on a 0.144 um grid
+   * - 32
+     - tmr_top
+     - routing
+     - +5.2
+     - 0
+     - +2.5
+     - 0
+     - 352
+     - 34,205
+     - 6,419
+     - 90.4
+     - soft blockage at the FIFO pins
+   * - 33
+     - tmr_top
+     - GDS
+     - +1.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 34,804
+     - 6,460
+     - 90.4
+     - FIFOs face east; flat run: reset -93.7 (record 30)
+   * - 34
+     - tmr_slice
+     - GDS
+     - +11.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 106,709
+     - 14,865
+     - 65.1
+     - placed +12.6; reset bound split
+   * - 34
+     - tmr_top
+     - GDS
+     - +4.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 34,576
+     - 6,441
+     - 90.4
+     - flat func SS +14.2 / +25.7
+   * - 35
+     - tmr_slice
+     - GDS
+     - +9.2
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 107,798
+     - 14,940
+     - 65.3
+     - placed -14.0; BIST background a cycle early, hold margin 20 ps
+   * - 35
+     - tmr_top
+     - GDS
+     - +2.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 34,563
+     - 6,440
+     - 90.4
+     - flat bist SS -122.5 (BIST engine next state)

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level's final, routed layout
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set block $::env(PICTURE_BLOCK)
@@ -16,6 +16,6 @@ if {$block eq "tmr_top"} {
   read_lef build/tmr_slice/views/tmr_slice.lef
 }
 
-# Draw the placed database
-read_def build/$block/placed.def
+# Draw the final database with its wires
+read_def build/$block/final.def
 save_image -resolution $::env(PICTURE_RESOLUTION) $out

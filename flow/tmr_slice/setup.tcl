@@ -38,5 +38,6 @@ set scan_chains {{clk {0 1 2}}}
 set scan_band 5.0
 
 # Register pins that the functional constraints hold by case analysis and the bist mode frees;
-# the flow lifts the case analysis on them (read_flow_sdc)
+# the flow times and repairs the BIST paths with the functional ones (read_flow_sdc)
 set case_pins {u_ctrl.bist_select*/QN}
+set case_lift timing

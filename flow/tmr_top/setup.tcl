@@ -45,6 +45,8 @@ set scan_band 5.0
 set scan_blocks {u_slice0 u_slice1 u_slice2 u_slice3}
 set scan_block_chains 3
 
-# Register pins that the functional constraints hold by case analysis and the bist mode frees;
-# the flow lifts the case analysis on them (read_flow_sdc)
+# Register pins that the functional constraints hold by case analysis and the bist mode frees; at the
+# top only electrical repair lifts it: the hold buffers of the BIST paths, when timed with the functional
+# ones, crowded the pins of the expiry FIFOs, and the router left 34 markers there (run 37)
 set case_pins {bist_en*/QN}
+set case_lift electrical
