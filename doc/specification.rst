@@ -720,17 +720,49 @@ in the section `Frozen outline`_.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-Not yet derived. At RTL freeze this section gives the synthesized cell area of
-the slice and the top, the slice core and die that 62% starting utilization
-gives for them, and the die area that sign-off then holds as a goal.
+The RTL froze at commit ``da7e3fd``. Its synthesis (the build of run 37)
+gives these figures, from which the flow derives the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Slice netlist
+     - 89,883 cells, 15,721 of them registers
+   * - Slice cell area
+     - 13,476.6 um², counting the scan flops that replace the plain ones
+   * - Slice macro area
+     - 14,606.6 um² (14 macros, table above)
+   * - Slice core at 62% starting utilization
+     - (13,476.6 + 14,606.6) / 0.62 = 45,295 um², 21.0 um wider than
+       tall (two slices and a channel across equal two slices and the band
+       up): 223.614 × 202.770 um (4,141 sites × 751 rows), 45,342 um²,
+       starting utilization 61.9%
+   * - Slice die
+     - 225.774 × 204.930 um (a 1.08 um margin around the core)
+   * - Top die
+     - 2 slices and a 9.978 um channel across, 2 slices and a 52.086 um
+       band up: 463.752 × 464.130 um, 215,241 um²
+   * - Top netlist
+     - 26,651 cells, 10,552 of them registers, with the slices as macros
+
+The die area, 215,241 um², is the outline that later work holds as a goal.
+The planned figures above (a 400 × 412 um die) rested on 7,000 um² of slice
+cells; the frozen netlist has nearly twice that, at 24 tenants a slice.
 
 Power grid
 ----------
 
 VDD bumps lie on a 50 um grid over the whole die, at x and y equal to
 25 + 50k um, and VSS bumps on the same grid offset by 25 um in x and y, at
-50 + 50k um. Every grid point at least 10 um inside the die edge carries a
-bump, which gives 64 VDD and 56 VSS bumps. The bumps feed M8 and M9 meshes
+50 + 50k um (both counted from the core's corner, 0.28 um off the die's).
+Every grid point at least 10 um inside the die edge carries a bump, which on
+the frozen 463.8 um die gives 81 VDD and 81 VSS bumps. Under each bump the
+grid puts an M9 and an M8 strap of its net, and sign-off takes the strap
+crossings as the feed points (``signoff/tmr_top.bumps.toml``, written by
+``scripts/power_sources.py`` from the grid). The bumps feed M8 and M9 meshes
 that cover the die. M7 straps over each slice bring the supply down to the
 slice's M6 supply pins. Inside a slice the grid uses M1 to M6, with M1 rails
 under the cell rows and M5 and M6 straps that also reach the macros' M4
@@ -879,6 +911,12 @@ each reset clears the following.
      - the TAP state, the instruction register (IDCODE) and ``BIST_CTRL``
        (0). Clearing the BIST select hands the memories back to the
        functional logic.
+
+The pin of ``rst_n`` feeds each slice's reset pin directly, and each slice
+synchronizes it. Its assertion is asynchronous; its release is bounded to one
+core period from the top's pin to every synchronizer, split as 600 ps at the
+top (pin to the slices' pins) and 233 ps in the slice (its pin to its
+synchronizer), which flat timing across the levels checks.
 
 The 8-cycle minimum of ``rst_n`` covers the synchronizers between the pin
 and each slice and the opening of each slice's clock gate, and leaves every
