@@ -51,6 +51,16 @@ body = re.sub(r"\n\s*(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]*\s+\S+\s*\(\);", "", bod
 open(sys.argv[2], "w").write(header + body)
 PY
 
+# At the top the stages name the slice, which is a black box: give each stage file the box's ports
+if [ "$level" = tmr_top ]; then
+  rm -rf "$out/in/stages"
+  cp -r "$stages" "$out/in/stages"
+  for stage in "$out"/in/stages/*.v; do
+    cat "$out/in/ref.v.boxes" >> "$stage"
+  done
+  stages=$out/in/stages
+fi
+
 quoted=$(printf "'%s', " "${libs[@]}")
 clocks="['clk']"
 constants="{scan_en: 0}"
