@@ -8,7 +8,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
 PYTHON_EXE ?= python3
 
-.PHONY: all ci pictures lint synth place views early check-floorplan signoff-design FORCE
+.PHONY: all ci pictures lint synth place views early check-floorplan signoff-design handoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,6 +179,18 @@ signoff-design: signoff-design-tmr_slice signoff-design-tmr_top
 # Checks that CI runs on every landing
 ci:
 	bash scripts/ci.sh
+
+# The hand-off views of both levels in one folder: GDS, netlist, extracted wires and constraints of each
+# level, and the slice's LEF and Liberty views at each corner
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds $(SLICE_VIEWS)/tmr_slice_ss.lib
+	@for block in tmr_slice tmr_top; do \
+		mkdir -p $(HANDOFF)/$$block/constraints; \
+		cp $(BUILD)/$$block/final.gds $(BUILD)/$$block/final.v $(BUILD)/$$block/final.spef $(BUILD)/$$block/final.def $(HANDOFF)/$$block/; \
+		cp constraints/$$block/*.sdc $(HANDOFF)/$$block/constraints/; \
+	done
+	@cp $(SLICE_VIEWS)/tmr_slice.lef $(SLICE_VIEWS)/tmr_slice_*.lib $(HANDOFF)/tmr_slice/
+	@echo "handoff: $(HANDOFF)"; ls $(HANDOFF)/*
 
 # Pictures of the routed levels for the records
 pictures: $(BUILD)/tmr_slice/final.def $(BUILD)/tmr_top/final.def
