@@ -53,12 +53,13 @@ check lint make lint
 
 # Check the lock, the design description, the bench and the mutants at both levels, beside the flow
 mkdir -p build/ci
+# The top's mutants run the whole engine's bench and take longest, so they get more jobs
 signoff_level() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$1" -j 4
+  signoff run "signoff/$1.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$1" -j "$2"
 }
-signoff_level tmr_slice > build/ci/signoff_slice.log 2>&1 &
+signoff_level tmr_slice 4 > build/ci/signoff_slice.log 2>&1 &
 slice_job=$!
-signoff_level tmr_top > build/ci/signoff_top.log 2>&1 &
+signoff_level tmr_top 6 > build/ci/signoff_top.log 2>&1 &
 top_job=$!
 
 # Take both levels through detailed routing to GDS at full size
