@@ -55,9 +55,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the layout flow after synthesis"
 
+# Bits 36:24 of each command word are unused
+[[allow]]
+what = "unread_input"
+names = ["cmd0_data[24]", "cmd0_data[25]", "cmd0_data[26]", "cmd0_data[27]", "cmd0_data[28]", "cmd0_data[29]", "cmd0_data[30]", "cmd0_data[31]", "cmd0_data[32]", "cmd0_data[33]", "cmd0_data[34]", "cmd0_data[35]", "cmd0_data[36]", "cmd1_data[24]", "cmd1_data[25]", "cmd1_data[26]", "cmd1_data[27]", "cmd1_data[28]", "cmd1_data[29]", "cmd1_data[30]", "cmd1_data[31]", "cmd1_data[32]", "cmd1_data[33]", "cmd1_data[34]", "cmd1_data[35]", "cmd1_data[36]"]
+reason = "bits 36:24 of the command word are unused and must be 0 (doc/interface.rst, Commands); the engine ignores them"
+
+# The slices synchronize the core reset themselves; their own sign-off checks that crossing
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func", "bist"]
+reason = "each slice releases the core reset through its own two-flop synchronizer, which the slice's sign-off checks; at the top its reset pin is a black box's input"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "time_rst_n", "trst_n"]
 modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done", "bist_fail", "u_tap.bist_en", "u_tap.bist_run", "u_time.gray_capture"]
+reason = "the slices' BIST status into tck and the TAP's BIST select and start toggle into clk, each through tmr_sync; NIC time, Gray coded on time_clk so one bit changes a count, into clk through tmr_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_time.u_time_reset_sync.rst_hold_n"]
+reason = "the time reset, released on time_clk by its synchronizer, is released again into clk through a second synchronizer before it holds the tick count"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data: outside shift the chains' setup paths are cut and scan_en holds every scan flop on its functional input, so the slices' chain inputs carry nothing that a register takes"
 
