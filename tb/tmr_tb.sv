@@ -1978,6 +1978,11 @@ module tmr_tb;
     model = new(random.range(0, 24'hffffff));
     if (!$value$plusargs("trace_from=%d", model.trace_from)) model.trace_from = -1;
 
+    // Start every reset high for a picosecond, so that each one falls at least once and the
+    // synchronizers' asynchronous clears act on any start state before the first clock edge
+    rst_n = 1'b1;
+    time_rst_n = 1'b1;
+    #1ps;
     rst_n = 1'b0;
     time_rst_n = 1'b0;
     test_mode = 1'b0;
