@@ -152,7 +152,8 @@ With ``test_mode`` high the block has 16 scan chains, ``scan_in[i]`` to
 ``scan_en`` is high. Chains 0 to 11 run through the slices (chains 3s to
 3s+2 in slice s) and chains 12 to 15 through the top. Drive ``clk`` and
 ``time_clk`` from the same tester clock in ``shift``. The chain lengths are in
-the scan report of the final netlist. In functional use tie ``test_mode`` and
+``scripts/scan_shift.sh``, which shifts every chain of the final netlists and prints each
+length. In functional use tie ``test_mode`` and
 ``scan_en`` to 0.
 
 Memory BIST runs through the TAP on ``tck``, ``tms``, ``tdi``, ``tdo`` and
@@ -209,7 +210,8 @@ layer from M1 to M9, so the chip routes nothing across it.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds these views from a clean checkout into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -219,17 +221,21 @@ The Makefile builds every view from a clean checkout.
      - Content
    * - GDS
      - the merged layout of ``tmr_top`` with the four slices, and the
-       slice's own layout
+       slice's own layout; the memories are empty cells of their names
    * - LEF
-     - the abstract of ``tmr_top`` (outline, pins, blockages on M1 to M9,
-       supply pins) and of ``tmr_slice``
+     - the abstract of ``tmr_slice`` (outline, pins on M5, blockages, M6
+       supply pins); the top's own abstract is not written yet
    * - Liberty
-     - timing models of ``tmr_top`` and ``tmr_slice`` at the SS, TT and FF
-       corners, each written from constraints without a driving cell
+     - timing models of ``tmr_slice`` at the SS, TT and FF corners, each
+       written in a session of its own from constraints without a driving
+       cell; the top's own models are not written yet
    * - Netlist
      - the final Verilog netlist of each level, with scan stitched
    * - SPEF
-     - the extracted parasitics of each level at each corner
+     - the extracted wires of each level (the kit has one set of RC rules,
+       which serves every corner)
+   * - DEF
+     - the final, routed and filled database of each level
    * - SDC
      - the constraints of each level in ``func``, ``shift`` and ``bist``
 
