@@ -583,3 +583,63 @@ something.
      - 6,440
      - 90.4
      - flat bist SS -122.5 (BIST engine next state)
+   * - 36
+     - tmr_slice
+     - GDS
+     - +4.3
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 108,486
+     - 15,033
+     - 65.4
+     - placed -10.1; BIST port registered in the wrappers; flat bist SS -87.6 (engine last-read flag)
+   * - 36
+     - tmr_top
+     - GDS
+     - +4.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 34,034
+     - 6,414
+     - 90.4
+     - 
+   * - 37
+     - tmr_slice
+     - GDS, sign-off
+     - +5.6
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 110,120
+     - 15,204
+     - 65.7
+     - placed +4.9; BIST paths repaired with the functional ones; whole sign-off run (record 36)
+   * - 37
+     - tmr_top
+     - routing
+     - +7.2
+     - 0
+     - +7.1
+     - 0
+     - 34
+     - 34,565
+     - 6,451
+     - 90.4
+     - BIST paths repaired at the top too: markers at the FIFO pins
+   * - 38
+     - tmr_top
+     - GDS, sign-off
+     - +23.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 34,758
+     - 6,477
+     - 90.4
+     - BIST paths repaired for slew only; whole sign-off run (record 36)
