@@ -200,8 +200,16 @@ second run had reported:
      - clock slew 145 ps at TT at 19 clock pins and port-register skew 77 ps
        at SS at 9 registers, all at ``u_expiry1`` beside the eastern FIFO
      - open, not read further
+   * - ir
+     - static drop 5.48% on VDD (38.3 mV, inside ``u_slice1``) and 4.88% on
+       VSS (inside ``u_slice2``) against 1.6%, with the engine at 385 mW
+       (1.8 W/mm2)
+     - one feed point at the centre of each bump, and M8 and M9 straps of
+       1.6 um every 50 um with M7 straps over the slices: too sparse for this
+       density; feed points along the straps under each 16 um pad and a
+       denser upper grid are the next step
    * - not reported yet
-     - IR drop, DRC, gate-level simulation, mutants, levels, record
+     - DRC, gate-level simulation, mutants, levels, record
      - the run was still going when this landed
 
 The own checks on runs 37 and 38: flat timing as in the table above, the

@@ -28,7 +28,7 @@ each level on those layouts (`runs/36-full-pass.rst`).
 | Setup slack, sign-off, every mode and corner | at least 0 ps | slice -0.95 ps (one input port path, func and bist at SS), +128 ps at TT; top -8.1 ps (bist, SS, the top's BIST engine; open), func met | `signoff` slack |
 | Hold slack, sign-off, every mode and corner | at least 0 ps | slice +14.8 ps (FF); top -6.65 ps (shift and bist, FF, an expiry FIFO's BIST read enable; open), func met | `signoff` slack |
 | Clock slew at clock pins (TT) | at most 60 ps | slice 119 ps at 83 of 15,721 pins (open); top 145 ps at 19 of 10,552 pins, port-register skew 77 ps at 9 registers (open) | `signoff` clocks |
-| Static IR drop at full-load power | slice at most 0.8%, top at most 1.6% | slice 0.36%; top not reported when this landed | `signoff` ir |
+| Static IR drop at full-load power | slice at most 0.8%, top at most 1.6% | slice 0.36%; top 5.48% VDD, 4.88% VSS (open) | `signoff` ir |
 | Full-load power (TT, with memories) | measured | slice 87.7 mW (34.1 mW of cells); engine 385 mW (153.7 mW of cells: top 17.4, slices 4 x 34.1) | `signoff` power (the top's from a power-only run) |
 | Idle / partial standard-cell power | at most 15% / 35% of full load | 4.6% / 27.1% | `scripts/power_ratios.py` |
 | Setup slack at SS, routed (own check) | at least 0 ps | slice +0.8 ps, top +22.7 ps | `scripts/check_route.tcl` |
@@ -107,9 +107,11 @@ Open (each with its figure in `signoff/pending` where a check fails):
   running out of memory and was started again): setup -8.1 ps and hold
   -6.65 / -5.9 ps on the top's BIST paths in the bist and shift modes; no
   buffer at the time_rst_n and trst_n ports; clock slew 145 ps and port
-  register skew 77 ps at the registers beside the eastern expiry FIFO. Its
-  IR drop, DRC, clock-domain and gate-level simulation, mutation and record
-  checks had not reported when this landed; the run was still going.
+  register skew 77 ps at the registers beside the eastern expiry FIFO; static
+  IR drop 5.48% on VDD and 4.88% on VSS against 1.6%, worst inside the
+  slices (one feed point a bump and M8/M9 straps 1.6 um wide every 50 um, at
+  1.8 W/mm2). Its DRC, gate-level simulation, mutation and record checks had
+  not reported when this landed; the run was still going.
 - Flat timing of the top's BIST paths: -13.8 ps setup in the bist mode at SS
   at the top's BIST engine, and -4.4 / -3.6 ps hold at FF at an expiry FIFO's
   read enable. The top repairs its BIST paths for slew only, because timing
