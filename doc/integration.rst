@@ -174,9 +174,10 @@ Supply
 
 The block has one supply domain, VDD and VSS, with no power switches. It is
 fed from bumps at a 50 um pitch over the whole die. VDD bumps sit at x and y
-equal to 25 + 50k um and VSS bumps at 50 + 50k um, on every grid point at
-least 10 um inside the die edge. That gives 64 VDD and 56 VSS bumps. The bumps land
-on the block's M8 and M9 meshes.
+equal to 25.28 + 50k um from the die's corner and VSS bumps 25 um further in
+both directions, on every grid point at least 10 um inside the die edge. That
+gives 81 VDD and 81 VSS bumps, each a pad about 16 um wide. The bumps land on
+the block's M8 and M9 meshes, which carry a strap of each net every 10 um.
 
 The block's static IR limit, 3% at 1.25 times its peak power, covers the drop
 from the bumps to every cell. Any drop in the package and the bumps

@@ -756,17 +756,17 @@ Power grid
 ----------
 
 VDD bumps lie on a 50 um grid over the whole die, at x and y equal to
-25 + 50k um, and VSS bumps on the same grid offset by 25 um in x and y, at
-50 + 50k um (both counted from the core's corner, 0.28 um off the die's).
-Every grid point at least 10 um inside the die edge carries a bump, which on
-the frozen 463.8 um die gives 81 VDD and 81 VSS bumps. Under each bump the
-grid puts an M9 and an M8 strap of its net, and sign-off takes the strap
-crossings as the feed points (``signoff/tmr_top.bumps.toml``, written by
-``scripts/power_sources.py`` from the grid). The bumps feed M8 and M9 meshes
-that cover the die. M7 straps over each slice bring the supply down to the
-slice's M6 supply pins. Inside a slice the grid uses M1 to M6, with M1 rails
-under the cell rows and M5 and M6 straps that also reach the macros' M4
-supply pins.
+25.28 + 50k um from the die's corner, and VSS bumps on the same grid offset
+by 25 um in x and y. Every grid point at least 10 um inside the die edge
+carries a bump, which on the frozen 463.8 um die gives 81 VDD and 81 VSS
+bumps. M8 and M9 carry a VDD and a VSS strap every 10 um (1.6 um wide, VSS
+5 um from VDD), so one strap of each net runs under the centre of each of its
+bumps. A bump is a pad about 16 um wide, and sign-off takes four feed points
+along the M9 strap under each pad, 4 um apart (``signoff/tmr_top.bumps.toml``,
+written by ``scripts/power_sources.py`` from the grid). M7 straps over each
+slice bring the supply down to the slice's M6 supply pins. Inside a slice the
+grid uses M1 to M6, with M1 rails under the cell rows and M5 and M6 straps
+that also reach the macros' M4 supply pins.
 
 The static IR limit is 3% at 1.25 times the full-load power. Because static
 drop scales with current, this is 3% / 1.25 = 2.4% at the measured full-load

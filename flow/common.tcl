@@ -30,6 +30,9 @@ if {![info exists flow_corners]} {
   set flow_corners [list $corner]
 }
 
+# Test ports that the functional constraints hold by case analysis
+set case_ports {scan_en test_mode}
+
 # Read the technology, the cells and the block's macros
 proc read_libraries {} {
   global platform
@@ -178,14 +181,133 @@ proc read_flow_sdc {} {
   }
 }
 
+# Repair slew, load and fanout with the scan and test ports free, and the BIST select too where the block asks
+# The functional constraints hold scan_en and test_mode by case analysis, and repair leaves the nets of such ports
+# alone, so the scan enable tree would keep the slew of the placement stage; they are held again right after.
 proc repair_design_free {args} {
-  global case_lift
+  global case_lift case_ports
   set lifted {}
   if {[info exists case_lift] && $case_lift eq "electrical"} {
     set lifted [lift_case_analysis]
   }
+  set ports [get_ports -quiet $case_ports]
+  if {[llength $ports]} {
+    unset_case_analysis $ports
+  }
   repair_design {*}$args
+  if {[llength $ports]} {
+    set_case_analysis 0 $ports
+  }
   foreach pins $lifted {
     set_case_analysis 1 $pins
   }
+}
+
+# Put a buffer at each switching input port that the port buffering left straight on logic
+# Port buffering passed over trst_n, and timing repair later took its buffer away again (run 38).
+proc buffer_bare_inputs {cell} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+  }
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    if {[get_full_name $port] in $clocks} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
+      continue
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    puts "ports: buffering [get_full_name $port] ([llength $loads] loads)"
+    insert_buffer -net [get_full_name $port] -buffer_cell $cell -buffer_name port_buffer
+  }
+}
+
+# Take the memories' clock pins off the clock net while the tree is built
+# The tree builder would put them on a macro tree of their own, clocked well ahead of the registers.
+proc detach_memory_clocks {masters} {
+  set memory_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend memory_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  return $memory_clocks
+}
+
+# Walk up through the tree's buffers to the net that the tree was built from
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Clock each memory from a buffer of its own beside its clock pin, fed from the net above the nearest register
+# leaf of the memory's own tree. A memory clock pin is 25 fF, fifty times a flop's: hung on a leaf, two or three of
+# them took its slew to 120 ps (run 37). A buffer on the leaf's input net sits at the leaf buffer's level, so the
+# memory is clocked about when that leaf's registers are.
+proc attach_memory_clocks {memory_clocks cell} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach load [$net getITerms] {
+      if {[[$load getInst] isBlock] == 0 && [string match *CLK [[$load getMTerm] getName]] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        lappend leaves [$inst getLocation] [[$inst findITerm A] getNet] [[tree_root $net] getName]
+        break
+      }
+    }
+  }
+  set count 0
+  foreach {iterm original} $memory_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach {location net root} $leaves {
+      if {$root ne [$original getName]} {
+        continue
+      }
+      lassign $location lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $original
+    }
+    $iterm connect $best
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name memory_clock -net_name memory_clock
+    incr count
+  }
+  puts "clock tree: $count memory clock pins on buffers of their own"
 }

@@ -5,10 +5,14 @@ source flow/$design/setup.tcl
 open_stage 5_global_place
 
 # Buffer every switching port, then repair slew, load and fanout
-# Nets of ports under case analysis (scan_en, test_mode) are buffered too, or each keeps its thousands of loads.
+# The test ports are freed of case analysis first, or port buffering and repair leave them with thousands of loads.
+set test_ports [get_ports $case_ports]
+unset_case_analysis $test_ports
 buffer_ports -buffer_cell $port_buffer
+set_case_analysis 0 $test_ports
+buffer_bare_inputs $port_buffer
 estimate_parasitics -placement
-repair_design_free -case_ports
+repair_design_free
 
 # Repair setup against the ideal clock
 repair_timing -setup -setup_margin $setup_margin

@@ -15,6 +15,19 @@ estimate_parasitics -global_routing
 repair_design_free
 repair_timing -setup -setup_margin $setup_margin
 source flow/$design/eco.tcl
+
+# Repair the BIST paths with no margin where only electrical repair has seen them
+# Repaired with the functional paths at the clock tree, their hold buffers crowded the top's FIFO pins (run 37);
+# here only the few paths that still miss get buffers.
+if {[info exists case_lift] && $case_lift eq "electrical"} {
+  set lifted [lift_case_analysis]
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  foreach pins $lifted {
+    set_case_analysis 1 $pins
+  }
+}
+buffer_bare_inputs $port_buffer
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

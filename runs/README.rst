@@ -643,3 +643,27 @@ something.
      - 6,477
      - 90.4
      - BIST paths repaired for slew only; whole sign-off run (record 36)
+   * - 39
+     - tmr_slice
+     - GDS
+     - +9.4
+     - 0
+     - +20.0
+     - 2
+     - 0
+     - 108,084
+     - 15,047
+     - 65.4
+     - memory clocks on own buffers, scan enable repaired at every stage, 5 ps setup margin (record 39)
+   * - 40
+     - tmr_top
+     - GDS
+     - +2.1
+     - 0
+     - +10.1
+     - 15
+     - 0
+     - 34,429
+     - 6,445
+     - 90.4
+     - BIST paths repaired at routing, reset ports buffered, M8/M9 pairs every 10 um (record 39)

@@ -1,8 +1,13 @@
 #!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks
+
 # The sign-off command's whole run at both levels, the idle and partial-load power runs, and the
-# project's own checks; every step runs, and the script fails if any of them failed
+# project's own checks; every step runs, and the script fails if any of them failed.
+# The two whole runs go side by side to fit a working day; the top's levels check reads the slice's
+# report, so it judges the slice's run from before, or none, until the slice's has ended.
 set -uo pipefail
 out=build/signoff
+record=${SIGNOFF_RECORD:---record}
 failed=()
 
 step() {
@@ -17,13 +22,41 @@ step() {
   fi
 }
 
-# The slice first: the top reads its run
-step slice signoff run signoff/tmr_slice.toml -j 4
-step slice_idle signoff run signoff/tmr_slice.idle.toml --only power --out $out/tmr_slice-idle -j 4
-step slice_partial signoff run signoff/tmr_slice.partial.toml --only power --out $out/tmr_slice-partial -j 4
-step top signoff run signoff/tmr_top.toml -j 4
-step top_idle signoff run signoff/tmr_top.idle.toml --only power --out $out/tmr_top-idle -j 4
-step top_partial signoff run signoff/tmr_top.partial.toml --only power --out $out/tmr_top-partial -j 4
+# Run several steps at once, and collect their results
+declare -A running=()
+start() {
+  local name=$1
+  shift
+  echo "signoff: $name started"
+  "$@" > "$out/$name.log" 2>&1 &
+  running[$name]=$!
+}
+collect() {
+  local name
+  for name in "${!running[@]}"; do
+    if wait "${running[$name]}"; then
+      echo "signoff: $name done"
+    else
+      echo "signoff: $name FAILED (see $out/$name.log)"
+      failed+=("$name")
+    fi
+    tail -n 1 "$out/$name.log"
+  done
+  running=()
+}
+mkdir -p $out
+
+# Whole runs of both levels
+start slice signoff run signoff/tmr_slice.toml -j 4 $record
+start top signoff run signoff/tmr_top.toml -j 4 $record
+collect
+
+# Idle and partial-load power of both levels
+start slice_idle signoff run signoff/tmr_slice.idle.toml --only power --out $out/tmr_slice-idle -j 2
+start slice_partial signoff run signoff/tmr_slice.partial.toml --only power --out $out/tmr_slice-partial -j 2
+start top_idle signoff run signoff/tmr_top.idle.toml --only power --out $out/tmr_top-idle -j 2
+start top_partial signoff run signoff/tmr_top.partial.toml --only power --out $out/tmr_top-partial -j 2
+collect
 
 # Targets that the command does not measure, and checks of the project's own
 step power_ratios python3 scripts/power_ratios.py $out

@@ -25,7 +25,8 @@ set scan_exclude {*sync_meta*}
 
 # Placement
 set place_density 0.60
-set setup_margin 0
+# Repair setup with 5 ps in hand: sign-off read a port path 2 ps worse than the routed estimate (run 37)
+set setup_margin 5
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree and routing

@@ -10,9 +10,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 # M7 straps over the whole die, down to the slices' M6 pins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.736 -pitch 5.12 -offset 1.0
 
-# M8 and M9 meshes under the bumps: VDD centred at 25 um plus multiples of 50, VSS 25 um further
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -starts_with POWER
+# M8 and M9 meshes with a strap pair every 10 um, so that one strap of each net runs under every bump
+# VDD straps are centred at 5.28 um plus multiples of 10 and VSS 5 um further; the bumps sit at 25.28 and 50.28 um
+# plus multiples of 50. With one pair every 50 um, the M7 straps carried the current up to 25 um sideways and the
+# drop was 5.5% (run 38).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2 -starts_with POWER
 
 # Vias; the M6-M7 and M8-M9 cut pitches keep the kit's via spacing
 add_pdn_connect -grid core -layers {M1 M2}
