@@ -183,6 +183,7 @@ package tmr_model_pkg;
     longint due_lo;
     longint due_hi;
     longint due_full = -1;
+    int due_bits = -1;
     int tick_length_min;
     longint delivered_cycle = -1;
     int delivered_lane = -1;
@@ -1003,6 +1004,7 @@ package tmr_model_pkg;
       timer.delivered_cycle = cycle_now;
       timer.delivered_lane = lane;
       timer.delivered_handle = handle;
+      timer.due_bits = due;
 
       // Never before real NIC time allows
       earliest = timer.insert.accept_incr + longint'(timer.delay - 1) * timer.tick_length_min - EARLY_SLACK;

@@ -964,6 +964,7 @@ module tmr_tb;
 
     stop_traffic();
     wait_answers("resets");
+
     probe_tick();
     drain("resets");
   endtask
@@ -1044,6 +1045,29 @@ module tmr_tb;
       end
     end
     return count > 0 ? real'(count) / real'(last - first + 1) : 0.0;
+  endfunction
+
+  // Due ticks of inserts that one lane took in order. Each insert samples the tick when the
+  // slice takes it, so the due tick less the delay never steps back along the batch.
+  function automatic void check_due_order(input tmr_command batch[$], input string label);
+    int previous;
+    int base;
+    int checked;
+    previous = -1;
+    checked = 0;
+    foreach (batch[i]) begin
+      tmr_timer timer;
+      timer = batch[i].timer;
+      if (timer == null || timer.status != 0 || timer.due_bits < 0) continue;
+      base = (timer.due_bits - timer.delay) & 127;
+      if (previous >= 0 && ((base - previous) & 127) >= 64) begin
+        fail($sformatf("%s: flow %0h with delay %0d is due at bits %0d, a tick before the insert ahead of it sampled",
+                       label, timer.flow, timer.delay, timer.due_bits));
+      end
+      previous = base;
+      checked++;
+    end
+    note($sformatf("%s: due bits of %0d expiries follow their delays", label, checked));
   endfunction
 
   task automatic wait_batch(input tmr_command batch[$], input int limit, input string label);
@@ -1256,15 +1280,34 @@ module tmr_tb;
     wait_batch(batch, 4000, "engine batch");
     $display("FIGURE engine_expiry_rate %0.3f", batch_rate(batch));
 
-    // Fill the pool of the slice that held the long bucket, once it is empty
+    note("due ticks of one lane's inserts in order");
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < 2 * model.tenants_per_slice; i++) begin
+      command = make_insert(slice_tenant(0, i), 1 + i);
+      send(0, command);
+      batch.push_back(command);
+    end
+    wait_answers("ordered batch");
+    drain_batch_frozen(batch, 4000, "ordered batch");
+    check_due_order(batch, "ordered batch");
+
+    // Fill the pool of the slice that held the long bucket, once it is empty, from four
+    // tenants; then let one tenant of slice 0 take its whole pool at the reset quota
     note("wait for the long bucket to drain");
     wait_batch(bucket, 6000, "long bucket");
     for (int round = 0; round < 2; round++) begin
-      note($sformatf("fill the pool of slice 1, round %0d", round));
+      int slice;
+      slice = round == 0 ? 1 : 0;
+      if (round == 1) begin
+        note("wait a lap of the wheel for slice 0 to free its cancelled timers");
+        wait_counts(260 * model.tick_length);
+      end
+      note($sformatf("fill the pool of slice %0d, round %0d", slice, round));
       batch.delete();
       freeze_time();
       for (int i = 0; i < POOL_ENTRIES; i++) begin
-        command = make_insert(slice_tenant(1, 16 + i % 4), 2);
+        command = make_insert(round == 0 ? slice_tenant(1, 16 + i % 4) : slice_tenant(0, 6), 2);
         send(i % 2, command);
         batch.push_back(command);
       end
@@ -1275,7 +1318,10 @@ module tmr_tb;
           break;
         end
       end
-      expect_insert(0, make_insert(slice_tenant(1, 5), 2), ST_POOL);
+      expect_insert(0, make_insert(slice_tenant(slice, 5), 2), ST_POOL);
+      if (round == 1) begin
+        expect_insert(1, make_insert(slice_tenant(0, 6), 2), ST_QUOTA);
+      end
       command = make_insert(slice_tenant(2, 5), 2);
       expect_insert(1, command, ST_INSERTED);
       batch.push_back(command);
@@ -1719,13 +1765,19 @@ module tmr_tb;
     int missed;
     int tenants[5];
     int counts[5];
-    int baseline[5];
+    int baseline[$];
     int total;
     real share;
     real expected;
     longint first_tick;
     int owed_bound;
+    int weights[$];
+    int weight_sum;
+    int measure;
+    int expected_count;
+    int bound;
     init_engine(1, 1);
+
     for (int i = 0; i < 5; i++) begin
       tenants[i] = slice_tenant(1, 5 + i);
       write_register(tenants[i], REG_WEIGHT, i == 0 ? 8 : 1, i % 2);
@@ -1774,15 +1826,15 @@ module tmr_tb;
     wait_cycles(8 * owed_bound + 64);
 
     // The merge orders the slices only while the expiry lanes are the bottleneck. A filler
-    // tenant in slice 0 fills both expiry FIFOs while the lanes are held, before the two
+    // tenant in slice 2 fills both expiry FIFOs while the lanes are held, before the two
     // measured tenants are due. Had they filled the FIFOs themselves, each would have been
     // charged for that share, and the weight-8 tenant would then take every slot until its
     // virtual time caught up. Each lane is then open one cycle in twenty, below the rate at
     // which a slice drains one backlogged tenant.
     note("weights 8 and 1 in two slices behind throttled lanes");
-    tenants[0] = slice_tenant(2, 5);
+    tenants[0] = slice_tenant(0, 5);
     tenants[1] = slice_tenant(3, 5);
-    tenants[2] = slice_tenant(0, 5);
+    tenants[2] = slice_tenant(2, 5);
     write_register(tenants[0], REG_WEIGHT, 8);
     write_register(tenants[1], REG_WEIGHT, 1, 1);
     exp_ready_percent = '{0, 0};
@@ -1883,6 +1935,63 @@ module tmr_tb;
     exp_ready_percent = '{100, 100};
     thaw_time();
     drain("grouped timers");
+
+    // Each half of slice 0 in turn: twelve tenants with backlogs at weights 5 and 3. Each
+    // tenant's count must follow its weight within three turns of eight expiries and the slip
+    // of one weight-1 stride (as many expiries as its weight) that the scheduler allows.
+    measure = 600;
+    for (int half = 0; half < 2; half++) begin
+      int first_index;
+      int group;
+      first_index = half * model.tenants_per_slice / 2;
+      group = model.tenants_per_slice / 2;
+      note($sformatf("weights 5 and 3 over tenants %0d to %0d of slice 0", slice_tenant(0, first_index),
+                     slice_tenant(0, first_index + group - 1)));
+      weights.delete();
+      weight_sum = 0;
+      for (int i = 0; i < group; i++) begin
+        weights.push_back(i % 2 == 0 ? 5 : 3);
+        weight_sum += weights[i];
+        write_register(slice_tenant(0, first_index + i), REG_WEIGHT, weights[i], i % 2);
+      end
+      freeze_time();
+      for (int i = 0; i < group; i++) begin
+        int backlog;
+        backlog = (measure * weights[i] + weight_sum - 1) / weight_sum + 24;
+        for (int j = 0; j < backlog; j++) begin
+          send((i + j) % 2, make_insert(slice_tenant(0, first_index + i), 1 + j % 3));
+        end
+      end
+      wait_answers("half of slice 0 backlog", 8000);
+      baseline.delete();
+      for (int i = 0; i < group; i++) begin
+        baseline.push_back(model.tenant_expiries[slice_tenant(0, first_index + i)]);
+      end
+      thaw_time();
+      total = 0;
+      while (total < measure) begin
+        @(cycle_done);
+        total = 0;
+        for (int i = 0; i < group; i++) begin
+          total += model.tenant_expiries[slice_tenant(0, first_index + i)] - baseline[i];
+        end
+      end
+      for (int i = 0; i < group; i++) begin
+        int count;
+        count = model.tenant_expiries[slice_tenant(0, first_index + i)] - baseline[i];
+        expected_count = (total * weights[i] + weight_sum / 2) / weight_sum;
+        bound = 24 + weights[i];
+        $display("FIGURE slice0_count_tenant_%0d %0d", first_index + i, count);
+        if (count < expected_count - bound || count > expected_count + bound) begin
+          fail($sformatf("tenant %0d with weight %0d got %0d of %0d expiries, expected %0d within %0d",
+                         slice_tenant(0, first_index + i), weights[i], count, total, expected_count, bound));
+        end
+      end
+      drain($sformatf("weights over half %0d of slice 0", half));
+      for (int i = 0; i < group; i++) begin
+        write_register(slice_tenant(0, first_index + i), REG_WEIGHT, 1, i % 2);
+      end
+    end
   endtask
 
   // Memory BIST through the test access port
@@ -2038,7 +2147,7 @@ module tmr_tb;
       "cancel": watchdog_ns = 30000;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
-      "fairness": watchdog_ns = 25000;
+      "fairness": watchdog_ns = 35000;
       default: watchdog_ns = 30000;
     endcase
     fork
