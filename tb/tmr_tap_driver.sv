@@ -10,6 +10,9 @@ module tmr_tap_driver (
 
   bit abort;
   int errors;
+  bit checking;
+  bit shifting;
+  logic tdo_held;
 
   // Run the test clock at 10 ns
   initial begin
@@ -26,6 +29,23 @@ module tmr_tap_driver (
     trst_n = 1'b0;
     abort = 1'b0;
     errors = 0;
+    checking = 1'b0;
+    shifting = 1'b0;
+  end
+
+  // Check that tdo changes only in the shift states. The port drives no data outside them,
+  // so tdo keeps the last bit shifted. The check starts once the driver has led the port
+  // from reset to a known state.
+  always @(posedge tck) begin
+    tdo_held = tdo;
+  end
+
+  always @(negedge tck) begin
+    #1ns;
+    if (checking && !shifting && trst_n === 1'b1 && tdo !== tdo_held) begin
+      errors++;
+      $display("ERROR %0t: tdo changed from %b to %b outside the shift states", $realtime, tdo_held, tdo);
+    end
   end
 
   // Move one state on the next rising edge
@@ -41,6 +61,7 @@ module tmr_tap_driver (
   // Hold trst_n for a number of test clock cycles from the next falling edge
   task automatic pulse_reset(input int cycles);
     @(negedge tck);
+    checking = 1'b0;
     trst_n = 1'b0;
     repeat (cycles) @(negedge tck);
     trst_n = 1'b1;
@@ -49,6 +70,7 @@ module tmr_tap_driver (
 
   // Hold trst_n from now for a time, then offer Run-Test/Idle at once
   task automatic hold_reset(input real length_ns);
+    checking = 1'b0;
     trst_n = 1'b0;
     #(length_ns * 1ns);
     trst_n = 1'b1;
@@ -64,12 +86,16 @@ module tmr_tap_driver (
   // two more edges behind its synchronizer, so three edges reach Run-Test/Idle.
   task automatic leave_reset();
     repeat (3) step(1'b0);
+    shifting = 1'b0;
+    checking = 1'b1;
   endtask
 
   // Go to Run-Test/Idle through Test-Logic-Reset
   task automatic reset_state();
     repeat (5) step(1'b1);
     step(1'b0);
+    shifting = 1'b0;
+    checking = 1'b1;
   endtask
 
   // Shift the instruction register from Run-Test/Idle and return there
@@ -78,6 +104,7 @@ module tmr_tap_driver (
     step(1'b1);
     step(1'b0);
     step(1'b0);
+    shifting = 1'b1;
     for (int i = 0; i < 4; i++) begin
       @(negedge tck);
       tdi = code[i];
@@ -85,6 +112,7 @@ module tmr_tap_driver (
       @(posedge tck);
       captured[i] = tdo;
     end
+    shifting = 1'b0;
     step(1'b1);
     step(1'b0);
   endtask
@@ -95,6 +123,7 @@ module tmr_tap_driver (
     step(1'b1);
     step(1'b0);
     step(1'b0);
+    shifting = 1'b1;
     for (int i = 0; i < bits; i++) begin
       if (abort) begin
         return;
@@ -105,6 +134,7 @@ module tmr_tap_driver (
       @(posedge tck);
       data_out[i] = tdo;
     end
+    shifting = 1'b0;
     step(1'b1);
     step(1'b0);
   endtask
