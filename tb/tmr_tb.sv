@@ -1149,6 +1149,57 @@ module tmr_tb;
     restore_tenant(tenant);
     read_register(tenant, REG_QUOTA);
 
+    // Inserts of one tenant on one lane reach its slice in order, so at a quota of q the
+    // first q are taken and the next one gets status 2
+    note("a quota of one to three on every tenant");
+    for (int i = 0; i < model.engine_tenants(); i++) begin
+      send(i % 2, make_write(i, REG_QUOTA, 1 + i % 3));
+    end
+    wait_answers("small quota writes");
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < model.engine_tenants(); i++) begin
+      for (int j = 0; j <= 1 + i % 3; j++) begin
+        command = make_insert(i, 2);
+        send(i % 2, command);
+        batch.push_back(command);
+      end
+    end
+    wait_answers("inserts at quota");
+    foreach (batch[i]) begin
+      int status;
+      status = (i == batch.size() - 1 || batch[i + 1].tenant != batch[i].tenant) ? ST_QUOTA : ST_INSERTED;
+      if (batch[i].ack_status != status) begin
+        fail($sformatf("%s at quota %0d: status %0d, expected %0d", batch[i].describe(), 1 + batch[i].tenant % 3,
+                       batch[i].ack_status, status));
+      end
+    end
+    drain_batch_frozen(batch, 4000, "inserts at quota");
+
+    // Each quota bit in turn, the last being the reset value: one more timer a tenant each
+    // time, all below the quota
+    note("quotas of 4 to 1024 on every tenant, one timer each");
+    batch.delete();
+    freeze_time();
+    for (int bit_index = 2; bit_index <= 10; bit_index++) begin
+      for (int i = 0; i < model.engine_tenants(); i++) begin
+        send(i % 2, make_write(i, REG_QUOTA, 1 << bit_index));
+      end
+      wait_answers("quota writes");
+      for (int i = 0; i < model.engine_tenants(); i++) begin
+        command = make_insert(i, 2);
+        send(i % 2, command);
+        batch.push_back(command);
+      end
+      wait_answers("inserts below quota");
+    end
+    foreach (batch[i]) begin
+      if (batch[i].ack_status != ST_INSERTED) begin
+        fail($sformatf("%s below its quota: status %0d", batch[i].describe(), batch[i].ack_status));
+      end
+    end
+    drain_batch_frozen(batch, 4000, "inserts below quota");
+
     note("bad commands");
     send_wait(0, make_bad(0));
     send_wait(1, make_bad(5));
