@@ -1149,57 +1149,6 @@ module tmr_tb;
     restore_tenant(tenant);
     read_register(tenant, REG_QUOTA);
 
-    // Inserts of one tenant on one lane reach its slice in order, so at a quota of q the
-    // first q are taken and the next one gets status 2
-    note("a quota of one to three on every tenant");
-    for (int i = 0; i < model.engine_tenants(); i++) begin
-      send(i % 2, make_write(i, REG_QUOTA, 1 + i % 3));
-    end
-    wait_answers("small quota writes");
-    batch.delete();
-    freeze_time();
-    for (int i = 0; i < model.engine_tenants(); i++) begin
-      for (int j = 0; j <= 1 + i % 3; j++) begin
-        command = make_insert(i, 2);
-        send(i % 2, command);
-        batch.push_back(command);
-      end
-    end
-    wait_answers("inserts at quota");
-    foreach (batch[i]) begin
-      int status;
-      status = (i == batch.size() - 1 || batch[i + 1].tenant != batch[i].tenant) ? ST_QUOTA : ST_INSERTED;
-      if (batch[i].ack_status != status) begin
-        fail($sformatf("%s at quota %0d: status %0d, expected %0d", batch[i].describe(), 1 + batch[i].tenant % 3,
-                       batch[i].ack_status, status));
-      end
-    end
-    drain_batch_frozen(batch, 4000, "inserts at quota");
-
-    // Each quota bit in turn, the last being the reset value: one more timer a tenant each
-    // time, all below the quota
-    note("quotas of 4 to 1024 on every tenant, one timer each");
-    batch.delete();
-    freeze_time();
-    for (int bit_index = 2; bit_index <= 10; bit_index++) begin
-      for (int i = 0; i < model.engine_tenants(); i++) begin
-        send(i % 2, make_write(i, REG_QUOTA, 1 << bit_index));
-      end
-      wait_answers("quota writes");
-      for (int i = 0; i < model.engine_tenants(); i++) begin
-        command = make_insert(i, 2);
-        send(i % 2, command);
-        batch.push_back(command);
-      end
-      wait_answers("inserts below quota");
-    end
-    foreach (batch[i]) begin
-      if (batch[i].ack_status != ST_INSERTED) begin
-        fail($sformatf("%s below its quota: status %0d", batch[i].describe(), batch[i].ack_status));
-      end
-    end
-    drain_batch_frozen(batch, 4000, "inserts below quota");
-
     note("bad commands");
     send_wait(0, make_bad(0));
     send_wait(1, make_bad(5));
@@ -1331,34 +1280,15 @@ module tmr_tb;
     wait_batch(batch, 4000, "engine batch");
     $display("FIGURE engine_expiry_rate %0.3f", batch_rate(batch));
 
-    note("due ticks of one lane's inserts in order");
-    batch.delete();
-    freeze_time();
-    for (int i = 0; i < 2 * model.tenants_per_slice; i++) begin
-      command = make_insert(slice_tenant(0, i), 1 + i);
-      send(0, command);
-      batch.push_back(command);
-    end
-    wait_answers("ordered batch");
-    drain_batch_frozen(batch, 4000, "ordered batch");
-    check_due_order(batch, "ordered batch");
-
-    // Fill the pool of the slice that held the long bucket, once it is empty, from four
-    // tenants; then let one tenant of slice 0 take its whole pool at the reset quota
+    // Fill the pool of the slice that held the long bucket, once it is empty
     note("wait for the long bucket to drain");
     wait_batch(bucket, 6000, "long bucket");
     for (int round = 0; round < 2; round++) begin
-      int slice;
-      slice = round == 0 ? 1 : 0;
-      if (round == 1) begin
-        note("wait a lap of the wheel for slice 0 to free its cancelled timers");
-        wait_counts(260 * model.tick_length);
-      end
-      note($sformatf("fill the pool of slice %0d, round %0d", slice, round));
+      note($sformatf("fill the pool of slice 1, round %0d", round));
       batch.delete();
       freeze_time();
       for (int i = 0; i < POOL_ENTRIES; i++) begin
-        command = make_insert(round == 0 ? slice_tenant(1, 16 + i % 4) : slice_tenant(0, 6), 2);
+        command = make_insert(slice_tenant(1, 16 + i % 4), 2);
         send(i % 2, command);
         batch.push_back(command);
       end
@@ -1369,10 +1299,7 @@ module tmr_tb;
           break;
         end
       end
-      expect_insert(0, make_insert(slice_tenant(slice, 5), 2), ST_POOL);
-      if (round == 1) begin
-        expect_insert(1, make_insert(slice_tenant(0, 6), 2), ST_QUOTA);
-      end
+      expect_insert(0, make_insert(slice_tenant(1, 5), 2), ST_POOL);
       command = make_insert(slice_tenant(2, 5), 2);
       expect_insert(1, command, ST_INSERTED);
       batch.push_back(command);
@@ -1434,6 +1361,94 @@ module tmr_tb;
     end
     ack_ready_percent[0] = 100;
     wait_answers("after ack hold");
+    drain("shared timeout");
+
+    write_register(0, REG_TICK_LENGTH, 1);
+    probe_tick();
+
+    // Inserts of one tenant on one lane reach its slice in order, so at a quota of q the
+    // first q are taken and the next one gets status 2
+    note("a quota of one to three on every tenant");
+    for (int i = 0; i < model.engine_tenants(); i++) begin
+      send(i % 2, make_write(i, REG_QUOTA, 1 + i % 3));
+    end
+    wait_answers("small quota writes");
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < model.engine_tenants(); i++) begin
+      for (int j = 0; j <= 1 + i % 3; j++) begin
+        command = make_insert(i, 2);
+        send(i % 2, command);
+        batch.push_back(command);
+      end
+    end
+    wait_answers("inserts at quota");
+    foreach (batch[i]) begin
+      int status;
+      status = (i == batch.size() - 1 || batch[i + 1].tenant != batch[i].tenant) ? ST_QUOTA : ST_INSERTED;
+      if (batch[i].ack_status != status) begin
+        fail($sformatf("%s at quota %0d: status %0d, expected %0d", batch[i].describe(), 1 + batch[i].tenant % 3,
+                       batch[i].ack_status, status));
+      end
+    end
+    drain_batch_frozen(batch, 4000, "inserts at quota");
+
+    // Each quota bit in turn, the last being the reset value: one more timer a tenant each
+    // time, all below the quota
+    note("quotas of 4 to 1024 on every tenant, one timer each");
+    batch.delete();
+    freeze_time();
+    for (int bit_index = 2; bit_index <= 10; bit_index++) begin
+      for (int i = 0; i < model.engine_tenants(); i++) begin
+        send(i % 2, make_write(i, REG_QUOTA, 1 << bit_index));
+      end
+      wait_answers("quota writes");
+      for (int i = 0; i < model.engine_tenants(); i++) begin
+        command = make_insert(i, 2);
+        send(i % 2, command);
+        batch.push_back(command);
+      end
+      wait_answers("inserts below quota");
+    end
+    foreach (batch[i]) begin
+      if (batch[i].ack_status != ST_INSERTED) begin
+        fail($sformatf("%s below its quota: status %0d", batch[i].describe(), batch[i].ack_status));
+      end
+    end
+    drain_batch_frozen(batch, 4000, "inserts below quota");
+
+    note("due ticks of one lane's inserts in order");
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < 2 * model.tenants_per_slice; i++) begin
+      command = make_insert(slice_tenant(0, i), 1 + i);
+      send(0, command);
+      batch.push_back(command);
+    end
+    wait_answers("ordered batch");
+    drain_batch_frozen(batch, 4000, "ordered batch");
+    check_due_order(batch, "ordered batch");
+
+    note("one tenant of slice 0 takes the whole pool at its reset quota");
+    // Wait a lap of the wheel, so that slice 0 has freed every cancelled timer
+    wait_counts(260 * model.tick_length);
+    batch.delete();
+    freeze_time();
+    for (int i = 0; i < POOL_ENTRIES; i++) begin
+      command = make_insert(slice_tenant(0, 6), 2);
+      send(i % 2, command);
+      batch.push_back(command);
+    end
+    wait_answers("one tenant's pool", 8000);
+    foreach (batch[i]) begin
+      if (batch[i].ack_status != ST_INSERTED) begin
+        fail($sformatf("one tenant's pool: insert %0d got status %0d", i, batch[i].ack_status));
+        break;
+      end
+    end
+    expect_insert(0, make_insert(slice_tenant(0, 5), 2), ST_POOL);
+    expect_insert(1, make_insert(slice_tenant(0, 6), 2), ST_QUOTA);
+    drain_batch_frozen(batch, 6000, "one tenant's pool");
 
     drain("capacity");
   endtask
