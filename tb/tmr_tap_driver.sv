@@ -33,9 +33,8 @@ module tmr_tap_driver (
     shifting = 1'b0;
   end
 
-  // Check that tdo changes only in the shift states. The port drives no data outside them,
-  // so tdo keeps the last bit shifted. The check starts once the driver has led the port
-  // from reset to a known state.
+  // Check that tdo holds outside the shift states. The port has no high-impedance state, so
+  // tdo keeps the last bit shifted; checking starts once the driver has left reset.
   always @(posedge tck) begin
     tdo_held = tdo;
   end

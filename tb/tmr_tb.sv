@@ -1047,8 +1047,8 @@ module tmr_tb;
     return count > 0 ? real'(count) / real'(last - first + 1) : 0.0;
   endfunction
 
-  // Due ticks of inserts that one lane took in order. Each insert samples the tick when the
-  // slice takes it, so the due tick less the delay never steps back along the batch.
+  // Check the due order of one lane's inserts. Each samples the tick when its slice takes it,
+  // so due less delay never steps back along the batch.
   function automatic void check_due_order(input tmr_command batch[$], input string label);
     int previous;
     int base;
@@ -1366,8 +1366,8 @@ module tmr_tb;
     write_register(0, REG_TICK_LENGTH, 1);
     probe_tick();
 
-    // Inserts of one tenant on one lane reach its slice in order, so at a quota of q the
-    // first q are taken and the next one gets status 2
+    // Send each tenant's inserts on one lane, so they reach its slice in order and only the
+    // last one finds the quota full
     note("a quota of one to three on every tenant");
     for (int i = 0; i < model.engine_tenants(); i++) begin
       send(i % 2, make_write(i, REG_QUOTA, 1 + i % 3));
@@ -1393,8 +1393,7 @@ module tmr_tb;
     end
     drain_batch_frozen(batch, 4000, "inserts at quota");
 
-    // Each quota bit in turn, the last being the reset value: one more timer a tenant each
-    // time, all below the quota
+    // Raise every quota one bit at a time
     note("quotas of 4 to 1024 on every tenant, one timer each");
     batch.delete();
     freeze_time();
@@ -2002,9 +2001,9 @@ module tmr_tb;
     thaw_time();
     drain("grouped timers");
 
-    // Each half of slice 0 in turn: twelve tenants with backlogs at weights 5 and 3. Each
-    // tenant's count must follow its weight within three turns of eight expiries and the slip
-    // of one weight-1 stride (as many expiries as its weight) that the scheduler allows.
+    // Weights over each half of slice 0
+    // A count may stray from its weight's share by three turns of eight expiries and by the
+    // scheduler's slip of one weight-1 stride, which is as many expiries as the weight.
     measure = 600;
     for (int half = 0; half < 2; half++) begin
       int first_index;
