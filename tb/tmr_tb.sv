@@ -1118,6 +1118,29 @@ module tmr_tb;
     end
   endtask
 
+  // Give each tenant of a slice one timer in each of ten ticks, so that the rate is that of a
+  // steady drain and not the pipeline latency of a single batch
+  task automatic steady_slice_drain(input int slice, input string figure);
+    tmr_command batch[$];
+    tmr_command command;
+    note($sformatf("one due timer per tenant of slice %0d in each of ten ticks", slice));
+    freeze_time();
+    for (int tick = 1; tick <= 10; tick++) begin
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(slice, i), tick);
+        send((tick + i) % 2, command);
+        batch.push_back(command);
+      end
+    end
+    wait_answers("slice batch");
+    drain_batch_frozen(batch, 4000, "slice batch");
+    $display("FIGURE %s %0.3f", figure, batch_rate(batch));
+    if (batch_rate(batch) < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant gave %0.3f expiries per cycle, below 0.5", slice,
+                     batch_rate(batch)));
+    end
+  endtask
+
   // Configuration read-back, bad commands, reject order, pool and rates
   task automatic test_capacity();
     tmr_command batch[$];
@@ -1247,25 +1270,7 @@ module tmr_tb;
     wait_answers("bucket cancels");
     thaw_time();
 
-    // Give each tenant one timer in each of ten ticks, so that the rate is that of a steady
-    // drain and not the pipeline latency of a single batch
-    note("one due timer per tenant of slice 2 in each of ten ticks");
-    batch.delete();
-    freeze_time();
-    for (int tick = 1; tick <= 10; tick++) begin
-      for (int i = 0; i < model.tenants_per_slice; i++) begin
-        command = make_insert(slice_tenant(2, i), tick);
-        send((tick + i) % 2, command);
-        batch.push_back(command);
-      end
-    end
-    wait_answers("slice batch");
-    drain_batch_frozen(batch, 4000, "slice batch");
-    $display("FIGURE slice_expiry_rate %0.3f", batch_rate(batch));
-    if (batch_rate(batch) < 0.5) begin
-      fail($sformatf("one slice with one due timer per tenant gave %0.3f expiries per cycle, below 0.5",
-                     batch_rate(batch)));
-    end
+    steady_slice_drain(2, "slice_expiry_rate");
 
     note("one due timer for every tenant");
     batch.delete();
@@ -1427,6 +1432,10 @@ module tmr_tb;
     wait_answers("ordered batch");
     drain_batch_frozen(batch, 4000, "ordered batch");
     check_due_order(batch, "ordered batch");
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice != 2) steady_slice_drain(slice, $sformatf("slice%0d_expiry_rate", slice));
+    end
 
     note("one tenant of slice 0 takes the whole pool at its reset quota");
     // Wait a lap of the wheel, so that slice 0 has freed every cancelled timer
