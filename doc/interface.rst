@@ -252,7 +252,9 @@ Test access port
 ----------------
 
 The port follows IEEE 1149.1 with a four-bit instruction register, which
-captures ``0001``. Test-Logic-Reset selects IDCODE.
+captures ``0001``. Test-Logic-Reset selects IDCODE. The port has no
+high-impedance state, so ``tdo`` changes only in Shift-IR and Shift-DR and
+holds the last bit shifted out in every other state.
 
 =============  ======  ====================================================================
 Instruction    Code    Data register
