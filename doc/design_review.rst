@@ -276,3 +276,25 @@ Found since
        or a priority for engines at a list end in the bank arbiter.
      - ``scripts/six_cycle.sh`` (9 cycles, capacity run; 7 in the workload).
        Open.
+   * - 24
+     - The bench's fault models are narrow. Only the 256x64 memory model
+       can hold a fault (bit 0 of word 5 stuck at 0), and ``+sram_fault``
+       puts it into every 256x64 memory at once. A BIST engine that misses
+       a fault in one memory while the others report theirs, or a fault in a
+       leaf or bucket-head memory, is not seen.
+     - low
+     - None in the design. A fault selected per memory instance and a fault
+       in the two-port leaf model would close it.
+     - Mutants in the leaf wrapper's BIST address check and in one pool
+       wrapper's compare survive the top's mutation check. Open.
+   * - 25
+     - The steady-drain check of ``+test=capacity`` holds each slice to at
+       least 0.5 expiries a cycle, and the slowest slice drains 0.517. With
+       unequal weights (1, 3, 5 and 7) the same load drains at 0.41 to 0.48
+       a cycle, because the end-to-end rate includes a slow tail.
+     - low
+     - None: the target is one grant every two cycles while due timers
+       remain, which the tail does not contradict. The bench checks equal
+       weights only.
+     - ``+test=capacity``; the thin margin is listed so that a change that
+       moves it is read as a design change, not noise.
