@@ -16,6 +16,6 @@ if {$block eq "tmr_top"} {
   read_lef build/tmr_slice/views/tmr_slice.lef
 }
 
-# Draw the final database with its wires
+# Draw the final database with its wires; hide the M8 and M9 supply meshes, which cover the whole top
 read_def build/$block/final.def
-save_image -resolution $::env(PICTURE_RESOLUTION) $out
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Layers/M8 false} -display_option {Layers/M9 false} $out
