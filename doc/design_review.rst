@@ -266,7 +266,7 @@ Found since
      - A slice drains one due timer per tenant for many tenants at once
        (bench ``+test=capacity``). A walk engine that ends a bucket's list
        waits for its leaf read and its bank while other engines hold them,
-       and the next bucket's head read follows the last entry by up to 9
+       and the next bucket's head read follows the last entry by up to 11
        cycles, against the 6-cycle target. The walker's own assertion
        counts only the cycles in which the engine itself stands still, and
        allows 3.
@@ -274,7 +274,8 @@ Found since
      - None yet. The slice still drains 0.541 timers a cycle in that run,
        above its 0.5 target; shortening the raw gap needs another leaf port
        or a priority for engines at a list end in the bank arbiter.
-     - ``scripts/six_cycle.sh`` (9 cycles, capacity run; 7 in the workload).
+     - ``scripts/six_cycle.sh`` (11 cycles in the capacity run, which now
+       drains every slice one timer per tenant per tick; 7 in the workload).
        Open.
    * - 24
      - The bench's fault models are narrow. Only the 256x64 memory model

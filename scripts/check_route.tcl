@@ -4,7 +4,7 @@
 # grid or outside the core or overlapping another, a supply pin on no supply net, a signal
 # net with two or more pins and no wire, a router DRC marker, or negative slack at the slow
 # corner with extracted wires, unless signoff/pending lists the item as
-# "route_check:DESIGN:ITEM".
+# "route_check_DESIGN_ITEM".
 
 set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)
@@ -18,7 +18,7 @@ proc judge {item ok what} {
   global design pending
   if {$ok} {
     puts "check: pass  $what"
-  } elseif {[regexp -line "^route_check:$design:$item " $pending]} {
+  } elseif {[regexp -line "^route_check_${design}_$item " $pending]} {
     puts "check: listed in signoff/pending  $what"
   } else {
     puts "check: FAIL  $what"

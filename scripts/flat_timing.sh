@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Flat timing across the hierarchy in every mode and corner; fails on negative slack that
-# signoff/pending does not list (rows "flat_timing:MODE:CORNER:setup" or ":hold")
+# signoff/pending does not list (rows "flat_timing_MODE_CORNER_setup" or "_hold")
 #
 # Usage: scripts/flat_timing.sh OUT_DIR
 set -uo pipefail
@@ -22,7 +22,7 @@ for mode in func shift bist; do
     for kind in setup hold; do
       value=${!kind}
       if awk -v v="$value" 'BEGIN { exit !(v < 0) }'; then
-        if grep -q "^flat_timing:$mode:$corner:$kind " signoff/pending; then
+        if grep -q "^flat_timing_${mode}_${corner}_$kind " signoff/pending; then
           echo "  $kind $value ps listed in signoff/pending"
         else
           echo "  $kind $value ps negative and not listed in signoff/pending"

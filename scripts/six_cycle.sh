@@ -29,11 +29,11 @@ if [ "$reports" != 1 ]; then
   echo "six_cycle: a monitor reported nothing"
   failed=1
 fi
-# A miss fails unless signoff/pending lists it as "six_cycle:walker" or "six_cycle:scheduler"
+# A miss fails unless signoff/pending lists it as "six_cycle_walker" or "six_cycle_scheduler"
 for target in walker scheduler; do
   value=${!target}
   if [ "$value" -gt 6 ]; then
-    if grep -q "^six_cycle:$target " signoff/pending; then
+    if grep -q "^six_cycle_$target " signoff/pending; then
       echo "six_cycle: $target $value cycles, listed in signoff/pending"
     else
       echo "six_cycle: $target $value cycles, over 6 and not listed in signoff/pending"
