@@ -667,3 +667,27 @@ something.
      - 6,445
      - 90.4
      - BIST paths repaired at routing, reset ports buffered, M8/M9 pairs every 10 um (record 39)
+   * - 41
+     - tmr_slice
+     - GDS, sign-off
+     - +9.4
+     - 0
+     - +20.0
+     - 2
+     - 0
+     - 108,084
+     - 15,047
+     - 65.4
+     - make signoff from a clean checkout; same netlist and DEF as run 39 (record 41)
+   * - 42
+     - tmr_top
+     - GDS, sign-off
+     - +2.1
+     - 0
+     - +10.1
+     - 15
+     - 0
+     - 34,429
+     - 6,445
+     - 90.4
+     - make signoff from a clean checkout; same netlist and DEF as run 40 (record 41)
