@@ -566,7 +566,9 @@ Each slice gates its whole clock at its root, inside the slice, with one
 ``tmr_clock_gate`` (``ICGx2_ASAP7_75t_L``) under the wake handshake. The
 gate's test enable is ``test_mode``, so the gate is open in scan. Below it the
 slice's tree is one balanced tree for registers and macros. The SRAM clock
-pins are sinks of the register tree, and the macros' clock-to-output (218 ps)
+pins hang on the register tree, each behind a buffer of its own beside the
+pin that is fed at the level of the nearest register leaf, since a macro clock
+pin loads a leaf like fifty flops. The macros' clock-to-output (218 ps)
 and setup (50 ps) are part of the ordinary path budgets. Synthesis infers
 fine-grain gates on register banks with enables.
 

@@ -14,7 +14,9 @@ estimate after detailed routing, with the hold repaired at SS and, from run
 30, at FF as well; DRC is the router's count of markers. "not read" marks a
 figure that the run's log did not keep. The RTL changed between most runs.
 A record (``.rst`` beside this page) explains each run that decided
-something.
+something. ``signoff.csv`` holds the main figures of each level's last whole
+sign-off run; the sign-off command writes it when run with ``--record``, and
+it is never edited by hand.
 
 .. list-table::
    :header-rows: 1
