@@ -108,3 +108,29 @@ top's: 8 and 13 need a BIST fault in one leaf or one pool memory alone, which
 the bench's single fault model cannot place (design review row 24); 21 holds
 a slice's clock gate open, which changes power only; 1, 7, 24, 26 and 28
 change order or timing within tolerance.
+
+Second whole run of the slice
+-----------------------------
+
+The slice's whole run was repeated with ``--record`` in a clone of commit
+``48451d9`` (the bench of ``fb2c206``, the two stale rows removed), on a copy
+of run 41's files, so on the same GDS:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 4968 s
+            fail all: 66.667 % (at least 85), 20 of 30 caught (5 others proved equivalent)
+    SIGNOFF OPEN tmr_slice (not signed off): 25 passed; open: mutants; not applicable: lock,
+      frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's levels check, run alone against that report on run 42's GDS:
+
+::
+
+    OPEN  levels       0 of 1 items passed, 13 s
+            fail tmr_slice: build/signoff/tmr_slice/report.json says OPEN [open: listed at the block's level]
+
+``runs/signoff.csv`` takes the slice's 68 figures from this run and the top's
+41 from run 42. The top's bench figures there come from the earlier bench,
+so the top's next whole run must be recorded again.
+

@@ -16,7 +16,7 @@ figure that the run's log did not keep. The RTL changed between most runs.
 A record (``.rst`` beside this page) explains each run that decided
 something. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run; the sign-off command writes it when run with ``--record``, and
-it is never edited by hand.
+its rows are never edited by hand (record 41 says which run gave each level's).
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,14 @@ checks, which passed but failed on their stale rows in `signoff/pending`
 ends PASS or OPEN on the same GDS. The lock check had nothing to compare in
 the clean rebuild's folder and passes in the working checkout.
 
+A second whole run of the slice on the same GDS, from a clone of commit
+`48451d9` (the stronger bench, the stale rows removed), ends SIGNOFF OPEN with
+only the mutation check over all modules open. The top's levels check, run
+alone against that report, is then open as well, so the top's verdict on
+this layout is OPEN on its mutation check and the slice's. `runs/signoff.csv`
+holds the slice's figures from that second run and the top's from run 42,
+which used the earlier bench; the top's next whole run must record again.
+
 RTL freeze: the RTL is frozen at commit `da7e3fd`. The outline derived from
 it at 62% starting utilization (slice core 223.614 x 202.770 um, top die
 463.752 x 464.130 um, 215,241 um2) is in `doc/specification.rst`, Frozen
@@ -80,7 +88,8 @@ Closed:
 - The sign-off command's whole run at both levels in the func, shift and bist
   modes at SS, TT and FF, from a clean rebuild by `make signoff`: slack,
   clocks, electrical, IR drop, DRC, LVS, gate-level simulation, coverage,
-  equivalence, crossings and power pass at both levels.
+  equivalence, crossings and power pass at both levels, and the slice's
+  second whole run ends OPEN on its mutation check alone.
 - Own checks, each seen to fail once on a bad input (`runs/36-full-pass.rst`):
   scan shift through every chain, four-state simulation after reset, flat
   timing across the levels in every mode and corner, SLVT share, the 6-cycle
