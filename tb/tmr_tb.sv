@@ -545,7 +545,7 @@ module tmr_tb;
     note($sformatf("%s: drained, %0d expiries so far", label, model.expiries));
   endtask
 
-  // Tenant helpers
+  // Tenant numbering
   function automatic int slice_tenant(input int slice, input int index);
     return slice * model.tenants_per_slice + (index % model.tenants_per_slice);
   endfunction

@@ -98,7 +98,9 @@ Closed:
 - `make signoff` rebuilds both levels from a clean checkout and runs the
   command and the own checks (2 h 48 min on this machine); CI takes both
   levels through detailed routing to GDS, checks the routed layouts and
-  proves both final netlists equal to the RTL.
+  proves both final netlists equal to the RTL. A CI trial from a clean clone
+  of commit `e0506de` with an empty HOME passed all 13 checks in 23 minutes;
+  the commits after it change documents and the sign-off record only.
 
 Open (each with its figure in `signoff/pending`):
 
