@@ -131,6 +131,6 @@ The top's levels check, run alone against that report on run 42's GDS:
             fail tmr_slice: build/signoff/tmr_slice/report.json says OPEN [open: listed at the block's level]
 
 ``runs/signoff.csv`` takes the slice's 68 figures from this run and the top's
-41 from run 42. The top's bench figures there come from the earlier bench,
-so the top's next whole run must be recorded again.
+from run 42. A bench-only run of the top with ``--record`` on the stronger
+bench then renewed the top's bench figures (68 in all).
 

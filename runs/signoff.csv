@@ -70,8 +70,8 @@ tmr_slice,wire_length_um,853993
 tmr_top,bench_cycles,4311
 tmr_top,bench_engine_expiry_rate,0.98
 tmr_top,bench_expiry_rate,2
-tmr_top,bench_grouped_share_tenant_0,0.49
-tmr_top,bench_grouped_share_tenant_1,0.51
+tmr_top,bench_grouped_share_tenant_0,0.465
+tmr_top,bench_grouped_share_tenant_1,0.535
 tmr_top,bench_idle_end_ns,14000.7
 tmr_top,bench_idle_start_ns,10000.7
 tmr_top,bench_insert_rate,2
@@ -91,6 +91,33 @@ tmr_top,bench_share_tenant_4,0.085
 tmr_top,bench_shared_expiry_rate,2
 tmr_top,bench_shared_insert_rate,2
 tmr_top,bench_shared_min_backlog,412
+tmr_top,bench_slice0_count_tenant_0,58
+tmr_top,bench_slice0_count_tenant_1,40
+tmr_top,bench_slice0_count_tenant_10,56
+tmr_top,bench_slice0_count_tenant_11,40
+tmr_top,bench_slice0_count_tenant_12,80
+tmr_top,bench_slice0_count_tenant_13,33
+tmr_top,bench_slice0_count_tenant_14,56
+tmr_top,bench_slice0_count_tenant_15,32
+tmr_top,bench_slice0_count_tenant_16,64
+tmr_top,bench_slice0_count_tenant_17,32
+tmr_top,bench_slice0_count_tenant_18,61
+tmr_top,bench_slice0_count_tenant_19,48
+tmr_top,bench_slice0_count_tenant_2,56
+tmr_top,bench_slice0_count_tenant_20,56
+tmr_top,bench_slice0_count_tenant_21,42
+tmr_top,bench_slice0_count_tenant_22,56
+tmr_top,bench_slice0_count_tenant_23,40
+tmr_top,bench_slice0_count_tenant_3,39
+tmr_top,bench_slice0_count_tenant_4,70
+tmr_top,bench_slice0_count_tenant_5,48
+tmr_top,bench_slice0_count_tenant_6,65
+tmr_top,bench_slice0_count_tenant_7,32
+tmr_top,bench_slice0_count_tenant_8,56
+tmr_top,bench_slice0_count_tenant_9,40
+tmr_top,bench_slice0_expiry_rate,0.517
+tmr_top,bench_slice1_expiry_rate,0.554
+tmr_top,bench_slice3_expiry_rate,0.544
 tmr_top,bench_slice_expiry_rate,0.541
 tmr_top,bench_window_end_ns,2798.6
 tmr_top,bench_window_min_backlog,240

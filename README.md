@@ -64,7 +64,8 @@ only the mutation check over all modules open. The top's levels check, run
 alone against that report, is then open as well, so the top's verdict on
 this layout is OPEN on its mutation check and the slice's. `runs/signoff.csv`
 holds the slice's figures from that second run and the top's from run 42,
-which used the earlier bench; the top's next whole run must record again.
+with the top's bench figures renewed by a bench-only run with `--record` on
+the stronger bench.
 
 RTL freeze: the RTL is frozen at commit `da7e3fd`. The outline derived from
 it at 62% starting utilization (slice core 223.614 x 202.770 um, top die
