@@ -61,8 +61,9 @@ the clean rebuild's folder and passes in the working checkout.
 A second whole run of the slice on the same GDS, from a clone of commit
 `48451d9` (the stronger bench, the stale rows removed), ends SIGNOFF OPEN with
 only the mutation check over all modules open. The top's levels check, run
-alone against that report, is then open as well, so the top's verdict on
-this layout is OPEN on its mutation check and the slice's. `runs/signoff.csv`
+alone against that report, is then open as well. No whole run of the top
+has yet ended OPEN: run 42 read FAIL on its levels check alone, which that
+later check turns to open. `runs/signoff.csv`
 holds the slice's figures from that second run and the top's from run 42,
 with the top's bench figures renewed by a bench-only run with `--record` on
 the stronger bench.
