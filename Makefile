@@ -24,6 +24,11 @@ SLICE_VIEWS := $(BUILD)/tmr_slice/views
 MACRO_LIBS_tmr_slice := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib
 MACRO_LIBS_tmr_top := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib $(SLICE_VIEWS)/tmr_slice_ss.lib
 MACRO_LEFS_tmr_slice :=
+# Views that the stages timed at the fast corner too read, and the slice's insertion delay for the top's tree
+CORNER_VIEWS_tmr_slice :=
+CORNER_VIEWS_tmr_top := $(SLICE_VIEWS)/tmr_slice_ff.lib
+TREE_INPUTS_tmr_slice :=
+TREE_INPUTS_tmr_top := $(SLICE_VIEWS)/tmr_slice_latency_ss.txt
 # Layouts for the GDS: the technology and cell LEFs, the cells' GDS, and each level's macros
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -87,10 +92,10 @@ $(BUILD)/$(1)/6_repair.sum: $(BUILD)/$(1)/5_global_place.odb flow/repair.tcl flo
 $(BUILD)/$(1)/7_detail_place.sum: $(BUILD)/$(1)/6_repair.odb flow/detail_place.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/8_clock_tree.sum: $(BUILD)/$(1)/7_detail_place.odb flow/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/8_clock_tree.sum: $(BUILD)/$(1)/7_detail_place.odb flow/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) $(CORNER_VIEWS_$(1)) $(TREE_INPUTS_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/9_route.sum: $(BUILD)/$(1)/8_clock_tree.odb flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/9_route.sum: $(BUILD)/$(1)/8_clock_tree.odb flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) $(CORNER_VIEWS_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/10_final.sum: $(BUILD)/$(1)/9_route.odb flow/finish.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
@@ -161,7 +166,7 @@ $(SLICE_VIEWS)/views.sum: $(BUILD)/tmr_slice/10_final.odb flow/views.tcl $(FLOW_
 	$(call checksum,$@,$(filter-out FORCE,$^))
 
 # Each corner's view is written in a session of its own, so that no corner's delays leak into another's
-$(SLICE_VIEWS)/tmr_slice_ss.lib $(SLICE_VIEWS)/tmr_slice_tt.lib $(SLICE_VIEWS)/tmr_slice_ff.lib $(SLICE_VIEWS)/tmr_slice.lef &: $(SLICE_VIEWS)/views.sum
+$(SLICE_VIEWS)/tmr_slice_ss.lib $(SLICE_VIEWS)/tmr_slice_tt.lib $(SLICE_VIEWS)/tmr_slice_ff.lib $(SLICE_VIEWS)/tmr_slice.lef $(SLICE_VIEWS)/tmr_slice_latency_ss.txt &: $(SLICE_VIEWS)/views.sum
 	@for corner in SS TT FF; do \
 		echo "views: tmr_slice $$corner"; \
 		FLOW_CORNER=$$corner FLOW_DESIGN=tmr_slice FLOW_BUILD=$(BUILD)/tmr_slice $(call pnr_run,flow/views.tcl,$(SLICE_VIEWS)/views_$$corner); \

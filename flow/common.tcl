@@ -47,21 +47,30 @@ proc read_libraries {} {
     foreach lib $::cell_libs {
       read_liberty $lib
     }
-    foreach lib $::macro_libs {
+    foreach lib [corner_macro_libs $::corner] {
       read_liberty $lib
     }
     return
   }
-  # Several corners; the memories have one view, which serves each
+  # Several corners, each with its own views of the macros
   define_corners {*}$::flow_corners
   foreach corner $::flow_corners {
     foreach lib [corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
-    foreach lib $::macro_libs {
+    foreach lib [corner_macro_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+# A corner's macro views: macro_libs_CORNER where a block sets it, else macro_libs (the memories have one view,
+# which serves each corner; the hardened slice has one a corner, and its slow view must not stand in at the fast one)
+proc corner_macro_libs {corner} {
+  if {[info exists ::macro_libs_$corner]} {
+    return [set ::macro_libs_$corner]
+  }
+  return $::macro_libs
 }
 
 # Keep repair to the cells that synthesis may use, and free the hold buffers
@@ -248,7 +257,7 @@ proc detach_memory_clocks {masters} {
   return $memory_clocks
 }
 
-# Walk up through the tree's buffers to the net that the tree was built from
+# Walk up through the tree's buffers, the tree builder's and the flow's own, to the net that the tree was built from
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -257,7 +266,7 @@ proc tree_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+    if {$driver eq "" || !([string match clkbuf* [$driver getName]] || [string match BUF* [[$driver getMaster] getName]])} {
       return $net
     }
     set net [[$driver findITerm A] getNet]

@@ -43,3 +43,20 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
+
+# The mean insertion delay from the clock pin to the registers at this corner, which the top's tree balances to
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "views: no register clock pins timed"
+}
+set latency_file [open $views/${design}_latency_$suffix.txt w]
+puts $latency_file [format %.2f [expr {$sum / $count}]]
+close $latency_file
+puts "views: mean insertion delay of $count registers [format %.2f [expr {$sum / $count}]] ps"

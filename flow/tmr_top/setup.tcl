@@ -12,6 +12,10 @@ set macro_libs [list \
   $platform/lib/NLDM/fakeram_256x64.lib \
   $platform/lib/NLDM/fakeregfile_128x64.lib \
   $slice_views/tmr_slice_ss.lib]
+set macro_libs_FF [list \
+  $platform/lib/NLDM/fakeram_256x64.lib \
+  $platform/lib/NLDM/fakeregfile_128x64.lib \
+  $slice_views/tmr_slice_ff.lib]
 
 # Outline
 set core_margin 1.08
@@ -37,6 +41,13 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Clock tree and routing
 set hold_margin 10
 set clock_min_layer M4
+# Own trunk and H: a trunk buffer at most every 116 um, leaves 3 um off the slice pins; the band's tap is delayed
+# in steps of a BUFx4 (at most 16) until the slice-interface registers are within half a step of the slices'
+# registers, or within 12 ps where no step is needed
+set trunk_step 116.0
+set leaf_offset 3.0
+set balance_rounds 16
+set balance_tolerance 12.0
 
 # Scan chains: the top's clk flops on three chains, its time_clk flops on one of their own
 # Chains 0 to 11 run through the slices, three each.
