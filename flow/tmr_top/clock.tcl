@@ -177,3 +177,6 @@ while {$direction * $gap > $half_step && $added < $balance_rounds} {
   set half_step [expr {abs($last - $gap) / 2}]
 }
 puts "clock tree: $added delay buffers, slice-interface registers [format %.1f $gap] ps from the slices' registers"
+if {abs($gap) > 3 * $balance_tolerance} {
+  error "clock tree: the band's tap could not be balanced to the slices ([format %.1f $gap] ps left)"
+}
