@@ -17,6 +17,53 @@ module fakeram_256x64 (
     fault = $test$plusargs("sram_fault");
   end
 
+  // Select a fault in the instances that +fault_in lists, from +fault_after_ns on. Keep these
+  // names apart from sram_fault: $test$plusargs above takes any plusarg that begins with it.
+  string  fault_list;
+  longint fault_after_ns;
+  logic   instance_fault;
+
+  initial begin
+    instance_fault = $value$plusargs("fault_in=%s", fault_list) && fault_list.len() > 0
+                     && listed($sformatf("%m"), fault_list);
+    if (!$value$plusargs("fault_after_ns=%d", fault_after_ns)) fault_after_ns = 0;
+    if (instance_fault) begin
+      $display("fakeram_256x64: bit 0 of word 5 stuck at 0 in %m from %0d ns", fault_after_ns);
+    end
+  end
+
+  // Tell whether an entry of a comma-separated list names this instance. Each dotted level of an
+  // entry is looked for as part of a name, in order, because a flattened netlist renames the
+  // levels that it merges (u_calendar stands as u_u_calendar in the slice's netlist).
+  function automatic bit listed(string path, string list);
+    int at;
+    int from;
+    at = 0;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != "," && list[i] != ".") continue;
+
+      // Find the level that ends here, after the one before it
+      if (at >= 0) at = find(path, list.substr(from, i - 1), at);
+      from = i + 1;
+
+      // Close an entry
+      if (i == list.len() || list[i] == ",") begin
+        if (at >= 0) return 1'b1;
+        at = 0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Find a part of the path at or after a position, and return the position after it
+  function automatic int find(string path, string part, int start);
+    for (int i = start; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) return i + part.len();
+    end
+    return -1;
+  endfunction
+
   // Write or read one word; the output holds between reads
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -24,8 +71,8 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
       end else begin
         rd_out <= mem[addr_in];
-        // Hold bit 0 of word 5 at 0 while the fault is selected
-        if (fault && addr_in == 8'd5) begin
+        // Hold bit 0 of word 5 at 0 while a fault is selected
+        if ((fault || (instance_fault && $time >= fault_after_ns)) && addr_in == 8'd5) begin
           rd_out[0] <= 1'b0;
         end
       end
