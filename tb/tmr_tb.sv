@@ -2069,13 +2069,10 @@ module tmr_tb;
   endtask
 
   // Memory BIST through the test access port
-  task automatic test_bist(input bit fault);
+  // Select BIST, start it, poll BIST_STATUS until every unit is done and compare the fail bits
+  task automatic run_bist(input logic [4:0] expect_fail);
     logic [63:0] out;
     int polls;
-    init_engine(0, 0);
-    u_tap.reset_state();
-    read_idcode("baseline BIST");
-
     note("select BIST");
     u_tap.load(4'b0010);
     u_tap.shift_dr(2, 64'b01, out);
@@ -2095,15 +2092,19 @@ module tmr_tb;
     if (out[4:0] !== 5'h1f) begin
       fail($sformatf("BIST not done: status %b", out[9:0]));
     end
-    if (out[9:5] !== (fault ? 5'h1f : 5'h00)) begin
-      fail($sformatf("BIST fail bits %b, expected %b", out[9:5], fault ? 5'h1f : 5'h00));
+    if (out[9:5] !== expect_fail) begin
+      fail($sformatf("BIST fail bits %b, expected %b", out[9:5], expect_fail));
     end
+  endtask
 
+  // Leave BIST by BIST_CTRL or by a TAP reset, then reset the core
+  task automatic leave_bist(input bit by_register);
+    logic [63:0] out;
     expect_not_ready = 1'b0;
     ignore_outputs = 1'b1;
     ack_ready_percent = '{0, 0};
     exp_ready_percent = '{0, 0};
-    if (fault) begin
+    if (by_register) begin
       u_tap.load(4'b0010);
       u_tap.shift_dr(2, 64'b00, out);
     end else begin
@@ -2118,7 +2119,10 @@ module tmr_tb;
     release_core_reset();
     ack_ready_percent = '{100, 100};
     exp_ready_percent = '{100, 100};
+  endtask
 
+  // Check that the engine works again after BIST overwrote its memories
+  task automatic traffic_after_bist();
     note("commands after BIST and rst_n");
     init_engine(2, 1);
     for (int i = 0; i < 30; i++) begin
@@ -2128,6 +2132,82 @@ module tmr_tb;
     read_register(slice_tenant(2, 2), REG_WEIGHT, 1);
     wait_answers("after BIST");
     drain("bist");
+  endtask
+
+  // Run BIST once, clean or with +sram_fault, and check the engine after it
+  task automatic test_bist(input bit fault);
+    init_engine(0, 0);
+    u_tap.reset_state();
+    read_idcode("baseline BIST");
+    run_bist(fault ? 5'h1f : 5'h00);
+    leave_bist(fault);
+    traffic_after_bist();
+  endtask
+
+  // Map a memory's instance path to its BIST unit: slices 0 to 3 by their u_slice level, else the top
+  function automatic logic [4:0] unit_of(string path);
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_slice" && path[i + 7] >= "0" && path[i + 7] <= "3") begin
+        return 5'b00001 << (path[i + 7] - "0");
+      end
+    end
+    return 5'b10000;
+  endfunction
+
+  // Map every memory of a comma-separated list to its unit, one memory a unit
+  function automatic logic [4:0] units_of(string list);
+    logic [4:0] units;
+    logic [4:0] unit;
+    int from;
+    units = '0;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        unit = unit_of(list.substr(from, i - 1));
+        if ((units & unit) != '0) begin
+          fail($sformatf("+fault_in lists two memories of unit %b", unit));
+        end
+        units |= unit;
+        from = i + 1;
+      end
+    end
+    return units;
+  endfunction
+
+  // Run memory BIST clean, then with a fault in each memory that +fault_in lists
+  // The memory models hold the faults from +fault_after_ns on, so the clean pass, its trst_n
+  // exit and traffic must end before then. Give each listed memory a unit of its own: a second
+  // fault in one unit would hide a wrapper that fails to report its memory.
+  task automatic test_bist_isolated();
+    string list;
+    longint after_ns;
+    logic [4:0] units;
+    if (!$value$plusargs("fault_in=%s", list) || !$value$plusargs("fault_after_ns=%d", after_ns)) begin
+      fail("bist_isolated needs +fault_in and +fault_after_ns");
+      return;
+    end
+    units = units_of(list);
+
+    // Run the clean pass
+    init_engine(0, 0);
+    u_tap.reset_state();
+    read_idcode("baseline BIST");
+    run_bist(5'h00);
+    leave_bist(1'b0);
+    traffic_after_bist();
+
+    // Wait for the faults
+    if ($realtime >= after_ns) begin
+      fail($sformatf("clean BIST and its traffic ended at %0.1f ns, after the faults of %0d ns", $realtime, after_ns));
+      return;
+    end
+    wait_ns(after_ns - $realtime);
+
+    // Run the pass with faults, expecting the fail bits of their units and no other
+    note($sformatf("faults in %s, units %b", list, units));
+    run_bist(units);
+    leave_bist(1'b1);
+    wait_ready();
   endtask
 
   // Summary
@@ -2253,6 +2333,7 @@ module tmr_tb;
       "fairness": test_fairness();
       "bist_pass": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
+      "bist_isolated": test_bist_isolated();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
