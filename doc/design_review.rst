@@ -284,10 +284,13 @@ Found since
        a fault in one memory while the others report theirs, or a fault in a
        leaf or bucket-head memory, is not seen.
      - low
-     - None in the design. A fault selected per memory instance and a fault
-       in the two-port leaf model would close it.
-     - Mutants in the leaf wrapper's BIST address check and in one pool
-       wrapper's compare survive the top's mutation check. Open.
+     - None in the design. The pool and leaf models take the same stuck bit
+       in the instances that ``+fault_in`` names, from ``+fault_after_ns``
+       on, so one memory can fail while the rest of its slice is clean.
+     - ``+test=bist_isolated`` (one leaf memory of slice 0 and one pool
+       memory of slice 2), which fails on the two mutants that survived the
+       top's mutation check: the leaf wrapper's BIST address check and one
+       pool wrapper's compare. The mutation check has not been run again.
    * - 25
      - The steady-drain check of ``+test=capacity`` holds each slice to at
        least 0.5 expiries a cycle, and the slowest slice drains 0.517. With

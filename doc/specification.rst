@@ -878,9 +878,11 @@ The select and a start toggle cross into ``clk`` through ``tmr_sync``, the top
 makes a one-cycle start pulse, and each slice captures both on its free clock.
 Each of the five engines runs March C- (10 operations on 256 addresses) on all
 of its macros at once at core speed and finishes 2,563 cycles after the start.
-The done and fail bits cross back into ``tck`` inside the TAP. A gate-level
-simulation of the final netlist runs BIST through the TAP twice, once passing
-and once with a faulty macro model.
+The done and fail bits cross back into ``tck`` inside the TAP. Two bench runs
+take BIST through the TAP, on the RTL and on both netlists. One runs it with
+clean memories and then with a stuck bit in one leaf memory of slice 0 and
+one pool memory of slice 2, which must fail slices 0 and 2 and no other unit;
+the other runs it with a stuck bit in every 256x64 macro.
 
 Resets
 ------
