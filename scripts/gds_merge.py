@@ -83,7 +83,12 @@ def main():
         print(f"gds_merge: cells without any layout: {sorted(set(empty))[:10]}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # Write no time stamps, so that the same DEF always streams to the same bytes
+    # A sign-off report judges a GDS by its hash: with stamps, a rebuild of an unchanged layout no longer matched it.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     placed = sum(1 for _ in top.each_inst())
     print(f"gds_merge: wrote {args.out}: top {args.top}, {placed} instances, "
           f"{len(libraries)} cell libraries")
