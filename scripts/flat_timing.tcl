@@ -2,7 +2,9 @@
 # extracted wires, in one mode and corner a session
 #
 # Environment: FLAT_MODE (func, shift, bist), FLAT_CORNER (SS, TT, FF), FLAT_OUT (report folder).
-# Prints "flat: MODE CORNER setup_ps hold_ps" and writes the worst paths to the report folder.
+# Prints "flat: MODE CORNER setup_ps hold_ps", then "slew: MODE CORNER worst_ps pin pins top worst_ps pin", the
+# worst slew at any pin of the clock trees from the three clock ports and at the top's own pins, and writes the
+# worst paths to the report folder.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -76,3 +78,31 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $out/${mode}_${corner}.setup.rpt
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} >> $out/${mode}_${corner}.hold.rpt
 puts [format "flat: %s %s setup %.1f hold %.1f" $mode $corner $setup $hold]
+
+# Worst slew at any pin of the clock trees, buffers, gates and clock pins of both levels, and of the top alone
+set worst {all 0.0 top 0.0}
+set worst_pin {all none top none}
+set tree_pins 0
+foreach port {clk time_clk tck} {
+  foreach pin [get_fanout -from [get_ports $port] -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    incr tree_pins
+    set name [get_full_name $pin]
+    foreach edge {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $edge]
+      if {$slew eq ""} {
+        continue
+      }
+      foreach level [expr {[string match u_slice* $name] ? "all" : "all top"}] {
+        if {$slew > [dict get $worst $level]} {
+          dict set worst $level $slew
+          dict set worst_pin $level $name
+        }
+      }
+    }
+  }
+}
+puts [format "slew: %s %s %.1f %s %d top %.1f %s" $mode $corner [dict get $worst all] [dict get $worst_pin all] $tree_pins \
+  [dict get $worst top] [dict get $worst_pin top]]
