@@ -71,7 +71,16 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
   set load [tree_buffer [list $load] $port_x $y clk_trunk]/A
 }
 
-# The band's tree below its tap, through its clock gates, and the trees of the other clocks; the trunk is kept
+# Legalize the trunk, the root and the tap, and fix them in place
+# Left movable, the tree builder took the trunk's buffers to the root and built a trunk of its own up the channel.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk|root|band)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# The band's tree below its tap, through its clock gates, and the trees of the other clocks
 clock_tree_synthesis -root_buf $tree_cell -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # The H: the slice pins back on the root's net, a leaf buffer a slice inside the band just off its pin, and an arm
