@@ -120,7 +120,7 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/7_detail_place.odb
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/10_final.odb
 
 # The GDS: the routed DEF streamed with the cells' own layouts
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/gds_merge.py $(GDS_INPUTS_$(1))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/10_final.odb scripts/gds_merge.py $(GDS_INPUTS_$(1))
 	@echo "gds: $(1)"
 	@$(PYTHON_EXE) scripts/gds_merge.py $$< $$@ $(1) $(PLATFORM)/KLayout/asap7.lyt \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF_FILES_$(1)) --gds $(CELL_GDS) $(MACRO_GDS_$(1)) > $$(@:.gds=.gds.log) 2>&1 \
