@@ -24,8 +24,10 @@ clock groups in your constraints.
    * - ``clk``
      - south
      - 833 ps, 10 ns in ``shift``
-     - core clock. The block builds its own tree from the pin, with an
-       H-tree to the slices and a root gate in each slice.
+     - core clock. The block builds its own tree from the pin: a trunk to
+       the die center, an H-tree to the slices, a root gate in each slice,
+       and the top's slice-interface registers balanced to the slices'
+       insertion delay.
    * - ``time_clk``
      - north
      - 4 ns, 10 ns in ``shift``

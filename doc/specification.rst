@@ -562,6 +562,20 @@ Clocking
 die center. An H-tree from there reaches the four slice clock pins (each at
 its slice's corner nearest the die center) and the band.
 
+The layout builds it in this order (``flow/tmr_top/clock.tcl``). The trunk is
+a buffer beside the pin and one at most every 116 um up the channel, ending in
+the root at the middle of the four slice clock pins. The root drives two arms,
+one on each side of the channel at the root's height, each of which drives a
+leaf buffer just inside the band beside each of its two slice pins; the root
+also drives the band's tap, below which the tree builder builds the band's
+tree through its clock gates. The slice pins are off the clock net while that
+tree is built. The top balances its slice-interface registers (those that
+launch into a slice input or capture from a slice output) to the slices by
+delay on the band's tap: one buffer at a time, while the mean clock arrival
+at those registers and the mean arrival at the slice pins plus the slice's
+mean insertion delay differ by more than half a step. The slice's insertion
+delay is measured in the session that writes its slow-corner timing view.
+
 Each slice gates its whole clock at its root, inside the slice, with one
 ``tmr_clock_gate`` (``ICGx2_ASAP7_75t_L``) under the wake handshake. The
 gate's test enable is ``test_mode``, so the gate is open in scan. Below it the
