@@ -290,7 +290,8 @@ Found since
      - ``+test=bist_isolated`` (one leaf memory of slice 0 and one pool
        memory of slice 2), which fails on the two mutants that survived the
        top's mutation check: the leaf wrapper's BIST address check and one
-       pool wrapper's compare. The mutation check has not been run again.
+       pool wrapper's compare. The mutation check of the CI trial of
+       commit ``6f15d7f`` catches both (top: 24 of 30).
    * - 25
      - The steady-drain check of ``+test=capacity`` holds each slice to at
        least 0.5 expiries a cycle, and the slowest slice drains 0.517. With

@@ -16,7 +16,7 @@ figure that the run's log did not keep. The RTL changed between most runs.
 A record (``.rst`` beside this page) explains each run that decided
 something. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run; the sign-off command writes it when run with ``--record``, and
-its rows are never edited by hand (record 41 says which run gave each level's).
+its rows are never edited by hand (record 43 says which run gave each level's).
 
 .. list-table::
    :header-rows: 1
@@ -693,3 +693,27 @@ its rows are never edited by hand (record 41 says which run gave each level's).
      - 6,445
      - 90.4
      - make signoff from a clean checkout; same netlist and DEF as run 40 (record 41)
+   * - 43
+     - tmr_top
+     - GDS, sign-off
+     - +13.7
+     - 0
+     - +10.4
+     - 15
+     - 0
+     - 34,022
+     - 6,417
+     - 90.4
+     - own trunk and H to the slices, band tap balanced to the slices' insertion delay; whole sign-off run (record 43)
+   * - 44
+     - tmr_top
+     - GDS, sign-off
+     - +2.7
+     - 0
+     - +10.2
+     - 15
+     - 0
+     - 34,118
+     - 6,434
+     - 90.4
+     - trunk, root and band tap fixed before the tree is built; whole sign-off run beside the slice's on run 41's DEF (record 43)

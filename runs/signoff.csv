@@ -122,16 +122,16 @@ tmr_top,bench_slice_expiry_rate,0.541
 tmr_top,bench_window_end_ns,2798.6
 tmr_top,bench_window_min_backlog,240
 tmr_top,bench_window_start_ns,1132.6
-tmr_top,cell_area_um2,6444.68
+tmr_top,cell_area_um2,6434.21
 tmr_top,core_area_um2,213242
 tmr_top,die_area_um2,215241
 tmr_top,excepted_endpoints,468
 tmr_top,exceptions,22
-tmr_top,hold_slack_ns,0.006553
+tmr_top,hold_slack_ns,0.004656
 tmr_top,max_delays_ns,1.433
 tmr_top,period_ns,0.833
-tmr_top,power_mw,33.8172
-tmr_top,setup_slack_ns,0.000628
+tmr_top,power_mw,34.1053
+tmr_top,setup_slack_ns,0.028056
 tmr_top,synth_cells,26562
 tmr_top,timed_endpoints,68687
-tmr_top,wire_length_um,384650
+tmr_top,wire_length_um,381993

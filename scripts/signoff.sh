@@ -4,7 +4,7 @@
 # The sign-off command's whole run at both levels, the idle and partial-load power runs, and the
 # project's own checks; every step runs, and the script fails if any of them failed.
 # The two whole runs go side by side to fit a working day; the top's levels check reads the slice's
-# report, so it judges the slice's run from before, or none, until the slice's has ended.
+# report when the top's run starts, so it is run once more on its own after both have ended.
 set -uo pipefail
 out=build/signoff
 record=${SIGNOFF_RECORD:---record}
@@ -50,6 +50,10 @@ mkdir -p $out
 start slice signoff run signoff/tmr_slice.toml -j 4 $record
 start top signoff run signoff/tmr_top.toml -j 4 $record
 collect
+
+# The top's levels check again, now that the slice's run has ended
+# The whole run reads the slice's report when it starts, so it saw the slice's run from before, or none.
+step top_levels signoff run signoff/tmr_top.toml --only levels --out $out/tmr_top-levels
 
 # Idle and partial-load power of both levels
 start slice_idle signoff run signoff/tmr_slice.idle.toml --only power --out $out/tmr_slice-idle -j 2
