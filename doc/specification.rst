@@ -568,8 +568,8 @@ the root at the middle of the four slice clock pins. The root drives two arms,
 one on each side of the channel at the root's height, each of which drives a
 leaf buffer just inside the band beside each of its two slice pins; the root
 also drives the band's tap, below which the tree builder builds the band's
-tree through its clock gates. The slice pins are off the clock net while that
-tree is built. The top balances its slice-interface registers (those that
+tree through its clock gates. The trunk, the root and the tap are fixed in
+place, and the slice pins are off the clock net, while that tree is built. The top balances its slice-interface registers (those that
 launch into a slice input or capture from a slice output) to the slices by
 delay on the band's tap: one buffer at a time, while the mean clock arrival
 at those registers and the mean arrival at the slice pins plus the slice's
