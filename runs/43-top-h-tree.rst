@@ -175,6 +175,39 @@ the idle and partial runs of run 44's top): engine standard cells 152.1 mW
 at full load, idle 4.6%, partial 27.0%. Flat timing on runs 41 and 44: setup
 +6.0 ps at SS and hold +7.3 ps at FF in every mode.
 
+Top IR drop with the slices' current
+------------------------------------
+
+With the slice's report in place before it started, a third whole run of
+the top on run 44 (``-j 10``) counted each slice at its own run's power, and
+the IR check failed where the earlier runs had passed:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1217 s
+            fail drop/VDD: 2.8753 % (at most 1.6), 20.1 mV at u_slice1 (349.761, 359.42)
+            fail drop/VSS: 2.6069 % (at most 1.6), 18.2 mV at u_slice2 (113.991, 105.07)
+
+The run ended:
+
+::
+
+    SIGNOFF FAIL tmr_top (not signed off): 26 passed; failed: ir; open: mutants, levels; not applicable:
+      frozen, antenna, rebuilt, faults, record
+
+Its levels check is open on the slice's open run, and its mutation check, on
+the bench of commit ``6f15d7f``, caught 24 of 30. The other figures equal the
+second run's, but power now counts the slices (383.4 mW). The analysis drew
+383 mW (the top's 34.1 mW and four slices at 87.3 mW)
+where the earlier runs, which started before any slice report existed, drew
+34.1 mW. The worst points are the slices' supply terminals, one a slice in
+the drop report; the top's own cells drop at most 10.6 mV (1.51%, at the
+east expiry FIFO). Whether the analysis spreads a slice's 124 mA over its M6
+supply pins or takes it at one point was not examined. The next step is
+more metal from the M8/M9 meshes down to the slices' pins (M7 straps over
+the slices and their vias), judged by this check with the slice's report in
+place. The miss stands in ``signoff/pending`` as ``tmr_top:ir``.
+
 Clock slew at the slow corner
 -----------------------------
 

@@ -716,4 +716,4 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 34,118
      - 6,434
      - 90.4
-     - trunk, root and band tap fixed before the tree is built; whole sign-off run beside the slice's on run 41's DEF (record 43)
+     - trunk, root and band tap fixed before the tree is built; whole sign-off runs beside the slice's on run 41's DEF and after it, the second failing IR with the slices' current (record 43)

@@ -130,7 +130,7 @@ tmr_top,exceptions,22
 tmr_top,hold_slack_ns,0.004656
 tmr_top,max_delays_ns,1.433
 tmr_top,period_ns,0.833
-tmr_top,power_mw,34.1053
+tmr_top,power_mw,383.417
 tmr_top,setup_slack_ns,0.028056
 tmr_top,synth_cells,26562
 tmr_top,timed_endpoints,68687

@@ -16,9 +16,9 @@ runs 41 (slice) and 44 (top) in `runs/`, built from commit `a28cbb2`: the
 layout figures after detailed routing at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and extracted wires unless a row says otherwise, and the
 sign-off figures from the command's whole run of each level on those
-layouts (`runs/43-top-h-tree.rst`). Bench figures come from the bench of
-commit `fb2c206`, which those runs used; the mutation figures of the current
-bench come from the CI trial of commit `6f15d7f`.
+layouts (`runs/43-top-h-tree.rst`). The slice's run used the bench of commit
+`fb2c206` and the top's last run that of commit `6f15d7f`, which places a
+BIST fault in one named memory.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -32,9 +32,9 @@ bench come from the CI trial of commit `6f15d7f`.
 | Clock slew at every clock tree pin (SS) | at most 60 ps | slice 79.0 ps, top 68.2 ps (open) | `scripts/flat_timing.sh` |
 | Top's slice-interface registers against the slices' registers | nearly the same edge | 3.4 ps late (clock tree stage) | flow |
 | Port-register skew (SS) | at most 41.65 ps | slice 37.7 ps, top 13.9 ps | `signoff` clocks |
-| Static IR drop at full-load power | slice at most 0.8%, top at most 1.6% | slice 0.35%, top 1.43% (worst rail) | `signoff` ir |
+| Static IR drop at full-load power | slice at most 0.8%, top at most 1.6% | slice 0.35%; top 2.88% VDD, 2.61% VSS with the slices' current (open), its own cells 1.51% | `signoff` ir |
 | DRC (kit deck, sampled windows) | no class beyond a stock block's | passes at both levels | `signoff` drc |
-| Full-load power (TT, with memories) | measured | slice 87.3 mW (33.7 mW of cells), top 34.1 mW; engine standard cells 152.1 mW (top 17.5, slices 4 x 33.7) | `signoff` power |
+| Full-load power (TT, with memories) | measured | slice 87.3 mW (33.7 mW of cells); top with its four slices 383.4 mW (34.1 mW of its own); engine standard cells 152.1 mW (top 17.5, slices 4 x 33.7) | `signoff` power |
 | Idle / partial standard-cell power | at most 15% / 35% of full load | 4.6% / 27.0% | `scripts/power_ratios.py` |
 | Flat timing across the levels, every mode | at least 0 ps | setup +6.0 ps at SS, hold +7.3 ps at FF | `scripts/flat_timing.sh` |
 | Router DRC markers | none | 0 at both levels | flow |
@@ -54,11 +54,13 @@ bench come from the CI trial of commit `6f15d7f`.
 
 The engine is not signed off. The slice's whole run on the layout of run 41
 ends SIGNOFF OPEN, with only the mutation check over all modules open. The
-top's whole run on the layout of run 44 passes 27 checks, with the mutation
-check open and the levels check failed: that check reads the slice's report
-when the top's run starts, and the slice's run had not yet ended. Run alone
-after it, the top's levels check is open, because the slice's run is open.
-`runs/signoff.csv` holds the figures of these two whole runs.
+top's last whole run on the layout of run 44, started after the slice's had
+ended and on the bench of commit `6f15d7f`, fails its IR check (2.88%
+against 1.6%, with the slices' current counted for the first time) and has
+the mutation and levels checks open; every other check passes. An earlier
+whole run of the top on the same layout, which counted the slices at no
+power, passed IR at 1.43%. `runs/signoff.csv` holds the figures of the
+slice's run and of the top's last run.
 
 RTL freeze: the RTL is frozen at commit `da7e3fd`. The outline derived from
 it at 62% starting utilization (slice core 223.614 x 202.770 um, top die
@@ -85,9 +87,9 @@ Closed:
   tap whose delay brings the top's slice-interface registers to the slices'
   mean insertion delay (3.4 ps apart at the clock tree stage, run 44).
 - The sign-off command's whole run at both levels in the func, shift and bist
-  modes at SS, TT and FF (runs 41 and 44): slack, clocks, electrical, IR
-  drop, DRC, LVS, gate-level simulation, coverage, equivalence, crossings and
-  power pass at both levels.
+  modes at SS, TT and FF (runs 41 and 44): slack, clocks, electrical, DRC,
+  LVS, gate-level simulation, coverage, equivalence, crossings and power pass
+  at both levels, and IR drop at the slice.
 - Own checks, each seen to fail once on a bad input (`runs/36-full-pass.rst`):
   scan shift through every chain, four-state simulation after reset, flat
   timing across the levels in every mode and corner, SLVT share, the 6-cycle
@@ -111,6 +113,11 @@ Open (each with its figure in `signoff/pending`):
   clock gate open, which changes power only; the slice's change order or
   speed within tolerance, show only while a valid is low, or need a virtual
   time of 2^31 (`runs/41-clean-signoff.rst`).
+- The top's static IR drop is 2.88% (VDD) and 2.61% (VSS) against 1.6% once
+  each slice's 87.3 mW is drawn at its supply pins, in the top's whole run
+  that started after the slice's had ended. The worst points are the slices'
+  supply terminals; the top's own cells drop at most 1.51%. The earlier top
+  runs counted the slices at no power and read 1.43%.
 - Clock slew at the slow corner: 79.0 ps at a branch buffer's input in the
   slice and 68.2 ps at a clock gate's clock pin in the top, against 60 ps at
   every pin of the trees (`runs/43-top-h-tree.rst`). Sign-off's check of the
@@ -124,8 +131,6 @@ Open (each with its figure in `signoff/pending`):
   the ingress queue, with little margin for a later change.
 - Size: the engine places to about 466,000 cells against the planned
   265,000, at 24 tenants a slice, the lowest accepted value.
-- No whole run of the top has yet ended OPEN: its levels check needs the
-  slice's run to have ended before the top's starts.
 - Weaknesses listed in `doc/design_review.rst`: the scheduler's bounded slip
   of one weight-1 stride, no bench run reaching a virtual-time span of 2^30
   (rows 18, 19), a lone backlogged tenant re-walking a lap-ahead list (row
