@@ -1,15 +1,23 @@
 # Slice floorplan
 
-# Size the core for the starting utilization, counting the scan flops that replace plain ones
+# The core is the frozen outline (setup.tcl); the netlist only has to fit it.
 # The core is 21 um wider than tall, so that two slices and a channel across equal two slices and the band.
 lassign [cell_figures] count cell_area macro_area
 set cell_area [expr {$cell_area + [scan_area_increase]}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set excess [expr {($band_height - $channel_width) / 2}]
-set core_height [expr {(-$excess + sqrt($excess * $excess + 4 * $core_area)) / 2}]
-set core_width [expr {$core_height + $excess}]
+set site_width 0.054
+set row_height 0.27
+set sites $core_sites
+set rows $core_rows
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
+puts "floorplan: core $sites sites by $rows rows, [format %.3f $core_width] x [format %.3f $core_height] um, starting utilization [format %.1f [expr {100 * $start_utilization}]]%"
+if {$start_utilization > $max_utilization} {
+  error "floorplan: the netlist no longer fits the frozen outline: starting utilization [format %.1f [expr {100 * $start_utilization}]]% is over [format %.0f [expr {100 * $max_utilization}]]%"
+}
 
-# Widen or heighten the core where the macro rows need it
+# The macro rows must fit across the core with their channels
 set pool [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x64" *] { get_full_name $cell }]]
 set leaf [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] { get_full_name $cell }]]
 set head [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x128" *] { get_full_name $cell }]]
@@ -20,18 +28,9 @@ set leaf_height 33.6
 set head_width 16.72
 set head_height 84.0
 set row_width [expr {$pool_width + $leaf_width + 8 * $head_width}]
-set core_width [expr {max($core_width, $row_width + 6 * $min_macro_channel)}]
-set core_height [expr {max($core_height, 4 * $pool_height + 3 * $macro_halo + $min_macro_channel)}]
-
-# Snap to sites and rows
-set site_width 0.054
-set row_height 0.27
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "floorplan: core $sites sites by $rows rows, [format %.3f $core_width] x [format %.3f $core_height] um"
+if {$core_width < $row_width + 6 * $min_macro_channel || $core_height < 4 * $pool_height + 3 * $macro_halo + $min_macro_channel} {
+  error "floorplan: the macros no longer fit the frozen outline"
+}
 
 initialize_floorplan -site asap7sc7p5t -sites $sites -rows $rows -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl

@@ -7,11 +7,15 @@ set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set macro_lefs [lmap name $macro_names { string cat $platform/lef/$name.lef }]
 set macro_libs [lmap name $macro_names { string cat $platform/lib/NLDM/$name.lib }]
 
-# Outline
+# Outline: the frozen core of the specification (section Frozen outline), 4,141 sites by 751 rows
+# (223.614 x 202.770 um, 225.774 x 204.930 um with the margin). The floorplan stops when the netlist's
+# starting utilization passes max_utilization: run 41 started at 61.9% and ended at 65.4% after the
+# tree and repair, routed with no marker; a start above 66% would end near 70%, untried here.
+set core_sites 4141
+set core_rows 751
 set utilization 0.62
+set max_utilization 0.66
 set core_margin 1.08
-set band_height 52.0
-set channel_width 10.0
 set min_macro_channel 6.0
 set macro_halo 1.08
 

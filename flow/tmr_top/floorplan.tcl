@@ -1,17 +1,17 @@
 # Top floorplan
 
-# Size the core from the slice: two slices and a channel across, two slices and the band up
+# The core is the frozen outline (setup.tcl). The slices must fit it, two across with a channel of at
+# least 9 um and two up with a band of at least 50 um.
 set slice_master [[ord::get_db] findMaster tmr_slice]
 set slice_width [expr {[$slice_master getWidth] / 1000.0}]
 set slice_height [expr {[$slice_master getHeight] / 1000.0}]
-set core_width [expr {2 * $slice_width + $channel_width}]
-set core_height [expr {2 * $slice_height + $band_height}]
-
-# Snap the core to sites and rows, keeping the channel and the band at least their planned sizes
 set site_width 0.054
 set row_height 0.27
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set sites $core_sites
+set rows $core_rows
+if {$sites * $site_width < 2 * $slice_width + 9.0 || $rows * $row_height < 2 * $slice_height + 50.0} {
+  error "floorplan: the slices ([format %.3f $slice_width] x [format %.3f $slice_height] um) no longer fit the frozen outline"
+}
 initialize_floorplan -site asap7sc7p5t -sites $sites -rows $rows -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 set core [[ord::get_db_block] getCoreArea]

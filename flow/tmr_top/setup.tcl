@@ -17,7 +17,11 @@ set macro_libs_FF [list \
   $platform/lib/NLDM/fakeregfile_128x64.lib \
   $slice_views/tmr_slice_ff.lib]
 
-# Outline
+# Outline: the frozen die of the specification (section Frozen outline), a core of 8,548 sites by
+# 1,711 rows (461.592 x 461.970 um, 463.752 x 464.130 um with the margin), planned as two slices and
+# a 10 um channel across, two slices and a 52 um band up
+set core_sites 8548
+set core_rows 1711
 set core_margin 1.08
 set band_height 52.0
 set channel_width 10.0

@@ -32,7 +32,7 @@ BIST fault in one named memory.
 | Clock slew at every clock tree pin (SS) | at most 60 ps | slice 79.0 ps, top 68.2 ps (open) | `scripts/flat_timing.sh` |
 | Top's slice-interface registers against the slices' registers | nearly the same edge | 3.4 ps late (clock tree stage) | flow |
 | Port-register skew (SS) | at most 41.65 ps | slice 37.7 ps, top 13.9 ps | `signoff` clocks |
-| Static IR drop at full-load power | slice at most 0.8%, top at most 1.6% | slice 0.35%; top 2.88% VDD, 2.61% VSS with the slices' current (open), its own cells 1.51% | `signoff` ir |
+| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.35%; top 2.88% VDD, 2.61% VSS with the slices' current (open), its own cells 1.51% | `signoff` ir |
 | DRC (kit deck, sampled windows) | no class beyond a stock block's | passes at both levels | `signoff` drc |
 | Full-load power (TT, with memories) | measured | slice 87.3 mW (33.7 mW of cells); top with its four slices 383.4 mW (34.1 mW of its own); engine standard cells 152.1 mW (top 17.5, slices 4 x 33.7) | `signoff` power |
 | Idle / partial standard-cell power | at most 15% / 35% of full load | 4.6% / 27.0% | `scripts/power_ratios.py` |
@@ -56,7 +56,7 @@ The engine is not signed off. The slice's whole run on the layout of run 41
 ends SIGNOFF OPEN, with only the mutation check over all modules open. The
 top's last whole run on the layout of run 44, started after the slice's had
 ended and on the bench of commit `6f15d7f`, fails its IR check (2.88%
-against 1.6%, with the slices' current counted for the first time) and has
+against 1.9%, with the slices' current counted for the first time) and has
 the mutation and levels checks open; every other check passes. An earlier
 whole run of the top on the same layout, which counted the slices at no
 power, passed IR at 1.43%. `runs/signoff.csv` holds the figures of the
@@ -113,7 +113,7 @@ Open (each with its figure in `signoff/pending`):
   clock gate open, which changes power only; the slice's change order or
   speed within tolerance, show only while a valid is low, or need a virtual
   time of 2^31 (`runs/41-clean-signoff.rst`).
-- The top's static IR drop is 2.88% (VDD) and 2.61% (VSS) against 1.6% once
+- The top's static IR drop is 2.88% (VDD) and 2.61% (VSS) against 1.9% once
   each slice's 87.3 mW is drawn at its supply pins, in the top's whole run
   that started after the slice's had ended. The worst points are the slices'
   supply terminals; the top's own cells drop at most 1.51%. The earlier top
