@@ -185,6 +185,19 @@ signoff-design: signoff-design-tmr_slice signoff-design-tmr_top
 ci:
 	bash scripts/ci.sh
 
+# Abstract and timing views of the routed top, the slices by their views, one corner a session as for the slice
+TOP_VIEWS := $(BUILD)/tmr_top/views
+
+$(TOP_VIEWS)/views.sum: $(BUILD)/tmr_top/10_final.odb scripts/top_views.tcl flow/tmr_top/setup.tcl $(FLOW_COMMON) $(SDC_tmr_top) \
+		$(SLICE_VIEWS)/tmr_slice_ss.lib $(SLICE_VIEWS)/tmr_slice_tt.lib $(SLICE_VIEWS)/tmr_slice_ff.lib FORCE
+	$(call checksum,$@,$(filter-out FORCE,$^))
+
+$(TOP_VIEWS)/tmr_top_ss.lib $(TOP_VIEWS)/tmr_top_tt.lib $(TOP_VIEWS)/tmr_top_ff.lib $(TOP_VIEWS)/tmr_top.lef &: $(TOP_VIEWS)/views.sum
+	@for corner in SS TT FF; do \
+		echo "views: tmr_top $$corner"; \
+		FLOW_CORNER=$$corner FLOW_DESIGN=tmr_top FLOW_BUILD=$(BUILD)/tmr_top $(call pnr_run,scripts/top_views.tcl,$(TOP_VIEWS)/views_$$corner); \
+	done
+
 # The hand-off views of both levels in one folder: GDS, netlist, extracted wires and constraints of each
 # level, and the slice's LEF and Liberty views at each corner
 HANDOFF := $(BUILD)/handoff
