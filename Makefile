@@ -198,17 +198,30 @@ $(TOP_VIEWS)/tmr_top_ss.lib $(TOP_VIEWS)/tmr_top_tt.lib $(TOP_VIEWS)/tmr_top_ff.
 		FLOW_CORNER=$$corner FLOW_DESIGN=tmr_top FLOW_BUILD=$(BUILD)/tmr_top $(call pnr_run,scripts/top_views.tcl,$(TOP_VIEWS)/views_$$corner); \
 	done
 
-# The hand-off views of both levels in one folder: GDS, netlist, extracted wires and constraints of each
-# level, and the slice's LEF and Liberty views at each corner
+# The hand-off views of both levels in one folder: GDS, LEF, Liberty at each corner, netlist, DEF, extracted
+# wires at each corner, and stand-alone constraints of each mode
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds $(SLICE_VIEWS)/tmr_slice_ss.lib
+SPEF_NOTE := ASAP7 has one RC rule set (rcx_patterns.rules): the SS (max RC), TT and FF (min RC) files hold the same extraction of the final layout
+handoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds $(SLICE_VIEWS)/tmr_slice_ss.lib $(TOP_VIEWS)/tmr_top_ss.lib
+	@rm -rf $(HANDOFF)
 	@for block in tmr_slice tmr_top; do \
-		mkdir -p $(HANDOFF)/$$block/constraints; \
-		cp $(BUILD)/$$block/final.gds $(BUILD)/$$block/final.v $(BUILD)/$$block/final.spef $(BUILD)/$$block/final.def $(HANDOFF)/$$block/; \
-		cp constraints/$$block/*.sdc $(HANDOFF)/$$block/constraints/; \
+		echo "handoff: $$block"; \
+		out=$(HANDOFF)/$$block; \
+		mkdir -p $$out; \
+		cp $(BUILD)/$$block/final.gds $$out/$$block.gds; \
+		cp $(BUILD)/$$block/final.v $$out/$$block.v; \
+		cp $(BUILD)/$$block/final.def $$out/$$block.def; \
+		cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$${block}_{ss,tt,ff}.lib $$out/; \
+		for corner in ss tt ff; do \
+			sed '/^\*L_UNIT/a // $(SPEF_NOTE)' $(BUILD)/$$block/final.spef > $$out/$${block}_$$corner.spef; \
+		done; \
+		for mode in func shift bist; do \
+			HANDOFF_MODE=$$mode HANDOFF_OUT=$$out/$${block}_$$mode.sdc FLOW_DESIGN=$$block FLOW_BUILD=$(BUILD)/$$block \
+				$(call pnr_run,scripts/handoff_sdc.tcl,$(BUILD)/$$block/views/handoff_$$mode); \
+			grep -h "^handoff_sdc: $$block $$mode" $(BUILD)/$$block/views/handoff_$$mode.log; \
+		done; \
 	done
-	@cp $(SLICE_VIEWS)/tmr_slice.lef $(SLICE_VIEWS)/tmr_slice_*.lib $(HANDOFF)/tmr_slice/
-	@echo "handoff: $(HANDOFF)"; ls $(HANDOFF)/*
+	@ls -l $(HANDOFF)/*/
 
 # Pictures of the routed levels for the records
 pictures: $(BUILD)/tmr_slice/final.def $(BUILD)/tmr_top/final.def
