@@ -223,6 +223,17 @@ handoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds $(SLICE_VIEWS)/
 	done
 	@ls -l $(HANDOFF)/*/
 
+# Read the hand-off views back in a fresh timing session, and judge the top's port paths at SS
+HANDOFF_REPORTS := $(BUILD)/handoff_check
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_REPORTS)
+	@HANDOFF_DIR=$(HANDOFF) HANDOFF_REPORTS=$(HANDOFF_REPORTS) $(PNR_RUN_SCRIPT) scripts/handoff_check.tcl > $(HANDOFF_REPORTS)/check.log 2>&1 \
+		|| { grep '^check:' $(HANDOFF_REPORTS)/check.log; tail -20 $(HANDOFF_REPORTS)/check.log; exit 1; }
+	@grep '^check:' $(HANDOFF_REPORTS)/check.log
+	@grep -q '^check: PASS' $(HANDOFF_REPORTS)/check.log
+
+.PHONY: handoff-check
+
 # Pictures of the routed levels for the records
 pictures: $(BUILD)/tmr_slice/final.def $(BUILD)/tmr_top/final.def
 	@mkdir -p runs/layout
