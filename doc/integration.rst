@@ -213,34 +213,72 @@ layer from M1 to M9, so the chip routes nothing across it.
 Hand-off views
 --------------
 
-``make handoff`` builds these views from a clean checkout into
-``build/handoff``.
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff``, one folder for each level, and builds whatever is
+missing from a clean checkout first. Each file is named after its level, as
+in ``tmr_top.lef`` and ``tmr_top_ss.lib``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 70
 
-   * - View
-     - Content
-   * - GDS
-     - the merged layout of ``tmr_top`` with the four slices, and the
-       slice's own layout; the memories are empty cells of their names
-   * - LEF
-     - the abstract of ``tmr_slice`` (outline, pins on M5, blockages, M6
-       supply pins); the top's own abstract is not written yet
-   * - Liberty
-     - timing models of ``tmr_slice`` at the SS, TT and FF corners, each
-       written in a session of its own from constraints without a driving
-       cell; the top's own models are not written yet
-   * - Netlist
-     - the final Verilog netlist of each level, with scan stitched
-   * - SPEF
-     - the extracted wires of each level (the kit has one set of RC rules,
-       which serves every corner)
-   * - DEF
-     - the final, routed and filled database of each level
-   * - SDC
-     - the constraints of each level in ``func``, ``shift`` and ``bist``
+   * - File
+     - Use
+   * - ``NAME.gds``
+     - the layout for the chip's GDS. The top's holds the four slices, and
+       the memories are empty cells of their names.
+   * - ``NAME.lef``
+     - the abstract for placing and routing the chip. It gives the frozen
+       die (463.752 × 464.130 um for the top) and blocks every layer that
+       the level uses over the whole die. The top's signal pins lie on the
+       edges in the table above, on M4 and M5. Its VDD and VSS pins are the
+       M9 straps under the 81 bumps of each net, 16 um long. The slice's
+       supply pins are its M6 straps.
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing models for the chip's timing at each corner, with the clock
+       tree counted inside
+   * - ``NAME.v``
+     - the final netlist with the scan chains, for simulation, equivalence
+       checks and flat timing
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - the extracted wires, for flat timing with the netlist
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_bist.sdc``
+     - the level's constraints in each mode, for timing with the netlist
+       and SPEF
+   * - ``NAME.def``
+     - the routed and filled database, for checks that need the wires
+
+Use the Liberty models and the LEF to build and time the chip. Time the
+netlist with its SPEF and SDC where you need the paths inside the block, for
+example to check hold at its ports against your own clock tree.
+
+Each Liberty model is written in a session of its own with one corner loaded,
+from the functional constraints without driving cells, on the built clock
+trees and the extracted wires. With several corners loaded, the fast model
+would take the slow corner's clock-to-output, and a driving cell on a port
+would be counted into every arc from it. The model ignores case analysis, so the
+test-mode bypass of each reset synchronizer is cut by hand. The models
+therefore hold the functional and BIST paths but not scan shift. The top's
+models take the slices by their model of the same corner.
+
+The kit has one set of RC rules, so the SS (max RC), TT and FF (min RC) SPEF
+files hold the same extraction, as a comment line in each says.
+
+The SDC files stand alone. The project's constraints count the port budgets
+from the register clock pin nearest the mean clock arrival, which a helper of
+the sign-off tool finds on the layout. ``scripts/handoff_sdc.tcl`` reads each
+mode's constraints on the final layout with SS, TT and FF loaded, inlines the
+files that they source, and writes the clock and reference pin that the helper
+chose in its place. The helper picks the pin nearest the mean at all three
+corners at once. Each file says at its head that it is generated, by which
+script and from which constraints.
+
+``make handoff-check`` reads the views back in a fresh timing session: the
+top's netlist, SS SPEF and functional SDC, with the slices by their hand-off
+LEF and SS model. It writes the worst path from each input and to each output
+at SS to ``build/handoff_check/port_paths_ss.rpt``, and fails if a reference
+pin is missing from the netlist, if a port path has negative setup or hold
+slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 
 Figures that rest on the abstract memory models (macro timing and power) are
 estimates.

@@ -156,7 +156,8 @@ targets:
 | `make final-tmr_slice`, `make final-tmr_top` | a level's routed database, DEF, netlist, wires and GDS |
 | `make signoff` | both levels to GDS, the command's whole run at both levels with the idle and partial power runs, and every own check |
 | `make own-checks` | scan shift, four-state, flat timing, SLVT share, equivalence and 6-cycle checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, extracted wires and constraints in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, extracted wires and stand-alone constraints of both levels in `build/handoff` |
+| `make handoff-check` | the hand-off views read back in a fresh timing session, with the top's port paths at SS |
 | `make pictures` | the layout pictures in `runs/layout` |
 | `make bumps` | the top's bump feed points for sign-off, from its power grid |
 
