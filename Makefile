@@ -279,6 +279,10 @@ check-route: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 six-cycle:
 	bash scripts/six_cycle.sh $(OWN)/six_cycle
 
+# The top's static IR drop with the slices' current spread along their straps, after the top's sign-off run
+ir-spread: $(BUILD)/tmr_top/final.gds
+	bash scripts/ir_spread.sh $(OWN)/ir_spread
+
 own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle
 
 # Both levels from the sources to GDS, the sign-off command's whole run on each with the idle and
@@ -286,4 +290,4 @@ own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle
 signoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 	bash scripts/signoff.sh
 
-.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle
+.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle ir-spread

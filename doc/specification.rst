@@ -586,6 +586,15 @@ pin loads a leaf like fifty flops. The macros' clock-to-output (218 ps)
 and setup (50 ps) are part of the ordinary path budgets. Synthesis infers
 fine-grain gates on register banks with enables.
 
+The 60 ps limit binds the tree's own nets more than its leaves. At the slow
+corner a BUFx12f drives about 60 um of M5 clock wire and a few large buffer
+inputs within that slew, so no two cells of a tree are more than 60 um apart.
+With the tree builder's own spans, branch nets and the clock pins of widely
+spread gates saw up to 79 ps (run 41). The shorter spans add about 60 ps of
+insertion delay to the slice, which the top's band absorbs by its balancing.
+Each memory's clock buffer is a BUFx12f, since a BUFx8 left 59 ps at the
+memory's 25 fF clock pin.
+
 The top balances the clocks of its slice-interface registers to the slices'
 insertion delay, so the registers on both sides of a slice port see nearly
 the same edge. Every clock pin in the tree must see a slew of at most 60 ps at
@@ -593,7 +602,9 @@ the slow corner.
 
 ``time_clk`` enters at the north edge, runs down the upper channel and clocks
 only the capture register and the time-domain reset synchronizer. ``tck``
-enters at the south edge and clocks only the TAP.
+enters at the south edge and clocks only the TAP. Each of the two has a buffer
+beside its pin, so that its tree's root is not driven over the 80 to 90 um
+from the die edge by the outside driver alone.
 
 Floorplan
 ---------
@@ -775,14 +786,36 @@ VDD bumps lie on a 50 um grid over the whole die, at x and y equal to
 25.28 + 50k um from the die's corner, and VSS bumps on the same grid offset
 by 25 um in x and y. Every grid point at least 10 um inside the die edge
 carries a bump, which on the frozen 463.8 um die gives 81 VDD and 81 VSS
-bumps. M8 and M9 carry a VDD and a VSS strap every 10 um (1.6 um wide, VSS
-5 um from VDD), so one strap of each net runs under the centre of each of its
-bumps. A bump is a pad about 16 um wide, and sign-off takes four feed points
-along the M9 strap under each pad, 4 um apart (``signoff/tmr_top.bumps.toml``,
-written by ``scripts/power_sources.py`` from the grid). M7 straps over each
-slice bring the supply down to the slice's M6 supply pins. Inside a slice the
-grid uses M1 to M6, with M1 rails under the cell rows and M5 and M6 straps
-that also reach the macros' M4 supply pins.
+bumps. M8 and M9 carry a VDD and a VSS strap every 5 um (1.5 um wide, VSS
+2.5 um from VDD), so one strap of each net runs under the centre of each of
+its bumps. A bump is a pad about 16 um wide, and sign-off takes four feed
+points along the M9 strap under each pad, 4 um apart
+(``signoff/tmr_top.bumps.toml``, written by ``scripts/power_sources.py`` from
+the grid). M7 straps, 0.544 um wide with a strap of each net every 2.56 um,
+bring the supply down to the slices' M6 supply pins, with a via array at every
+crossing. Inside a slice the grid uses M1 to M6, with M1 rails under the cell
+rows and M5 and M6 straps that also reach the macros' M4 supply pins.
+
+The grid over the slices is sized from the slices' current. A slice draws
+87.3 mW at full load (run 41), 125 mA at 0.7 V over 46,268 um², or 2.7 uA per
+um². Each bump therefore feeds about 6.8 mA over its 50 × 50 um cell, and
+the whole engine 383 mW, 547 mA over 81 bumps of each net. M8 and M9 are
+0.40 ohm per square, and each carries current one way only, so a mesh of
+straps of width w at pitch p acts as a sheet of 0.40 × p / w ohm per square
+in its direction. With 1.6 um straps every 10 um (2.5 ohm per square), the
+spreading from the pads, the M7 straps at 5.12 um and the M6 pins together
+dropped 2.88% in the sign-off analysis once the slices' current was counted
+(run 44). Straps of 1.5 um every 5 um give 1.34 ohm per square, which the
+wide-metal spacing of 1.0 um allows, and M7 at twice the density halves the
+distance along the slices' M6 pins to the next via. The top's signals cross
+the slices only on M7 and need few tracks there (the time bus and the clock
+tree run in the channels).
+
+The sign-off analysis draws each slice's whole current at the middle of each
+of its 47 M6 supply pins, that is on one line down the slice's centre, while
+a real slice draws it along its straps. ``scripts/ir_spread.sh`` solves the
+top's grid with each slice's current spread along its straps instead. Both
+must stay within the top's limit.
 
 The static IR limit is 3% at 1.25 times the full-load power. Because static
 drop scales with current, this is 3% / 1.25 = 2.4% at the measured full-load

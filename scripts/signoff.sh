@@ -3,8 +3,8 @@
 
 # The sign-off command's whole run at both levels, the idle and partial-load power runs, and the
 # project's own checks; every step runs, and the script fails if any of them failed.
-# The two whole runs go side by side to fit a working day; the top's levels check reads the slice's
-# report when the top's run starts, so it is run once more on its own after both have ended.
+# The top's run starts after the slice's has ended: it reads the slice's report when it starts, for its
+# levels check and for the slice's power in its power and IR checks.
 set -uo pipefail
 out=build/signoff
 record=${SIGNOFF_RECORD:---record}
@@ -46,14 +46,10 @@ collect() {
 }
 mkdir -p $out
 
-# Whole runs of both levels
-start slice signoff run signoff/tmr_slice.toml -j 4 $record
-start top signoff run signoff/tmr_top.toml -j 4 $record
-collect
-
-# The top's levels check again, now that the slice's run has ended
-# The whole run reads the slice's report when it starts, so it saw the slice's run from before, or none.
-step top_levels signoff run signoff/tmr_top.toml --only levels --out $out/tmr_top-levels
+# Whole runs of both levels, the slice first
+jobs=${SIGNOFF_JOBS:-6}
+step slice signoff run signoff/tmr_slice.toml -j $jobs $record
+step top signoff run signoff/tmr_top.toml -j $jobs $record
 
 # Idle and partial-load power of both levels
 start slice_idle signoff run signoff/tmr_slice.idle.toml --only power --out $out/tmr_slice-idle -j 2
@@ -64,6 +60,7 @@ collect
 
 # Targets that the command does not measure, and checks of the project's own
 step power_ratios python3 scripts/power_ratios.py $out
+step ir_spread bash scripts/ir_spread.sh build/own/ir_spread
 step own_checks make own-checks
 
 echo "signoff: failed steps: ${failed[*]:-none}"

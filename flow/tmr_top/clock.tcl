@@ -71,11 +71,25 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
   set load [tree_buffer [list $load] $port_x $y clk_trunk]/A
 }
 
-# Legalize the trunk, the root and the tap, and fix them in place
+# Buffer the time and test clocks beside their pins
+# Driven straight from its pin, the time clock's root buffer 91 um away saw 68.7 ps of slew at the slow corner (run 44).
+foreach port {time_clk tck} {
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]
+  set y [expr {$y > $center_y ? $y - $leaf_offset : $y + $leaf_offset}]
+  set loads {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  tree_buffer $loads $x $y clk_port_$port
+}
+
+# Legalize the trunk, the root, the tap and the port buffers, and fix them in place
 # Left movable, the tree builder took the trunk's buffers to the root and built a trunk of its own up the channel.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|root|band)} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|root|band|port)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
