@@ -963,17 +963,69 @@ count. Size is therefore judged on placed cells:
    which sign-off fits this machine on ASAP7, ``TENANTS`` may go below 24.
 4. The first placement confirms the count, and ``runs/`` records it.
 
-The first synthesis gave about 98,000 cells for the slice at 64 tenants, and
-the pipelined RTL later 133,000, against the plan's 60,000. Most of it does
-not scale with tenants: the eight walk engines, the bank queues with their
-held words, and the 1,024-entry free map with its allocator. At 24 tenants a
-slice synthesizes to about 84,000 cells and places to about 95,000 to 98,000, so every
-value in the accepted range leaves the engine above 265,000 placed cells, and
-24 comes nearest. ``SLICE_TENANTS`` is therefore 24 and the engine serves 96
-tenants. The placed slice core is then 222.2 x 201.2 um at 62% starting
-utilization and the top die 460.8 x 460.9 um, in place of the estimate
-above. The engine places to about 420,000 cells, which the targets list as
-open.
+The first synthesis gave about 98,000 cells for the slice at 64 tenants
+(run 1), and the slice with its eight walk engines 132,807 (run 14), against
+the plan's 60,000. Run 17 then sized the engine from syntheses of the slice at
+three tenant counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Tenants a slice
+     - Slice, synthesized cells
+     - Engine, placed cells
+   * - 64
+     - 132,807 (run 14)
+     - about 636,000, four slices as placed in run 15 (151,350 cells) and
+       the top
+   * - 32
+     - 92,202 (trial synthesis)
+     - about 443,000, four slices at run 17's ratio of placed to
+       synthesized cells (1.12) and the top
+   * - 24
+     - 83,863 (run 17)
+     - 406,575 as placed in run 17 (4 × 93,971 + 30,691)
+
+Only part of the slice scales with tenants. From 64 to 32 tenants the slice
+loses 40,605 synthesized cells, about 1,270 a tenant, and from 32 to 24 a
+further 8,339, about 1,040 a tenant. The per-tenant state scales (virtual
+time and stride, drain position, resume pointer, armed count, enable, quota
+and summary bits), and so does the scheduler's tree over it, which has one
+merge stage fewer at 32 tenants and below. At the lower rate the 24 tenants
+account for about 25,000 of run 17's 83,863 cells. The other 58,800 or so do
+not depend on the tenant count: the eight walk engines, the bank queues with
+their held words, and the 1,024-entry free map with its allocator.
+
+Every value in the accepted range therefore leaves the engine far above
+265,000 placed cells, and 24 comes nearest. ``SLICE_TENANTS`` is 24, the
+lowest accepted value, and the engine serves 96 tenants. At 24 tenants the
+slice also stays below 110,000 synthesized cells.
+
+The planned size is corrected to the count of the final layouts at 24
+tenants. The frozen RTL synthesizes to 89,883 cells a slice (run 37, see
+`Frozen outline`_), and the final layouts hold 108,084 cells in each slice
+(run 41) and 34,118 in the top (run 44):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Requirements' estimate
+     - Planned size
+   * - Slice, placed cells
+     - about 60,000
+     - 108,084 (run 41)
+   * - Top, placed cells
+     - about 25,000
+     - 34,118 (run 44)
+   * - Engine, placed cells
+     - about 265,000
+     - 4 × 108,084 + 34,118 = 466,454, about 466,000
+
+The design is neither padded nor cut to meet either figure. The size stays
+open against the requirements' estimate.
 
 Targets
 -------
