@@ -2,213 +2,470 @@ Integration
 ===========
 
 You integrate ``tmr_top`` as one hard macro. It contains the four hardened
-``tmr_slice`` instances, the top logic and all 59 memories, and it is handed
-over as the views listed at the end of this page. The port functions and
-formats are in ``doc/interface.rst``, and the design behind them in
-``doc/specification.rst``.
+``tmr_slice`` instances, the top logic and all 59 memories on a frozen die of
+463.752 × 464.130 um (215,241 um²), with one supply domain and three clocks.
+The port functions and formats are in the interface description
+(``doc/interface.rst``), and the design behind them in the specification
+(``doc/specification.rst``).
+
+Outline and pins
+----------------
+
+The slices stand in a 2 × 2 arrangement. A logic band between the upper and
+lower rows holds all top logic and the top's three memories, and a channel
+between the left and right columns carries the time bus from the north edge
+and the clock and test signals from the south edge (specification, section
+Frozen outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - Die
+     - 463.752 × 464.130 um
+   * - Slices
+     - 225.774 × 204.930 um each, placed R0 (upper left), MY (upper right),
+       MX (lower left) and R180 (lower right)
+   * - Logic band
+     - 52.086 um high, across the whole die
+   * - Channel
+     - 9.978 um wide, above and below the band
+   * - Layers
+     - signals on M1 to M7, supply meshes on M8 and M9
+
+The block occupies every layer from M1 to M9 over the whole die, so you route
+nothing across it. The signal pins sit on four stretches of the die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 8 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Place
+   * - west
+     - ``cmd0_*``, ``cmd1_*``, ``ack0_*``, ``ack1_*``
+     - 232
+     - M4
+     - along the band's height
+   * - east
+     - ``exp0_*``, ``exp1_*``
+     - 132
+     - M4
+     - along the band's height
+   * - north
+     - ``time_clk``, ``time_rst_n``, ``time_gray``
+     - 50
+     - M5
+     - across the mouth of the upper channel
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 41
+     - M5
+     - across the mouth of the lower channel, ``clk`` in the middle
+
+Each group is spread evenly over its stretch, starting 1 um in from either
+end. The LEF gives the exact place of every pin.
+
+Port timing
+-----------
+
+The budgets below are external delays. Each counts from the clock's arrival
+at a reference register inside the block, the register clock pin nearest the
+mean arrival of that clock, and not from the clock pin. Your registers on a
+lane should therefore see ``clk`` about one insertion delay of the block (see
+Clocks) after the edge at its pin. The Liberty models count the block's tree
+inside their arcs, so timing the chip with them checks this for you. The
+stand-alone SDC files name each reference pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 12 22 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func`` and ``bist``
+     - ``shift``
+   * - ``cmd*_valid``, ``cmd*_data``, ``ack*_ready``, ``exp*_ready``
+     - in
+     - ``clk``
+     - 375 ps
+     - 4 ns
+   * - ``cmd*_ready``, ``ack*_valid``, ``ack*_data``, ``exp*_valid``,
+       ``exp*_data``
+     - out
+     - ``clk``
+     - 330 ps
+     - 4 ns
+   * - ``time_gray``
+     - in
+     - ``time_clk``
+     - 1.6 ns
+     - 4 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - held at 0
+     - held at 1
+   * - ``scan_in[14:0]``
+     - in
+     - ``clk``
+     - hold only
+     - 4 ns
+   * - ``scan_out[14:0]``
+     - out
+     - ``clk``
+     - hold only
+     - 4 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``time_clk``
+     - hold only
+     - 4 ns
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - 4 ns
+     - 4 ns
+   * - ``tdo``
+     - out
+     - ``tck``
+     - 4 ns, launched on the falling edge
+     - 4 ns
+
+Ports other than the lanes get 40% of their clock's period. At 833 ps the
+lane budgets leave the block 458 ps behind each input and 503 ps ahead of
+each output, before uncertainty. Setup uncertainty is 25 ps and hold
+uncertainty 10 ps, and cells and wires are derated by 5% (the memories by
+10%, since their models have one corner). Hold is checked at the fast corner
+with an external delay of 0 on every port, so your side must hold each input
+at least as long as the Liberty model asks. Every output is characterized
+with a load of 10 fF and every input with a ``BUFx4_ASAP7_75t_L`` driver. A
+heavier load or a weaker driver takes time out of your side of the budget,
+not the block's.
+
+``time_gray`` must come from a Gray counter registered on ``time_clk`` at the
+source and must change by exactly one count per ``time_clk`` cycle. The block
+captures all 48 bits on ``time_clk`` and synchronizes them into ``clk`` with
+two flip-flops, and the bit skew at its pins must stay within one ``clk``
+period. A step of NIC time, or a value that breaks the one-count rule, pauses
+the tick count until two successive samples agree. It never makes a timer
+expire early.
 
 Clocks
 ------
 
-The block has three clocks, all mutually asynchronous. Treat them as separate
-clock groups in your constraints.
+The three clocks are mutually asynchronous in ``func`` and ``bist``. The
+block bounds its own crossings between them to one ``clk`` period and
+synchronizes each one, so you can treat them as separate clock groups.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 18 54
+   :widths: 14 10 14 12 14 36
 
    * - Clock
      - Edge
-     - Period
-     - Notes
+     - ``func``
+     - ``shift``
+     - ``bist``
+     - Drives
    * - ``clk``
      - south
-     - 833 ps, 10 ns in ``shift``
-     - core clock. The block builds its own tree from the pin: a trunk to
-       the die center, an H-tree to the slices, a root gate in each slice,
-       and the top's slice-interface registers balanced to the slices'
-       insertion delay.
+     - 833 ps
+     - 10 ns
+     - 833 ps
+     - every register and memory outside the two below
    * - ``time_clk``
      - north
-     - 4 ns, 10 ns in ``shift``
-     - NIC time clock. It clocks only the capture of ``time_gray``.
+     - 4 ns
+     - 10 ns
+     - 4 ns
+     - the ``time_gray`` capture register and the time reset synchronizer
    * - ``tck``
      - south
      - 10 ns
-     - test access port
+     - 10 ns
+     - 10 ns
+     - the TAP
 
-The modes are ``func`` (``test_mode`` and ``scan_en`` at 0), ``shift``
-(``test_mode`` and ``scan_en`` at 1) and ``bist`` (functional pins, with BIST
-selected through the TAP).
+The modes are ``func`` (``test_mode`` and ``scan_en`` at 0, BIST not
+selected), ``shift`` (``test_mode`` and ``scan_en`` at 1, every reset
+released) and ``bist`` (``test_mode`` and ``scan_en`` at 0, BIST selected
+through the TAP). In ``shift`` the constraints give ``clk`` and ``time_clk``
+the same waveform, so drive both in phase from the tester.
+
+The block builds the tree of ``clk`` from its pin (specification, section
+Clocking). A trunk of buffers at most 116 um apart runs up the lower channel
+to a root at the middle of the four slice clock pins. The root drives an H to
+a buffer beside each slice's pin and a tap into the band's tree. Each slice
+gates its whole clock at its root behind the pin. The band's tap is delayed
+one buffer at a time until the mean arrival at the top's 1,548
+slice-interface registers (those that launch into a slice or capture from
+one) is within half a step of the arrival at the slice pins plus the slice's
+mean insertion delay. Both sides of every slice port then see nearly the same
+edge, 3.4 ps apart in run 44.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 15 15
+
+   * - Mean ``clk`` insertion delay
+     - SS
+     - TT
+     - FF
+   * - slice, its clock pin to its registers (run 41)
+     - 387.21 ps
+     - not recorded
+     - not recorded
+   * - top, its pin to the slice pins plus the slice's insertion (run 44)
+     - 644.3 ps
+     - not recorded
+     - not recorded
+   * - top, its pin to the slice-interface registers (run 44)
+     - 647.7 ps
+     - not recorded
+     - not recorded
+
+The slice's figure is measured in the session that writes its slow timing
+view, and the top's at the clock tree stage, which runs at SS. The records
+hold no insertion delay at TT or FF, and none for ``time_clk`` or ``tck``.
+The Liberty model of each corner counts the trees inside its arcs, so take
+the figures at TT and FF from there.
 
 Resets
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 22 48
+   :widths: 16 14 20 50
 
    * - Reset
      - Domain
      - Minimum length
-     - Notes
+     - Effect
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles
-     - The lanes are not ready for about 300 cycles after release, while
-       the memories are cleared.
+     - clears every control register of the top and the slices. The lanes
+       are not ready for about 300 cycles after release, while the memories
+       are cleared.
    * - ``time_rst_n``
      - ``time_clk``
      - 3 ``time_clk`` cycles
-     - Ticks pause until NIC time is seeded again. Nothing else changes.
+     - pauses the ticks until NIC time is seeded again and changes nothing
+       else
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` cycles
-     - Resets the TAP. After a BIST run you must also assert ``rst_n``.
+     - resets the TAP, its instruction (IDCODE) and ``BIST_CTRL``
 
 Every reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain inside the block, so you may drive it from any
-clock or none. The clock of the reset's own domain must run for the whole
-minimum length. At power-up, assert all three resets together.
+synchronizer in its own domain inside the block, so you may drive it from
+any clock or none. The clock of its domain must run for the whole minimum
+length. ``rst_n`` goes from the pin to the top's synchronizer and to one in
+each slice, and the block bounds its release to one ``clk`` period from the
+pin to every synchronizer (600 ps in the top and 233 ps in the slice).
 
-Port timing
------------
-
-Every lane port is registered inside the block at the die edge. The budgets
-below are external delays, measured from the edge of the clock at the block's
-clock pin. The block meets them with its own clock tree counted inside.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 12 22 22
-
-   * - Ports
-     - Dir
-     - Clock
-     - External delay
-     - Left inside, before uncertainty
-   * - ``cmd*_valid``, ``cmd*_data``, ``ack*_ready``, ``exp*_ready``
-     - in
-     - ``clk``
-     - 375 ps
-     - 458 ps
-   * - ``ack*_valid``, ``ack*_data``, ``exp*_valid``, ``exp*_data``,
-       ``cmd*_ready``
-     - out
-     - ``clk``
-     - 330 ps
-     - 503 ps
-   * - ``time_gray``
-     - in
-     - ``time_clk``
-     - 40% of 4 ns, 1.6 ns
-     - 2.4 ns
-   * - ``scan_in``, ``scan_en``, ``test_mode``
-     - in
-     - ``clk``, 10 ns
-     - 40%, 4 ns
-     - 6 ns
-   * - ``scan_out``
-     - out
-     - ``clk``, 10 ns
-     - 40%, 4 ns
-     - 6 ns
-   * - ``tms``, ``tdi``
-     - in
-     - ``tck``
-     - 40%, 4 ns
-     - 6 ns
-   * - ``tdo``
-     - out
-     - ``tck``
-     - 40%, 4 ns
-     - 1 ns, launched on the falling edge
-
-The ready ports take the same budgets as the data of their lane, by
-direction. Hold is checked with an external delay of 0 at the fast corner, so
-your side must hold each input for at least the block's hold requirement at
-the clock pin, which the Liberty view gives. Setup uncertainty is 25 ps and
-hold uncertainty 10 ps in both directions.
-
-Every output is characterized with a load of 10 fF and every input with a
-``BUFx4_ASAP7_75t_L`` driver. A heavier load or a weaker driver takes time
-out of your side of the budget, not the block's.
-
-Time bus
---------
-
-``time_gray`` must come from a Gray counter registered on ``time_clk`` at the
-source and must change by exactly one count per ``time_clk`` cycle. The block
-captures all 48 bits on ``time_clk`` and synchronizes them into ``clk`` with
-two flip-flops. The bit skew of ``time_gray`` at the block's pins must stay
-within one core period (833 ps), and every bit must meet the 1.6 ns budget
-above. A step of NIC time, or a value that breaks the one-count rule, pauses
-the tick count until two successive samples agree. It never makes a timer
-expire early.
-
-Scan and BIST
--------------
-
-With ``test_mode`` high the block has 16 scan chains, ``scan_in[i]`` to
-``scan_out[i]``, shifted at 100 MHz on ``clk`` and ``time_clk`` while
-``scan_en`` is high. Chains 0 to 11 run through the slices (chains 3s to
-3s+2 in slice s) and chains 12 to 15 through the top. Drive ``clk`` and
-``time_clk`` from the same tester clock in ``shift``. The chain lengths are in
-``scripts/scan_shift.sh``, which shifts every chain of the final netlists and prints each
-length. In functional use tie ``test_mode`` and
-``scan_en`` to 0.
-
-Memory BIST runs through the TAP on ``tck``, ``tms``, ``tdi``, ``tdo`` and
-``trst_n`` (IDCODE ``32'h1000_0001``):
-
-1. Load ``BIST_CTRL`` and write ``01`` to select BIST.
-2. Write ``11`` to start the five engines.
-3. Poll ``BIST_STATUS`` until bits 4:0 are all 1, about 2,600 ``clk``
-   cycles later. Bits 9:5 give a failure for slices 0 to 3 and the top.
-4. Write ``00`` and assert ``rst_n``, because the memories then hold test
-   patterns.
-
-``clk`` must run at 833 ps during the run. The command lanes are not ready
-while BIST is selected.
+At power-up, assert all three resets together. ``trst_n`` must be among them,
+because the TAP's BIST select is unknown until it is cleared. The three may
+be released in any order. The testbench's resets run asserts them together at
+their minimum lengths and at random lengths and starting times. After a BIST
+run you must assert ``rst_n`` again, because the memories then hold test
+patterns.
 
 Supply
 ------
 
 The block has one supply domain, VDD and VSS, with no power switches. It is
-fed from bumps at a 50 um pitch over the whole die. VDD bumps sit at x and y
-equal to 25.28 + 50k um from the die's corner and VSS bumps 25 um further in
-both directions, on every grid point at least 10 um inside the die edge. That
-gives 81 VDD and 81 VSS bumps, each a pad about 16 um wide. The bumps land on
-the block's M8 and M9 meshes, which carry a strap of each net every 10 um.
+fed from bumps on a 50 um grid over the whole die, with every grid point at
+least 10 um inside the die edge carrying a bump:
 
-The block's static IR limit, 3% at 1.25 times its peak power, covers the drop
-from the bumps to every cell. Any drop in the package and the bumps
-themselves is outside it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
 
-Floorplan
----------
+   * - Net
+     - Bump centres, x and y from the die's lower left corner
+     - Bumps
+   * - VDD
+     - 25.28 + 50k um
+     - 81 (9 × 9)
+   * - VSS
+     - 50.28 + 50k um, 25 um further than VDD in both directions
+     - 81 (9 × 9)
 
-The die is 400.032 × 411.75 um. This figure comes from the first cell
-estimate and is replaced by the outline derived at RTL freeze
-(``doc/specification.rst``, section Frozen outline). The block uses every
-layer from M1 to M9, so the chip routes nothing across it.
+A bump is a pad about 16 um wide. The M8 and M9 meshes carry a VDD and a VSS
+strap every 10 um (1.6 um wide, VSS 5 um from VDD), so one M9 strap of each
+net runs under the centre of each of its bumps. Those straps, 16 um long
+under each pad, are the supply pins of the LEF. Sign-off feeds each bump at
+four points along its strap, 4 um apart (``signoff/tmr_top.bumps.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Power at TT, full load, with the memories
+     - Value
+     - Source
+   * - engine, the top with its four slices
+     - 383.4 mW
+     - run 44, whole sign-off run
+   * - each slice
+     - 87.3 mW
+     - run 41
+   * - the top alone
+     - 34.1 mW
+     - run 44
+   * - engine standard cells
+     - 152.1 mW (top 17.5, slices 4 × 33.7)
+     - runs 41 and 44
+   * - idle and partial load, standard cells
+     - 4.6% and 27.0% of full load
+     - runs 41 and 44
+
+Full load means all four slices inserting and draining at full rate. The
+memory figures rest on abstract macro models, so they, and every timing and
+IR figure that uses them, are estimates.
+
+The static IR limit is 3% at 1.25 times the full-load power, which is 2.4% at
+full-load power. It covers the drop from the bumps to every cell and is split
+between the levels. The drop in the package and in the bumps themselves is
+outside it and is yours to budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Level
+     - Measured from
+     - Limit
+     - Measured
+   * - ``tmr_slice``
+     - slice supply pins to every cell and macro pin
+     - 0.5%
+     - 0.35% (run 41)
+   * - ``tmr_top``
+     - bumps to every top cell and slice supply pin
+     - 1.9%
+     - open
+   * - engine
+     - bumps to every cell
+     - 2.4%
+     -
+
+The figures of the top's grid now in the flow are given in ``runs/`` and in
+the README's targets table.
+
+Test
+----
+
+Full scan uses multiplexed scan flops on 16 chains, ``scan_in[i]`` to
+``scan_out[i]``. The TAP and the reset synchronizers stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Chains
+     - Clock
+     - Through
+     - Flops
+   * - 3s, 3s+1, 3s+2
+     - ``clk``
+     - chains 0, 1 and 2 of slice s
+     - 5,240, 5,240, 5,239
+   * - 12 to 14
+     - ``clk``
+     - the top's band
+     - about 3,456 each
+   * - 15
+     - ``time_clk``
+     - the ``time_gray`` capture register
+     - 48
+
+The lengths are those of the final netlists of runs 41 and 44.
+``scripts/scan_shift.sh`` shifts every chain of a final netlist and prints its
+length and whether it inverts. No chain mixes clocks.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - Edge
-     - Ports
-   * - west
-     - ``cmd0_*``, ``cmd1_*``, ``ack0_*``, ``ack1_*``, on the logic band
-       between the slice rows
-   * - east
-     - ``exp0_*``, ``exp1_*``, on the logic band
-   * - north
-     - ``time_clk``, ``time_rst_n``, ``time_gray``, at the upper channel
-   * - south
-     - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``, ``tck``, ``tms``,
-       ``tdi``, ``tdo``, ``trst_n``, at the lower channel
+   * - Pin
+     - While high
+   * - ``test_mode``
+     - each reset synchronizer passes its pin straight through, and each
+       slice's root clock gate is open
+   * - ``scan_en``
+     - the scan flops shift, and the clock gates that synthesis added are
+       open. It has its own buffer tree.
+
+Shift the chains in the ``shift`` mode given under Clocks. For capture, take
+``scan_en`` low with ``test_mode`` still high, and the synthesized clock
+gates follow their enables.
+
+The TAP follows IEEE 1149.1 with a four-bit instruction register, which
+captures ``0001``. It has no boundary scan register. Test-Logic-Reset selects
+IDCODE and clears the BIST select. ``tdo`` changes on the falling edge of
+``tck``, only in Shift-IR and Shift-DR, and holds its last bit in every other
+state, since it has no high-impedance state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, ``32'h1000_0001``
+   * - BIST_CTRL
+     - 0010
+     - 2 bits. Bit 0 selects BIST, and writing bit 1 as 1 starts it. A
+       capture reads the select in bit 0 and 0 in bit 1.
+   * - BIST_STATUS
+     - 0011
+     - 10 bits, read only, in the table below
+   * - BYPASS
+     - 1111
+     - 1 bit. Every other code selects it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - BIST_STATUS bits
+     - Content
+   * - 3:0
+     - done, slices 0 to 3
+   * - 4
+     - done, the top's memories
+   * - 8:5
+     - fail, slices 0 to 3
+   * - 9
+     - fail, the top's memories
+
+Each of the five engines runs March C- (10 operations on 256 addresses) on
+all of its memories at once, at core speed, and finishes 2,563 ``clk``
+cycles after the start. The status crosses into ``tck`` through two
+flip-flops. It reads 0 while BIST is not selected, and ``rst_n`` and each
+start clear it. To run BIST, with ``test_mode`` and ``scan_en`` low and
+``clk`` at 833 ps:
+
+1. Load ``BIST_CTRL`` and write ``01`` to select BIST. The command lanes are
+   not ready while BIST is selected.
+2. Write ``11`` to start the five engines.
+3. Load ``BIST_STATUS`` and poll it until bits 4:0 are all 1. Bits 9:5 then
+   name the units with a failing memory.
+4. Write ``00`` to ``BIST_CTRL``, or reset the TAP, and then assert
+   ``rst_n``.
 
 Hand-off views
 --------------
@@ -231,9 +488,9 @@ in ``tmr_top.lef`` and ``tmr_top_ss.lib``.
      - the abstract for placing and routing the chip. It gives the frozen
        die (463.752 × 464.130 um for the top) and blocks every layer that
        the level uses over the whole die. The top's signal pins lie on the
-       edges in the table above, on M4 and M5. Its VDD and VSS pins are the
-       M9 straps under the 81 bumps of each net, 16 um long. The slice's
-       supply pins are its M6 straps.
+       edges given under Outline and pins, on M4 and M5. Its VDD and VSS
+       pins are the M9 straps under the 81 bumps of each net, 16 um long.
+       The slice's supply pins are its M6 straps.
    * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
      - timing models for the chip's timing at each corner, with the clock
        tree counted inside
@@ -256,10 +513,10 @@ Each Liberty model is written in a session of its own with one corner loaded,
 from the functional constraints without driving cells, on the built clock
 trees and the extracted wires. With several corners loaded, the fast model
 would take the slow corner's clock-to-output, and a driving cell on a port
-would be counted into every arc from it. The model ignores case analysis, so the
-test-mode bypass of each reset synchronizer is cut by hand. The models
-therefore hold the functional and BIST paths but not scan shift. The top's
-models take the slices by their model of the same corner.
+would be counted into every arc from it. The model ignores case analysis,
+so the test-mode bypass of each reset synchronizer is cut by hand. The
+models therefore hold the functional and BIST paths but not scan shift. The
+top's models take the slices by their model of the same corner.
 
 The kit has one set of RC rules, so the SS (max RC), TT and FF (min RC) SPEF
 files hold the same extraction, as a comment line in each says.
@@ -273,12 +530,9 @@ chose in its place. The helper picks the pin nearest the mean at all three
 corners at once. Each file says at its head that it is generated, by which
 script and from which constraints.
 
-``make handoff-check`` reads the views back in a fresh timing session: the
-top's netlist, SS SPEF and functional SDC, with the slices by their hand-off
-LEF and SS model. It writes the worst path from each input and to each output
+``make handoff-check`` reads the top's netlist, SS SPEF and functional SDC
+back in a fresh timing session, with the slices by their hand-off LEF and SS
+model. It writes the worst path from each input and to each output
 at SS to ``build/handoff_check/port_paths_ss.rpt``, and fails if a reference
 pin is missing from the netlist, if a port path has negative setup or hold
 slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
-
-Figures that rest on the abstract memory models (macro timing and power) are
-estimates.
