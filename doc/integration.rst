@@ -536,3 +536,59 @@ model. It writes the worst path from each input and to each output
 at SS to ``build/handoff_check/port_paths_ss.rpt``, and fails if a reference
 pin is missing from the netlist, if a port path has negative setup or hold
 slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
+
+Open items
+----------
+
+The engine is not signed off. The items below are still open in the
+sign-off record (``signoff/pending``) and the project status (``README.md``),
+and each says what it means for your integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Status
+   * - Top's static IR drop
+     - With each slice's current drawn at its supply pins, the top's drop is
+       over its 1.9% share (see the README's targets table). Until more metal
+       reaches the slices' supply pins from the M8 and M9 meshes, the 2.4%
+       budget from the bumps to every cell is not shown for the engine.
+   * - Clock slew at SS
+     - The trees miss the 60 ps limit at every pin at the slow corner, with
+       79.0 ps at a branch buffer's input in the slice and 68.2 ps at a clock
+       gate's clock pin in the top, in every mode. Clock pins pass at TT, and
+       timing at every corner passes on the trees as built.
+   * - Mutation coverage
+     - The benches catch 67% of the slice's mutants and 80% of the top's
+       over all modules, against 85%. Both control draws pass. The survivors
+       change order or speed within the benches' tolerances, change the
+       slice's due field only while its valid is low, release the slice's
+       reset a cycle earlier within what the specification allows, hold a
+       slice's clock gate open (power only), or need a virtual time of
+       2\ :sup:`31`.
+   * - Levels
+     - The top's sign-off stays open while the slice's own run is open on its
+       mutation check.
+   * - Walker's next head read
+     - The next bucket's head is read up to 11 cycles after the previous
+       bucket's last entry (7 in the workload run), against 6. The insert
+       and expiry rates of 2.0 a cycle are still met.
+   * - Slice setup after placement
+     - The slice's setup slack after detailed placement is -33.1 ps with
+       ideal clocks (run 39), inside the stage's bound. It is met from the
+       clock tree on, +8.7 ps at sign-off, so the views are not affected.
+   * - Top's hold margin
+     - Hold slack at sign-off is +4.7 ps at FF, on a register path in the
+       ingress queue, which leaves little margin for a later change.
+   * - Size
+     - The engine places to 466,454 cells against the requirements' 265,000,
+       at 24 tenants a slice, the lowest accepted value, so it serves 96
+       tenants.
+   * - Design weaknesses
+     - The design review lists the scheduler's bounded slip of one weight-1
+       stride, no bench run reaching a virtual-time span of 2\ :sup:`30`
+       (rows 18 and 19), a lone backlogged tenant walking a list a lap ahead
+       again (row 21), a slice whose picks lag resuming behind the others
+       (row 22), and the thin steady-drain margin (row 25).
