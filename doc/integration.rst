@@ -522,12 +522,12 @@ The kit has one set of RC rules, so the SS (max RC), TT and FF (min RC) SPEF
 files hold the same extraction, as a comment line in each says.
 
 The SDC files stand alone. The project's constraints count the port budgets
-from the register clock pin nearest the mean clock arrival, which a helper of
-the sign-off tool finds on the layout. ``scripts/handoff_sdc.tcl`` reads each
-mode's constraints on the final layout with SS, TT and FF loaded, inlines the
-files that they source, and writes the clock and reference pin that the helper
-chose in its place. The helper picks the pin nearest the mean at all three
-corners at once. Each file says at its head that it is generated, by which
+from the register clock pin nearest the mean clock arrival, which a procedure
+of the sign-off tool finds on the layout. ``scripts/handoff_sdc.tcl`` reads
+each mode's constraints on the final layout with SS, TT and FF loaded,
+inlines the files that they source, and writes the clock and reference pin
+that the procedure chose in its place. The procedure picks the pin nearest
+the mean at all three corners at once. Each file says at its head that it is generated, by which
 script and from which constraints.
 
 ``make handoff-check`` reads the top's netlist, SS SPEF and functional SDC
