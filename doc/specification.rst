@@ -1,9 +1,10 @@
 Specification
 =============
 
-The engine keeps a timing wheel for each of 256 tenants and hands expired
+The engine keeps a timing wheel for each of its tenants and hands expired
 timers to the transport engine in weighted-fair order. It is built as four
-copies of one hardened slice, ``tmr_slice``, each serving 64 tenants with its
+copies of one hardened slice, ``tmr_slice``, each serving 24 tenants (the
+lowest count that the requirements accept, section `Cell budget`_) with its
 own 14 memories, and a top level, ``tmr_top``, that owns the host lanes, NIC
 time, the merge of the slices' expiries, test access and three more memories.
 The core clock runs at 1.2 GHz (833 ps) in ASAP7.
@@ -734,11 +735,11 @@ The vertical channels must be at most 12 um wide. They are 222 sites,
    * - Die area
      - 164,713 um²
 
-The slices abut the die edge. The west edge of the band carries 232 pins
-(the two command lanes and the two acknowledge lanes) on M4 and M6, and the
-east edge 132 pins on the same layers. The 50 time pins enter through the
+The slices sit 1.08 um inside the die edge. The west edge of the band carries 232 pins
+(the two command lanes and the two acknowledge lanes) on M4, and the
+east edge 132 pins on the same layer. The 50 time pins enter through the
 north end of the upper channel and the 41 clock, reset and test pins through
-the south end of the lower channel, on M5 and M7.
+the south end of the lower channel, on M5.
 
 These sizes rest on an estimate. The first synthesis replaces the cell area,
 and the slice and die are derived again from the frozen netlist at RTL freeze,
@@ -916,9 +917,8 @@ Full scan uses multiplexed scan flops and 16 chains, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 11 run through the slices, three in each
 (chains 3s to 3s+2 in slice s), and chains 12 to 15 through the top. The
 scan flops are swapped in after the floorplan, and the chains are stitched by
-location after a first global placement. A lockup latch is placed wherever a
-chain passes from one clock domain to another (``time_clk`` to ``clk`` in the
-top). The TAP and the reset synchronizers stay off the chains, and no chain
+location after a first global placement. No chain mixes clocks, so no chain needs a lockup
+latch: the top's ``time_clk`` flops have a chain of their own. The TAP and the reset synchronizers stay off the chains, and no chain
 ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 In ``test_mode`` the reset synchronizers pass the pin reset straight through
 and each slice's root clock gate is open. The clock gates that synthesis adds

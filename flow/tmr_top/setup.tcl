@@ -43,9 +43,9 @@ set setup_margin 0
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree and routing
-# Hold is repaired with 20 ps in hand, as in the slice: with 10, sign-off read +4.7 ps at FF on an ingress path (run 44)
-set hold_margin 20
-set hold_setup_margin 15
+# Hold is repaired with 10 ps in hand. With 20, alone or inside only (10 on the ports' paths), its buffers on
+# the expiry lanes' ready inputs cost those port paths 28 to 37 ps of setup after routing (runs 46 to 48).
+set hold_margin 10
 set clock_min_layer M4
 # Own trunk and H: a trunk buffer at most every 116 um, leaves 3 um off the slice pins; the band's tap is delayed
 # in steps of a BUFx4 (at most 16) until the slice-interface registers are within half a step of the slices'
