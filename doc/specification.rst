@@ -787,14 +787,15 @@ VDD bumps lie on a 50 um grid over the whole die, at x and y equal to
 25.28 + 50k um from the die's corner, and VSS bumps on the same grid offset
 by 25 um in x and y. Every grid point at least 10 um inside the die edge
 carries a bump, which on the frozen 463.8 um die gives 81 VDD and 81 VSS
-bumps. M8 and M9 carry a VDD and a VSS strap every 5 um (1.5 um wide, VSS
-2.5 um from VDD), so one strap of each net runs under the centre of each of
-its bumps. A bump is a pad about 16 um wide, and sign-off takes four feed
-points along the M9 strap under each pad, 4 um apart
-(``signoff/tmr_top.bumps.toml``, written by ``scripts/power_sources.py`` from
-the grid). M7 straps, 0.544 um wide with a strap of each net every 2.56 um,
-bring the supply down to the slices' M6 supply pins, with a via array at every
-crossing. Inside a slice the grid uses M1 to M6, with M1 rails under the cell
+bumps. M8 and M9 carry two VDD and two VSS straps every 10 um (1.5 um wide,
+1.0 um apart, in the order VDD VDD VSS VSS), so that a strap of each net runs
+under the centre of each of its bumps and two more under its pad. A bump is a
+pad about 16 um wide, and sign-off takes four feed points, 4 um apart, along
+each M9 strap of the bump's net under the pad (``signoff/tmr_top.bumps.toml``,
+written by ``scripts/power_sources.py`` from the grid). M7 straps, 0.544 um
+wide, carry a strap of each net every 2.56 um over the slices, down to the
+slices' M6 supply pins with a via array at every crossing, and every 5.12 um
+over the band and the channels. Inside a slice the grid uses M1 to M6, with M1 rails under the cell
 rows and M5 and M6 straps that also reach the macros' M4 supply pins.
 
 The grid over the slices is sized from the slices' current. A slice draws
@@ -806,11 +807,12 @@ straps of width w at pitch p acts as a sheet of 0.40 × p / w ohm per square
 in its direction. With 1.6 um straps every 10 um (2.5 ohm per square), the
 spreading from the pads, the M7 straps at 5.12 um and the M6 pins together
 dropped 2.88% in the sign-off analysis once the slices' current was counted
-(run 44). Straps of 1.5 um every 5 um give 1.34 ohm per square, which the
-wide-metal spacing of 1.0 um allows, and M7 at twice the density halves the
-distance along the slices' M6 pins to the next via. The top's signals cross
-the slices only on M7 and need few tracks there (the time bus and the clock
-tree run in the channels).
+(run 44). Two straps of 1.5 um every 10 um give 1.34 ohm per square, which
+the wide-metal spacing of 1.0 um allows, and M7 at twice the density over the
+slices halves the distance along their M6 pins to the next via. The top's
+signals cross the slices only on M7 and need few tracks there (the time bus
+and the clock tree run in the channels). Over the band, where the FIFOs' pins
+need the routing room, M7 keeps its 5.12 um pitch.
 
 The sign-off analysis draws each slice's whole current at the middle of each
 of its 47 M6 supply pins, that is on one line down the slice's centre, while

@@ -76,7 +76,7 @@ failed=0
 : > "$out/summary.txt"
 for net in VDD VSS; do
   line=$(IR_NET=$net IR_OUT=$out IR_SLICE_LEF=$out/tmr_slice.lef IR_POWER=$out/power.txt \
-    IR_SOURCES=$out/$net.sources.txt IR_SOURCE_UM=1.6 IR_VOLTS=0.7 openroad -no_splash -no_init -threads 4 -exit scripts/ir_spread.tcl 2>&1 \
+    IR_SOURCES=$out/$net.sources.txt IR_SOURCE_UM=1.5 IR_VOLTS=0.7 openroad -no_splash -no_init -threads 4 -exit scripts/ir_spread.tcl 2>&1 \
     | tee "$out/$net.log" | grep '^ir: [A-Z]* [0-9]')
   if [ -z "$line" ]; then
     echo "ir_spread: $net did not finish" | tee -a "$out/summary.txt"

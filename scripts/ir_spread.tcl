@@ -72,7 +72,7 @@ foreach term [$net getBTerms] {
 set term [lindex [$net getBTerms] 0]
 if {$term eq ""} { set term [odb::dbBTerm_create $net ${net_name}_feed] }
 set pin [odb::dbBPin_create $term]
-# Draw each feed point as a square as wide as the M9 strap under the bump (1.6 um)
+# Draw each feed point as a square as wide as the M9 strap under the bump
 set half [expr {round(500 * $::env(IR_SOURCE_UM))}]
 set sources 0
 set file [open $::env(IR_SOURCES)]
