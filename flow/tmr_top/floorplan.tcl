@@ -55,9 +55,17 @@ place_macro -macro_name [get_full_name $table] -location [list $table_x $table_y
 # to 32, at one FIFO or the other as the die moved).
 set fifo_y [expr {$band_bottom + ($band_height - 33.6) / 2}]
 set x [expr {$x1 - 10.0 - 2 * 8.36 - 20.0}]
+# Keep M5 off the strip between each FIFO's pins and its M4 blockage
+# The pins are 24 nm squares at the east edge, 76 nm from the blockage. The router reached some of them by vias on
+# the M5 track in that strip, whose M4 came within 16 nm of the blockage (31 and 33 markers at the west FIFO in
+# runs 49 and 52); shifting the FIFO to put a track over the pins moved its supply pins into the way (798).
+set block [ord::get_db_block]
 foreach fifo [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] { get_full_name $cell }]] {
   set x [snap_down $x]
   place_macro -macro_name $fifo -location [list $x $fifo_y] -orientation MY
+  set edge [expr {round(($x + 8.36) * 1000)}]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [expr {$edge - 160}] [expr {round($fifo_y * 1000)}] \
+    [expr {$edge - 40}] [expr {round(($fifo_y + 33.6) * 1000)}]
   set x [expr {$x + 8.36 + 20.0}]
 }
 
