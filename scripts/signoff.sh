@@ -46,22 +46,24 @@ collect() {
 }
 mkdir -p $out
 
-# Whole runs of both levels, the slice first
-jobs=${SIGNOFF_JOBS:-6}
-step slice signoff run signoff/tmr_slice.toml -j $jobs $record
-step top signoff run signoff/tmr_top.toml -j $jobs $record
-
-# Idle and partial-load power of both levels
-start slice_idle signoff run signoff/tmr_slice.idle.toml --only power --out $out/tmr_slice-idle -j 2
-start slice_partial signoff run signoff/tmr_slice.partial.toml --only power --out $out/tmr_slice-partial -j 2
-start top_idle signoff run signoff/tmr_top.idle.toml --only power --out $out/tmr_top-idle -j 2
-start top_partial signoff run signoff/tmr_top.partial.toml --only power --out $out/tmr_top-partial -j 2
+# The slice's whole run, beside the project's own checks, which need no report
+jobs=${SIGNOFF_JOBS:-5}
+start slice signoff run signoff/tmr_slice.toml -j $jobs $record
+start own_checks make own-checks THREADS=4
 collect
 
-# Targets that the command does not measure, and checks of the project's own
+# The top's whole run, beside the slice's idle and partial-load power runs
+start top signoff run signoff/tmr_top.toml -j $jobs $record
+start slice_idle signoff run signoff/tmr_slice.idle.toml --only power --out $out/tmr_slice-idle -j 2
+start slice_partial signoff run signoff/tmr_slice.partial.toml --only power --out $out/tmr_slice-partial -j 2
+collect
+
+# The top's idle and partial-load power, then the targets that need the power reports
+start top_idle signoff run signoff/tmr_top.idle.toml --only power --out $out/tmr_top-idle -j 2
+start top_partial signoff run signoff/tmr_top.partial.toml --only power --out $out/tmr_top-partial -j 2
+start ir_spread bash scripts/ir_spread.sh build/own/ir_spread
+collect
 step power_ratios python3 scripts/power_ratios.py $out
-step ir_spread bash scripts/ir_spread.sh build/own/ir_spread
-step own_checks make own-checks
 
 echo "signoff: failed steps: ${failed[*]:-none}"
 [ "${#failed[@]}" -eq 0 ]
