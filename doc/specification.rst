@@ -183,7 +183,7 @@ bits, the free map (one live bit for each entry), the armed count of each
 tenant and the bank arbitration. Each bucket-head bank has its own push
 pipeline with forwarding, so back-to-back changes of one bucket (insert push,
 re-file push, detach) never lose an update. Within a bank the walker's
-operation goes ahead of the insert's, and a detach waits in one of two slots
+operation goes ahead of the insert's, and a detach waits in one of four slots
 beside the queue, which take the bank at the next operation boundary. A
 bank reports room for one walker operation while its queue holds at most three
 operations, and for a second one behind an operation in flight while it holds
@@ -259,7 +259,7 @@ access.
        slot = bucket[5:3], eight 16-bit heads a word
      - An insert push or a re-file push reads the word and writes it back
        on the one port, two cycles, forwarded in the bank's push pipeline. A
-       detach reads the word and writes an empty head, from the bank's two
+       detach reads the word and writes an empty head, from the bank's four
        detach slots, ahead of the queued pushes. The list-end check reads through the
        push pipeline.
    * - Timer pool (slice)
@@ -393,8 +393,9 @@ wait for the leaf port, the side port, a bank's room and the find-first. The
 budget covers a next bucket in the leaf word of the bucket after the list's
 own, and one in the word after it. A bucket further on costs one more leaf
 read for each word between and is not held to it. Once sent, the detach waits
-in its bank for at most one earlier detach and the one queued operation that
-has just read its word.
+in its bank for the detaches sent to it before, three cycles each when they
+read other words, and for at most the one queued operation that has just read
+its word.
 
 Five rules keep the count within the budget:
 
@@ -413,7 +414,7 @@ Five rules keep the count within the budget:
   that finds its bank's queue full is kept aside and sent on the side port
   once the queue has room, and the engine goes on to the next bucket at once.
   Only a second list end while a check is still kept waits for it.
-* Each bucket-head bank keeps two slots for detaches beside its queue, which
+* Each bucket-head bank keeps four slots for detaches beside its queue, which
   take the bank at the next operation boundary, ahead of the queue. The
   walker sends up to two detaches a cycle to different banks, one on a detach
   port of its own and one on the side port, whenever the bank has a free
