@@ -105,6 +105,7 @@ module tmr_calendar
   localparam int POOL_BANKS = 4;
   localparam int ENGINES = 8;
   localparam int DEPTH = 4;
+  localparam int SLOTS = 4;
   localparam int GROUPS = ENTRIES / 32;
   localparam int PAYLOAD_BITS = ROUND_BITS + COOKIE_BITS + FLOW_BITS;
 
@@ -466,10 +467,10 @@ module tmr_calendar
   logic [BANKS-1:0]                loaded;
   logic [BANKS-1:0]                read_slot;
   logic [BANKS-1:0]                slot_valid;
-  logic [BANKS-1:0][1:0]           slot_count;
-  logic [BANKS-1:0][1:0]           slot_base;
-  bank_op_t [BANKS-1:0][1:0]       slot_op;
-  logic [BANKS-1:0][1:0]           slot_match;
+  logic [BANKS-1:0][2:0]           slot_count;
+  logic [BANKS-1:0][2:0]           slot_base;
+  bank_op_t [BANKS-1:0][SLOTS-1:0] slot_op;
+  logic [BANKS-1:0][SLOTS-1:0]     slot_match;
   logic [BANKS-1:0]                slot_turn;
   logic [BANKS-1:0]                slot_enqueue;
   logic [BANKS-1:0]                slot_shift;
@@ -537,16 +538,17 @@ module tmr_calendar
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 1);
     assign bank_room_two[b] = init_done && queue_count[b] <= 3'(DEPTH - 3);
-    assign detach_room[b] = init_done && slot_count[b] != 2'd2;
-    assign detach_room_two[b] = init_done && slot_count[b] == 2'd0;
+    assign detach_room[b] = init_done && slot_count[b] <= 3'(SLOTS - 1);
+    assign detach_room_two[b] = init_done && slot_count[b] <= 3'(SLOTS - 2);
   end
 
   assign op_ready = queue_count[walker_bank] < 3'(DEPTH);
-  assign side_ready = side_kind == KIND_DETACH ? slot_count[side_bank] != 2'd2 : queue_count[side_bank] < 3'(DEPTH);
+  assign side_ready = side_kind == KIND_DETACH ? slot_count[side_bank] < 3'(SLOTS)
+    : queue_count[side_bank] < 3'(DEPTH);
   assign push_ready = init_done && cand_valid && queue_count[insert_bank] <= 3'(DEPTH - 2);
   assign take = push_valid && push_ready;
 
-  // Detaches wait in the bank's own two slots and not in its queue. The slots take the bank at
+  // Detaches wait in the bank's own four slots and not in its queue. The slots take the bank at
   // the next operation boundary, except from a queued operation that has just read its word, so
   // a detach never waits behind more than one queued operation. A detach may pass queued pushes
   // of its own bucket: a push still queued sampled a tick at or after the window, so it belongs
@@ -555,9 +557,9 @@ module tmr_calendar
     assign slot_enqueue[b] = (side_valid && side_kind == KIND_DETACH && side_bank == 3'(b))
       || (detach_op_valid && detach_op_bank == 3'(b));
     assign bank_detach_op[b] = detach_op_valid && detach_op_bank == 3'(b) ? detach_op : side_op;
-    assign slot_valid[b] = slot_count[b] != 2'd0;
+    assign slot_valid[b] = slot_count[b] != '0;
     assign slot_shift[b] = fire[b] && slot_turn[b];
-    assign slot_base[b] = slot_count[b] - 2'(slot_shift[b]);
+    assign slot_base[b] = slot_count[b] - 3'(slot_shift[b]);
     assign walker_enqueue[b] = (op_valid && walker_bank == 3'(b))
       || (side_valid && side_kind != KIND_DETACH && side_bank == 3'(b));
     assign bank_walker_op[b] = op_valid && walker_bank == 3'(b) ? walker_op : side_op;
@@ -614,7 +616,7 @@ module tmr_calendar
       end else begin
         queue_count[b] <= queue_next[b];
         loaded[b] <= reading[b];
-        slot_count[b] <= slot_base[b] + 2'(slot_enqueue[b]);
+        slot_count[b] <= slot_base[b] + 3'(slot_enqueue[b]);
         for (int i = 0; i < DEPTH; i++) begin
           queue_valid[b][i] <= 3'(i) < queue_next[b];
         end
@@ -647,13 +649,13 @@ module tmr_calendar
           match[b][i] <= queue[b][i].addr == held_next[b];
         end
       end
-      for (int i = 0; i < 2; i++) begin
-        if (slot_enqueue[b] && slot_base[b] == 2'(i)) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_enqueue[b] && slot_base[b] == 3'(i)) begin
           slot_op[b][i] <= bank_detach_op[b];
           slot_match[b][i] <= bank_detach_op[b].addr == held_next[b];
-        end else if (slot_shift[b] && i == 0) begin
-          slot_op[b][i] <= slot_op[b][1];
-          slot_match[b][i] <= slot_op[b][1].addr == held_next[b];
+        end else if (slot_shift[b] && i < SLOTS - 1) begin
+          slot_op[b][i] <= slot_op[b][(i + 1) % SLOTS];
+          slot_match[b][i] <= slot_op[b][(i + 1) % SLOTS].addr == held_next[b];
         end else begin
           slot_match[b][i] <= slot_op[b][i].addr == held_next[b];
         end
@@ -690,7 +692,7 @@ module tmr_calendar
     !(op_valid && side_valid && side_kind != KIND_DETACH && walker_bank == side_bank));
   assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_ready);
   assert property (@(posedge clk) disable iff (!rst_n) side_valid |-> side_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) detach_op_valid |-> slot_count[detach_op_bank] != 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) detach_op_valid |-> slot_count[detach_op_bank] < 3'(SLOTS));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(detach_op_valid && side_valid && side_kind == KIND_DETACH && detach_op_bank == side_bank));
 
