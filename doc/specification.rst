@@ -405,10 +405,10 @@ Five rules keep the count within the budget:
   detach is sent in the next cycle. When the prefetch found the rest of its
   word empty, the search of the following word starts in the next cycle.
 * An engine between two buckets of its grant goes first: on the leaf port
-  ahead of prefetches and other searches, and on the detach ports ahead of
-  the detaches and list-end checks of other engines. Among such engines, one
-  that has waited three cycles or more goes first. An engine sends its detach
-  in the cycle in which the find-first gives the bucket.
+  ahead of prefetches and other searches, and on its detach port ahead of
+  the detaches and list-end checks of other engines. On a detach port, such
+  an engine that has waited three cycles or more goes first. An engine sends
+  its detach in the cycle in which the find-first gives the bucket.
 * A list whose last entry is re-filed ends at once. The re-file push leaves
   the bucket's head valid, so no list-end check is needed. A list-end check
   that finds its bank's queue full is kept aside and sent on the side port
@@ -416,10 +416,11 @@ Five rules keep the count within the budget:
   Only a second list end while a check is still kept waits for it.
 * Each bucket-head bank keeps four slots for detaches beside its queue, which
   take the bank at the next operation boundary, ahead of the queue. The
-  walker sends up to two detaches a cycle to different banks, one on a detach
-  port of its own and one on the side port, whenever the bank has a free
-  slot. A detach therefore never waits for room behind inserts, re-files or
-  checks, nor for the decide stage's re-file or check to the same bank.
+  walker sends up to two detaches a cycle, one of an even-numbered engine on
+  a detach port of its own and one of an odd-numbered engine on the side
+  port, each while its bank has room for both besides the detaches still on
+  their way. A detach therefore never waits for room behind inserts, re-files
+  or checks, nor for the decide stage's re-file or check to the same bank.
 * A bank's queue takes a walker operation while it holds at most three
   operations, and a second one behind an operation still on its way while it
   holds at most one. A re-file or a list-end check therefore does not wait
