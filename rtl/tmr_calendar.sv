@@ -40,8 +40,7 @@ module tmr_calendar
   input  logic                     op_valid,
   output logic [7:0]               bank_room,
   output logic [7:0]               bank_room_two,
-  output logic [7:0]               detach_room,
-  output logic [7:0]               detach_room_two,
+  output logic [7:0][2:0]          detach_free,
   input  logic [1:0]               op_kind,
   input  logic [LOCAL_BITS-1:0]    op_tenant,
   input  logic [7:0]               op_bucket,
@@ -123,6 +122,12 @@ module tmr_calendar
     logic [PAYLOAD_BITS-1:0] payload;
     logic                    epoch;
   } bank_op_t;
+
+  typedef struct packed {
+    logic [7:0]              addr;
+    logic [2:0]              slot;
+    logic [2:0]              engine;
+  } detach_t;
 
   // Rotating priority pick among eight requesters
   function automatic logic [BANKS-1:0] pick(input logic [BANKS-1:0] request, input logic [2:0] start);
@@ -469,12 +474,13 @@ module tmr_calendar
   logic [BANKS-1:0]                slot_valid;
   logic [BANKS-1:0][2:0]           slot_count;
   logic [BANKS-1:0][2:0]           slot_base;
-  bank_op_t [BANKS-1:0][SLOTS-1:0] slot_op;
+  detach_t [BANKS-1:0][SLOTS-1:0]  slot_op;
+  bank_op_t [BANKS-1:0]            slot_head;
   logic [BANKS-1:0][SLOTS-1:0]     slot_match;
   logic [BANKS-1:0]                slot_turn;
-  logic [BANKS-1:0]                slot_enqueue;
   logic [BANKS-1:0]                slot_shift;
-  bank_op_t [BANKS-1:0]            bank_detach_op;
+  logic [BANKS-1:0]                side_enqueue;
+  logic [BANKS-1:0]                port_enqueue;
   logic [BANKS-1:0]                shift;
   bank_op_t [BANKS-1:0]            head_op;
   logic [BANKS-1:0]                head_hit;
@@ -487,7 +493,8 @@ module tmr_calendar
   logic [BANKS-1:0]                insert_enqueue;
   bank_op_t                        walker_op;
   bank_op_t                        side_op;
-  bank_op_t                        detach_op;
+  detach_t                         side_detach;
+  detach_t                         port_detach;
   logic [2:0]                      detach_op_bank;
   bank_op_t [BANKS-1:0]            bank_walker_op;
   logic [2:0]                      side_bank;
@@ -515,12 +522,12 @@ module tmr_calendar
     side_op.entry = ENTRY_BITS'(side_engine);
     side_op.payload = '0;
     side_op.epoch = 1'b0;
-    detach_op.kind = KIND_DETACH;
-    detach_op.addr = {detach_op_tenant, detach_op_bucket[7:6]};
-    detach_op.slot = detach_op_bucket[5:3];
-    detach_op.entry = ENTRY_BITS'(detach_op_engine);
-    detach_op.payload = '0;
-    detach_op.epoch = 1'b0;
+    side_detach.addr = {side_tenant, side_bucket[7:6]};
+    side_detach.slot = side_bucket[5:3];
+    side_detach.engine = side_engine;
+    port_detach.addr = {detach_op_tenant, detach_op_bucket[7:6]};
+    port_detach.slot = detach_op_bucket[5:3];
+    port_detach.engine = detach_op_engine;
     insert_op.kind = KIND_INSERT;
     insert_op.addr = {push_tenant, push_bucket[7:6]};
     insert_op.slot = push_bucket[5:3];
@@ -538,13 +545,13 @@ module tmr_calendar
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 1);
     assign bank_room_two[b] = init_done && queue_count[b] <= 3'(DEPTH - 3);
-    assign detach_room[b] = init_done && slot_count[b] <= 3'(SLOTS - 1);
-    assign detach_room_two[b] = init_done && slot_count[b] <= 3'(SLOTS - 2);
+    assign detach_free[b] = init_done ? 3'(SLOTS) - slot_count[b] : '0;
   end
 
   assign op_ready = queue_count[walker_bank] < 3'(DEPTH);
   assign side_ready = side_kind == KIND_DETACH ? slot_count[side_bank] < 3'(SLOTS)
     : queue_count[side_bank] < 3'(DEPTH);
+
   assign push_ready = init_done && cand_valid && queue_count[insert_bank] <= 3'(DEPTH - 2);
   assign take = push_valid && push_ready;
 
@@ -554,9 +561,14 @@ module tmr_calendar
   // of its own bucket: a push still queued sampled a tick at or after the window, so it belongs
   // to a later round and only starts the bucket's next list.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign slot_enqueue[b] = (side_valid && side_kind == KIND_DETACH && side_bank == 3'(b))
-      || (detach_op_valid && detach_op_bank == 3'(b));
-    assign bank_detach_op[b] = detach_op_valid && detach_op_bank == 3'(b) ? detach_op : side_op;
+    assign side_enqueue[b] = side_valid && side_kind == KIND_DETACH && side_bank == 3'(b);
+    assign port_enqueue[b] = detach_op_valid && detach_op_bank == 3'(b);
+    assign slot_head[b].kind = KIND_DETACH;
+    assign slot_head[b].addr = slot_op[b][0].addr;
+    assign slot_head[b].slot = slot_op[b][0].slot;
+    assign slot_head[b].entry = ENTRY_BITS'(slot_op[b][0].engine);
+    assign slot_head[b].payload = '0;
+    assign slot_head[b].epoch = 1'b0;
     assign slot_valid[b] = slot_count[b] != '0;
     assign slot_shift[b] = fire[b] && slot_turn[b];
     assign slot_base[b] = slot_count[b] - 3'(slot_shift[b]);
@@ -566,7 +578,7 @@ module tmr_calendar
     assign insert_enqueue[b] = take && insert_bank == 3'(b);
     assign slot_turn[b] = slot_valid[b] && !reading[b]
       && !(loaded[b] && !read_slot[b] && queue_valid[b][0] && match[b][0]);
-    assign head_op[b] = slot_turn[b] ? slot_op[b][0] : queue[b][0];
+    assign head_op[b] = slot_turn[b] ? slot_head[b] : queue[b][0];
     assign shift[b] = fire[b] && !slot_turn[b];
     assign queue_base[b] = queue_count[b] - 3'(shift[b]);
     assign queue_next[b] = queue_base[b] + 3'(walker_enqueue[b]) + 3'(insert_enqueue[b]);
@@ -616,7 +628,7 @@ module tmr_calendar
       end else begin
         queue_count[b] <= queue_next[b];
         loaded[b] <= reading[b];
-        slot_count[b] <= slot_base[b] + 3'(slot_enqueue[b]);
+        slot_count[b] <= slot_base[b] + 3'(side_enqueue[b]) + 3'(port_enqueue[b]);
         for (int i = 0; i < DEPTH; i++) begin
           queue_valid[b][i] <= 3'(i) < queue_next[b];
         end
@@ -650,9 +662,12 @@ module tmr_calendar
         end
       end
       for (int i = 0; i < SLOTS; i++) begin
-        if (slot_enqueue[b] && slot_base[b] == 3'(i)) begin
-          slot_op[b][i] <= bank_detach_op[b];
-          slot_match[b][i] <= bank_detach_op[b].addr == held_next[b];
+        if (side_enqueue[b] && slot_base[b] == 3'(i)) begin
+          slot_op[b][i] <= side_detach;
+          slot_match[b][i] <= side_detach.addr == held_next[b];
+        end else if (port_enqueue[b] && slot_base[b] + 3'(side_enqueue[b]) == 3'(i)) begin
+          slot_op[b][i] <= port_detach;
+          slot_match[b][i] <= port_detach.addr == held_next[b];
         end else if (slot_shift[b] && i < SLOTS - 1) begin
           slot_op[b][i] <= slot_op[b][(i + 1) % SLOTS];
           slot_match[b][i] <= slot_op[b][(i + 1) % SLOTS].addr == held_next[b];
@@ -692,9 +707,9 @@ module tmr_calendar
     !(op_valid && side_valid && side_kind != KIND_DETACH && walker_bank == side_bank));
   assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_ready);
   assert property (@(posedge clk) disable iff (!rst_n) side_valid |-> side_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) detach_op_valid |-> slot_count[detach_op_bank] < 3'(SLOTS));
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(detach_op_valid && side_valid && side_kind == KIND_DETACH && detach_op_bank == side_bank));
+    detach_op_valid
+      |-> slot_count[detach_op_bank] + 3'(side_valid && side_kind == KIND_DETACH && side_bank == detach_op_bank) < 3'(SLOTS));
 
   // The empty flag follows the current word
   assert property (@(posedge clk) disable iff (!rst_n) cur_empty == (cur_word == '0));

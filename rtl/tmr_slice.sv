@@ -180,8 +180,7 @@ module tmr_slice
   logic                    op_valid;
   logic [7:0]              bank_room;
   logic [7:0]              bank_room_two;
-  logic [7:0]              detach_room;
-  logic [7:0]              detach_room_two;
+  logic [7:0][2:0]         detach_free;
   logic                    detach_op_valid;
   logic [LOCAL_BITS-1:0]   detach_op_tenant;
   logic [7:0]              detach_op_bucket;
@@ -463,8 +462,7 @@ module tmr_slice
     .op_valid          (op_valid),
     .bank_room         (bank_room),
     .bank_room_two     (bank_room_two),
-    .detach_room       (detach_room),
-    .detach_room_two   (detach_room_two),
+    .detach_free       (detach_free),
     .detach_op_valid   (detach_op_valid),
     .detach_op_tenant  (detach_op_tenant),
     .detach_op_bucket  (detach_op_bucket),
@@ -538,8 +536,7 @@ module tmr_slice
     .op_valid          (op_valid),
     .bank_room         (bank_room),
     .bank_room_two     (bank_room_two),
-    .detach_room       (detach_room),
-    .detach_room_two   (detach_room_two),
+    .detach_free       (detach_free),
     .detach_op_valid   (detach_op_valid),
     .detach_op_tenant  (detach_op_tenant),
     .detach_op_bucket  (detach_op_bucket),

@@ -39,8 +39,7 @@ module tmr_walker
   output logic                     side_valid,
   input  logic [7:0]               bank_room,
   input  logic [7:0]               bank_room_two,
-  input  logic [7:0]               detach_room,
-  input  logic [7:0]               detach_room_two,
+  input  logic [7:0][2:0]          detach_free,
   output logic [1:0]               side_kind,
   output logic [LOCAL_BITS-1:0]    side_tenant,
   output logic [7:0]               side_bucket,
@@ -190,6 +189,8 @@ module tmr_walker
   logic                                op_ready;
   logic [ENGINES-1:0][2:0]             engine_bank;
   logic [ENGINES-1:0]                  found_now;
+  logic [ENGINES-1:0]                  found_for;
+  logic [2:0]                          found_bank;
   logic [ENGINES-1:0][7:0]             detach_bucket;
   logic [ENGINES-1:0]                  read_pick;
   logic [ENGINES-1:0]                  write_pick;
@@ -569,10 +570,10 @@ module tmr_walker
   // keep room for it behind any operation in flight.
   logic [7:0]         room_ok;
   logic [7:0]         detach_ok;
+  logic [7:0][1:0]    detach_flight;
   logic [2:0]         decide_bank;
   logic [2:0]         op_bank_q;
   logic [2:0]         side_bank_q;
-  logic [2:0]         detach_op_bank_q;
   logic [2:0]         detach_chosen;
   logic [ENGINES-1:0] detach_request;
   logic [ENGINES-1:0] side_request;
@@ -581,9 +582,9 @@ module tmr_walker
   logic [2:0]         leaf_chosen;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_bank
-    assign found_now[e] = state[e] == LEAF && found_valid && found_engine == 3'(e) && found_hit;
+    assign found_now[e] = state[e] == LEAF && found_for[e];
     assign detach_bucket[e] = found_now[e] ? {tick[e][7:6], found_index} : tick[e][7:0];
-    assign engine_bank[e] = detach_bucket[e][2:0] ^ tenant[e][2:0];
+    assign engine_bank[e] = found_now[e] ? found_bank : tick[e][2:0] ^ tenant[e][2:0];
   end
 
   assign decide_bank = decide_tick[2:0] ^ decide_tenant[2:0];
@@ -596,12 +597,22 @@ module tmr_walker
     if (side_valid && side_kind != KIND_DETACH) begin
       room_ok[side_bank_q] = bank_room_two[side_bank_q];
     end
-    detach_ok = detach_room;
-    if (side_valid && side_kind == KIND_DETACH) begin
-      detach_ok[side_bank_q] = detach_room_two[side_bank_q];
+    // Keep room in a bank for a detach on each port, behind the detaches still on their way
+    for (int b = 0; b < 8; b++) begin
+      detach_ok[b] = detach_free[b] >= 3'd2 + 3'(detach_flight[b]);
     end
-    if (detach_op_valid) begin
-      detach_ok[detach_op_bank_q] = detach_room_two[detach_op_bank_q];
+  end
+
+  // Count the detaches sent to each bank as they are picked, so the room check starts from a
+  // register and not from the port registers' bank compares
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detach_flight <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        detach_flight[b] <= 2'(detach_pick != '0 && engine_bank[detach_chosen] == 3'(b))
+          + 2'(side_pick != '0 && state[side_chosen] != FINISH && engine_bank[side_chosen] == 3'(b));
+      end
     end
   end
 
@@ -612,27 +623,25 @@ module tmr_walker
     assign urgent[e] = gap_run[e] && gap[e] >= 4'd3;
   end
 
-  // Pick two detaches a cycle, to different banks, the first on the detach port and the second
-  // on the side port; a kept list-end check takes the side port when no engine wants it
+  // Pick a detach of an even engine for the detach port and one of an odd engine for the side
+  // port. Both may name one bank, whose slots keep room for both. A list-end check in FINISH
+  // takes the side port when no odd engine wants it, and a kept check when nothing else does.
+  localparam logic [ENGINES-1:0] EVEN = 8'b01010101;
+
   always_comb begin
     logic [ENGINES-1:0] readable;
     for (int e = 0; e < ENGINES; e++) begin
       detach_request[e] = wants_op[e] && state[e] != FINISH && detach_ok[engine_bank[e]];
-    end
-    detach_pick = pick_gap(detach_request, urgent, gap_run, turn);
-    detach_chosen = encode(detach_pick);
-    for (int e = 0; e < ENGINES; e++) begin
-      side_request[e] = wants_op[e] && !detach_pick[e] && (state[e] == FINISH
-        ? room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank)
-        : detach_ok[engine_bank[e]] && engine_bank[e] != engine_bank[detach_chosen]);
-    end
-    side_pick = pick_gap(side_request, urgent, gap_run, turn);
-    for (int e = 0; e < ENGINES; e++) begin
+      side_request[e] = state[e] == FINISH && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
       check_request[e] = check_pending[e] && room_ok[check_bank[e]] && !(decide_op && check_bank[e] == decide_bank);
     end
-    check_pick = side_request != '0 ? '0 : pick(check_request, turn);
+    detach_pick = pick_gap(detach_request & EVEN, urgent, gap_run, turn);
+    detach_chosen = encode(detach_pick);
+    side_pick = (detach_request & ~EVEN) != '0 ? pick_gap(detach_request & ~EVEN, urgent, gap_run, turn)
+      : pick_gap(side_request, urgent, gap_run, turn);
+    check_pick = (detach_request & ~EVEN) != '0 || side_request != '0 ? '0 : pick(check_request, turn);
     prefetch_pick = (wants_leaf & gap_run) != '0 ? '0 : pick(wants_prefetch, turn);
-    leaf_pick = (wants_leaf & gap_run) != '0 ? pick_gap(wants_leaf, urgent, gap_run, turn)
+    leaf_pick = (wants_leaf & gap_run) != '0 ? pick(wants_leaf & gap_run, turn)
       : wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
     for (int e = 0; e < ENGINES; e++) begin
       readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
@@ -710,7 +719,6 @@ module tmr_walker
     detach_op_tenant <= tenant[detach_chosen];
     detach_op_bucket <= detach_bucket[detach_chosen];
     detach_op_engine <= detach_chosen;
-    detach_op_bank_q <= engine_bank[detach_chosen];
   end
 
   // Free cancelled and expired entries
@@ -1228,11 +1236,13 @@ module tmr_walker
       leaf_2 <= 1'b0;
       leaf_3 <= 1'b0;
       found_valid <= 1'b0;
+      found_for <= '0;
     end else begin
       leaf_1 <= leaf_valid;
       leaf_2 <= leaf_1;
       leaf_3 <= leaf_2;
       found_valid <= leaf_3;
+      found_for <= leaf_3 && group_hit_3 != '0 ? ENGINES'(1) << leaf_engine_3 : '0;
     end
   end
 
@@ -1287,6 +1297,7 @@ module tmr_walker
     found_hit <= group_hit_3 != '0;
     found_any <= leaf_any;
     found_index <= leaf_index;
+    found_bank <= leaf_index[2:0] ^ tenant[leaf_engine_3][2:0];
     found_window <= 8'(leaf_limit_3 - 9'(leaf_index));
     found_advance <= leaf_advance;
   end
@@ -1542,6 +1553,12 @@ module tmr_walker
   // The zero flag follows the window of a busy engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_zero
     assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_zero[e] == (window[e] == '0));
+  end
+
+  // The registered one-hot result names the engine that the find-first answers with a hit
+  for (genvar e = 0; e < ENGINES; e++) begin : g_found
+    assert property (@(posedge clk) disable iff (!rst_n)
+      found_for[e] == (found_valid && found_engine == 3'(e) && found_hit));
   end
 
   // The engine's copy of the advance matches the result arriving for it
