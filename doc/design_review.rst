@@ -275,8 +275,9 @@ Found since
        workload), against the 6-cycle target, and the walker's assertion
        counted only the cycles in which the engine itself stood still.
      - medium
-     - Detaches have two slots of their own in each bucket-head bank, ahead
-       of its queue, and two ports (the side port and a detach port). An
+     - Detaches have four slots of their own in each bucket-head bank, ahead
+       of its queue, and two ports (a detach port for even-numbered engines,
+       the side port for odd-numbered ones). An
        engine between two buckets goes first on the leaf and detach ports,
        sends its detach in the cycle the find-first answers, ends a list
        with a re-filed last entry without a check, and keeps a check that

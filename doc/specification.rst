@@ -260,8 +260,8 @@ access.
      - An insert push or a re-file push reads the word and writes it back
        on the one port, two cycles, forwarded in the bank's push pipeline. A
        detach reads the word and writes an empty head, from the bank's four
-       detach slots, ahead of the queued pushes. The list-end check reads through the
-       push pipeline.
+       detach slots, ahead of the queued pushes. The list-end check reads
+       through the push pipeline.
    * - Timer pool (slice)
      - 4 × ``fakeram_256x64``
      - bank = entry[1:0], word = entry[9:2], 1,024 entries
@@ -389,7 +389,7 @@ The next nonempty bucket's head must be read within 6 cycles of the last
 entry of the previous bucket. The count is raw. It starts in the cycle in
 which the walker decides the list's last entry, ends in the cycle in which the
 detach of the next bucket leaves the walker for the bank, and includes every
-wait for the leaf port, the side port, a bank's room and the find-first. The
+wait for the leaf port, a detach port, a bank's room and the find-first. The
 budget covers a next bucket in the leaf word of the bucket after the list's
 own, and one in the word after it. A bucket further on costs one more leaf
 read for each word between and is not held to it. Once sent, the detach waits
@@ -448,7 +448,7 @@ follows:
    * - 5
      - the first group and the window left are registered
    * - 6
-     - the detach is sent on the side port
+     - the detach is sent on the engine's detach port
 
 A prefetch still in flight when the list ends joins this pipeline at its own
 stage, so it is never later. The walker's assertion holds every engine to the
