@@ -127,6 +127,15 @@ module tmr_tb;
   int tenant_high;
   int deck[$];
 
+  // Merge order check
+  bit order_on;
+  int order_skip;
+  int order_count;
+  longint order_label[int];
+  bit [SLICES-1:0] order_seen;
+  longint order_last[SLICES];
+  longint order_bound[SLICES][SLICES];
+
   // Seed offset for a test, so that each test draws its own numbers
   function automatic int name_hash(input string name);
     int hash;
@@ -247,6 +256,9 @@ module tmr_tb;
         end
         if (exp_valid[lane] === 1'b1 && exp_ready[lane]) begin
           model.expiry(lane, exp_data[lane]);
+          if (order_on && lane == 0) begin
+            check_merge_order(exp_data[lane]);
+          end
           if (counting) begin
             count_expiries++;
           end
@@ -2066,6 +2078,126 @@ module tmr_tb;
         write_register(slice_tenant(0, first_index + i), REG_WEIGHT, 1, i % 2);
       end
     end
+
+    merge_order(8, 24, '{2, 3, 5, 8}, '{1, 17, 5, 12}, 25);
+  endtask
+
+  // Record the order in which lane 0 gives the merge's picks. Each slice's labels are taken as
+  // its tenant's count of strides plus an offset of its own, which the order must fit: when the
+  // merge took a word of slice a, the head of slice b was slice b's next word on the lane, which
+  // bounds offset(a) - offset(b) by the difference of their labels.
+  function automatic void check_merge_order(input logic [63:0] data);
+    int flow;
+    int slice;
+    flow = data[23:0];
+    if (!order_label.exists(flow)) return;
+    order_count++;
+    if (order_count <= order_skip) return;
+    slice = model.slice_of(data[63:56]);
+    for (int a = 0; a < SLICES; a++) begin
+      if (a != slice && order_seen[a] && order_label[flow] - order_last[a] < order_bound[a][slice]) begin
+        order_bound[a][slice] = order_label[flow] - order_last[a];
+      end
+    end
+    order_seen[slice] = 1'b1;
+    order_last[slice] = order_label[flow];
+  endfunction
+
+  // Fail if no offsets fit every bound, that is, if the bounds close a negative cycle
+  function automatic void check_order_bounds();
+    longint path[SLICES][SLICES];
+    path = order_bound;
+    for (int i = 0; i < SLICES; i++) begin
+      if (path[i][i] > 0) path[i][i] = 0;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      for (int i = 0; i < SLICES; i++) begin
+        for (int j = 0; j < SLICES; j++) begin
+          if (path[i][k] + path[k][j] < path[i][j]) path[i][j] = path[i][k] + path[k][j];
+        end
+      end
+    end
+    for (int i = 0; i < SLICES; i++) begin
+      if (path[i][i] < 0) begin
+        fail($sformatf("merge order: the labels of slice %0d fit no fixed offset against the other slices (cycle %0d)", i,
+                       path[i][i]));
+      end
+    end
+  endfunction
+
+  // Merge order across slices, one backlogged tenant in each with per_bucket timers in each of
+  // its buckets. After rst_n every virtual time starts at 0 and each expiry raises its tenant's
+  // by one stride, and a bucket's list is walked from its last push. Lane 1 is held throughout,
+  // so that lane 0 alone takes the merge's picks once the FIFOs are full and every slice has
+  // candidates waiting; the words that lane 0 took while its FIFO still had room are not compared.
+  task automatic merge_order(input int per_bucket, input int buckets, input int weights[SLICES],
+                             input int locals[SLICES], input int ready_percent);
+    tmr_command batch[$];
+    tmr_command command;
+    int total;
+    int first;
+    longint label;
+    longint start;
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    note($sformatf("merge order: one tenant a slice, weights %p, %0d timers in each of %0d buckets", weights,
+                   per_bucket, buckets));
+    core_reset(8 * period);
+    init_engine(1, 0);
+    command = make_insert(slice_tenant(0, 22), 1);
+    send_wait(0, command);
+    wait_expiry(command.timer, 12000);
+    for (int s = 0; s < SLICES; s++) begin
+      write_register(slice_tenant(s, locals[s]), REG_WEIGHT, weights[s], s % 2);
+    end
+
+    // Give each bucket its timers on one lane, in push order, all buckets in one leaf word
+    order_label.delete();
+    freeze_time();
+    first = int'((model.tick_hi() / 64 + 1) * 64 + 2 - model.tick_hi());
+    for (int j = 0; j < buckets; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < per_bucket; m++) begin
+          command = make_insert(slice_tenant(s, locals[s]), first + j);
+          send(s % 2, command);
+          batch.push_back(command);
+          label = longint'(j * per_bucket + per_bucket - 1 - m) * (65535 / weights[s]);
+          order_label[command.flow] = label;
+        end
+      end
+    end
+    wait_answers("merge order backlog", 12000);
+    total = batch.size();
+
+    // Fill both FIFOs and every candidate buffer, then let lane 0 take the merge's picks
+    exp_ready_percent = '{0, 0};
+    order_count = 0;
+    order_seen = '0;
+    for (int a = 0; a < SLICES; a++) begin
+      for (int b = 0; b < SLICES; b++) order_bound[a][b] = 64'h3fff_ffff_ffff_ffff;
+    end
+    order_skip = 136;
+    order_on = 1'b1;
+    settle_batch(batch);
+    wait_cycles(1200);
+    exp_ready_percent = '{ready_percent, 0};
+    start = cycle;
+    while (order_count < total - 240 && cycle - start < 20000) begin
+      wait_cycles(16);
+    end
+    order_on = 1'b0;
+    exp_ready_percent = '{100, 100};
+    wait_batch(batch, 8000, "merge order");
+    thaw_time();
+    $display("FIGURE merge_order_compared %0d", order_count - order_skip);
+    check_order_bounds();
+    if (order_count - order_skip < 200) begin
+      fail($sformatf("merge order: only %0d expiries compared", order_count - order_skip));
+    end
+    drain("merge order");
+    for (int s = 0; s < SLICES; s++) begin
+      write_register(slice_tenant(s, locals[s]), REG_WEIGHT, 1, s % 2);
+    end
   endtask
 
   // Memory BIST through the test access port
@@ -2281,6 +2413,7 @@ module tmr_tb;
     traffic_stop = 1'b1;
     traffic_pause = 1'b0;
     deck.delete();
+    order_on = 1'b0;
     traffic_percent = 30;
     tenant_low = 0;
     tenant_high = 255;
@@ -2301,7 +2434,7 @@ module tmr_tb;
       "cancel": watchdog_ns = 30000;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
-      "fairness": watchdog_ns = 35000;
+      "fairness": watchdog_ns = 45000;
       default: watchdog_ns = 30000;
     endcase
     fork
