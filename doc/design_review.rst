@@ -184,8 +184,15 @@ Second review
      - A resuming tenant restarts at its slice's last pick if it is behind
        it or leads it by more than 2\ :sup:`24`. A floor sweep also keeps
        every tenant within 2\ :sup:`30` of ``vt_system``.
-     - No run covers it: a bench run cannot move virtual time by
-       2\ :sup:`31`. Open as a test gap.
+     - The slice bench (``tb/tmr_slice_tb.sv``), which drives ``vt_system``
+       to ``0xc0001234`` so that the floor lies past 2\ :sup:`31`: a tenant
+       idle at 0 since ``rst_n`` and three that were served before must each
+       give their next candidate within 2\ :sup:`24` above the floor, and
+       their labels then step by one stride an expiry. A top-level run cannot
+       reach 2\ :sup:`31` within the bench's time: a slice's virtual time
+       grows by at most 65535 for each expiry of its least tenant, and one
+       tenant drains about 0.2 timers a cycle, so 2\ :sup:`31` takes over
+       150,000 cycles.
 
 Found since
 -----------
@@ -212,8 +219,11 @@ Found since
        a floor sweep raises every tenant that falls 2\ :sup:`30` behind
        ``vt_system``, so no two virtual times that the merge compares lie
        2\ :sup:`31` apart.
-     - ``+test=fairness`` checks the merge's order across slices; no run
-       reaches a drift of 2\ :sup:`30`. Open as a test gap.
+     - ``+test=fairness`` checks the merge's order across slices against
+       the tenants' labels, one tenant a slice with weights 2, 3, 5 and 8.
+       The slice bench holds the floor sweep to raising every tenant to
+       ``vt_system`` less 2\ :sup:`30` when ``vt_system`` lies past
+       2\ :sup:`31`. No top-level run reaches a drift of 2\ :sup:`30`.
    * - 20
      - Tenant A (slice 2, weight 8) and tenant B (slice 3, weight 1) are
        both backlogged behind expiry lanes open one cycle in twenty. Each

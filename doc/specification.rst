@@ -164,6 +164,11 @@ up to ``EXP_CREDITS`` (8) candidates in the top's buffer for it.
      - in, out
      - test and clocking
 
+The candidate fields (``exp_tenant``, ``exp_entry``, ``exp_flow``,
+``exp_cookie``, ``exp_due`` and ``exp_vt``) load only with a candidate. While
+``exp_valid`` is low they hold the last candidate sent. The response fields
+load in every cycle and are read only with ``rsp_valid``.
+
 Units
 ~~~~~
 
@@ -533,6 +538,10 @@ slice without armed timers sleeps.
 The slice's ``tick_count`` and ``tick_owed`` registers are behind the gate.
 They load on the first gated edge, which is also the edge that sets
 ``awake``, so the first command after a wake never samples a stale tick.
+
+With ``wake`` high, a slice raises ``awake`` exactly 261 ``clk`` cycles after
+``rst_n`` is released: two edges of its reset synchronizer, the 256-cycle init
+pass, and the three registers from the end of the pass to ``awake``.
 
 Time crossing
 -------------

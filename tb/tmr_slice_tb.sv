@@ -1,0 +1,449 @@
+// Slice port testbench
+
+module tmr_slice_tb;
+  import tmr_pkg::*;
+
+  // Clock, reset and test
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [SLICE_CHAINS-1:0] scan_in;
+  logic [SLICE_CHAINS-1:0] scan_out;
+
+  // Wake handshake and credits
+  logic wake;
+  logic awake;
+  logic armed;
+  logic lag;
+  logic cmd_credit;
+
+  // Commands
+  logic ins_valid;
+  logic [LOCAL_BITS-1:0] ins_tenant;
+  logic [DELAY_BITS-1:0] ins_delay;
+  logic [FLOW_BITS-1:0] ins_flow;
+  logic [COOKIE_BITS-1:0] ins_cookie;
+  logic ins_lane;
+  logic [TAG_BITS-1:0] ins_tag;
+  logic can_valid;
+  logic [ENTRY_BITS-1:0] can_entry;
+  logic [LOCAL_BITS-1:0] can_tenant;
+  logic [COOKIE_BITS-1:0] can_cookie;
+  logic can_lane;
+  logic [TAG_BITS-1:0] can_tag;
+  logic cfg_valid;
+  logic [LOCAL_BITS-1:0] cfg_tenant;
+  logic [1:0] cfg_sel;
+  logic [STRIDE_BITS-1:0] cfg_data;
+
+  // Responses and expiry candidates
+  logic rsp_valid;
+  logic rsp_lane;
+  logic [TAG_BITS-1:0] rsp_tag;
+  logic [3:0] rsp_status;
+  logic [ENTRY_BITS-1:0] rsp_entry;
+  logic exp_valid;
+  logic [LOCAL_BITS-1:0] exp_tenant;
+  logic [ENTRY_BITS-1:0] exp_entry;
+  logic [FLOW_BITS-1:0] exp_flow;
+  logic [COOKIE_BITS-1:0] exp_cookie;
+  logic [6:0] exp_due;
+  logic [VT_BITS-1:0] exp_vt;
+  logic exp_credit;
+
+  // Time and BIST
+  logic [TICK_BITS-1:0] tick_count;
+  logic [TICK_BITS-1:0] tick_owed;
+  logic [VT_BITS-1:0] vt_system;
+  logic bist_en;
+  logic bist_start;
+  logic bist_done;
+  logic bist_fail;
+
+  tmr_slice dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .wake       (wake),
+    .awake      (awake),
+    .armed      (armed),
+    .lag        (lag),
+    .cmd_credit (cmd_credit),
+    .ins_valid  (ins_valid),
+    .ins_tenant (ins_tenant),
+    .ins_delay  (ins_delay),
+    .ins_flow   (ins_flow),
+    .ins_cookie (ins_cookie),
+    .ins_lane   (ins_lane),
+    .ins_tag    (ins_tag),
+    .can_valid  (can_valid),
+    .can_entry  (can_entry),
+    .can_tenant (can_tenant),
+    .can_cookie (can_cookie),
+    .can_lane   (can_lane),
+    .can_tag    (can_tag),
+    .cfg_valid  (cfg_valid),
+    .cfg_tenant (cfg_tenant),
+    .cfg_sel    (cfg_sel),
+    .cfg_data   (cfg_data),
+    .rsp_valid  (rsp_valid),
+    .rsp_lane   (rsp_lane),
+    .rsp_tag    (rsp_tag),
+    .rsp_status (rsp_status),
+    .rsp_entry  (rsp_entry),
+    .exp_valid  (exp_valid),
+    .exp_tenant (exp_tenant),
+    .exp_entry  (exp_entry),
+    .exp_flow   (exp_flow),
+    .exp_cookie (exp_cookie),
+    .exp_due    (exp_due),
+    .exp_vt     (exp_vt),
+    .exp_credit (exp_credit),
+    .tick_count (tick_count),
+    .tick_owed  (tick_owed),
+    .vt_system  (vt_system),
+    .bist_en    (bist_en),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // Run state
+  real period_ns;
+  int high_ps;
+  int low_ps;
+  longint cycle;
+  longint release_cycle;
+  longint awake_cycle;
+  int errors;
+  int credits;
+  int sent;
+  int answered;
+  int expiries;
+  int flow_serial;
+  event cycle_done;
+
+  // Commands waiting for the falling edge
+  typedef struct {
+    bit setting;
+    int tenant;
+    int delay;
+    int sel;
+    int data;
+  } command_t;
+  command_t queue[$];
+
+  // Expected labels per tenant
+  logic [VT_BITS-1:0] stride[SLICE_TENANTS];
+  logic [VT_BITS-1:0] last_vt[SLICE_TENANTS];
+  bit seen[SLICE_TENANTS];
+  logic [6:0] last_due[SLICE_TENANTS];
+  int tenant_expiries[SLICE_TENANTS];
+  logic [VT_BITS-1:0] floor_vt;
+  bit check_floor;
+  bit [SLICE_TENANTS-1:0] above_floor;
+
+  // Held candidate fields
+  logic [LOCAL_BITS+ENTRY_BITS+FLOW_BITS+COOKIE_BITS+7+VT_BITS-1:0] held;
+  bit held_known;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // Clock
+  initial begin
+    clk = 1'b0;
+    #1ns;
+    forever begin
+      #(high_ps * 1ps);
+      clk = 1'b1;
+      #(low_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Sample the ports on the rising edge
+  always @(posedge clk) begin
+    logic [LOCAL_BITS+ENTRY_BITS+FLOW_BITS+COOKIE_BITS+7+VT_BITS-1:0] fields;
+    cycle++;
+    fields = {exp_tenant, exp_entry, exp_flow, exp_cookie, exp_due, exp_vt};
+    if (rst_n === 1'b1) begin
+      if (awake === 1'b1 && awake_cycle < 0) awake_cycle = cycle;
+      if (cmd_credit === 1'b1) credits++;
+      if (rsp_valid === 1'b1) begin
+        answered++;
+        if (rsp_status !== 4'd0) fail($sformatf("insert answered with status %0d", rsp_status));
+      end
+
+      // Check that the candidate fields hold in every cycle without valid
+      if (held_known && exp_valid !== 1'b1 && fields !== held) begin
+        fail($sformatf("candidate fields changed from %h to %h while exp_valid was low", held, fields));
+      end
+      if (exp_valid === 1'b1) begin
+        held_known = 1'b1;
+        take_candidate();
+      end
+      held = fields;
+    end
+    ->cycle_done;
+  end
+
+  // A turn starts from the time its pick read, which may lack the further expiries of the grant
+  // before, so it lies a few whole strides from the last label, either way
+  function automatic bit whole_strides(input logic [VT_BITS-1:0] step, input logic [VT_BITS-1:0] unit);
+    for (int k = -GRANT_ENTRIES; k <= 2 * GRANT_ENTRIES; k++) begin
+      if (step == VT_BITS'(k) * unit) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Check each candidate's label against its tenant's stride
+  function automatic void take_candidate();
+    int tenant;
+    logic [VT_BITS-1:0] step;
+    tenant = exp_tenant;
+    expiries++;
+    if (tenant >= SLICE_TENANTS) begin
+      fail($sformatf("candidate names tenant %0d", tenant));
+      return;
+    end
+    tenant_expiries[tenant]++;
+    if (check_floor && !above_floor[tenant]) begin
+      if (exp_vt - floor_vt >= VT_BITS'(1) << 24) begin
+        fail($sformatf("tenant %0d resumed at %h, not within 2^24 above the floor %h", tenant, exp_vt, floor_vt));
+      end
+      above_floor[tenant] = 1'b1;
+    end else if (seen[tenant]) begin
+      step = exp_vt - last_vt[tenant];
+      if (exp_due == last_due[tenant] && step != stride[tenant]) begin
+        fail($sformatf("tenant %0d label %h follows %h in one turn, a step of %0d against its stride %0d", tenant,
+                       exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
+      end
+      if (exp_due != last_due[tenant] && !whole_strides(step, stride[tenant])) begin
+        fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of strides %0d",
+                       tenant, exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
+      end
+    end
+    seen[tenant] = 1'b1;
+    last_vt[tenant] = exp_vt;
+    last_due[tenant] = exp_due;
+  endfunction
+
+  // Drive commands and credits on the falling edge
+  always @(negedge clk) begin
+    ins_valid = 1'b0;
+    cfg_valid = 1'b0;
+    exp_credit = exp_valid === 1'b1 && rst_n === 1'b1;
+    if (rst_n === 1'b1 && credits > 0 && queue.size() > 0) begin
+      command_t command;
+      command = queue.pop_front();
+      credits--;
+      if (command.setting) begin
+        cfg_valid = 1'b1;
+        cfg_tenant = command.tenant;
+        cfg_sel = command.sel;
+        cfg_data = command.data;
+      end else begin
+        flow_serial++;
+        ins_valid = 1'b1;
+        ins_tenant = command.tenant;
+        ins_delay = command.delay;
+        ins_flow = flow_serial;
+        ins_cookie = flow_serial;
+        ins_lane = flow_serial[0];
+        ins_tag = flow_serial;
+        sent++;
+      end
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic insert(input int tenant, input int delay);
+    command_t command;
+    command.setting = 1'b0;
+    command.tenant = tenant;
+    command.delay = delay;
+    queue.push_back(command);
+  endtask
+
+  task automatic set_stride(input int tenant, input int value);
+    command_t command;
+    command.setting = 1'b1;
+    command.tenant = tenant;
+    command.sel = CFG_STRIDE;
+    command.data = value;
+    queue.push_back(command);
+    stride[tenant] = value;
+  endtask
+
+  // Wait until every insert is answered and every timer has left
+  task automatic wait_drained(input string label, input int limit);
+    longint start;
+    start = cycle;
+    while (queue.size() > 0 || answered < sent || expiries < sent) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d of %0d inserts answered and %0d expired after %0d cycles", label, answered, sent,
+                       expiries, limit));
+        return;
+      end
+    end
+    note($sformatf("%s: %0d timers expired", label, expiries));
+  endtask
+
+  // Give each tenant `per_bucket` timers in each of `buckets` buckets, then move the tick count
+  // past them all at once, so that every bucket is due before the first grant
+  task automatic backlog(input int tenants[$], input int per_bucket, input int buckets);
+    wait_cycles(4);
+    foreach (tenants[i]) seen[tenants[i]] = 1'b0;
+    for (int j = 0; j < buckets; j++) begin
+      foreach (tenants[i]) begin
+        for (int m = 0; m < per_bucket; m++) insert(tenants[i], 1 + j);
+      end
+    end
+    while (queue.size() > 0 || answered < sent) @(cycle_done);
+    wait_cycles(8);
+    tick_count = tick_count + TICK_BITS'(buckets);
+  endtask
+
+  initial begin
+    int tenants[$];
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    high_ps = ($rtoi(period_ns * 1000.0 + 0.5) + 1) / 2;
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    cycle = 0;
+    errors = 0;
+    credits = CMD_CREDITS;
+    sent = 0;
+    answered = 0;
+    expiries = 0;
+    flow_serial = 0;
+    awake_cycle = -1;
+    held_known = 1'b0;
+    check_floor = 1'b0;
+    above_floor = '0;
+    for (int t = 0; t < SLICE_TENANTS; t++) begin
+      stride[t] = VT_BITS'(16'hffff);
+      seen[t] = 1'b0;
+      tenant_expiries[t] = 0;
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    wake = 1'b1;
+    ins_valid = 1'b0;
+    ins_tenant = '0;
+    ins_delay = '0;
+    ins_flow = '0;
+    ins_cookie = '0;
+    ins_lane = 1'b0;
+    ins_tag = '0;
+    can_valid = 1'b0;
+    can_entry = '0;
+    can_tenant = '0;
+    can_cookie = '0;
+    can_lane = 1'b0;
+    can_tag = '0;
+    cfg_valid = 1'b0;
+    cfg_tenant = '0;
+    cfg_sel = '0;
+    cfg_data = '0;
+    exp_credit = 1'b0;
+    tick_count = 18'd1000;
+    tick_owed = '0;
+    vt_system = '0;
+    bist_en = 1'b0;
+    bist_start = 1'b0;
+    $display("slice ports, clk period %0d ps", high_ps + low_ps);
+    fork
+      begin
+        #200us;
+        fail("watchdog: still running after 200 us");
+        finish_run();
+      end
+    join_none
+
+    // Reset, releasing mid-cycle
+    rst_n = 1'b1;
+    #1ps;
+    rst_n = 1'b0;
+    wait_cycles(10);
+    #(high_ps * 0.5ps);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_cycles(400);
+
+    // The synchronizer's two edges, the 256-cycle init pass and the wake register
+    $display("FIGURE awake_cycles %0d", awake_cycle - release_cycle);
+    if (awake_cycle - release_cycle != AWAKE_CYCLES) begin
+      fail($sformatf("awake rose %0d cycles after rst_n, expected %0d", awake_cycle - release_cycle, AWAKE_CYCLES));
+    end
+
+    // Labels with eight timers a turn, strides with most low bits set
+    note("labels of three tenants, eight timers a bucket");
+    tenants = '{0, 16, 18};
+    set_stride(0, 16'h7fff);
+    set_stride(16, 16'h1ffb);
+    set_stride(18, 16'h2fff);
+    backlog(tenants, 8, 20);
+    wait_drained("eight a bucket", 20000);
+
+    note("labels of four tenants, one timer a bucket");
+    tenants = '{1, 9, 17, 19};
+    set_stride(1, 16'h3fdf);
+    set_stride(9, 16'h5555);
+    set_stride(17, 16'h0fff);
+    set_stride(19, 16'hffff);
+    backlog(tenants, 1, 60);
+    wait_drained("one a bucket", 20000);
+
+    note("labels of every tenant, eight timers a bucket");
+    tenants.delete();
+    for (int t = 0; t < SLICE_TENANTS; t++) begin
+      tenants.push_back(t);
+      set_stride(t, 16'h10ff + 16'(t << 9));
+    end
+    backlog(tenants, 8, 3);
+    wait_drained("every tenant", 20000);
+
+    // Move the system time so that the floor is past 2^31, and let every tenant resume there
+    note("system time past 2^31");
+    vt_system = 32'hc000_1234;
+    floor_vt = vt_system - (VT_BITS'(1) << 30);
+    wait_cycles(200);
+    check_floor = 1'b1;
+    tenants = '{0, 2, 16, 18};
+    set_stride(2, 16'hffff);
+    backlog(tenants, 8, 12);
+    wait_drained("past 2^31", 20000);
+    for (int i = 0; i < tenants.size(); i++) begin
+      if (!above_floor[tenants[i]]) fail($sformatf("tenant %0d gave no candidate past 2^31", tenants[i]));
+    end
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("SUMMARY slice ports: %0d cycles, %0d inserts, %0d candidates, %0d errors", cycle, sent, expiries, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  localparam int AWAKE_CYCLES = 261;
+endmodule
