@@ -54,6 +54,12 @@ the sender must hold valid and data unchanged until the transfer. The engine
 never makes a valid depend on the ready that it receives in the same cycle,
 and you may not either.
 
+On the acknowledge and expiry lanes the data port is a register that changes
+only when a new word is loaded with valid. While valid is low, ``ack0_data``,
+``ack1_data``, ``exp0_data`` and ``exp1_data`` hold the last word that the
+lane gave, or 0 after ``rst_n``, and ``rst_n`` clears them to 0 while it is
+asserted.
+
 Commands
 --------
 

@@ -114,6 +114,7 @@ module tmr_tb;
   logic [1:0] exp_waiting;
   logic [15:0] ack_held [2];
   logic [63:0] exp_held [2];
+  bit held_known;
 
   // Traffic control
   bit traffic_stop;
@@ -204,8 +205,21 @@ module tmr_tb;
       if (reset_edges >= 3 && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
         fail($sformatf("during rst_n: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
       end
+      // Check that rst_n clears the lane data registers
+      if (reset_edges >= 3) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (ack_data[lane] !== '0 || exp_data[lane] !== '0) begin
+            fail($sformatf("during rst_n: lane %0d ack_data %h exp_data %h, expected 0", lane, ack_data[lane],
+                           exp_data[lane]));
+          end
+          ack_held[lane] = '0;
+          exp_held[lane] = '0;
+        end
+        held_known = 1'b1;
+      end
     end else if (ignore_outputs) begin
       reset_edges = 0;
+      held_known = 1'b0;
     end else begin
       reset_edges = 0;
       if (in_init) begin
@@ -238,6 +252,15 @@ module tmr_tb;
         if (exp_waiting[lane] && (exp_valid[lane] !== 1'b1 || exp_data[lane] !== exp_held[lane])) begin
           fail($sformatf("expiry lane %0d changed %h to valid %b data %h before it was taken", lane, exp_held[lane],
                          exp_valid[lane], exp_data[lane]));
+        end
+        // Check that a lane holds its last word in every cycle without valid
+        if (held_known && ack_valid[lane] !== 1'b1 && ack_data[lane] !== ack_held[lane]) begin
+          fail($sformatf("acknowledge lane %0d data changed %h to %h while valid was low", lane, ack_held[lane],
+                         ack_data[lane]));
+        end
+        if (held_known && exp_valid[lane] !== 1'b1 && exp_data[lane] !== exp_held[lane]) begin
+          fail($sformatf("expiry lane %0d data changed %h to %h while valid was low", lane, exp_held[lane],
+                         exp_data[lane]));
         end
         ack_waiting[lane] = ack_valid[lane] === 1'b1 && !ack_ready[lane];
         ack_held[lane] = ack_data[lane];
@@ -2390,6 +2413,7 @@ module tmr_tb;
     exp_ready = '0;
     ack_waiting = '0;
     exp_waiting = '0;
+    held_known = 1'b0;
     ack_ready_percent = '{100, 100};
     exp_ready_percent = '{100, 100};
     nic = longint'(random.next() & 64'h0000_00ff_ffff_fff0);
