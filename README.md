@@ -47,7 +47,7 @@ BIST fault in one named memory.
 | Every scan chain shifts | every chain of both levels | all shift: slice 5,240, 5,240, 5,239 flops; top 12 to 14 about 3,456, 15 of 48 | `scripts/scan_shift.sh` |
 | No control output unknown after reset | none | none | `scripts/four_state.sh` |
 | Final netlists equal to the RTL | proved | both levels EQUIVALENT | `tools/equivalence.sh` |
-| Mutants caught, all modules / control | 85% / 70% | slice 67% / 75%, top 80% / 80% (open) | `signoff` mutants |
+| Mutants caught, all modules / control | 85% / 70% | slice 80% / 80%, top 83% / 80% (open) | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
 | No SRAM enable in idle outside BIST | none | none | bench `+test=idle` |
 
 ## Status
