@@ -717,3 +717,171 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,434
      - 90.4
      - trunk, root and band tap fixed before the tree is built; whole sign-off runs beside the slice's on run 41's DEF and after it, the second failing IR with the slices' current (record 43)
+   * - 45
+     - tmr_slice
+     - GDS
+     - +6.9
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 109,334
+     - 15,137
+     - 65.6
+     - clock tree cells at most 60 um apart, a BUFx12f at each memory; worst tree pin 57.0 ps at SS (record 45)
+   * - 46
+     - tmr_top
+     - GDS
+     - -36.8
+     - -0.53
+     - +2.4
+     - not read
+     - 0
+     - 38,474
+     - 6,685
+     - 90.5
+     - M7 every 2.56 um, pins buffered at time_clk and tck, hold repaired with 20 ps (record 45)
+   * - 47
+     - tmr_top
+     - GDS
+     - +9.7
+     - 0
+     - +1.2
+     - not read
+     - 0
+     - 38,528
+     - 6,697
+     - 90.5
+     - as 46, hold repair keeps 15 ps of setup (record 45)
+   * - 48
+     - tmr_top
+     - GDS
+     - -28.1
+     - -0.05
+     - +3.8
+     - not read
+     - 0
+     - 38,436
+     - 6,677
+     - 90.5
+     - two M8/M9 straps of each net every 10 um (record 45)
+   * - 49
+     - tmr_top
+     - GDS
+     - -36.0
+     - -0.63
+     - +3.3
+     - not read
+     - 0
+     - 39,025
+     - 6,708
+     - 90.4
+     - hold 20 ps inside, 10 ps on the ports' paths (record 45)
+   * - 50
+     - tmr_top
+     - detailed route
+     - +3.5
+     - 0
+     - +8.6
+     - not read
+     - 35
+     - 33,841
+     - 6,415
+     - 90.4
+     - hold 10 ps; markers at the west FIFO's pins stopped extraction (record 45)
+   * - 51
+     - tmr_top
+     - GDS
+     - +11.6
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 33,848
+     - 6,414
+     - 90.4
+     - M7 every 2.56 um over the slices only (record 45)
+   * - 52
+     - tmr_top
+     - GDS
+     - +16.3
+     - 0
+     - +10.4
+     - not read
+     - 0
+     - 34,240
+     - 6,440
+     - 90.4
+     - band tree cells at most 60 um apart (record 45)
+   * - 53
+     - tmr_top
+     - detailed route
+     - +2.5
+     - 0
+     - +10.7
+     - not read
+     - 33
+     - 34,264
+     - 6,436
+     - 90.4
+     - leaf sinks within 30 um; markers at the west FIFO's pins (record 45)
+   * - 54
+     - tmr_top
+     - detailed route
+     - +13.3
+     - 0
+     - +1.5
+     - not read
+     - 798
+     - 34,839
+     - 6,474
+     - 90.4
+     - FIFOs shifted onto the M5 tracks (record 45)
+   * - 55
+     - tmr_top
+     - GDS
+     - +6.8
+     - 0
+     - +10.7
+     - not read
+     - 0
+     - 34,281
+     - 6,440
+     - 90.4
+     - M5 kept off the FIFOs' pin strips (record 45)
+   * - 56
+     - tmr_top
+     - GDS
+     - +0.8
+     - 0
+     - +4.1
+     - not read
+     - 0
+     - 35,694
+     - 6,475
+     - 90.4
+     - at most 10 sinks a leaf in the band (record 45)
+   * - 57
+     - tmr_top
+     - GDS
+     - +12.2
+     - 0
+     - +10.4
+     - not read
+     - 0
+     - 34,161
+     - 6,432
+     - 90.4
+     - band spans 60 um, M5 kept off the pin strips; the layout that the release run rebuilt (record 45)
+   * - 58
+     - tmr_slice
+     - detailed route
+     - -43.0
+     - -21.84
+     - +20.0
+     - not read
+     - 0
+     - 118,618
+     - 16,120
+     - 67.8
+     - walker change for the 6-cycle target, placed at -65.6 ps; taken back out (record 45)

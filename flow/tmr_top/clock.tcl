@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 
 # The band's tree below its tap, through its clock gates, and the trees of the other clocks
 # As in the slice, the tree's cells stay at most 60 um apart: with the builder's own spans a band clock gate's
-# pin saw 70.4 ps of slew at the slow corner (run 50).
+# pin saw 70.4 ps of slew at the slow corner (run 51).
 clock_tree_synthesis -root_buf $tree_cell -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -distance_between_buffers 60
 

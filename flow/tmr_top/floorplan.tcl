@@ -58,7 +58,7 @@ set x [expr {$x1 - 10.0 - 2 * 8.36 - 20.0}]
 # Keep M5 off the strip between each FIFO's pins and its M4 blockage
 # The pins are 24 nm squares at the east edge, 76 nm from the blockage. The router reached some of them by vias on
 # the M5 track in that strip, whose M4 came within 16 nm of the blockage (31 and 33 markers at the west FIFO in
-# runs 49 and 52); shifting the FIFO to put a track over the pins moved its supply pins into the way (798).
+# runs 50 and 53); shifting the FIFO to put a track over the pins moved its supply pins into the way (798, run 54).
 set block [ord::get_db_block]
 foreach fifo [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] { get_full_name $cell }]] {
   set x [snap_down $x]

@@ -30,8 +30,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Over the slices, M7 straps of each net every 2.56 um, down to the slices' M6 supply pins and up to M8
 # At one strap of each net every 5.12 um, with the analysis drawing a slice's current at the middle of each of
-# its M6 pins, the M6 from there to the nearest M7 strap alone dropped 6 mV (run 44). Over the band the
-# denser M7 took the room that the FIFOs' pins need (31 router markers, run 49).
+# its M6 pins, the M6 from there to the nearest M7 strap alone dropped 6 mV (run 44). Over the band and the
+# channels M7 keeps its 5.12 um pitch and the top's signals their room.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tmr_slice -halo [list $slice_halo $slice_halo]
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.736 -pitch 2.56 -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

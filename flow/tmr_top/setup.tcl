@@ -44,7 +44,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree and routing
 # Hold is repaired with 10 ps in hand. With 20, alone or inside only (10 on the ports' paths), its buffers on
-# the expiry lanes' ready inputs cost those port paths 28 to 37 ps of setup after routing (runs 46 to 48).
+# the expiry lanes' ready inputs cost those port paths up to 37 ps of setup after routing (runs 46 to 49), and
+# the routed hold of those paths stayed at 1 to 4 ps.
 set hold_margin 10
 set clock_min_layer M4
 # Own trunk and H: a trunk buffer at most every 116 um, leaves 3 um off the slice pins; the band's tap is delayed
