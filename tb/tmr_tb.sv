@@ -1774,6 +1774,59 @@ module tmr_tb;
   endfunction
 
   // Inserts that meet a walk, and commands around a slice going to sleep
+  // Give eight tenants of slice 0 one timer in each of six buckets that all fall in bucket-head
+  // bank 0 (bucket[2:0] equal to the tenant's low bits). The expiry lanes stay closed until every
+  // bucket is due, so each grant then walks several one-entry lists and every next head read
+  // goes to the same bank as the other engines' reads.
+  task automatic one_bank_lists();
+    tmr_command batch[$];
+    tmr_command command;
+    longint now;
+    longint base;
+    int in_bank;
+    int known;
+    note("eight tenants whose buckets all fall in bucket-head bank 0");
+
+    // Take a long tick, so that the held tick is nearly always the bench's lower bound. The
+    // due ticks are checked against bank 0 once the timers have left.
+    write_register(0, REG_TICK_LENGTH, 64);
+    probe_tick();
+    freeze_time();
+    now = model.tick_lo();
+    note($sformatf("one-bank buckets: tick %0d..%0d, inserts placed from tick %0d", now, model.tick_hi(), now));
+    base = (now + 9) & ~longint'(7);
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        command = make_insert(slice_tenant(0, i), int'(base - now) + 8 * k + i);
+        send((k + i) % 2, command);
+        batch.push_back(command);
+      end
+    end
+    wait_answers("one-bank buckets");
+
+    // Hold the lanes until the last bucket is due, then drain
+    exp_ready_percent = '{0, 0};
+    settle_batch(batch);
+    exp_ready_percent = '{100, 100};
+    wait_batch(batch, 6000, "one-bank buckets");
+    thaw_time();
+
+    // Check that the buckets did fall in bank 0
+    in_bank = 0;
+    known = 0;
+    foreach (batch[i]) begin
+      if (batch[i].timer != null && batch[i].timer.due_bits >= 0) begin
+        known++;
+        if (((batch[i].timer.due_bits ^ batch[i].tenant) & 7) == 0) in_bank++;
+      end
+    end
+    note($sformatf("one-bank buckets: %0d of %0d known due ticks in bank 0", in_bank, known));
+    if (known < 48 || in_bank != known) begin
+      fail($sformatf("only %0d of 48 timers were due in bank 0 (%0d known)", in_bank, known));
+    end
+    drain("one-bank buckets");
+  endtask
+
   task automatic test_walk();
     tmr_command batch[$];
     tmr_command command;
@@ -1818,6 +1871,7 @@ module tmr_tb;
     end
     drain_batch_frozen(batch, 6000, "long list");
     drain("walked bucket");
+    one_bank_lists();
 
     // A tick of four counts lets one tenant take a timer in every tick without lagging
     write_register(0, REG_TICK_LENGTH, 4);
