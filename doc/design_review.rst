@@ -313,3 +313,53 @@ Found since
        weights only.
      - ``+test=capacity``; the thin margin is listed so that a change that
        moves it is read as a design change, not noise.
+
+Review of the next head read change
+-----------------------------------
+
+A change of the walker and calendar for the 6-cycle next head read (commit
+``8556d17``: a two-stage find-first, four detach slots in each bucket-head
+bank and two detach ports) was reviewed by working cases through it and by
+running the load runs with a monitor that follows each engine from a list's
+last entry to its next detach, across the end of its grant. The change was
+taken out again because its slice missed setup by 66 ps after placement
+(``runs/45-clock-slew-grid-walker.rst``); the review's findings stand for the
+next attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A grant's window is fixed when the engine loads its tables. With a
+       one-count tick the walker's tick moves every few cycles, so a bucket
+       that falls due during the walk lies past the window. In
+       ``+test=capacity`` an engine ended the list of bucket 53 with a window
+       of 53 to 55 while the walker's tick was 56 and bucket 56 held a
+       timer; it wrote back its tables, loaded its next grant and sent the
+       detach 10 cycles after the last entry (21 in ``+test=workload``). Of
+       the next head reads whose bucket was due at the list end, 17 of 1,990
+       (capacity) and 45 of 925 (workload) took more than 6 cycles, the
+       worst 14 and 23. The walker's assertion stopped counting at the
+       grant's end and missed them.
+     - medium
+     - Open, for the next attempt: widen an engine's window to the walker's
+       tick when a list ends, and let the assertion count every cycle up to
+       the next detach.
+     - The second walker monitor of ``scripts/six_cycle.sh``, which counts
+       across a grant's end (11 cycles on the frozen RTL, listed as
+       ``six_cycle_walker``).
+   * - 27
+     - Eight tenants of one slice each end one-entry lists in buckets of
+       one bucket-head bank in the same ticks, so that more engines detach
+       one bank than it has detach slots.
+     - low
+     - The change's room check counts detaches still on their way, so the
+       slots never overflow; the frozen RTL queues the detaches in the bank.
+     - ``+test=walk`` (one-bank lists, 48 timers, all expire; the run
+       checks that every timer's bucket lies in bank 0).
