@@ -952,12 +952,30 @@ module tmr_tb;
     traffic_pause = 1'b0;
   endtask
 
+  // Select BIST without a start, read the status that the power-on rst_n cleared, and reset the
+  // core again after the select
+  task automatic bist_status_after_power_on();
+    logic [63:0] out;
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    note("BIST status after the power-on resets");
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b01, out);
+    check_status_cleared("after power-on");
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b00, out);
+    wait_cycles(10);
+    core_reset(8 * period);
+    init_engine(2, 1);
+  endtask
+
   task automatic test_resets();
     real period;
     period = (high_ps + low_ps) * 0.001;
     init_engine(2, 1);
     u_tap.reset_state();
     read_idcode("after power-on");
+    bist_status_after_power_on();
     tenant_low = 0;
     tenant_high = model.engine_tenants() - 1;
     delay_low = 1;
@@ -2252,6 +2270,16 @@ module tmr_tb;
     end
   endtask
 
+  // Read BIST_STATUS, which rst_n must have cleared
+  task automatic check_status_cleared(input string label);
+    logic [63:0] out;
+    u_tap.load(4'b0011);
+    u_tap.shift_dr(10, 64'h0, out);
+    if (out[9:0] !== 10'h000) begin
+      fail($sformatf("%s: BIST_STATUS %b, expected 0", label, out[9:0]));
+    end
+  endtask
+
   // Leave BIST by BIST_CTRL or by a TAP reset, then reset the core
   task automatic leave_bist(input bit by_register);
     logic [63:0] out;
@@ -2469,13 +2497,31 @@ module tmr_tb;
       end
     join_none
 
-    // Power-on resets
-    wait_ns(12.0);
-    time_rst_n = 1'b1;
-    wait_ns(10.0);
-    u_tap.release_reset();
-    wait_ns(8.0);
-    release_core_reset();
+    // Power-on resets, in the resets run each at its minimum length
+    if (test_name == "resets") begin
+      fork
+        begin
+          wait_ns(12.0);
+          time_rst_n = 1'b1;
+        end
+        begin
+          wait_ns(20.0);
+          u_tap.release_reset();
+        end
+        begin
+          wait_ns(1.0 + 8 * period_ns);
+          release_core_reset();
+        end
+      join
+      note("power-on resets released at their minimum lengths");
+    end else begin
+      wait_ns(12.0);
+      time_rst_n = 1'b1;
+      wait_ns(10.0);
+      u_tap.release_reset();
+      wait_ns(8.0);
+      release_core_reset();
+    end
 
     case (test_name)
       "workload": test_workload();
