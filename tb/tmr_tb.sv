@@ -2280,13 +2280,23 @@ module tmr_tb;
     end
   endtask
 
-  // Leave BIST by BIST_CTRL or by a TAP reset, then reset the core
+  // Reset the core with BIST still selected, then leave BIST by BIST_CTRL or by a TAP reset and
+  // reset the core again
   task automatic leave_bist(input bit by_register);
     logic [63:0] out;
     expect_not_ready = 1'b0;
     ignore_outputs = 1'b1;
     ack_ready_percent = '{0, 0};
     exp_ready_percent = '{0, 0};
+    assert_core_reset();
+    ignore_outputs = 1'b0;
+    wait_ns(8 * (high_ps + low_ps) * 0.001);
+    release_core_reset();
+    in_init = 1'b0;
+    expect_not_ready = 1'b1;
+    check_status_cleared("after rst_n with BIST selected");
+    expect_not_ready = 1'b0;
+    ignore_outputs = 1'b1;
     if (by_register) begin
       u_tap.load(4'b0010);
       u_tap.shift_dr(2, 64'b00, out);
