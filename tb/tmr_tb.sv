@@ -969,6 +969,64 @@ module tmr_tb;
     init_engine(2, 1);
   endtask
 
+  // rst_n at its minimum length in each clk cycle from a capture of NIC time to its count
+  task automatic reset_time_sweep();
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    for (int phase = 0; phase < 9; phase++) begin
+      arm_doomed_timers();
+      wait_cycles(random.range(60, 120));
+      @(posedge time_clk);
+      wait_ns(phase * period);
+      reset_in_traffic(8 * period);
+    end
+  endtask
+
+  // rst_n or trst_n at its minimum length in each clk cycle of the BIST select's crossing.
+  // The select still held in the TAP must keep the lanes not ready after rst_n.
+  task automatic reset_in_bist_select(input bit tap_reset, input int phase);
+    logic [63:0] out;
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b01, out);
+
+    // Count clk edges from just after the update edge of tck
+    wait_ns(0.05);
+    repeat (phase) @(cycle_done);
+    if (tap_reset) begin
+      note($sformatf("trst_n asserted %0d clk edges after the BIST select", phase));
+      u_tap.hold_reset(20.0);
+      u_tap.leave_reset();
+      read_idcode("after trst_n in the BIST select");
+      u_tap.load(4'b0010);
+      u_tap.shift_dr(2, 64'b00, out);
+      if (out[0] !== 1'b0) begin
+        fail($sformatf("BIST_CTRL select %b after trst_n, expected 0", out[0]));
+      end
+    end else begin
+      note($sformatf("rst_n asserted %0d clk edges after the BIST select", phase));
+      assert_core_reset();
+      wait_ns(8 * period);
+      release_core_reset();
+      in_init = 1'b0;
+      expect_not_ready = 1'b1;
+      wait_cycles(400);
+      expect_not_ready = 1'b0;
+      u_tap.load(4'b0010);
+      u_tap.shift_dr(2, 64'b00, out);
+    end
+
+    // Reset the core after the select, then check the lanes
+    wait_cycles(10);
+    assert_core_reset();
+    wait_ns(8 * period);
+    send(0, make_write(0, REG_TICK_LENGTH, 2));
+    send(1, make_insert(random_tenant(), random.range(1, 4)));
+    release_core_reset();
+    wait_answers("first commands after the BIST select");
+  endtask
+
   task automatic test_resets();
     real period;
     period = (high_ps + low_ps) * 0.001;
@@ -1013,6 +1071,23 @@ module tmr_tb;
 
     note("all resets, random lengths and starts");
     all_resets(random.range(8, 30) * period + 0.3, random.range(12, 30) * 1.0, random.range(20, 50) * 1.0, 10.0);
+    wait_cycles(300);
+
+    note("rst_n at its minimum length in each cycle of the time crossing");
+    reset_time_sweep();
+    wait_cycles(300);
+
+    note("rst_n and trst_n in each cycle of the BIST select crossing");
+    stop_traffic();
+    wait_answers("before BIST select");
+    drain("before BIST select");
+    ack_ready_percent = '{85, 85};
+    exp_ready_percent = '{85, 85};
+    for (int phase = 0; phase < 6; phase++) begin
+      reset_in_bist_select(1'b0, phase);
+      reset_in_bist_select(1'b1, phase);
+    end
+    start_traffic(0);
     wait_cycles(300);
 
     stop_traffic();
