@@ -991,6 +991,97 @@ register behind a gate at least two clock edges with its reset asserted. The 3-c
 ``time_rst_n`` (12 ns) lets the synchronized time reset cross into ``clk``
 reliably.
 
+Reset tests
+~~~~~~~~~~~
+
+Every bench run applies the three resets together at power-on. The
+``+test=resets`` run starts from random register values
+(``+verilator+rand+reset+2`` among its arguments) and releases each reset at
+exactly its minimum length. The other runs start from zeros and hold ``rst_n`` for about 35
+cycles. The slice's sign-off makes the same runs.
+
+In every run, from the third ``clk`` edge of ``rst_n``, the bench checks that
+``cmd*_ready``, ``ack*_valid`` and ``exp*_valid`` are low and the lane data
+0. After the release no valid may rise before the lanes are ready, and they
+must be ready within 3,000 cycles. A command accepted before ``rst_n`` must
+get no acknowledge, and a timer armed before it must not expire. The bench
+counts no NIC time while ``time_rst_n`` is asserted, so a tick counted during
+a time reset shows as an early expiry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - Run
+     - Test and check
+   * - ``rst_n`` alone in traffic, at its minimum and at a random length
+     - ``resets``
+     - ``reset_in_traffic`` for 8 cycles, then for 9 to 41 cycles, at a
+       random phase with random commands and 12 armed timers
+   * - Access in the first cycle after ``rst_n``
+     - ``resets``
+     - ``reset_in_traffic`` offers a tick length write and an insert before
+       the release. Both must be taken and answered.
+   * - ``time_rst_n`` alone in traffic, at its minimum and at random lengths
+     - ``time``
+     - ``test_time`` makes 24 time resets, 8 of them of 12 ns and the rest
+       up to 20 ns. Commands, acknowledges and expiries must go on.
+   * - Access in the first cycle after ``time_rst_n``
+     - ``resets``
+     - ``time_reset_alone`` ends a 12 ns reset 50 ps after a ``clk`` edge and
+       offers an insert in the next cycle.
+   * - ``time_rst_n`` in each cycle of the ``time_clk`` to ``clk`` crossing
+     - ``time``
+     - ``test_time`` starts its resets from 0.05 to 4.85 ns after a
+       ``time_clk`` edge, in steps of one ``clk`` cycle and of 0.21 ns.
+   * - ``trst_n`` alone, during a scan and with core traffic
+     - ``resets``
+     - ``tap_reset_in_scan`` holds it for 2 ``tck`` cycles in an IDCODE
+       shift. The core traffic must see no change.
+   * - Access in the first cycle after ``trst_n``
+     - ``resets``
+     - TMS is low from the first ``tck`` edge, then IDCODE and BYPASS must
+       read correctly and ``tdo`` must hold outside the shift states.
+   * - All three together at their minimum lengths, and at random lengths
+       and starts
+     - ``resets``
+     - ``all_resets`` with armed timers and with commands offered before
+       ``rst_n`` ends, then an IDCODE read
+   * - All three together from a random start, at their minimum lengths
+     - ``resets``
+     - The power-on resets. BIST is then selected, and ``BIST_STATUS`` must
+       read 0.
+   * - Each reset alone from a random start
+     - none
+     - Not tested, because the three must be asserted together at power-up
+       (``doc/integration.rst``, section Resets)
+   * - ``rst_n`` in each cycle of the time crossing
+     - ``resets``
+     - ``reset_time_sweep`` starts an 8-cycle ``rst_n`` in each of the 9
+       ``clk`` cycles from a ``time_clk`` edge to the tick count, in traffic
+       and with an access in the first cycle after it.
+   * - ``rst_n`` in each cycle of the BIST select's crossing from ``tck``
+     - ``resets``
+     - ``reset_in_bist_select`` starts an 8-cycle ``rst_n`` 0 to 5 ``clk``
+       edges after the update of ``BIST_CTRL = 01``. The TAP still holds the
+       select, so the lanes must stay not ready for 400 cycles after it.
+   * - ``trst_n`` in each cycle of the BIST select's crossing
+     - ``resets``
+     - ``reset_in_bist_select`` starts a 20 ns ``trst_n`` 0 to 5 ``clk`` edges
+       after the update. ``BIST_CTRL`` must then read 0, and after
+       ``rst_n`` the lanes must take commands.
+   * - ``rst_n`` in the status crossing into ``tck``
+     - ``bist_fault``, ``bist_isolated``
+     - ``leave_bist`` holds ``rst_n`` for 8 cycles after each BIST run with
+       BIST still selected, and ``BIST_STATUS`` read from the first ``tck``
+       cycle after it must be 0. Each run tests one phase, because each
+       phase needs a BIST run of 2,563 cycles.
+   * - ``rst_n`` or ``trst_n`` in each cycle of the BIST start's crossing
+     - none
+     - Not tested. The specification does not say whether a start in flight
+       at a reset runs.
+
 Cell budget
 -----------
 
