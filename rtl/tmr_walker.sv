@@ -38,10 +38,16 @@ module tmr_walker
   output logic [FLOW_BITS-1:0]     op_flow,
   output logic                     side_valid,
   input  logic [7:0]               bank_room,
+  input  logic [7:0]               bank_room_two,
+  input  logic [7:0][2:0]          detach_free,
   output logic [1:0]               side_kind,
   output logic [LOCAL_BITS-1:0]    side_tenant,
   output logic [7:0]               side_bucket,
   output logic [2:0]               side_engine,
+  output logic                     detach_op_valid,
+  output logic [LOCAL_BITS-1:0]    detach_op_tenant,
+  output logic [7:0]               detach_op_bucket,
+  output logic [2:0]               detach_op_engine,
   input  logic                     detach_valid,
   input  logic [2:0]               detach_engine,
   input  logic                     detach_head_valid,
@@ -153,6 +159,8 @@ module tmr_walker
   logic [ENGINES-1:0][ENGINES-1:0]     wait_mask;
   logic [ENGINES-1:0][ENGINES-1:0]     wait_mask_next;
   logic [ENGINES-1:0]                  idle;
+  logic [ENGINES-1:0]                  gap_run;
+  logic [ENGINES-1:0][3:0]             gap;
 
   // Per-engine views
   logic [ENGINES-1:0][5:0]             offset;
@@ -167,9 +175,23 @@ module tmr_walker
   // Port picks
   logic [ENGINES-1:0]                  leaf_pick;
   logic [ENGINES-1:0]                  side_pick;
+  logic [ENGINES-1:0]                  detach_pick;
+  logic [ENGINES-1:0]                  check_pick;
+  logic [ENGINES-1:0]                  check_request;
+  logic [ENGINES-1:0]                  check_set;
+  logic [ENGINES-1:0]                  check_pending;
+  logic [ENGINES-1:0][LOCAL_BITS-1:0]  check_tenant;
+  logic [ENGINES-1:0][7:0]             check_bucket;
+  logic [ENGINES-1:0][2:0]             check_bank;
+  logic [2:0]                          check_chosen;
+  logic [ENGINES-1:0]                  urgent;
   logic [ENGINES-1:0]                  op_sent;
   logic                                op_ready;
   logic [ENGINES-1:0][2:0]             engine_bank;
+  logic [ENGINES-1:0]                  found_now;
+  logic [ENGINES-1:0]                  found_for;
+  logic [2:0]                          found_bank;
+  logic [ENGINES-1:0][7:0]             detach_bucket;
   logic [ENGINES-1:0]                  read_pick;
   logic [ENGINES-1:0]                  write_pick;
   logic [ENGINES-1:0]                  load_pick;
@@ -212,18 +234,25 @@ module tmr_walker
   logic [2:0]                          leaf_engine_1;
   logic                                leaf_2;
   logic [2:0]                          leaf_engine_2;
+  logic                                leaf_3;
+  logic [2:0]                          leaf_engine_3;
   logic [5:0]                          leaf_offset_1;
   logic [8:0]                          leaf_limit_1;
   logic [63:0]                         leaf_mask_2;
   logic [8:0]                          leaf_limit_2;
   logic [7:0]                          group_any;
   logic [7:0][2:0]                     group_first;
+  logic [7:0]                          group_hit;
+  logic [7:0]                          group_any_3;
+  logic [7:0][2:0]                     group_first_3;
+  logic [7:0]                          group_hit_3;
   logic                                found_valid;
   logic [2:0]                          found_engine;
   logic                                found_hit;
   logic [5:0]                          found_index;
   logic [7:0]                          found_window;
   logic [63:0]                         leaf_masked;
+  logic [63:0]                         leaf_ranged;
   logic                                leaf_any;
   logic [5:0]                          leaf_index;
 
@@ -304,6 +333,19 @@ module tmr_walker
   logic [LOCAL_BITS-1:0]               wrote_tenant;
   logic                                armed_recent;
   logic [LOCAL_BITS-1:0]               armed_recent_tenant;
+
+  // Rotating priority pick among the engines, first among those long between two buckets, then
+  // among those between two buckets
+  function automatic logic [ENGINES-1:0] pick_gap(input logic [ENGINES-1:0] request, input logic [ENGINES-1:0] late,
+                                                  input logic [ENGINES-1:0] between, input logic [2:0] start);
+    if ((request & late) != '0) begin
+      return pick(request & late, start);
+    end
+    if ((request & between) != '0) begin
+      return pick(request & between, start);
+    end
+    return pick(request, start);
+  endfunction
 
   // Rotating priority pick among the engines
   function automatic logic [ENGINES-1:0] pick(input logic [ENGINES-1:0] request, input logic [2:0] start);
@@ -489,7 +531,7 @@ module tmr_walker
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
       && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
-    assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH
+    assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH || found_now[e]
       || state[e] == FINISH;
     assign wants_read[e] = state[e] == ISSUE
       || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
@@ -522,20 +564,27 @@ module tmr_walker
     && bank_hint[read_word.next[1:0]];
   assign chain = chain_try && decide_done;
 
-  // Share the ports. The decide stage owns the bank operation port, the engines' detaches and
-  // checks take the side port. Both are registered towards the calendar, so an operation
-  // is only picked for a bank with room that no operation in flight names.
+  // Share the ports. The decide stage owns the bank operation port, the engines' detaches take
+  // the detach port and the side port, and list-end checks the side port. All are registered
+  // towards the calendar, so an operation is only picked for a bank whose queue or detach slots
+  // keep room for it behind any operation in flight.
   logic [7:0]         room_ok;
+  logic [7:0]         detach_ok;
+  logic [7:0][1:0]    detach_flight;
   logic [2:0]         decide_bank;
   logic [2:0]         op_bank_q;
   logic [2:0]         side_bank_q;
+  logic [2:0]         detach_chosen;
+  logic [ENGINES-1:0] detach_request;
   logic [ENGINES-1:0] side_request;
   logic [ENGINES-1:0] prefetch_pick;
   logic [2:0]         side_chosen;
   logic [2:0]         leaf_chosen;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_bank
-    assign engine_bank[e] = tick[e][2:0] ^ tenant[e][2:0];
+    assign found_now[e] = state[e] == LEAF && found_for[e];
+    assign detach_bucket[e] = found_now[e] ? {tick[e][7:6], found_index} : tick[e][7:0];
+    assign engine_bank[e] = found_now[e] ? found_bank : tick[e][2:0] ^ tenant[e][2:0];
   end
 
   assign decide_bank = decide_tick[2:0] ^ decide_tenant[2:0];
@@ -543,23 +592,57 @@ module tmr_walker
   always_comb begin
     room_ok = bank_room;
     if (op_valid) begin
-      room_ok[op_bank_q] = 1'b0;
+      room_ok[op_bank_q] = bank_room_two[op_bank_q];
     end
-    if (side_valid) begin
-      room_ok[side_bank_q] = 1'b0;
+    if (side_valid && side_kind != KIND_DETACH) begin
+      room_ok[side_bank_q] = bank_room_two[side_bank_q];
+    end
+    // Keep room in a bank for a detach on each port, behind the detaches still on their way
+    for (int b = 0; b < 8; b++) begin
+      detach_ok[b] = detach_free[b] >= 3'd2 + 3'(detach_flight[b]);
+    end
+  end
+
+  // Count the detaches sent to each bank as they are picked, so the room check starts from a
+  // register and not from the port registers' bank compares
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detach_flight <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        detach_flight[b] <= 2'(detach_pick != '0 && engine_bank[detach_chosen] == 3'(b))
+          + 2'(side_pick != '0 && state[side_chosen] != FINISH && engine_bank[side_chosen] == 3'(b));
+      end
     end
   end
 
   assign op_ready = room_ok[decide_bank];
 
+  // Flag engines three cycles or more past a list end
+  for (genvar e = 0; e < ENGINES; e++) begin : g_urgent
+    assign urgent[e] = gap_run[e] && gap[e] >= 4'd3;
+  end
+
+  // Pick a detach of an even engine for the detach port and one of an odd engine for the side
+  // port. Both may name one bank, whose slots keep room for both. A list-end check in FINISH
+  // takes the side port when no odd engine wants it, and a kept check when nothing else does.
+  localparam logic [ENGINES-1:0] EVEN = 8'b01010101;
+
   always_comb begin
     logic [ENGINES-1:0] readable;
     for (int e = 0; e < ENGINES; e++) begin
-      side_request[e] = wants_op[e] && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
+      detach_request[e] = wants_op[e] && state[e] != FINISH && detach_ok[engine_bank[e]];
+      side_request[e] = state[e] == FINISH && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
+      check_request[e] = check_pending[e] && room_ok[check_bank[e]] && !(decide_op && check_bank[e] == decide_bank);
     end
-    side_pick = pick(side_request, turn);
-    prefetch_pick = pick(wants_prefetch, turn);
-    leaf_pick = wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
+    detach_pick = pick_gap(detach_request & EVEN, urgent, gap_run, turn);
+    detach_chosen = encode(detach_pick);
+    side_pick = (detach_request & ~EVEN) != '0 ? pick_gap(detach_request & ~EVEN, urgent, gap_run, turn)
+      : pick_gap(side_request, urgent, gap_run, turn);
+    check_pick = (detach_request & ~EVEN) != '0 || side_request != '0 ? '0 : pick(check_request, turn);
+    prefetch_pick = (wants_leaf & gap_run) != '0 ? '0 : pick(wants_prefetch, turn);
+    leaf_pick = (wants_leaf & gap_run) != '0 ? pick(wants_leaf & gap_run, turn)
+      : wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
     for (int e = 0; e < ENGINES; e++) begin
       readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
     end
@@ -579,10 +662,11 @@ module tmr_walker
     end
   end
 
-  assign op_sent = side_pick;
+  assign op_sent = side_pick | detach_pick;
   assign write_pick = decide_done ? '0 : pick(wants_write, turn);
   assign side_chosen = encode(side_pick);
-  assign leaf_chosen = wants_prefetch != '0 ? encode(prefetch_pick) : encode(leaf_pick);
+  assign check_chosen = encode(check_pick);
+  assign leaf_chosen = prefetch_pick != '0 ? encode(prefetch_pick) : encode(leaf_pick);
 
   // Read the leaf word of the bucket after the position for a prefetch, else at the position.
   // The request is registered because the leaf macro's address pins leave no time for the
@@ -597,7 +681,7 @@ module tmr_walker
 
   always_ff @(posedge clk) begin
     leaf_tenant <= tenant[leaf_chosen];
-    leaf_word <= wants_prefetch != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
+    leaf_word <= prefetch_pick != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
   end
 
   assign read_valid = |read_pick;
@@ -609,9 +693,11 @@ module tmr_walker
     if (!rst_n) begin
       op_valid <= 1'b0;
       side_valid <= 1'b0;
+      detach_op_valid <= 1'b0;
     end else begin
       op_valid <= decide_op && op_ready;
-      side_valid <= |side_pick;
+      side_valid <= |side_pick || |check_pick;
+      detach_op_valid <= |detach_pick;
     end
   end
 
@@ -625,11 +711,14 @@ module tmr_walker
     op_cookie <= read_word.cookie;
     op_flow <= read_word.flow;
     op_bank_q <= decide_bank;
-    side_kind <= state[side_chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
-    side_tenant <= tenant[side_chosen];
-    side_bucket <= tick[side_chosen][7:0];
+    side_kind <= check_pick != '0 || state[side_chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
+    side_tenant <= check_pick != '0 ? check_tenant[check_chosen] : tenant[side_chosen];
+    side_bucket <= check_pick != '0 ? check_bucket[check_chosen] : detach_bucket[side_chosen];
     side_engine <= side_chosen;
-    side_bank_q <= engine_bank[side_chosen];
+    side_bank_q <= check_pick != '0 ? check_bank[check_chosen] : engine_bank[side_chosen];
+    detach_op_tenant <= tenant[detach_chosen];
+    detach_op_bucket <= detach_bucket[detach_chosen];
+    detach_op_engine <= detach_chosen;
   end
 
   // Free cancelled and expired entries
@@ -661,6 +750,7 @@ module tmr_walker
       jump = 1'b0;
       follow = 1'b0;
       gap_start[e] = 1'b0;
+      check_set[e] = 1'b0;
       clear_set[e] = 1'b0;
       clear_value[e] = '0;
       arriving = found_valid && found_prefetch && found_engine == 3'(e);
@@ -696,7 +786,7 @@ module tmr_walker
           if (found_valid && found_engine == 3'(e)) begin
             if (found_hit) begin
               step = 1'b1;
-              state_next[e] = DETACH;
+              state_next[e] = op_sent[e] ? DETACHING : DETACH;
             end else begin
               over = 1'b1;
               step = 1'b1;
@@ -736,7 +826,8 @@ module tmr_walker
               count_next[e] = count[e] + 4'd1;
               dirty_next[e] = 1'b1;
               if (decide_last) begin
-                if (decide_check && op_ready) begin
+                check_set[e] = !op_ready && !check_pending[e];
+                if (op_ready || !check_pending[e]) begin
                   bump = 1'b1;
                   step = 1'b1;
                   resume_next[e] = 1'b0;
@@ -746,9 +837,11 @@ module tmr_walker
                     state_next[e] = IDLE;
                   end else begin
                     follow = 1'b1;
+                    gap_start[e] = 1'b1;
                   end
                 end else begin
                   state_next[e] = FINISH;
+                  gap_start[e] = 1'b1;
                 end
               end else begin
                 entry_next[e] = read_word.next;
@@ -773,6 +866,7 @@ module tmr_walker
               state_next[e] = WRITE;
             end else begin
               follow = 1'b1;
+              gap_start[e] = !gap_run[e];
             end
           end
         end
@@ -792,7 +886,6 @@ module tmr_walker
           if (pre_valid[e] ? pre_hit[e] : found_hit) begin
             jump = 1'b1;
             state_next[e] = DETACH;
-            gap_start[e] = 1'b1;
           end else begin
             over = 1'b1;
             state_next[e] = SEARCH;
@@ -805,7 +898,6 @@ module tmr_walker
           end
         end else begin
           state_next[e] = pre_flight[e] || prefetch_pick[e] ? LEAF : SEARCH;
-          gap_start[e] = 1'b1;
         end
       end
       moved[e] = step;
@@ -1103,12 +1195,16 @@ module tmr_walker
   end
 
   // Leaf search pipeline: make the masks of the buckets from the position and of the window
-  // while the word is read, then find the first set bit in the cycle the word arrives; the
-  // bucket found gives the new position and the window left, with no add in the engine
+  // while the word is read, then find the first set bit in two stages after the word arrives,
+  // each group of eight first and then the first group; the bucket found gives the new position
+  // and the window left, with no add in the engine. The group stage is registered because the
+  // leaf word comes from beside the leaf macros, too far for the whole find-first in one cycle.
   always_comb begin
     leaf_masked = leaf_data & leaf_mask_2;
+    leaf_ranged = leaf_data & leaf_range_2;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = leaf_masked[g*8 +: 8] != '0;
+      group_hit[g] = leaf_ranged[g*8 +: 8] != '0;
       group_first[g] = '0;
       for (int i = 7; i >= 0; i--) begin
         if (leaf_masked[g*8 + i]) begin
@@ -1118,12 +1214,18 @@ module tmr_walker
     end
   end
 
+  always_ff @(posedge clk) begin
+    group_any_3 <= group_any;
+    group_hit_3 <= group_hit;
+    group_first_3 <= group_first;
+  end
+
   always_comb begin
-    leaf_any = group_any != '0;
+    leaf_any = group_any_3 != '0;
     leaf_index = '0;
     for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        leaf_index = {3'(g), group_first[g]};
+      if (group_any_3[g]) begin
+        leaf_index = {3'(g), group_first_3[g]};
       end
     end
   end
@@ -1132,11 +1234,15 @@ module tmr_walker
     if (!rst_n) begin
       leaf_1 <= 1'b0;
       leaf_2 <= 1'b0;
+      leaf_3 <= 1'b0;
       found_valid <= 1'b0;
+      found_for <= '0;
     end else begin
       leaf_1 <= leaf_valid;
       leaf_2 <= leaf_1;
-      found_valid <= leaf_2;
+      leaf_3 <= leaf_2;
+      found_valid <= leaf_3;
+      found_for <= leaf_3 && group_hit_3 != '0 ? ENGINES'(1) << leaf_engine_3 : '0;
     end
   end
 
@@ -1147,6 +1253,10 @@ module tmr_walker
   logic [7:0] leaf_window_2;
   logic [5:0] leaf_offset_2;
   logic [63:0] leaf_range_2;
+  logic       leaf_prefetch_3;
+  logic [7:0] leaf_window_3;
+  logic [5:0] leaf_offset_3;
+  logic [8:0] leaf_limit_3;
 
   // Take the picked engine's position with the request, and add up its limit a cycle later
   logic [2:0] leaf_engine_0;
@@ -1158,11 +1268,11 @@ module tmr_walker
   assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_window_0) - 9'd1
     : 9'(leaf_offset_0) + 9'(leaf_window_0);
 
-  assign leaf_advance = leaf_limit_2 > 9'd64 ? 8'd65 - 8'(leaf_offset_2) : leaf_window_2;
+  assign leaf_advance = leaf_limit_3 > 9'd64 ? 8'd65 - 8'(leaf_offset_3) : leaf_window_3;
 
   always_ff @(posedge clk) begin
     leaf_engine_0 <= leaf_chosen;
-    leaf_prefetch_0 <= wants_prefetch != '0;
+    leaf_prefetch_0 <= prefetch_pick != '0;
     leaf_window_0 <= window[leaf_chosen];
     leaf_offset_0 <= offset[leaf_chosen];
     leaf_engine_1 <= leaf_engine_0;
@@ -1177,12 +1287,18 @@ module tmr_walker
     leaf_range_2 <= ({64{1'b1}} << leaf_offset_1) & (leaf_limit_1 > 9'd63 ? {64{1'b1}} : ~({64{1'b1}} << leaf_limit_1[5:0]));
     leaf_offset_2 <= leaf_offset_1;
     leaf_limit_2 <= leaf_limit_1;
-    found_engine <= leaf_engine_2;
-    found_prefetch <= leaf_prefetch_2;
-    found_hit <= (leaf_data & leaf_range_2) != '0;
+    leaf_engine_3 <= leaf_engine_2;
+    leaf_prefetch_3 <= leaf_prefetch_2;
+    leaf_window_3 <= leaf_window_2;
+    leaf_offset_3 <= leaf_offset_2;
+    leaf_limit_3 <= leaf_limit_2;
+    found_engine <= leaf_engine_3;
+    found_prefetch <= leaf_prefetch_3;
+    found_hit <= group_hit_3 != '0;
     found_any <= leaf_any;
     found_index <= leaf_index;
-    found_window <= 8'(leaf_limit_2 - 9'(leaf_index));
+    found_bank <= leaf_index[2:0] ^ tenant[leaf_engine_3][2:0];
+    found_window <= 8'(leaf_limit_3 - 9'(leaf_index));
     found_advance <= leaf_advance;
   end
 
@@ -1270,7 +1386,7 @@ module tmr_walker
   // starts from a local register and not from the shared result
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (leaf_2 && leaf_prefetch_2 && leaf_engine_2 == 3'(e)) begin
+      if (leaf_3 && leaf_prefetch_3 && leaf_engine_3 == 3'(e)) begin
         found_step[e] <= leaf_advance;
       end
     end
@@ -1377,46 +1493,52 @@ module tmr_walker
     extra_tenant <= refund_pending != '0 ? refund_tenant[encode(refund_pick)] : extra_queue[extra_read];
   end
 
-  // Next head read: a grant that goes on after a list ends asks for the next bucket's head
-  // within five cycles, counting only cycles in which it is not refused a port, when that bucket
-  // lies in the leaf word being searched (the bank reads it in the next cycle if its queue is
-  // empty)
-  // A prefetch refused the leaf port while the list was walked counts as refused here too
-  logic [ENGINES-1:0]      gap_run;
-  logic [ENGINES-1:0][3:0] gap;
-  logic [ENGINES-1:0][2:0] refused;
-  logic [ENGINES-1:0][2:0] credit;
+  // Keep a list-end check that found its bank's queue full, so the engine goes on to the next
+  // bucket at once; a second list end while one is kept waits in FINISH
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_pending <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (check_set[e]) begin
+          check_pending[e] <= 1'b1;
+        end else if (check_pick[e]) begin
+          check_pending[e] <= 1'b0;
+        end
+      end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (check_set[e]) begin
+        check_tenant[e] <= tenant[e];
+        check_bucket[e] <= tick[e][7:0];
+        check_bank[e] <= engine_bank[e];
+      end
+    end
+  end
+
+  // Next head read: count every cycle from the last entry of a list to the detach of the next
+  // bucket, while that bucket lies in the leaf word after the list's own or in the same word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap_run <= '0;
       gap <= '0;
-      refused <= '0;
-      credit <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (take[e] || moved[e]) begin
-          refused[e] <= '0;
-        end else if (wants_prefetch[e] && !prefetch_pick[e] && refused[e] != 3'd7) begin
-          refused[e] <= refused[e] + 3'd1;
-        end
         if (gap_start[e]) begin
           gap_run[e] <= 1'b1;
-          gap[e] <= '0;
-          credit[e] <= refused[e];
+          gap[e] <= 4'd1;
         end else if (gap_run[e]) begin
-          if (state[e] != SEARCH && state[e] != LEAF && state[e] != DETACH) begin
+          if (state[e] != SEARCH && state[e] != LEAF && state[e] != DETACH && state[e] != FINISH) begin
             gap_run[e] <= 1'b0;
           end else if (state[e] == SEARCH && !word_set[e] && !window_zero[e]) begin
             gap_run[e] <= 1'b0;
-          end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && state_next[e] != DETACH) begin
+          end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && !found_hit) begin
             gap_run[e] <= 1'b0;
-          end else if (!(wants_leaf[e] && !leaf_pick[e]) && !(wants_op[e] && !op_sent[e])) begin
-            if (credit[e] != '0) begin
-              credit[e] <= credit[e] - 3'd1;
-            end else begin
-              gap[e] <= gap[e] + 4'd1;
-            end
+          end else if (gap[e] != 4'd15) begin
+            gap[e] <= gap[e] + 4'd1;
           end
         end
       end
@@ -1425,12 +1547,18 @@ module tmr_walker
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_gap
     assert property (@(posedge clk) disable iff (!rst_n)
-      gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd3);
+      gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd6);
   end
 
   // The zero flag follows the window of a busy engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_zero
     assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_zero[e] == (window[e] == '0));
+  end
+
+  // The registered one-hot result names the engine that the find-first answers with a hit
+  for (genvar e = 0; e < ENGINES; e++) begin : g_found
+    assert property (@(posedge clk) disable iff (!rst_n)
+      found_for[e] == (found_valid && found_engine == 3'(e) && found_hit));
   end
 
   // The engine's copy of the advance matches the result arriving for it
@@ -1444,8 +1572,9 @@ module tmr_walker
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_valid || leaf_1 || leaf_2
-        || found_valid || eligible != '0 || refund_pending != '0 || extra_count != '0 || extra_valid || follow_valid != '0;
+      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_valid || leaf_1 || leaf_2 || leaf_3
+        || found_valid || eligible != '0 || refund_pending != '0 || extra_count != '0 || extra_valid || follow_valid != '0
+        || check_pending != '0;
     end
   end
 
