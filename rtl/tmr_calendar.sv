@@ -40,7 +40,7 @@ module tmr_calendar
   input  logic                     op_valid,
   output logic [7:0]               bank_room,
   output logic [7:0]               bank_room_two,
-  output logic [7:0][2:0]          detach_free,
+  output logic [7:0][2:0]          detach_room,
   input  logic [1:0]               op_kind,
   input  logic [LOCAL_BITS-1:0]    op_tenant,
   input  logic [7:0]               op_bucket,
@@ -474,6 +474,8 @@ module tmr_calendar
   logic [BANKS-1:0]                slot_valid;
   logic [BANKS-1:0][2:0]           slot_count;
   logic [BANKS-1:0][2:0]           slot_base;
+  logic [BANKS-1:0][2:0]           slot_next;
+  logic [BANKS-1:0][2:0]           slot_room;
   detach_t [BANKS-1:0][SLOTS-1:0]  slot_op;
   bank_op_t [BANKS-1:0]            slot_head;
   logic [BANKS-1:0][SLOTS-1:0]     slot_match;
@@ -545,7 +547,7 @@ module tmr_calendar
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 1);
     assign bank_room_two[b] = init_done && queue_count[b] <= 3'(DEPTH - 3);
-    assign detach_free[b] = init_done ? 3'(SLOTS) - slot_count[b] : '0;
+    assign detach_room[b] = init_done ? slot_room[b] : '0;
   end
 
   assign op_ready = queue_count[walker_bank] < 3'(DEPTH);
@@ -572,6 +574,7 @@ module tmr_calendar
     assign slot_valid[b] = slot_count[b] != '0;
     assign slot_shift[b] = fire[b] && slot_turn[b];
     assign slot_base[b] = slot_count[b] - 3'(slot_shift[b]);
+    assign slot_next[b] = slot_base[b] + 3'(side_enqueue[b]) + 3'(port_enqueue[b]);
     assign walker_enqueue[b] = (op_valid && walker_bank == 3'(b))
       || (side_valid && side_kind != KIND_DETACH && side_bank == 3'(b));
     assign bank_walker_op[b] = op_valid && walker_bank == 3'(b) ? walker_op : side_op;
@@ -625,10 +628,13 @@ module tmr_calendar
         reading[b] <= 1'b0;
         loaded[b] <= 1'b0;
         slot_count[b] <= '0;
+        slot_room[b] <= '1;
       end else begin
         queue_count[b] <= queue_next[b];
         loaded[b] <= reading[b];
-        slot_count[b] <= slot_base[b] + 3'(side_enqueue[b]) + 3'(port_enqueue[b]);
+        slot_count[b] <= slot_next[b];
+        // Flag four, three and two free slots a cycle ahead, for the walker's room check
+        slot_room[b] <= {slot_next[b] == 3'(SLOTS - 4), slot_next[b] <= 3'(SLOTS - 3), slot_next[b] <= 3'(SLOTS - 2)};
         for (int i = 0; i < DEPTH; i++) begin
           queue_valid[b][i] <= 3'(i) < queue_next[b];
         end

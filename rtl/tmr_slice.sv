@@ -180,7 +180,7 @@ module tmr_slice
   logic                    op_valid;
   logic [7:0]              bank_room;
   logic [7:0]              bank_room_two;
-  logic [7:0][2:0]         detach_free;
+  logic [7:0][2:0]         detach_room;
   logic                    detach_op_valid;
   logic [LOCAL_BITS-1:0]   detach_op_tenant;
   logic [7:0]              detach_op_bucket;
@@ -462,7 +462,7 @@ module tmr_slice
     .op_valid          (op_valid),
     .bank_room         (bank_room),
     .bank_room_two     (bank_room_two),
-    .detach_free       (detach_free),
+    .detach_room       (detach_room),
     .detach_op_valid   (detach_op_valid),
     .detach_op_tenant  (detach_op_tenant),
     .detach_op_bucket  (detach_op_bucket),
@@ -536,7 +536,7 @@ module tmr_slice
     .op_valid          (op_valid),
     .bank_room         (bank_room),
     .bank_room_two     (bank_room_two),
-    .detach_free       (detach_free),
+    .detach_room       (detach_room),
     .detach_op_valid   (detach_op_valid),
     .detach_op_tenant  (detach_op_tenant),
     .detach_op_bucket  (detach_op_bucket),

@@ -39,7 +39,7 @@ module tmr_walker
   output logic                     side_valid,
   input  logic [7:0]               bank_room,
   input  logic [7:0]               bank_room_two,
-  input  logic [7:0][2:0]          detach_free,
+  input  logic [7:0][2:0]          detach_room,
   output logic [1:0]               side_kind,
   output logic [LOCAL_BITS-1:0]    side_tenant,
   output logic [7:0]               side_bucket,
@@ -166,7 +166,6 @@ module tmr_walker
   logic [ENGINES-1:0][5:0]             offset;
   logic [ENGINES-1:0]                  word_set;
   logic [ENGINES-1:0]                  wants_leaf;
-  logic [ENGINES-1:0]                  wants_op;
   logic [ENGINES-1:0]                  wants_read;
   logic [ENGINES-1:0]                  wants_write;
   logic [ENGINES-1:0]                  wants_load;
@@ -183,7 +182,6 @@ module tmr_walker
   logic [ENGINES-1:0][LOCAL_BITS-1:0]  check_tenant;
   logic [ENGINES-1:0][7:0]             check_bucket;
   logic [ENGINES-1:0][2:0]             check_bank;
-  logic [2:0]                          check_chosen;
   logic [ENGINES-1:0]                  urgent;
   logic [ENGINES-1:0]                  op_sent;
   logic                                op_ready;
@@ -348,15 +346,24 @@ module tmr_walker
   endfunction
 
   // Rotating priority pick among the engines
+  // Rotating priority pick among the engines. The first request is found by prefix ORs
+  // rather than by an increment, which keeps carry chains out of the port picks.
   function automatic logic [ENGINES-1:0] pick(input logic [ENGINES-1:0] request, input logic [2:0] start);
-    logic [ENGINES-1:0] upper;
     logic [ENGINES-1:0] masked;
-    upper = {ENGINES{1'b1}} << start;
-    masked = request & upper;
-    if (masked != '0) begin
-      return masked & (~masked + ENGINES'(1));
+    logic [ENGINES-1:0] first_masked;
+    logic [ENGINES-1:0] first_any;
+    logic               below_masked;
+    logic               below_any;
+    masked = request & ({ENGINES{1'b1}} << start);
+    below_masked = 1'b0;
+    below_any = 1'b0;
+    for (int i = 0; i < ENGINES; i++) begin
+      first_masked[i] = masked[i] && !below_masked;
+      first_any[i] = request[i] && !below_any;
+      below_masked = below_masked || masked[i];
+      below_any = below_any || request[i];
     end
-    return request & (~request + ENGINES'(1));
+    return masked != '0 ? first_masked : first_any;
   endfunction
 
   function automatic logic [2:0] encode(input logic [ENGINES-1:0] onehot);
@@ -531,8 +538,6 @@ module tmr_walker
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
       && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
-    assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH || found_now[e]
-      || state[e] == FINISH;
     assign wants_read[e] = state[e] == ISSUE
       || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
     assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
@@ -568,50 +573,63 @@ module tmr_walker
   // the detach port and the side port, and list-end checks the side port. All are registered
   // towards the calendar, so an operation is only picked for a bank whose queue or detach slots
   // keep room for it behind any operation in flight.
-  logic [7:0]         room_ok;
-  logic [7:0]         detach_ok;
-  logic [7:0][1:0]    detach_flight;
-  logic [2:0]         decide_bank;
-  logic [2:0]         op_bank_q;
-  logic [2:0]         side_bank_q;
-  logic [2:0]         detach_chosen;
-  logic [ENGINES-1:0] detach_request;
-  logic [ENGINES-1:0] side_request;
-  logic [ENGINES-1:0] prefetch_pick;
-  logic [2:0]         side_chosen;
-  logic [2:0]         leaf_chosen;
+  logic [7:0]              room_ok;
+  logic [7:0]              detach_ok;
+  logic [7:0]              flight_one;
+  logic [7:0]              flight_two;
+  logic [7:0]              room_two_bank;
+  logic [2:0]              decide_bank;
+  logic [ENGINES-1:0]      detach_request;
+  logic [ENGINES-1:0]      side_request;
+  logic [ENGINES-1:0]      prefetch_pick;
+  logic [2:0]              leaf_chosen;
+  logic [ENGINES-1:0][2:0] tick_bank;
+  logic [ENGINES-1:0][7:0] bank_hot;
+  logic [ENGINES-1:0][7:0] check_hot;
+  logic [ENGINES-1:0]      finishing;
+  logic [ENGINES-1:0]      decide_same;
+  logic [ENGINES-1:0]      check_same;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_bank
     assign found_now[e] = state[e] == LEAF && found_for[e];
+    assign finishing[e] = state[e] == FINISH;
+    assign tick_bank[e] = tick[e][2:0] ^ tenant[e][2:0];
     assign detach_bucket[e] = found_now[e] ? {tick[e][7:6], found_index} : tick[e][7:0];
-    assign engine_bank[e] = found_now[e] ? found_bank : tick[e][2:0] ^ tenant[e][2:0];
+    assign engine_bank[e] = found_now[e] ? found_bank : tick_bank[e];
+    assign bank_hot[e] = 8'd1 << engine_bank[e];
+    assign check_hot[e] = 8'd1 << check_bank[e];
+    assign decide_same[e] = tick_bank[e] == decide_bank;
+    assign check_same[e] = check_bank[e] == decide_bank;
   end
 
   assign decide_bank = decide_tick[2:0] ^ decide_tenant[2:0];
 
+  // A bank behind a queued operation still on its way needs room for two
   always_comb begin
-    room_ok = bank_room;
-    if (op_valid) begin
-      room_ok[op_bank_q] = bank_room_two[op_bank_q];
-    end
-    if (side_valid && side_kind != KIND_DETACH) begin
-      room_ok[side_bank_q] = bank_room_two[side_bank_q];
-    end
-    // Keep room in a bank for a detach on each port, behind the detaches still on their way
     for (int b = 0; b < 8; b++) begin
-      detach_ok[b] = detach_free[b] >= 3'd2 + 3'(detach_flight[b]);
+      room_ok[b] = room_two_bank[b] ? bank_room_two[b] : bank_room[b];
+      detach_ok[b] = flight_two[b] ? detach_room[b][2] : flight_one[b] ? detach_room[b][1] : detach_room[b][0];
     end
   end
 
-  // Count the detaches sent to each bank as they are picked, so the room check starts from a
-  // register and not from the port registers' bank compares
+  // Count the detaches sent to each bank as they are picked, one flag for one and one for two,
+  // from the picks and each engine's bank decoded beside them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      detach_flight <= '0;
+      flight_one <= '0;
+      flight_two <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        detach_flight[b] <= 2'(detach_pick != '0 && engine_bank[detach_chosen] == 3'(b))
-          + 2'(side_pick != '0 && state[side_chosen] != FINISH && engine_bank[side_chosen] == 3'(b));
+        logic even_hit;
+        logic odd_hit;
+        even_hit = 1'b0;
+        odd_hit = 1'b0;
+        for (int e = 0; e < ENGINES; e++) begin
+          even_hit = even_hit || (detach_pick[e] && bank_hot[e][b]);
+          odd_hit = odd_hit || (side_pick[e] && !finishing[e] && bank_hot[e][b]);
+        end
+        flight_one[b] <= even_hit != odd_hit;
+        flight_two[b] <= even_hit && odd_hit;
       end
     end
   end
@@ -631,12 +649,12 @@ module tmr_walker
   always_comb begin
     logic [ENGINES-1:0] readable;
     for (int e = 0; e < ENGINES; e++) begin
-      detach_request[e] = wants_op[e] && state[e] != FINISH && detach_ok[engine_bank[e]];
-      side_request[e] = state[e] == FINISH && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
-      check_request[e] = check_pending[e] && room_ok[check_bank[e]] && !(decide_op && check_bank[e] == decide_bank);
+      detach_request[e] = found_now[e] ? detach_ok[found_bank]
+        : (state[e] == DETACH || (state[e] == SEARCH && window[e] == 8'd1 && word_set[e])) && detach_ok[tick_bank[e]];
+      side_request[e] = finishing[e] && room_ok[tick_bank[e]] && !(decide_op && decide_same[e]);
+      check_request[e] = check_pending[e] && room_ok[check_bank[e]] && !(decide_op && check_same[e]);
     end
     detach_pick = pick_gap(detach_request & EVEN, urgent, gap_run, turn);
-    detach_chosen = encode(detach_pick);
     side_pick = (detach_request & ~EVEN) != '0 ? pick_gap(detach_request & ~EVEN, urgent, gap_run, turn)
       : pick_gap(side_request, urgent, gap_run, turn);
     check_pick = (detach_request & ~EVEN) != '0 || side_request != '0 ? '0 : pick(check_request, turn);
@@ -664,8 +682,6 @@ module tmr_walker
 
   assign op_sent = side_pick | detach_pick;
   assign write_pick = decide_done ? '0 : pick(wants_write, turn);
-  assign side_chosen = encode(side_pick);
-  assign check_chosen = encode(check_pick);
   assign leaf_chosen = prefetch_pick != '0 ? encode(prefetch_pick) : encode(leaf_pick);
 
   // Read the leaf word of the bucket after the position for a prefetch, else at the position.
@@ -687,6 +703,28 @@ module tmr_walker
   assign read_valid = |read_pick;
   assign read_engine = chain_try ? decide_engine : encode(other_pick);
   assign read_entry = chain_try ? read_word.next : read_target[read_engine];
+
+  // Select the port fields with the one-hot picks
+  logic [LOCAL_BITS-1:0] side_tenant_next;
+  logic [7:0]            side_bucket_next;
+  logic [7:0]            side_check_hot;
+  logic [LOCAL_BITS-1:0] detach_tenant_next;
+  logic [7:0]            detach_bucket_next;
+
+  always_comb begin
+    side_tenant_next = '0;
+    side_bucket_next = '0;
+    side_check_hot = '0;
+    detach_tenant_next = '0;
+    detach_bucket_next = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      side_tenant_next |= {LOCAL_BITS{side_pick[e]}} & tenant[e] | {LOCAL_BITS{check_pick[e]}} & check_tenant[e];
+      side_bucket_next |= {8{side_pick[e]}} & detach_bucket[e] | {8{check_pick[e]}} & check_bucket[e];
+      side_check_hot |= {8{side_pick[e] && finishing[e]}} & bank_hot[e] | {8{check_pick[e]}} & check_hot[e];
+      detach_tenant_next |= {LOCAL_BITS{detach_pick[e]}} & tenant[e];
+      detach_bucket_next |= {8{detach_pick[e]}} & detach_bucket[e];
+    end
+  end
 
   // Register both bank operation ports
   always_ff @(posedge clk) begin
@@ -710,15 +748,23 @@ module tmr_walker
     op_round <= read_word.round;
     op_cookie <= read_word.cookie;
     op_flow <= read_word.flow;
-    op_bank_q <= decide_bank;
-    side_kind <= check_pick != '0 || state[side_chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
-    side_tenant <= check_pick != '0 ? check_tenant[check_chosen] : tenant[side_chosen];
-    side_bucket <= check_pick != '0 ? check_bucket[check_chosen] : detach_bucket[side_chosen];
-    side_engine <= side_chosen;
-    side_bank_q <= check_pick != '0 ? check_bank[check_chosen] : engine_bank[side_chosen];
-    detach_op_tenant <= tenant[detach_chosen];
-    detach_op_bucket <= detach_bucket[detach_chosen];
-    detach_op_engine <= detach_chosen;
+    side_kind <= check_pick != '0 || (side_pick & finishing) != '0 ? KIND_CHECK : KIND_DETACH;
+    side_tenant <= side_tenant_next;
+    side_bucket <= side_bucket_next;
+    side_engine <= encode(side_pick);
+    detach_op_tenant <= detach_tenant_next;
+    detach_op_bucket <= detach_bucket_next;
+    detach_op_engine <= encode(detach_pick);
+  end
+
+  // Mark the banks that take a queued operation this cycle, so the next cycle's room check
+  // needs no bank compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_two_bank <= '0;
+    end else begin
+      room_two_bank <= side_check_hot | (decide_op && op_ready ? 8'd1 << decide_bank : '0);
+    end
   end
 
   // Free cancelled and expired entries
