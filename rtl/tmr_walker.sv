@@ -1017,7 +1017,7 @@ module tmr_walker
     take = attach != '0 ? '0 : any_take;
     take_load = !load_engine_valid && same_tenant == '0 && !recent(grant_tenant, table_write, table_tenant);
     for (int e = 0; e < ENGINES; e++) begin
-      follow_start[e] = state_next[e] == IDLE && !idle[e] && (follow_valid[e] || attach[e]);
+      follow_start[e] = ended[e] && (follow_valid[e] || attach[e]);
     end
   end
 
@@ -1396,7 +1396,7 @@ module tmr_walker
       pre_valid <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (take[e] || moved[e] || state_next[e] == IDLE) begin
+        if (take[e] || moved[e] || idle[e] || ended[e]) begin
           pre_issued[e] <= 1'b0;
           pre_valid[e] <= 1'b0;
         end else begin
@@ -1486,7 +1486,12 @@ module tmr_walker
   // grant that ends without one
   for (genvar e = 0; e < ENGINES; e++) begin : g_charge
     assign expired_now[e] = decide_expire && decide_engine == 3'(e);
-    assign ended[e] = !idle[e] && state_next[e] == IDLE;
+    assign ended[e] = finish[e] || write_pick[e] || (state[e] == SEARCH && window_zero[e] && !dirty[e]);
+  end
+
+  // The end flag is built beside the next-state select and matches it
+  for (genvar e = 0; e < ENGINES; e++) begin : g_ended
+    assert property (@(posedge clk) disable iff (!rst_n) ended[e] == (!idle[e] && state_next[e] == IDLE));
   end
 
   assign extra_room = extra_count != 3'd4;
