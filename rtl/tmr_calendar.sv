@@ -1127,11 +1127,16 @@ module tmr_calendar
   logic [POOL_BANKS-1:0][7:0]   pool_addr_next;
   logic [POOL_BANKS-1:0][63:0]  pool_wdata_next;
 
+  // Take the walker's read address last in the select, because it arrives late from the walker
+  logic [POOL_BANKS-1:0]      take_read;
+  logic [POOL_BANKS-1:0][7:0] other_addr;
+
   always_comb begin
     for (int p = 0; p < POOL_BANKS; p++) begin
       merge_on[p] = pool_request[p] != '0;
       merge_fire[p] = 1'b0;
-      pool_addr_next[p] = read_entry[9:2];
+      take_read[p] = 1'b0;
+      other_addr[p] = '0;
       pool_wdata_next[p] = write_word;
       for (int b = 0; b < BANKS; b++) begin
         if (pool_grant[p][b]) begin
@@ -1146,19 +1151,23 @@ module tmr_calendar
         end
       end
       if (pool_reserved[p]) begin
-        pool_addr_next[p] = write_entry[9:2];
+        other_addr[p] = write_entry[9:2];
       end else if (merge_on[p]) begin
+        take_read[p] = pool_grant[p] == '0;
         for (int b = 0; b < BANKS; b++) begin
           if (pool_grant[p][b]) begin
-            pool_addr_next[p] = head_op[b].entry[9:2];
+            other_addr[p] = head_op[b].entry[9:2];
           end
         end
       end else if (cancel_valid && cancel_entry[1:0] == 2'(p)) begin
-        pool_addr_next[p] = cancel_entry[9:2];
+        other_addr[p] = cancel_entry[9:2];
+      end else begin
+        take_read[p] = 1'b1;
       end
+      pool_addr_next[p] = take_read[p] ? read_entry[9:2] : other_addr[p];
       pool_we_next[p] = pool_reserved[p] || merge_fire[p];
       pool_ce_next[p] = pool_we_next[p] || (cancel_grant && cancel_entry[1:0] == 2'(p))
-        || (read_access && read_entry[1:0] == 2'(p));
+        || (read_valid && init_done && read_bank_free[p] && read_entry[1:0] == 2'(p));
     end
   end
 

@@ -166,10 +166,10 @@ module tmr_walker
   logic [ENGINES-1:0][5:0]             offset;
   logic [ENGINES-1:0]                  word_set;
   logic [ENGINES-1:0]                  wants_leaf;
-  logic [ENGINES-1:0]                  wants_read;
   logic [ENGINES-1:0]                  wants_write;
   logic [ENGINES-1:0]                  wants_load;
-  logic [ENGINES-1:0][ENTRY_BITS-1:0]  read_target;
+  logic [ENGINES-1:0]                  issuing;
+  logic [ENGINES-1:0]                  head_here;
 
   // Port picks
   logic [ENGINES-1:0]                  leaf_pick;
@@ -538,9 +538,8 @@ module tmr_walker
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
       && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
-    assign wants_read[e] = state[e] == ISSUE
-      || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
-    assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
+    assign issuing[e] = state[e] == ISSUE;
+    assign head_here[e] = state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid;
     assign chain_pick[e] = chain && decide_engine == 3'(e);
     assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window_zero[e] && dirty[e]);
     assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e], table_write, table_tenant)
@@ -662,7 +661,7 @@ module tmr_walker
     leaf_pick = (wants_leaf & gap_run) != '0 ? pick(wants_leaf & gap_run, turn)
       : wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
     for (int e = 0; e < ENGINES; e++) begin
-      readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
+      readable[e] = (issuing[e] && bank_hint[entry[e][1:0]]) || (head_here[e] && bank_hint[detach_head[1:0]]);
     end
     other_pick = pick(readable, turn);
     read_pick = chain_try ? chain_pick : other_pick;
@@ -682,7 +681,29 @@ module tmr_walker
 
   assign op_sent = side_pick | detach_pick;
   assign write_pick = decide_done ? '0 : pick(wants_write, turn);
-  assign leaf_chosen = prefetch_pick != '0 ? encode(prefetch_pick) : encode(leaf_pick);
+  assign leaf_chosen = encode(prefetch_pick | leaf_pick);
+
+  // Select the leaf request's fields with the one-hot picks, of which at most one is set
+  logic [LOCAL_BITS-1:0] leaf_tenant_next;
+  logic [1:0]            leaf_word_next;
+  logic [7:0]            leaf_window_next;
+  logic [5:0]            leaf_offset_next;
+
+  always_comb begin
+    leaf_tenant_next = '0;
+    leaf_word_next = '0;
+    leaf_window_next = '0;
+    leaf_offset_next = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      leaf_tenant_next |= {LOCAL_BITS{prefetch_pick[e] || leaf_pick[e]}} & tenant[e];
+      leaf_word_next |= {2{prefetch_pick[e]}} & next_word[e] | {2{leaf_pick[e]}} & tick[e][7:6];
+      leaf_window_next |= {8{prefetch_pick[e] || leaf_pick[e]}} & window[e];
+      leaf_offset_next |= {6{prefetch_pick[e] || leaf_pick[e]}} & offset[e];
+    end
+  end
+
+  // The prefetch and the search never take the leaf port together
+  assert property (@(posedge clk) disable iff (!rst_n) prefetch_pick == '0 || leaf_pick == '0);
 
   // Read the leaf word of the bucket after the position for a prefetch, else at the position.
   // The request is registered because the leaf macro's address pins leave no time for the
@@ -696,13 +717,38 @@ module tmr_walker
   end
 
   always_ff @(posedge clk) begin
-    leaf_tenant <= tenant[leaf_chosen];
-    leaf_word <= prefetch_pick != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
+    leaf_tenant <= leaf_tenant_next;
+    leaf_word <= leaf_word_next;
   end
 
   assign read_valid = |read_pick;
   assign read_engine = chain_try ? decide_engine : encode(other_pick);
-  assign read_entry = chain_try ? read_word.next : read_target[read_engine];
+
+  // Select the read's entry and the reader's fields with the one-hot picks. Only one engine at
+  // a time reads the head that a detach returned.
+  logic [ENTRY_BITS-1:0] issue_entry;
+  logic [ENGINES-1:0]    read_hot;
+  logic [TICK_BITS-1:0]  read_tick;
+  logic [LOCAL_BITS-1:0] read_tenant;
+
+  always_comb begin
+    issue_entry = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      issue_entry |= {ENTRY_BITS{other_pick[e] && issuing[e]}} & entry[e];
+    end
+  end
+
+  assign read_entry = chain_try ? read_word.next : (other_pick & head_here) != '0 ? detach_head : issue_entry;
+  assign read_hot = chain_try ? ENGINES'(1) << decide_engine : other_pick;
+
+  always_comb begin
+    read_tick = '0;
+    read_tenant = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_tick |= {TICK_BITS{read_hot[e]}} & tick[e];
+      read_tenant |= {LOCAL_BITS{read_hot[e]}} & tenant[e];
+    end
+  end
 
   // Select the port fields with the one-hot picks
   logic [LOCAL_BITS-1:0] side_tenant_next;
@@ -1228,8 +1274,8 @@ module tmr_walker
     fetch_engine_1 <= read_engine;
     bank_hint <= read_bank_free;
     fetch_entry_1 <= read_entry;
-    fetch_tick_1 <= tick[read_engine];
-    fetch_tenant_1 <= tenant[read_engine];
+    fetch_tick_1 <= read_tick;
+    fetch_tenant_1 <= read_tenant;
     fetch_engine_2 <= fetch_engine_1;
     fetch_entry_2 <= fetch_entry_1;
     fetch_tick_2 <= fetch_tick_1;
@@ -1319,8 +1365,8 @@ module tmr_walker
   always_ff @(posedge clk) begin
     leaf_engine_0 <= leaf_chosen;
     leaf_prefetch_0 <= prefetch_pick != '0;
-    leaf_window_0 <= window[leaf_chosen];
-    leaf_offset_0 <= offset[leaf_chosen];
+    leaf_window_0 <= leaf_window_next;
+    leaf_offset_0 <= leaf_offset_next;
     leaf_engine_1 <= leaf_engine_0;
     leaf_engine_2 <= leaf_engine_1;
     leaf_prefetch_1 <= leaf_prefetch_0;
