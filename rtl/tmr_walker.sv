@@ -145,6 +145,13 @@ module tmr_walker
   logic [ENGINES-1:0][7:0]             window_over;
   logic [ENGINES-1:0]                  window_zero;
   logic [ENGINES-1:0]                  window_zero_next;
+  logic [ENGINES-1:0]                  window_one;
+  logic [ENGINES-1:0]                  window_one_next;
+  logic [ENGINES-1:0]                  window_over_one;
+  logic [ENGINES-1:0][TICK_BITS-1:0]   end_tick;
+  logic [ENGINES-1:0][7:0]             end_window;
+  logic [ENGINES-1:0]                  end_window_zero;
+  logic [ENGINES-1:0]                  end_window_one;
   logic [ENGINES-1:0]                  window_over_zero;
   logic [ENGINES-1:0][3:0]             occupied;
   logic [ENGINES-1:0][3:0]             occupied_next;
@@ -176,7 +183,6 @@ module tmr_walker
   logic [ENGINES-1:0]                  side_pick;
   logic [ENGINES-1:0]                  detach_pick;
   logic [ENGINES-1:0]                  check_pick;
-  logic [ENGINES-1:0]                  check_request;
   logic [ENGINES-1:0]                  check_set;
   logic [ENGINES-1:0]                  check_pending;
   logic [ENGINES-1:0][LOCAL_BITS-1:0]  check_tenant;
@@ -520,21 +526,43 @@ module tmr_walker
     assign offset[e] = tick[e][5:0];
     assign room = 7'd64 - 7'(offset[e]);
     assign word_set[e] = occupied[e][tick[e][7:6]];
-    assign wants_leaf[e] = state[e] == SEARCH && window[e] > 8'd1 && word_set[e];
+    assign wants_leaf[e] = state[e] == SEARCH && !window_zero[e] && !window_one[e] && word_set[e];
     assign next_tick[e] = tick[e] + TICK_BITS'(1);
 
     // Add up the moves that do not wait for the decide stage ahead of it: the rest of the word
     // or window when searching, the prefetch's advance when a list ends
     logic [7:0] follow_advance;
-    logic       searching;
+    logic       arriving;
+    logic [8:0] low_sum;
+    logic [TICK_BITS-1:0] follow_tick;
     assign follow_advance = pre_valid[e] ? pre_advance[e] : found_step[e];
-    assign searching = state[e] == SEARCH || state[e] == LEAF;
-    assign tick_over[e] = !searching ? tick[e] + TICK_BITS'(follow_advance)
-      : window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
+    assign arriving = found_valid && found_prefetch && found_engine == 3'(e);
+    assign low_sum = {1'b0, tick[e][7:0]} + {1'b0, follow_advance};
+    assign follow_tick = {low_sum[8] ? next_tick[e][TICK_BITS-1:8] : tick[e][TICK_BITS-1:8], low_sum[7:0]};
+    assign tick_over[e] = window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
       : {tick[e][TICK_BITS-1:6] + (TICK_BITS-6)'(1), 6'd0};
-    assign window_over[e] = !searching ? window[e] - follow_advance
-      : window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
-    assign window_over_zero[e] = !searching ? window[e] == follow_advance : window[e] <= 8'(room);
+    assign window_over[e] = window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
+    assign window_over_zero[e] = window[e] <= 8'(room);
+    assign window_over_one[e] = window[e] == 8'(room) + 8'd1;
+
+    // Position and window after a list end: the next bucket, the bucket the prefetch found, or
+    // past the words it found empty, and the next bucket alone when the grant stops there
+    logic stop;
+    logic ahead;
+    logic ahead_hit;
+    logic [7:0] ahead_window;
+    assign stop = window_one[e] || count[e] == (state[e] == FINISH ? 4'(GRANT_ENTRIES) : 4'(GRANT_ENTRIES - 1));
+    assign ahead = !stop && (pre_valid[e] || arriving);
+    assign ahead_hit = pre_valid[e] ? pre_hit[e] : found_hit;
+    assign ahead_window = pre_valid[e] ? pre_window[e] : found_window;
+    assign end_tick[e] = !ahead ? next_tick[e]
+      : ahead_hit ? {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index} : follow_tick;
+    assign end_window[e] = !ahead ? window[e] - 8'd1 : ahead_hit ? ahead_window : window[e] - follow_advance;
+    assign end_window_zero[e] = !ahead ? window_one[e] : ahead_hit ? ahead_window == '0
+      : window[e] == follow_advance;
+    assign end_window_one[e] = !ahead ? window[e] == 8'd2 : ahead_hit ? ahead_window == 8'd1
+      : window[e] - follow_advance == 8'd1;
+
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
       && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
@@ -579,7 +607,12 @@ module tmr_walker
   logic [7:0]              room_two_bank;
   logic [2:0]              decide_bank;
   logic [ENGINES-1:0]      detach_request;
-  logic [ENGINES-1:0]      side_request;
+  logic [ENGINES-1:0]      finish_free;
+  logic [ENGINES-1:0]      check_free;
+  logic [ENGINES-1:0]      side_clear;
+  logic [ENGINES-1:0]      side_busy;
+  logic [ENGINES-1:0]      check_clear;
+  logic [ENGINES-1:0]      check_busy;
   logic [ENGINES-1:0]      prefetch_pick;
   logic [2:0]              leaf_chosen;
   logic [ENGINES-1:0][2:0] tick_bank;
@@ -649,14 +682,25 @@ module tmr_walker
     logic [ENGINES-1:0] readable;
     for (int e = 0; e < ENGINES; e++) begin
       detach_request[e] = found_now[e] ? detach_ok[found_bank]
-        : (state[e] == DETACH || (state[e] == SEARCH && window[e] == 8'd1 && word_set[e])) && detach_ok[tick_bank[e]];
-      side_request[e] = finishing[e] && room_ok[tick_bank[e]] && !(decide_op && decide_same[e]);
-      check_request[e] = check_pending[e] && room_ok[check_bank[e]] && !(decide_op && check_same[e]);
+        : (state[e] == DETACH || (state[e] == SEARCH && window_one[e] && word_set[e])) && detach_ok[tick_bank[e]];
+      finish_free[e] = finishing[e] && room_ok[tick_bank[e]];
+      check_free[e] = check_pending[e] && room_ok[check_bank[e]];
     end
     detach_pick = pick_gap(detach_request & EVEN, urgent, gap_run, turn);
-    side_pick = (detach_request & ~EVEN) != '0 ? pick_gap(detach_request & ~EVEN, urgent, gap_run, turn)
-      : pick_gap(side_request, urgent, gap_run, turn);
-    check_pick = (detach_request & ~EVEN) != '0 || side_request != '0 ? '0 : pick(check_request, turn);
+
+    // Pick the checks both with and without a decide-stage operation and choose late, because
+    // the decide stage's outcome comes from the pool word read in this cycle
+    side_clear = pick_gap(finish_free, urgent, gap_run, turn);
+    side_busy = pick_gap(finish_free & ~decide_same, urgent, gap_run, turn);
+    check_clear = finish_free != '0 ? '0 : pick(check_free, turn);
+    check_busy = (finish_free & ~decide_same) != '0 ? '0 : pick(check_free & ~check_same, turn);
+    if ((detach_request & ~EVEN) != '0) begin
+      side_pick = pick_gap(detach_request & ~EVEN, urgent, gap_run, turn);
+      check_pick = '0;
+    end else begin
+      side_pick = decide_op ? side_busy : side_clear;
+      check_pick = decide_op ? check_busy : check_clear;
+    end
     prefetch_pick = (wants_leaf & gap_run) != '0 ? '0 : pick(wants_prefetch, turn);
     leaf_pick = (wants_leaf & gap_run) != '0 ? pick(wants_leaf & gap_run, turn)
       : wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
@@ -824,7 +868,6 @@ module tmr_walker
       logic       bump;
       logic       over;
       logic       step;
-      logic       jump;
       logic       follow;
       logic       arriving;
       state_next[e] = state[e];
@@ -839,7 +882,6 @@ module tmr_walker
       bump = 1'b0;
       over = 1'b0;
       step = 1'b0;
-      jump = 1'b0;
       follow = 1'b0;
       gap_start[e] = 1'b0;
       check_set[e] = 1'b0;
@@ -866,7 +908,7 @@ module tmr_walker
             step = 1'b1;
             clear_set[e] = 1'b1;
             clear_value[e] = {tick[e][7:6] + 2'd1, 6'd0};
-          end else if (window[e] == 8'd1) begin
+          end else if (window_one[e]) begin
             if (op_sent[e]) begin
               state_next[e] = DETACHING;
             end
@@ -923,7 +965,7 @@ module tmr_walker
                   bump = 1'b1;
                   step = 1'b1;
                   resume_next[e] = 1'b0;
-                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window[e] == 8'd1) begin
+                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window_one[e]) begin
                     finish[e] = 1'b1;
                     finish_step[e] = 1'b1;
                     state_next[e] = IDLE;
@@ -954,7 +996,7 @@ module tmr_walker
             step = 1'b1;
             resume_next[e] = 1'b0;
             dirty_next[e] = 1'b1;
-            if (count[e] == 4'(GRANT_ENTRIES) || window[e] == 8'd1) begin
+            if (count[e] == 4'(GRANT_ENTRIES) || window_one[e]) begin
               state_next[e] = WRITE;
             end else begin
               follow = 1'b1;
@@ -976,7 +1018,6 @@ module tmr_walker
       if (follow) begin
         if (pre_valid[e] || arriving) begin
           if (pre_valid[e] ? pre_hit[e] : found_hit) begin
-            jump = 1'b1;
             state_next[e] = DETACH;
           end else begin
             over = 1'b1;
@@ -994,31 +1035,33 @@ module tmr_walker
       end
       moved[e] = step;
 
-      // Move the drain position over buckets known to be drained or empty
-      if (state[e] == WAIT && load_pick[e]) begin
+      // Move the drain position over buckets known to be drained or empty. A list end takes
+      // its position from the engine's registers, so the decide stage only selects it.
+      if (bump) begin
+        tick_next[e] = end_tick[e];
+        window_next[e] = end_window[e];
+        window_zero_next[e] = end_window_zero[e];
+        window_one_next[e] = end_window_one[e];
+      end else if (state[e] == WAIT && load_pick[e]) begin
         tick_next[e] = load_start;
         window_next[e] = load_window;
         window_zero_next[e] = load_window == '0;
+        window_one_next[e] = load_window == 8'd1;
       end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && found_hit) begin
         tick_next[e] = {tick[e][TICK_BITS-1:6], found_index};
         window_next[e] = found_window;
         window_zero_next[e] = found_window == '0;
-      end else if (jump) begin
-        tick_next[e] = {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index};
-        window_next[e] = pre_valid[e] ? pre_window[e] : found_window;
-        window_zero_next[e] = pre_valid[e] ? pre_window[e] == '0 : found_window == '0;
+        window_one_next[e] = found_window == 8'd1;
       end else if (over) begin
         tick_next[e] = tick_over[e];
         window_next[e] = window_over[e];
         window_zero_next[e] = window_over_zero[e];
-      end else if (bump) begin
-        tick_next[e] = next_tick[e];
-        window_next[e] = window[e] - 8'd1;
-        window_zero_next[e] = window[e] == 8'd1;
+        window_one_next[e] = window_over_one[e];
       end else begin
         tick_next[e] = tick[e];
         window_next[e] = window[e];
         window_zero_next[e] = window_zero[e];
+        window_one_next[e] = window_one[e];
       end
       if (step) begin
         dirty_next[e] = 1'b1;
@@ -1134,6 +1177,7 @@ module tmr_walker
         tick[e] <= load_start;
         window[e] <= load_window;
         window_zero[e] <= load_window == '0;
+        window_one[e] <= load_window == 8'd1;
         occupied[e] <= load_occupied;
         entry[e] <= load_entry;
         resume[e] <= load_resume;
@@ -1144,6 +1188,7 @@ module tmr_walker
         tick[e] <= tick_next[e];
         window[e] <= window_next[e];
         window_zero[e] <= window_zero_next[e];
+        window_one[e] <= window_one_next[e];
         occupied[e] <= occupied_next[e];
         entry[e] <= entry_next[e];
         count[e] <= count_next[e];
@@ -1647,9 +1692,10 @@ module tmr_walker
       gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd6);
   end
 
-  // The zero flag follows the window of a busy engine
+  // The zero and one flags follow the window of a busy engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_zero
     assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_zero[e] == (window[e] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_one[e] == (window[e] == 8'd1));
   end
 
   // The registered one-hot result names the engine that the find-first answers with a hit
