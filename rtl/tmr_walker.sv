@@ -500,8 +500,10 @@ module tmr_walker
   // table read
   logic [2:0] load_engine;
   logic       load_engine_valid;
+  logic [ENGINES-1:0]    load_next;
+  logic [LOCAL_BITS-1:0] load_tenant;
 
-  assign load_index = load_engine_valid ? INDEX_BITS'(tenant[load_engine]) : INDEX_BITS'(grant_tenant);
+  assign load_index = load_engine_valid ? INDEX_BITS'(load_tenant) : INDEX_BITS'(grant_tenant);
   // Look the tenant up by compare, so a number past the last tenant reads zero
   always_comb begin
     load_start = '0;
@@ -718,10 +720,25 @@ module tmr_walker
       load_engine <= '0;
       load_engine_valid <= 1'b0;
     end else begin
-      load_engine <= encode(pick(wants_load & ~load_pick, turn));
+      load_engine <= encode(load_next);
       load_engine_valid <= (wants_load & ~load_pick) != '0;
     end
   end
+
+  // Keep the waiting engine's tenant beside its number, so the table read starts from a register
+  assign load_next = pick(wants_load & ~load_pick, turn);
+
+  always_ff @(posedge clk) begin
+    load_tenant <= '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (load_next[e]) begin
+        load_tenant <= tenant[e];
+      end
+    end
+  end
+
+  // A waiting engine keeps its tenant, so the copy matches it when the engine loads
+  assert property (@(posedge clk) disable iff (!rst_n) load_engine_valid |-> load_tenant == tenant[load_engine]);
 
   assign op_sent = side_pick | detach_pick;
   assign write_pick = decide_done ? '0 : pick(wants_write, turn);
