@@ -1107,14 +1107,23 @@ module tmr_calendar
     end
   end
 
-  // Pool words written by merging pushes
+  // Pool words written by merging pushes. A push is always the queue's first operation, never a
+  // detach slot's, so the word is built from the queue and the slot select stays off the pool's
+  // data and address.
   pool_entry_t [BANKS-1:0] push_word;
+  logic [BANKS-1:0][15:0]  push_old_head;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_push_word
-    assign push_word[b].next = old_head[b][15] ? old_head[b][ENTRY_BITS-1:0] : head_op[b].entry;
-    assign push_word[b].tenant = head_op[b].addr[7:2];
+    assign push_old_head[b] = held_word[b][queue[b][0].slot*16 +: 16];
+    assign push_word[b].next = push_old_head[b][15] ? push_old_head[b][ENTRY_BITS-1:0] : queue[b][0].entry;
+    assign push_word[b].tenant = queue[b][0].addr[7:2];
     assign push_word[b].cancelled = 1'b0;
-    assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = head_op[b].payload;
+    assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = queue[b][0].payload;
+  end
+
+  // A bank that asks for the pool merges a push from its queue
+  for (genvar b = 0; b < BANKS; b++) begin : g_push_queue
+    assert property (@(posedge clk) disable iff (!rst_n) wants_pool[b] |-> !slot_turn[b]);
   end
 
   // Choose each pool bank's access a cycle ahead and drive the macro from registers, because
@@ -1156,7 +1165,7 @@ module tmr_calendar
         take_read[p] = pool_grant[p] == '0;
         for (int b = 0; b < BANKS; b++) begin
           if (pool_grant[p][b]) begin
-            other_addr[p] = head_op[b].entry[9:2];
+            other_addr[p] = queue[b][0].entry[9:2];
           end
         end
       end else if (cancel_valid && cancel_entry[1:0] == 2'(p)) begin
