@@ -40,7 +40,7 @@ module tmr_calendar
   input  logic                     op_valid,
   output logic [7:0]               bank_room,
   output logic [7:0]               bank_room_two,
-  output logic [7:0][2:0]          detach_free,
+  output logic [7:0][2:0]          detach_room,
   input  logic [1:0]               op_kind,
   input  logic [LOCAL_BITS-1:0]    op_tenant,
   input  logic [7:0]               op_bucket,
@@ -474,6 +474,8 @@ module tmr_calendar
   logic [BANKS-1:0]                slot_valid;
   logic [BANKS-1:0][2:0]           slot_count;
   logic [BANKS-1:0][2:0]           slot_base;
+  logic [BANKS-1:0][2:0]           slot_next;
+  logic [BANKS-1:0][2:0]           slot_room;
   detach_t [BANKS-1:0][SLOTS-1:0]  slot_op;
   bank_op_t [BANKS-1:0]            slot_head;
   logic [BANKS-1:0][SLOTS-1:0]     slot_match;
@@ -545,7 +547,7 @@ module tmr_calendar
   for (genvar b = 0; b < BANKS; b++) begin : g_room
     assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 1);
     assign bank_room_two[b] = init_done && queue_count[b] <= 3'(DEPTH - 3);
-    assign detach_free[b] = init_done ? 3'(SLOTS) - slot_count[b] : '0;
+    assign detach_room[b] = init_done ? slot_room[b] : '0;
   end
 
   assign op_ready = queue_count[walker_bank] < 3'(DEPTH);
@@ -572,6 +574,7 @@ module tmr_calendar
     assign slot_valid[b] = slot_count[b] != '0;
     assign slot_shift[b] = fire[b] && slot_turn[b];
     assign slot_base[b] = slot_count[b] - 3'(slot_shift[b]);
+    assign slot_next[b] = slot_base[b] + 3'(side_enqueue[b]) + 3'(port_enqueue[b]);
     assign walker_enqueue[b] = (op_valid && walker_bank == 3'(b))
       || (side_valid && side_kind != KIND_DETACH && side_bank == 3'(b));
     assign bank_walker_op[b] = op_valid && walker_bank == 3'(b) ? walker_op : side_op;
@@ -625,10 +628,13 @@ module tmr_calendar
         reading[b] <= 1'b0;
         loaded[b] <= 1'b0;
         slot_count[b] <= '0;
+        slot_room[b] <= '1;
       end else begin
         queue_count[b] <= queue_next[b];
         loaded[b] <= reading[b];
-        slot_count[b] <= slot_base[b] + 3'(side_enqueue[b]) + 3'(port_enqueue[b]);
+        slot_count[b] <= slot_next[b];
+        // Flag four, three and two free slots a cycle ahead, for the walker's room check
+        slot_room[b] <= {slot_next[b] == 3'(SLOTS - 4), slot_next[b] <= 3'(SLOTS - 3), slot_next[b] <= 3'(SLOTS - 2)};
         for (int i = 0; i < DEPTH; i++) begin
           queue_valid[b][i] <= 3'(i) < queue_next[b];
         end
@@ -1101,14 +1107,23 @@ module tmr_calendar
     end
   end
 
-  // Pool words written by merging pushes
+  // Pool words written by merging pushes. A push is always the queue's first operation, never a
+  // detach slot's, so the word is built from the queue and the slot select stays off the pool's
+  // data and address.
   pool_entry_t [BANKS-1:0] push_word;
+  logic [BANKS-1:0][15:0]  push_old_head;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_push_word
-    assign push_word[b].next = old_head[b][15] ? old_head[b][ENTRY_BITS-1:0] : head_op[b].entry;
-    assign push_word[b].tenant = head_op[b].addr[7:2];
+    assign push_old_head[b] = held_word[b][queue[b][0].slot*16 +: 16];
+    assign push_word[b].next = push_old_head[b][15] ? push_old_head[b][ENTRY_BITS-1:0] : queue[b][0].entry;
+    assign push_word[b].tenant = queue[b][0].addr[7:2];
     assign push_word[b].cancelled = 1'b0;
-    assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = head_op[b].payload;
+    assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = queue[b][0].payload;
+  end
+
+  // A bank that asks for the pool merges a push from its queue
+  for (genvar b = 0; b < BANKS; b++) begin : g_push_queue
+    assert property (@(posedge clk) disable iff (!rst_n) wants_pool[b] |-> !slot_turn[b]);
   end
 
   // Choose each pool bank's access a cycle ahead and drive the macro from registers, because
@@ -1121,11 +1136,16 @@ module tmr_calendar
   logic [POOL_BANKS-1:0][7:0]   pool_addr_next;
   logic [POOL_BANKS-1:0][63:0]  pool_wdata_next;
 
+  // Take the walker's read address last in the select, because it arrives late from the walker
+  logic [POOL_BANKS-1:0]      take_read;
+  logic [POOL_BANKS-1:0][7:0] other_addr;
+
   always_comb begin
     for (int p = 0; p < POOL_BANKS; p++) begin
       merge_on[p] = pool_request[p] != '0;
       merge_fire[p] = 1'b0;
-      pool_addr_next[p] = read_entry[9:2];
+      take_read[p] = 1'b0;
+      other_addr[p] = '0;
       pool_wdata_next[p] = write_word;
       for (int b = 0; b < BANKS; b++) begin
         if (pool_grant[p][b]) begin
@@ -1140,19 +1160,23 @@ module tmr_calendar
         end
       end
       if (pool_reserved[p]) begin
-        pool_addr_next[p] = write_entry[9:2];
+        other_addr[p] = write_entry[9:2];
       end else if (merge_on[p]) begin
+        take_read[p] = pool_grant[p] == '0;
         for (int b = 0; b < BANKS; b++) begin
           if (pool_grant[p][b]) begin
-            pool_addr_next[p] = head_op[b].entry[9:2];
+            other_addr[p] = queue[b][0].entry[9:2];
           end
         end
       end else if (cancel_valid && cancel_entry[1:0] == 2'(p)) begin
-        pool_addr_next[p] = cancel_entry[9:2];
+        other_addr[p] = cancel_entry[9:2];
+      end else begin
+        take_read[p] = 1'b1;
       end
+      pool_addr_next[p] = take_read[p] ? read_entry[9:2] : other_addr[p];
       pool_we_next[p] = pool_reserved[p] || merge_fire[p];
       pool_ce_next[p] = pool_we_next[p] || (cancel_grant && cancel_entry[1:0] == 2'(p))
-        || (read_access && read_entry[1:0] == 2'(p));
+        || (read_valid && init_done && read_bank_free[p] && read_entry[1:0] == 2'(p));
     end
   end
 

@@ -39,7 +39,7 @@ module tmr_walker
   output logic                     side_valid,
   input  logic [7:0]               bank_room,
   input  logic [7:0]               bank_room_two,
-  input  logic [7:0][2:0]          detach_free,
+  input  logic [7:0][2:0]          detach_room,
   output logic [1:0]               side_kind,
   output logic [LOCAL_BITS-1:0]    side_tenant,
   output logic [7:0]               side_bucket,
@@ -145,6 +145,13 @@ module tmr_walker
   logic [ENGINES-1:0][7:0]             window_over;
   logic [ENGINES-1:0]                  window_zero;
   logic [ENGINES-1:0]                  window_zero_next;
+  logic [ENGINES-1:0]                  window_one;
+  logic [ENGINES-1:0]                  window_one_next;
+  logic [ENGINES-1:0]                  window_over_one;
+  logic [ENGINES-1:0][TICK_BITS-1:0]   end_tick;
+  logic [ENGINES-1:0][7:0]             end_window;
+  logic [ENGINES-1:0]                  end_window_zero;
+  logic [ENGINES-1:0]                  end_window_one;
   logic [ENGINES-1:0]                  window_over_zero;
   logic [ENGINES-1:0][3:0]             occupied;
   logic [ENGINES-1:0][3:0]             occupied_next;
@@ -166,24 +173,21 @@ module tmr_walker
   logic [ENGINES-1:0][5:0]             offset;
   logic [ENGINES-1:0]                  word_set;
   logic [ENGINES-1:0]                  wants_leaf;
-  logic [ENGINES-1:0]                  wants_op;
-  logic [ENGINES-1:0]                  wants_read;
   logic [ENGINES-1:0]                  wants_write;
   logic [ENGINES-1:0]                  wants_load;
-  logic [ENGINES-1:0][ENTRY_BITS-1:0]  read_target;
+  logic [ENGINES-1:0]                  issuing;
+  logic [ENGINES-1:0]                  head_here;
 
   // Port picks
   logic [ENGINES-1:0]                  leaf_pick;
   logic [ENGINES-1:0]                  side_pick;
   logic [ENGINES-1:0]                  detach_pick;
   logic [ENGINES-1:0]                  check_pick;
-  logic [ENGINES-1:0]                  check_request;
   logic [ENGINES-1:0]                  check_set;
   logic [ENGINES-1:0]                  check_pending;
   logic [ENGINES-1:0][LOCAL_BITS-1:0]  check_tenant;
   logic [ENGINES-1:0][7:0]             check_bucket;
   logic [ENGINES-1:0][2:0]             check_bank;
-  logic [2:0]                          check_chosen;
   logic [ENGINES-1:0]                  urgent;
   logic [ENGINES-1:0]                  op_sent;
   logic                                op_ready;
@@ -348,15 +352,24 @@ module tmr_walker
   endfunction
 
   // Rotating priority pick among the engines
+  // Rotating priority pick among the engines. The first request is found by prefix ORs
+  // rather than by an increment, which keeps carry chains out of the port picks.
   function automatic logic [ENGINES-1:0] pick(input logic [ENGINES-1:0] request, input logic [2:0] start);
-    logic [ENGINES-1:0] upper;
     logic [ENGINES-1:0] masked;
-    upper = {ENGINES{1'b1}} << start;
-    masked = request & upper;
-    if (masked != '0) begin
-      return masked & (~masked + ENGINES'(1));
+    logic [ENGINES-1:0] first_masked;
+    logic [ENGINES-1:0] first_any;
+    logic               below_masked;
+    logic               below_any;
+    masked = request & ({ENGINES{1'b1}} << start);
+    below_masked = 1'b0;
+    below_any = 1'b0;
+    for (int i = 0; i < ENGINES; i++) begin
+      first_masked[i] = masked[i] && !below_masked;
+      first_any[i] = request[i] && !below_any;
+      below_masked = below_masked || masked[i];
+      below_any = below_any || request[i];
     end
-    return request & (~request + ENGINES'(1));
+    return masked != '0 ? first_masked : first_any;
   endfunction
 
   function automatic logic [2:0] encode(input logic [ENGINES-1:0] onehot);
@@ -487,8 +500,10 @@ module tmr_walker
   // table read
   logic [2:0] load_engine;
   logic       load_engine_valid;
+  logic [ENGINES-1:0]    load_next;
+  logic [LOCAL_BITS-1:0] load_tenant;
 
-  assign load_index = load_engine_valid ? INDEX_BITS'(tenant[load_engine]) : INDEX_BITS'(grant_tenant);
+  assign load_index = load_engine_valid ? INDEX_BITS'(load_tenant) : INDEX_BITS'(grant_tenant);
   // Look the tenant up by compare, so a number past the last tenant reads zero
   always_comb begin
     load_start = '0;
@@ -513,29 +528,48 @@ module tmr_walker
     assign offset[e] = tick[e][5:0];
     assign room = 7'd64 - 7'(offset[e]);
     assign word_set[e] = occupied[e][tick[e][7:6]];
-    assign wants_leaf[e] = state[e] == SEARCH && window[e] > 8'd1 && word_set[e];
+    assign wants_leaf[e] = state[e] == SEARCH && !window_zero[e] && !window_one[e] && word_set[e];
     assign next_tick[e] = tick[e] + TICK_BITS'(1);
 
     // Add up the moves that do not wait for the decide stage ahead of it: the rest of the word
     // or window when searching, the prefetch's advance when a list ends
     logic [7:0] follow_advance;
-    logic       searching;
+    logic       arriving;
+    logic [8:0] low_sum;
+    logic [TICK_BITS-1:0] follow_tick;
     assign follow_advance = pre_valid[e] ? pre_advance[e] : found_step[e];
-    assign searching = state[e] == SEARCH || state[e] == LEAF;
-    assign tick_over[e] = !searching ? tick[e] + TICK_BITS'(follow_advance)
-      : window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
+    assign arriving = found_valid && found_prefetch && found_engine == 3'(e);
+    assign low_sum = {1'b0, tick[e][7:0]} + {1'b0, follow_advance};
+    assign follow_tick = {low_sum[8] ? next_tick[e][TICK_BITS-1:8] : tick[e][TICK_BITS-1:8], low_sum[7:0]};
+    assign tick_over[e] = window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
       : {tick[e][TICK_BITS-1:6] + (TICK_BITS-6)'(1), 6'd0};
-    assign window_over[e] = !searching ? window[e] - follow_advance
-      : window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
-    assign window_over_zero[e] = !searching ? window[e] == follow_advance : window[e] <= 8'(room);
+    assign window_over[e] = window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
+    assign window_over_zero[e] = window[e] <= 8'(room);
+    assign window_over_one[e] = window[e] == 8'(room) + 8'd1;
+
+    // Position and window after a list end: the next bucket, the bucket the prefetch found, or
+    // past the words it found empty, and the next bucket alone when the grant stops there
+    logic stop;
+    logic ahead;
+    logic ahead_hit;
+    logic [7:0] ahead_window;
+    assign stop = window_one[e] || count[e] == (state[e] == FINISH ? 4'(GRANT_ENTRIES) : 4'(GRANT_ENTRIES - 1));
+    assign ahead = !stop && (pre_valid[e] || arriving);
+    assign ahead_hit = pre_valid[e] ? pre_hit[e] : found_hit;
+    assign ahead_window = pre_valid[e] ? pre_window[e] : found_window;
+    assign end_tick[e] = !ahead ? next_tick[e]
+      : ahead_hit ? {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index} : follow_tick;
+    assign end_window[e] = !ahead ? window[e] - 8'd1 : ahead_hit ? ahead_window : window[e] - follow_advance;
+    assign end_window_zero[e] = !ahead ? window_one[e] : ahead_hit ? ahead_window == '0
+      : window[e] == follow_advance;
+    assign end_window_one[e] = !ahead ? window[e] == 8'd2 : ahead_hit ? ahead_window == 8'd1
+      : window[e] - follow_advance == 8'd1;
+
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
       && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
-    assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH || found_now[e]
-      || state[e] == FINISH;
-    assign wants_read[e] = state[e] == ISSUE
-      || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
-    assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
+    assign issuing[e] = state[e] == ISSUE;
+    assign head_here[e] = state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid;
     assign chain_pick[e] = chain && decide_engine == 3'(e);
     assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window_zero[e] && dirty[e]);
     assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e], table_write, table_tenant)
@@ -568,50 +602,68 @@ module tmr_walker
   // the detach port and the side port, and list-end checks the side port. All are registered
   // towards the calendar, so an operation is only picked for a bank whose queue or detach slots
   // keep room for it behind any operation in flight.
-  logic [7:0]         room_ok;
-  logic [7:0]         detach_ok;
-  logic [7:0][1:0]    detach_flight;
-  logic [2:0]         decide_bank;
-  logic [2:0]         op_bank_q;
-  logic [2:0]         side_bank_q;
-  logic [2:0]         detach_chosen;
-  logic [ENGINES-1:0] detach_request;
-  logic [ENGINES-1:0] side_request;
-  logic [ENGINES-1:0] prefetch_pick;
-  logic [2:0]         side_chosen;
-  logic [2:0]         leaf_chosen;
+  logic [7:0]              room_ok;
+  logic [7:0]              detach_ok;
+  logic [7:0]              flight_one;
+  logic [7:0]              flight_two;
+  logic [7:0]              room_two_bank;
+  logic [2:0]              decide_bank;
+  logic [ENGINES-1:0]      detach_request;
+  logic [ENGINES-1:0]      finish_free;
+  logic [ENGINES-1:0]      check_free;
+  logic [ENGINES-1:0]      side_clear;
+  logic [ENGINES-1:0]      side_busy;
+  logic [ENGINES-1:0]      check_clear;
+  logic [ENGINES-1:0]      check_busy;
+  logic [ENGINES-1:0]      prefetch_pick;
+  logic [2:0]              leaf_chosen;
+  logic [ENGINES-1:0][2:0] tick_bank;
+  logic [ENGINES-1:0][7:0] bank_hot;
+  logic [ENGINES-1:0][7:0] check_hot;
+  logic [ENGINES-1:0]      finishing;
+  logic [ENGINES-1:0]      decide_same;
+  logic [ENGINES-1:0]      check_same;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_bank
     assign found_now[e] = state[e] == LEAF && found_for[e];
+    assign finishing[e] = state[e] == FINISH;
+    assign tick_bank[e] = tick[e][2:0] ^ tenant[e][2:0];
     assign detach_bucket[e] = found_now[e] ? {tick[e][7:6], found_index} : tick[e][7:0];
-    assign engine_bank[e] = found_now[e] ? found_bank : tick[e][2:0] ^ tenant[e][2:0];
+    assign engine_bank[e] = found_now[e] ? found_bank : tick_bank[e];
+    assign bank_hot[e] = 8'd1 << engine_bank[e];
+    assign check_hot[e] = 8'd1 << check_bank[e];
+    assign decide_same[e] = tick_bank[e] == decide_bank;
+    assign check_same[e] = check_bank[e] == decide_bank;
   end
 
   assign decide_bank = decide_tick[2:0] ^ decide_tenant[2:0];
 
+  // A bank behind a queued operation still on its way needs room for two
   always_comb begin
-    room_ok = bank_room;
-    if (op_valid) begin
-      room_ok[op_bank_q] = bank_room_two[op_bank_q];
-    end
-    if (side_valid && side_kind != KIND_DETACH) begin
-      room_ok[side_bank_q] = bank_room_two[side_bank_q];
-    end
-    // Keep room in a bank for a detach on each port, behind the detaches still on their way
     for (int b = 0; b < 8; b++) begin
-      detach_ok[b] = detach_free[b] >= 3'd2 + 3'(detach_flight[b]);
+      room_ok[b] = room_two_bank[b] ? bank_room_two[b] : bank_room[b];
+      detach_ok[b] = flight_two[b] ? detach_room[b][2] : flight_one[b] ? detach_room[b][1] : detach_room[b][0];
     end
   end
 
-  // Count the detaches sent to each bank as they are picked, so the room check starts from a
-  // register and not from the port registers' bank compares
+  // Count the detaches sent to each bank as they are picked, one flag for one and one for two,
+  // from the picks and each engine's bank decoded beside them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      detach_flight <= '0;
+      flight_one <= '0;
+      flight_two <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        detach_flight[b] <= 2'(detach_pick != '0 && engine_bank[detach_chosen] == 3'(b))
-          + 2'(side_pick != '0 && state[side_chosen] != FINISH && engine_bank[side_chosen] == 3'(b));
+        logic even_hit;
+        logic odd_hit;
+        even_hit = 1'b0;
+        odd_hit = 1'b0;
+        for (int e = 0; e < ENGINES; e++) begin
+          even_hit = even_hit || (detach_pick[e] && bank_hot[e][b]);
+          odd_hit = odd_hit || (side_pick[e] && !finishing[e] && bank_hot[e][b]);
+        end
+        flight_one[b] <= even_hit != odd_hit;
+        flight_two[b] <= even_hit && odd_hit;
       end
     end
   end
@@ -631,20 +683,31 @@ module tmr_walker
   always_comb begin
     logic [ENGINES-1:0] readable;
     for (int e = 0; e < ENGINES; e++) begin
-      detach_request[e] = wants_op[e] && state[e] != FINISH && detach_ok[engine_bank[e]];
-      side_request[e] = state[e] == FINISH && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
-      check_request[e] = check_pending[e] && room_ok[check_bank[e]] && !(decide_op && check_bank[e] == decide_bank);
+      detach_request[e] = found_now[e] ? detach_ok[found_bank]
+        : (state[e] == DETACH || (state[e] == SEARCH && window_one[e] && word_set[e])) && detach_ok[tick_bank[e]];
+      finish_free[e] = finishing[e] && room_ok[tick_bank[e]];
+      check_free[e] = check_pending[e] && room_ok[check_bank[e]];
     end
     detach_pick = pick_gap(detach_request & EVEN, urgent, gap_run, turn);
-    detach_chosen = encode(detach_pick);
-    side_pick = (detach_request & ~EVEN) != '0 ? pick_gap(detach_request & ~EVEN, urgent, gap_run, turn)
-      : pick_gap(side_request, urgent, gap_run, turn);
-    check_pick = (detach_request & ~EVEN) != '0 || side_request != '0 ? '0 : pick(check_request, turn);
+
+    // Pick the checks both with and without a decide-stage operation and choose late, because
+    // the decide stage's outcome comes from the pool word read in this cycle
+    side_clear = pick_gap(finish_free, urgent, gap_run, turn);
+    side_busy = pick_gap(finish_free & ~decide_same, urgent, gap_run, turn);
+    check_clear = finish_free != '0 ? '0 : pick(check_free, turn);
+    check_busy = (finish_free & ~decide_same) != '0 ? '0 : pick(check_free & ~check_same, turn);
+    if ((detach_request & ~EVEN) != '0) begin
+      side_pick = pick_gap(detach_request & ~EVEN, urgent, gap_run, turn);
+      check_pick = '0;
+    end else begin
+      side_pick = decide_op ? side_busy : side_clear;
+      check_pick = decide_op ? check_busy : check_clear;
+    end
     prefetch_pick = (wants_leaf & gap_run) != '0 ? '0 : pick(wants_prefetch, turn);
     leaf_pick = (wants_leaf & gap_run) != '0 ? pick(wants_leaf & gap_run, turn)
       : wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
     for (int e = 0; e < ENGINES; e++) begin
-      readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
+      readable[e] = (issuing[e] && bank_hint[entry[e][1:0]]) || (head_here[e] && bank_hint[detach_head[1:0]]);
     end
     other_pick = pick(readable, turn);
     read_pick = chain_try ? chain_pick : other_pick;
@@ -657,16 +720,51 @@ module tmr_walker
       load_engine <= '0;
       load_engine_valid <= 1'b0;
     end else begin
-      load_engine <= encode(pick(wants_load & ~load_pick, turn));
+      load_engine <= encode(load_next);
       load_engine_valid <= (wants_load & ~load_pick) != '0;
     end
   end
 
+  // Keep the waiting engine's tenant beside its number, so the table read starts from a register
+  assign load_next = pick(wants_load & ~load_pick, turn);
+
+  always_ff @(posedge clk) begin
+    load_tenant <= '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (load_next[e]) begin
+        load_tenant <= tenant[e];
+      end
+    end
+  end
+
+  // A waiting engine keeps its tenant, so the copy matches it when the engine loads
+  assert property (@(posedge clk) disable iff (!rst_n) load_engine_valid |-> load_tenant == tenant[load_engine]);
+
   assign op_sent = side_pick | detach_pick;
   assign write_pick = decide_done ? '0 : pick(wants_write, turn);
-  assign side_chosen = encode(side_pick);
-  assign check_chosen = encode(check_pick);
-  assign leaf_chosen = prefetch_pick != '0 ? encode(prefetch_pick) : encode(leaf_pick);
+  assign leaf_chosen = encode(prefetch_pick | leaf_pick);
+
+  // Select the leaf request's fields with the one-hot picks, of which at most one is set
+  logic [LOCAL_BITS-1:0] leaf_tenant_next;
+  logic [1:0]            leaf_word_next;
+  logic [7:0]            leaf_window_next;
+  logic [5:0]            leaf_offset_next;
+
+  always_comb begin
+    leaf_tenant_next = '0;
+    leaf_word_next = '0;
+    leaf_window_next = '0;
+    leaf_offset_next = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      leaf_tenant_next |= {LOCAL_BITS{prefetch_pick[e] || leaf_pick[e]}} & tenant[e];
+      leaf_word_next |= {2{prefetch_pick[e]}} & next_word[e] | {2{leaf_pick[e]}} & tick[e][7:6];
+      leaf_window_next |= {8{prefetch_pick[e] || leaf_pick[e]}} & window[e];
+      leaf_offset_next |= {6{prefetch_pick[e] || leaf_pick[e]}} & offset[e];
+    end
+  end
+
+  // The prefetch and the search never take the leaf port together
+  assert property (@(posedge clk) disable iff (!rst_n) prefetch_pick == '0 || leaf_pick == '0);
 
   // Read the leaf word of the bucket after the position for a prefetch, else at the position.
   // The request is registered because the leaf macro's address pins leave no time for the
@@ -680,13 +778,60 @@ module tmr_walker
   end
 
   always_ff @(posedge clk) begin
-    leaf_tenant <= tenant[leaf_chosen];
-    leaf_word <= prefetch_pick != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
+    leaf_tenant <= leaf_tenant_next;
+    leaf_word <= leaf_word_next;
   end
 
   assign read_valid = |read_pick;
   assign read_engine = chain_try ? decide_engine : encode(other_pick);
-  assign read_entry = chain_try ? read_word.next : read_target[read_engine];
+
+  // Select the read's entry and the reader's fields with the one-hot picks. Only one engine at
+  // a time reads the head that a detach returned.
+  logic [ENTRY_BITS-1:0] issue_entry;
+  logic [ENGINES-1:0]    read_hot;
+  logic [TICK_BITS-1:0]  read_tick;
+  logic [LOCAL_BITS-1:0] read_tenant;
+
+  always_comb begin
+    issue_entry = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      issue_entry |= {ENTRY_BITS{other_pick[e] && issuing[e]}} & entry[e];
+    end
+  end
+
+  assign read_entry = chain_try ? read_word.next : (other_pick & head_here) != '0 ? detach_head : issue_entry;
+  assign read_hot = chain_try ? ENGINES'(1) << decide_engine : other_pick;
+
+  always_comb begin
+    read_tick = '0;
+    read_tenant = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      read_tick |= {TICK_BITS{read_hot[e]}} & tick[e];
+      read_tenant |= {LOCAL_BITS{read_hot[e]}} & tenant[e];
+    end
+  end
+
+  // Select the port fields with the one-hot picks
+  logic [LOCAL_BITS-1:0] side_tenant_next;
+  logic [7:0]            side_bucket_next;
+  logic [7:0]            side_check_hot;
+  logic [LOCAL_BITS-1:0] detach_tenant_next;
+  logic [7:0]            detach_bucket_next;
+
+  always_comb begin
+    side_tenant_next = '0;
+    side_bucket_next = '0;
+    side_check_hot = '0;
+    detach_tenant_next = '0;
+    detach_bucket_next = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      side_tenant_next |= {LOCAL_BITS{side_pick[e]}} & tenant[e] | {LOCAL_BITS{check_pick[e]}} & check_tenant[e];
+      side_bucket_next |= {8{side_pick[e]}} & detach_bucket[e] | {8{check_pick[e]}} & check_bucket[e];
+      side_check_hot |= {8{side_pick[e] && finishing[e]}} & bank_hot[e] | {8{check_pick[e]}} & check_hot[e];
+      detach_tenant_next |= {LOCAL_BITS{detach_pick[e]}} & tenant[e];
+      detach_bucket_next |= {8{detach_pick[e]}} & detach_bucket[e];
+    end
+  end
 
   // Register both bank operation ports
   always_ff @(posedge clk) begin
@@ -710,15 +855,23 @@ module tmr_walker
     op_round <= read_word.round;
     op_cookie <= read_word.cookie;
     op_flow <= read_word.flow;
-    op_bank_q <= decide_bank;
-    side_kind <= check_pick != '0 || state[side_chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
-    side_tenant <= check_pick != '0 ? check_tenant[check_chosen] : tenant[side_chosen];
-    side_bucket <= check_pick != '0 ? check_bucket[check_chosen] : detach_bucket[side_chosen];
-    side_engine <= side_chosen;
-    side_bank_q <= check_pick != '0 ? check_bank[check_chosen] : engine_bank[side_chosen];
-    detach_op_tenant <= tenant[detach_chosen];
-    detach_op_bucket <= detach_bucket[detach_chosen];
-    detach_op_engine <= detach_chosen;
+    side_kind <= check_pick != '0 || (side_pick & finishing) != '0 ? KIND_CHECK : KIND_DETACH;
+    side_tenant <= side_tenant_next;
+    side_bucket <= side_bucket_next;
+    side_engine <= encode(side_pick);
+    detach_op_tenant <= detach_tenant_next;
+    detach_op_bucket <= detach_bucket_next;
+    detach_op_engine <= encode(detach_pick);
+  end
+
+  // Mark the banks that take a queued operation this cycle, so the next cycle's room check
+  // needs no bank compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_two_bank <= '0;
+    end else begin
+      room_two_bank <= side_check_hot | (decide_op && op_ready ? 8'd1 << decide_bank : '0);
+    end
   end
 
   // Free cancelled and expired entries
@@ -732,7 +885,6 @@ module tmr_walker
       logic       bump;
       logic       over;
       logic       step;
-      logic       jump;
       logic       follow;
       logic       arriving;
       state_next[e] = state[e];
@@ -747,7 +899,6 @@ module tmr_walker
       bump = 1'b0;
       over = 1'b0;
       step = 1'b0;
-      jump = 1'b0;
       follow = 1'b0;
       gap_start[e] = 1'b0;
       check_set[e] = 1'b0;
@@ -774,7 +925,7 @@ module tmr_walker
             step = 1'b1;
             clear_set[e] = 1'b1;
             clear_value[e] = {tick[e][7:6] + 2'd1, 6'd0};
-          end else if (window[e] == 8'd1) begin
+          end else if (window_one[e]) begin
             if (op_sent[e]) begin
               state_next[e] = DETACHING;
             end
@@ -831,7 +982,7 @@ module tmr_walker
                   bump = 1'b1;
                   step = 1'b1;
                   resume_next[e] = 1'b0;
-                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window[e] == 8'd1) begin
+                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window_one[e]) begin
                     finish[e] = 1'b1;
                     finish_step[e] = 1'b1;
                     state_next[e] = IDLE;
@@ -862,7 +1013,7 @@ module tmr_walker
             step = 1'b1;
             resume_next[e] = 1'b0;
             dirty_next[e] = 1'b1;
-            if (count[e] == 4'(GRANT_ENTRIES) || window[e] == 8'd1) begin
+            if (count[e] == 4'(GRANT_ENTRIES) || window_one[e]) begin
               state_next[e] = WRITE;
             end else begin
               follow = 1'b1;
@@ -884,7 +1035,6 @@ module tmr_walker
       if (follow) begin
         if (pre_valid[e] || arriving) begin
           if (pre_valid[e] ? pre_hit[e] : found_hit) begin
-            jump = 1'b1;
             state_next[e] = DETACH;
           end else begin
             over = 1'b1;
@@ -902,31 +1052,33 @@ module tmr_walker
       end
       moved[e] = step;
 
-      // Move the drain position over buckets known to be drained or empty
-      if (state[e] == WAIT && load_pick[e]) begin
+      // Move the drain position over buckets known to be drained or empty. A list end takes
+      // its position from the engine's registers, so the decide stage only selects it.
+      if (bump) begin
+        tick_next[e] = end_tick[e];
+        window_next[e] = end_window[e];
+        window_zero_next[e] = end_window_zero[e];
+        window_one_next[e] = end_window_one[e];
+      end else if (state[e] == WAIT && load_pick[e]) begin
         tick_next[e] = load_start;
         window_next[e] = load_window;
         window_zero_next[e] = load_window == '0;
+        window_one_next[e] = load_window == 8'd1;
       end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && found_hit) begin
         tick_next[e] = {tick[e][TICK_BITS-1:6], found_index};
         window_next[e] = found_window;
         window_zero_next[e] = found_window == '0;
-      end else if (jump) begin
-        tick_next[e] = {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index};
-        window_next[e] = pre_valid[e] ? pre_window[e] : found_window;
-        window_zero_next[e] = pre_valid[e] ? pre_window[e] == '0 : found_window == '0;
+        window_one_next[e] = found_window == 8'd1;
       end else if (over) begin
         tick_next[e] = tick_over[e];
         window_next[e] = window_over[e];
         window_zero_next[e] = window_over_zero[e];
-      end else if (bump) begin
-        tick_next[e] = next_tick[e];
-        window_next[e] = window[e] - 8'd1;
-        window_zero_next[e] = window[e] == 8'd1;
+        window_one_next[e] = window_over_one[e];
       end else begin
         tick_next[e] = tick[e];
         window_next[e] = window[e];
         window_zero_next[e] = window_zero[e];
+        window_one_next[e] = window_one[e];
       end
       if (step) begin
         dirty_next[e] = 1'b1;
@@ -971,7 +1123,7 @@ module tmr_walker
     take = attach != '0 ? '0 : any_take;
     take_load = !load_engine_valid && same_tenant == '0 && !recent(grant_tenant, table_write, table_tenant);
     for (int e = 0; e < ENGINES; e++) begin
-      follow_start[e] = state_next[e] == IDLE && !idle[e] && (follow_valid[e] || attach[e]);
+      follow_start[e] = ended[e] && (follow_valid[e] || attach[e]);
     end
   end
 
@@ -1042,6 +1194,7 @@ module tmr_walker
         tick[e] <= load_start;
         window[e] <= load_window;
         window_zero[e] <= load_window == '0;
+        window_one[e] <= load_window == 8'd1;
         occupied[e] <= load_occupied;
         entry[e] <= load_entry;
         resume[e] <= load_resume;
@@ -1052,6 +1205,7 @@ module tmr_walker
         tick[e] <= tick_next[e];
         window[e] <= window_next[e];
         window_zero[e] <= window_zero_next[e];
+        window_one[e] <= window_one_next[e];
         occupied[e] <= occupied_next[e];
         entry[e] <= entry_next[e];
         count[e] <= count_next[e];
@@ -1182,8 +1336,8 @@ module tmr_walker
     fetch_engine_1 <= read_engine;
     bank_hint <= read_bank_free;
     fetch_entry_1 <= read_entry;
-    fetch_tick_1 <= tick[read_engine];
-    fetch_tenant_1 <= tenant[read_engine];
+    fetch_tick_1 <= read_tick;
+    fetch_tenant_1 <= read_tenant;
     fetch_engine_2 <= fetch_engine_1;
     fetch_entry_2 <= fetch_entry_1;
     fetch_tick_2 <= fetch_tick_1;
@@ -1273,8 +1427,8 @@ module tmr_walker
   always_ff @(posedge clk) begin
     leaf_engine_0 <= leaf_chosen;
     leaf_prefetch_0 <= prefetch_pick != '0;
-    leaf_window_0 <= window[leaf_chosen];
-    leaf_offset_0 <= offset[leaf_chosen];
+    leaf_window_0 <= leaf_window_next;
+    leaf_offset_0 <= leaf_offset_next;
     leaf_engine_1 <= leaf_engine_0;
     leaf_engine_2 <= leaf_engine_1;
     leaf_prefetch_1 <= leaf_prefetch_0;
@@ -1350,7 +1504,7 @@ module tmr_walker
       pre_valid <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (take[e] || moved[e] || state_next[e] == IDLE) begin
+        if (take[e] || moved[e] || idle[e] || ended[e]) begin
           pre_issued[e] <= 1'b0;
           pre_valid[e] <= 1'b0;
         end else begin
@@ -1440,7 +1594,12 @@ module tmr_walker
   // grant that ends without one
   for (genvar e = 0; e < ENGINES; e++) begin : g_charge
     assign expired_now[e] = decide_expire && decide_engine == 3'(e);
-    assign ended[e] = !idle[e] && state_next[e] == IDLE;
+    assign ended[e] = finish[e] || write_pick[e] || (state[e] == SEARCH && window_zero[e] && !dirty[e]);
+  end
+
+  // The end flag is built beside the next-state select and matches it
+  for (genvar e = 0; e < ENGINES; e++) begin : g_ended
+    assert property (@(posedge clk) disable iff (!rst_n) ended[e] == (!idle[e] && state_next[e] == IDLE));
   end
 
   assign extra_room = extra_count != 3'd4;
@@ -1550,9 +1709,10 @@ module tmr_walker
       gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd6);
   end
 
-  // The zero flag follows the window of a busy engine
+  // The zero and one flags follow the window of a busy engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_zero
     assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_zero[e] == (window[e] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_one[e] == (window[e] == 8'd1));
   end
 
   // The registered one-hot result names the engine that the find-first answers with a hit
