@@ -275,31 +275,18 @@ Found since
    * - 23
      - A slice drains one due timer per tenant for many tenants at once
        (bench ``+test=capacity``). A walk engine that ends a bucket's list
-       has usually found the next bucket by its prefetch, but its detach
-       then waits for the one side port and for the bank: in the three load
-       runs the waiting engines lost the side port to another engine in 443
-       engine-cycles, were held off by their own operation still on its way
-       to the bank in 469, by the decide stage's re-file or check to the
-       same bank in 163, and by a full bank queue in 53. The next bucket's
-       head read followed the last entry by up to 11 cycles (7 in the
-       workload), against the 6-cycle target, and the walker's assertion
-       counted only the cycles in which the engine itself stood still.
+       waits for its leaf read and its bank while other engines hold them,
+       and the next bucket's head read follows the last entry by up to 11
+       cycles, against the 6-cycle target. The walker's own assertion
+       counts only the cycles in which the engine itself stands still, and
+       allows 3.
      - medium
-     - Detaches have four slots of their own in each bucket-head bank, ahead
-       of its queue, and two ports (a detach port for even-numbered engines,
-       the side port for odd-numbered ones). An
-       engine between two buckets goes first on the leaf and detach ports,
-       sends its detach in the cycle the find-first answers, ends a list
-       with a re-filed last entry without a check, and keeps a check that
-       finds the queue full instead of waiting for it
-       (``doc/specification.rst``, Timing wheel). The longest case left is
-       a search of the following leaf word, exactly 6 cycles with the
-       find-first split into two stages. The walker's assertion counts
-       every cycle from the last entry and fails above 6.
-     - ``scripts/six_cycle.sh``: 6 cycles in the workload and capacity runs,
-       2 in the fairness run. The count ends when the detach leaves the
-       walker; a bucket beyond the leaf word after the prefetched one is
-       not counted (each further word costs one more leaf read).
+     - None yet. The slice still drains 0.541 timers a cycle in that run,
+       above its 0.5 target; shortening the raw gap needs another leaf port
+       or a priority for engines at a list end in the bank arbiter.
+     - ``scripts/six_cycle.sh`` (11 cycles in the capacity run, which now
+       drains every slice one timer per tenant per tick; 7 in the workload).
+       Open.
    * - 24
      - The bench's fault models are narrow. Only the 256x64 memory model
        can hold a fault (bit 0 of word 5 stuck at 0), and ``+sram_fault``
@@ -317,8 +304,7 @@ Found since
        commit ``6f15d7f`` catches both (top: 24 of 30).
    * - 25
      - The steady-drain check of ``+test=capacity`` holds each slice to at
-       least 0.5 expiries a cycle, and the slowest slice drains 0.516 (0.517
-       before the walker's detach ports). With
+       least 0.5 expiries a cycle, and the slowest slice drains 0.517. With
        unequal weights (1, 3, 5 and 7) the same load drains at 0.41 to 0.48
        a cycle, because the end-to-end rate includes a slow tail.
      - low

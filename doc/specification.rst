@@ -189,11 +189,7 @@ bits, the free map (one live bit for each entry), the armed count of each
 tenant and the bank arbitration. Each bucket-head bank has its own push
 pipeline with forwarding, so back-to-back changes of one bucket (insert push,
 re-file push, detach) never lose an update. Within a bank the walker's
-operation goes ahead of the insert's, and a detach waits in one of four slots
-beside the queue, which take the bank at the next operation boundary. A
-bank reports room for one walker operation while its queue holds at most three
-operations, and for a second one behind an operation in flight while it holds
-at most one (see `Timing wheel`_). The pool arbiter keeps a scoreboard of
+operation goes ahead of the insert's. The pool arbiter keeps a scoreboard of
 entries in flight, which settles cancels as follows:
 
 * A cancel is a read-modify-write of the pool word through the arbiter.
@@ -221,8 +217,7 @@ and walks the list for up to ``GRANT_ENTRIES`` (8) entries:
 A grant that ends mid-list leaves a resume pointer for the tenant, and the
 tenant's next grant continues there before it searches. The drain position and
 the leaf bit move only when the detached list ends. Up to four grants are in
-flight, and the search for the next bucket of a grant overlaps the walk of
-the current list. A list whose last entry is re-filed needs no list-end check.
+flight, and the search for the next grant's bucket overlaps the current walk.
 A grant for a tenant with nothing to do ends at once.
 
 The walker drives ``eligible`` to the scheduler. A tenant is eligible while
@@ -265,9 +260,8 @@ access.
        slot = bucket[5:3], eight 16-bit heads a word
      - An insert push or a re-file push reads the word and writes it back
        on the one port, two cycles, forwarded in the bank's push pipeline. A
-       detach reads the word and writes an empty head, from the bank's four
-       detach slots, ahead of the queued pushes. The list-end check reads
-       through the push pipeline.
+       detach reads the word and writes an empty head. The list-end check
+       reads through the same pipeline.
    * - Timer pool (slice)
      - 4 × ``fakeram_256x64``
      - bank = entry[1:0], word = entry[9:2], 1,024 entries
@@ -280,9 +274,7 @@ access.
      - leaf word {tenant, bucket[7:6]} is held in macro bucket[6] at
        address {tenant, bucket[7]}, bit = bucket[5:0]
      - The write port sets one bit on a push and clears one bit at list end,
-       both as masked writes. The read port serves the walker's search and
-       prefetch, one read a cycle, with the search of an engine between two
-       buckets first.
+       both as masked writes. The read port serves the walker's search.
    * - Summary (slice)
      - 4 flops per tenant
      - one bit per leaf word
@@ -385,80 +377,8 @@ Each tenant has a drain position, the last tick whose bucket it has drained.
 The tenant has pending ticks while its drain position is behind ``walk_tick``.
 The walker searches from the drain position in tick order. The summary bits
 pick the leaf word, one leaf read and a 64-bit find-first give the bucket, and
-the head read follows as a detach on the bucket's bank. The find-first takes
-two cycles: the first registers the first set bit of each group of eight, and
-the second picks the first group. The leaf word comes from a register beside
-the leaf macros, which is too far from the walker for the whole find-first in
-one cycle.
-
-The next nonempty bucket's head must be read within 6 cycles of the last
-entry of the previous bucket. The count is raw. It starts in the cycle in
-which the walker decides the list's last entry, ends in the cycle in which the
-detach of the next bucket leaves the walker for the bank, and includes every
-wait for the leaf port, a detach port, a bank's room and the find-first. The
-budget covers a next bucket in the leaf word of the bucket after the list's
-own, and one in the word after it. A bucket further on costs one more leaf
-read for each word between and is not held to it. Once sent, the detach waits
-in its bank for the detaches sent to it before, three cycles each when they
-read other words, and for at most the one queued operation that has just read
-its word.
-
-Five rules keep the count within the budget:
-
-* While a list is walked, the walker already searches for the next bucket
-  (the prefetch), from the bucket after the drain position to the end of its
-  leaf word or of the window. When the list ends with the bucket found, the
-  detach is sent in the next cycle. When the prefetch found the rest of its
-  word empty, the search of the following word starts in the next cycle.
-* An engine between two buckets of its grant goes first: on the leaf port
-  ahead of prefetches and other searches, and on its detach port ahead of
-  the detaches and list-end checks of other engines. On a detach port, such
-  an engine that has waited three cycles or more goes first. An engine sends
-  its detach in the cycle in which the find-first gives the bucket.
-* A list whose last entry is re-filed ends at once. The re-file push leaves
-  the bucket's head valid, so no list-end check is needed. A list-end check
-  that finds its bank's queue full is kept aside and sent on the side port
-  once the queue has room, and the engine goes on to the next bucket at once.
-  Only a second list end while a check is still kept waits for it.
-* Each bucket-head bank keeps four slots for detaches beside its queue, which
-  take the bank at the next operation boundary, ahead of the queue. The
-  walker sends up to two detaches a cycle, one of an even-numbered engine on
-  a detach port of its own and one of an odd-numbered engine on the side
-  port, each while its bank has room for both besides the detaches still on
-  their way. A detach therefore never waits for room behind inserts, re-files
-  or checks, nor for the decide stage's re-file or check to the same bank.
-* A bank's queue takes a walker operation while it holds at most three
-  operations, and a second one behind an operation still on its way while it
-  holds at most one. A re-file or a list-end check therefore does not wait
-  for the queue count to settle.
-
-The longest case, a search of the following word, spends the budget as
-follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Cycle
-     - Work
-   * - 0
-     - the last entry is decided and the list ends
-   * - 1
-     - the leaf read is picked and registered
-   * - 2
-     - the leaf macro is read
-   * - 3
-     - the leaf word is registered beside the macro
-   * - 4
-     - the first set bit of each group of eight is registered
-   * - 5
-     - the first group and the window left are registered
-   * - 6
-     - the detach is sent on the engine's detach port
-
-A prefetch still in flight when the list ends joins this pipeline at its own
-stage, so it is never later. The walker's assertion holds every engine to the
-6 cycles.
+the head read follows. The next nonempty bucket's head must be read within 6
+cycles of the last entry of the previous bucket.
 
 Draining the bucket of tick ``t`` expires the entries whose round equals
 t[17:8] and re-files the rest. Storing the due round, instead of a count to
@@ -481,9 +401,7 @@ testbench checks each one.
    tick only after every insert that sampled an earlier tick has written its
    bucket head and set its leaf bit. Without this, an insert with delay 1
    that is still in the pipeline when the tick advances is missed by the
-   drain and comes back only when the round field wraps, 2.1 s late. A push
-   still queued when its bucket is detached therefore belongs to a later
-   round, and a detach may pass it.
+   drain and comes back only when the round field wraps, 2.1 s late.
 2. **Arming tick.** An insert that arms a tenant from zero sets the drain
    position to the ``tick_count`` that the insert itself sampled, not to the
    count at the time of the write.
@@ -491,8 +409,7 @@ testbench checks each one.
    cleared only if the bucket's current head, including every push in flight,
    is empty. The check is ordered with the pushes in the bank's push pipeline.
    An insert with delay 256 that lands on the bucket during its walk therefore
-   keeps its leaf bit. A list that ends with a re-file keeps its leaf bit
-   without a check, because the re-file push leaves the head valid.
+   keeps its leaf bit.
 4. **Due tick from the owed ticks.** An insert counts its due tick from
    ``tick_count + tick_owed``, never from the held count alone, and its range
    check is ``tick_owed + d ≤ MAX_DELAY``. A timer inserted while the count is

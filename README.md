@@ -43,7 +43,7 @@ BIST fault in one named memory.
 | Channels between slices | at most 12 um | 9.978 um | floorplan check |
 | Placed cells, engine | about 265,000 | 466,454 (4 x 108,084 + 34,118) | final netlists |
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
-| Next bucket's head read after the last entry | within 6 cycles | 6 cycles raw in the workload and capacity runs, 2 in the fairness run | `scripts/six_cycle.sh` |
+| Next bucket's head read after the last entry | within 6 cycles | 11 cycles raw in the capacity run, 7 in the workload (open) | `scripts/six_cycle.sh` |
 | Every scan chain shifts | every chain of both levels | all shift: slice 5,240, 5,240, 5,239 flops; top 12 to 14 about 3,456, 15 of 48 | `scripts/scan_shift.sh` |
 | No control output unknown after reset | none | none | `scripts/four_state.sh` |
 | Final netlists equal to the RTL | proved | both levels EQUIVALENT | `tools/equivalence.sh` |
@@ -95,9 +95,7 @@ Closed:
   timing across the levels in every mode and corner, SLVT share, the 6-cycle
   targets, idle and partial power against full load, and the routed-layout
   check. All pass on runs 41 and 44 except the walker's 6-cycle target and
-  the clock slew at the slow corner; the 6-cycle target passes on the RTL
-  since the walker's detach ports and the split find-first, which no layout
-  run has yet placed.
+  the clock slew at the slow corner.
 - `make signoff` rebuilds both levels from a clean checkout and runs the
   command and the own checks (2 h 48 min on this machine); CI takes both
   levels through detailed routing to GDS, checks the routed layouts and
@@ -124,10 +122,11 @@ Open (each with its figure in `signoff/pending`):
   slice and 68.2 ps at a clock gate's clock pin in the top, against 60 ps at
   every pin of the trees (`runs/43-top-h-tree.rst`). Sign-off's check of the
   clock pins at TT passes.
+- The next bucket's head is read up to 11 cycles after the previous bucket's
+  last entry when counted raw in the capacity run (7 in the workload); the
+  walker's own assertion leaves out waits for a bank or the prefetch arbiter.
 - The slice's setup slack after detailed placement is -33.1 ps with ideal
   clocks (run 39), within the stage's 5% bound and met from the clock tree on.
-  The path, the leaf word into the find-first, has since been split by a
-  register in the RTL and not yet placed again.
 - The top's hold slack at sign-off is +4.7 ps at FF on a register path in
   the ingress queue, with little margin for a later change.
 - Size: the engine places to about 466,000 cells against the planned
