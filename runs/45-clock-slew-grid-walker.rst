@@ -1,11 +1,11 @@
-Runs 45 to 58: clock slew at the slow corner, the top's grid and hold margin
-============================================================================
+Runs 45 to 59: clock slew, the top's grid and hold margin, a walker change
+==========================================================================
 
 Run 45 rebuilt the slice's clock tree for the 60 ps slew limit at the slow
 corner. Runs 46 to 57 rebuilt the top on that slice: a power grid sized for
 the slices' current, buffers at the time and test clock pins, trials of a
 larger hold margin and of the band's tree, and a fix for a FIFO's pin access.
-Run 58 tried a walker change for the 6-cycle target. The outlines of both levels are now the frozen ones,
+Runs 58 and 59 tried a walker change for the 6-cycle target. The outlines of both levels are now the frozen ones,
 fixed in the flow (4,141 sites by 751 rows for the slice core, 8,548 by
 1,711 for the top), and the floorplan stops when the netlist no longer fits.
 Rebuilt from the fixed outlines, runs 41 and 44 gave the same figures at
@@ -180,17 +180,28 @@ A clock gate's clock pin loads a leaf like several flops, and the band holds
 that sign-off needs, so the top's clock slew at SS stays open in
 ``signoff/pending``.
 
-Walker change (run 58)
-----------------------
+Walker change (runs 58 and 59)
+------------------------------
 
 A change of the walker and calendar met the specification's 6-cycle target
-for the next bucket's head in every bench run (worst raw gap 6 cycles, was
-11), with a two-stage find-first, per-bank detach slots and engines between
-buckets first on the leaf and detach ports. Its slice synthesized to 95,045
-cells (was 89,883), placed at -65.6 ps (TNS -9.2 ns) and routed at -43.0 ps
-(TNS -21.8 ns); the worst path runs 27 cells from the walker's engine state
-to its per-bank detach counts. The change was taken back out, and stays in
-the history (commit ``8556d17``) for the next attempt.
+for the next bucket's head by the walker's own count in every bench run
+(worst raw gap 6 cycles, was 11), with a two-stage find-first, per-bank
+detach slots and engines between buckets first on the leaf and detach ports.
+Its slice synthesized to 95,045 cells (was 89,883), placed at -65.6 ps (TNS
+-9.2 ns) and routed at -43.0 ps (TNS -21.8 ns), run 58; the worst path ran
+27 cells from the walker's engine state to its per-bank detach counts. The
+detach picks were then rebuilt from registered per-bank flags and one-hot
+selects, and the slice placed at +7.7 ps with TNS 0 (run 59), and routed at
+-2.6 ps with this flow's clock tree settings.
+
+A review of the change (``doc/design_review.rst``, row 26) found that an
+engine's window is fixed when it loads its tables, so a bucket that falls
+due during a walk waits for the engine's next grant. Counted across the end
+of a grant, the change's worst next head read was 23 cycles in the workload
+run, against 11 for the frozen RTL. The change was taken out twice, after
+run 58 and after the review, and stays in the history (commits ``8556d17``
+and ``0198790``) for the next attempt, which must also widen the window at
+a list end.
 
 Figures
 -------
@@ -288,6 +299,12 @@ Figures
      - 0
      - 118,618
      - walker change (placed -65.6 ps), taken back out
+   * - 59
+     - slice
+     - -2.6 / +20.0 ps
+     - 0
+     - 115,212
+     - walker change with rebuilt detach picks (placed +7.7 ps); not taken
 
 Flat timing on runs 45 and 57, every mode: setup +19.8 ps at SS, hold
 +10.4 ps at FF. Run 50's figures are from the route stage; its extraction

@@ -885,3 +885,15 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 16,120
      - 67.8
      - walker change for the 6-cycle target, placed at -65.6 ps; taken back out (record 45)
+   * - 59
+     - tmr_slice
+     - detailed route
+     - -2.6
+     - -0.02
+     - +20.0
+     - not read
+     - 0
+     - 115,212
+     - 15,861
+     - 67.2
+     - walker change with its detach picks rebuilt from registered flags, placed at +7.7 ps; not taken (record 45)
