@@ -16,6 +16,10 @@ if {$block eq "tmr_top"} {
   read_lef build/tmr_slice/views/tmr_slice.lef
 }
 
-# Draw the final database with its wires; hide the M8 and M9 supply meshes, which cover the whole top
+# Draw the final database with the macros and placed cells; hide the wires of M3 and above, so the floorplan reads
+set hidden {}
+foreach layer {M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
 read_def build/$block/final.def
-save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Layers/M8 false} -display_option {Layers/M9 false} $out
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $out
