@@ -1139,8 +1139,9 @@ slice also stays below 110,000 synthesized cells.
 
 The planned size is corrected to the count of the final layouts at 24
 tenants. The frozen RTL synthesizes to 89,883 cells a slice (run 37, see
-`Frozen outline`_), and the final layouts hold 108,084 cells in each slice
-(run 41) and 34,118 in the top (run 44):
+`Frozen outline`_), and the final layouts hold 109,334 cells in each slice
+(run 45) and 34,161 in the top (run 57). The clock trees with their 60 um
+spans added about 1,250 cells to each slice against run 41's 108,084:
 
 .. list-table::
    :header-rows: 1
@@ -1151,13 +1152,13 @@ tenants. The frozen RTL synthesizes to 89,883 cells a slice (run 37, see
      - Planned size
    * - Slice, placed cells
      - about 60,000
-     - 108,084 (run 41)
+     - 109,334 (run 45)
    * - Top, placed cells
      - about 25,000
-     - 34,118 (run 44)
+     - 34,161 (run 57)
    * - Engine, placed cells
      - about 265,000
-     - 4 × 108,084 + 34,118 = 466,454, about 466,000
+     - 4 × 109,334 + 34,161 = 471,497, about 471,000
 
 The design is neither padded nor cut to meet either figure. The size stays
 open against the requirements' estimate.
