@@ -556,34 +556,34 @@ and each says what it means for your integration.
        reaches the slices' supply pins from the M8 and M9 meshes, the 2.4%
        budget from the bumps to every cell is not shown for the engine.
    * - Clock slew at SS
-     - The trees miss the 60 ps limit at every pin at the slow corner, with
-       79.0 ps at a branch buffer's input in the slice and 68.2 ps at a clock
-       gate's clock pin in the top, in every mode. Clock pins pass at TT, and
-       timing at every corner passes on the trees as built.
+     - The slice's tree meets the 60 ps limit at every pin at the slow
+       corner (57.0 ps), and the top's band misses it at one clock gate's
+       clock pin (68.0 ps), in every mode. Clock pins pass at TT, and timing
+       at every corner passes on the trees as built.
    * - Mutation coverage
-     - The benches catch 67% of the slice's mutants and 80% of the top's
+     - The benches catch 80% of the slice's mutants and 83% of the top's
        over all modules, against 85%. Both control draws pass. The survivors
-       change order or speed within the benches' tolerances, change the
-       slice's due field only while its valid is low, release the slice's
-       reset a cycle earlier within what the specification allows, hold a
-       slice's clock gate open (power only), or need a virtual time of
-       2\ :sup:`31`.
+       change which tenant a grant goes to within the specification's
+       one-stride slip, draw only refunded grants, hold a slice's clock gate
+       open (power only), or show at no port in any run
+       (``signoff/pending``).
    * - Levels
      - The top's sign-off stays open while the slice's own run is open on its
        mutation check.
    * - Walker's next head read
      - The next bucket's head is read up to 11 cycles after the previous
        bucket's last entry (7 in the workload run), against 6. The insert
-       and expiry rates of 2.0 a cycle are still met.
+       and expiry rates of 2.0 a cycle are still met. A walker change that
+       was tried is not in this design.
    * - Slice setup after placement
      - The slice's setup slack after detailed placement is -33.1 ps with
        ideal clocks (run 39), inside the stage's bound. It is met from the
-       clock tree on, +8.7 ps at sign-off, so the views are not affected.
+       clock tree on, +11.5 ps at sign-off, so the views are not affected.
    * - Top's hold margin
      - Hold slack at sign-off is +4.7 ps at FF, on a register path in the
        ingress queue, which leaves little margin for a later change.
    * - Size
-     - The engine places to 466,454 cells against the requirements' 265,000,
+     - The engine places to 471,497 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96
        tenants.
    * - Design weaknesses
