@@ -550,11 +550,10 @@ and each says what it means for your integration.
 
    * - Item
      - Status
-   * - Top's static IR drop
-     - With each slice's current drawn at its supply pins, the top's drop is
-       over its 1.9% share (see the README's targets table). Until more metal
-       reaches the slices' supply pins from the M8 and M9 meshes, the 2.4%
-       budget from the bumps to every cell is not shown for the engine.
+   * - Top's output slew
+     - Three hold buffers of the top reach up to 471 ps of output slew at SS
+       against 320 ps; an ECO that upsizes them is still to come. Timing at
+       every corner passes with them.
    * - Clock slew at SS
      - The slice's tree meets the 60 ps limit at every pin at the slow
        corner (57.0 ps), and the top's band misses it at one clock gate's
@@ -580,8 +579,8 @@ and each says what it means for your integration.
        ideal clocks (run 39), inside the stage's bound. It is met from the
        clock tree on, +11.5 ps at sign-off, so the views are not affected.
    * - Top's hold margin
-     - Hold slack at sign-off is +4.7 ps at FF, on a register path in the
-       ingress queue, which leaves little margin for a later change.
+     - Hold slack at sign-off is +7.3 ps at FF, which leaves little margin
+       for a later change.
    * - Size
      - The engine places to 471,497 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96

@@ -104,3 +104,59 @@ folders were removed (64 GB free), the script was stopped, and the top's
 whole run, the slice's and the top's idle and partial power runs were
 started again by hand in the same clone at 21:08, with the commands that
 ``scripts/signoff.sh`` gives.
+
+The second run:
+
+::
+
+    SIGNOFF FAIL tmr_top (not signed off): 25 passed; failed: electrical; open: mutants, levels;
+      not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 3 pins over; worst hold9605/Y 0.4708 ns (at most 0.32), hold9657/Y 0.4512 ns
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 44 (record 43)
+     - Run 60
+   * - setup / hold slack, worst mode and corner
+     - +28.1 / +4.7 ps
+     - +28.6 / +7.3 ps
+   * - clock slew at TT / port-register skew
+     - 30.5 / 13.9 ps
+     - 30.8 / 9.6 ps
+   * - mean clock latency
+     - 566 ps
+     - 694 ps
+   * - static IR drop with the slices' current (limit 1.9%)
+     - 2.88% VDD, 2.61% VSS
+     - 1.29% VDD, 1.33% VSS
+   * - power at TT, full load, with the slices
+     - 383.4 mW
+     - 385.6 mW
+   * - DRC, LVS, gate-level simulation, coverage, bench
+     - pass
+     - pass
+   * - mutants, all / control
+     - 80% / 80%
+     - 83% / 80%
+
+The electrical failure is new: hold repair placed weak HB cells on three long
+nets, whose outputs reach 471 ps of slew at SS against Liberty's 320 ps. It
+is listed in ``signoff/pending`` and wants an ECO on the routed top. The
+levels check is open because the slice's run is OPEN.
+
+``scripts/ir_spread.sh`` on this run's power figures, with the slices'
+current spread along their straps: 0.79% VDD and 0.71% VSS.
+
+Power ratios (``scripts/power_ratios.py``): engine standard cells 154.3 mW at
+full load, idle 7.3 mW (4.7%), partial 42.1 mW (27.2%), within 15% and 35%.
+The activity windows are the bench's: full load 1,132.6 to 2,798.6 ns of the
+workload run, idle 10,001 to 14,001 ns, partial 1,020.2 to 3,519.2 ns.
+
+Release 1.0 was not run: ``signoff run --release`` allows nothing open, and
+the items above are.

@@ -897,3 +897,27 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 15,861
      - 67.2
      - walker change with its detach picks rebuilt from registered flags, placed at +7.7 ps; not taken (record 45)
+   * - 60
+     - tmr_slice
+     - GDS, sign-off
+     - +6.9
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 109,334
+     - 15,137
+     - 65.6
+     - make signoff from a clean clone of 75310bf, layout as run 45: SIGNOFF OPEN, mutants alone (record 60)
+   * - 60
+     - tmr_top
+     - GDS, sign-off
+     - +12.2
+     - 0
+     - +10.4
+     - not read
+     - 0
+     - 34,161
+     - 6,432
+     - 90.4
+     - make signoff from a clean clone of 75310bf, layout as run 57: SIGNOFF FAIL on three hold buffers' slew; IR 1.33% passes (record 60)

@@ -8,6 +8,7 @@ tmr_slice,bench_idle_end_ns,14000.7
 tmr_slice,bench_idle_start_ns,10000.7
 tmr_slice,bench_insert_rate,2
 tmr_slice,bench_merge_idle_lane_cycles,0
+tmr_slice,bench_merge_order_compared,393
 tmr_slice,bench_merge_share_tenant_0,0.906
 tmr_slice,bench_merge_share_tenant_1,0.094
 tmr_slice,bench_most_late_ticks,66
@@ -54,19 +55,19 @@ tmr_slice,bench_slice_expiry_rate,0.541
 tmr_slice,bench_window_end_ns,2798.6
 tmr_slice,bench_window_min_backlog,240
 tmr_slice,bench_window_start_ns,1132.6
-tmr_slice,cell_area_um2,15047.2
+tmr_slice,cell_area_um2,15136.8
 tmr_slice,core_area_um2,45342.2
 tmr_slice,die_area_um2,46267.9
 tmr_slice,excepted_endpoints,20
 tmr_slice,exceptions,15
-tmr_slice,hold_slack_ns,0.014905
+tmr_slice,hold_slack_ns,0.014782
 tmr_slice,max_delays_ns,0.233
 tmr_slice,period_ns,0.833
-tmr_slice,power_mw,87.3279
-tmr_slice,setup_slack_ns,0.008665
+tmr_slice,power_mw,87.9113
+tmr_slice,setup_slack_ns,0.011472
 tmr_slice,synth_cells,89869
 tmr_slice,timed_endpoints,100252
-tmr_slice,wire_length_um,853993
+tmr_slice,wire_length_um,856563
 tmr_top,bench_cycles,4311
 tmr_top,bench_engine_expiry_rate,0.98
 tmr_top,bench_expiry_rate,2
@@ -76,6 +77,7 @@ tmr_top,bench_idle_end_ns,14000.7
 tmr_top,bench_idle_start_ns,10000.7
 tmr_top,bench_insert_rate,2
 tmr_top,bench_merge_idle_lane_cycles,0
+tmr_top,bench_merge_order_compared,393
 tmr_top,bench_merge_share_tenant_0,0.906
 tmr_top,bench_merge_share_tenant_1,0.094
 tmr_top,bench_most_late_ticks,66
@@ -122,16 +124,16 @@ tmr_top,bench_slice_expiry_rate,0.541
 tmr_top,bench_window_end_ns,2798.6
 tmr_top,bench_window_min_backlog,240
 tmr_top,bench_window_start_ns,1132.6
-tmr_top,cell_area_um2,6434.21
+tmr_top,cell_area_um2,6431.95
 tmr_top,core_area_um2,213242
 tmr_top,die_area_um2,215241
 tmr_top,excepted_endpoints,468
 tmr_top,exceptions,22
-tmr_top,hold_slack_ns,0.004656
+tmr_top,hold_slack_ns,0.007306
 tmr_top,max_delays_ns,1.433
 tmr_top,period_ns,0.833
-tmr_top,power_mw,383.417
-tmr_top,setup_slack_ns,0.028056
-tmr_top,synth_cells,26562
+tmr_top,power_mw,385.611
+tmr_top,setup_slack_ns,0.028602
+tmr_top,synth_cells,26567
 tmr_top,timed_endpoints,68687
-tmr_top,wire_length_um,381993
+tmr_top,wire_length_um,378780
