@@ -9,9 +9,10 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
 # The slice's own ports: candidate fields held while exp_valid is low, wake after reset,
-# virtual time labels and the floor past 2^31, which the top's bench can neither see nor reach
+# virtual time labels and the floor past 2^31, which the top's bench can neither see nor reach,
+# and labels while expiry credits come back slowly and the grant stage picks from aged slots
 [[extra_bench]]
 top = "tmr_slice_tb"
 files = ["tb/tmr_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=ports"]
+plusargs = ["+test=ports", "+test=paced"]

@@ -126,6 +126,12 @@ module tmr_slice_tb;
   int expiries;
   int flow_serial;
   event cycle_done;
+  string test_name;
+
+  // Credit pacing: with a pace of N, one owed credit goes back on every Nth falling edge
+  int credit_pace;
+  int credits_owed;
+  longint falling_edges;
 
   // Commands waiting for the falling edge
   typedef struct {
@@ -243,7 +249,13 @@ module tmr_slice_tb;
   always @(negedge clk) begin
     ins_valid = 1'b0;
     cfg_valid = 1'b0;
-    exp_credit = exp_valid === 1'b1 && rst_n === 1'b1;
+    falling_edges++;
+    if (exp_valid === 1'b1 && rst_n === 1'b1) credits_owed++;
+    exp_credit = 1'b0;
+    if (credits_owed > 0 && (credit_pace == 0 || falling_edges % credit_pace == 0)) begin
+      exp_credit = 1'b1;
+      credits_owed--;
+    end
     if (rst_n === 1'b1 && credits > 0 && queue.size() > 0) begin
       command_t command;
       command = queue.pop_front();
@@ -320,7 +332,6 @@ module tmr_slice_tb;
   endtask
 
   initial begin
-    int tenants[$];
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
     high_ps = ($rtoi(period_ns * 1000.0 + 0.5) + 1) / 2;
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
@@ -331,6 +342,9 @@ module tmr_slice_tb;
     answered = 0;
     expiries = 0;
     flow_serial = 0;
+    credit_pace = 0;
+    credits_owed = 0;
+    falling_edges = 0;
     awake_cycle = -1;
     held_known = 1'b0;
     check_floor = 1'b0;
@@ -367,7 +381,12 @@ module tmr_slice_tb;
     vt_system = '0;
     bist_en = 1'b0;
     bist_start = 1'b0;
-    $display("slice ports, clk period %0d ps", high_ps + low_ps);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "ports";
+    if (test_name != "ports" && test_name != "paced") begin
+      $display("BENCH FAIL: no test named %s", test_name);
+      $finish;
+    end
+    $display("slice %s, clk period %0d ps", test_name, high_ps + low_ps);
     fork
       begin
         #200us;
@@ -391,6 +410,18 @@ module tmr_slice_tb;
     if (awake_cycle - release_cycle != AWAKE_CYCLES) begin
       fail($sformatf("awake rose %0d cycles after rst_n, expected %0d", awake_cycle - release_cycle, AWAKE_CYCLES));
     end
+
+    if (test_name == "paced") begin
+      paced();
+    end else begin
+      ports();
+    end
+    finish_run();
+  end
+
+  // Labels, held fields and the floor past 2^31
+  task automatic ports();
+    int tenants[$];
 
     // Labels with eight timers a turn, strides with most low bits set
     note("labels of three tenants, eight timers a bucket");
@@ -432,11 +463,40 @@ module tmr_slice_tb;
     for (int i = 0; i < tenants.size(); i++) begin
       if (!above_floor[tenants[i]]) fail($sformatf("tenant %0d gave no candidate past 2^31", tenants[i]));
     end
-    finish_run();
-  end
+  endtask
+
+  // Return the expiry credits slowly, so that the walker's grant queue fills and the grant
+  // stage picks from recent slots that several cycles have aged. Tenants 4 and 8 together name
+  // tenant 12, and 3 and 9 name 11, so a grant that mixes two candidates' fields shows as a label
+  // off its tenant's strides.
+  task automatic paced();
+    int tenants[$];
+
+    note("paced credits, tenants 0, 4, 8 and 12");
+    credit_pace = 4;
+    tenants = '{0, 4, 8, 12};
+    set_stride(0, 3102);
+    set_stride(4, 20994);
+    set_stride(8, 24686);
+    set_stride(12, 47297);
+    backlog(tenants, 2, 16);
+    wait_drained("paced by 4", 20000);
+
+    note("paced credits, tenants 1, 3, 9 and 11");
+    credit_pace = 6;
+    tenants = '{1, 3, 9, 11};
+    set_stride(1, 3102);
+    set_stride(3, 20994);
+    set_stride(9, 24686);
+    set_stride(11, 47297);
+    backlog(tenants, 4, 16);
+    wait_drained("paced by 6", 20000);
+    credit_pace = 0;
+  endtask
 
   task automatic finish_run();
-    $display("SUMMARY slice ports: %0d cycles, %0d inserts, %0d candidates, %0d errors", cycle, sent, expiries, errors);
+    $display("SUMMARY slice %s: %0d cycles, %0d inserts, %0d candidates, %0d errors", test_name, cycle, sent, expiries,
+             errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
