@@ -10,9 +10,10 @@ to_ns = "window_end_ns"
 
 # The slice's own ports: candidate fields held while exp_valid is low, wake after reset,
 # virtual time labels and the floor past 2^31, which the top's bench can neither see nor reach,
-# and labels while expiry credits come back slowly and the grant stage picks from aged slots
+# labels while expiry credits come back slowly and the grant stage picks from aged slots, and
+# a timer just past the window after a list that ends at the last bucket of a leaf word
 [[extra_bench]]
 top = "tmr_slice_tb"
 files = ["tb/tmr_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=ports", "+test=paced"]
+plusargs = ["+test=ports", "+test=paced", "+test=word_ends"]

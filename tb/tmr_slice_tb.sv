@@ -153,6 +153,9 @@ module tmr_slice_tb;
   bit check_floor;
   bit [SLICE_TENANTS-1:0] above_floor;
 
+  // Due tick of every timer not yet expired, by flow
+  logic [TICK_BITS-1:0] due_tick[int];
+
   // Held candidate fields
   logic [LOCAL_BITS+ENTRY_BITS+FLOW_BITS+COOKIE_BITS+7+VT_BITS-1:0] held;
   bit held_known;
@@ -224,6 +227,19 @@ module tmr_slice_tb;
       return;
     end
     tenant_expiries[tenant]++;
+
+    // Check the due field, and that the tick count has reached the due tick
+    if (!due_tick.exists(int'(exp_flow))) begin
+      fail($sformatf("candidate with flow %0d, which is not armed", exp_flow));
+    end else begin
+      logic [TICK_BITS-1:0] due;
+      due = due_tick[int'(exp_flow)];
+      due_tick.delete(int'(exp_flow));
+      if (exp_due != due[6:0]) fail($sformatf("flow %0d due %0d, expected %0d", exp_flow, exp_due, due[6:0]));
+      if (TICK_BITS'(tick_count - due) >= TICK_BITS'(1) << (TICK_BITS - 1)) begin
+        fail($sformatf("flow %0d left at tick %0d before its due tick %0d", exp_flow, tick_count, due));
+      end
+    end
     if (check_floor && !above_floor[tenant]) begin
       if (exp_vt - floor_vt >= VT_BITS'(1) << 24) begin
         fail($sformatf("tenant %0d resumed at %h, not within 2^24 above the floor %h", tenant, exp_vt, floor_vt));
@@ -267,6 +283,7 @@ module tmr_slice_tb;
         cfg_data = command.data;
       end else begin
         flow_serial++;
+        due_tick[flow_serial] = tick_count + tick_owed + TICK_BITS'(command.delay);
         ins_valid = 1'b1;
         ins_tenant = command.tenant;
         ins_delay = command.delay;
@@ -382,10 +399,6 @@ module tmr_slice_tb;
     bist_en = 1'b0;
     bist_start = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "ports";
-    if (test_name != "ports" && test_name != "paced") begin
-      $display("BENCH FAIL: no test named %s", test_name);
-      $finish;
-    end
     $display("slice %s, clk period %0d ps", test_name, high_ps + low_ps);
     fork
       begin
@@ -413,8 +426,12 @@ module tmr_slice_tb;
 
     if (test_name == "paced") begin
       paced();
-    end else begin
+    end else if (test_name == "word_ends") begin
+      word_ends();
+    end else if (test_name == "ports") begin
       ports();
+    end else begin
+      fail($sformatf("no test named %s", test_name));
     end
     finish_run();
   end
@@ -494,7 +511,41 @@ module tmr_slice_tb;
     credit_pace = 0;
   endtask
 
+  // Let a short list end at the last bucket of a leaf word, with the window running on into the
+  // next word, and insert a timer with delay 1 just past the window once the grant is done. Each
+  // tenant keeps a timer two words on, so that the next word has no leaf bit and the insert does
+  // not set the drain position again. The timer with delay 1 must be drained at the next tick.
+  task automatic word_ends();
+    int tenants[$];
+    int delay;
+    note("lists ending at the last bucket of a leaf word");
+    for (int k = 0; k < 6; k++) begin
+      tenants = '{k, k + 5, k + 10, k + 15};
+      delay = (63 - int'(tick_count % 64) + 64) % 64;
+      if (delay == 0) delay = 64;
+      foreach (tenants[i]) begin
+        seen[tenants[i]] = 1'b0;
+        insert(tenants[i], delay);
+        insert(tenants[i], delay + 105);
+      end
+      while (queue.size() > 0 || answered < sent) @(cycle_done);
+      wait_cycles(4);
+      tick_count = tick_count + TICK_BITS'(delay + k + 1);
+      wait_cycles(60);
+
+      // Insert just past the window, then move the tick onto it and past the far timers
+      foreach (tenants[i]) insert(tenants[i], 1);
+      while (queue.size() > 0 || answered < sent) @(cycle_done);
+      wait_cycles(4);
+      tick_count = tick_count + TICK_BITS'(1);
+      wait_cycles(200);
+      tick_count = tick_count + TICK_BITS'(110);
+      wait_drained($sformatf("window of %0d past a word end", k + 2), 3000);
+    end
+  endtask
+
   task automatic finish_run();
+    if (due_tick.size() != 0) fail($sformatf("%0d timers never expired", due_tick.size()));
     $display("SUMMARY slice %s: %0d cycles, %0d inserts, %0d candidates, %0d errors", test_name, cycle, sent, expiries,
              errors);
     if (errors == 0) begin
