@@ -126,6 +126,12 @@ module tmr_slice_tb;
   int expiries;
   int flow_serial;
   event cycle_done;
+  string test_name;
+
+  // Credit pacing: with a pace of N, one owed credit goes back on every Nth falling edge
+  int credit_pace;
+  int credits_owed;
+  longint falling_edges;
 
   // Commands waiting for the falling edge
   typedef struct {
@@ -146,6 +152,9 @@ module tmr_slice_tb;
   logic [VT_BITS-1:0] floor_vt;
   bit check_floor;
   bit [SLICE_TENANTS-1:0] above_floor;
+
+  // Due tick of every timer not yet expired, by flow
+  logic [TICK_BITS-1:0] due_tick[int];
 
   // Held candidate fields
   logic [LOCAL_BITS+ENTRY_BITS+FLOW_BITS+COOKIE_BITS+7+VT_BITS-1:0] held;
@@ -218,6 +227,19 @@ module tmr_slice_tb;
       return;
     end
     tenant_expiries[tenant]++;
+
+    // Check the due field, and that the tick count has reached the due tick
+    if (!due_tick.exists(int'(exp_flow))) begin
+      fail($sformatf("candidate with flow %0d, which is not armed", exp_flow));
+    end else begin
+      logic [TICK_BITS-1:0] due;
+      due = due_tick[int'(exp_flow)];
+      due_tick.delete(int'(exp_flow));
+      if (exp_due != due[6:0]) fail($sformatf("flow %0d due %0d, expected %0d", exp_flow, exp_due, due[6:0]));
+      if (TICK_BITS'(tick_count - due) >= TICK_BITS'(1) << (TICK_BITS - 1)) begin
+        fail($sformatf("flow %0d left at tick %0d before its due tick %0d", exp_flow, tick_count, due));
+      end
+    end
     if (check_floor && !above_floor[tenant]) begin
       if (exp_vt - floor_vt >= VT_BITS'(1) << 24) begin
         fail($sformatf("tenant %0d resumed at %h, not within 2^24 above the floor %h", tenant, exp_vt, floor_vt));
@@ -243,7 +265,13 @@ module tmr_slice_tb;
   always @(negedge clk) begin
     ins_valid = 1'b0;
     cfg_valid = 1'b0;
-    exp_credit = exp_valid === 1'b1 && rst_n === 1'b1;
+    falling_edges++;
+    if (exp_valid === 1'b1 && rst_n === 1'b1) credits_owed++;
+    exp_credit = 1'b0;
+    if (credits_owed > 0 && (credit_pace == 0 || falling_edges % credit_pace == 0)) begin
+      exp_credit = 1'b1;
+      credits_owed--;
+    end
     if (rst_n === 1'b1 && credits > 0 && queue.size() > 0) begin
       command_t command;
       command = queue.pop_front();
@@ -255,6 +283,7 @@ module tmr_slice_tb;
         cfg_data = command.data;
       end else begin
         flow_serial++;
+        due_tick[flow_serial] = tick_count + tick_owed + TICK_BITS'(command.delay);
         ins_valid = 1'b1;
         ins_tenant = command.tenant;
         ins_delay = command.delay;
@@ -320,7 +349,6 @@ module tmr_slice_tb;
   endtask
 
   initial begin
-    int tenants[$];
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
     high_ps = ($rtoi(period_ns * 1000.0 + 0.5) + 1) / 2;
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
@@ -331,6 +359,9 @@ module tmr_slice_tb;
     answered = 0;
     expiries = 0;
     flow_serial = 0;
+    credit_pace = 0;
+    credits_owed = 0;
+    falling_edges = 0;
     awake_cycle = -1;
     held_known = 1'b0;
     check_floor = 1'b0;
@@ -367,7 +398,8 @@ module tmr_slice_tb;
     vt_system = '0;
     bist_en = 1'b0;
     bist_start = 1'b0;
-    $display("slice ports, clk period %0d ps", high_ps + low_ps);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "ports";
+    $display("slice %s, clk period %0d ps", test_name, high_ps + low_ps);
     fork
       begin
         #200us;
@@ -391,6 +423,22 @@ module tmr_slice_tb;
     if (awake_cycle - release_cycle != AWAKE_CYCLES) begin
       fail($sformatf("awake rose %0d cycles after rst_n, expected %0d", awake_cycle - release_cycle, AWAKE_CYCLES));
     end
+
+    if (test_name == "paced") begin
+      paced();
+    end else if (test_name == "word_ends") begin
+      word_ends();
+    end else if (test_name == "ports") begin
+      ports();
+    end else begin
+      fail($sformatf("no test named %s", test_name));
+    end
+    finish_run();
+  end
+
+  // Labels, held fields and the floor past 2^31
+  task automatic ports();
+    int tenants[$];
 
     // Labels with eight timers a turn, strides with most low bits set
     note("labels of three tenants, eight timers a bucket");
@@ -432,11 +480,74 @@ module tmr_slice_tb;
     for (int i = 0; i < tenants.size(); i++) begin
       if (!above_floor[tenants[i]]) fail($sformatf("tenant %0d gave no candidate past 2^31", tenants[i]));
     end
-    finish_run();
-  end
+  endtask
+
+  // Return the expiry credits slowly, so that the walker's grant queue fills and the grant
+  // stage picks from recent slots that several cycles have aged. Tenants 4 and 8 together name
+  // tenant 12, and 3 and 9 name 11, so a grant that mixes two candidates' fields shows as a label
+  // off its tenant's strides.
+  task automatic paced();
+    int tenants[$];
+
+    note("paced credits, tenants 0, 4, 8 and 12");
+    credit_pace = 4;
+    tenants = '{0, 4, 8, 12};
+    set_stride(0, 3102);
+    set_stride(4, 20994);
+    set_stride(8, 24686);
+    set_stride(12, 47297);
+    backlog(tenants, 2, 16);
+    wait_drained("paced by 4", 20000);
+
+    note("paced credits, tenants 1, 3, 9 and 11");
+    credit_pace = 6;
+    tenants = '{1, 3, 9, 11};
+    set_stride(1, 3102);
+    set_stride(3, 20994);
+    set_stride(9, 24686);
+    set_stride(11, 47297);
+    backlog(tenants, 4, 16);
+    wait_drained("paced by 6", 20000);
+    credit_pace = 0;
+  endtask
+
+  // Let a short list end at the last bucket of a leaf word, with the window running on into the
+  // next word, and insert a timer with delay 1 just past the window once the grant is done. Each
+  // tenant keeps a timer two words on, so that the next word has no leaf bit and the insert does
+  // not set the drain position again. The timer with delay 1 must be drained at the next tick.
+  task automatic word_ends();
+    int tenants[$];
+    int delay;
+    note("lists ending at the last bucket of a leaf word");
+    for (int k = 0; k < 6; k++) begin
+      tenants = '{k, k + 5, k + 10, k + 15};
+      delay = (63 - int'(tick_count % 64) + 64) % 64;
+      if (delay == 0) delay = 64;
+      foreach (tenants[i]) begin
+        seen[tenants[i]] = 1'b0;
+        insert(tenants[i], delay);
+        insert(tenants[i], delay + 105);
+      end
+      while (queue.size() > 0 || answered < sent) @(cycle_done);
+      wait_cycles(4);
+      tick_count = tick_count + TICK_BITS'(delay + k + 1);
+      wait_cycles(60);
+
+      // Insert just past the window, then move the tick onto it and past the far timers
+      foreach (tenants[i]) insert(tenants[i], 1);
+      while (queue.size() > 0 || answered < sent) @(cycle_done);
+      wait_cycles(4);
+      tick_count = tick_count + TICK_BITS'(1);
+      wait_cycles(200);
+      tick_count = tick_count + TICK_BITS'(110);
+      wait_drained($sformatf("window of %0d past a word end", k + 2), 3000);
+    end
+  endtask
 
   task automatic finish_run();
-    $display("SUMMARY slice ports: %0d cycles, %0d inserts, %0d candidates, %0d errors", cycle, sent, expiries, errors);
+    if (due_tick.size() != 0) fail($sformatf("%0d timers never expired", due_tick.size()));
+    $display("SUMMARY slice %s: %0d cycles, %0d inserts, %0d candidates, %0d errors", test_name, cycle, sent, expiries,
+             errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
