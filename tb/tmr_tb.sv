@@ -2370,6 +2370,109 @@ module tmr_tb;
     end
   endtask
 
+  // Fail if the bounds do not allow every slice's labels an offset of zero
+  function automatic void check_order_from_zero();
+    for (int a = 0; a < SLICES; a++) begin
+      for (int b = 0; b < SLICES; b++) begin
+        if (a != b && order_bound[a][b] < 0) begin
+          fail($sformatf("merge order: a word of slice %0d left after one of slice %0d whose label was %0d higher", b,
+                         a, -order_bound[a][b]));
+        end
+      end
+    end
+  endfunction
+
+  // Labels of grants that start from the scheduler's virtual time. Tenant 0 (slice 1) and
+  // tenant 1 (slice 0) get the same history of 24 expiries in the same cycles with the lanes
+  // open, so both come back from idle at the same virtual time. Tenant 1's weight then goes
+  // to 254, and each drains one backlog behind a throttled lane 0, the first grant of each
+  // starting from the virtual time read at its pick. Counted from that start, every label is
+  // the tenant's count of strides, and the merge order must fit offsets of zero.
+  task automatic test_labels();
+    tmr_command command;
+    tmr_command history[$];
+    tmr_command filler[$];
+    tmr_command measured[$];
+    int tenants[2];
+    int weights[2];
+    int backlogs[2];
+    int stride;
+    init_engine(100, 0);
+    command = make_insert(slice_tenant(3, 16), 1);
+    send_wait(0, command);
+    wait_expiry(command.timer, 12000);
+    tenants = '{slice_tenant(1, 16), slice_tenant(0, 16)};
+    weights = '{1, 254};
+    backlogs = '{2, 300};
+
+    // Give both tenants the same history, each on its own lane
+    note("label history: 24 expiries for each tenant at weight 1");
+    freeze_time();
+    for (int i = 0; i < 24; i++) begin
+      for (int t = 0; t < 2; t++) begin
+        command = make_insert(tenants[t], 1);
+        send(t, command);
+        history.push_back(command);
+      end
+    end
+    wait_answers("label history", 4000);
+    drain_batch_frozen(history, 4000, "label history");
+    wait_cycles(200);
+    write_register(tenants[1], REG_WEIGHT, weights[1]);
+
+    // Fill both FIFOs from slice 2 while the lanes are held
+    exp_ready_percent = '{0, 0};
+    freeze_time();
+    for (int i = 0; i < 320; i++) begin
+      command = make_insert(slice_tenant(2, 16), 1);
+      send(i % 2, command);
+      filler.push_back(command);
+    end
+    wait_answers("label filler", 8000);
+    settle_batch(filler);
+    wait_cycles(800);
+
+    // Give each tenant one bucket on its own lane, walked from its last push
+    order_label.delete();
+    for (int m = 0; m < backlogs[1]; m++) begin
+      for (int t = 0; t < 2; t++) begin
+        if (m < backlogs[t]) begin
+          stride = 65535 / weights[t];
+          command = make_insert(tenants[t], 1);
+          send(t, command);
+          measured.push_back(command);
+          order_label[command.flow] = longint'(backlogs[t] - 1 - m) * stride;
+        end
+      end
+    end
+    wait_answers("label backlog", 8000);
+    settle_batch(measured);
+    wait_cycles(300);
+
+    // Compare every measured word that lane 0 takes
+    note($sformatf("label backlog due, tick %0d..%0d; lane 0 open one cycle in four", model.tick_lo(),
+                   model.tick_hi()));
+    order_count = 0;
+    order_skip = 0;
+    order_seen = '0;
+    for (int a = 0; a < SLICES; a++) begin
+      for (int b = 0; b < SLICES; b++) order_bound[a][b] = 64'h3fff_ffff_ffff_ffff;
+    end
+    order_on = 1'b1;
+    exp_ready_percent = '{25, 0};
+    wait_batch(measured, 8000, "label backlog");
+    order_on = 1'b0;
+    exp_ready_percent = '{100, 100};
+    thaw_time();
+    $display("FIGURE label_order_compared %0d", order_count);
+    if (order_count != measured.size()) begin
+      fail($sformatf("label order: %0d of %0d measured expiries compared", order_count, measured.size()));
+    end
+    check_order_from_zero();
+    write_register(tenants[1], REG_WEIGHT, 1);
+    drain("labels");
+  endtask
+
   // Memory BIST through the test access port
   // Select BIST, start it, poll BIST_STATUS until every unit is done and compare the fail bits
   task automatic run_bist(input logic [4:0] expect_fail);
@@ -2626,6 +2729,7 @@ module tmr_tb;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
       "fairness": watchdog_ns = 45000;
+      "labels": watchdog_ns = 20000;
       default: watchdog_ns = 30000;
     endcase
     fork
@@ -2673,6 +2777,7 @@ module tmr_tb;
       "range": test_range();
       "walk": test_walk();
       "fairness": test_fairness();
+      "labels": test_labels();
       "bist_pass": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
       "bist_isolated": test_bist_isolated();
