@@ -101,9 +101,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Mutation checks over all modules: slice 80% (24 of 30), top 83% (25 of 30
-  in the mutants-only runs of the bench of `75310bf`), bar 85%; both control
-  draws pass. The survivors and their reasons are in `signoff/pending`.
+- Mutation check of the slice over all modules: 80% (24 of 30) against the
+  bar of 85%, and its control draw passes. The survivors and their reasons
+  are in `signoff/pending`. The top's check passes at 90% (27 of 30, control
+  draw 17 of 20) in a mutants-only run of commit `0e77967`, since the labels
+  run catches top mutants 26 and 28.
 - The next bucket's head is read up to 11 cycles after the previous bucket's
   last entry, against 6. A walker change reached 6 by the walker's own count
   and, with its detach picks rebuilt, placed at +7.7 ps, but counted across
