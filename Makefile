@@ -98,7 +98,10 @@ $(BUILD)/$(1)/8_clock_tree.sum: $(BUILD)/$(1)/7_detail_place.odb flow/clock_tree
 $(BUILD)/$(1)/9_route.sum: $(BUILD)/$(1)/8_clock_tree.odb flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_COMMON) $(SDC_$(1)) $(CORNER_VIEWS_$(1)) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/10_final.sum: $(BUILD)/$(1)/9_route.odb flow/finish.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/9_eco.sum: $(BUILD)/$(1)/9_route.odb flow/eco.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $(SDC_$(1)) $(CORNER_VIEWS_$(1)) FORCE
+	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/10_final.sum: $(BUILD)/$(1)/9_eco.odb flow/finish.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
 	$$(call checksum,$$@,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/2_floorplan.odb: STAGE = floorplan
@@ -109,6 +112,7 @@ $(BUILD)/$(1)/6_repair.odb: STAGE = repair
 $(BUILD)/$(1)/7_detail_place.odb: STAGE = detail_place
 $(BUILD)/$(1)/8_clock_tree.odb: STAGE = clock_tree
 $(BUILD)/$(1)/9_route.odb: STAGE = route
+$(BUILD)/$(1)/9_eco.odb: STAGE = eco
 $(BUILD)/$(1)/10_final.odb: STAGE = finish
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/$design/setup.tcl
-open_stage 9_route
+open_stage 9_eco
 
 # Fill every empty site of the rows; fill cells carry only the rails
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

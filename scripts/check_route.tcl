@@ -110,6 +110,12 @@ if {[file exists $build/9_route.drc.rpt]} {
   judge drc 0 "no router DRC report"
 }
 
+# The ECO stage routes again only where it changed cells, and then leaves a report of its own
+if {[file exists $build/9_eco.drc.rpt]} {
+  set markers [regexp -all {violation type} [read [open $build/9_eco.drc.rpt]]]
+  judge eco_drc [expr {$markers == 0}] "no router DRC marker after the ECO ($markers)"
+}
+
 # Slack at the slow corner with extracted wires and the built trees
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set setup [worst_slack -max]

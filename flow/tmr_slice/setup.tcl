@@ -37,6 +37,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Hold is repaired with 20 ps in hand: timed flat with the top, hold inside the slice read 11 ps worse (run 34)
 set hold_margin 20
 set clock_min_layer M4
+# Routed ECO: slew and load repaired with 10% in hand
+set eco_slew_margin 10
 
 # Scan chains: all flops are on clk, stitched in bands of 5 um
 set scan_chains {{clk {0 1 2}}}
