@@ -133,6 +133,10 @@ module tmr_slice_tb;
   int credits_owed;
   longint falling_edges;
 
+  // Random credit holds: an owed credit is held back in hold_percent of the falling edges
+  int hold_percent;
+  int unsigned hold_state;
+
   // Commands waiting for the falling edge
   typedef struct {
     bit setting;
@@ -152,6 +156,9 @@ module tmr_slice_tb;
   logic [VT_BITS-1:0] floor_vt;
   bit check_floor;
   bit [SLICE_TENANTS-1:0] above_floor;
+  bit check_low_step;
+  int lowest_step;
+  int turn_starts;
 
   // Due tick of every timer not yet expired, by flow
   logic [TICK_BITS-1:0] due_tick[int];
@@ -216,6 +223,25 @@ module tmr_slice_tb;
     return 1'b0;
   endfunction
 
+  // Hold a turn's first label to the specification's limit. A grant that a free engine takes
+  // after its tenant's engines have gone idle may lack the further expiries of the grant before,
+  // at most GRANT_ENTRIES - 1 strides, so its label lies at most GRANT_ENTRIES - 2 strides below the last.
+  function automatic void check_turn_step(input int tenant, input logic [VT_BITS-1:0] step);
+    int strides;
+    strides = $signed(step) / $signed(stride[tenant]);
+    turn_starts++;
+    if (step != VT_BITS'(strides) * stride[tenant]) begin
+      fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of strides %0d",
+                     tenant, exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
+      return;
+    end
+    if (strides < lowest_step) lowest_step = strides;
+    if (strides < LOWEST_STEP) begin
+      fail($sformatf("tenant %0d turn starts at %h, %0d strides below its last label %h, against at most %0d",
+                     tenant, exp_vt, -strides, last_vt[tenant], -LOWEST_STEP));
+    end
+  endfunction
+
   // Check each candidate's label against its tenant's stride
   function automatic void take_candidate();
     int tenant;
@@ -251,7 +277,9 @@ module tmr_slice_tb;
         fail($sformatf("tenant %0d label %h follows %h in one turn, a step of %0d against its stride %0d", tenant,
                        exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
       end
-      if (exp_due != last_due[tenant] && !whole_strides(step, stride[tenant])) begin
+      if (exp_due != last_due[tenant] && check_low_step) begin
+        check_turn_step(tenant, step);
+      end else if (exp_due != last_due[tenant] && !whole_strides(step, stride[tenant])) begin
         fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of strides %0d",
                        tenant, exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
       end
@@ -268,7 +296,12 @@ module tmr_slice_tb;
     falling_edges++;
     if (exp_valid === 1'b1 && rst_n === 1'b1) credits_owed++;
     exp_credit = 1'b0;
-    if (credits_owed > 0 && (credit_pace == 0 || falling_edges % credit_pace == 0)) begin
+    if (credits_owed > 0 && hold_percent > 0) begin
+      if (next_random() % 100 >= hold_percent) begin
+        exp_credit = 1'b1;
+        credits_owed--;
+      end
+    end else if (credits_owed > 0 && (credit_pace == 0 || falling_edges % credit_pace == 0)) begin
       exp_credit = 1'b1;
       credits_owed--;
     end
@@ -295,6 +328,14 @@ module tmr_slice_tb;
       end
     end
   end
+
+  // Step the credit holds' xorshift state
+  function automatic int unsigned next_random();
+    hold_state ^= hold_state << 13;
+    hold_state ^= hold_state >> 17;
+    hold_state ^= hold_state << 5;
+    return hold_state;
+  endfunction
 
   task automatic wait_cycles(input int count);
     repeat (count) @(cycle_done);
@@ -362,6 +403,11 @@ module tmr_slice_tb;
     credit_pace = 0;
     credits_owed = 0;
     falling_edges = 0;
+    hold_percent = 0;
+    hold_state = 1;
+    check_low_step = 1'b0;
+    lowest_step = GRANT_ENTRIES;
+    turn_starts = 0;
     awake_cycle = -1;
     held_known = 1'b0;
     check_floor = 1'b0;
@@ -430,6 +476,8 @@ module tmr_slice_tb;
       word_ends();
     end else if (test_name == "ports") begin
       ports();
+    end else if (test_name == "holds") begin
+      holds();
     end else begin
       fail($sformatf("no test named %s", test_name));
     end
@@ -544,6 +592,40 @@ module tmr_slice_tb;
     end
   endtask
 
+  // Hold back expiry credits at random, so that the walker's engines and the scheduler's grant
+  // register stay full for uneven spans, and hold every turn's first label to the lowest step.
+  // The tenants of tmask (hex) get the paced run's strides in turn.
+  task automatic holds();
+    int tenants[$];
+    int strides[4] = '{3102, 20994, 24686, 47297};
+    int tenant_mask;
+    int per_bucket;
+    int buckets;
+    int unsigned seed;
+    if (!$value$plusargs("hold_pct=%d", hold_percent)) hold_percent = 77;
+    if (!$value$plusargs("tmask=%h", tenant_mask)) tenant_mask = 'h1111;
+    if (!$value$plusargs("per_bucket=%d", per_bucket)) per_bucket = 2;
+    if (!$value$plusargs("buckets=%d", buckets)) buckets = 16;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    // Spread the seed over the state, which must never be 0
+    hold_state = seed * 32'h9e3779b9 + 32'h7f4a7c15;
+    if (hold_state == 0) hold_state = 1;
+
+    for (int t = 0; t < SLICE_TENANTS; t++) begin
+      if (tenant_mask[t]) tenants.push_back(t);
+    end
+    foreach (tenants[i]) set_stride(tenants[i], strides[i % 4]);
+    note($sformatf("credits held %0d%% of cycles, seed %0d, %0d tenants, %0d timers a bucket, %0d buckets",
+                   hold_percent, seed, tenants.size(), per_bucket, buckets));
+    check_low_step = 1'b1;
+    backlog(tenants, per_bucket, buckets);
+    wait_drained("holds", 150000);
+    hold_percent = 0;
+    $display("FIGURE lowest_label_step %0d", lowest_step);
+    if (turn_starts == 0) fail("holds: no turn start was checked");
+  endtask
+
   task automatic finish_run();
     if (due_tick.size() != 0) fail($sformatf("%0d timers never expired", due_tick.size()));
     $display("SUMMARY slice %s: %0d cycles, %0d inserts, %0d candidates, %0d errors", test_name, cycle, sent, expiries,
@@ -557,4 +639,5 @@ module tmr_slice_tb;
   endtask
 
   localparam int AWAKE_CYCLES = 261;
+  localparam int LOWEST_STEP = 2 - GRANT_ENTRIES;
 endmodule
