@@ -279,15 +279,19 @@ check-route: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 six-cycle:
 	bash scripts/six_cycle.sh $(OWN)/six_cycle
 
+# Turn label steps on the RTL while expiry credits are held back at random
+label-holds:
+	bash scripts/label_holds.sh $(OWN)/label_holds
+
 # The top's static IR drop with the slices' current spread along their straps, after the top's sign-off run
 ir-spread: $(BUILD)/tmr_top/final.gds
 	bash scripts/ir_spread.sh $(OWN)/ir_spread
 
-own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle
+own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle label-holds
 
 # Both levels from the sources to GDS, the sign-off command's whole run on each with the idle and
 # partial-load power runs, then the project's own checks
 signoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 	bash scripts/signoff.sh
 
-.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle ir-spread
+.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle label-holds ir-spread
