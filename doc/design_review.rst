@@ -313,6 +313,26 @@ Found since
        weights only.
      - ``+test=capacity``; the thin margin is listed so that a change that
        moves it is read as a design change, not noise.
+   * - 28
+     - Expiry credits come back to the slice at random, held in 77% of the
+       cycles (slice bench ``+test=holds +hold_pct=77 +seed=127
+       +buckets=24 +tmask=0111 +per_bucket=2``). The scheduler picks a
+       grant of tenant 4 while the walker has no free engine, and the grant
+       waits about 100 cycles in the scheduler's grant register while the
+       tenant's earlier grants are walked. A free engine takes it after the
+       tenant's engines have all gone idle and loads the virtual time read
+       at the pick, so the turn starts 13 strides below the tenant's last
+       label. The specification allows the further expiries of one grant,
+       a turn that starts at most 6 strides below. With ``+seed=9
+       +buckets=32 +tmask=1111`` tenant 8 starts 9 strides low.
+     - medium
+     - Open. The RTL is frozen and unchanged. This is the case that row 20
+       leaves, and it reaches further than one grant's expiries when the
+       grant waits in the grant register.
+     - ``make label-holds`` (``scripts/label_holds.sh``), which runs both
+       cases and a passing one with 16 buckets (lowest step 6 strides
+       below), and passes only while ``signoff/pending`` lists the miss as
+       ``label_step_holds``.
 
 Review of the next head read change
 -----------------------------------
