@@ -1140,8 +1140,9 @@ slice also stays below 110,000 synthesized cells.
 The planned size is corrected to the count of the final layouts at 24
 tenants. The frozen RTL synthesizes to 89,883 cells a slice (run 37, see
 `Frozen outline`_), and the final layouts hold 109,334 cells in each slice
-(run 45) and 34,161 in the top (run 57). The clock trees with their 60 um
-spans added about 1,250 cells to each slice against run 41's 108,084:
+(run 45) and 38,713 in the top (run 61). The clock trees with their 60 um
+spans added about 1,250 cells to each slice against run 41's 108,084, and the
+routed ECO's hold buffers added 4,552 to the top's 34,161 of run 57:
 
 .. list-table::
    :header-rows: 1
@@ -1155,10 +1156,10 @@ spans added about 1,250 cells to each slice against run 41's 108,084:
      - 109,334 (run 45)
    * - Top, placed cells
      - about 25,000
-     - 34,161 (run 57)
+     - 38,713 (run 61)
    * - Engine, placed cells
      - about 265,000
-     - 4 × 109,334 + 34,161 = 471,497, about 471,000
+     - 4 × 109,334 + 38,713 = 476,049, about 476,000
 
 The design is neither padded nor cut to meet either figure. The size stays
 open against the requirements' estimate.

@@ -921,3 +921,15 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,432
      - 90.4
      - make signoff from a clean clone of 75310bf, layout as run 57: SIGNOFF FAIL on three hold buffers' slew; IR 1.33% passes (record 60)
+   * - 61
+     - tmr_top
+     - routed ECO, sign-off slack
+     - +20.4
+     - 0
+     - +14.1
+     - not read
+     - 0
+     - 38,713
+     - 6,698
+     - 90.5
+     - routed ECO on run 57's database: the three slow hold buffers upsized, two band clock buffers upsized, hold padded to 19 ps where setup keeps 20; seven trials (record 61)
