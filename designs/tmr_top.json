@@ -81,8 +81,7 @@
       "+test=cancel +seed=6",
       "+test=range +seed=7",
       "+test=walk +seed=8",
-      "+test=fairness +seed=9",
-      "+test=labels +seed=10",
+      "+test=fairness +seed=9 +then=labels",
       "+test=bist_isolated +fault_in=u_slice0.g_leaf[0],u_slice2.g_pool[2] +fault_after_ns=6000",
       "+test=bist_fault +sram_fault"
     ]

@@ -79,6 +79,7 @@ module tmr_tb;
 
   // Run settings
   string test_name;
+  string then_name;
   int seed;
   real period_ns;
   int high_ps;
@@ -2656,6 +2657,7 @@ module tmr_tb;
     int period_ps;
     longint watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
     if (!$value$plusargs("sram_quiet_after_ns=%d", quiet_after_ns)) quiet_after_ns = 10000;
@@ -2732,6 +2734,7 @@ module tmr_tb;
       "labels": watchdog_ns = 20000;
       default: watchdog_ns = 30000;
     endcase
+    if (then_name == "labels") watchdog_ns += 20000;
     fork
       begin
         wait_ns(watchdog_ns);
@@ -2782,6 +2785,16 @@ module tmr_tb;
       "bist_fault": test_bist(1'b1);
       "bist_isolated": test_bist_isolated();
       default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    // Run a second test after a core reset, where the sign-off's run list has no room for a run of its own
+    case (then_name)
+      "": ;
+      "labels": begin
+        core_reset(8 * period_ns);
+        test_labels();
+      end
+      default: fail($sformatf("no test named %s", then_name));
     endcase
     finish_run();
   end
