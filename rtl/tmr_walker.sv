@@ -153,6 +153,12 @@ module tmr_walker
   logic [ENGINES-1:0]                  end_window_zero;
   logic [ENGINES-1:0]                  end_window_one;
   logic [ENGINES-1:0]                  window_over_zero;
+  logic [ENGINES-1:0]                  window_last;
+  logic [ENGINES-1:0]                  widen;
+  logic [ENGINES-1:0]                  widened;
+  logic [ENGINES-1:0][3:0]             set_word;
+  logic [ENGINES-1:0]                  end_found;
+  logic                                found_full;
   logic [ENGINES-1:0][3:0]             occupied;
   logic [ENGINES-1:0][3:0]             occupied_next;
   logic [ENGINES-1:0][ENTRY_BITS-1:0]  entry;
@@ -277,10 +283,14 @@ module tmr_walker
   logic [ENGINES-1:0]                  pre_flight;
   logic [ENGINES-1:0]                  pre_valid;
   logic [ENGINES-1:0]                  pre_hit;
+  logic [ENGINES-1:0]                  pre_full;
+  logic [ENGINES-1:0]                  pre_stale;
+  logic [8:0]                          walk_last;
   logic [ENGINES-1:0][5:0]             pre_index;
   logic [ENGINES-1:0][7:0]             pre_window;
   logic [ENGINES-1:0][7:0]             pre_advance;
   logic [ENGINES-1:0]                  moved;
+  logic [ENGINES-1:0]                  bumped;
   logic [ENGINES-1:0]                  gap_start;
   logic                                found_prefetch;
   logic [7:0]                          found_advance;
@@ -547,27 +557,50 @@ module tmr_walker
     assign window_over_zero[e] = window[e] <= 8'(room);
     assign window_over_one[e] = window[e] == 8'(room) + 8'd1;
 
+    // Ticks by which the walker's tick lies past the position, valid below 256. A lead of 256
+    // or more reads as none, which only shortens the grant.
+    logic [8:0] lead;
+    assign lead = walk_tick[8:0] - tick[e][8:0];
+    assign window_last[e] = window_one[e] && (lead[8] || lead[7:0] == '0);
+
     // Position and window after a list end: the next bucket, the bucket the prefetch found, or
     // past the words it found empty, and the next bucket alone when the grant stops there
     logic stop;
     logic ahead;
     logic ahead_hit;
     logic [7:0] ahead_window;
-    assign stop = window_one[e] || count[e] == (state[e] == FINISH ? 4'(GRANT_ENTRIES) : 4'(GRANT_ENTRIES - 1));
+    logic [7:0] kept_window;
+    logic       kept_zero;
+    logic       kept_one;
+    logic [8:0] reach;
+    assign stop = window_last[e] || count[e] == (state[e] == FINISH ? 4'(GRANT_ENTRIES) : 4'(GRANT_ENTRIES - 1));
     assign ahead = !stop && (pre_valid[e] || arriving);
     assign ahead_hit = pre_valid[e] ? pre_hit[e] : found_hit;
     assign ahead_window = pre_valid[e] ? pre_window[e] : found_window;
+    assign end_found[e] = ahead && ahead_hit;
     assign end_tick[e] = !ahead ? next_tick[e]
       : ahead_hit ? {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index} : follow_tick;
-    assign end_window[e] = !ahead ? window[e] - 8'd1 : ahead_hit ? ahead_window : window[e] - follow_advance;
-    assign end_window_zero[e] = !ahead ? window_one[e] : ahead_hit ? ahead_window == '0
-      : window[e] == follow_advance;
-    assign end_window_one[e] = !ahead ? window[e] == 8'd2 : ahead_hit ? ahead_window == 8'd1
+    // A prefetch may have searched past the window, so its advance can exceed it
+    assign kept_window = !ahead ? window[e] - 8'd1 : ahead_hit ? ahead_window
+      : window[e] > follow_advance ? window[e] - follow_advance : '0;
+    assign kept_zero = !ahead ? window_one[e] : ahead_hit ? ahead_window == '0 : window[e] <= follow_advance;
+    assign kept_one = !ahead ? window[e] == 8'd2 : ahead_hit ? ahead_window == 8'd1
       : window[e] - follow_advance == 8'd1;
 
+    // Widen the window at a list end to the walker's tick of this cycle, because a bucket that
+    // fell due during the walk lies past the window that the grant loaded
+    assign reach = walk_plus[8:0] - end_tick[e][8:0];
+    assign widen[e] = !reach[8] && reach[7:0] != kept_window;
+    assign end_window[e] = reach[8] ? kept_window : reach[7:0];
+    assign end_window_zero[e] = reach[8] ? kept_zero : reach[7:0] == '0;
+    assign end_window_one[e] = reach[8] ? kept_one : reach[7:0] == 8'd1;
+
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
+    // A prefetch picked as its list ends would only hold the engine in LEAF, so none is picked
+    // for the engine in the decide stage
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
-      && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
+      && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]]
+      && !(decide && decide_engine == 3'(e));
     assign issuing[e] = state[e] == ISSUE;
     assign head_here[e] = state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid;
     assign chain_pick[e] = chain && decide_engine == 3'(e);
@@ -749,17 +782,20 @@ module tmr_walker
   logic [1:0]            leaf_word_next;
   logic [7:0]            leaf_window_next;
   logic [5:0]            leaf_offset_next;
+  logic [8:0]            leaf_low_next;
 
   always_comb begin
     leaf_tenant_next = '0;
     leaf_word_next = '0;
     leaf_window_next = '0;
     leaf_offset_next = '0;
+    leaf_low_next = '0;
     for (int e = 0; e < ENGINES; e++) begin
       leaf_tenant_next |= {LOCAL_BITS{prefetch_pick[e] || leaf_pick[e]}} & tenant[e];
       leaf_word_next |= {2{prefetch_pick[e]}} & next_word[e] | {2{leaf_pick[e]}} & tick[e][7:6];
       leaf_window_next |= {8{prefetch_pick[e] || leaf_pick[e]}} & window[e];
       leaf_offset_next |= {6{prefetch_pick[e] || leaf_pick[e]}} & offset[e];
+      leaf_low_next |= {9{prefetch_pick[e]}} & tick[e][8:0];
     end
   end
 
@@ -892,8 +928,8 @@ module tmr_walker
       count_next[e] = count[e];
       resume_next[e] = resume[e];
       dirty_next[e] = dirty[e];
-      occupied_next[e] = occupied[e];
       wait_mask_next[e] = wait_mask[e] & ~idle;
+      occupied_next[e] = occupied[e] | set_word[e];
       finish[e] = 1'b0;
       finish_step[e] = 1'b0;
       bump = 1'b0;
@@ -911,7 +947,7 @@ module tmr_walker
           if (load_pick[e]) begin
             entry_next[e] = load_entry;
             resume_next[e] = load_resume;
-            occupied_next[e] = load_occupied;
+            occupied_next[e] = load_occupied | set_word[e];
             state_next[e] = load_resume ? ISSUE : SEARCH;
           end
         end
@@ -938,6 +974,10 @@ module tmr_walker
             if (found_hit) begin
               step = 1'b1;
               state_next[e] = op_sent[e] ? DETACHING : DETACH;
+            end else if (found_prefetch && widened[e] && !found_full) begin
+              // Search again from the position, because the prefetch stopped short of the word's
+              // end and the list end has since widened the window
+              state_next[e] = SEARCH;
             end else begin
               over = 1'b1;
               step = 1'b1;
@@ -982,7 +1022,7 @@ module tmr_walker
                   bump = 1'b1;
                   step = 1'b1;
                   resume_next[e] = 1'b0;
-                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window_one[e]) begin
+                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window_last[e]) begin
                     finish[e] = 1'b1;
                     finish_step[e] = 1'b1;
                     state_next[e] = IDLE;
@@ -1013,7 +1053,7 @@ module tmr_walker
             step = 1'b1;
             resume_next[e] = 1'b0;
             dirty_next[e] = 1'b1;
-            if (count[e] == 4'(GRANT_ENTRIES) || window_one[e]) begin
+            if (count[e] == 4'(GRANT_ENTRIES) || window_last[e]) begin
               state_next[e] = WRITE;
             end else begin
               follow = 1'b1;
@@ -1034,7 +1074,7 @@ module tmr_walker
       // without one, or wait in LEAF for a prefetch still under way
       if (follow) begin
         if (pre_valid[e] || arriving) begin
-          if (pre_valid[e] ? pre_hit[e] : found_hit) begin
+          if (end_found[e]) begin
             state_next[e] = DETACH;
           end else begin
             over = 1'b1;
@@ -1051,6 +1091,7 @@ module tmr_walker
         end
       end
       moved[e] = step;
+      bumped[e] = bump;
 
       // Move the drain position over buckets known to be drained or empty. A list end takes
       // its position from the engine's registers, so the decide stage only selects it.
@@ -1195,7 +1236,7 @@ module tmr_walker
         window[e] <= load_window;
         window_zero[e] <= load_window == '0;
         window_one[e] <= load_window == 8'd1;
-        occupied[e] <= load_occupied;
+        occupied[e] <= load_occupied | grant_set_word;
         entry[e] <= load_entry;
         resume[e] <= load_resume;
         count[e] <= '0;
@@ -1419,8 +1460,19 @@ module tmr_walker
   logic [5:0] leaf_offset_0;
   logic [8:0] leaf_limit_0;
 
-  assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_window_0) - 9'd1
-    : 9'(leaf_offset_0) + 9'(leaf_window_0);
+  // Let a prefetch search up to the walker's tick at its pick where that lies past the window,
+  // so a list end that widens the window finds the buckets that fell due during the walk. Every
+  // bucket up to that tick has its leaf bit written before the word is read.
+  logic [8:0] leaf_walk_0;
+  logic [8:0] leaf_low_0;
+  logic [8:0] leaf_fresh_0;
+  logic [7:0] leaf_span_0;
+
+  assign leaf_fresh_0 = leaf_walk_0 - leaf_low_0;
+  assign leaf_span_0 = leaf_prefetch_0 && !leaf_fresh_0[8] && leaf_fresh_0[7:0] > leaf_window_0 ? leaf_fresh_0[7:0]
+    : leaf_window_0;
+  assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_span_0) - 9'd1
+    : 9'(leaf_offset_0) + 9'(leaf_span_0);
 
   assign leaf_advance = leaf_limit_3 > 9'd64 ? 8'd65 - 8'(leaf_offset_3) : leaf_window_3;
 
@@ -1429,11 +1481,13 @@ module tmr_walker
     leaf_prefetch_0 <= prefetch_pick != '0;
     leaf_window_0 <= leaf_window_next;
     leaf_offset_0 <= leaf_offset_next;
+    leaf_walk_0 <= walk_plus[8:0];
+    leaf_low_0 <= leaf_low_next;
     leaf_engine_1 <= leaf_engine_0;
     leaf_engine_2 <= leaf_engine_1;
     leaf_prefetch_1 <= leaf_prefetch_0;
     leaf_prefetch_2 <= leaf_prefetch_1;
-    leaf_window_1 <= leaf_window_0;
+    leaf_window_1 <= leaf_span_0;
     leaf_window_2 <= leaf_window_1;
     leaf_offset_1 <= leaf_offset_0 + 6'(leaf_prefetch_0);
     leaf_limit_1 <= leaf_limit_0;
@@ -1454,6 +1508,7 @@ module tmr_walker
     found_bank <= leaf_index[2:0] ^ tenant[leaf_engine_3][2:0];
     found_window <= 8'(leaf_limit_3 - 9'(leaf_index));
     found_advance <= leaf_advance;
+    found_full <= leaf_limit_3 >= 9'd64;
   end
 
   // Keep what the engine's last search found empty, and whether a leaf bit of its tenant was
@@ -1464,6 +1519,42 @@ module tmr_walker
     assign finish_clear[e] = pre_valid[e] || !occupied[e][next_word[e]];
     assign finish_to[e] = pre_valid[e] && pre_any[e] ? {next_word[e], pre_index[e]}
       : {next_word[e] + 2'd1, 6'd0};
+  end
+
+  // Collect the leaf words that get a bit of the engine's tenant this cycle, so the engine's
+  // copy of the summary covers the buckets that a widened window takes in
+  logic [3:0] grant_set_word;
+
+  always_comb begin
+    grant_set_word = '0;
+    for (int m = 0; m < 2; m++) begin
+      if (set_valid[m] && set_tenant[m] == grant_tenant) begin
+        grant_set_word[set_bucket[m][7:6]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      set_word[e] = '0;
+      for (int m = 0; m < 2; m++) begin
+        if (set_valid[m] && set_tenant[m] == tenant[e]) begin
+          set_word[e][set_bucket[m][7:6]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Mark a list end that widened the window past what a prefetch in flight searched
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      widened <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (take[e]) begin
+          widened[e] <= 1'b0;
+        end else if (bumped[e]) begin
+          widened[e] <= widen[e];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1507,6 +1598,11 @@ module tmr_walker
         if (take[e] || moved[e] || idle[e] || ended[e]) begin
           pre_issued[e] <= 1'b0;
           pre_valid[e] <= 1'b0;
+        end else if (pre_valid[e] && !pre_hit[e] && !pre_full[e] && pre_stale[e]) begin
+          // Prefetch again when the walker's tick has moved past a prefetch that found nothing
+          // short of the word's end
+          pre_issued[e] <= 1'b0;
+          pre_valid[e] <= 1'b0;
         end else begin
           if (prefetch_pick[e]) begin
             pre_issued[e] <= 1'b1;
@@ -1532,6 +1628,22 @@ module tmr_walker
         pre_index[e] <= found_index;
         pre_window[e] <= found_window;
         pre_advance[e] <= found_advance;
+        pre_full[e] <= found_full;
+      end
+    end
+  end
+
+  // Mark a prefetch that the walker's tick has passed since its pick
+  always_ff @(posedge clk) begin
+    walk_last <= walk_tick[8:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (prefetch_pick[e]) begin
+        pre_stale[e] <= 1'b0;
+      end else if (walk_tick[8:0] != walk_last) begin
+        pre_stale[e] <= 1'b1;
       end
     end
   end
