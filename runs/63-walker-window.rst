@@ -50,3 +50,217 @@ before the RTL change.
     Widening never takes in a bucket past the walker's tick, so rule 1 (window
     advance) covers the buckets that it adds exactly as it covers those of a
     loaded window.
+
+Change
+------
+
+The RTL change is in ``tmr_walker`` alone and adds to the change of runs 58
+and 59, which is applied again unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - What it does
+   * - List-end widening
+     - At every list end the engine's new window is the walker's tick of
+       that cycle plus one, less the new position, taken from the low nine
+       bits. A result of 256 or more keeps the window that the change of
+       runs 58 and 59 computed.
+   * - Grant stop
+     - A list that ends with one bucket left in the window ends the grant
+       only while the walker's tick has not passed that bucket
+       (``window_last``).
+   * - Prefetch span
+     - A prefetch searches up to the walker's tick at its pick, where that
+       lies past the engine's window, so its miss and its advance cover the
+       buckets that a widened list end takes in. The tick is registered
+       with the pick, so every bucket in the span has its leaf bit written
+       before the leaf word is read.
+   * - Stale prefetch
+     - A prefetch that found nothing short of the end of its word is
+       picked again once the walker's tick has moved since its pick.
+   * - Prefetch in the decide cycle
+     - No prefetch is picked for the engine whose entry is being decided,
+       because one picked as its list ends only holds the engine in LEAF.
+   * - Prefetch after a widened list end
+     - A prefetch that was still in flight at a widened list end and found
+       nothing short of its word's end sends the engine back to SEARCH at
+       its position (flag ``widened``), so the step over the word never
+       passes buckets that the prefetch did not read.
+   * - Summary copy
+     - Every leaf bit set for the engine's tenant, in the cycle of the load
+       too, sets the bit of its word in the engine's ``occupied`` copy.
+
+The walker's own assertion and the monitors of ``scripts/six_cycle.sh`` are
+unchanged.
+
+Faults found on the way
+-----------------------
+
+The first version widened the window at a list end but left the prefetch's
+span at the loaded window. A widened list end then needed a new leaf read of
+the same word's tail, and engines between two buckets queued for the leaf
+port. The walker's own assertion (next head read within 6 cycles) failed in
+the ``partial``, ``resets``, ``time`` and ``cancel`` runs:
+
+::
+
+    [1288000] %Error: tmr_walker.sv:1771: Assertion failed in tmr_tb.dut.u_slice0.u_walker.g_gap[2]: 'assert' failed.
+    [9739000] %Error: tmr_walker.sv:1771: Assertion failed in tmr_tb.dut.u_slice1.u_walker.g_gap[5]: 'assert' failed.
+
+The same version, kept as it was, would have stepped over buckets that a
+prefetch in flight at the list end had not read, and over words whose
+summary bit was set after the engine loaded. Neither was seen in a run. Both
+were found by reading the change and are closed by the last two parts of the
+table above. A first trial of the prefetch span took the prefetch's first
+set bit past its span when the walker's tick had reached it at the list end.
+That bit may belong to a bucket filed after the leaf word was read, so the
+trial was dropped before it ran.
+
+A trial that kept an engine first on the leaf and detach ports while it
+searched the next word after a late prefetch (as if it were between two
+buckets) took the ports from engines that were, and the walker's own
+assertion failed in ``+test=workload``. It was taken out.
+
+Bench
+-----
+
+Every run of the two design descriptions and of the slice's extra bench was
+built in Verilator from commit ``1a4eb85`` and run with the design's
+plusargs. All pass but ``+test=range +seed=7``, at both levels, where the
+walker's own assertion fails during the lag catch-up:
+
+::
+
+    [2518.7 ns] both expiry lanes held past 128 ticks of lag
+    [2879000] %Error: tmr_walker.sv:1820: Assertion failed in tmr_tb.dut.u_slice2.u_walker.g_gap[7]: 'assert' failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Passed
+     - Failed
+   * - ``designs/tmr_top.json`` (13)
+     - 12
+     - ``range``
+   * - ``designs/tmr_slice.json`` (12)
+     - 11
+     - ``range``
+   * - extra bench of ``signoff/tmr_slice.toml`` (``ports``, ``paced``,
+       ``word_ends``)
+     - 3
+     - none
+
+In the failing case engine 7 of slice 2 ends the list of bucket 77 with one
+bucket left in its window while the walker's tick is 79, so the grant goes
+on with the window 78 to 79. No prefetch result is at hand, and engine 1 of
+the same slice ends a list at the same tick and asks for the leaf port in
+the same cycle. Engine 7 gets the port a cycle later and sends its detach
+7 cycles after its last entry. The change of runs 58 and 59 ended the grant
+there, and the run passed with the first version of this change by chance
+of the port's rotation. The case is row 32 of the design review.
+
+Counts
+------
+
+``scripts/six_cycle.sh`` was run on commit ``1a4eb85`` (the script builds with
+eight jobs, and was held to four processors):
+
+::
+
+    six_cycle: next head read at most 10 cycles after the previous bucket's last entry
+    six_cycle: a picked tenant competes again at most 2 cycles after its pick
+    six_cycle: walker 10 cycles, listed in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Walker's own count (largest slice)
+     - Across a grant's end (largest slice, others)
+     - Bench
+   * - ``+test=workload +seed=1``
+     - 6
+     - 10 (slice 1; 6, 6, 6)
+     - pass
+   * - ``+test=capacity +seed=5``
+     - 6
+     - 8 (slice 1; 6, 6, 5)
+     - pass
+   * - ``+test=fairness +seed=9``
+     - 2
+     - 3
+     - pass
+
+Both misses are the case of row 31: a prefetch still in flight at the list
+end finds the rest of its word empty, and the engine then searches the next
+word. In the 10-cycle case of the workload run that search also waited two
+cycles for the leaf port behind other engines' prefetches.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL
+     - Change of runs 58 and 59
+     - This change
+   * - walker's own count, largest
+     - 11 (``signoff/pending``)
+     - 6
+     - 6
+   * - across a grant's end, workload
+     - 7 (``signoff/pending``)
+     - 23
+     - 10
+   * - across a grant's end, capacity
+     - 11 (``signoff/pending``)
+     - 16
+     - 8
+   * - across a grant's end, fairness
+     - not run here
+     - 2
+     - 3
+   * - bench runs failing
+     - none
+     - none
+     - ``range`` at both levels
+   * - placed / routed setup of the slice
+     - -33.1 / +6.9 ps
+     - +7.7 ps / -2.6 ps (run 59)
+     - not run
+
+The counts of the change of runs 58 and 59 were measured again here on
+commit ``419e8b7`` with the same script and match the review's 23.
+
+What failed or went unchecked
+-----------------------------
+
+- The target of 6 cycles across a grant's end is missed (10 and 8), and
+  ``+test=range`` fails the walker's own assertion. The RTL change therefore
+  stays on its branch.
+- The slice was neither synthesized nor placed, because the count did not
+  meet 6. The list-end widening puts a nine-bit subtract behind the end
+  position's select and a second one at the head of the stop decision, and
+  the prefetch's span adds a subtract and a compare to the leaf pipeline's
+  first stage. Their timing is unknown.
+- Equivalence, lint of the top's netlist, the mutation check and the
+  sign-off command were not run. Lint of the RTL at both levels passes.
+- The second walker monitor counts the word distance modulo four words. In
+  ``+test=partial`` (not one of the script's runs) it counted 27 cycles for a
+  tenant 242 ticks behind, whose next bucket lay a whole turn of the wheel
+  further on.
+- A lead of 512 ticks or more aliases in the nine-bit widening and can
+  shorten a grant's window. The bench has no tenant that far behind while
+  its grant runs.
+- The proposed specification text above was not applied to the
+  specification, and row 31's open case contradicts its claim that every
+  bucket due at a list end is read within the budget.
+
+To repeat the counts, check out commit ``1a4eb85`` and run
+``bash scripts/six_cycle.sh OUT``.
