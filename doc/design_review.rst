@@ -326,6 +326,10 @@ taken out again because its slice missed setup by 66 ps after placement
 (``runs/45-clock-slew-grid-walker.rst``); the review's findings stand for the
 next attempt.
 
+Rows 28 to 32 cover the third attempt, which widens an engine's window at
+each list end (``runs/63-walker-window.rst``). Its RTL stays out of the
+release.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 36 8 30 22
@@ -363,3 +367,64 @@ next attempt.
        slots never overflow; the frozen RTL queues the detaches in the bank.
      - ``+test=walk`` (one-bank lists, 48 timers, all expire; the run
        checks that every timer's bucket lies in bank 0).
+   * - 28
+     - A list end that widens the window while the engine's prefetch is
+       still in flight leaves the engine waiting in LEAF. The prefetch
+       searched only up to the walker's tick at its pick, so a miss that
+       stops short of its word's end says nothing of the buckets that the
+       widening took in, and the step over the word would pass them and
+       their timers.
+     - high
+     - Fixed before any run: such a miss sends the engine back to SEARCH
+       at its position (flag ``widened``). A miss that reached the word's
+       end still steps over it.
+     - No run of the bench was seen to reach the case. The bench's expiry
+       checks would report the skipped timers a round late.
+   * - 29
+     - The engine's copy of the summary bits is read when it loads its
+       tables. A widened window takes in buckets filed after the load, and
+       a word whose summary bit was clear at the load would be stepped
+       over with its timers.
+     - high
+     - Fixed before any run: every leaf bit set for the engine's tenant,
+       in the cycle of the load too, sets its word's bit in the copy.
+     - As row 28.
+   * - 30
+     - With the prefetch's span left at the loaded window, a widened list
+       end needed a second leaf read of the same word, and engines between
+       two buckets queued for the leaf port. The next head read took 7
+       cycles or more in the ``partial``, ``resets``, ``time`` and
+       ``cancel`` runs.
+     - medium
+     - Fixed: a prefetch searches up to the walker's tick at its pick, is
+       picked again once the tick has moved past a miss short of the word's
+       end, and is not picked for the engine in the decide stage.
+     - The walker's own assertion in those runs, which now pass.
+   * - 31
+     - A prefetch still in flight when its list ends, which then finds the
+       rest of its word empty, makes the engine search the next word only
+       after the prefetch's result, and that search no longer has the
+       priority of an engine between two buckets. The next head read then
+       takes 8 cycles in ``+test=capacity`` and 10 in ``+test=workload``,
+       counted across the end of a grant. The walker's own assertion stops
+       counting at the miss and does not see it.
+     - medium
+     - Open. Giving such an engine the priority of one between two
+       buckets made the walker's own assertion fail in ``+test=workload``.
+       Reading both leaf macros in one cycle, or searching the next word
+       beside a late prefetch, is left for a further attempt.
+     - The second walker monitor of ``scripts/six_cycle.sh``.
+   * - 32
+     - A list that ends with one bucket left in the window, while the
+       walker's tick lies past it, goes on to a leaf search of the widened
+       window when no prefetch result is at hand. Two engines of one slice
+       that end lists at the same tick then ask for the leaf port in the
+       same cycle, and one sends its detach 7 cycles after its last entry.
+       In ``+test=range +seed=7`` this happens during the lag catch-up and
+       the walker's own assertion stops the run at 2,879 ns.
+     - medium
+     - Open. The change of runs 58 and 59 ended the grant in this case. A
+       fix must either search such a window without the leaf port (one or
+       two buckets can be detached directly) or keep a prefetch result for
+       the list's last bucket.
+     - ``+test=range +seed=7`` at both levels, which fails.
