@@ -589,11 +589,16 @@ module tmr_walker
 
     // Widen the window at a list end to the walker's tick of this cycle, because a bucket that
     // fell due during the walk lies past the window that the grant loaded
+    // A grant that goes on past the last bucket of its window with no prefetch result at hand
+    // takes the next bucket alone, which it detaches without a leaf read. A leaf search there
+    // would meet other engines' list ends on the leaf port during a catch-up.
+    logic single;
+    assign single = !ahead && window_one[e];
     assign reach = walk_plus[8:0] - end_tick[e][8:0];
-    assign widen[e] = !reach[8] && reach[7:0] != kept_window;
-    assign end_window[e] = reach[8] ? kept_window : reach[7:0];
-    assign end_window_zero[e] = reach[8] ? kept_zero : reach[7:0] == '0;
-    assign end_window_one[e] = reach[8] ? kept_one : reach[7:0] == 8'd1;
+    assign widen[e] = single || (!reach[8] && reach[7:0] != kept_window);
+    assign end_window[e] = single ? 8'd1 : reach[8] ? kept_window : reach[7:0];
+    assign end_window_zero[e] = !single && (reach[8] ? kept_zero : reach[7:0] == '0);
+    assign end_window_one[e] = single || (reach[8] ? kept_one : reach[7:0] == 8'd1);
 
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
     // A prefetch picked as its list ends would only hold the engine in LEAF, so none is picked
