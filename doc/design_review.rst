@@ -405,8 +405,9 @@ release.
        rest of its word empty, makes the engine search the next word only
        after the prefetch's result, and that search no longer has the
        priority of an engine between two buckets. The next head read then
-       takes 8 cycles in ``+test=capacity`` and 10 in ``+test=workload``,
-       counted across the end of a grant. The walker's own assertion stops
+       took 8 cycles in ``+test=capacity`` and 10 in ``+test=workload``,
+       counted across the end of a grant (9 in both with row 32's fix,
+       whose cases were not traced). The walker's own assertion stops
        counting at the miss and does not see it.
      - medium
      - Open. Giving such an engine the priority of one between two
@@ -423,8 +424,7 @@ release.
        In ``+test=range +seed=7`` this happens during the lag catch-up and
        the walker's own assertion stops the run at 2,879 ns.
      - medium
-     - Open. The change of runs 58 and 59 ended the grant in this case. A
-       fix must either search such a window without the leaf port (one or
-       two buckets can be detached directly) or keep a prefetch result for
-       the list's last bucket.
-     - ``+test=range +seed=7`` at both levels, which fails.
+     - Fixed in commit ``9dafd13``: with no prefetch result at hand such a
+       grant takes the next bucket alone and detaches it without a leaf
+       read. The list end after it widens the window again.
+     - ``+test=range +seed=7`` at both levels, which failed before the fix.

@@ -200,6 +200,51 @@ end finds the rest of its word empty, and the engine then searches the next
 word. In the 10-cycle case of the workload run that search also waited two
 cycles for the leaf port behind other engines' prefetches.
 
+Next bucket alone (commit ``9dafd13``)
+--------------------------------------
+
+A grant that goes on past the last bucket of its window with no prefetch
+result at hand now takes the next bucket alone (window 1). The engine then
+detaches it from SEARCH without a leaf read, as it does the last bucket of
+any window, and the list end after it widens the window again. The case of
+the range run no longer needs the leaf port.
+
+``scripts/six_cycle.sh`` on commit ``9dafd13``:
+
+::
+
+    six_cycle: next head read at most 9 cycles after the previous bucket's last entry
+    six_cycle: a picked tenant competes again at most 2 cycles after its pick
+    six_cycle: walker 9 cycles, listed in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Walker's own count (largest slice)
+     - Across a grant's end (by slice 0 to 3)
+     - Bench
+   * - ``+test=workload +seed=1``
+     - 6
+     - 6, 6, 9, 6
+     - pass
+   * - ``+test=capacity +seed=5``
+     - 6
+     - 6, 9, 8, 5
+     - pass
+   * - ``+test=fairness +seed=9``
+     - 2
+     - 3, 1, 0, 3
+     - pass
+
+The 9-cycle cases were not traced. Those of commit ``1a4eb85`` were the case
+of row 31.
+
+Every run of the two design descriptions and of the slice's extra bench,
+built in Verilator from commit ``9dafd13``, ends ``BENCH PASS``: 13 of 13
+for ``designs/tmr_top.json``, 12 of 12 for ``designs/tmr_slice.json`` and 3
+of 3 for the extra bench, ``+test=range +seed=7`` among them.
+
 Before and after
 ----------------
 
@@ -209,7 +254,7 @@ Before and after
    * - Figure
      - Frozen RTL
      - Change of runs 58 and 59
-     - This change
+     - This change (``9dafd13``)
    * - walker's own count, largest
      - 11 (``signoff/pending``)
      - 6
@@ -217,11 +262,11 @@ Before and after
    * - across a grant's end, workload
      - 7 (``signoff/pending``)
      - 23
-     - 10
+     - 9
    * - across a grant's end, capacity
      - 11 (``signoff/pending``)
      - 16
-     - 8
+     - 9
    * - across a grant's end, fairness
      - not run here
      - 2
@@ -229,7 +274,7 @@ Before and after
    * - bench runs failing
      - none
      - none
-     - ``range`` at both levels
+     - none
    * - placed / routed setup of the slice
      - -33.1 / +6.9 ps
      - +7.7 ps / -2.6 ps (run 59)
@@ -241,9 +286,8 @@ commit ``419e8b7`` with the same script and match the review's 23.
 What failed or went unchecked
 -----------------------------
 
-- The target of 6 cycles across a grant's end is missed (10 and 8), and
-  ``+test=range`` fails the walker's own assertion. The RTL change therefore
-  stays on its branch.
+- The target of 6 cycles across a grant's end is missed (9 in the workload
+  and capacity runs). The RTL change therefore stays on its branch.
 - The slice was neither synthesized nor placed, because the count did not
   meet 6. The list-end widening puts a nine-bit subtract behind the end
   position's select and a second one at the head of the stop decision, and
@@ -262,5 +306,5 @@ What failed or went unchecked
   specification, and row 31's open case contradicts its claim that every
   bucket due at a list end is read within the budget.
 
-To repeat the counts, check out commit ``1a4eb85`` and run
+To repeat the counts, check out commit ``9dafd13`` and run
 ``bash scripts/six_cycle.sh OUT``.
