@@ -304,7 +304,10 @@ What failed or went unchecked
   its grant runs.
 - The proposed specification text above was not applied to the
   specification, and row 31's open case contradicts its claim that every
-  bucket due at a list end is read within the budget.
+  bucket due at a list end is read within the budget. Its prefetch
+  paragraph describes the first version. The prefetch's span up to the
+  walker's tick at its pick, the repeated prefetch and the next bucket
+  alone would have to be added to it.
 
 To repeat the counts, check out commit ``9dafd13`` and run
 ``bash scripts/six_cycle.sh OUT``.
