@@ -346,7 +346,7 @@ taken out again because its slice missed setup by 66 ps after placement
 (``runs/45-clock-slew-grid-walker.rst``); the review's findings stand for the
 next attempt.
 
-Rows 28 to 32 cover the third attempt, which widens an engine's window at
+Rows 29 to 33 cover the third attempt, which widens an engine's window at
 each list end (``runs/63-walker-window.rst``). Its RTL stays out of the
 release.
 
@@ -387,7 +387,7 @@ release.
        slots never overflow; the frozen RTL queues the detaches in the bank.
      - ``+test=walk`` (one-bank lists, 48 timers, all expire; the run
        checks that every timer's bucket lies in bank 0).
-   * - 28
+   * - 29
      - A list end that widens the window while the engine's prefetch is
        still in flight leaves the engine waiting in LEAF. The prefetch
        searched only up to the walker's tick at its pick, so a miss that
@@ -400,7 +400,7 @@ release.
        end still steps over it.
      - No run of the bench was seen to reach the case. The bench's expiry
        checks would report the skipped timers a round late.
-   * - 29
+   * - 30
      - The engine's copy of the summary bits is read when it loads its
        tables. A widened window takes in buckets filed after the load, and
        a word whose summary bit was clear at the load would be stepped
@@ -408,8 +408,8 @@ release.
      - high
      - Fixed before any run: every leaf bit set for the engine's tenant,
        in the cycle of the load too, sets its word's bit in the copy.
-     - As row 28.
-   * - 30
+     - As row 29.
+   * - 31
      - With the prefetch's span left at the loaded window, a widened list
        end needed a second leaf read of the same word, and engines between
        two buckets queued for the leaf port. The next head read took 7
@@ -420,13 +420,13 @@ release.
        picked again once the tick has moved past a miss short of the word's
        end, and is not picked for the engine in the decide stage.
      - The walker's own assertion in those runs, which now pass.
-   * - 31
+   * - 32
      - A prefetch still in flight when its list ends, which then finds the
        rest of its word empty, makes the engine search the next word only
        after the prefetch's result, and that search no longer has the
        priority of an engine between two buckets. The next head read then
        took 8 cycles in ``+test=capacity`` and 10 in ``+test=workload``,
-       counted across the end of a grant (9 in both with row 32's fix,
+       counted across the end of a grant (9 in both with row 33's fix,
        whose cases were not traced). The walker's own assertion stops
        counting at the miss and does not see it.
      - medium
@@ -435,7 +435,7 @@ release.
        Reading both leaf macros in one cycle, or searching the next word
        beside a late prefetch, is left for a further attempt.
      - The second walker monitor of ``scripts/six_cycle.sh``.
-   * - 32
+   * - 33
      - A list that ends with one bucket left in the window, while the
        walker's tick lies past it, goes on to a leaf search of the widened
        window when no prefetch result is at hand. Two engines of one slice

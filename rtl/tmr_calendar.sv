@@ -35,12 +35,10 @@ module tmr_calendar
   input  logic [COOKIE_BITS-1:0]   cancel_cookie,
   output logic                     cancel_hit,
 
-  // Walker bank operations: refile, detach, check; the side port takes a detach or check and the
-  // detach port a detach, each for another bank in the same cycle
+  // Walker bank operations: refile, detach, check; the side port takes a detach or check for
+  // another bank in the same cycle
   input  logic                     op_valid,
   output logic [7:0]               bank_room,
-  output logic [7:0]               bank_room_two,
-  output logic [7:0][2:0]          detach_room,
   input  logic [1:0]               op_kind,
   input  logic [LOCAL_BITS-1:0]    op_tenant,
   input  logic [7:0]               op_bucket,
@@ -54,10 +52,6 @@ module tmr_calendar
   input  logic [LOCAL_BITS-1:0]    side_tenant,
   input  logic [7:0]               side_bucket,
   input  logic [2:0]               side_engine,
-  input  logic                     detach_op_valid,
-  input  logic [LOCAL_BITS-1:0]    detach_op_tenant,
-  input  logic [7:0]               detach_op_bucket,
-  input  logic [2:0]               detach_op_engine,
   output logic                     detach_valid,
   output logic [2:0]               detach_engine,
   output logic                     detach_head_valid,
@@ -104,7 +98,6 @@ module tmr_calendar
   localparam int POOL_BANKS = 4;
   localparam int ENGINES = 8;
   localparam int DEPTH = 4;
-  localparam int SLOTS = 4;
   localparam int GROUPS = ENTRIES / 32;
   localparam int PAYLOAD_BITS = ROUND_BITS + COOKIE_BITS + FLOW_BITS;
 
@@ -122,12 +115,6 @@ module tmr_calendar
     logic [PAYLOAD_BITS-1:0] payload;
     logic                    epoch;
   } bank_op_t;
-
-  typedef struct packed {
-    logic [7:0]              addr;
-    logic [2:0]              slot;
-    logic [2:0]              engine;
-  } detach_t;
 
   // Rotating priority pick among eight requesters
   function automatic logic [BANKS-1:0] pick(input logic [BANKS-1:0] request, input logic [2:0] start);
@@ -469,21 +456,6 @@ module tmr_calendar
   logic [BANKS-1:0][7:0]           held_addr;
   logic [BANKS-1:0][127:0]         held_word;
   logic [BANKS-1:0]                reading;
-  logic [BANKS-1:0]                loaded;
-  logic [BANKS-1:0]                read_slot;
-  logic [BANKS-1:0]                slot_valid;
-  logic [BANKS-1:0][2:0]           slot_count;
-  logic [BANKS-1:0][2:0]           slot_base;
-  logic [BANKS-1:0][2:0]           slot_next;
-  logic [BANKS-1:0][2:0]           slot_room;
-  detach_t [BANKS-1:0][SLOTS-1:0]  slot_op;
-  bank_op_t [BANKS-1:0]            slot_head;
-  logic [BANKS-1:0][SLOTS-1:0]     slot_match;
-  logic [BANKS-1:0]                slot_turn;
-  logic [BANKS-1:0]                slot_shift;
-  logic [BANKS-1:0]                side_enqueue;
-  logic [BANKS-1:0]                port_enqueue;
-  logic [BANKS-1:0]                shift;
   bank_op_t [BANKS-1:0]            head_op;
   logic [BANKS-1:0]                head_hit;
   logic [BANKS-1:0]                need_read;
@@ -495,9 +467,6 @@ module tmr_calendar
   logic [BANKS-1:0]                insert_enqueue;
   bank_op_t                        walker_op;
   bank_op_t                        side_op;
-  detach_t                         side_detach;
-  detach_t                         port_detach;
-  logic [2:0]                      detach_op_bank;
   bank_op_t [BANKS-1:0]            bank_walker_op;
   logic [2:0]                      side_bank;
   bank_op_t                        insert_op;
@@ -507,7 +476,6 @@ module tmr_calendar
 
   assign walker_bank = op_bucket[2:0] ^ op_tenant[2:0];
   assign side_bank = side_bucket[2:0] ^ side_tenant[2:0];
-  assign detach_op_bank = detach_op_bucket[2:0] ^ detach_op_tenant[2:0];
   assign insert_bank = push_bucket[2:0] ^ push_tenant[2:0];
 
   // Build the queued operations
@@ -524,12 +492,6 @@ module tmr_calendar
     side_op.entry = ENTRY_BITS'(side_engine);
     side_op.payload = '0;
     side_op.epoch = 1'b0;
-    side_detach.addr = {side_tenant, side_bucket[7:6]};
-    side_detach.slot = side_bucket[5:3];
-    side_detach.engine = side_engine;
-    port_detach.addr = {detach_op_tenant, detach_op_bucket[7:6]};
-    port_detach.slot = detach_op_bucket[5:3];
-    port_detach.engine = detach_op_engine;
     insert_op.kind = KIND_INSERT;
     insert_op.addr = {push_tenant, push_bucket[7:6]};
     insert_op.slot = push_bucket[5:3];
@@ -538,56 +500,29 @@ module tmr_calendar
     insert_op.epoch = push_epoch;
   end
 
-  // Report room for a walker operation a cycle ahead. The walker registers its operations, so
-  // one free place covers it while no insert can be taken, and two cover it and an insert.
-  // Behind a walker operation still in flight to the bank, one more needs three free places.
+  // Report room for a walker operation a cycle ahead: the walker registers its operations and
+  // sends none to a bank that one in flight names, so two free places cover it and an insert
   logic op_ready;
   logic side_ready;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_room
-    assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 1);
-    assign bank_room_two[b] = init_done && queue_count[b] <= 3'(DEPTH - 3);
-    assign detach_room[b] = init_done ? slot_room[b] : '0;
+    assign bank_room[b] = init_done && queue_count[b] <= 3'(DEPTH - 2);
   end
 
   assign op_ready = queue_count[walker_bank] < 3'(DEPTH);
-  assign side_ready = side_kind == KIND_DETACH ? slot_count[side_bank] < 3'(SLOTS)
-    : queue_count[side_bank] < 3'(DEPTH);
-
+  assign side_ready = queue_count[side_bank] < 3'(DEPTH);
   assign push_ready = init_done && cand_valid && queue_count[insert_bank] <= 3'(DEPTH - 2);
   assign take = push_valid && push_ready;
 
-  // Detaches wait in the bank's own four slots and not in its queue. The slots take the bank at
-  // the next operation boundary, except from a queued operation that has just read its word, so
-  // a detach never waits behind more than one queued operation. A detach may pass queued pushes
-  // of its own bucket: a push still queued sampled a tick at or after the window, so it belongs
-  // to a later round and only starts the bucket's next list.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign side_enqueue[b] = side_valid && side_kind == KIND_DETACH && side_bank == 3'(b);
-    assign port_enqueue[b] = detach_op_valid && detach_op_bank == 3'(b);
-    assign slot_head[b].kind = KIND_DETACH;
-    assign slot_head[b].addr = slot_op[b][0].addr;
-    assign slot_head[b].slot = slot_op[b][0].slot;
-    assign slot_head[b].entry = ENTRY_BITS'(slot_op[b][0].engine);
-    assign slot_head[b].payload = '0;
-    assign slot_head[b].epoch = 1'b0;
-    assign slot_valid[b] = slot_count[b] != '0;
-    assign slot_shift[b] = fire[b] && slot_turn[b];
-    assign slot_base[b] = slot_count[b] - 3'(slot_shift[b]);
-    assign slot_next[b] = slot_base[b] + 3'(side_enqueue[b]) + 3'(port_enqueue[b]);
-    assign walker_enqueue[b] = (op_valid && walker_bank == 3'(b))
-      || (side_valid && side_kind != KIND_DETACH && side_bank == 3'(b));
+    assign walker_enqueue[b] = (op_valid && walker_bank == 3'(b)) || (side_valid && side_bank == 3'(b));
     assign bank_walker_op[b] = op_valid && walker_bank == 3'(b) ? walker_op : side_op;
     assign insert_enqueue[b] = take && insert_bank == 3'(b);
-    assign slot_turn[b] = slot_valid[b] && !reading[b]
-      && !(loaded[b] && !read_slot[b] && queue_valid[b][0] && match[b][0]);
-    assign head_op[b] = slot_turn[b] ? slot_head[b] : queue[b][0];
-    assign shift[b] = fire[b] && !slot_turn[b];
-    assign queue_base[b] = queue_count[b] - 3'(shift[b]);
+    assign head_op[b] = queue[b][0];
+    assign queue_base[b] = queue_count[b] - 3'(fire[b]);
     assign queue_next[b] = queue_base[b] + 3'(walker_enqueue[b]) + 3'(insert_enqueue[b]);
-    assign head_hit[b] = held_valid[b] && !reading[b]
-      && (slot_turn[b] ? slot_match[b][0] : queue_valid[b][0] && match[b][0]);
-    assign need_read[b] = (slot_turn[b] || queue_valid[b][0]) && !head_hit[b] && !reading[b];
+    assign head_hit[b] = queue_valid[b][0] && held_valid[b] && !reading[b] && match[b][0];
+    assign need_read[b] = queue_valid[b][0] && !head_hit[b] && !reading[b];
     assign held_next[b] = need_read[b] ? head_op[b].addr : held_addr[b];
     assign old_head[b] = held_word[b][head_op[b].slot*16 +: 16];
 
@@ -626,15 +561,8 @@ module tmr_calendar
         queue_count[b] <= '0;
         held_valid[b] <= 1'b0;
         reading[b] <= 1'b0;
-        loaded[b] <= 1'b0;
-        slot_count[b] <= '0;
-        slot_room[b] <= '1;
       end else begin
         queue_count[b] <= queue_next[b];
-        loaded[b] <= reading[b];
-        slot_count[b] <= slot_next[b];
-        // Flag four, three and two free slots a cycle ahead, for the walker's room check
-        slot_room[b] <= {slot_next[b] == 3'(SLOTS - 4), slot_next[b] <= 3'(SLOTS - 3), slot_next[b] <= 3'(SLOTS - 2)};
         for (int i = 0; i < DEPTH; i++) begin
           queue_valid[b][i] <= 3'(i) < queue_next[b];
         end
@@ -660,30 +588,15 @@ module tmr_calendar
         end else if (insert_enqueue[b] && queue_base[b] + 3'(walker_enqueue[b]) == 3'(i)) begin
           queue[b][i] <= insert_op;
           match[b][i] <= insert_op.addr == held_next[b];
-        end else if (shift[b] && i < DEPTH - 1) begin
+        end else if (fire[b] && i < DEPTH - 1) begin
           queue[b][i] <= queue[b][(i + 1) % DEPTH];
           match[b][i] <= queue[b][(i + 1) % DEPTH].addr == held_next[b];
         end else begin
           match[b][i] <= queue[b][i].addr == held_next[b];
         end
       end
-      for (int i = 0; i < SLOTS; i++) begin
-        if (side_enqueue[b] && slot_base[b] == 3'(i)) begin
-          slot_op[b][i] <= side_detach;
-          slot_match[b][i] <= side_detach.addr == held_next[b];
-        end else if (port_enqueue[b] && slot_base[b] + 3'(side_enqueue[b]) == 3'(i)) begin
-          slot_op[b][i] <= port_detach;
-          slot_match[b][i] <= port_detach.addr == held_next[b];
-        end else if (slot_shift[b] && i < SLOTS - 1) begin
-          slot_op[b][i] <= slot_op[b][(i + 1) % SLOTS];
-          slot_match[b][i] <= slot_op[b][(i + 1) % SLOTS].addr == held_next[b];
-        end else begin
-          slot_match[b][i] <= slot_op[b][i].addr == held_next[b];
-        end
-      end
       if (need_read[b]) begin
         held_addr[b] <= head_op[b].addr;
-        read_slot[b] <= slot_turn[b];
       end
       if (reading[b]) begin
         held_word[b] <= head_rdata[b];
@@ -709,13 +622,9 @@ module tmr_calendar
   end
 
   // The walker sends its two operations of a cycle to different banks
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(op_valid && side_valid && side_kind != KIND_DETACH && walker_bank == side_bank));
+  assert property (@(posedge clk) disable iff (!rst_n) !(op_valid && side_valid && walker_bank == side_bank));
   assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_ready);
   assert property (@(posedge clk) disable iff (!rst_n) side_valid |-> side_ready);
-  assert property (@(posedge clk) disable iff (!rst_n)
-    detach_op_valid
-      |-> slot_count[detach_op_bank] + 3'(side_valid && side_kind == KIND_DETACH && side_bank == detach_op_bank) < 3'(SLOTS));
 
   // The empty flag follows the current word
   assert property (@(posedge clk) disable iff (!rst_n) cur_empty == (cur_word == '0));
@@ -1107,23 +1016,14 @@ module tmr_calendar
     end
   end
 
-  // Pool words written by merging pushes. A push is always the queue's first operation, never a
-  // detach slot's, so the word is built from the queue and the slot select stays off the pool's
-  // data and address.
+  // Pool words written by merging pushes
   pool_entry_t [BANKS-1:0] push_word;
-  logic [BANKS-1:0][15:0]  push_old_head;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_push_word
-    assign push_old_head[b] = held_word[b][queue[b][0].slot*16 +: 16];
-    assign push_word[b].next = push_old_head[b][15] ? push_old_head[b][ENTRY_BITS-1:0] : queue[b][0].entry;
-    assign push_word[b].tenant = queue[b][0].addr[7:2];
+    assign push_word[b].next = old_head[b][15] ? old_head[b][ENTRY_BITS-1:0] : head_op[b].entry;
+    assign push_word[b].tenant = head_op[b].addr[7:2];
     assign push_word[b].cancelled = 1'b0;
-    assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = queue[b][0].payload;
-  end
-
-  // A bank that asks for the pool merges a push from its queue
-  for (genvar b = 0; b < BANKS; b++) begin : g_push_queue
-    assert property (@(posedge clk) disable iff (!rst_n) wants_pool[b] |-> !slot_turn[b]);
+    assign {push_word[b].round, push_word[b].cookie, push_word[b].flow} = head_op[b].payload;
   end
 
   // Choose each pool bank's access a cycle ahead and drive the macro from registers, because
@@ -1136,16 +1036,11 @@ module tmr_calendar
   logic [POOL_BANKS-1:0][7:0]   pool_addr_next;
   logic [POOL_BANKS-1:0][63:0]  pool_wdata_next;
 
-  // Take the walker's read address last in the select, because it arrives late from the walker
-  logic [POOL_BANKS-1:0]      take_read;
-  logic [POOL_BANKS-1:0][7:0] other_addr;
-
   always_comb begin
     for (int p = 0; p < POOL_BANKS; p++) begin
       merge_on[p] = pool_request[p] != '0;
       merge_fire[p] = 1'b0;
-      take_read[p] = 1'b0;
-      other_addr[p] = '0;
+      pool_addr_next[p] = read_entry[9:2];
       pool_wdata_next[p] = write_word;
       for (int b = 0; b < BANKS; b++) begin
         if (pool_grant[p][b]) begin
@@ -1160,23 +1055,19 @@ module tmr_calendar
         end
       end
       if (pool_reserved[p]) begin
-        other_addr[p] = write_entry[9:2];
+        pool_addr_next[p] = write_entry[9:2];
       end else if (merge_on[p]) begin
-        take_read[p] = pool_grant[p] == '0;
         for (int b = 0; b < BANKS; b++) begin
           if (pool_grant[p][b]) begin
-            other_addr[p] = queue[b][0].entry[9:2];
+            pool_addr_next[p] = head_op[b].entry[9:2];
           end
         end
       end else if (cancel_valid && cancel_entry[1:0] == 2'(p)) begin
-        other_addr[p] = cancel_entry[9:2];
-      end else begin
-        take_read[p] = 1'b1;
+        pool_addr_next[p] = cancel_entry[9:2];
       end
-      pool_addr_next[p] = take_read[p] ? read_entry[9:2] : other_addr[p];
       pool_we_next[p] = pool_reserved[p] || merge_fire[p];
       pool_ce_next[p] = pool_we_next[p] || (cancel_grant && cancel_entry[1:0] == 2'(p))
-        || (read_valid && init_done && read_bank_free[p] && read_entry[1:0] == 2'(p));
+        || (read_access && read_entry[1:0] == 2'(p));
     end
   end
 
@@ -1200,7 +1091,7 @@ module tmr_calendar
     if (!rst_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= !init_done || queue_valid != '0 || slot_valid != '0 || read_stage_valid || fetch_stage_valid || compare_valid
+      busy <= !init_done || queue_valid != '0 || read_stage_valid || fetch_stage_valid || compare_valid
         || write_valid || walk_request || walk_pending || leaf_pending || pool_ce != '0;
     end
   end

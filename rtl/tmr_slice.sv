@@ -179,12 +179,6 @@ module tmr_slice
   logic [TENANTS-1:0]      tenant_armed;
   logic                    op_valid;
   logic [7:0]              bank_room;
-  logic [7:0]              bank_room_two;
-  logic [7:0][2:0]         detach_room;
-  logic                    detach_op_valid;
-  logic [LOCAL_BITS-1:0]   detach_op_tenant;
-  logic [7:0]              detach_op_bucket;
-  logic [2:0]              detach_op_engine;
   logic [1:0]              op_kind;
   logic [LOCAL_BITS-1:0]   op_tenant;
   logic [7:0]              op_bucket;
@@ -461,12 +455,6 @@ module tmr_slice
     .cancel_hit        (cancel_hit),
     .op_valid          (op_valid),
     .bank_room         (bank_room),
-    .bank_room_two     (bank_room_two),
-    .detach_room       (detach_room),
-    .detach_op_valid   (detach_op_valid),
-    .detach_op_tenant  (detach_op_tenant),
-    .detach_op_bucket  (detach_op_bucket),
-    .detach_op_engine  (detach_op_engine),
     .op_kind           (op_kind),
     .op_tenant         (op_tenant),
     .op_bucket         (op_bucket),
@@ -535,12 +523,6 @@ module tmr_slice
     .set_bucket        (set_bucket),
     .op_valid          (op_valid),
     .bank_room         (bank_room),
-    .bank_room_two     (bank_room_two),
-    .detach_room       (detach_room),
-    .detach_op_valid   (detach_op_valid),
-    .detach_op_tenant  (detach_op_tenant),
-    .detach_op_bucket  (detach_op_bucket),
-    .detach_op_engine  (detach_op_engine),
     .op_kind           (op_kind),
     .op_tenant         (op_tenant),
     .op_bucket         (op_bucket),

@@ -38,16 +38,10 @@ module tmr_walker
   output logic [FLOW_BITS-1:0]     op_flow,
   output logic                     side_valid,
   input  logic [7:0]               bank_room,
-  input  logic [7:0]               bank_room_two,
-  input  logic [7:0][2:0]          detach_room,
   output logic [1:0]               side_kind,
   output logic [LOCAL_BITS-1:0]    side_tenant,
   output logic [7:0]               side_bucket,
   output logic [2:0]               side_engine,
-  output logic                     detach_op_valid,
-  output logic [LOCAL_BITS-1:0]    detach_op_tenant,
-  output logic [7:0]               detach_op_bucket,
-  output logic [2:0]               detach_op_engine,
   input  logic                     detach_valid,
   input  logic [2:0]               detach_engine,
   input  logic                     detach_head_valid,
@@ -145,20 +139,7 @@ module tmr_walker
   logic [ENGINES-1:0][7:0]             window_over;
   logic [ENGINES-1:0]                  window_zero;
   logic [ENGINES-1:0]                  window_zero_next;
-  logic [ENGINES-1:0]                  window_one;
-  logic [ENGINES-1:0]                  window_one_next;
-  logic [ENGINES-1:0]                  window_over_one;
-  logic [ENGINES-1:0][TICK_BITS-1:0]   end_tick;
-  logic [ENGINES-1:0][7:0]             end_window;
-  logic [ENGINES-1:0]                  end_window_zero;
-  logic [ENGINES-1:0]                  end_window_one;
   logic [ENGINES-1:0]                  window_over_zero;
-  logic [ENGINES-1:0]                  window_last;
-  logic [ENGINES-1:0]                  widen;
-  logic [ENGINES-1:0]                  widened;
-  logic [ENGINES-1:0][3:0]             set_word;
-  logic [ENGINES-1:0]                  end_found;
-  logic                                found_full;
   logic [ENGINES-1:0][3:0]             occupied;
   logic [ENGINES-1:0][3:0]             occupied_next;
   logic [ENGINES-1:0][ENTRY_BITS-1:0]  entry;
@@ -172,36 +153,23 @@ module tmr_walker
   logic [ENGINES-1:0][ENGINES-1:0]     wait_mask;
   logic [ENGINES-1:0][ENGINES-1:0]     wait_mask_next;
   logic [ENGINES-1:0]                  idle;
-  logic [ENGINES-1:0]                  gap_run;
-  logic [ENGINES-1:0][3:0]             gap;
 
   // Per-engine views
   logic [ENGINES-1:0][5:0]             offset;
   logic [ENGINES-1:0]                  word_set;
   logic [ENGINES-1:0]                  wants_leaf;
+  logic [ENGINES-1:0]                  wants_op;
+  logic [ENGINES-1:0]                  wants_read;
   logic [ENGINES-1:0]                  wants_write;
   logic [ENGINES-1:0]                  wants_load;
-  logic [ENGINES-1:0]                  issuing;
-  logic [ENGINES-1:0]                  head_here;
+  logic [ENGINES-1:0][ENTRY_BITS-1:0]  read_target;
 
   // Port picks
   logic [ENGINES-1:0]                  leaf_pick;
   logic [ENGINES-1:0]                  side_pick;
-  logic [ENGINES-1:0]                  detach_pick;
-  logic [ENGINES-1:0]                  check_pick;
-  logic [ENGINES-1:0]                  check_set;
-  logic [ENGINES-1:0]                  check_pending;
-  logic [ENGINES-1:0][LOCAL_BITS-1:0]  check_tenant;
-  logic [ENGINES-1:0][7:0]             check_bucket;
-  logic [ENGINES-1:0][2:0]             check_bank;
-  logic [ENGINES-1:0]                  urgent;
   logic [ENGINES-1:0]                  op_sent;
   logic                                op_ready;
   logic [ENGINES-1:0][2:0]             engine_bank;
-  logic [ENGINES-1:0]                  found_now;
-  logic [ENGINES-1:0]                  found_for;
-  logic [2:0]                          found_bank;
-  logic [ENGINES-1:0][7:0]             detach_bucket;
   logic [ENGINES-1:0]                  read_pick;
   logic [ENGINES-1:0]                  write_pick;
   logic [ENGINES-1:0]                  load_pick;
@@ -244,25 +212,18 @@ module tmr_walker
   logic [2:0]                          leaf_engine_1;
   logic                                leaf_2;
   logic [2:0]                          leaf_engine_2;
-  logic                                leaf_3;
-  logic [2:0]                          leaf_engine_3;
   logic [5:0]                          leaf_offset_1;
   logic [8:0]                          leaf_limit_1;
   logic [63:0]                         leaf_mask_2;
   logic [8:0]                          leaf_limit_2;
   logic [7:0]                          group_any;
   logic [7:0][2:0]                     group_first;
-  logic [7:0]                          group_hit;
-  logic [7:0]                          group_any_3;
-  logic [7:0][2:0]                     group_first_3;
-  logic [7:0]                          group_hit_3;
   logic                                found_valid;
   logic [2:0]                          found_engine;
   logic                                found_hit;
   logic [5:0]                          found_index;
   logic [7:0]                          found_window;
   logic [63:0]                         leaf_masked;
-  logic [63:0]                         leaf_ranged;
   logic                                leaf_any;
   logic [5:0]                          leaf_index;
 
@@ -283,14 +244,10 @@ module tmr_walker
   logic [ENGINES-1:0]                  pre_flight;
   logic [ENGINES-1:0]                  pre_valid;
   logic [ENGINES-1:0]                  pre_hit;
-  logic [ENGINES-1:0]                  pre_full;
-  logic [ENGINES-1:0]                  pre_stale;
-  logic [8:0]                          walk_last;
   logic [ENGINES-1:0][5:0]             pre_index;
   logic [ENGINES-1:0][7:0]             pre_window;
   logic [ENGINES-1:0][7:0]             pre_advance;
   logic [ENGINES-1:0]                  moved;
-  logic [ENGINES-1:0]                  bumped;
   logic [ENGINES-1:0]                  gap_start;
   logic                                found_prefetch;
   logic [7:0]                          found_advance;
@@ -348,38 +305,16 @@ module tmr_walker
   logic                                armed_recent;
   logic [LOCAL_BITS-1:0]               armed_recent_tenant;
 
-  // Rotating priority pick among the engines, first among those long between two buckets, then
-  // among those between two buckets
-  function automatic logic [ENGINES-1:0] pick_gap(input logic [ENGINES-1:0] request, input logic [ENGINES-1:0] late,
-                                                  input logic [ENGINES-1:0] between, input logic [2:0] start);
-    if ((request & late) != '0) begin
-      return pick(request & late, start);
-    end
-    if ((request & between) != '0) begin
-      return pick(request & between, start);
-    end
-    return pick(request, start);
-  endfunction
-
   // Rotating priority pick among the engines
-  // Rotating priority pick among the engines. The first request is found by prefix ORs
-  // rather than by an increment, which keeps carry chains out of the port picks.
   function automatic logic [ENGINES-1:0] pick(input logic [ENGINES-1:0] request, input logic [2:0] start);
+    logic [ENGINES-1:0] upper;
     logic [ENGINES-1:0] masked;
-    logic [ENGINES-1:0] first_masked;
-    logic [ENGINES-1:0] first_any;
-    logic               below_masked;
-    logic               below_any;
-    masked = request & ({ENGINES{1'b1}} << start);
-    below_masked = 1'b0;
-    below_any = 1'b0;
-    for (int i = 0; i < ENGINES; i++) begin
-      first_masked[i] = masked[i] && !below_masked;
-      first_any[i] = request[i] && !below_any;
-      below_masked = below_masked || masked[i];
-      below_any = below_any || request[i];
+    upper = {ENGINES{1'b1}} << start;
+    masked = request & upper;
+    if (masked != '0) begin
+      return masked & (~masked + ENGINES'(1));
     end
-    return masked != '0 ? first_masked : first_any;
+    return request & (~request + ENGINES'(1));
   endfunction
 
   function automatic logic [2:0] encode(input logic [ENGINES-1:0] onehot);
@@ -510,10 +445,8 @@ module tmr_walker
   // table read
   logic [2:0] load_engine;
   logic       load_engine_valid;
-  logic [ENGINES-1:0]    load_next;
-  logic [LOCAL_BITS-1:0] load_tenant;
 
-  assign load_index = load_engine_valid ? INDEX_BITS'(load_tenant) : INDEX_BITS'(grant_tenant);
+  assign load_index = load_engine_valid ? INDEX_BITS'(tenant[load_engine]) : INDEX_BITS'(grant_tenant);
   // Look the tenant up by compare, so a number past the last tenant reads zero
   always_comb begin
     load_start = '0;
@@ -538,76 +471,29 @@ module tmr_walker
     assign offset[e] = tick[e][5:0];
     assign room = 7'd64 - 7'(offset[e]);
     assign word_set[e] = occupied[e][tick[e][7:6]];
-    assign wants_leaf[e] = state[e] == SEARCH && !window_zero[e] && !window_one[e] && word_set[e];
+    assign wants_leaf[e] = state[e] == SEARCH && window[e] > 8'd1 && word_set[e];
     assign next_tick[e] = tick[e] + TICK_BITS'(1);
 
     // Add up the moves that do not wait for the decide stage ahead of it: the rest of the word
     // or window when searching, the prefetch's advance when a list ends
     logic [7:0] follow_advance;
-    logic       arriving;
-    logic [8:0] low_sum;
-    logic [TICK_BITS-1:0] follow_tick;
+    logic       searching;
     assign follow_advance = pre_valid[e] ? pre_advance[e] : found_step[e];
-    assign arriving = found_valid && found_prefetch && found_engine == 3'(e);
-    assign low_sum = {1'b0, tick[e][7:0]} + {1'b0, follow_advance};
-    assign follow_tick = {low_sum[8] ? next_tick[e][TICK_BITS-1:8] : tick[e][TICK_BITS-1:8], low_sum[7:0]};
-    assign tick_over[e] = window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
+    assign searching = state[e] == SEARCH || state[e] == LEAF;
+    assign tick_over[e] = !searching ? tick[e] + TICK_BITS'(follow_advance)
+      : window[e] < 8'(room) ? {tick[e][TICK_BITS-1:6], offset[e] + 6'(window[e])}
       : {tick[e][TICK_BITS-1:6] + (TICK_BITS-6)'(1), 6'd0};
-    assign window_over[e] = window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
-    assign window_over_zero[e] = window[e] <= 8'(room);
-    assign window_over_one[e] = window[e] == 8'(room) + 8'd1;
-
-    // Ticks by which the walker's tick lies past the position, valid below 256. A lead of 256
-    // or more reads as none, which only shortens the grant.
-    logic [8:0] lead;
-    assign lead = walk_tick[8:0] - tick[e][8:0];
-    assign window_last[e] = window_one[e] && (lead[8] || lead[7:0] == '0);
-
-    // Position and window after a list end: the next bucket, the bucket the prefetch found, or
-    // past the words it found empty, and the next bucket alone when the grant stops there
-    logic stop;
-    logic ahead;
-    logic ahead_hit;
-    logic [7:0] ahead_window;
-    logic [7:0] kept_window;
-    logic       kept_zero;
-    logic       kept_one;
-    logic [8:0] reach;
-    assign stop = window_last[e] || count[e] == (state[e] == FINISH ? 4'(GRANT_ENTRIES) : 4'(GRANT_ENTRIES - 1));
-    assign ahead = !stop && (pre_valid[e] || arriving);
-    assign ahead_hit = pre_valid[e] ? pre_hit[e] : found_hit;
-    assign ahead_window = pre_valid[e] ? pre_window[e] : found_window;
-    assign end_found[e] = ahead && ahead_hit;
-    assign end_tick[e] = !ahead ? next_tick[e]
-      : ahead_hit ? {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index} : follow_tick;
-    // A prefetch may have searched past the window, so its advance can exceed it
-    assign kept_window = !ahead ? window[e] - 8'd1 : ahead_hit ? ahead_window
-      : window[e] > follow_advance ? window[e] - follow_advance : '0;
-    assign kept_zero = !ahead ? window_one[e] : ahead_hit ? ahead_window == '0 : window[e] <= follow_advance;
-    assign kept_one = !ahead ? window[e] == 8'd2 : ahead_hit ? ahead_window == 8'd1
-      : window[e] - follow_advance == 8'd1;
-
-    // Widen the window at a list end to the walker's tick of this cycle, because a bucket that
-    // fell due during the walk lies past the window that the grant loaded
-    // A grant that goes on past the last bucket of its window with no prefetch result at hand
-    // takes the next bucket alone, which it detaches without a leaf read. A leaf search there
-    // would meet other engines' list ends on the leaf port during a catch-up.
-    logic single;
-    assign single = !ahead && window_one[e];
-    assign reach = walk_plus[8:0] - end_tick[e][8:0];
-    assign widen[e] = single || (!reach[8] && reach[7:0] != kept_window);
-    assign end_window[e] = single ? 8'd1 : reach[8] ? kept_window : reach[7:0];
-    assign end_window_zero[e] = !single && (reach[8] ? kept_zero : reach[7:0] == '0);
-    assign end_window_one[e] = single || (reach[8] ? kept_one : reach[7:0] == 8'd1);
-
+    assign window_over[e] = !searching ? window[e] - follow_advance
+      : window[e] < 8'(room) ? 8'd0 : window[e] - 8'(room);
+    assign window_over_zero[e] = !searching ? window[e] == follow_advance : window[e] <= 8'(room);
     assign next_word[e] = tick[e][7:6] + 2'(&offset[e]);
-    // A prefetch picked as its list ends would only hold the engine in LEAF, so none is picked
-    // for the engine in the decide stage
     assign wants_prefetch[e] = (state[e] == DETACH || state[e] == DETACHING || state[e] == ISSUE || state[e] == READING)
-      && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]]
-      && !(decide && decide_engine == 3'(e));
-    assign issuing[e] = state[e] == ISSUE;
-    assign head_here[e] = state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid;
+      && !pre_issued[e] && !pre_flight[e] && !window_zero[e] && occupied[e][next_word[e]];
+    assign wants_op[e] = (state[e] == SEARCH && window[e] == 8'd1 && word_set[e]) || state[e] == DETACH
+      || state[e] == FINISH;
+    assign wants_read[e] = state[e] == ISSUE
+      || (state[e] == DETACHING && detach_valid && detach_engine == 3'(e) && detach_head_valid);
+    assign read_target[e] = state[e] == ISSUE ? entry[e] : detach_head;
     assign chain_pick[e] = chain && decide_engine == 3'(e);
     assign wants_write[e] = state[e] == WRITE || (state[e] == SEARCH && window_zero[e] && dirty[e]);
     assign wants_load[e] = state[e] == WAIT && (wait_mask[e] & ~idle) == '0 && !recent(tenant[e], table_write, table_tenant)
@@ -636,116 +522,46 @@ module tmr_walker
     && bank_hint[read_word.next[1:0]];
   assign chain = chain_try && decide_done;
 
-  // Share the ports. The decide stage owns the bank operation port, the engines' detaches take
-  // the detach port and the side port, and list-end checks the side port. All are registered
-  // towards the calendar, so an operation is only picked for a bank whose queue or detach slots
-  // keep room for it behind any operation in flight.
-  logic [7:0]              room_ok;
-  logic [7:0]              detach_ok;
-  logic [7:0]              flight_one;
-  logic [7:0]              flight_two;
-  logic [7:0]              room_two_bank;
-  logic [2:0]              decide_bank;
-  logic [ENGINES-1:0]      detach_request;
-  logic [ENGINES-1:0]      finish_free;
-  logic [ENGINES-1:0]      check_free;
-  logic [ENGINES-1:0]      side_clear;
-  logic [ENGINES-1:0]      side_busy;
-  logic [ENGINES-1:0]      check_clear;
-  logic [ENGINES-1:0]      check_busy;
-  logic [ENGINES-1:0]      prefetch_pick;
-  logic [2:0]              leaf_chosen;
-  logic [ENGINES-1:0][2:0] tick_bank;
-  logic [ENGINES-1:0][7:0] bank_hot;
-  logic [ENGINES-1:0][7:0] check_hot;
-  logic [ENGINES-1:0]      finishing;
-  logic [ENGINES-1:0]      decide_same;
-  logic [ENGINES-1:0]      check_same;
+  // Share the ports. The decide stage owns the bank operation port, the engines' detaches and
+  // checks take the side port. Both are registered towards the calendar, so an operation
+  // is only picked for a bank with room that no operation in flight names.
+  logic [7:0]         room_ok;
+  logic [2:0]         decide_bank;
+  logic [2:0]         op_bank_q;
+  logic [2:0]         side_bank_q;
+  logic [ENGINES-1:0] side_request;
+  logic [ENGINES-1:0] prefetch_pick;
+  logic [2:0]         side_chosen;
+  logic [2:0]         leaf_chosen;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_bank
-    assign found_now[e] = state[e] == LEAF && found_for[e];
-    assign finishing[e] = state[e] == FINISH;
-    assign tick_bank[e] = tick[e][2:0] ^ tenant[e][2:0];
-    assign detach_bucket[e] = found_now[e] ? {tick[e][7:6], found_index} : tick[e][7:0];
-    assign engine_bank[e] = found_now[e] ? found_bank : tick_bank[e];
-    assign bank_hot[e] = 8'd1 << engine_bank[e];
-    assign check_hot[e] = 8'd1 << check_bank[e];
-    assign decide_same[e] = tick_bank[e] == decide_bank;
-    assign check_same[e] = check_bank[e] == decide_bank;
+    assign engine_bank[e] = tick[e][2:0] ^ tenant[e][2:0];
   end
 
   assign decide_bank = decide_tick[2:0] ^ decide_tenant[2:0];
 
-  // A bank behind a queued operation still on its way needs room for two
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      room_ok[b] = room_two_bank[b] ? bank_room_two[b] : bank_room[b];
-      detach_ok[b] = flight_two[b] ? detach_room[b][2] : flight_one[b] ? detach_room[b][1] : detach_room[b][0];
+    room_ok = bank_room;
+    if (op_valid) begin
+      room_ok[op_bank_q] = 1'b0;
     end
-  end
-
-  // Count the detaches sent to each bank as they are picked, one flag for one and one for two,
-  // from the picks and each engine's bank decoded beside them
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flight_one <= '0;
-      flight_two <= '0;
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        logic even_hit;
-        logic odd_hit;
-        even_hit = 1'b0;
-        odd_hit = 1'b0;
-        for (int e = 0; e < ENGINES; e++) begin
-          even_hit = even_hit || (detach_pick[e] && bank_hot[e][b]);
-          odd_hit = odd_hit || (side_pick[e] && !finishing[e] && bank_hot[e][b]);
-        end
-        flight_one[b] <= even_hit != odd_hit;
-        flight_two[b] <= even_hit && odd_hit;
-      end
+    if (side_valid) begin
+      room_ok[side_bank_q] = 1'b0;
     end
   end
 
   assign op_ready = room_ok[decide_bank];
 
-  // Flag engines three cycles or more past a list end
-  for (genvar e = 0; e < ENGINES; e++) begin : g_urgent
-    assign urgent[e] = gap_run[e] && gap[e] >= 4'd3;
-  end
-
-  // Pick a detach of an even engine for the detach port and one of an odd engine for the side
-  // port. Both may name one bank, whose slots keep room for both. A list-end check in FINISH
-  // takes the side port when no odd engine wants it, and a kept check when nothing else does.
-  localparam logic [ENGINES-1:0] EVEN = 8'b01010101;
-
   always_comb begin
     logic [ENGINES-1:0] readable;
     for (int e = 0; e < ENGINES; e++) begin
-      detach_request[e] = found_now[e] ? detach_ok[found_bank]
-        : (state[e] == DETACH || (state[e] == SEARCH && window_one[e] && word_set[e])) && detach_ok[tick_bank[e]];
-      finish_free[e] = finishing[e] && room_ok[tick_bank[e]];
-      check_free[e] = check_pending[e] && room_ok[check_bank[e]];
+      side_request[e] = wants_op[e] && room_ok[engine_bank[e]] && !(decide_op && engine_bank[e] == decide_bank);
     end
-    detach_pick = pick_gap(detach_request & EVEN, urgent, gap_run, turn);
-
-    // Pick the checks both with and without a decide-stage operation and choose late, because
-    // the decide stage's outcome comes from the pool word read in this cycle
-    side_clear = pick_gap(finish_free, urgent, gap_run, turn);
-    side_busy = pick_gap(finish_free & ~decide_same, urgent, gap_run, turn);
-    check_clear = finish_free != '0 ? '0 : pick(check_free, turn);
-    check_busy = (finish_free & ~decide_same) != '0 ? '0 : pick(check_free & ~check_same, turn);
-    if ((detach_request & ~EVEN) != '0) begin
-      side_pick = pick_gap(detach_request & ~EVEN, urgent, gap_run, turn);
-      check_pick = '0;
-    end else begin
-      side_pick = decide_op ? side_busy : side_clear;
-      check_pick = decide_op ? check_busy : check_clear;
-    end
-    prefetch_pick = (wants_leaf & gap_run) != '0 ? '0 : pick(wants_prefetch, turn);
-    leaf_pick = (wants_leaf & gap_run) != '0 ? pick(wants_leaf & gap_run, turn)
-      : wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
+    side_pick = pick(side_request, turn);
+    prefetch_pick = pick(wants_prefetch, turn);
+    leaf_pick = wants_prefetch != '0 ? '0 : pick(wants_leaf, turn);
     for (int e = 0; e < ENGINES; e++) begin
-      readable[e] = (issuing[e] && bank_hint[entry[e][1:0]]) || (head_here[e] && bank_hint[detach_head[1:0]]);
+      readable[e] = wants_read[e] && bank_hint[read_target[e][1:0]];
     end
     other_pick = pick(readable, turn);
     read_pick = chain_try ? chain_pick : other_pick;
@@ -758,54 +574,15 @@ module tmr_walker
       load_engine <= '0;
       load_engine_valid <= 1'b0;
     end else begin
-      load_engine <= encode(load_next);
+      load_engine <= encode(pick(wants_load & ~load_pick, turn));
       load_engine_valid <= (wants_load & ~load_pick) != '0;
     end
   end
 
-  // Keep the waiting engine's tenant beside its number, so the table read starts from a register
-  assign load_next = pick(wants_load & ~load_pick, turn);
-
-  always_ff @(posedge clk) begin
-    load_tenant <= '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      if (load_next[e]) begin
-        load_tenant <= tenant[e];
-      end
-    end
-  end
-
-  // A waiting engine keeps its tenant, so the copy matches it when the engine loads
-  assert property (@(posedge clk) disable iff (!rst_n) load_engine_valid |-> load_tenant == tenant[load_engine]);
-
-  assign op_sent = side_pick | detach_pick;
+  assign op_sent = side_pick;
   assign write_pick = decide_done ? '0 : pick(wants_write, turn);
-  assign leaf_chosen = encode(prefetch_pick | leaf_pick);
-
-  // Select the leaf request's fields with the one-hot picks, of which at most one is set
-  logic [LOCAL_BITS-1:0] leaf_tenant_next;
-  logic [1:0]            leaf_word_next;
-  logic [7:0]            leaf_window_next;
-  logic [5:0]            leaf_offset_next;
-  logic [8:0]            leaf_low_next;
-
-  always_comb begin
-    leaf_tenant_next = '0;
-    leaf_word_next = '0;
-    leaf_window_next = '0;
-    leaf_offset_next = '0;
-    leaf_low_next = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      leaf_tenant_next |= {LOCAL_BITS{prefetch_pick[e] || leaf_pick[e]}} & tenant[e];
-      leaf_word_next |= {2{prefetch_pick[e]}} & next_word[e] | {2{leaf_pick[e]}} & tick[e][7:6];
-      leaf_window_next |= {8{prefetch_pick[e] || leaf_pick[e]}} & window[e];
-      leaf_offset_next |= {6{prefetch_pick[e] || leaf_pick[e]}} & offset[e];
-      leaf_low_next |= {9{prefetch_pick[e]}} & tick[e][8:0];
-    end
-  end
-
-  // The prefetch and the search never take the leaf port together
-  assert property (@(posedge clk) disable iff (!rst_n) prefetch_pick == '0 || leaf_pick == '0);
+  assign side_chosen = encode(side_pick);
+  assign leaf_chosen = wants_prefetch != '0 ? encode(prefetch_pick) : encode(leaf_pick);
 
   // Read the leaf word of the bucket after the position for a prefetch, else at the position.
   // The request is registered because the leaf macro's address pins leave no time for the
@@ -819,71 +596,22 @@ module tmr_walker
   end
 
   always_ff @(posedge clk) begin
-    leaf_tenant <= leaf_tenant_next;
-    leaf_word <= leaf_word_next;
+    leaf_tenant <= tenant[leaf_chosen];
+    leaf_word <= wants_prefetch != '0 ? next_word[leaf_chosen] : tick[leaf_chosen][7:6];
   end
 
   assign read_valid = |read_pick;
   assign read_engine = chain_try ? decide_engine : encode(other_pick);
-
-  // Select the read's entry and the reader's fields with the one-hot picks. Only one engine at
-  // a time reads the head that a detach returned.
-  logic [ENTRY_BITS-1:0] issue_entry;
-  logic [ENGINES-1:0]    read_hot;
-  logic [TICK_BITS-1:0]  read_tick;
-  logic [LOCAL_BITS-1:0] read_tenant;
-
-  always_comb begin
-    issue_entry = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      issue_entry |= {ENTRY_BITS{other_pick[e] && issuing[e]}} & entry[e];
-    end
-  end
-
-  assign read_entry = chain_try ? read_word.next : (other_pick & head_here) != '0 ? detach_head : issue_entry;
-  assign read_hot = chain_try ? ENGINES'(1) << decide_engine : other_pick;
-
-  always_comb begin
-    read_tick = '0;
-    read_tenant = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      read_tick |= {TICK_BITS{read_hot[e]}} & tick[e];
-      read_tenant |= {LOCAL_BITS{read_hot[e]}} & tenant[e];
-    end
-  end
-
-  // Select the port fields with the one-hot picks
-  logic [LOCAL_BITS-1:0] side_tenant_next;
-  logic [7:0]            side_bucket_next;
-  logic [7:0]            side_check_hot;
-  logic [LOCAL_BITS-1:0] detach_tenant_next;
-  logic [7:0]            detach_bucket_next;
-
-  always_comb begin
-    side_tenant_next = '0;
-    side_bucket_next = '0;
-    side_check_hot = '0;
-    detach_tenant_next = '0;
-    detach_bucket_next = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      side_tenant_next |= {LOCAL_BITS{side_pick[e]}} & tenant[e] | {LOCAL_BITS{check_pick[e]}} & check_tenant[e];
-      side_bucket_next |= {8{side_pick[e]}} & detach_bucket[e] | {8{check_pick[e]}} & check_bucket[e];
-      side_check_hot |= {8{side_pick[e] && finishing[e]}} & bank_hot[e] | {8{check_pick[e]}} & check_hot[e];
-      detach_tenant_next |= {LOCAL_BITS{detach_pick[e]}} & tenant[e];
-      detach_bucket_next |= {8{detach_pick[e]}} & detach_bucket[e];
-    end
-  end
+  assign read_entry = chain_try ? read_word.next : read_target[read_engine];
 
   // Register both bank operation ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       side_valid <= 1'b0;
-      detach_op_valid <= 1'b0;
     end else begin
       op_valid <= decide_op && op_ready;
-      side_valid <= |side_pick || |check_pick;
-      detach_op_valid <= |detach_pick;
+      side_valid <= |side_pick;
     end
   end
 
@@ -896,23 +624,12 @@ module tmr_walker
     op_round <= read_word.round;
     op_cookie <= read_word.cookie;
     op_flow <= read_word.flow;
-    side_kind <= check_pick != '0 || (side_pick & finishing) != '0 ? KIND_CHECK : KIND_DETACH;
-    side_tenant <= side_tenant_next;
-    side_bucket <= side_bucket_next;
-    side_engine <= encode(side_pick);
-    detach_op_tenant <= detach_tenant_next;
-    detach_op_bucket <= detach_bucket_next;
-    detach_op_engine <= encode(detach_pick);
-  end
-
-  // Mark the banks that take a queued operation this cycle, so the next cycle's room check
-  // needs no bank compare
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_two_bank <= '0;
-    end else begin
-      room_two_bank <= side_check_hot | (decide_op && op_ready ? 8'd1 << decide_bank : '0);
-    end
+    op_bank_q <= decide_bank;
+    side_kind <= state[side_chosen] == FINISH ? KIND_CHECK : KIND_DETACH;
+    side_tenant <= tenant[side_chosen];
+    side_bucket <= tick[side_chosen][7:0];
+    side_engine <= side_chosen;
+    side_bank_q <= engine_bank[side_chosen];
   end
 
   // Free cancelled and expired entries
@@ -926,6 +643,7 @@ module tmr_walker
       logic       bump;
       logic       over;
       logic       step;
+      logic       jump;
       logic       follow;
       logic       arriving;
       state_next[e] = state[e];
@@ -933,16 +651,16 @@ module tmr_walker
       count_next[e] = count[e];
       resume_next[e] = resume[e];
       dirty_next[e] = dirty[e];
+      occupied_next[e] = occupied[e];
       wait_mask_next[e] = wait_mask[e] & ~idle;
-      occupied_next[e] = occupied[e] | set_word[e];
       finish[e] = 1'b0;
       finish_step[e] = 1'b0;
       bump = 1'b0;
       over = 1'b0;
       step = 1'b0;
+      jump = 1'b0;
       follow = 1'b0;
       gap_start[e] = 1'b0;
-      check_set[e] = 1'b0;
       clear_set[e] = 1'b0;
       clear_value[e] = '0;
       arriving = found_valid && found_prefetch && found_engine == 3'(e);
@@ -952,7 +670,7 @@ module tmr_walker
           if (load_pick[e]) begin
             entry_next[e] = load_entry;
             resume_next[e] = load_resume;
-            occupied_next[e] = load_occupied | set_word[e];
+            occupied_next[e] = load_occupied;
             state_next[e] = load_resume ? ISSUE : SEARCH;
           end
         end
@@ -966,7 +684,7 @@ module tmr_walker
             step = 1'b1;
             clear_set[e] = 1'b1;
             clear_value[e] = {tick[e][7:6] + 2'd1, 6'd0};
-          end else if (window_one[e]) begin
+          end else if (window[e] == 8'd1) begin
             if (op_sent[e]) begin
               state_next[e] = DETACHING;
             end
@@ -978,11 +696,7 @@ module tmr_walker
           if (found_valid && found_engine == 3'(e)) begin
             if (found_hit) begin
               step = 1'b1;
-              state_next[e] = op_sent[e] ? DETACHING : DETACH;
-            end else if (found_prefetch && widened[e] && !found_full) begin
-              // Search again from the position, because the prefetch stopped short of the word's
-              // end and the list end has since widened the window
-              state_next[e] = SEARCH;
+              state_next[e] = DETACH;
             end else begin
               over = 1'b1;
               step = 1'b1;
@@ -1022,22 +736,19 @@ module tmr_walker
               count_next[e] = count[e] + 4'd1;
               dirty_next[e] = 1'b1;
               if (decide_last) begin
-                check_set[e] = !op_ready && !check_pending[e];
-                if (op_ready || !check_pending[e]) begin
+                if (decide_check && op_ready) begin
                   bump = 1'b1;
                   step = 1'b1;
                   resume_next[e] = 1'b0;
-                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window_last[e]) begin
+                  if (count[e] == 4'(GRANT_ENTRIES - 1) || window[e] == 8'd1) begin
                     finish[e] = 1'b1;
                     finish_step[e] = 1'b1;
                     state_next[e] = IDLE;
                   end else begin
                     follow = 1'b1;
-                    gap_start[e] = 1'b1;
                   end
                 end else begin
                   state_next[e] = FINISH;
-                  gap_start[e] = 1'b1;
                 end
               end else begin
                 entry_next[e] = read_word.next;
@@ -1058,11 +769,10 @@ module tmr_walker
             step = 1'b1;
             resume_next[e] = 1'b0;
             dirty_next[e] = 1'b1;
-            if (count[e] == 4'(GRANT_ENTRIES) || window_last[e]) begin
+            if (count[e] == 4'(GRANT_ENTRIES) || window[e] == 8'd1) begin
               state_next[e] = WRITE;
             end else begin
               follow = 1'b1;
-              gap_start[e] = !gap_run[e];
             end
           end
         end
@@ -1079,8 +789,10 @@ module tmr_walker
       // without one, or wait in LEAF for a prefetch still under way
       if (follow) begin
         if (pre_valid[e] || arriving) begin
-          if (end_found[e]) begin
+          if (pre_valid[e] ? pre_hit[e] : found_hit) begin
+            jump = 1'b1;
             state_next[e] = DETACH;
+            gap_start[e] = 1'b1;
           end else begin
             over = 1'b1;
             state_next[e] = SEARCH;
@@ -1093,38 +805,36 @@ module tmr_walker
           end
         end else begin
           state_next[e] = pre_flight[e] || prefetch_pick[e] ? LEAF : SEARCH;
+          gap_start[e] = 1'b1;
         end
       end
       moved[e] = step;
-      bumped[e] = bump;
 
-      // Move the drain position over buckets known to be drained or empty. A list end takes
-      // its position from the engine's registers, so the decide stage only selects it.
-      if (bump) begin
-        tick_next[e] = end_tick[e];
-        window_next[e] = end_window[e];
-        window_zero_next[e] = end_window_zero[e];
-        window_one_next[e] = end_window_one[e];
-      end else if (state[e] == WAIT && load_pick[e]) begin
+      // Move the drain position over buckets known to be drained or empty
+      if (state[e] == WAIT && load_pick[e]) begin
         tick_next[e] = load_start;
         window_next[e] = load_window;
         window_zero_next[e] = load_window == '0;
-        window_one_next[e] = load_window == 8'd1;
       end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && found_hit) begin
         tick_next[e] = {tick[e][TICK_BITS-1:6], found_index};
         window_next[e] = found_window;
         window_zero_next[e] = found_window == '0;
-        window_one_next[e] = found_window == 8'd1;
+      end else if (jump) begin
+        tick_next[e] = {next_tick[e][TICK_BITS-1:6], pre_valid[e] ? pre_index[e] : found_index};
+        window_next[e] = pre_valid[e] ? pre_window[e] : found_window;
+        window_zero_next[e] = pre_valid[e] ? pre_window[e] == '0 : found_window == '0;
       end else if (over) begin
         tick_next[e] = tick_over[e];
         window_next[e] = window_over[e];
         window_zero_next[e] = window_over_zero[e];
-        window_one_next[e] = window_over_one[e];
+      end else if (bump) begin
+        tick_next[e] = next_tick[e];
+        window_next[e] = window[e] - 8'd1;
+        window_zero_next[e] = window[e] == 8'd1;
       end else begin
         tick_next[e] = tick[e];
         window_next[e] = window[e];
         window_zero_next[e] = window_zero[e];
-        window_one_next[e] = window_one[e];
       end
       if (step) begin
         dirty_next[e] = 1'b1;
@@ -1169,7 +879,7 @@ module tmr_walker
     take = attach != '0 ? '0 : any_take;
     take_load = !load_engine_valid && same_tenant == '0 && !recent(grant_tenant, table_write, table_tenant);
     for (int e = 0; e < ENGINES; e++) begin
-      follow_start[e] = ended[e] && (follow_valid[e] || attach[e]);
+      follow_start[e] = state_next[e] == IDLE && !idle[e] && (follow_valid[e] || attach[e]);
     end
   end
 
@@ -1240,8 +950,7 @@ module tmr_walker
         tick[e] <= load_start;
         window[e] <= load_window;
         window_zero[e] <= load_window == '0;
-        window_one[e] <= load_window == 8'd1;
-        occupied[e] <= load_occupied | grant_set_word;
+        occupied[e] <= load_occupied;
         entry[e] <= load_entry;
         resume[e] <= load_resume;
         count[e] <= '0;
@@ -1251,7 +960,6 @@ module tmr_walker
         tick[e] <= tick_next[e];
         window[e] <= window_next[e];
         window_zero[e] <= window_zero_next[e];
-        window_one[e] <= window_one_next[e];
         occupied[e] <= occupied_next[e];
         entry[e] <= entry_next[e];
         count[e] <= count_next[e];
@@ -1382,8 +1090,8 @@ module tmr_walker
     fetch_engine_1 <= read_engine;
     bank_hint <= read_bank_free;
     fetch_entry_1 <= read_entry;
-    fetch_tick_1 <= read_tick;
-    fetch_tenant_1 <= read_tenant;
+    fetch_tick_1 <= tick[read_engine];
+    fetch_tenant_1 <= tenant[read_engine];
     fetch_engine_2 <= fetch_engine_1;
     fetch_entry_2 <= fetch_entry_1;
     fetch_tick_2 <= fetch_tick_1;
@@ -1395,16 +1103,12 @@ module tmr_walker
   end
 
   // Leaf search pipeline: make the masks of the buckets from the position and of the window
-  // while the word is read, then find the first set bit in two stages after the word arrives,
-  // each group of eight first and then the first group; the bucket found gives the new position
-  // and the window left, with no add in the engine. The group stage is registered because the
-  // leaf word comes from beside the leaf macros, too far for the whole find-first in one cycle.
+  // while the word is read, then find the first set bit in the cycle the word arrives; the
+  // bucket found gives the new position and the window left, with no add in the engine
   always_comb begin
     leaf_masked = leaf_data & leaf_mask_2;
-    leaf_ranged = leaf_data & leaf_range_2;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = leaf_masked[g*8 +: 8] != '0;
-      group_hit[g] = leaf_ranged[g*8 +: 8] != '0;
       group_first[g] = '0;
       for (int i = 7; i >= 0; i--) begin
         if (leaf_masked[g*8 + i]) begin
@@ -1414,18 +1118,12 @@ module tmr_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    group_any_3 <= group_any;
-    group_hit_3 <= group_hit;
-    group_first_3 <= group_first;
-  end
-
   always_comb begin
-    leaf_any = group_any_3 != '0;
+    leaf_any = group_any != '0;
     leaf_index = '0;
     for (int g = 7; g >= 0; g--) begin
-      if (group_any_3[g]) begin
-        leaf_index = {3'(g), group_first_3[g]};
+      if (group_any[g]) begin
+        leaf_index = {3'(g), group_first[g]};
       end
     end
   end
@@ -1434,15 +1132,11 @@ module tmr_walker
     if (!rst_n) begin
       leaf_1 <= 1'b0;
       leaf_2 <= 1'b0;
-      leaf_3 <= 1'b0;
       found_valid <= 1'b0;
-      found_for <= '0;
     end else begin
       leaf_1 <= leaf_valid;
       leaf_2 <= leaf_1;
-      leaf_3 <= leaf_2;
-      found_valid <= leaf_3;
-      found_for <= leaf_3 && group_hit_3 != '0 ? ENGINES'(1) << leaf_engine_3 : '0;
+      found_valid <= leaf_2;
     end
   end
 
@@ -1453,10 +1147,6 @@ module tmr_walker
   logic [7:0] leaf_window_2;
   logic [5:0] leaf_offset_2;
   logic [63:0] leaf_range_2;
-  logic       leaf_prefetch_3;
-  logic [7:0] leaf_window_3;
-  logic [5:0] leaf_offset_3;
-  logic [8:0] leaf_limit_3;
 
   // Take the picked engine's position with the request, and add up its limit a cycle later
   logic [2:0] leaf_engine_0;
@@ -1465,34 +1155,21 @@ module tmr_walker
   logic [5:0] leaf_offset_0;
   logic [8:0] leaf_limit_0;
 
-  // Let a prefetch search up to the walker's tick at its pick where that lies past the window,
-  // so a list end that widens the window finds the buckets that fell due during the walk. Every
-  // bucket up to that tick has its leaf bit written before the word is read.
-  logic [8:0] leaf_walk_0;
-  logic [8:0] leaf_low_0;
-  logic [8:0] leaf_fresh_0;
-  logic [7:0] leaf_span_0;
+  assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_window_0) - 9'd1
+    : 9'(leaf_offset_0) + 9'(leaf_window_0);
 
-  assign leaf_fresh_0 = leaf_walk_0 - leaf_low_0;
-  assign leaf_span_0 = leaf_prefetch_0 && !leaf_fresh_0[8] && leaf_fresh_0[7:0] > leaf_window_0 ? leaf_fresh_0[7:0]
-    : leaf_window_0;
-  assign leaf_limit_0 = leaf_prefetch_0 && &leaf_offset_0 ? 9'(leaf_span_0) - 9'd1
-    : 9'(leaf_offset_0) + 9'(leaf_span_0);
-
-  assign leaf_advance = leaf_limit_3 > 9'd64 ? 8'd65 - 8'(leaf_offset_3) : leaf_window_3;
+  assign leaf_advance = leaf_limit_2 > 9'd64 ? 8'd65 - 8'(leaf_offset_2) : leaf_window_2;
 
   always_ff @(posedge clk) begin
     leaf_engine_0 <= leaf_chosen;
-    leaf_prefetch_0 <= prefetch_pick != '0;
-    leaf_window_0 <= leaf_window_next;
-    leaf_offset_0 <= leaf_offset_next;
-    leaf_walk_0 <= walk_plus[8:0];
-    leaf_low_0 <= leaf_low_next;
+    leaf_prefetch_0 <= wants_prefetch != '0;
+    leaf_window_0 <= window[leaf_chosen];
+    leaf_offset_0 <= offset[leaf_chosen];
     leaf_engine_1 <= leaf_engine_0;
     leaf_engine_2 <= leaf_engine_1;
     leaf_prefetch_1 <= leaf_prefetch_0;
     leaf_prefetch_2 <= leaf_prefetch_1;
-    leaf_window_1 <= leaf_span_0;
+    leaf_window_1 <= leaf_window_0;
     leaf_window_2 <= leaf_window_1;
     leaf_offset_1 <= leaf_offset_0 + 6'(leaf_prefetch_0);
     leaf_limit_1 <= leaf_limit_0;
@@ -1500,20 +1177,13 @@ module tmr_walker
     leaf_range_2 <= ({64{1'b1}} << leaf_offset_1) & (leaf_limit_1 > 9'd63 ? {64{1'b1}} : ~({64{1'b1}} << leaf_limit_1[5:0]));
     leaf_offset_2 <= leaf_offset_1;
     leaf_limit_2 <= leaf_limit_1;
-    leaf_engine_3 <= leaf_engine_2;
-    leaf_prefetch_3 <= leaf_prefetch_2;
-    leaf_window_3 <= leaf_window_2;
-    leaf_offset_3 <= leaf_offset_2;
-    leaf_limit_3 <= leaf_limit_2;
-    found_engine <= leaf_engine_3;
-    found_prefetch <= leaf_prefetch_3;
-    found_hit <= group_hit_3 != '0;
+    found_engine <= leaf_engine_2;
+    found_prefetch <= leaf_prefetch_2;
+    found_hit <= (leaf_data & leaf_range_2) != '0;
     found_any <= leaf_any;
     found_index <= leaf_index;
-    found_bank <= leaf_index[2:0] ^ tenant[leaf_engine_3][2:0];
-    found_window <= 8'(leaf_limit_3 - 9'(leaf_index));
+    found_window <= 8'(leaf_limit_2 - 9'(leaf_index));
     found_advance <= leaf_advance;
-    found_full <= leaf_limit_3 >= 9'd64;
   end
 
   // Keep what the engine's last search found empty, and whether a leaf bit of its tenant was
@@ -1524,42 +1194,6 @@ module tmr_walker
     assign finish_clear[e] = pre_valid[e] || !occupied[e][next_word[e]];
     assign finish_to[e] = pre_valid[e] && pre_any[e] ? {next_word[e], pre_index[e]}
       : {next_word[e] + 2'd1, 6'd0};
-  end
-
-  // Collect the leaf words that get a bit of the engine's tenant this cycle, so the engine's
-  // copy of the summary covers the buckets that a widened window takes in
-  logic [3:0] grant_set_word;
-
-  always_comb begin
-    grant_set_word = '0;
-    for (int m = 0; m < 2; m++) begin
-      if (set_valid[m] && set_tenant[m] == grant_tenant) begin
-        grant_set_word[set_bucket[m][7:6]] = 1'b1;
-      end
-    end
-    for (int e = 0; e < ENGINES; e++) begin
-      set_word[e] = '0;
-      for (int m = 0; m < 2; m++) begin
-        if (set_valid[m] && set_tenant[m] == tenant[e]) begin
-          set_word[e][set_bucket[m][7:6]] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Mark a list end that widened the window past what a prefetch in flight searched
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      widened <= '0;
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (take[e]) begin
-          widened[e] <= 1'b0;
-        end else if (bumped[e]) begin
-          widened[e] <= widen[e];
-        end
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -1600,12 +1234,7 @@ module tmr_walker
       pre_valid <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
-        if (take[e] || moved[e] || idle[e] || ended[e]) begin
-          pre_issued[e] <= 1'b0;
-          pre_valid[e] <= 1'b0;
-        end else if (pre_valid[e] && !pre_hit[e] && !pre_full[e] && pre_stale[e]) begin
-          // Prefetch again when the walker's tick has moved past a prefetch that found nothing
-          // short of the word's end
+        if (take[e] || moved[e] || state_next[e] == IDLE) begin
           pre_issued[e] <= 1'b0;
           pre_valid[e] <= 1'b0;
         end else begin
@@ -1633,22 +1262,6 @@ module tmr_walker
         pre_index[e] <= found_index;
         pre_window[e] <= found_window;
         pre_advance[e] <= found_advance;
-        pre_full[e] <= found_full;
-      end
-    end
-  end
-
-  // Mark a prefetch that the walker's tick has passed since its pick
-  always_ff @(posedge clk) begin
-    walk_last <= walk_tick[8:0];
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (prefetch_pick[e]) begin
-        pre_stale[e] <= 1'b0;
-      end else if (walk_tick[8:0] != walk_last) begin
-        pre_stale[e] <= 1'b1;
       end
     end
   end
@@ -1657,7 +1270,7 @@ module tmr_walker
   // starts from a local register and not from the shared result
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (leaf_3 && leaf_prefetch_3 && leaf_engine_3 == 3'(e)) begin
+      if (leaf_2 && leaf_prefetch_2 && leaf_engine_2 == 3'(e)) begin
         found_step[e] <= leaf_advance;
       end
     end
@@ -1711,12 +1324,7 @@ module tmr_walker
   // grant that ends without one
   for (genvar e = 0; e < ENGINES; e++) begin : g_charge
     assign expired_now[e] = decide_expire && decide_engine == 3'(e);
-    assign ended[e] = finish[e] || write_pick[e] || (state[e] == SEARCH && window_zero[e] && !dirty[e]);
-  end
-
-  // The end flag is built beside the next-state select and matches it
-  for (genvar e = 0; e < ENGINES; e++) begin : g_ended
-    assert property (@(posedge clk) disable iff (!rst_n) ended[e] == (!idle[e] && state_next[e] == IDLE));
+    assign ended[e] = !idle[e] && state_next[e] == IDLE;
   end
 
   assign extra_room = extra_count != 3'd4;
@@ -1769,52 +1377,46 @@ module tmr_walker
     extra_tenant <= refund_pending != '0 ? refund_tenant[encode(refund_pick)] : extra_queue[extra_read];
   end
 
-  // Keep a list-end check that found its bank's queue full, so the engine goes on to the next
-  // bucket at once; a second list end while one is kept waits in FINISH
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_pending <= '0;
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (check_set[e]) begin
-          check_pending[e] <= 1'b1;
-        end else if (check_pick[e]) begin
-          check_pending[e] <= 1'b0;
-        end
-      end
-    end
-  end
+  // Next head read: a grant that goes on after a list ends asks for the next bucket's head
+  // within five cycles, counting only cycles in which it is not refused a port, when that bucket
+  // lies in the leaf word being searched (the bank reads it in the next cycle if its queue is
+  // empty)
+  // A prefetch refused the leaf port while the list was walked counts as refused here too
+  logic [ENGINES-1:0]      gap_run;
+  logic [ENGINES-1:0][3:0] gap;
+  logic [ENGINES-1:0][2:0] refused;
+  logic [ENGINES-1:0][2:0] credit;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (check_set[e]) begin
-        check_tenant[e] <= tenant[e];
-        check_bucket[e] <= tick[e][7:0];
-        check_bank[e] <= engine_bank[e];
-      end
-    end
-  end
-
-  // Next head read: count every cycle from the last entry of a list to the detach of the next
-  // bucket, while that bucket lies in the leaf word after the list's own or in the same word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap_run <= '0;
       gap <= '0;
+      refused <= '0;
+      credit <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
+        if (take[e] || moved[e]) begin
+          refused[e] <= '0;
+        end else if (wants_prefetch[e] && !prefetch_pick[e] && refused[e] != 3'd7) begin
+          refused[e] <= refused[e] + 3'd1;
+        end
         if (gap_start[e]) begin
           gap_run[e] <= 1'b1;
-          gap[e] <= 4'd1;
+          gap[e] <= '0;
+          credit[e] <= refused[e];
         end else if (gap_run[e]) begin
-          if (state[e] != SEARCH && state[e] != LEAF && state[e] != DETACH && state[e] != FINISH) begin
+          if (state[e] != SEARCH && state[e] != LEAF && state[e] != DETACH) begin
             gap_run[e] <= 1'b0;
           end else if (state[e] == SEARCH && !word_set[e] && !window_zero[e]) begin
             gap_run[e] <= 1'b0;
-          end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && !found_hit) begin
+          end else if (state[e] == LEAF && found_valid && found_engine == 3'(e) && state_next[e] != DETACH) begin
             gap_run[e] <= 1'b0;
-          end else if (gap[e] != 4'd15) begin
-            gap[e] <= gap[e] + 4'd1;
+          end else if (!(wants_leaf[e] && !leaf_pick[e]) && !(wants_op[e] && !op_sent[e])) begin
+            if (credit[e] != '0) begin
+              credit[e] <= credit[e] - 3'd1;
+            end else begin
+              gap[e] <= gap[e] + 4'd1;
+            end
           end
         end
       end
@@ -1823,19 +1425,12 @@ module tmr_walker
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_gap
     assert property (@(posedge clk) disable iff (!rst_n)
-      gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd6);
+      gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd3);
   end
 
-  // The zero and one flags follow the window of a busy engine
+  // The zero flag follows the window of a busy engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_zero
     assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_zero[e] == (window[e] == '0));
-    assert property (@(posedge clk) disable iff (!rst_n) state[e] != IDLE |-> window_one[e] == (window[e] == 8'd1));
-  end
-
-  // The registered one-hot result names the engine that the find-first answers with a hit
-  for (genvar e = 0; e < ENGINES; e++) begin : g_found
-    assert property (@(posedge clk) disable iff (!rst_n)
-      found_for[e] == (found_valid && found_engine == 3'(e) && found_hit));
   end
 
   // The engine's copy of the advance matches the result arriving for it
@@ -1849,9 +1444,8 @@ module tmr_walker
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_valid || leaf_1 || leaf_2 || leaf_3
-        || found_valid || eligible != '0 || refund_pending != '0 || extra_count != '0 || extra_valid || follow_valid != '0
-        || check_pending != '0;
+      busy <= !(&idle) || expiry_count != '0 || fetch_1 || fetch_2 || decide || leaf_valid || leaf_1 || leaf_2
+        || found_valid || eligible != '0 || refund_pending != '0 || extra_count != '0 || extra_valid || follow_valid != '0;
     end
   end
 

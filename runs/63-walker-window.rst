@@ -161,7 +161,7 @@ the same slice ends a list at the same tick and asks for the leaf port in
 the same cycle. Engine 7 gets the port a cycle later and sends its detach
 7 cycles after its last entry. The change of runs 58 and 59 ended the grant
 there, and the run passed with the first version of this change by chance
-of the port's rotation. The case is row 32 of the design review.
+of the port's rotation. The case is row 33 of the design review.
 
 Counts
 ------
@@ -195,7 +195,7 @@ eight jobs, and was held to four processors):
      - 3
      - pass
 
-Both misses are the case of row 31: a prefetch still in flight at the list
+Both misses are the case of row 32: a prefetch still in flight at the list
 end finds the rest of its word empty, and the engine then searches the next
 word. In the 10-cycle case of the workload run that search also waited two
 cycles for the leaf port behind other engines' prefetches.
@@ -238,7 +238,7 @@ the range run no longer needs the leaf port.
      - pass
 
 The 9-cycle cases were not traced. Those of commit ``1a4eb85`` were the case
-of row 31.
+of row 32.
 
 Every run of the two design descriptions and of the slice's extra bench,
 built in Verilator from commit ``9dafd13``, ends ``BENCH PASS``: 13 of 13
@@ -303,7 +303,7 @@ What failed or went unchecked
   shorten a grant's window. The bench has no tenant that far behind while
   its grant runs.
 - The proposed specification text above was not applied to the
-  specification, and row 31's open case contradicts its claim that every
+  specification, and row 32's open case contradicts its claim that every
   bucket due at a list end is read within the budget. Its prefetch
   paragraph describes the first version. The prefetch's span up to the
   walker's tick at its pick, the repeated prefetch and the next bucket
