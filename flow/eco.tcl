@@ -149,9 +149,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+# Copies keep their source's date, so date them now or make would redo the stage at every call
 if {![llength $changed]} {
-  file copy -force $build/9_route.odb $build/9_eco.odb
-  file copy -force $build/9_route.def $build/9_eco.def
+  foreach suffix {odb def} {
+    file copy -force $build/9_route.$suffix $build/9_eco.$suffix
+    file mtime $build/9_eco.$suffix [clock seconds]
+  }
   puts "eco: nothing to change, the routed database is passed on"
   exit
 }
