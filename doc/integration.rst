@@ -300,11 +300,11 @@ least 10 um inside the die edge carrying a bump:
      - 50.28 + 50k um, 25 um further than VDD in both directions
      - 81 (9 × 9)
 
-A bump is a pad about 16 um wide. The M8 and M9 meshes carry a VDD and a VSS
-strap every 10 um (1.6 um wide, VSS 5 um from VDD), so one M9 strap of each
-net runs under the centre of each of its bumps. Those straps, 16 um long
-under each pad, are the supply pins of the LEF. Sign-off feeds each bump at
-four points along its strap, 4 um apart (``signoff/tmr_top.bumps.toml``).
+A bump is a pad about 16 um wide. The M8 and M9 meshes carry two VDD and
+two VSS straps every 10 um (1.5 um wide), so three M9 straps of a bump's net
+run under each pad. The LEF has a supply pin on M9 at each bump. Sign-off
+feeds each bump at four points along each of its straps, 4 um apart, 972
+points a net (``signoff/tmr_top.bumps.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -550,39 +550,30 @@ and each says what it means for your integration.
 
    * - Item
      - Status
-   * - Top's output slew
-     - Three hold buffers of the top reach up to 471 ps of output slew at SS
-       against 320 ps; an ECO that upsizes them is still to come. Timing at
-       every corner passes with them.
-   * - Clock slew at SS
-     - The slice's tree meets the 60 ps limit at every pin at the slow
-       corner (57.0 ps), and the top's band misses it at one clock gate's
-       clock pin (68.0 ps), in every mode. Clock pins pass at TT, and timing
-       at every corner passes on the trees as built.
-   * - Mutation coverage
-     - The benches catch 80% of the slice's mutants and 83% of the top's
-       over all modules, against 85%. Both control draws pass. The survivors
-       change which tenant a grant goes to within the specification's
-       one-stride slip, draw only refunded grants, hold a slice's clock gate
-       open (power only), or show at no port in any run
-       (``signoff/pending``).
-   * - Levels
-     - The top's sign-off stays open while the slice's own run is open on its
-       mutation check.
    * - Walker's next head read
      - The next bucket's head is read up to 11 cycles after the previous
        bucket's last entry (7 in the workload run), against 6. The insert
        and expiry rates of 2.0 a cycle are still met. A walker change that
        was tried is not in this design.
+   * - Labels under held expiry credits
+     - When the expiry lanes hold most credits back (the bench holds 77% of
+       cycles at random) and a slice uses 22 or more buckets, a grant that
+       waits in a slice's grant register starts its tenant's turn up to 13
+       strides below its last label, against the 6 that the specification
+       allows (design review row 28). That tenant's words can then leave
+       ahead of other tenants' for one turn. Keep ``exp_ready`` high when you
+       can, and see ``make label-holds`` for the cases.
    * - Slice setup after placement
      - The slice's setup slack after detailed placement is -33.1 ps with
        ideal clocks (run 39), inside the stage's bound. It is met from the
        clock tree on, +11.5 ps at sign-off, so the views are not affected.
    * - Top's hold margin
-     - Hold slack at sign-off is +7.3 ps at FF, which leaves little margin
-       for a later change.
+     - Hold slack at sign-off is +11.6 ps at FF, against the slice's +14.8 ps.
+       It is set by the expiry lanes' ready inputs (``exp1_ready`` into the
+       lane's look-ahead register), whose setup also binds, so the routed ECO
+       pads hold only where setup keeps 20 ps.
    * - Size
-     - The engine places to 471,497 cells against the requirements' 265,000,
+     - The engine places to 476,049 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96
        tenants.
    * - Design weaknesses

@@ -933,3 +933,39 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,698
      - 90.5
      - routed ECO on run 57's database: the three slow hold buffers upsized, two band clock buffers upsized, hold padded to 19 ps where setup keeps 20; seven trials (record 61)
+   * - 62
+     - tmr_slice
+     - GDS, sign-off
+     - +6.9
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 109,334
+     - 15,137
+     - 65.6
+     - make signoff from a clean clone of 608d73a, layout as run 45: SIGNOFF PASS (record 62)
+   * - 62
+     - tmr_top
+     - GDS, sign-off
+     - +20.4
+     - 0
+     - +14.1
+     - not read
+     - 0
+     - 38,713
+     - 6,698
+     - 90.5
+     - make signoff from a clean clone of 608d73a with the routed ECO, the top's whole run again at 862cbdc after a bench run count fix (record 62)
+   * - 63
+     - tmr_slice
+     - RTL and bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - third walker change, widening the window at each list end: next head read 9 cycles across a grant's end; not taken, not laid out (record 63)
