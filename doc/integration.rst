@@ -314,20 +314,20 @@ points a net (``signoff/tmr_top.bumps.toml``).
      - Value
      - Source
    * - engine, the top with its four slices
-     - 383.4 mW
-     - run 44, whole sign-off run
+     - 385.7 mW
+     - run 62, whole sign-off run
    * - each slice
-     - 87.3 mW
-     - run 41
+     - 87.9 mW
+     - run 62
    * - the top alone
      - 34.1 mW
-     - run 44
+     - run 62
    * - engine standard cells
-     - 152.1 mW (top 17.5, slices 4 × 33.7)
-     - runs 41 and 44
+     - 154.4 mW (top 17.4, slices 4 × 34.3)
+     - run 62
    * - idle and partial load, standard cells
-     - 4.6% and 27.0% of full load
-     - runs 41 and 44
+     - 4.7% and 27.2% of full load
+     - run 62
 
 Full load means all four slices inserting and draining at full rate. The
 memory figures rest on abstract macro models, so they, and every timing and
@@ -349,11 +349,12 @@ outside it and is yours to budget.
    * - ``tmr_slice``
      - slice supply pins to every cell and macro pin
      - 0.5%
-     - 0.35% (run 41)
+     - 0.42% (run 62)
    * - ``tmr_top``
      - bumps to every top cell and slice supply pin
      - 1.9%
-     - open
+     - 1.33% (run 62), 0.79% with the slices' current spread along their
+       straps
    * - engine
      - bumps to every cell
      - 2.4%
@@ -540,7 +541,8 @@ slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 Open items
 ----------
 
-The engine is not signed off. The items below are still open in the
+Both levels pass sign-off (run 62), but the engine is not signed off
+against its whole specification. The items below are still open in the
 sign-off record (``signoff/pending``) and the project status (``README.md``),
 and each says what it means for your integration.
 

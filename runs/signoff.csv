@@ -76,6 +76,7 @@ tmr_top,bench_grouped_share_tenant_1,0.535
 tmr_top,bench_idle_end_ns,14000.7
 tmr_top,bench_idle_start_ns,10000.7
 tmr_top,bench_insert_rate,2
+tmr_top,bench_label_order_compared,302
 tmr_top,bench_merge_idle_lane_cycles,0
 tmr_top,bench_merge_order_compared,393
 tmr_top,bench_merge_share_tenant_0,0.906
@@ -124,16 +125,16 @@ tmr_top,bench_slice_expiry_rate,0.541
 tmr_top,bench_window_end_ns,2798.6
 tmr_top,bench_window_min_backlog,240
 tmr_top,bench_window_start_ns,1132.6
-tmr_top,cell_area_um2,6431.95
+tmr_top,cell_area_um2,6697.94
 tmr_top,core_area_um2,213242
 tmr_top,die_area_um2,215241
 tmr_top,excepted_endpoints,468
 tmr_top,exceptions,22
-tmr_top,hold_slack_ns,0.007306
+tmr_top,hold_slack_ns,0.011639
 tmr_top,max_delays_ns,1.433
 tmr_top,period_ns,0.833
-tmr_top,power_mw,385.611
-tmr_top,setup_slack_ns,0.028602
+tmr_top,power_mw,385.705
+tmr_top,setup_slack_ns,0.028937
 tmr_top,synth_cells,26567
 tmr_top,timed_endpoints,68687
-tmr_top,wire_length_um,378780
+tmr_top,wire_length_um,381259
