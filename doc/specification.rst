@@ -497,15 +497,36 @@ apart. Three rules keep them so.
 Each expiry carries its tenant's virtual time at that expiry to the merge:
 the first expiry of a turn carries the virtual time read at the pick, and
 each further one adds a stride. A grant picked while an earlier grant of its
-tenant is still being walked read its virtual time before that grant reported
-its further expiries, so the walker does not use it: a grant that follows on
-the same engine goes on from the virtual time that the grant before reached,
-and a grant that waits on other engines takes the virtual time that the last
-of them reached when it ends. The labels of one tenant therefore rise by one
-stride an expiry and never step back, and the merge sees the same virtual
-time that the scheduler charged. One case is left: a grant that a free engine
-takes after every engine of its tenant has gone idle keeps the virtual time of
-its pick, which can be low by the further expiries of the grant before.
+tenant is still being walked, or before that grant's further expiries have
+reached the scheduler, read its virtual time too early, so the walker does not
+take it as it is:
+
+* a grant that follows on the same engine goes on from the virtual time that
+  the grant before reached;
+* a grant that waits on other engines of its tenant takes the virtual time
+  that the last of them reached when it ends;
+* a grant that a free engine takes after every engine of its tenant has gone
+  idle goes on from the tenant's last time, if that lies ahead of the grant's
+  own by less than 2\ :sup:`24`. A grant can wait in the scheduler's grant
+  register for a hundred cycles or more while the walker has no free engine,
+  and the engine that ended the tenant's last turn may serve another tenant
+  by then, so the walker keeps the last time of each tenant in a table, one
+  32-bit time a tenant. A turn that ends with at least one expiry writes its
+  engine's time there in the cycle after it ends (at most one such turn ends
+  in a cycle). The take reads the table, or the ending engine's own time if
+  the turn ended in the cycle before, and the engine loads the later time in
+  the cycle after the take, before its first expiry can be decided.
+
+A tenant that the resume rule moved back to the slice time lies more than
+2\ :sup:`24` below its last time, and a raise to the slice time or the floor
+leaves the last time behind, so in both cases the grant's own time stands.
+The labels of one tenant therefore rise by one stride an expiry and never step
+back, and the merge sees the same virtual time that the scheduler charged.
+One case is left: a last time kept over an idle spell in which the tenant's
+own time moved on by nearly 2\ :sup:`32` (by raises to the floor) can read as
+less than 2\ :sup:`24` ahead of the grant's, and the turn then starts that
+much ahead of the scheduler's time, a lead that the resume rule allows a
+tenant too.
 
 Resumes and the floor sweep share one read and write port on the virtual
 times. A resuming tenant stays out of the comparison until its new value is

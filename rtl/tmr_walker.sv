@@ -860,6 +860,28 @@ module tmr_walker
   logic [ENGINES-1:0] attach;
   logic [ENGINES-1:0] follow_start;
 
+  // The virtual time that each tenant's last turn reached, written when a turn with an expiry
+  // ends. A grant that a free engine takes after every engine of its tenant has gone idle may have
+  // read its virtual time at the pick, before those engines reported their further expiries, and
+  // the engine that ended the tenant's last turn may serve another tenant by then. The take notes
+  // the tenant's last time, and in the cycle after it the engine goes on from that time instead,
+  // when it lies ahead of the grant's by less than 2^24 (a resume that moves the tenant back to
+  // the slice time moves it by more, and a raise to the slice time or the floor leaves it behind).
+  logic [TENANTS-1:0][VT_BITS-1:0]  last_vt;
+  logic [TENANTS-1:0]               last_valid;
+  logic                             last_write;
+  logic [2:0]                       last_engine;
+  logic [ENGINES-1:0]               last_ends;
+  logic                             catch_fresh;
+  logic                             catch_hit;
+  logic [VT_BITS-1:0]               catch_vt;
+  logic                             catch_valid;
+  logic [2:0]                       catch_engine;
+  logic [VT_BITS-1:0]               catch_new;
+  logic [VT_BITS-1:0]               catch_base;
+  logic [VT_BITS-1:0]               catch_lead;
+  logic                             catch_use;
+
   always_comb begin
     logic [ENGINES-1:0] any_take;
     any_take = '0;
@@ -896,6 +918,57 @@ module tmr_walker
       end
     end
   end
+
+  // Note the engine that ends a turn with an expiry, and write its time in the cycle after, once
+  // the last expiry has stepped it. At most one such turn ends in a cycle: an expiry ends a turn
+  // only in the decide stage, and no write-back is picked in a cycle with a decide done.
+  assign last_ends = ended & (sent | expired_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_write <= 1'b0;
+      last_valid <= '0;
+    end else begin
+      last_write <= last_ends != '0;
+      if (last_write) begin
+        last_valid[tenant[last_engine]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_engine <= encode(last_ends);
+    if (last_write) begin
+      last_vt[tenant[last_engine]] <= vt[last_engine];
+    end
+  end
+
+  // The tenant's last time for the grant on offer, from the engine that is writing it if the
+  // turn ended in the cycle before
+  always_comb begin
+    catch_fresh = last_write && tenant[last_engine] == grant_tenant;
+    catch_hit = catch_fresh || last_valid[grant_tenant];
+    catch_vt = catch_fresh ? vt[last_engine] : last_vt[grant_tenant];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      catch_valid <= 1'b0;
+    end else begin
+      catch_valid <= take != '0 && catch_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take != '0) begin
+      catch_engine <= encode(take);
+      catch_new <= catch_vt;
+      catch_base <= grant_vt;
+    end
+  end
+
+  assign catch_lead = catch_new - catch_base;
+  assign catch_use = catch_valid && catch_lead != '0 && catch_lead[VT_BITS-1:24] == '0;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -934,6 +1007,10 @@ module tmr_walker
       // grant before reported its further expiries
       if (follow_start[e]) begin
         stride[e] <= follow_valid[e] ? follow_stride[e] : grant_stride;
+      end
+      // A grant taken after its tenant's engines went idle goes on from the tenant's last time
+      if (catch_use && catch_engine == 3'(e)) begin
+        vt[e] <= catch_new;
       end
       // A grant that waits for other engines serving its tenant takes the virtual time
       // that the last of them reached when it ends
@@ -1427,6 +1504,11 @@ module tmr_walker
     assert property (@(posedge clk) disable iff (!rst_n)
       gap_run[e] && op_sent[e] && state[e] != FINISH |-> gap[e] <= 4'd3);
   end
+
+  // An engine decides no expiry in the cycle after its take, when it may still go on from its
+  // tenant's last time, and at most one turn with an expiry ends in a cycle
+  assert property (@(posedge clk) disable iff (!rst_n) catch_valid |-> !expired_now[catch_engine]);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(last_ends));
 
   // The zero flag follows the window of a busy engine
   for (genvar e = 0; e < ENGINES; e++) begin : g_zero

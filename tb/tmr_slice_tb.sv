@@ -223,9 +223,9 @@ module tmr_slice_tb;
     return 1'b0;
   endfunction
 
-  // Hold a turn's first label to the specification's limit. A grant that a free engine takes
-  // after its tenant's engines have gone idle may lack the further expiries of the grant before,
-  // at most GRANT_ENTRIES - 1 strides, so its label lies at most GRANT_ENTRIES - 2 strides below the last.
+  // Hold a turn's first label to the specification: a tenant's labels never step back, so a turn
+  // starts at least one stride above the tenant's last label, also when its grant was taken after
+  // every engine of its tenant had gone idle.
   function automatic void check_turn_step(input int tenant, input logic [VT_BITS-1:0] step);
     int strides;
     strides = $signed(step) / $signed(stride[tenant]);
@@ -237,8 +237,8 @@ module tmr_slice_tb;
     end
     if (strides < lowest_step) lowest_step = strides;
     if (strides < LOWEST_STEP) begin
-      fail($sformatf("tenant %0d turn starts at %h, %0d strides below its last label %h, against at most %0d",
-                     tenant, exp_vt, -strides, last_vt[tenant], -LOWEST_STEP));
+      fail($sformatf("tenant %0d turn starts at %h, %0d strides from its last label %h, against at least %0d",
+                     tenant, exp_vt, strides, last_vt[tenant], LOWEST_STEP));
     end
   endfunction
 
@@ -639,5 +639,5 @@ module tmr_slice_tb;
   endtask
 
   localparam int AWAKE_CYCLES = 261;
-  localparam int LOWEST_STEP = 2 - GRANT_ENTRIES;
+  localparam int LOWEST_STEP = 1;
 endmodule
