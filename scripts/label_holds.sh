@@ -2,10 +2,9 @@
 # Label steps under random credit holds
 #
 # Usage: scripts/label_holds.sh OUT_DIR
-# Runs the slice bench's holds run on two cases whose turns start more strides below the last
-# label than the specification allows, and on one case with few buckets that must pass. Fails
-# when a run does not finish, or fails for another reason, or when signoff/pending does not
-# list the miss as "label_step_holds".
+# Runs the slice bench's holds run on cases whose turns started below the tenant's last label
+# before the walker kept each tenant's last time, and fails unless every run passes with each
+# turn starting at least one stride above the last label.
 set -uo pipefail
 out=$1
 mkdir -p "$out"
@@ -19,11 +18,12 @@ verilator --binary --timing --timescale 1ns/1ps --build-jobs 3 -Wno-fatal -Wno-l
   || { tail -20 "$out/build.log"; exit 1; }
 
 failed=0
-missed=0
 runs=(
-  "miss_seed127:+hold_pct=77 +seed=127 +buckets=24 +tmask=0111 +per_bucket=2"
-  "miss_seed9:+hold_pct=77 +seed=9 +buckets=32 +tmask=1111 +per_bucket=2"
-  "pass_seed5:+hold_pct=77 +seed=5 +buckets=16 +tmask=1111 +per_bucket=2"
+  "seed127:+hold_pct=77 +seed=127 +buckets=24 +tmask=0111 +per_bucket=2"
+  "seed9:+hold_pct=77 +seed=9 +buckets=32 +tmask=1111 +per_bucket=2"
+  "seed5:+hold_pct=77 +seed=5 +buckets=16 +tmask=1111 +per_bucket=2"
+  "seed18:+hold_pct=68 +seed=18 +buckets=24 +tmask=e69992 +per_bucket=1"
+  "seed10:+hold_pct=60 +seed=10 +buckets=24 +tmask=2ac719 +per_bucket=2"
 )
 for entry in "${runs[@]}"; do
   name=${entry%%:*}
@@ -39,29 +39,13 @@ for entry in "${runs[@]}"; do
     continue
   fi
   echo "label_holds: $name lowest step $lowest strides, $errors errors"
-  if grep -q "^BENCH PASS" "$log"; then
-    continue
-  fi
-
-  # A run counts as the listed miss only when every error it printed is a low turn step
-  low=$(grep -c "^ERROR.*strides below its last label" "$log")
-  other=$(grep "^ERROR" "$log" | grep -vc "strides below its last label")
-  if [ "$low" -gt 0 ] && [ "$other" -eq 0 ] && [ "$low" -eq "$errors" ]; then
+  if ! grep -q "^BENCH PASS" "$log" || [ "$lowest" -lt 1 ]; then
     grep "^ERROR" "$log" | head -3 | sed "s/^/label_holds:   /"
-    missed=1
-  else
-    echo "label_holds: $name failed for another reason than the label step"
-    grep "^ERROR" "$log" | head -5 | sed "s/^/label_holds:   /"
     failed=1
   fi
 done
 
-if [ "$missed" = 1 ]; then
-  if grep -q "^label_step_holds " signoff/pending; then
-    echo "label_holds: turn steps below the specification's limit, listed in signoff/pending"
-  else
-    echo "label_holds: turn steps below the specification's limit, not listed in signoff/pending"
-    failed=1
-  fi
+if [ "$failed" = 0 ]; then
+  echo "label_holds: every turn starts at least one stride above its tenant's last label"
 fi
 exit $failed
