@@ -326,13 +326,22 @@ Found since
        a turn that starts at most 6 strides below. With ``+seed=9
        +buckets=32 +tmask=1111`` tenant 8 starts 9 strides low.
      - medium
-     - Open. The RTL is frozen and unchanged. This is the case that row 20
-       leaves, and it reaches further than one grant's expiries when the
-       grant waits in the grant register.
-     - ``make label-holds`` (``scripts/label_holds.sh``), which runs both
-       cases and a passing one with 16 buckets (lowest step 6 strides
-       below), and passes only while ``signoff/pending`` lists the miss as
-       ``label_step_holds``.
+     - Fixed in the walker, which keeps each tenant's last time in a table
+       and starts such a grant from it (``doc/specification.rst``,
+       Scheduler). With the slice bench's lowest step raised from -6 to +1
+       strides, 300 holds runs over 8 to 32 buckets, 50% to 94% of credits
+       held and random tenant masks showed the same fault in a second form
+       before the fix: steps of 0 to -2 strides where the last expiry's
+       report was still on its way to the scheduler at the pick and the
+       engine that ended the turn had taken another tenant's grant (``+seed=18
+       +buckets=24 +tmask=e69992 +per_bucket=1 +hold_pct=68``, a step of 0).
+       After the fix, no turn in 400 such runs starts less than one stride
+       above its tenant's last label. Seven of the 400 also report inserts
+       refused for a full entry pool (status 4), since their tenant masks
+       ask for more than 1,024 timers, a setting of the runs.
+     - ``make label-holds`` (``scripts/label_holds.sh``), five holds runs
+       that each failed before the fix (-13, -9, -6, 0 and -6 strides), and
+       the slice sign-off bench's holds run (``+seed=127``).
 
 Review of the next head read change
 -----------------------------------
