@@ -57,12 +57,14 @@ set balance_rounds 16
 set balance_tolerance 12.0
 
 # Routed ECO: slew and load repaired with 10% in hand, clock drivers upsized where a tree pin reads over 58 ps
-# at SS on the extracted wires (the specification's 60 ps, with 2 ps in hand), and hold padded to 19 ps on the
-# estimates (sign-off reads 3 to 4 ps less) wherever setup keeps 20 ps; the time inputs get 6 ps more
+# at SS on the extracted wires (the specification's 60 ps, with 2 ps in hand), and hold padded to 21 ps on the
+# estimates (sign-off reads 3 to 5 ps less) wherever setup keeps 10 ps; the time inputs get 6 ps more.
+# A hold buffer adds about 10 ps at FF and 25 ps at SS, so with 20 ps of setup kept the expiry lanes' ready
+# paths (34 ps of setup on the estimates) could take no further buffer and stopped at 16.9 ps of hold.
 set eco_slew_margin 10
 set eco_clock_slew 58.0
-set eco_hold_margin 19
-set eco_hold_setup_margin 20
+set eco_hold_margin 21
+set eco_hold_setup_margin 10
 set eco_hold_extra {time_clk 6}
 
 # Scan chains: the top's clk flops on three chains, its time_clk flops on one of their own
