@@ -478,6 +478,8 @@ module tmr_slice_tb;
       ports();
     end else if (test_name == "holds") begin
       holds();
+    end else if (test_name == "stride_refunds") begin
+      stride_refunds();
     end else begin
       fail($sformatf("no test named %s", test_name));
     end
@@ -624,6 +626,56 @@ module tmr_slice_tb;
     hold_percent = 0;
     $display("FIGURE lowest_label_step %0d", lowest_step);
     if (turn_starts == 0) fail("holds: no turn start was checked");
+  endtask
+
+  // Lower a tenant's stride while grants picked at the old stride are still queued in the
+  // walker, and put it back once they are done. Each grant that then finds nothing is refunded,
+  // and each further expiry is charged, at the stride of the moment. After each round the
+  // tenant's last label must lie exactly one stride below the scheduler's time for it, which is
+  // read inside the slice because no port shows it.
+  task automatic stride_refunds();
+    int tenant;
+    int rounds;
+    logic [VT_BITS-1:0] kept;
+    logic [VT_BITS-1:0] gap;
+    command_t command;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 4;
+    tenant = 5;
+    set_stride(tenant, 65535);
+    note($sformatf("tenant %0d, %0d rounds of 8 due timers, stride 65535 dropped to 1 under each turn", tenant,
+                   rounds));
+    for (int r = 0; r < rounds; r++) begin
+      wait_cycles(4);
+      for (int m = 0; m < 8; m++) insert(tenant, 1);
+      while (queue.size() > 0 || answered < sent) @(cycle_done);
+      wait_cycles(8);
+
+      // Stall the turn on held credits and drop the stride under it
+      hold_percent = 100;
+      tick_count = tick_count + TICK_BITS'(1);
+      wait_cycles(30);
+      command.setting = 1'b1;
+      command.tenant = tenant;
+      command.sel = CFG_STRIDE;
+      command.data = 1;
+      queue.push_back(command);
+      wait_cycles(10);
+      hold_percent = 0;
+      while (expiries < sent) @(cycle_done);
+      wait_cycles(100);
+
+      // Put the stride back and compare the scheduler's time with the last label
+      set_stride(tenant, 65535);
+      wait_cycles(100);
+      kept = dut.u_scheduler.vt_q[tenant];
+      gap = kept - last_vt[tenant];
+      note($sformatf("round %0d: last label %h, scheduler time %h", r, last_vt[tenant], kept));
+      if (gap != stride[tenant]) begin
+        fail($sformatf("tenant %0d scheduler time %h lies %0d above its last label %h, against one stride %0d",
+                       tenant, kept, $signed(gap), last_vt[tenant], stride[tenant]));
+      end
+    end
+    wait_drained("stride refunds", 20000);
   endtask
 
   task automatic finish_run();
