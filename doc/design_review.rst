@@ -448,3 +448,114 @@ release.
        grant takes the next bucket alone and detaches it without a leaf
        read. The list end after it widens the window again.
      - ``+test=range +seed=7`` at both levels, which failed before the fix.
+
+Review of the tenant's last time
+--------------------------------
+
+The change that keeps each tenant's last time in the walker (commit
+``18826b0``) was reviewed by working cases through the walker's RTL and by
+running the slice bench. The three ``+test=holds`` cases of row 28 now give a
+lowest step of one stride and pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The change leaves the records of row 28 behind. ``signoff/pending``
+       still lists ``label_step_holds`` with steps of -13 and -9 strides,
+       row 28 still reads as open on unchanged RTL, and
+       ``scripts/label_holds.sh`` still expects its first two runs to miss.
+       The script also picks out a listed miss by the message "strides below
+       its last label", which the bench no longer prints, so a miss that
+       comes back is reported as a failure for another reason. The script
+       passes today only because all three runs pass.
+     - low
+     - Proposed: close row 28 and the ``label_step_holds`` entry with the
+       figures of this change, and let the script require that all three
+       runs pass with a lowest step of one stride.
+     - ``make label-holds``, which passes with a lowest step of 1 in all
+       three runs.
+   * - 35
+     - Tenant 5 has 8 due timers and a stride of 65535, and the expiry
+       credits are held so that its turn stalls. The stride is written to 1
+       while grants picked at 65535 are still queued in the walker, and put
+       back once they are done (slice bench ``+test=stride_refunds``). The
+       scheduler refunds the grants that find nothing, and charges the
+       further expiries, at the stride of the moment, while the walker steps
+       the labels by the stride given with the grant. After round 0 the
+       scheduler's time lies 1 above the last label instead of 65535, and
+       after round 1 it lies 65533 below it (cycle 971), so the labels run
+       two strides ahead of the charged time. The take of this change then
+       keeps that lead over the tenant's idle spell, where a take used to
+       fall back to the scheduler's time.
+     - low
+     - Proposed: give each refund and further charge the stride that was
+       charged at the pick, for example by returning the grant's stride with
+       the walker's report. The scheduler's adder then no longer reads the
+       configured stride for them. The fault is older than this change and
+       needs a stride write while the tenant's grants are queued.
+     - ``+test=stride_refunds`` (4 errors in 4 rounds), which fails and is
+       listed in ``signoff/pending`` as ``stride_refunds``.
+
+The following cases were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How it was checked
+   * - A grant that finds nothing (refund) writes no last time, and a later
+       take compares against the turn before it.
+     - Reasoning over ``last_ends``, which needs ``sent`` or an expiry in
+       the ending cycle.
+   * - A take in the very cycle after a turn ends reads the ending engine's
+       time, which already holds the last expiry's step, and a take in the
+       ending cycle itself waits on that engine or attaches to it.
+     - Reasoning over ``catch_fresh`` and ``same_tenant``, and the
+       ``+test=holds`` runs below.
+   * - Two engines ending in one cycle, at most one with an expiry.
+     - Reasoning (an expiry turn ends only in the decide stage or through
+       the write-back, which is not picked with a decide done) and the
+       walker's ``$onehot0`` assertion in every run.
+   * - The engine's loaded time reaches the first expiry's step in time.
+     - Reasoning: the earliest read after a take is in the next cycle, so
+       the first decide comes four cycles after the take, when
+       ``vt_step`` already holds the loaded time plus a stride.
+   * - A grant that waits on other engines, and a follow-up on the same
+       engine, keep their old rules, and the wait rule overrides the load
+       in the same cycle.
+     - Reasoning over the order of the ``vt`` assignments.
+   * - The lift back to the slice time and the raise to the floor, each of
+       which puts the grant's time at or above the last time, or more than
+       2\ :sup:`24` below it.
+     - Reasoning, and ``+test=ports`` (floor past 2\ :sup:`31`), which
+       passes.
+   * - Core reset clears the valid bits of the table and of the load, so no
+       time from before a reset is loaded.
+     - Reasoning.
+   * - Random credit holds of 50, 77 and 90 percent.
+     - 3,446 ``+test=holds`` runs, seeds 1 to 20, 8 to 32 buckets, 1, 2 or
+       8 timers a bucket, tenant masks ``0111``, ``1111``, ``000f``,
+       ``0003`` and ``ffff``, all passing with no step below one stride.
+       The 154 other runs of the sweep (mask ``ffff`` with 8 timers a
+       bucket) fill the pool and stop on refused inserts.
+
+Note that a last time is kept over any idle spell, so the case that the
+specification leaves open (a tenant whose own time moved on by nearly
+2\ :sup:`32`) gives a lead that lasts for every later turn of the tenant, not
+for one turn, until a lift or a raise moves it past the last time. The same
+holds when the resume rule lifts a tenant back to a slice time that lies just
+below its last time, which can happen after ``vt_system`` moves back. Neither
+was run.
+
+Not checked: clock-gate sleep and wake, BIST, a cancel or insert on the
+walked bucket, and lag were not run against this change, and the top bench
+was not run. Synthesis, timing and power of the table (64 times 32 flops and
+a 64-way read in each slice) were not run.
