@@ -287,15 +287,19 @@ six-cycle:
 label-holds:
 	bash scripts/label_holds.sh $(OWN)/label_holds
 
+# The scheduler's time against the last label after stride writes under queued grants
+stride-refunds:
+	bash scripts/stride_refunds.sh $(OWN)/stride_refunds
+
 # The top's static IR drop with the slices' current spread along their straps, after the top's sign-off run
 ir-spread: $(BUILD)/tmr_top/final.gds
 	bash scripts/ir_spread.sh $(OWN)/ir_spread
 
-own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle label-holds
+own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle label-holds stride-refunds
 
 # Both levels from the sources to GDS, the sign-off command's whole run on each with the idle and
 # partial-load power runs, then the project's own checks
 signoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 	bash scripts/signoff.sh
 
-.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle label-holds ir-spread
+.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle label-holds stride-refunds ir-spread
