@@ -68,6 +68,7 @@ Results
      - 15 of 15 items
      - 15 of 15 items, figures as run 62 (merge shares 0.906 / 0.094)
 
+The sweeps are ``scripts/label_sweep.sh`` (300 runs with 3 timer choices, 400 with 2).
 The script ``scripts/label_holds.sh`` now requires every run to pass with a
 lowest step of one stride, and was seen to fail on a copy of the project with
 the frozen walker. The slice's sign-off bench runs the first holds case
