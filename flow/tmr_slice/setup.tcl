@@ -37,8 +37,15 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Hold is repaired with 20 ps in hand: timed flat with the top, hold inside the slice read 11 ps worse (run 34)
 set hold_margin 20
 set clock_min_layer M4
-# Routed ECO: slew and load repaired with 10% in hand
+# Routed ECO: slew and load repaired with 10% in hand, clock drivers upsized where a tree pin reads over 58 ps
+# at SS on the extracted wires (the specification's 60 ps, with 2 ps in hand), and hold padded to 20 ps on the
+# estimates, as the repair stage leaves it, wherever setup keeps 10 ps. The upsized leaf drivers move the
+# memory clocks, and left 16.4 ps at a memory's address port.
 set eco_slew_margin 10
+set eco_clock_slew 58.0
+set eco_hold_margin 20
+set eco_hold_setup_margin 10
+set eco_hold_extra {}
 
 # Scan chains: all flops are on clk, stitched in bands of 5 um
 set scan_chains {{clk {0 1 2}}}
