@@ -1159,11 +1159,12 @@ lowest accepted value, and the engine serves 96 tenants. At 24 tenants the
 slice also stays below 110,000 synthesized cells.
 
 The planned size is corrected to the count of the final layouts at 24
-tenants. The frozen RTL synthesizes to 89,883 cells a slice (run 37, see
-`Frozen outline`_), and the final layouts hold 109,334 cells in each slice
-(run 45) and 38,713 in the top (run 61). The clock trees with their 60 um
-spans added about 1,250 cells to each slice against run 41's 108,084, and the
-routed ECO's hold buffers added 4,552 to the top's 34,161 of run 57:
+tenants. The RTL with the walker's table of tenants' last times (`Scheduler`_)
+synthesizes to 93,628 cells a slice, and the final layouts of run 65 hold
+113,528 cells in each slice and 40,079 in the top. The table's 24 entries of
+32 bits added about 3,900 cells to each slice against run 45's 109,334, and
+the routed ECO's hold buffers in both levels and its larger clock drivers in
+the slice add the rest:
 
 .. list-table::
    :header-rows: 1
@@ -1174,13 +1175,13 @@ routed ECO's hold buffers added 4,552 to the top's 34,161 of run 57:
      - Planned size
    * - Slice, placed cells
      - about 60,000
-     - 109,334 (run 45)
+     - 113,528 (run 65)
    * - Top, placed cells
      - about 25,000
-     - 38,713 (run 61)
+     - 40,079 (run 65)
    * - Engine, placed cells
      - about 265,000
-     - 4 × 109,334 + 38,713 = 476,049, about 476,000
+     - 4 × 113,528 + 40,079 = 494,191, about 494,000
 
 The design is neither padded nor cut to meet either figure. The size stays
 open against the requirements' estimate.
