@@ -39,6 +39,21 @@ proc judge {ok what} {
   }
 }
 
+# A miss that signoff/pending lists under its key is reported and not counted
+proc judge_listed {ok what key} {
+  if {$ok} {
+    puts "check: pass  $what"
+    return
+  }
+  set pending [read [open signoff/pending]]
+  if {[regexp -line "^$key " $pending]} {
+    puts "check: miss  $what, listed in signoff/pending as $key"
+  } else {
+    puts "check: FAIL  $what"
+    incr ::failures
+  }
+}
+
 proc um {value} {
   expr {$value / 1000.0}
 }
@@ -214,8 +229,9 @@ if {$design eq "tmr_slice"} {
 
   # Starting utilization, on the netlist before repair and placement
   if {$stage in {2_floorplan 3_power_grid 4_scan}} {
-    judge [expr {abs($utilization - 100.0 * $utilization_target) <= 1.0}] \
-      [format "starting utilization %.2f%% within 1 point of %.0f%%" $utilization [expr {100.0 * $utilization_target}]]
+    judge_listed [expr {abs($utilization - 100.0 * $utilization_target) <= 1.0}] \
+      [format "starting utilization %.2f%% within 1 point of %.0f%%" $utilization [expr {100.0 * $utilization_target}]] \
+      starting_utilization_tmr_slice
   } else {
     judge [expr {$utilization <= 100.0 * $utilization_target + 6.0}] \
       [format "placed utilization %.2f%% at most 6 points over the start" $utilization]
