@@ -209,34 +209,34 @@ one buffer at a time until the mean arrival at the top's 1,548
 slice-interface registers (those that launch into a slice or capture from
 one) is within half a step of the arrival at the slice pins plus the slice's
 mean insertion delay. Both sides of every slice port then see nearly the same
-edge, 3.4 ps apart in run 44.
+edge, 11.8 ps apart in run 65 (four delay buffers, each step about 33 ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 18 15 15
+   :widths: 52 16 16 16
 
-   * - Mean ``clk`` insertion delay
+   * - Mean ``clk`` insertion delay (run 65)
      - SS
      - TT
      - FF
-   * - slice, its clock pin to its registers (run 41)
-     - 387.21 ps
+   * - slice, its clock pin to its registers
+     - 420.97 ps
+     - 302.36 ps
+     - 235.67 ps
+   * - top, its pin to the slice pins plus the slice's insertion
+     - 730.5 ps
      - not recorded
      - not recorded
-   * - top, its pin to the slice pins plus the slice's insertion (run 44)
-     - 644.3 ps
-     - not recorded
-     - not recorded
-   * - top, its pin to the slice-interface registers (run 44)
-     - 647.7 ps
+   * - top, its pin to the slice-interface registers
+     - 742.3 ps
      - not recorded
      - not recorded
 
-The slice's figure is measured in the session that writes its slow timing
-view, and the top's at the clock tree stage, which runs at SS. The records
-hold no insertion delay at TT or FF, and none for ``time_clk`` or ``tck``.
-The Liberty model of each corner counts the trees inside its arcs, so take
-the figures at TT and FF from there.
+The slice's figures are measured in the sessions that write its timing views,
+one corner a session, and the top's at the clock tree stage, which runs at
+SS. The records hold no top insertion delay at TT or FF, and none for
+``time_clk`` or ``tck``. The Liberty model of each corner counts the trees
+inside its arcs, so take the top's figures at TT and FF from there.
 
 Resets
 ------
@@ -314,20 +314,20 @@ points a net (``signoff/tmr_top.bumps.toml``).
      - Value
      - Source
    * - engine, the top with its four slices
-     - 385.7 mW
-     - run 62, whole sign-off run
+     - 385.4 mW
+     - run 65, whole sign-off run
    * - each slice
-     - 87.9 mW
-     - run 62
+     - 87.8 mW
+     - run 65
    * - the top alone
-     - 34.1 mW
-     - run 62
+     - 34.2 mW
+     - run 65
    * - engine standard cells
-     - 154.4 mW (top 17.4, slices 4 × 34.3)
-     - run 62
+     - 154.1 mW (top 17.5, slices 4 × 34.1)
+     - run 65
    * - idle and partial load, standard cells
-     - 4.7% and 27.2% of full load
-     - run 62
+     - 4.7% and 27.4% of full load
+     - run 65
 
 Full load means all four slices inserting and draining at full rate. The
 memory figures rest on abstract macro models, so they, and every timing and
@@ -349,11 +349,11 @@ outside it and is yours to budget.
    * - ``tmr_slice``
      - slice supply pins to every cell and macro pin
      - 0.5%
-     - 0.42% (run 62)
+     - 0.35% (run 65)
    * - ``tmr_top``
      - bumps to every top cell and slice supply pin
      - 1.9%
-     - 1.33% (run 62), 0.79% with the slices' current spread along their
+     - 1.33% (run 65), 0.80% with the slices' current spread along their
        straps
    * - engine
      - bumps to every cell
@@ -541,7 +541,7 @@ slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 Open items
 ----------
 
-Both levels pass sign-off (run 62), but the engine is not signed off
+Both levels pass sign-off (run 65), but the engine is not signed off
 against its whole specification. The items below are still open in the
 sign-off record (``signoff/pending``) and the project status (``README.md``),
 and each says what it means for your integration.
@@ -557,25 +557,15 @@ and each says what it means for your integration.
        bucket's last entry (7 in the workload run), against 6. The insert
        and expiry rates of 2.0 a cycle are still met. A walker change that
        was tried is not in this design.
-   * - Labels under held expiry credits
-     - When the expiry lanes hold most credits back (the bench holds 77% of
-       cycles at random) and a slice uses 22 or more buckets, a grant that
-       waits in a slice's grant register starts its tenant's turn up to 13
-       strides below its last label, against the 6 that the specification
-       allows (design review row 28). That tenant's words can then leave
-       ahead of other tenants' for one turn. Keep ``exp_ready`` high when you
-       can, and see ``make label-holds`` for the cases.
-   * - Slice setup after placement
-     - The slice's setup slack after detailed placement is -33.1 ps with
-       ideal clocks (run 39), inside the stage's bound. It is met from the
-       clock tree on, +11.5 ps at sign-off, so the views are not affected.
-   * - Top's hold margin
-     - Hold slack at sign-off is +11.6 ps at FF, against the slice's +14.8 ps.
-       It is set by the expiry lanes' ready inputs (``exp1_ready`` into the
-       lane's look-ahead register), whose setup also binds, so the routed ECO
-       pads hold only where setup keeps 20 ps.
+   * - Labels after a stride write
+     - When you write a tenant's stride while its grants are still queued in
+       the slice, refunds and further charges use the new stride and the
+       labels the stride given with each grant, so the scheduler's time for
+       the tenant ends up to two strides off its labels, which then lead it
+       (design review row 35, ``make stride-refunds``). Write strides while
+       the tenant is idle if you can.
    * - Size
-     - The engine places to 476,049 cells against the requirements' 265,000,
+     - The engine places to 494,191 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96
        tenants.
    * - Design weaknesses

@@ -969,3 +969,51 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - not run
      - not run
      - third walker change, widening the window at each list end: next head read 9 cycles across a grant's end; not taken, not laid out (record 63)
+   * - 64
+     - tmr_slice
+     - GDS
+     - +5.6
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 113,280
+     - 15,687
+     - 66.8
+     - walker's table of tenants' last times (RTL ``18826b0``): placed at +21.5 ps; the ECO changed nothing; flat timing then read 72.4 ps of clock slew at a memory clock buffer at SS (record 64)
+   * - 64
+     - tmr_top
+     - GDS
+     - +18.2
+     - 0
+     - +20.6
+     - not read
+     - 0
+     - 40,428
+     - 6,815
+     - 90.6
+     - the top over run 64's slice, the ECO padding hold to 21 ps where setup keeps 10 (record 64)
+   * - 65
+     - tmr_slice
+     - GDS, sign-off
+     - +7.7
+     - 0
+     - +17.5
+     - not read
+     - 0
+     - 113,528
+     - 15,702
+     - 66.8
+     - make signoff from a clean clone of 034701d: the ECO upsizes six leaf clock drivers to at most 58.8 ps at SS and pads hold to 20 ps where setup keeps 10; SIGNOFF PASS (record 65)
+   * - 65
+     - tmr_top
+     - GDS, sign-off
+     - +11.1
+     - 0
+     - +18.2
+     - not read
+     - 0
+     - 40,079
+     - 6,783
+     - 90.6
+     - make signoff from a clean clone of 034701d, the top's stage run again by hand after the disk filled: SIGNOFF PASS, setup +16.4 ps, hold +16.2 ps at FF (record 65)
