@@ -98,7 +98,8 @@ It leaves open:
   the table.
 - `signoff run --release` has not completed at either level. For release 1.0
   the slice's release run was started at 04:56 and stopped at 05:35 by a
-  memory guard, after 11 checks had passed, to keep run 65 alive beside it;
+  memory guard, after 11 checks had passed, to keep the first start of run 65
+  alive beside it;
   for release 1.1 neither level's release run was started, since one whole
   run at a time is what the machine's memory allows and run 65 took the
   time. At a release the command counts the design's own bench alone, which
