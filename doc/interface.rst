@@ -198,7 +198,9 @@ virtual time among those with due work is served next, for up to eight
 timers. Its virtual time grows by its stride, ``65535 / weight`` rounded
 down, when it is picked, and by one more stride for each expiry after the
 first that the turn sends, so service follows the weight in expiries, not in
-turns. A tenant that had nothing due comes back at no less than the virtual
+turns. A stride write applies to the turns picked after it; a turn picked
+before it is charged, and its expiries labelled, at the stride it was picked
+with. A tenant that had nothing due comes back at no less than the virtual
 time of its slice's last pick, so it gains no credit for idle time. The
 slices' expiries are merged in order of virtual time. A tenant with weight 8 and
 four tenants with weight 1, all with long backlogs in one slice, get 8/12 and

@@ -446,7 +446,10 @@ corner after placement.
        stride was written in the cycle before is dropped); the newest
        pick is being charged and is never granted
    * - pick + 1
-     - the charge and any report from the walker are decoded per tenant
+     - the charge and any report from the walker are decoded per tenant,
+       and their steps are formed: the pick's stride, plus or minus the
+       stride of a report for the same tenant, and the signed stride of a
+       report for another tenant
    * - pick + 2
      - each tenant's own adder writes its new virtual time
    * - pick + 3
@@ -493,6 +496,14 @@ apart. Three rules keep them so.
   however its timers are grouped in buckets, and the slice's expiries follow
   the weights (a tenant with weight 8 and four with weight 1, all
   backlogged, get 8/12 and 1/12 each).
+* One stride a grant. A grant carries the stride that its tenant holds in the
+  grant cycle, and every charge that belongs to the grant uses that stride:
+  the pick's charge (from the recent slot, not from the stride register), and
+  each further expiry and the refund, whose report from the walker carries
+  the stride of the grant it belongs to. A stride write therefore changes
+  only grants picked after it, also while grants picked before it are still
+  queued in the walker or being walked, and the scheduler's time stays one
+  stride above the last label of each turn that the labels step by.
 
 Each expiry carries its tenant's virtual time at that expiry to the merge:
 the first expiry of a turn carries the virtual time read at the pick, and
