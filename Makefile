@@ -151,7 +151,7 @@ signoff-design-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench
 
 lint-$(1): $(BUILD)/lint/cells.sv
-	$(LINT) scripts/lint/waivers.vlt $(BUILD)/lint/cells.sv $(RTL_$(1)) macros/*.sv --top-module $(1)
+	$(LINT) $(BUILD)/lint/cells.sv $(RTL_$(1)) macros/*.sv --top-module $(1)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) early-$(1) check-floorplan-$(1) signoff-design-$(1) lint-$(1)
 endef

@@ -16,6 +16,7 @@ module tmr_scheduler
   input  logic                   extra_valid,
   input  logic [LOCAL_BITS-1:0]  extra_tenant,
   input  logic                   extra_refund,
+  input  logic [STRIDE_BITS-1:0] extra_stride,
   output logic                   grant_valid,
   input  logic                   grant_ready,
   output logic [LOCAL_BITS-1:0]  grant_tenant,
@@ -111,9 +112,10 @@ module tmr_scheduler
   logic [ORDER_BITS-1:0]              recent_order_q;
 
   // Register the extra charge port
-  logic                  extra_valid_q;
-  logic [LOCAL_BITS-1:0] extra_tenant_q;
-  logic                  extra_refund_q;
+  logic                   extra_valid_q;
+  logic [LOCAL_BITS-1:0]  extra_tenant_q;
+  logic                   extra_refund_q;
+  logic [STRIDE_BITS-1:0] extra_stride_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,12 +128,18 @@ module tmr_scheduler
   always_ff @(posedge clk) begin
     extra_tenant_q <= extra_tenant;
     extra_refund_q <= extra_refund;
+    extra_stride_q <= extra_stride;
   end
 
   // Flag the writes of this cycle. The pick's charge and the extra charge are decoded a
   // cycle ahead into one-hot registers, so that each tenant's adder starts from a flop.
   // The charge lands two cycles after the pick, in the cycle when the tenant can first
   // be picked again from recent slot 1, which holds the charged time already.
+  // The pick is charged the stride that it was granted with, and an extra charge or a refund
+  // the stride that the walker returns with it, which is the stride of the grant that it
+  // belongs to. The two steps are formed once, a cycle ahead, as signed values: the charge's
+  // step, which also holds an extra charge or refund of the same tenant, and the step of an
+  // extra charge or refund of another tenant.
   logic                  charge_valid;
   logic [LOCAL_BITS-1:0] charge_tenant;
   logic                  charge_valid_q;
@@ -139,8 +147,10 @@ module tmr_scheduler
   logic                  extra_write_q;
   logic [LOCAL_BITS-1:0] extra_write_tenant_q;
   logic [TENANTS-1:0]    add_q;
-  logic [TENANTS-1:0]    twice_q;
-  logic [TENANTS-1:0]    down_q;
+  logic [STRIDE_BITS:0]  charge_step_q;
+  logic                  charge_down_q;
+  logic [STRIDE_BITS:0]  extra_step_q;
+  logic                  extra_down_q;
   logic [TENANTS-1:0]    upkeep_hit;
   logic [SLOTS-1:0]      rewrite_hit;
   logic                  upkeep_wrote;
@@ -156,24 +166,34 @@ module tmr_scheduler
       charge_hit_q <= '0;
       extra_write_q <= 1'b0;
       add_q <= '0;
-      twice_q <= '0;
-      down_q <= '0;
     end else begin
       charge_valid_q <= recent_valid_q[0];
       extra_write_q <= extra_valid_q;
       for (int t = 0; t < TENANTS; t++) begin
         logic charge;
         logic extra;
-        logic refund;
         charge = recent_valid_q[0] & (recent_tenant_q[0] == LOCAL_BITS'(t));
-        extra = extra_valid_q & !extra_refund_q & (extra_tenant_q == LOCAL_BITS'(t));
-        refund = extra_valid_q & extra_refund_q & (extra_tenant_q == LOCAL_BITS'(t));
+        extra = extra_valid_q & (extra_tenant_q == LOCAL_BITS'(t));
         charge_hit_q[t] <= charge;
-        add_q[t] <= (charge ^ refund) | extra;
-        twice_q[t] <= charge & extra;
-        down_q[t] <= refund & !charge;
+        add_q[t] <= charge | extra;
       end
     end
+  end
+
+  // The signed steps, as the low STRIDE_BITS + 1 bits of the two's complement and a sign that
+  // borrows from the high bits. The charge's step lies between -(2^16 - 1) and 2^17 - 2, and
+  // the extra step between -(2^16 - 1) and 2^16 - 1.
+  always_ff @(posedge clk) begin
+    logic [STRIDE_BITS+1:0] report;
+    logic [STRIDE_BITS+1:0] charge_sum;
+    logic                   same;
+    report = extra_refund_q ? -(STRIDE_BITS + 2)'(extra_stride_q) : (STRIDE_BITS + 2)'(extra_stride_q);
+    same = extra_valid_q & (extra_tenant_q == recent_tenant_q[0]);
+    charge_sum = (STRIDE_BITS + 2)'(recent_stride_q[0]) + (same ? report : '0);
+    charge_step_q <= charge_sum[STRIDE_BITS:0];
+    charge_down_q <= charge_sum[STRIDE_BITS+1];
+    extra_step_q <= report[STRIDE_BITS:0];
+    extra_down_q <= report[STRIDE_BITS+1];
   end
 
   always_ff @(posedge clk) begin
@@ -222,15 +242,16 @@ module tmr_scheduler
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       logic [STRIDE_BITS:0]           step;
+      logic                           down;
       logic [STRIDE_BITS+1:0]         low;
       logic [VT_BITS-STRIDE_BITS-2:0] high;
-      step = twice_q[t] ? {stride_q[t], 1'b0} : {1'b0, stride_q[t]};
-      low = {1'b0, vt_q[t][STRIDE_BITS:0]} + {1'b0, step ^ {(STRIDE_BITS + 1){down_q[t]}}}
-          + (STRIDE_BITS + 2)'(down_q[t]);
+      step = charge_hit_q[t] ? charge_step_q : extra_step_q;
+      down = charge_hit_q[t] ? charge_down_q : extra_down_q;
+      low = {1'b0, vt_q[t][STRIDE_BITS:0]} + {1'b0, step};
       high = vt_q[t][VT_BITS-1:STRIDE_BITS+1];
-      if (low[STRIDE_BITS+1] && !down_q[t]) begin
+      if (low[STRIDE_BITS+1] && !down) begin
         high = high + 1'b1;
-      end else if (!low[STRIDE_BITS+1] && down_q[t]) begin
+      end else if (!low[STRIDE_BITS+1] && down) begin
         high = high - 1'b1;
       end
       vt_add[t] = add_q[t];
@@ -1005,17 +1026,34 @@ module tmr_scheduler
   else $error("grant with a stale stride");
 
   // The charge lands in place three cycles after the pick, together with an extra charge
-  // of the same cycle, so every pass that starts after that reads the charged time
+  // of the same cycle, so every pass that starts after that reads the charged time. The
+  // pick is charged the stride that it was granted with, which recent slot 1 holds then,
+  // and a report the stride that the walker returned with it.
+  logic [STRIDE_BITS-1:0] extra_write_stride_q;
+  logic                   extra_write_refund_q;
+
+  always_ff @(posedge clk) begin
+    extra_write_stride_q <= extra_stride_q;
+    extra_write_refund_q <= extra_refund_q;
+  end
+
+  function automatic logic [VT_BITS-1:0] report_step();
+    return extra_write_refund_q ? -VT_BITS'(extra_write_stride_q) : VT_BITS'(extra_write_stride_q);
+  endfunction
+
   assert property (@(posedge clk) disable iff (!rst_n)
     charge_valid && !(extra_write_q && extra_write_tenant_q == charge_tenant)
-    |=> vt_q[$past(charge_tenant)] == $past(vt_q[charge_tenant] + VT_BITS'(stride_q[charge_tenant])))
+    |=> vt_q[$past(charge_tenant)] == $past(vt_q[charge_tenant] + VT_BITS'(recent_stride_q[1])))
   else $error("charge not written");
 
   assert property (@(posedge clk) disable iff (!rst_n)
+    charge_valid && extra_write_q && extra_write_tenant_q == charge_tenant
+    |=> vt_q[$past(charge_tenant)] == $past(vt_q[charge_tenant] + VT_BITS'(recent_stride_q[1]) + report_step()))
+  else $error("charge with a report not written");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
     extra_write_q && !(charge_valid && extra_write_tenant_q == charge_tenant)
-    |=> vt_q[$past(extra_write_tenant_q)]
-        == $past((|down_q) ? vt_q[extra_write_tenant_q] - VT_BITS'(stride_q[extra_write_tenant_q])
-                                      : vt_q[extra_write_tenant_q] + VT_BITS'(stride_q[extra_write_tenant_q])))
+    |=> vt_q[$past(extra_write_tenant_q)] == $past(vt_q[extra_write_tenant_q] + report_step()))
   else $error("extra charge not written");
 
   // The upkeep port writes only a time that nothing else changed since its read

@@ -147,6 +147,7 @@ module tmr_slice
   logic                    walker_extra_valid;
   logic [LOCAL_BITS-1:0]   walker_extra_tenant;
   logic                    walker_extra_refund;
+  logic [STRIDE_BITS-1:0]  walker_extra_stride;
   logic                    init_done;
 
   // Insert and calendar
@@ -566,6 +567,7 @@ module tmr_slice
     .extra_valid       (walker_extra_valid),
     .extra_tenant      (walker_extra_tenant),
     .extra_refund      (walker_extra_refund),
+    .extra_stride      (walker_extra_stride),
     .lag               (walker_lag),
     .busy              (walker_busy)
   );
@@ -585,6 +587,7 @@ module tmr_slice
     .extra_valid  (walker_extra_valid),
     .extra_tenant (walker_extra_tenant),
     .extra_refund (walker_extra_refund),
+    .extra_stride (walker_extra_stride),
     .grant_valid  (grant_valid),
     .grant_ready  (grant_ready),
     .grant_tenant (grant_tenant),

@@ -82,6 +82,7 @@ module tmr_walker
   output logic                     extra_valid,
   output logic [LOCAL_BITS-1:0]    extra_tenant,
   output logic                     extra_refund,
+  output logic [STRIDE_BITS-1:0]   extra_stride,
 
   output logic                     lag,
   output logic                     busy
@@ -279,7 +280,9 @@ module tmr_walker
   logic [ENGINES-1:0]                  free;
   logic [ENGINES-1:0]                  sent;
   logic [ENGINES-1:0][LOCAL_BITS-1:0]  refund_tenant;
+  logic [ENGINES-1:0][STRIDE_BITS-1:0] refund_stride;
   logic [3:0][LOCAL_BITS-1:0]          extra_queue;
+  logic [3:0][STRIDE_BITS-1:0]         extra_queue_stride;
   logic [2:0]                          extra_count;
   logic [1:0]                          extra_read;
   logic [1:0]                          extra_write;
@@ -931,7 +934,7 @@ module tmr_walker
     end else begin
       last_write <= last_ends != '0;
       if (last_write) begin
-        last_valid[tenant[last_engine]] <= 1'b1;
+        last_valid[INDEX_BITS'(tenant[last_engine])] <= 1'b1;
       end
     end
   end
@@ -939,7 +942,7 @@ module tmr_walker
   always_ff @(posedge clk) begin
     last_engine <= encode(last_ends);
     if (last_write) begin
-      last_vt[tenant[last_engine]] <= vt[last_engine];
+      last_vt[INDEX_BITS'(tenant[last_engine])] <= vt[last_engine];
     end
   end
 
@@ -947,8 +950,8 @@ module tmr_walker
   // turn ended in the cycle before
   always_comb begin
     catch_fresh = last_write && tenant[last_engine] == grant_tenant;
-    catch_hit = catch_fresh || last_valid[grant_tenant];
-    catch_vt = catch_fresh ? vt[last_engine] : last_vt[grant_tenant];
+    catch_hit = catch_fresh || last_valid[INDEX_BITS'(grant_tenant)];
+    catch_vt = catch_fresh ? vt[last_engine] : last_vt[INDEX_BITS'(grant_tenant)];
   end
 
   always_ff @(posedge clk) begin
@@ -1398,7 +1401,9 @@ module tmr_walker
   assign exq_vt = expiry[expiry_read].vt;
 
   // Charge feedback: an extra stride for every expiry after a grant's first, a refund for a
-  // grant that ends without one
+  // grant that ends without one. Each report carries the stride that came with its grant, so
+  // that the scheduler charges or refunds what the grant's labels step by, whatever stride
+  // the tenant holds by then.
   for (genvar e = 0; e < ENGINES; e++) begin : g_charge
     assign expired_now[e] = decide_expire && decide_engine == 3'(e);
     assign ended[e] = !idle[e] && state_next[e] == IDLE;
@@ -1445,13 +1450,16 @@ module tmr_walker
     for (int e = 0; e < ENGINES; e++) begin
       if (ended[e]) begin
         refund_tenant[e] <= tenant[e];
+        refund_stride[e] <= stride[e];
       end
     end
     if (extra_push) begin
       extra_queue[extra_write] <= decide_tenant;
+      extra_queue_stride[extra_write] <= stride[decide_engine];
     end
     extra_refund <= refund_pending != '0;
     extra_tenant <= refund_pending != '0 ? refund_tenant[encode(refund_pick)] : extra_queue[extra_read];
+    extra_stride <= refund_pending != '0 ? refund_stride[encode(refund_pick)] : extra_queue_stride[extra_read];
   end
 
   // Next head read: a grant that goes on after a list ends asks for the next bucket's head
