@@ -291,6 +291,10 @@ label-holds:
 stride-refunds:
 	bash scripts/stride_refunds.sh $(OWN)/stride_refunds
 
+# The stride of grants picked again from the scheduler's recent picks after a stride write
+stride-regrant:
+	bash scripts/stride_regrant.sh $(OWN)/stride_regrant
+
 # The top's static IR drop with the slices' current spread along their straps, after the top's sign-off run
 ir-spread: $(BUILD)/tmr_top/final.gds
 	bash scripts/ir_spread.sh $(OWN)/ir_spread
@@ -302,4 +306,4 @@ own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle lab
 signoff: $(BUILD)/tmr_slice/final.gds $(BUILD)/tmr_top/final.gds
 	bash scripts/signoff.sh
 
-.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle label-holds stride-refunds ir-spread
+.PHONY: scan-shift four-state flat-timing vt-share own-checks signoff bumps equivalence check-route six-cycle label-holds stride-refunds stride-regrant ir-spread

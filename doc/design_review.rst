@@ -571,3 +571,138 @@ Not checked: clock-gate sleep and wake, BIST, a cancel or insert on the
 walked bucket, and lag were not run against this change, and the top bench
 was not run. Synthesis, timing and power of the table (64 times 32 flops and
 a 64-way read in each slice) were not run.
+
+Review of one stride a grant
+----------------------------
+
+The change that charges every report at the stride of its grant (commit
+``d02cb2e``, specified in ``6109fac``) was reviewed by working cases through
+the scheduler's and the walker's RTL at the strides' limits and around stride
+writes, and by running the slice bench. ``make stride-refunds`` now finds all
+4 rounds 65,535 above the last label against a stride of 65,535, and
+``make label-holds`` passes its five runs with a lowest step of one stride.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - Tenant 7 has 16 due buckets of one timer each and is the only tenant
+       with work, so the grant stage picks it every 2 cycles, 9 times in a
+       row from its recent slots, until the walker stops taking grants. Its
+       stride is halved in the middle of that run. The grant stage drops a
+       top entry whose stride was written in the cycle before, but a recent
+       slot carries the stride of the pick before it, and the grant, the
+       charge and the labels all take that stride. In
+       ``+test=stride_regrant`` 38 of 88 grants, picked 1 to 17 cycles after
+       the write, carry the old stride (9 in one round). Charge and labels
+       still agree, so only the new weight starts late, but the
+       specification says that a grant carries the stride that its tenant
+       holds in the grant cycle, and the interface that a stride write
+       applies to the turns picked after it. The grant stage's stride
+       assertion holds only the top pair, so no assertion fires.
+     - low
+     - Proposed: state in both documents that a grant picked again from a
+       recent slot keeps the stride of the pick before it, so a write
+       applies from the tenant's next grant out of the tree, and let the
+       assertion hold each recent slot to its own pick's stride. Clearing
+       the slot on a write would hold the tenant out until a pass that read
+       its charged time, about 8 cycles after its pick against the 6-cycle
+       target, and reloading the slot's stride and charged time on a write
+       needs an adder for each slot.
+     - ``make stride-regrant`` (``scripts/stride_regrant.sh``), which runs
+       ``+test=stride_regrant`` with a probe in the scheduler
+       (``scripts/stride_refunds/grant_probe.sv``). The run reports the 38
+       grants as errors, and the script passes only while
+       ``signoff/pending`` lists the miss as ``stride_regrant``.
+   * - 37
+     - The change leaves the records of row 35 behind. Row 35 still reads
+       as proposed, ``signoff/pending`` still lists ``stride_refunds`` with
+       the old figures, the README's results table still gives 1 and
+       -65,533 above the label (open), and the bench's comment on
+       ``+test=stride_refunds`` still says that refunds and further charges
+       use the stride of the moment. Because the miss is still listed,
+       ``scripts/stride_refunds.sh`` would pass a return of the fault as a
+       listed miss.
+     - low
+     - Proposed: close row 35 with the figures of this change, drop the
+       ``stride_refunds`` entry, let the script require every round to lie
+       one stride above the last label, and bring the results table and
+       the bench's comment to the new RTL. The notes on release 1.1 and
+       the integration notes describe the layouts built from the RTL before
+       the change, and stay until those are built again.
+     - ``make stride-refunds``, which finds 0 of 4 rounds off.
+
+The following cases were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How it was checked
+   * - A charge and a report for one tenant in one decode cycle: the charge
+       with a refund at strides 1 and 65,535 either way (net -65,534 to
+       65,534, and 0 at equal strides, where the 18-bit sum wraps to 0), the
+       charge with a further expiry up to 131,070, with the low 17 bits of
+       the time at 0 and 2\ :sup:`17` - 1 and the high part at 0 and all
+       ones.
+     - Reasoning over the signed steps and the adder's carry and borrow,
+       and ``scripts/stride_steps.py``, a bit-exact model of both stages
+       against the 32-bit sum: 13,824 cases, none wrong (with the report
+       cut to 17 bits it finds 3,024 wrong).
+   * - A report for another tenant in the charge's cycle takes the report
+       step. The same-tenant test does not include recent slot 0's valid
+       bit, which is harmless because only the charge flag selects the
+       charge step.
+     - Reasoning.
+   * - A stride write in the cycle of the pick, one cycle after it and two
+       cycles after it: the pick's charge, the grant's stride and the
+       labels take the stride of the pick, and a top entry picked two
+       cycles after the write takes the new stride.
+     - ``+test=stride_regrant``, whose writes fell in a pick's cycle
+       (rounds 3, 5, 6 and 7), one cycle after a pick (rounds 1, 2 and 4)
+       and two cycles after one (round 3), with a tree grant two cycles
+       after the write in round 0. With the probe of
+       ``scripts/stride_refunds/probe.sv`` set to tenant 7, the scheduler's
+       time after each of the 8 rounds lay exactly one stride of the last
+       grant above the last label. That probe run is not kept as a script.
+   * - A follow-on grant on the same engine after a grant that ended
+       without an expiry, with another stride: the refund takes the ending
+       grant's stride in the cycle when the follow-on grant loads its own.
+       The follow-on grant stays in ``WAIT`` until its engine's refund has
+       left, and a take needs a free engine, so no second end can overwrite
+       a pending refund.
+     - Reasoning over ``refund_stride``, ``follow_start`` and
+       ``wants_load``.
+   * - Reset in the middle: ``refund_stride`` and ``extra_queue_stride`` are
+       read only behind ``refund_pending`` and ``extra_count``, which are
+       reset with the queue's pointers, and the scheduler's step registers
+       are used only behind its reset charge and add flags.
+     - Reasoning.
+   * - Every report carries the stride of its own grant: an extra charge
+       takes the deciding engine's stride, which changes only at a take or
+       a follow-on start, neither of which can happen while the engine
+       waits for a decide. The first expiry is not reported, and a refund
+       that goes ahead of queued extra charges only reorders additions.
+     - Reasoning.
+   * - A grant that waits on other engines or takes the tenant's last time
+       starts from a time that already holds every earlier grant's steps,
+       and steps by its own stride.
+     - Reasoning, and ``make label-holds``: five runs pass with a lowest
+       step of one stride.
+   * - The walker's table indexes cast to the tenant index width, without
+       the lint waiver.
+     - ``make lint-tmr_slice``, with no warning.
+
+Not checked: the sign-off bench's runs other than those above, the top
+bench, gate-level and four-state simulation were not run against this change.
+Synthesis and timing were not run either. The decode cycle now negates the
+report's stride and adds it to the pick's, and the two shared step registers
+feed all 24 adders of the slice, where each adder read its own stride
+register before.

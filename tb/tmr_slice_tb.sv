@@ -480,6 +480,8 @@ module tmr_slice_tb;
       holds();
     end else if (test_name == "stride_refunds") begin
       stride_refunds();
+    end else if (test_name == "stride_regrant") begin
+      stride_regrant();
     end else begin
       fail($sformatf("no test named %s", test_name));
     end
@@ -668,6 +670,38 @@ module tmr_slice_tb;
       $display("STRIDE_ROUND %0d tenant %0d last_label %h stride %0d", r, tenant, last_vt[tenant], stride[tenant]);
     end
     wait_drained("stride refunds", 20000);
+  endtask
+
+  // Halve a tenant's stride while the scheduler grants it again and again from its recent picks,
+  // one round for each delay between the tick move and the write. Each timer has a bucket of its
+  // own, so every label step is a whole number of the new stride. A grant picked after the write
+  // must carry the new stride, which a probe bound into the scheduler checks
+  // (scripts/stride_regrant.sh).
+  task automatic stride_regrant();
+    int tenant;
+    int rounds;
+    int delay;
+    int value;
+    int first_delay;
+    int tenants[$];
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 8;
+    if (!$value$plusargs("first_delay=%d", first_delay)) first_delay = 16;
+    tenant = 7;
+    tenants = '{7};
+    value = 32768;
+    set_stride(tenant, value);
+    for (int r = 0; r < rounds; r++) begin
+      delay = first_delay + 2 * r;
+      value = value / 2;
+      note($sformatf("round %0d, stride %0d to %0d, write queued %0d cycles after the tick move", r, 2 * value, value,
+                     delay));
+      backlog(tenants, 1, 16);
+      wait_cycles(delay);
+      set_stride(tenant, value);
+      wait_drained($sformatf("round %0d", r), 20000);
+      wait_cycles(50);
+      $display("REGRANT_ROUND %0d tenant %0d last_label %h", r, tenant, last_vt[tenant]);
+    end
   endtask
 
   task automatic finish_run();

@@ -185,6 +185,7 @@ to the RTL. Other targets:
 | `make ir-spread` | the top's static IR drop with the slices' current spread along their straps (after the top's sign-off run) |
 | `make label-holds` | the label step of a tenant's turn with expiry credits held back at random |
 | `make stride-refunds` | the scheduler's time against the last label after stride writes under queued grants |
+| `make stride-regrant` | the stride of grants picked again from the scheduler's recent picks after a stride write (not in `make own-checks`) |
 
 `build/` holds every result and may be a link to a cache folder; a stage is
 redone when the content of its inputs changes.
