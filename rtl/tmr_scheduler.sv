@@ -781,6 +781,21 @@ module tmr_scheduler
     stride_write_tenant_q <= cfg_tenant;
   end
 
+  // A recent pick of a tenant whose stride is written carries the old stride, so it is dropped
+  // as a top entry is, and the tenant comes back from a pass that reads the new one. The
+  // compare is made a cycle ahead, against the slot that each slot takes over.
+  logic [RECENT-1:1] stride_kill_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stride_kill_q <= '0;
+    end else begin
+      for (int s = 1; s < RECENT; s++) begin
+        stride_kill_q[s] <= cfg_valid && cfg_sel == CFG_STRIDE && recent_tenant_q[s-1] == cfg_tenant;
+      end
+    end
+  end
+
   // Grant stage: the least of the top pair and the recent picks.
   // Candidates 0 and 1 are the top pair, candidate 2 + s is recent slot s. Slot 0 is
   // being charged and a phantom stands for entries not seen, so neither is granted, but
@@ -837,6 +852,9 @@ module tmr_scheduler
       cand_live[2+s] = recent_valid_q[s] & ready[recent_tenant_q[s][LEVELS-1:0]]
                      & !(upkeep_wrote & (recent_tenant_q[s] == upkeep_tenant));
       cand_grantable[2+s] = (s > 0);
+    end
+    for (int s = 1; s < RECENT; s++) begin
+      cand_live[2+s] = cand_live[2+s] & !stride_kill_q[s];
     end
 
     // Order every pair; the older recent slots keep the order found when they were slot 0,
@@ -962,8 +980,8 @@ module tmr_scheduler
     end
   end
 
-  // Shift the recent picks; a slot is emptied when its tenant is picked again or
-  // rewritten by the upkeep port
+  // Shift the recent picks; a slot is emptied when its tenant is picked again,
+  // rewritten by the upkeep port or given a new stride
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_valid_q <= '0;
@@ -973,6 +991,14 @@ module tmr_scheduler
       for (int s = 1; s < RECENT; s++) begin
         recent_valid_q[s] <= recent_valid_q[s-1] & !pick_one[1+s]
                            & !(upkeep_wrote & (recent_tenant_q[s-1] == upkeep_tenant));
+      end
+      if (stride_write_q && recent_tenant_q[0] == stride_write_tenant_q) begin
+        recent_valid_q[1] <= 1'b0;
+      end
+      for (int s = 2; s < RECENT; s++) begin
+        if (stride_kill_q[s-1]) begin
+          recent_valid_q[s] <= 1'b0;
+        end
       end
       recent_order_q <= order_next;
     end
@@ -995,10 +1021,17 @@ module tmr_scheduler
     end
   end
 
-  // A picked tenant competes again two cycles after its pick, from recent slot 1
+  // A picked tenant competes again two cycles after its pick, from recent slot 1, unless its
+  // stride was written
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(pick, 2) |-> recent_valid_q[1] && recent_tenant_q[1] == $past(pick_tenant, 2))
+    $past(pick, 2) && !$past(stride_write_q && recent_tenant_q[0] == stride_write_tenant_q)
+    |-> recent_valid_q[1] && recent_tenant_q[1] == $past(pick_tenant, 2))
   else $error("picked tenant not back in the comparison");
+
+  // No grant from a recent slot carries a stride other than its tenant's
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pick && !(pick_one[0] || pick_one[1]) |-> pick_stride == stride_q[pick_tenant])
+  else $error("grant from a recent slot with a stale stride");
 
   // No grant names the tenant being charged or a tenant without due work
   assert property (@(posedge clk) disable iff (!rst_n)
