@@ -4,9 +4,9 @@
 # Usage: scripts/stride_refunds.sh OUT_DIR
 # Builds the slice bench with a probe bound into the scheduler (scripts/stride_refunds/), runs
 # +test=stride_refunds, and compares after each round the scheduler's time for the tenant with the
-# tenant's last label. Fails when the run does not finish or prints no round, or when a round's
-# scheduler time is not one stride above the last label and signoff/pending does not list the
-# miss as "stride_refunds".
+# tenant's last label. Fails when the run does not finish, reports an error or prints no round,
+# or when in any round the scheduler's time does not lie exactly one stride of the last labelling
+# grant above the last label.
 set -uo pipefail
 out=$1
 mkdir -p "$out"
@@ -27,10 +27,10 @@ if ! grep -q "^SUMMARY slice stride_refunds" "$out/run.log"; then
   tail -5 "$out/run.log"
   exit 1
 fi
+bench=0
 if ! grep -q "^BENCH PASS" "$out/run.log"; then
-  echo "stride_refunds: the run failed"
-  grep "^ERROR" "$out/run.log" | head -5
-  exit 1
+  bench=1
+  grep "^ERROR" "$out/run.log" | head -5 | sed "s/^/stride_refunds:   /"
 fi
 
 # Compare each round's last label with the scheduler's time printed last before it
@@ -49,12 +49,16 @@ for line in open(sys.argv[1]):
             print("stride_refunds: a round before any scheduler time")
             sys.exit(2)
         label = int(fields[5], 16)
-        stride = int(fields[7])
+        stride = int(fields[9])
         gap = (time - label) % (1 << 32)
         signed = gap - (1 << 32) if gap >= 1 << 31 else gap
         rounds += 1
+        if stride == 0:
+            print(f"stride_refunds: round {fields[1]}, the bench cannot tell the last label's grant stride")
+            off += 1
+            continue
         print(f"stride_refunds: round {fields[1]}, last label {label:08x}, scheduler time {time:08x}, "
-              f"{signed} above the label against {stride}")
+              f"{signed} above the label against the grant's stride {stride}")
         if gap != stride:
             off += 1
 if rounds == 0:
@@ -64,13 +68,12 @@ print(f"stride_refunds: {off} of {rounds} rounds off")
 sys.exit(1 if off else 0)
 PY
 result=$?
-if [ "$result" -eq 0 ]; then
-  echo "stride_refunds: the scheduler's time lies one stride above the last label in every round"
-  exit 0
+if [ "$bench" -ne 0 ]; then
+  echo "stride_refunds: failed, the bench reported errors"
+  exit 1
 fi
-if [ "$result" -eq 1 ] && grep -q "^stride_refunds " signoff/pending; then
-  echo "stride_refunds: rounds off, listed in signoff/pending"
-  exit 0
+if [ "$result" -ne 0 ]; then
+  echo "stride_refunds: failed"
+  exit 1
 fi
-echo "stride_refunds: failed"
-exit 1
+echo "stride_refunds: the scheduler's time lies one grant stride above the last label in every round"

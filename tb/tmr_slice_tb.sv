@@ -149,6 +149,7 @@ module tmr_slice_tb;
 
   // Expected labels per tenant
   logic [VT_BITS-1:0] stride[SLICE_TENANTS];
+  logic [VT_BITS-1:0] label_stride[SLICE_TENANTS];
   logic [VT_BITS-1:0] last_vt[SLICE_TENANTS];
   bit seen[SLICE_TENANTS];
   logic [6:0] last_due[SLICE_TENANTS];
@@ -159,6 +160,14 @@ module tmr_slice_tb;
   bit check_low_step;
   int lowest_step;
   int turn_starts;
+
+  // Strides after a stride write. The stride before the write stays in use until the tenant's
+  // first turn start after it has drained, because grants picked before the write can still be
+  // walking and a resume can lift the tenant to a pick made at that stride.
+  logic [VT_BITS-1:0] prior_stride[SLICE_TENANTS];
+  bit prior_live[SLICE_TENANTS];
+  bit drained_since_write[SLICE_TENANTS];
+  int armed_timers[SLICE_TENANTS];
 
   // Due tick of every timer not yet expired, by flow
   logic [TICK_BITS-1:0] due_tick[int];
@@ -215,12 +224,43 @@ module tmr_slice_tb;
   end
 
   // A turn starts from the time its pick read, which may lack the further expiries of the grant
-  // before, so it lies a few whole strides from the last label, either way
-  function automatic bit whole_strides(input logic [VT_BITS-1:0] step, input logic [VT_BITS-1:0] unit);
-    for (int k = -GRANT_ENTRIES; k <= 2 * GRANT_ENTRIES; k++) begin
-      if (step == VT_BITS'(k) * unit) return 1'b1;
+  // before, so it lies a few whole strides from the last label, either way. After a stride
+  // write it can hold whole numbers of both strides.
+  function automatic bit whole_strides(input int tenant, input logic [VT_BITS-1:0] step);
+    int mixes;
+    mixes = prior_live[tenant] && prior_stride[tenant] != stride[tenant] ? GRANT_ENTRIES : 0;
+    for (int j = -mixes; j <= 2 * mixes; j++) begin
+      for (int k = -GRANT_ENTRIES; k <= 2 * GRANT_ENTRIES; k++) begin
+        if (step == VT_BITS'(k) * stride[tenant] + VT_BITS'(j) * prior_stride[tenant]) return 1'b1;
+      end
     end
     return 1'b0;
+  endfunction
+
+  // Find the fewest strides that make up a turn's first step, from -GRANT_ENTRIES to
+  // 2 * GRANT_ENTRIES of each stride in use, or return 0 when none do
+  function automatic bit count_strides(input int tenant, input logic [VT_BITS-1:0] step, output int strides);
+    int mixes;
+    bit found;
+    found = 1'b0;
+    strides = 0;
+    mixes = prior_live[tenant] && prior_stride[tenant] != stride[tenant] ? GRANT_ENTRIES : 0;
+    for (int j = -mixes; j <= 2 * mixes; j++) begin
+      for (int k = -GRANT_ENTRIES; k <= 2 * GRANT_ENTRIES; k++) begin
+        if (step == VT_BITS'(k) * stride[tenant] + VT_BITS'(j) * prior_stride[tenant] && (!found || j + k < strides)) begin
+          strides = j + k;
+          found = 1'b1;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic string stride_names(input int tenant);
+    if (prior_live[tenant] && prior_stride[tenant] != stride[tenant]) begin
+      return $sformatf("strides %0d and %0d", stride[tenant], prior_stride[tenant]);
+    end
+    return $sformatf("strides %0d", stride[tenant]);
   endfunction
 
   // Hold a turn's first label to the specification: a tenant's labels never step back, so a turn
@@ -228,11 +268,10 @@ module tmr_slice_tb;
   // every engine of its tenant had gone idle.
   function automatic void check_turn_step(input int tenant, input logic [VT_BITS-1:0] step);
     int strides;
-    strides = $signed(step) / $signed(stride[tenant]);
     turn_starts++;
-    if (step != VT_BITS'(strides) * stride[tenant]) begin
-      fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of strides %0d",
-                     tenant, exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
+    if (!count_strides(tenant, step, strides)) begin
+      fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of %s",
+                     tenant, exp_vt, last_vt[tenant], $signed(step), stride_names(tenant)));
       return;
     end
     if (strides < lowest_step) lowest_step = strides;
@@ -253,6 +292,7 @@ module tmr_slice_tb;
       return;
     end
     tenant_expiries[tenant]++;
+    armed_timers[tenant]--;
 
     // Check the due field, and that the tick count has reached the due tick
     if (!due_tick.exists(int'(exp_flow))) begin
@@ -273,17 +313,29 @@ module tmr_slice_tb;
       above_floor[tenant] = 1'b1;
     end else if (seen[tenant]) begin
       step = exp_vt - last_vt[tenant];
-      if (exp_due == last_due[tenant] && step != stride[tenant]) begin
-        fail($sformatf("tenant %0d label %h follows %h in one turn, a step of %0d against its stride %0d", tenant,
-                       exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
-      end
-      if (exp_due != last_due[tenant] && check_low_step) begin
+      if (exp_due == last_due[tenant]) begin
+        if (step == stride[tenant]) begin
+          label_stride[tenant] = stride[tenant];
+        end else if (prior_live[tenant] && step == prior_stride[tenant]) begin
+          label_stride[tenant] = prior_stride[tenant];
+        end else begin
+          fail($sformatf("tenant %0d label %h follows %h in one turn, a step of %0d against its %s", tenant,
+                         exp_vt, last_vt[tenant], $signed(step), stride_names(tenant)));
+        end
+      end else if (check_low_step) begin
         check_turn_step(tenant, step);
-      end else if (exp_due != last_due[tenant] && !whole_strides(step, stride[tenant])) begin
-        fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of strides %0d",
-                       tenant, exp_vt, last_vt[tenant], $signed(step), stride[tenant]));
+      end else if (!whole_strides(tenant, step)) begin
+        fail($sformatf("tenant %0d turn starts at %h after %h, a step of %0d that is no whole number of %s",
+                       tenant, exp_vt, last_vt[tenant], $signed(step), stride_names(tenant)));
       end
     end
+
+    // Retire the stride before a write at the first turn start after the tenant drained
+    if (!seen[tenant] || exp_due != last_due[tenant]) begin
+      if (drained_since_write[tenant]) prior_live[tenant] = 1'b0;
+      label_stride[tenant] = prior_live[tenant] && prior_stride[tenant] != stride[tenant] ? '0 : stride[tenant];
+    end
+    if (armed_timers[tenant] == 0) drained_since_write[tenant] = 1'b1;
     seen[tenant] = 1'b1;
     last_vt[tenant] = exp_vt;
     last_due[tenant] = exp_due;
@@ -314,7 +366,9 @@ module tmr_slice_tb;
         cfg_tenant = command.tenant;
         cfg_sel = command.sel;
         cfg_data = command.data;
+        if (command.sel == CFG_STRIDE) write_stride(command.tenant, VT_BITS'(cfg_data));
       end else begin
+        armed_timers[command.tenant]++;
         flow_serial++;
         due_tick[flow_serial] = tick_count + tick_owed + TICK_BITS'(command.delay);
         ins_valid = 1'b1;
@@ -328,6 +382,16 @@ module tmr_slice_tb;
       end
     end
   end
+
+  // Keep the stride before a write in use while the tenant's grants can still carry it
+  function automatic void write_stride(input int tenant, input logic [VT_BITS-1:0] value);
+    if (value != stride[tenant]) begin
+      prior_stride[tenant] = stride[tenant];
+      prior_live[tenant] = 1'b1;
+      drained_since_write[tenant] = armed_timers[tenant] == 0;
+    end
+    stride[tenant] = value;
+  endfunction
 
   // Step the credit holds' xorshift state
   function automatic int unsigned next_random();
@@ -356,7 +420,6 @@ module tmr_slice_tb;
     command.sel = CFG_STRIDE;
     command.data = value;
     queue.push_back(command);
-    stride[tenant] = value;
   endtask
 
   // Wait until every insert is answered and every timer has left
@@ -414,6 +477,11 @@ module tmr_slice_tb;
     above_floor = '0;
     for (int t = 0; t < SLICE_TENANTS; t++) begin
       stride[t] = VT_BITS'(16'hffff);
+      prior_stride[t] = stride[t];
+      prior_live[t] = 1'b0;
+      drained_since_write[t] = 1'b1;
+      armed_timers[t] = 0;
+      label_stride[t] = '0;
       seen[t] = 1'b0;
       tenant_expiries[t] = 0;
     end
@@ -631,14 +699,14 @@ module tmr_slice_tb;
   endtask
 
   // Lower a tenant's stride while grants picked at the old stride are still queued in the
-  // walker, and put it back once they are done. Each grant that then finds nothing is refunded,
-  // and each further expiry is charged, at the stride of the moment. After each round the run
-  // prints the tenant's last label, which scripts/stride_refunds.sh holds to one stride below the
-  // scheduler's time for the tenant, read by a probe bound into the scheduler.
+  // walker, and put it back once they are done. Each grant is charged, refunded and labelled at
+  // the stride it was picked with. After each round the run prints the tenant's last label and
+  // the stride of the grant that gave it, which scripts/stride_refunds.sh holds to exactly one
+  // such stride below the scheduler's time for the tenant, read by a probe bound into the
+  // scheduler.
   task automatic stride_refunds();
     int tenant;
     int rounds;
-    command_t command;
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 4;
     tenant = 5;
     set_stride(tenant, 65535);
@@ -654,11 +722,7 @@ module tmr_slice_tb;
       hold_percent = 100;
       tick_count = tick_count + TICK_BITS'(1);
       wait_cycles(30);
-      command.setting = 1'b1;
-      command.tenant = tenant;
-      command.sel = CFG_STRIDE;
-      command.data = 1;
-      queue.push_back(command);
+      set_stride(tenant, 1);
       wait_cycles(10);
       hold_percent = 0;
       while (expiries < sent) @(cycle_done);
@@ -667,7 +731,8 @@ module tmr_slice_tb;
       // Put the stride back and report the last label
       set_stride(tenant, 65535);
       wait_cycles(100);
-      $display("STRIDE_ROUND %0d tenant %0d last_label %h stride %0d", r, tenant, last_vt[tenant], stride[tenant]);
+      $display("STRIDE_ROUND %0d tenant %0d last_label %h stride %0d grant_stride %0d", r, tenant, last_vt[tenant],
+               stride[tenant], label_stride[tenant]);
     end
     wait_drained("stride refunds", 20000);
   endtask
