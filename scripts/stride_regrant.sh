@@ -5,8 +5,8 @@
 # Builds the slice bench with a probe bound into the scheduler (scripts/stride_refunds/grant_probe.sv)
 # and runs +test=stride_regrant. The probe counts a bench error for every grant picked after a
 # stride write to its tenant that carries another stride than the register holds. Fails when the
-# run does not finish, when the bench reports any other error, or when such grants are found and
-# signoff/pending does not list the miss as "stride_regrant".
+# run does not finish, when the probe sees no grant, when the bench reports any other error, or
+# when any such grant is found.
 set -uo pipefail
 out=$1
 mkdir -p "$out"
@@ -45,9 +45,5 @@ if [ "$late" -eq 0 ]; then
   exit 0
 fi
 grep "after its stride write" "$out/run.log" | head -3 | sed "s/^/stride_regrant:   /"
-if grep -q "^stride_regrant " signoff/pending; then
-  echo "stride_regrant: grants with the stride from before the write, listed in signoff/pending"
-  exit 0
-fi
-echo "stride_regrant: failed"
+echo "stride_regrant: failed, $late grants carry the stride from before the write"
 exit 1
