@@ -504,16 +504,15 @@ lowest step of one stride and pass.
        keeps that lead over the tenant's idle spell, where a take used to
        fall back to the scheduler's time.
      - low
-     - Proposed: give each refund and further charge the stride that was
-       charged at the pick, for example by returning the grant's stride with
-       the walker's report. The scheduler's adder then no longer reads the
-       configured stride for them. The fault is older than this change and
-       needs a stride write while the tenant's grants are queued.
+     - Done: the walker returns the grant's stride with each further expiry
+       and refund, and the scheduler charges them at that stride (commit
+       ``d02cb2e``). ``make stride-refunds`` now finds 0 of 4 rounds off: in
+       every round the scheduler's time lies 65,535 above the last label,
+       one stride of the grant that gave it.
      - ``make stride-refunds`` (``scripts/stride_refunds.sh``), which runs
-       ``+test=stride_refunds`` with a probe on the scheduler's time and finds
-       all 4 rounds off (1 and -65533 above the last label, against 65535).
-       It passes only while ``signoff/pending`` lists the miss as
-       ``stride_refunds``.
+       ``+test=stride_refunds`` with a probe on the scheduler's time and
+       fails on any round off. Before the fix it found all 4 rounds off (1
+       and -65533 above the last label, against 65535).
 
 The following cases were worked through and found sound.
 
@@ -607,19 +606,15 @@ writes, and by running the slice bench. ``make stride-refunds`` now finds all
        applies to the turns picked after it. The grant stage's stride
        assertion holds only the top pair, so no assertion fires.
      - low
-     - Proposed: state in both documents that a grant picked again from a
-       recent slot keeps the stride of the pick before it, so a write
-       applies from the tenant's next grant out of the tree, and let the
-       assertion hold each recent slot to its own pick's stride. Clearing
-       the slot on a write would hold the tenant out until a pass that read
-       its charged time, about 8 cycles after its pick against the 6-cycle
-       target, and reloading the slot's stride and charged time on a write
-       needs an adder for each slot.
+     - Done: a stride write drops the tenant's recent picks, as it drops its
+       top entries, and the grant stage's assertion holds the stride of
+       grants from recent slots (commit ``c4d708b``). ``make
+       stride-regrant`` now finds 0 of 88 grants with the stride from before
+       the write.
      - ``make stride-regrant`` (``scripts/stride_regrant.sh``), which runs
        ``+test=stride_regrant`` with a probe in the scheduler
-       (``scripts/stride_refunds/grant_probe.sv``). The run reports the 38
-       grants as errors, and the script passes only while
-       ``signoff/pending`` lists the miss as ``stride_regrant``.
+       (``scripts/stride_refunds/grant_probe.sv``) and fails on any such
+       grant. Before the fix the run reported the 38 grants as errors.
    * - 37
      - The change leaves the records of row 35 behind. Row 35 still reads
        as proposed, ``signoff/pending`` still lists ``stride_refunds`` with
@@ -630,13 +625,16 @@ writes, and by running the slice bench. ``make stride-refunds`` now finds all
        ``scripts/stride_refunds.sh`` would pass a return of the fault as a
        listed miss.
      - low
-     - Proposed: close row 35 with the figures of this change, drop the
-       ``stride_refunds`` entry, let the script require every round to lie
-       one stride above the last label, and bring the results table and
-       the bench's comment to the new RTL. The notes on release 1.1 and
-       the integration notes describe the layouts built from the RTL before
-       the change, and stay until those are built again.
-     - ``make stride-refunds``, which finds 0 of 4 rounds off.
+     - Done: rows 35 and 36 are closed, the ``stride_refunds`` and
+       ``stride_regrant`` entries are gone from ``signoff/pending``, both
+       scripts fail on any miss, and the README, the integration notes and
+       the bench's comment follow the new RTL. The slice bench now keeps the
+       stride before a write in use until the tenant's first turn start
+       after it has drained, because a grant picked after the write carries
+       the new stride while the turn it follows may carry the old one.
+     - ``make stride-refunds``, which finds 0 of 4 rounds off and fails
+       with 4 of 4 off on the RTL of ``b33d948``, and ``make
+       stride-regrant``, which finds 0 late grants of 88.
 
 The following cases were worked through and found sound.
 
