@@ -557,13 +557,6 @@ and each says what it means for your integration.
        bucket's last entry (7 in the workload run), against 6. The insert
        and expiry rates of 2.0 a cycle are still met. A walker change that
        was tried is not in this design.
-   * - Labels after a stride write
-     - When you write a tenant's stride while its grants are still queued in
-       the slice, refunds and further charges use the new stride and the
-       labels the stride given with each grant, so the scheduler's time for
-       the tenant ends up to two strides off its labels, which then lead it
-       (design review row 35, ``make stride-refunds``). Write strides while
-       the tenant is idle if you can.
    * - Size
      - The engine places to 494,191 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96

@@ -62,7 +62,7 @@ otherwise.
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
 | Next bucket's head read after the last entry | within 6 cycles | 11 cycles raw in the capacity run, 7 in the workload (open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
-| Scheduler's time after a stride write under queued grants | one stride above the last label | 1 and -65,533 above, against 65,535 (open) | `scripts/stride_refunds.sh` |
+| Scheduler's time after a stride write under queued grants | one stride above the last label | closed by charging and labelling every grant at its own stride (design review rows 35 and 36) | `scripts/stride_refunds.sh` |
 | Every scan chain shifts | every chain of both levels | all shift: slice 5,528, 5,528, 5,527 flops; top 3,456, 3,456, 3,455 and 48 | `scripts/scan_shift.sh` |
 | No control output unknown after reset | none | none | `scripts/four_state.sh` |
 | Final netlists equal to the RTL | proved | both levels EQUIVALENT | `tools/equivalence.sh` |
@@ -90,12 +90,13 @@ It leaves open:
   third, which also widens an engine's window at each list end, reached
   9 cycles across a grant's end (`runs/63-walker-window.rst`, design review
   rows 29 to 33).
-- After a stride write while the tenant's grants are queued, refunds and
-  further charges use the new stride and the labels the grant's, so the
-  scheduler's time ends up to two strides off the tenant's labels, and the
-  table of last times keeps the labels' lead (design review row 35,
-  `make stride-refunds`, listed as `stride_refunds`). The fault is older than
-  the table.
+- After a stride write while the tenant's grants are queued, the release's
+  RTL refunds and charges further expiries at the new stride and labels them
+  at the grant's, and a grant picked again from a recent slot keeps the old
+  stride. The change after the release that charges every grant at the
+  stride it was picked with, and applies a stride write to every grant
+  picked after it, closes both (design review rows 35 and 36,
+  `make stride-refunds`, `make stride-regrant`).
 - `signoff run --release` has not completed at either level. For release 1.0
   the slice's release run was started at 04:56 and stopped at 05:35 by a
   memory guard, after 11 checks had passed, to keep the first start of run 65
@@ -184,8 +185,8 @@ to the RTL. Other targets:
 | `make bumps` | the top's bump feed points for sign-off, from its power grid |
 | `make ir-spread` | the top's static IR drop with the slices' current spread along their straps (after the top's sign-off run) |
 | `make label-holds` | the label step of a tenant's turn with expiry credits held back at random |
-| `make stride-refunds` | the scheduler's time against the last label after stride writes under queued grants |
-| `make stride-regrant` | the stride of grants picked again from the scheduler's recent picks after a stride write (not in `make own-checks`) |
+| `make stride-refunds` | the scheduler's time one grant stride above the last label after stride writes under queued grants (closed, design review row 35) |
+| `make stride-regrant` | the new stride on every grant picked after a stride write, also from the scheduler's recent picks (closed, design review row 36; not in `make own-checks`) |
 
 `build/` holds every result and may be a link to a cache folder; a stage is
 redone when the content of its inputs changes.
