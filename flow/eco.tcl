@@ -128,6 +128,98 @@ if {[info exists eco_clock_slew]} {
   }
 }
 
+# Split the loads of a clock driver that stays over the target at its largest size
+# Such a branch net joins two groups of leaves that lie far apart (run 66: 13 BUFx12f loads over 63 um,
+# 67 ps at a BUFx24). A copy of the driver on the same input net takes the far group, so every load keeps
+# its number of buffers from the root. The loads are cut at the widest gap along the net's longer side.
+proc split_clock_driver {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $loads] < 2} {
+    return ""
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set low [lrange $loads 0 [expr {$cut - 1}]]
+  set high [lrange $loads $cut end]
+
+  # Move the group whose centre lies further from the driver
+  lassign [$inst getLocation] dx dy
+  set groups {}
+  foreach group [list $low $high] {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    lappend groups [list [expr {abs($cx - $dx) + abs($cy - $dy)}] $cx $cy $group]
+  }
+  lassign [lindex [lsort -integer -decreasing -index 0 $groups] 0] distance cx cy far
+
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $copy_net setNonDefaultRule $rule
+  }
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  puts [format "eco: clock driver %s split, %d of %d loads to %s at (%.1f, %.1f) um" $name [llength $far] \
+    [llength $loads] ${name}_split [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+  return $copy
+}
+set split {}
+if {[info exists eco_clock_slew]} {
+  dict for {inst slew} [tree_slews $eco_clock_slew] {
+    if {![string match BUFx24_* [get_property [get_cells $inst] ref_name]]} {
+      continue
+    }
+    set copy [split_clock_driver $inst]
+    if {$copy ne ""} {
+      lappend split [[ord::get_db_block] findInst $inst] $copy
+    }
+  }
+  if {[llength $split]} {
+    global_connect
+  }
+}
+
 # Pad hold to the ECO's margin on the router's estimates, where setup keeps its own margin
 # The time inputs' hold reads several ps worse at sign-off than on the estimates, so their clock gets more
 # hold uncertainty for this repair alone; the constraints are read again after it.
@@ -149,6 +241,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+# A split driver keeps its master, but its net lost loads
+foreach inst $split {
+  if {[lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
 # Copies keep their source's date, so date them now or make would redo the stage at every call
 if {![llength $changed]} {
   foreach suffix {odb def} {
