@@ -299,7 +299,7 @@ stride-regrant:
 ir-spread: $(BUILD)/tmr_top/final.gds
 	bash scripts/ir_spread.sh $(OWN)/ir_spread
 
-own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle label-holds stride-refunds
+own-checks: scan-shift four-state flat-timing vt-share equivalence six-cycle label-holds stride-refunds stride-regrant
 
 # Both levels from the sources to GDS, the sign-off command's whole run on each with the idle and
 # partial-load power runs, then the project's own checks
