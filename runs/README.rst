@@ -1017,3 +1017,27 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,783
      - 90.6
      - make signoff from a clean clone of 034701d, the top's stage run again by hand after the disk filled: SIGNOFF PASS, setup +16.4 ps, hold +16.2 ps at FF (record 65)
+   * - 66
+     - tmr_slice
+     - GDS
+     - +3.9
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 112,299
+     - 15,684
+     - 66.8
+     - one stride a grant (c4d708b): placed -8.2 ps on the walker's take path, tree two levels deeper; the ECO's clock driver split took a 68.3 ps tree pin of the first build to 57.5 ps (record 66)
+   * - 66
+     - tmr_top
+     - GDS
+     - +11.9
+     - 0
+     - +2.6
+     - not read
+     - 0
+     - 41,393
+     - 6,873
+     - 90.6
+     - the top over run 66's slice, five delay buffers ahead of the band's tap; sign-off slack +18.3 / +1.9 ps at FF (record 66)

@@ -11,24 +11,25 @@ each) under a top level (`tmr_top`, 3 SRAM macros).
 
 ## Status
 
-Both levels pass sign-off in run 65, `make signoff` from a clean clone of
-commit `034701d` with an empty build folder and an empty HOME: the sign-off
-command's whole run ends SIGNOFF PASS for `tmr_slice` and for `tmr_top`, and
-every own check passes or reports a listed miss. The disk filled during the
-top's stage of that run and stopped it, so the top's whole run, the four
-power runs, the IR spread and the power ratios were run again by hand in the
-same clone with the commands of `scripts/signoff.sh` (`runs/65-release-signoff.rst`).
-The engine is still not signed off against its whole specification, because
-three of its own targets are missed and listed (see Release 1.1 below), and
-`signoff run --release` has not completed at either level.
+The figures below come from run 65, `make signoff` from a clean clone of
+commit `034701d` with an empty build folder and an empty HOME, in which the
+sign-off command's whole run ended SIGNOFF PASS for `tmr_slice` and for
+`tmr_top` (`runs/65-release-signoff.rst`). The disk filled during the top's
+stage of that run, so the top's stage was run again by hand in the same
+clone with the commands of `scripts/signoff.sh`.
 
-Run 65 is the first layout of the RTL with the walker's table of tenants'
-last times (run 64), which closes the label step fault of design review row
-28. The commits after `034701d` add a lint waiver, list the slice's starting
-utilization as a miss, let the floorplan check report a listed miss, and add
-records and documents; none changes the RTL, the benches, the constraints or
-the flow. At `034701d` itself, lint and the floorplan check of CI fail on
-those two items.
+The RTL has changed since `034701d`, so those figures are not yet the
+figures of this commit. Every charge of a grant now uses the stride that the
+grant was picked with, and a stride write drops the tenant's recent picks in
+the scheduler, which closes design review rows 35 and 36. The walker's table
+indexes carry the tenant index width, which drops the lint waiver, and the
+routed ECO splits a clock driver that stays over the tree slew target at its
+largest size. Run 66 laid the new RTL out at both levels
+(`runs/66-stride-layouts.rst`); the sign-off command has timed it with
+`--only slack` at the top alone (setup +18.3 ps, hold +1.9 ps at FF). Run 67,
+`make signoff` from a clean clone of `a470204`, has not reported yet. The
+engine is not signed off until it has, and `signoff run --release` has not
+completed at either level.
 
 ## Targets and results
 
