@@ -111,10 +111,12 @@ It leaves open:
 - The slice's starting utilization is 63.23% at the frozen outline, against
   62% within 1 point: the table added 585 um2 of cells, and the outline stays
   at the specification's frozen figures (listed as
-  `starting_utilization_tmr_slice`).
+  `starting_utilization_tmr_slice`). The netlist of the change after the
+  release starts at 62.95% (run 66), within the target.
 - Lint waives a width warning on the two 6-bit indexes into the walker's
   24-entry table (`scripts/lint/waivers.vlt`); the casts that the rest of the
-  walker uses were left out of the signed-off RTL.
+  walker uses were left out of the signed-off RTL. The change after the
+  release adds them and drops the waiver.
 - Size: the engine places to 494,191 cells against the requirements'
   estimate of 265,000, at 24 tenants a slice, the lowest accepted value
   (`doc/specification.rst`, Cell budget).
