@@ -1170,12 +1170,12 @@ lowest accepted value, and the engine serves 96 tenants. At 24 tenants the
 slice also stays below 110,000 synthesized cells.
 
 The planned size is corrected to the count of the final layouts at 24
-tenants. The RTL with the walker's table of tenants' last times (`Scheduler`_)
-synthesizes to 93,628 cells a slice, and the final layouts of run 65 hold
-113,528 cells in each slice and 40,079 in the top. The table's 24 entries of
-32 bits added about 3,900 cells to each slice against run 45's 109,334, and
-the routed ECO's hold buffers in both levels and its larger clock drivers in
-the slice add the rest:
+tenants. The RTL that charges every grant at its own stride (`Scheduler`_)
+synthesizes to 91,834 cells a slice, and the final layouts of run 67 hold
+112,299 cells in each slice and 41,393 in the top. The walker's table of
+tenants' last times added about 3,900 cells to each slice (run 65), and the
+routed ECO's hold buffers in both levels and its larger clock drivers in the
+slice add the rest:
 
 .. list-table::
    :header-rows: 1
@@ -1186,13 +1186,13 @@ the slice add the rest:
      - Planned size
    * - Slice, placed cells
      - about 60,000
-     - 113,528 (run 65)
+     - 112,299 (run 67)
    * - Top, placed cells
      - about 25,000
-     - 40,079 (run 65)
+     - 41,393 (run 67)
    * - Engine, placed cells
      - about 265,000
-     - 4 × 113,528 + 40,079 = 494,191, about 494,000
+     - 4 × 112,299 + 41,393 = 490,589, about 491,000
 
 The design is neither padded nor cut to meet either figure. The size stays
 open against the requirements' estimate.
