@@ -209,26 +209,26 @@ one buffer at a time until the mean arrival at the top's 1,548
 slice-interface registers (those that launch into a slice or capture from
 one) is within half a step of the arrival at the slice pins plus the slice's
 mean insertion delay. Both sides of every slice port then see nearly the same
-edge, 11.8 ps apart in run 65 (four delay buffers, each step about 33 ps).
+edge, 15.9 ps apart in run 67 (five delay buffers, each step about 33 ps).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Mean ``clk`` insertion delay (run 65)
+   * - Mean ``clk`` insertion delay (run 67)
      - SS
      - TT
      - FF
    * - slice, its clock pin to its registers
-     - 420.97 ps
-     - 302.36 ps
-     - 235.67 ps
+     - 477.67 ps
+     - 343.19 ps
+     - 267.20 ps
    * - top, its pin to the slice pins plus the slice's insertion
-     - 730.5 ps
+     - 786.1 ps
      - not recorded
      - not recorded
    * - top, its pin to the slice-interface registers
-     - 742.3 ps
+     - 801.9 ps
      - not recorded
      - not recorded
 
