@@ -314,20 +314,20 @@ points a net (``signoff/tmr_top.bumps.toml``).
      - Value
      - Source
    * - engine, the top with its four slices
-     - 385.4 mW
-     - run 65, whole sign-off run
+     - 387.8 mW
+     - run 67, whole sign-off run
    * - each slice
-     - 87.8 mW
-     - run 65
+     - 88.4 mW
+     - run 67
    * - the top alone
      - 34.2 mW
-     - run 65
+     - run 67
    * - engine standard cells
-     - 154.1 mW (top 17.5, slices 4 × 34.1)
-     - run 65
+     - 156.5 mW (top 17.6, slices 4 × 34.7)
+     - run 67
    * - idle and partial load, standard cells
-     - 4.7% and 27.4% of full load
-     - run 65
+     - 4.6% and 27.7% of full load
+     - run 67
 
 Full load means all four slices inserting and draining at full rate. The
 memory figures rest on abstract macro models, so they, and every timing and
@@ -349,11 +349,11 @@ outside it and is yours to budget.
    * - ``tmr_slice``
      - slice supply pins to every cell and macro pin
      - 0.5%
-     - 0.35% (run 65)
+     - 0.34% (run 67)
    * - ``tmr_top``
      - bumps to every top cell and slice supply pin
      - 1.9%
-     - 1.33% (run 65), 0.80% with the slices' current spread along their
+     - 1.34% (run 67), 0.80% with the slices' current spread along their
        straps
    * - engine
      - bumps to every cell
@@ -541,7 +541,7 @@ slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 Open items
 ----------
 
-Both levels pass sign-off (run 65), but the engine is not signed off
+Both levels pass sign-off (run 67), but the engine is not signed off
 against its whole specification. The items below are still open in the
 sign-off record (``signoff/pending``) and the project status (``README.md``),
 and each says what it means for your integration.
@@ -557,8 +557,13 @@ and each says what it means for your integration.
        bucket's last entry (7 in the workload run), against 6. The insert
        and expiry rates of 2.0 a cycle are still met. A walker change that
        was tried is not in this design.
+   * - Top hold margin
+     - The top's worst hold path, ``exp1_ready`` into the second expiry lane,
+       has +1.9 ps at FF. Keep the expiry lanes' ready inputs to the
+       budgets of the specification; a faster ready path at the chip level
+       eats into it.
    * - Size
-     - The engine places to 494,191 cells against the requirements' 265,000,
+     - The engine places to 490,589 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96
        tenants.
    * - Design weaknesses

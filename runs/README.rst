@@ -1041,3 +1041,27 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,873
      - 90.6
      - the top over run 66's slice, five delay buffers ahead of the band's tap; sign-off slack +18.3 / +1.9 ps at FF (record 66)
+   * - 67
+     - tmr_slice
+     - GDS, sign-off
+     - +3.9
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 112,299
+     - 15,684
+     - 66.8
+     - make signoff from a clean clone of a470204: SIGNOFF PASS, setup +10.9 ps, hold +15.8 ps at FF; the release run on run 65's layouts fails on mutants alone (record 67)
+   * - 67
+     - tmr_top
+     - GDS, sign-off
+     - +11.9
+     - 0
+     - +2.6
+     - not read
+     - 0
+     - 41,393
+     - 6,873
+     - 90.6
+     - make signoff from a clean clone of a470204, with no stop: SIGNOFF PASS, setup +18.3 ps, hold +1.9 ps at FF (record 67)

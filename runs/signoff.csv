@@ -55,19 +55,19 @@ tmr_slice,bench_slice_expiry_rate,0.541
 tmr_slice,bench_window_end_ns,2798.6
 tmr_slice,bench_window_min_backlog,240
 tmr_slice,bench_window_start_ns,1132.6
-tmr_slice,cell_area_um2,15701.6
+tmr_slice,cell_area_um2,15684.1
 tmr_slice,core_area_um2,45342.2
 tmr_slice,die_area_um2,46267.9
 tmr_slice,excepted_endpoints,20
 tmr_slice,exceptions,15
-tmr_slice,hold_slack_ns,0.013792
+tmr_slice,hold_slack_ns,0.015773
 tmr_slice,max_delays_ns,0.233
 tmr_slice,period_ns,0.833
-tmr_slice,power_mw,87.7997
-tmr_slice,setup_slack_ns,0.02039
-tmr_slice,synth_cells,93628
-tmr_slice,timed_endpoints,105667
-tmr_slice,wire_length_um,877969
+tmr_slice,power_mw,88.3948
+tmr_slice,setup_slack_ns,0.010865
+tmr_slice,synth_cells,91820
+tmr_slice,timed_endpoints,107005
+tmr_slice,wire_length_um,864313
 tmr_top,bench_cycles,4310
 tmr_top,bench_engine_expiry_rate,0.98
 tmr_top,bench_expiry_rate,2
@@ -125,16 +125,16 @@ tmr_top,bench_slice_expiry_rate,0.541
 tmr_top,bench_window_end_ns,2798.6
 tmr_top,bench_window_min_backlog,240
 tmr_top,bench_window_start_ns,1132.6
-tmr_top,cell_area_um2,6783.39
+tmr_top,cell_area_um2,6872.56
 tmr_top,core_area_um2,213242
 tmr_top,die_area_um2,215241
 tmr_top,excepted_endpoints,468
 tmr_top,exceptions,22
-tmr_top,hold_slack_ns,0.016173
+tmr_top,hold_slack_ns,0.00186
 tmr_top,max_delays_ns,1.433
 tmr_top,period_ns,0.833
-tmr_top,power_mw,385.365
-tmr_top,setup_slack_ns,0.016356
-tmr_top,synth_cells,26509
+tmr_top,power_mw,387.806
+tmr_top,setup_slack_ns,0.018259
+tmr_top,synth_cells,26637
 tmr_top,timed_endpoints,68687
-tmr_top,wire_length_um,385933
+tmr_top,wire_length_um,391819

@@ -11,29 +11,25 @@ each) under a top level (`tmr_top`, 3 SRAM macros).
 
 ## Status
 
-The figures below come from run 65, `make signoff` from a clean clone of
-commit `034701d` with an empty build folder and an empty HOME, in which the
-sign-off command's whole run ended SIGNOFF PASS for `tmr_slice` and for
-`tmr_top` (`runs/65-release-signoff.rst`). The disk filled during the top's
-stage of that run, so the top's stage was run again by hand in the same
-clone with the commands of `scripts/signoff.sh`.
+Both levels pass sign-off in run 67, `make signoff` from a clean clone of
+commit `a470204` with an empty build folder and an empty HOME: the sign-off
+command's whole run ends SIGNOFF PASS for `tmr_slice` and for `tmr_top`,
+every own check passes or reports a listed miss, and the script ran through
+without a stop (`runs/67-release-signoff.rst`). The commits after `a470204`
+change only documents, records and the layout pictures.
 
-The RTL has changed since `034701d`, so those figures are not yet the
-figures of this commit. Every charge of a grant now uses the stride that the
-grant was picked with, and a stride write drops the tenant's recent picks in
-the scheduler, which closes design review rows 35 and 36. The walker's table
-indexes carry the tenant index width, which drops the lint waiver, and the
-routed ECO splits a clock driver that stays over the tree slew target at its
-largest size. Run 66 laid the new RTL out at both levels
-(`runs/66-stride-layouts.rst`); the sign-off command has timed it with
-`--only slack` at the top alone (setup +18.3 ps, hold +1.9 ps at FF). Run 67,
-`make signoff` from a clean clone of `a470204`, has not reported yet. The
-engine is not signed off until it has, and `signoff run --release` has not
-completed at either level.
+Run 67 is the first sign-off of the RTL that charges every charge of a grant
+at the stride the grant was picked with and drops a tenant's recent picks
+when its stride is written, which closes design review rows 35 and 36
+(`runs/66-stride-layouts.rst`). The engine is still not signed off against
+its whole specification: one of its own targets is missed and listed (the
+walker's next head read), and `signoff run --release` fails at the slice on
+the mutation bar alone, since a release counts the design's own bench only
+(see Release 1.2 below).
 
 ## Targets and results
 
-Figures come from run 65, after detailed routing at the slow corner (SS,
+Figures come from run 67, after detailed routing at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and extracted wires unless a row says
 otherwise.
 
@@ -43,46 +39,49 @@ otherwise.
 | Expiries delivered per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
 | One slice, one due timer per tenant | at least 0.5 a cycle | slices 0 to 3: 0.517, 0.554, 0.541, 0.544 | bench `+test=capacity` |
 | Weighted shares across slices (8:1) | 0.889 / 0.111 within 0.05 | 0.906 / 0.094 | bench `+test=fairness` |
-| Setup slack, sign-off, every mode and corner | at least 0 ps | slice +20.4 ps, top +16.4 ps | `signoff` slack |
-| Hold slack, sign-off, every mode and corner | at least 0 ps | slice +13.8 ps, top +16.2 ps (FF) | `signoff` slack |
+| Setup slack, sign-off, every mode and corner | at least 0 ps | slice +10.9 ps, top +18.3 ps | `signoff` slack |
+| Hold slack, sign-off, every mode and corner | at least 0 ps | slice +15.8 ps, top +1.9 ps (FF) | `signoff` slack |
 | Output slew and load, every mode and corner | Liberty limits | pass at both levels | `signoff` electrical |
-| Clock slew at clock pins (TT) | at most 60 ps | slice 25.5 ps, top 30.3 ps | `signoff` clocks |
-| Clock slew at every clock tree pin (SS) | at most 60 ps | 59.4 ps (a top memory clock buffer), every mode | `scripts/flat_timing.sh` |
-| Port-register skew (SS) | at most 41.65 ps | slice 24.2 ps, top 14.1 ps | `signoff` clocks |
-| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.35%; top 1.28% VDD / 1.33% VSS with the slices' current as the sign-off analysis draws it, 0.80% VDD / 0.72% VSS with it spread along the slices' straps | `signoff` ir, `scripts/ir_spread.sh` |
+| Clock slew at clock pins (TT) | at most 60 ps | slice 27.0 ps, top 30.1 ps | `signoff` clocks |
+| Clock slew at every clock tree pin (SS) | at most 60 ps | 58.1 ps (a top memory clock buffer), every mode | `scripts/flat_timing.sh` |
+| Port-register skew (SS) | at most 41.65 ps | slice 30.4 ps, top 15.6 ps | `signoff` clocks |
+| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.34%; top 1.29% VDD / 1.34% VSS with the slices' current as the sign-off analysis draws it, 0.80% VDD / 0.72% VSS with it spread along the slices' straps | `signoff` ir, `scripts/ir_spread.sh` |
 | DRC (kit deck, sampled windows), LVS | no class beyond a stock block's | pass at both levels | `signoff` drc, lvs |
-| Full-load power (TT, with memories) | measured | slice 87.8 mW; top with its four slices 385.4 mW | `signoff` power |
-| Idle / partial standard-cell power | at most 15% / 35% of full load | 4.7% / 27.4% (engine standard cells 154.1 mW at full load) | `scripts/power_ratios.py` |
-| Flat timing across the levels, every mode | at least 0 ps | setup +9.9 ps at SS, hold +17.7 ps at FF | `scripts/flat_timing.sh` |
+| Full-load power (TT, with memories) | measured | slice 88.4 mW; top with its four slices 387.8 mW | `signoff` power |
+| Idle / partial standard-cell power | at most 15% / 35% of full load | 4.6% / 27.7% (engine standard cells 156.5 mW at full load) | `scripts/power_ratios.py` |
+| Flat timing across the levels, every mode | at least 0 ps | setup +6.1 ps at SS, hold +17.8 ps at FF | `scripts/flat_timing.sh` |
 | Router DRC markers | none | 0 at both levels, after the ECO too | flow |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | `scripts/vt_share.py` |
-| Slice starting utilization | 62% | 63.23% at the frozen outline (open, listed) | `scripts/check_floorplan.tcl` |
+| Slice starting utilization | 62% | 62.95% at the frozen outline | `scripts/check_floorplan.tcl` |
 | Die area at the frozen outline | slice at most 46,268 um2, top at most 215,242 um2 | 46,268 and 215,242 um2 (225.774 x 204.930 and 463.752 x 464.130 um) | floorplan |
 | Channels between slices | at most 12 um | 9.996 um | floorplan check |
-| Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 494,191 (4 x 113,528 + 40,079) | final netlists |
+| Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 490,589 (4 x 112,299 + 41,393) | final netlists |
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
 | Next bucket's head read after the last entry | within 6 cycles | 11 cycles raw in the capacity run, 7 in the workload (open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
-| Scheduler's time after a stride write under queued grants | one stride above the last label | closed by charging and labelling every grant at its own stride (design review rows 35 and 36) | `scripts/stride_refunds.sh` |
-| Every scan chain shifts | every chain of both levels | all shift: slice 5,528, 5,528, 5,527 flops; top 3,456, 3,456, 3,455 and 48 | `scripts/scan_shift.sh` |
+| Scheduler's time after a stride write under queued grants | one stride above the last label | one grant stride above in all 4 rounds; none of 88 grants picked after a stride write keeps the old stride | `scripts/stride_refunds.sh`, `scripts/stride_regrant.sh` |
+| Every scan chain shifts | every chain of both levels | all shift: slice 5,600, 5,600, 5,600 flops; top 3,456, 3,456, 3,455 and 48 | `scripts/scan_shift.sh` |
 | No control output unknown after reset | none | none | `scripts/four_state.sh` |
 | Final netlists equal to the RTL | proved | both levels EQUIVALENT | `tools/equivalence.sh` |
-| Mutants caught, all modules / control | 85% / 70% | slice 86.7% / 80%, top 86.7% / 80% | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
-| Line and branch coverage | 90% | slice 99.8% / 99.9%, top 99.8% / 98.5% | `signoff` coverage |
+| Mutants caught, all modules / control | 85% / 70% | slice 86.7% / 80%, top 86.7% / 75% | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
+| Line and branch coverage | 90% | slice 99.9% / 99.9%, top 99.8% / 98.5% | `signoff` coverage |
 | Gate-level simulation, BIST clean and fault runs | every run passes | pass at both levels, on the synthesized and final netlists | `signoff` gatesim |
 | No SRAM enable in idle outside BIST | none | none | bench `+test=idle` |
-| Hand-off views read back, top's port paths at SS | no negative slack | setup +11.5 ps in, +83.6 ps out; hold +43.8 ps in, +96.4 ps out | `make handoff-check` |
+| Hand-off views read back, top's port paths at SS | no negative slack | setup +15.0 ps in, +87.6 ps out; hold +18.9 ps in, +81.4 ps out | `make handoff-check` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `034701d`, the commit of run 65. It contains the RTL of
-both levels at full size with the walker's table of tenants' last times (four
-slices of 24 tenants and the top, 494,191 placed cells and 59 memories), both
-layouts to GDS at the frozen outlines with the routed ECO stage at both
-levels, the sign-off configuration with both levels at SIGNOFF PASS, the
-hand-off views (`make handoff`), the integration notes (`doc/integration.rst`)
-and the benches. It replaces release 1.0 (commit `862cbdc`, run 62), whose
-RTL let a tenant's turn start up to 13 strides below its last label.
+Release 1.2 is commit `a470204`, the commit of run 67. It contains the RTL of
+both levels at full size (four slices of 24 tenants and the top, 490,589
+placed cells and 59 memories), in which every charge of a grant uses the
+stride it was picked with, both layouts to GDS at the frozen outlines with
+the routed ECO stage at both levels, the sign-off configuration with both
+levels at SIGNOFF PASS, the hand-off views (`make handoff`, read back by
+`make handoff-check` on run 67's layouts), the integration notes
+(`doc/integration.rst`) and the benches. It replaces release 1.1 (commit
+`034701d`, run 65), whose RTL refunded and charged further expiries at the
+stride of the moment after a stride write while the tenant's grants were
+queued.
 
 It leaves open:
 
@@ -91,33 +90,24 @@ It leaves open:
   third, which also widens an engine's window at each list end, reached
   9 cycles across a grant's end (`runs/63-walker-window.rst`, design review
   rows 29 to 33).
-- After a stride write while the tenant's grants are queued, the release's
-  RTL refunds and charges further expiries at the new stride and labels them
-  at the grant's, and a grant picked again from a recent slot keeps the old
-  stride. The change after the release that charges every grant at the
-  stride it was picked with, and applies a stride write to every grant
-  picked after it, closes both (design review rows 35 and 36,
-  `make stride-refunds`, `make stride-regrant`).
-- `signoff run --release` has not completed at either level. For release 1.0
-  the slice's release run was started at 04:56 and stopped at 05:35 by a
-  memory guard, after 11 checks had passed, to keep the first start of run 65
-  alive beside it;
-  for release 1.1 neither level's release run was started, since one whole
-  run at a time is what the machine's memory allows and run 65 took the
-  time. At a release the command counts the design's own bench alone, which
-  catches 73.3% of the slice's mutants (the slice's own bench
-  `tb/tmr_slice_tb.sv` is needed for 86.7%), and it allows no open row, so
-  with the items above open it cannot pass.
-- The slice's starting utilization is 63.23% at the frozen outline, against
-  62% within 1 point: the table added 585 um2 of cells, and the outline stays
-  at the specification's frozen figures (listed as
-  `starting_utilization_tmr_slice`). The netlist of the change after the
-  release starts at 62.95% (run 66), within the target.
-- Lint waives a width warning on the two 6-bit indexes into the walker's
-  24-entry table (`scripts/lint/waivers.vlt`); the casts that the rest of the
-  walker uses were left out of the signed-off RTL. The change after the
-  release adds them and drops the waiver.
-- Size: the engine places to 494,191 cells against the requirements'
+- `signoff run --release` fails at the slice. On release 1.1's layouts the
+  slice's release run ended SIGNOFF FAIL on the mutation check alone (73.3%,
+  22 of 30, against 85%), with the other 27 checks passing: a release counts
+  the design's own bench alone, which is the top's bench seen through
+  `u_slice0`, and the slice's own bench `tb/tmr_slice_tb.sv`, which brings
+  the figure to 86.7%, counts only outside a release. The same run on
+  release 1.2 was stopped by the memory guard when run 67's top stage
+  started, after 8 checks had passed, and the top's release run was not
+  started (`runs/67-release-signoff.rst`).
+- The top's hold margin is +1.9 ps at FF, on `exp1_ready` into
+  `u_expiry1.spare_count[1]`, below the slice's +15.8 ps. On that path a
+  delay cell costs about 2.5 times at SS what it gains at FF, and setup and
+  hold together leave about 33 ps, so the two ECO changes that were tried
+  stay out (`runs/66-stride-layouts.rst`).
+- The slice's setup after detailed placement is -8.2 ps, on the walker's
+  take path; the routed layout meets timing (listed as
+  `placed_setup_tmr_slice` for CI's placed-stage rule).
+- Size: the engine places to 490,589 cells against the requirements'
   estimate of 265,000, at 24 tenants a slice, the lowest accepted value
   (`doc/specification.rst`, Cell budget).
 - Weaknesses listed in `doc/design_review.rst`.
@@ -140,13 +130,14 @@ It leaves open:
   stitched by location, clock trees within 60 um spans, the top's trunk and
   H to the slices with the band balanced to the slices' insertion delay,
   routing with no router marker, a routed ECO stage, fill, and the GDS merged
-  with the slice inside the top. The slice now places with +21.5 ps of setup
-  after detailed placement.
+  with the slice inside the top.
 - The routed ECO stage (`flow/eco.tcl`, `runs/61-routed-eco.rst`) upsizes
   drivers over the slew limit, upsizes clock drivers whose loads read over
-  58 ps at SS (six leaf drivers in the slice, two band drivers in the top),
-  and pads hold where setup keeps its margin. The top's hold is now
-  +16.2 ps at FF, above the slice's +13.8 ps.
+  58 ps at SS, splits a clock driver that stays over at its largest size
+  (`runs/66-stride-layouts.rst`), and pads hold where setup keeps its
+  margin.
+- A stride write applies to every grant picked after it, and every charge
+  of a grant uses the grant's own stride (design review rows 35 and 36).
 - Mutation checks pass at both levels, with a paced-credit run, a word-end
   run and a held-credit run in the slice's bench and a labels test in the
   top's fairness run.
