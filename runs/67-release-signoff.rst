@@ -175,9 +175,19 @@ scheduler bits, which the top's ports do not show.
 
 The same run on this run's clone of ``a470204`` was started at 12:56 with
 two jobs, beside the slice stage, and was stopped by the memory guard at
-14:11, when the top's stage started, after 8 checks had passed. No release
-run of the top was started: it needs the machine alone for about 95
-minutes, and this run took the time.
+14:11, when the top's stage started, after 8 checks had passed. The top's
+release run needs the machine alone for about 95 minutes, so it waited for
+this run and the CI trial below.
 
-Not checked in this run: the top's release run, and a CI trial from a clean
-clone of the landing commit.
+A CI trial ran ``.ci/run`` in a fresh clone of ``5db42cf``, which holds
+this record's first version, with an empty build folder and an empty HOME,
+from 15:49 to 16:04: 13 of 13 checks passed, both final netlists
+EQUIVALENT.
+
+::
+
+    ci: failed checks: none
+    13 passed, 0 failed
+
+The top's release run on this run's layouts was started at 16:04, after the
+CI trial.

@@ -16,7 +16,8 @@ commit `a470204` with an empty build folder and an empty HOME: the sign-off
 command's whole run ends SIGNOFF PASS for `tmr_slice` and for `tmr_top`,
 every own check passes or reports a listed miss, and the script ran through
 without a stop (`runs/67-release-signoff.rst`). The commits after `a470204`
-change only documents, records and the layout pictures.
+change only documents, records and the layout pictures, and a CI trial from
+a clean clone of `5db42cf` with an empty HOME passed 13 of 13 checks.
 
 Run 67 is the first sign-off of the RTL that charges every charge of a grant
 at the stride the grant was picked with and drops a tenant's recent picks
@@ -97,8 +98,9 @@ It leaves open:
   `u_slice0`, and the slice's own bench `tb/tmr_slice_tb.sv`, which brings
   the figure to 86.7%, counts only outside a release. The same run on
   release 1.2 was stopped by the memory guard when run 67's top stage
-  started, after 8 checks had passed, and the top's release run was not
-  started (`runs/67-release-signoff.rst`).
+  started, after 8 checks had passed. The top's release run on release 1.2
+  started after run 67 and a CI trial, and had not reported at this commit
+  (`runs/67-release-signoff.rst`).
 - The top's hold margin is +1.9 ps at FF, on `exp1_ready` into
   `u_expiry1.spare_count[1]`, below the slice's +15.8 ps. On that path a
   delay cell costs about 2.5 times at SS what it gains at FF, and setup and
