@@ -503,7 +503,12 @@ apart. Three rules keep them so.
   the stride of the grant it belongs to. A stride write therefore changes
   only grants picked after it, also while grants picked before it are still
   queued in the walker or being walked, and the scheduler's time stays one
-  stride above the last label of each turn that the labels step by.
+  stride above the last label of each turn that the labels step by. The
+  recent picks carry the stride of their pick, so a stride write drops the
+  tenant's recent picks as it drops its top entries, and the tenant competes
+  again from the first pass that reads the new stride. The re-entry three
+  cycles after the pick holds for every pick whose tenant's stride is not
+  written in the cycle after it.
 
 Each expiry carries its tenant's virtual time at that expiry to the merge:
 the first expiry of a turn carries the virtual time read at the pick, and
