@@ -507,8 +507,8 @@ apart. Three rules keep them so.
   recent picks carry the stride of their pick, so a stride write drops the
   tenant's recent picks as it drops its top entries, and the tenant competes
   again from the first pass that reads the new stride. The re-entry three
-  cycles after the pick holds for every pick whose tenant's stride is not
-  written in the cycle after it.
+  cycles after the pick therefore holds unless the tenant's stride is
+  written within those cycles.
 
 Each expiry carries its tenant's virtual time at that expiry to the merge:
 the first expiry of a turn carries the virtual time read at the pick, and
