@@ -189,5 +189,15 @@ EQUIVALENT.
     ci: failed checks: none
     13 passed, 0 failed
 
-The top's release run on this run's layouts was started at 16:04, after the
-CI trial.
+The top's release run on this run's layouts ran from 16:04 to 17:24, after
+the CI trial, with the machine to itself. It passes the release bars, its
+levels check reading this run's slice report:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 3068 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS tmr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+At the top the design's own bench is the whole bench, so its mutation and
+coverage figures are the same at a release.

@@ -24,9 +24,9 @@ at the stride the grant was picked with and drops a tenant's recent picks
 when its stride is written, which closes design review rows 35 and 36
 (`runs/66-stride-layouts.rst`). The engine is still not signed off against
 its whole specification: one of its own targets is missed and listed (the
-walker's next head read), and `signoff run --release` fails at the slice on
-the mutation bar alone, since a release counts the design's own bench only
-(see Release 1.2 below).
+walker's next head read), and `signoff run --release` passes at the top but
+fails at the slice on the mutation bar alone, since a release counts the
+design's own bench only (see Release 1.2 below).
 
 ## Targets and results
 
@@ -98,8 +98,8 @@ It leaves open:
   `u_slice0`, and the slice's own bench `tb/tmr_slice_tb.sv`, which brings
   the figure to 86.7%, counts only outside a release. The same run on
   release 1.2 was stopped by the memory guard when run 67's top stage
-  started, after 8 checks had passed. The top's release run on release 1.2
-  started after run 67 and a CI trial, and had not reported at this commit
+  started, after 8 checks had passed. The top's release run on release 1.2,
+  run after run 67 and a CI trial, ends SIGNOFF PASS with 29 checks passed
   (`runs/67-release-signoff.rst`).
 - The top's hold margin is +1.9 ps at FF, on `exp1_ready` into
   `u_expiry1.spare_count[1]`, below the slice's +15.8 ps. On that path a
