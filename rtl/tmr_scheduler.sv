@@ -8,6 +8,7 @@ module tmr_scheduler
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [TENANTS-1:0]     eligible,
+  input  logic [TENANTS-1:0]     engaged,
   input  logic                   cfg_valid,
   input  logic [LOCAL_BITS-1:0]  cfg_tenant,
   input  logic [1:0]             cfg_sel,
@@ -30,7 +31,8 @@ module tmr_scheduler
   localparam int RECENT = LEVELS + 1;
   localparam int CANDIDATES = 2 + RECENT;
   localparam int ORDER_BITS = (RECENT - 1) * (RECENT - 2) / 2;
-  localparam int NODE_BITS = LEVELS + VT_BITS;
+  localparam int INDEX_TOP = LEVELS + VT_BITS - 1;
+  localparam int NODE_BITS = LEVELS + VT_BITS + 1;
   localparam logic [STRIDE_BITS-1:0] RESET_STRIDE = '1;
   localparam logic [VT_BITS-1:0] FLOOR_GAP = VT_BITS'(1) << 30;
   localparam int SLACK_BITS = 16;
@@ -78,16 +80,27 @@ module tmr_scheduler
   logic [TENANTS-1:0][VT_BITS-1:0]     vt_q;
   logic [TENANTS-1:0][STRIDE_BITS-1:0] stride_q;
   logic [SLOTS-1:0]                    ready;
+  logic [SLOTS-1:0]                    busy;
   logic [SLOTS-1:0][VT_BITS-1:0]       leaf_vt;
 
+  // A tenant with a grant in the grant register or on an engine is busy. Its grant may take
+  // all the work that it has, so it loses a tie against a tenant that is not busy.
   always_comb begin
     ready = '0;
+    busy = '0;
     leaf_vt = '0;
     for (int t = 0; t < TENANTS; t++) begin
       ready[t] = eligible_q[t] & !rise_pending[t];
+      busy[t] = engaged[t] | (grant_valid & (grant_tenant == LOCAL_BITS'(t)));
       leaf_vt[t] = vt_q[t];
     end
   end
+
+  // Side a loses a tie against side b when only a is busy, or when both or neither are and the
+  // pass counter hands ties to side b at this level
+  function automatic logic tie_lost(input logic a_busy, input logic b_busy, input logic upper);
+    return (a_busy & !b_busy) | ((a_busy == b_busy) & upper);
+  endfunction
 
   function automatic logic [STRIDE_BITS-1:0] stride_of(input logic [LOCAL_BITS-1:0] tenant);
     logic [STRIDE_BITS-1:0] stride;
@@ -284,7 +297,7 @@ module tmr_scheduler
   // sweep is never starved. An operation whose tenant is written by anything else
   // between its read and its write is dropped, and a dropped resume is tried again.
   logic [VT_BITS-1:0]    vt_floor;
-  logic [1:0]            turn_q;
+  logic [3:0]            turn_q;
   logic [LOCAL_BITS-1:0] sweep_tenant_q;
   logic                  resume_found_q;
   logic [LOCAL_BITS-1:0] resume_tenant_q;
@@ -299,6 +312,7 @@ module tmr_scheduler
   logic [LOCAL_BITS-1:0] rule_tenant_q;
   logic [VT_BITS-1:0]    rule_vt_q;
   logic [VT_BITS-1:0]    rule_slice_q;
+  logic [VT_BITS-1:0]    slice_vt_q;
   logic [VT_BITS-1:0]    rule_floor_q;
   logic                  decide_lead_borrow_q;
   logic                  decide_lead_low_q;
@@ -337,7 +351,8 @@ module tmr_scheduler
       resume_busy[t] = (read_valid_q & read_resume_q & (read_tenant_q == LOCAL_BITS'(t)))
                      | (rule_valid_q & rule_resume_q & (rule_tenant_q == LOCAL_BITS'(t)))
                      | (decide_valid_q & decide_resume_q & (decide_tenant_q == LOCAL_BITS'(t)))
-                     | (apply_valid_q & apply_resume_q & (apply_tenant_q == LOCAL_BITS'(t)));
+                     | (apply_valid_q & apply_resume_q & (apply_tenant_q == LOCAL_BITS'(t)))
+                     | (resume_go & (resume_tenant_q == LOCAL_BITS'(t)));
     end
     resume_open = rise_pending & ~resume_busy;
   end
@@ -358,7 +373,7 @@ module tmr_scheduler
   end
 
   // Issue a resume or the next sweep step
-  assign resume_go = resume_found_q & (turn_q != 2'd2)
+  assign resume_go = resume_found_q & (turn_q != 4'd15)
                    & !(read_valid_q & read_resume_q & (read_tenant_q == resume_tenant_q));
 
   always_ff @(posedge clk) begin
@@ -369,7 +384,7 @@ module tmr_scheduler
       read_resume_q <= 1'b0;
       read_tenant_q <= '0;
     end else begin
-      turn_q <= (turn_q == 2'd2) ? 2'd0 : turn_q + 2'd1;
+      turn_q <= turn_q + 4'd1;
       read_valid_q <= 1'b1;
       read_resume_q <= resume_go;
       read_tenant_q <= resume_go ? resume_tenant_q : sweep_tenant_q;
@@ -406,7 +421,7 @@ module tmr_scheduler
     rule_tenant_q <= read_tenant_q;
     rule_clash_q <= changed_now(read_tenant_q);
     rule_vt_q <= read_vt;
-    rule_slice_q <= grant_vt;
+    rule_slice_q <= slice_vt_q;
     rule_floor_q <= vt_floor;
   end
 
@@ -475,6 +490,20 @@ module tmr_scheduler
   // rewritten after the entry's pass read it. Entries that a node dropped earlier are
   // then no longer seen, so the node leaves a phantom that bounds them and blocks any
   // grant behind it.
+  // Ties between equal times go to the lower slot or to the upper one, by a bit of a pass
+  // counter that differs for each level of the tree. Tenants that resume together share the
+  // slice time, and with a fixed order every pass in flight would show the same two, so only
+  // the first of them could yield a grant.
+  logic [LEVELS-1:0] tie_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_q <= '0;
+    end else begin
+      tie_q <= tie_q + 1'b1;
+    end
+  end
+
   logic [NODES-1:1][1:0]                 node_valid_q;
   logic [NODES-1:1][1:0]                 node_phantom_q;
   logic [NODES-1:1]                      node_more_q;
@@ -495,15 +524,19 @@ module tmr_scheduler
     // Order each pair and compare across the pairs
     always_comb begin
       for (int s = 0; s < 2; s++) begin
-        swap[s] = vt_before(leaf_vt[BASE+2*s+1], leaf_vt[BASE+2*s]);
+        swap[s] = vt_before(leaf_vt[BASE+2*s+1], leaf_vt[BASE+2*s])
+                | (tie_lost(busy[BASE+2*s], busy[BASE+2*s+1], tie_q[LEVELS-1])
+                   & (leaf_vt[BASE+2*s+1] == leaf_vt[BASE+2*s]));
         for (int i = 0; i < 2; i++) begin
           valid[s][i] = ready[BASE+2*s+i];
-          data[s][i] = {LEVELS'(BASE+2*s+i), leaf_vt[BASE+2*s+i]};
+          data[s][i] = {busy[BASE+2*s+i], LEVELS'(BASE+2*s+i), leaf_vt[BASE+2*s+i]};
         end
       end
       for (int i = 0; i < 2; i++) begin
         for (int j = 0; j < 2; j++) begin
-          first[i][j] = vt_ahead(leaf_vt[BASE+i], leaf_vt[BASE+2+j]);
+          first[i][j] = vt_ahead(leaf_vt[BASE+i], leaf_vt[BASE+2+j])
+                      & !(tie_lost(busy[BASE+i], busy[BASE+2+j], tie_q[LEVELS-2])
+                          & (leaf_vt[BASE+i] == leaf_vt[BASE+2+j]));
         end
       end
     end
@@ -569,12 +602,14 @@ module tmr_scheduler
           data[s][i] = node_data_q[2*n+s][i];
           valid[s][i] = node_valid_q[2*n+s][i];
           phantom[s][i] = node_phantom_q[2*n+s][i];
-          kill[s][i] = stale_q[AGE][node_data_q[2*n+s][i][NODE_BITS-1:VT_BITS]];
+          kill[s][i] = stale_q[AGE][node_data_q[2*n+s][i][INDEX_TOP:VT_BITS]];
         end
       end
       for (int i = 0; i < 2; i++) begin
         for (int j = 0; j < 2; j++) begin
-          first[i][j] = vt_ahead(node_data_q[2*n][i][VT_BITS-1:0], node_data_q[2*n+1][j][VT_BITS-1:0]);
+          first[i][j] = vt_ahead(node_data_q[2*n][i][VT_BITS-1:0], node_data_q[2*n+1][j][VT_BITS-1:0])
+                      & !(tie_lost(node_data_q[2*n][i][NODE_BITS-1], node_data_q[2*n+1][j][NODE_BITS-1], tie_q[DEPTH])
+                          & (node_data_q[2*n][i][VT_BITS-1:0] == node_data_q[2*n+1][j][VT_BITS-1:0]));
         end
       end
     end
@@ -588,7 +623,7 @@ module tmr_scheduler
           for (int i = 0; i < 2; i++) begin
             logic [LOCAL_BITS-1:0]  tenant;
             logic [STRIDE_BITS-1:0] stride;
-            tenant = LOCAL_BITS'(node_data_q[2*n+s][i][NODE_BITS-1:VT_BITS]);
+            tenant = LOCAL_BITS'(node_data_q[2*n+s][i][INDEX_TOP:VT_BITS]);
             stride = stride_of(tenant);
             if (cfg_valid && cfg_sel == CFG_STRIDE && cfg_tenant == tenant && int'(tenant) < TENANTS) begin
               stride = cfg_data;
@@ -715,12 +750,14 @@ module tmr_scheduler
           data[s][i] = {node_stride_q[2+s][i], near, ahead, node_data_q[2+s][i]};
           valid[s][i] = node_valid_q[2+s][i];
           phantom[s][i] = node_phantom_q[2+s][i];
-          kill[s][i] = stale_q[AGE][node_data_q[2+s][i][NODE_BITS-1:VT_BITS]];
+          kill[s][i] = stale_q[AGE][node_data_q[2+s][i][INDEX_TOP:VT_BITS]];
         end
       end
       for (int i = 0; i < 2; i++) begin
         for (int j = 0; j < 2; j++) begin
-          first[i][j] = vt_ahead(node_data_q[2][i][VT_BITS-1:0], node_data_q[3][j][VT_BITS-1:0]);
+          first[i][j] = vt_ahead(node_data_q[2][i][VT_BITS-1:0], node_data_q[3][j][VT_BITS-1:0])
+                      & !(tie_lost(node_data_q[2][i][NODE_BITS-1], node_data_q[3][j][NODE_BITS-1], tie_q[0])
+                          & (node_data_q[2][i][VT_BITS-1:0] == node_data_q[3][j][VT_BITS-1:0]));
         end
       end
     end
@@ -830,7 +867,7 @@ module tmr_scheduler
     // Drop top entries rewritten since their pass read them, or without due work now
     for (int i = 0; i < 2; i++) begin
       logic [LEVELS-1:0] leaf;
-      leaf = node_data_q[1][i][NODE_BITS-1:VT_BITS];
+      leaf = node_data_q[1][i][INDEX_TOP:VT_BITS];
       top_tenant[i] = LOCAL_BITS'(leaf);
       top_vt[i] = node_data_q[1][i][VT_BITS-1:0];
       top_kill[i] = !ready[leaf] | stale_q[1][leaf]
@@ -962,7 +999,6 @@ module tmr_scheduler
     end
   end
 
-  // The last grant's time is also the slice time that resumes start from
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_vt <= '0;
@@ -970,6 +1006,19 @@ module tmr_scheduler
     end else if (pick) begin
       grant_vt <= pick_vt;
       grant_tenant <= pick_tenant;
+    end
+  end
+
+  // The slice time that resumes start from: the last pick's time, raised to the system time
+  // while no tenant of the slice has due work. A slice that served nothing for a while would
+  // otherwise hand its tenants credit against the other slices' tenants at the merge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_vt_q <= '0;
+    end else if (pick) begin
+      slice_vt_q <= pick_vt;
+    end else if (eligible_q == '0 && vt_before(slice_vt_q, vt_system)) begin
+      slice_vt_q <= vt_system;
     end
   end
 

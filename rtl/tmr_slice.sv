@@ -218,6 +218,7 @@ module tmr_slice
 
   // Scheduler and walker
   logic [TENANTS-1:0]      eligible;
+  logic [TENANTS-1:0]      engaged;
   logic                    grant_valid;
   logic                    grant_ready;
   logic [LOCAL_BITS-1:0]   grant_tenant;
@@ -514,6 +515,7 @@ module tmr_slice
     .grant_vt          (grant_vt),
     .grant_stride      (grant_stride),
     .eligible          (eligible),
+    .engaged           (engaged),
     .walk_tick         (walk_tick),
     .arm_valid         (arm_valid),
     .arm_tenant        (arm_tenant),
@@ -579,6 +581,7 @@ module tmr_slice
     .clk          (gated_clk),
     .rst_n        (slice_rst_n),
     .eligible     (eligible),
+    .engaged      (engaged),
     .cfg_valid    (cfg_valid_q),
     .cfg_tenant   (cfg_tenant_q),
     .cfg_sel      (cfg_sel_q),

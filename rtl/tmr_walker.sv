@@ -15,6 +15,7 @@ module tmr_walker
   input  logic [VT_BITS-1:0]       grant_vt,
   input  logic [STRIDE_BITS-1:0]   grant_stride,
   output logic [TENANTS-1:0]       eligible,
+  output logic [TENANTS-1:0]       engaged,
 
   // Time and arming
   input  logic [TICK_BITS-1:0]     walk_tick,
@@ -416,6 +417,22 @@ module tmr_walker
           || resume_valid[t]) && !claimed[t];
       end
       lag <= |(behind & tenant_armed);
+    end
+  end
+
+  // Flag the tenants that an engine serves, so that the scheduler can break ties against them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engaged <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int e = 0; e < ENGINES; e++) begin
+          hit = hit | (!idle[e] & (tenant[e] == LOCAL_BITS'(t)));
+        end
+        engaged[t] <= hit;
+      end
     end
   end
 

@@ -550,6 +550,8 @@ module tmr_slice_tb;
       stride_refunds();
     end else if (test_name == "stride_regrant") begin
       stride_regrant();
+    end else if (test_name == "burst") begin
+      burst();
     end else begin
       fail($sformatf("no test named %s", test_name));
     end
@@ -767,6 +769,46 @@ module tmr_slice_tb;
       wait_cycles(50);
       $display("REGRANT_ROUND %0d tenant %0d last_label %h", r, tenant, last_vt[tenant]);
     end
+  endtask
+
+  // One due timer per tenant: every tenant's timer falls due at one tick, six times over
+  longint picks;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_scheduler.pick) picks++;
+  end
+
+  // The rate counts the cycles from a burst's first expiry to its last
+  task automatic burst();
+    longint start;
+    longint first;
+    longint base;
+    longint grants;
+    real rate;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(4);
+      for (int t = 0; t < SLICE_TENANTS; t++) insert(t, 1);
+      while (queue.size() > 0 || answered < sent) @(cycle_done);
+      wait_cycles(40);
+      base = expiries;
+      grants = picks;
+      start = cycle;
+      first = -1;
+      tick_count = tick_count + TICK_BITS'(1);
+      while (expiries < base + SLICE_TENANTS && cycle - start < 2000) begin
+        @(cycle_done);
+        if (first < 0 && expiries > base) first = cycle;
+      end
+      if (expiries < base + SLICE_TENANTS) begin
+        fail($sformatf("burst %0d: %0d of %0d timers expired after 2000 cycles", round, expiries - base, SLICE_TENANTS));
+        return;
+      end
+      rate = real'(SLICE_TENANTS - 1) / real'(cycle - first);
+      $display("FIGURE burst_%0d_rate %.3f (%0d expiries in %0d cycles, %0d grants)", round, rate, SLICE_TENANTS,
+               cycle - first, picks - grants);
+      if (rate < 0.5) fail($sformatf("burst %0d: %.3f expiries a cycle, below 0.5", round, rate));
+    end
+    wait_drained("burst", 5000);
   endtask
 
   task automatic finish_run();
