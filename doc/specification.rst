@@ -465,6 +465,16 @@ walker serves in order, each starting from the resume pointer and drain
 position that the previous one left. A grant is issued only while the
 walker's grant queue has room.
 
+Equal virtual times are common, because tenants that resume together all take
+the slice time. A tie goes against a tenant that is busy, which means that its
+grant waits in the grant register or an engine serves it, since that grant may
+take all of its due work. Between two tenants that are both busy or both not
+busy, a bit of a free-running pass counter, a different bit at each level of
+the tree, gives the tie to the lower or the upper slot. Passes that are in
+flight together then carry different tenants to the top. With a fixed order
+every pass would show the same two tenants, and a slice with one due timer per
+tenant would drain only about 0.3 of them a cycle.
+
 When a tree entry was dropped, its node passes up a lower bound in its place,
 which is never granted. A recent pick may pass such a bound only if it is less
 than 2\ :sup:`16` above it, so a grant can go to a tenant whose virtual time
@@ -478,14 +488,22 @@ Virtual times are compared as 32-bit modular differences read as signed
 numbers, which is exact while two virtual times lie less than 2\ :sup:`31`
 apart. Three rules keep them so.
 
-* Resume in the slice's frame. The scheduler keeps the virtual time of the
-  slice's last pick. A tenant whose ``eligible`` rises restarts at that value
-  if it is behind it, or if it leads it by more than 2\ :sup:`24`, which no
-  tenant with due work can reach. Otherwise it keeps its own virtual time.
-  Idle time so earns no credit, and a tenant that idled while the slice moved
-  on by 2\ :sup:`31` or more is not taken for one far ahead.
-* Floor sweep. One tenant a cycle, in turn, is raised to
-  ``vt_system - 2^30`` if it is behind that value. ``vt_system`` is the
+* Resume in the slice's frame. The scheduler keeps a slice time, the virtual
+  time of the slice's last pick. While no tenant of the slice has due work,
+  the slice time is raised to ``vt_system`` whenever it lies behind it. A
+  tenant whose ``eligible`` rises restarts at the slice time if it is behind
+  it, or if it leads it by more than 2\ :sup:`24`, which no tenant with due
+  work can reach. Otherwise it keeps its own virtual time. Idle time so earns
+  no credit, also in a slice that served nothing while the merge served the
+  others, and a tenant that idled while the slice moved on by 2\ :sup:`31` or
+  more is not taken for one far ahead. A slice with due work keeps its own
+  frame, because two slices that run at their own rates with the expiry lanes
+  not the bottleneck drift apart, and a resume at ``vt_system`` would put a
+  tenant on the other slice's scale, far from the tenants it competes with.
+* Floor sweep. In each sweep cycle of the port below, one tenant, in turn,
+  is raised to ``vt_system - 2^30`` if it is behind that value. At one sweep
+  cycle in 16, each of 64 tenants is visited at least every 1,024 cycles,
+  in which ``vt_system`` moves by less than 2\ :sup:`27`. ``vt_system`` is the
   virtual time of the last candidate that the merge took, across the four
   slices. Every tenant therefore stays within 2\ :sup:`30` of it, and the
   merge's comparisons between slices never reverse.
@@ -545,8 +563,11 @@ much ahead of the scheduler's time, a lead that the resume rule allows a
 tenant too.
 
 Resumes and the floor sweep share one read and write port on the virtual
-times. A resuming tenant stays out of the comparison until its new value is
-written, about three cycles.
+times. The port issues one operation a cycle, a resume while one waits, except
+that one cycle in 16 goes to the sweep. A resuming tenant stays out of the
+comparison until its new value is written, seven cycles after its rise, so
+the 24 tenants of a slice whose timers fall due at one tick are all back
+within about 35 cycles.
 
 The top's merge takes, each cycle, up to two of the four slices' candidate
 heads with the least virtual times (same modular comparison) and hands each to
