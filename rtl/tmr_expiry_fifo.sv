@@ -94,6 +94,19 @@ module tmr_expiry_fifo
 
   assign stored_next = stored + COUNT_BITS'(push_valid) - COUNT_BITS'(read);
 
+  // Form the counts for both outcomes of the lane's handshake from registers, so that exp_ready
+  // only selects between them. Its port budget leaves a short window, and an adder behind it
+  // left no setup slack for the hold buffers that the input's fast corner needs.
+  logic [1:0] ahead_kept;
+  logic [1:0] ahead_popped;
+  logic [1:0] spare_held;
+  logic [1:0] spare_freed;
+
+  assign ahead_kept = ahead + 2'(read);
+  assign ahead_popped = ahead + 2'(read) - 2'd1;
+  assign spare_held = spare_count + 2'(read_done);
+  assign spare_freed = (spare_count != 2'd0) ? spare_count + 2'(read_done) - 2'd1 : 2'd0;
+
   // Track the memory and the words read ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +125,7 @@ module tmr_expiry_fifo
       end
       stored <= stored_next;
       read_done <= read;
-      ahead <= ahead + 2'(read) - 2'(pop);
+      ahead <= pop ? ahead_popped : ahead_kept;
       // Compare the count before the push and read are known, then pick
       unique case ({push_valid, read})
         2'b10   : room <= stored <= COUNT_BITS'(DEPTH - 5);
@@ -139,7 +152,7 @@ module tmr_expiry_fifo
       if (spare_write) begin
         spare_tail <= ~spare_tail;
       end
-      spare_count <= spare_count + 2'(spare_write) - 2'(spare_read);
+      spare_count <= out_free ? spare_freed : spare_held;
     end
   end
 
