@@ -281,12 +281,15 @@ Found since
        counts only the cycles in which the engine itself stands still, and
        allows 3.
      - medium
-     - None yet. The slice still drains 0.541 timers a cycle in that run,
-       above its 0.5 target; shortening the raw gap needs another leaf port
-       or a priority for engines at a list end in the bank arbiter.
-     - ``scripts/six_cycle.sh`` (11 cycles in the capacity run, which now
-       drains every slice one timer per tenant per tick; 7 in the workload).
-       Open.
+     - None yet. Shortening the raw gap needs another leaf port or a
+       priority for engines at a list end in the bank arbiter.
+     - ``scripts/six_cycle.sh`` (11 cycles in the capacity run, 7 in the
+       workload). The capacity run also measures each slice's expiry rate
+       with one due timer per tenant at a time, at a tick of 100 counts:
+       six bursts of one timer of delay 2 for every tenant, and one timer
+       for every tenant at each of 12 successive ticks with NIC time
+       running. A burst is measured from its first expiry to its last, and
+       each slice must reach 0.5 expiries a cycle with both inputs. Open.
    * - 24
      - The bench's fault models are narrow. Only the 256x64 memory model
        can hold a fault (bit 0 of word 5 stuck at 0), and ``+sram_fault``

@@ -1247,26 +1247,111 @@ module tmr_tb;
     end
   endtask
 
-  // Give each tenant of a slice one timer in each of ten ticks, so that the rate is that of a
-  // steady drain and not the pipeline latency of a single batch
-  task automatic steady_slice_drain(input int slice, input string figure);
-    tmr_command batch[$];
-    tmr_command command;
-    note($sformatf("one due timer per tenant of slice %0d in each of ten ticks", slice));
-    freeze_time();
-    for (int tick = 1; tick <= 10; tick++) begin
-      for (int i = 0; i < model.tenants_per_slice; i++) begin
-        command = make_insert(slice_tenant(slice, i), tick);
-        send((tick + i) % 2, command);
-        batch.push_back(command);
+  // Expiries of one burst, with the cycles of its first and last
+  function automatic void burst_span(input tmr_command burst[$], output int count, output longint first,
+                                     output longint last);
+    count = 0;
+    first = -1;
+    last = -1;
+    foreach (burst[i]) begin
+      if (burst[i].timer != null && burst[i].timer.delivered_cycle >= 0) begin
+        count++;
+        if (first < 0 || burst[i].timer.delivered_cycle < first) first = burst[i].timer.delivered_cycle;
+        if (burst[i].timer.delivered_cycle > last) last = burst[i].timer.delivered_cycle;
       end
     end
-    wait_answers("slice batch");
-    drain_batch_frozen(batch, 4000, "slice batch");
-    $display("FIGURE %s %0.3f", figure, batch_rate(batch));
-    if (batch_rate(batch) < 0.5) begin
-      fail($sformatf("slice %0d with one due timer per tenant gave %0.3f expiries per cycle, below 0.5", slice,
-                     batch_rate(batch)));
+  endfunction
+
+  // Add one burst to a slice's pooled span. A burst is counted from its first expiry to its last,
+  // as (expiries - 1) / (last - first), so that its rate is the slice's spacing of expiries and
+  // leaves out the latency from the due tick to the first expiry.
+  task automatic add_burst(input tmr_command burst[$], input int slice, input string label, inout longint intervals,
+                           inout longint cycles, inout longint previous_last);
+    int count;
+    longint first;
+    longint last;
+    burst_span(burst, count, first, last);
+    note($sformatf("slice %0d %s: %0d expiries in cycles %0d to %0d, %0.3f a cycle", slice, label, count, first, last,
+                   count > 1 ? rate(count - 1, last - first) : 0.0));
+    if (count != burst.size()) begin
+      fail($sformatf("slice %0d %s: %0d of %0d timers expired", slice, label, count, burst.size()));
+    end
+    if (count > 0 && first <= previous_last) begin
+      fail($sformatf("slice %0d %s: first expiry in cycle %0d, before the last of the previous tick in cycle %0d, so a tenant held two due timers",
+                     slice, label, first, previous_last));
+    end
+    if (count > 1) begin
+      intervals += count - 1;
+      cycles += last - first;
+    end
+    if (last > previous_last) previous_last = last;
+  endtask
+
+  // Expiry rate of one slice with one due timer per tenant at a time. A tick of 100 counts
+  // (about 480 cycles) lets each tick's timers leave well before the next tick is due. The
+  // slice's rate pools the spans of its bursts and must be at least 0.5 for each input.
+  task automatic one_due_drain(input int slice);
+    tmr_command burst[$];
+    tmr_command ticks[$];
+    tmr_command command;
+    longint intervals;
+    longint cycles;
+    longint previous_last;
+    real burst_rate;
+    real tick_rate;
+
+    // Insert each burst with NIC time stopped, so that all its timers are due at one tick
+    note($sformatf("slice %0d: six bursts of one timer per tenant, delay 2", slice));
+    intervals = 0;
+    cycles = 0;
+    previous_last = -1;
+    for (int k = 0; k < 6; k++) begin
+      burst.delete();
+      freeze_time();
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(slice, i), 2);
+        send(i % 2, command);
+        burst.push_back(command);
+      end
+      wait_answers("one-due burst");
+      thaw_time();
+      wait_batch(burst, 3000, "one-due burst");
+      add_burst(burst, slice, $sformatf("burst %0d", k), intervals, cycles, previous_last);
+    end
+    burst_rate = rate(intervals, cycles);
+
+    // Insert twelve ticks' timers at one tick, then let NIC time run through them
+    note($sformatf("slice %0d: one timer per tenant at each of 12 successive ticks", slice));
+    freeze_time();
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(slice, i), 2 + k);
+        send((k + i) % 2, command);
+        ticks.push_back(command);
+      end
+    end
+    wait_answers("one-due ticks", 8000);
+    thaw_time();
+    intervals = 0;
+    cycles = 0;
+    previous_last = -1;
+    for (int k = 0; k < 12; k++) begin
+      burst = ticks[k * model.tenants_per_slice : (k + 1) * model.tenants_per_slice - 1];
+      wait_batch(burst, 3000, "one-due ticks");
+      add_burst(burst, slice, $sformatf("tick %0d", k + 1), intervals, cycles, previous_last);
+    end
+    tick_rate = rate(intervals, cycles);
+
+    $display("FIGURE slice%0d_burst_rate %0.3f", slice, burst_rate);
+    $display("FIGURE slice%0d_tick_rate %0.3f", slice, tick_rate);
+    $display("FIGURE slice%0d_one_due_rate %0.3f", slice, burst_rate < tick_rate ? burst_rate : tick_rate);
+    if (burst_rate < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant in bursts of delay 2 gave %0.3f expiries a cycle, below 0.5",
+                     slice, burst_rate));
+    end
+    if (tick_rate < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant at 12 successive ticks gave %0.3f expiries a cycle, below 0.5",
+                     slice, tick_rate));
     end
   endtask
 
@@ -1398,8 +1483,6 @@ module tmr_tb;
     end
     wait_answers("bucket cancels");
     thaw_time();
-
-    steady_slice_drain(2, "slice_expiry_rate");
 
     note("one due timer for every tenant");
     batch.delete();
@@ -1562,10 +1645,6 @@ module tmr_tb;
     drain_batch_frozen(batch, 4000, "ordered batch");
     check_due_order(batch, "ordered batch");
 
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice != 2) steady_slice_drain(slice, $sformatf("slice%0d_expiry_rate", slice));
-    end
-
     note("one tenant of slice 0 takes the whole pool at its reset quota");
     // Wait a lap of the wheel, so that slice 0 has freed every cancelled timer
     wait_counts(260 * model.tick_length);
@@ -1586,6 +1665,12 @@ module tmr_tb;
     expect_insert(0, make_insert(slice_tenant(0, 5), 2), ST_POOL);
     expect_insert(1, make_insert(slice_tenant(0, 6), 2), ST_QUOTA);
     drain_batch_frozen(batch, 6000, "one tenant's pool");
+
+    note("one due timer per tenant at a time, tick length 100");
+    write_register(0, REG_TICK_LENGTH, 100);
+    probe_tick();
+    exp_ready_percent = '{100, 100};
+    for (int slice = 0; slice < SLICES; slice++) one_due_drain(slice);
 
     drain("capacity");
   endtask
@@ -2726,7 +2811,7 @@ module tmr_tb;
       "partial": watchdog_ns = 25000;
       "resets": watchdog_ns = 50000;
       "time": watchdog_ns = 25000;
-      "capacity": watchdog_ns = 50000;
+      "capacity": watchdog_ns = 110000;
       "cancel": watchdog_ns = 30000;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
