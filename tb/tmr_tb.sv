@@ -128,6 +128,7 @@ module tmr_tb;
   int tenant_low;
   int tenant_high;
   int deck[$];
+  bit backlog_stop;
 
   // Merge order check
   bit order_on;
@@ -2336,6 +2337,7 @@ module tmr_tb;
     end
 
     merge_order(8, 24, '{2, 3, 5, 8}, '{1, 17, 5, 12}, 25);
+    idle_slice_credit();
   endtask
 
   // Record the order in which lane 0 gives the merge's picks. Each slice's labels are taken as
@@ -2454,6 +2456,118 @@ module tmr_tb;
     for (int s = 0; s < SLICES; s++) begin
       write_register(slice_tenant(s, locals[s]), REG_WEIGHT, 1, s % 2);
     end
+  endtask
+
+  // Hold a tenant's backlog at a fixed count of delay-1 timers, one insert for each expiry
+  task automatic keep_backlog(input int tenant, input int count);
+    int replaced;
+    replaced = model.tenant_expiries[tenant];
+    for (int i = 0; i < count; i++) begin
+      send(i % 2, make_insert(tenant, 1));
+    end
+    while (!backlog_stop) begin
+      @(cycle_done);
+      while (replaced < model.tenant_expiries[tenant]) begin
+        send(replaced % 2, make_insert(tenant, 1));
+        replaced++;
+      end
+    end
+  endtask
+
+  // Idle slice credit: tenant A of slice 0 keeps the throttled lanes busy for 3,000 expiries
+  // while slice 1 serves nothing, then tenant B of slice 1 joins with the same weight and
+  // backlog. Each must get 40% to 60% of the 600 expiries from B's first on. The window starts
+  // there because up to 256 of A's words still wait in the expiry FIFOs when B becomes due. The
+  // margin covers A's words left in the other lane's FIFO at that point (about 11 from the
+  // lanes' random draws), the slices' candidate buffers and the scheduler's slip of one stride.
+  task automatic idle_slice_credit();
+    tmr_command command;
+    int tenants[2];
+    int start[2];
+    int previous[2];
+    int counts[2];
+    int total;
+    int streak;
+    int longest;
+    longint wait_start;
+    real share;
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    note("idle slice credit: a tenant of slice 0 backlogged while slice 1 serves nothing");
+    core_reset(8 * period);
+    init_engine(100, 0);
+    command = make_insert(slice_tenant(3, 16), 1);
+    send_wait(0, command);
+    wait_expiry(command.timer, 12000);
+    tenants[0] = slice_tenant(0, 12);
+    tenants[1] = slice_tenant(1, 12);
+
+    // Run tenant A alone behind lanes ready one cycle in ten
+    exp_ready_percent = '{10, 10};
+    backlog_stop = 1'b0;
+    start[0] = model.tenant_expiries[tenants[0]];
+    fork
+      keep_backlog(tenants[0], 500);
+    join_none
+    wait_start = cycle;
+    while (model.tenant_expiries[tenants[0]] - start[0] < 3000 && cycle - wait_start < 40000) @(cycle_done);
+    if (model.tenant_expiries[tenants[0]] - start[0] < 3000) begin
+      fail($sformatf("idle slice credit: tenant %0d took only %0d expiries in 40000 cycles", tenants[0],
+                     model.tenant_expiries[tenants[0]] - start[0]));
+    end
+    note($sformatf("idle slice credit: tenant %0d took %0d expiries in %0d cycles; tenant %0d joins",
+                   tenants[0], model.tenant_expiries[tenants[0]] - start[0], cycle - wait_start, tenants[1]));
+    fork
+      keep_backlog(tenants[1], 500);
+    join_none
+
+    // Start the window in the cycle of tenant B's first expiry
+    wait_start = cycle;
+    forever begin
+      for (int t = 0; t < 2; t++) start[t] = model.tenant_expiries[tenants[t]];
+      @(cycle_done);
+      if (model.tenant_expiries[tenants[1]] != start[1]) break;
+      if (cycle - wait_start > 12000) begin
+        fail($sformatf("idle slice credit: tenant %0d had no expiry within 12000 cycles", tenants[1]));
+        break;
+      end
+    end
+
+    // Count the next 600 expiries, and the longest run of B's without one of A's
+    previous = start;
+    total = 0;
+    streak = 0;
+    longest = 0;
+    wait_start = cycle;
+    forever begin
+      if (model.tenant_expiries[tenants[0]] != previous[0]) begin
+        streak = 0;
+      end else begin
+        streak += model.tenant_expiries[tenants[1]] - previous[1];
+      end
+      if (streak > longest) longest = streak;
+      total = 0;
+      for (int t = 0; t < 2; t++) begin
+        previous[t] = model.tenant_expiries[tenants[t]];
+        counts[t] = previous[t] - start[t];
+        total += counts[t];
+      end
+      if (total >= 600 || cycle - wait_start > 20000) break;
+      @(cycle_done);
+    end
+    backlog_stop = 1'b1;
+    $display("FIGURE idle_credit_count_a %0d", counts[0]);
+    $display("FIGURE idle_credit_count_b %0d", counts[1]);
+    $display("FIGURE idle_credit_longest_b_run %0d", longest);
+    for (int t = 0; t < 2; t++) begin
+      share = rate(counts[t], total);
+      if (total < 600 || share < 0.4 || share > 0.6) begin
+        fail($sformatf("idle slice credit: tenant %0d (slice %0d, weight 1) got %0d of %0d expiries, expected 40%% to 60%%",
+                       tenants[t], t, counts[t], total));
+      end
+    end
+    wait_cycles(2);
+    drain("idle slice credit");
   endtask
 
   // Fail if the bounds do not allow every slice's labels an offset of zero
@@ -2815,7 +2929,7 @@ module tmr_tb;
       "cancel": watchdog_ns = 30000;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
-      "fairness": watchdog_ns = 45000;
+      "fairness": watchdog_ns = 80000;
       "labels": watchdog_ns = 20000;
       default: watchdog_ns = 30000;
     endcase
