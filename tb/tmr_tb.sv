@@ -128,6 +128,7 @@ module tmr_tb;
   int tenant_low;
   int tenant_high;
   int deck[$];
+  bit backlog_stop;
 
   // Merge order check
   bit order_on;
@@ -1247,26 +1248,111 @@ module tmr_tb;
     end
   endtask
 
-  // Give each tenant of a slice one timer in each of ten ticks, so that the rate is that of a
-  // steady drain and not the pipeline latency of a single batch
-  task automatic steady_slice_drain(input int slice, input string figure);
-    tmr_command batch[$];
-    tmr_command command;
-    note($sformatf("one due timer per tenant of slice %0d in each of ten ticks", slice));
-    freeze_time();
-    for (int tick = 1; tick <= 10; tick++) begin
-      for (int i = 0; i < model.tenants_per_slice; i++) begin
-        command = make_insert(slice_tenant(slice, i), tick);
-        send((tick + i) % 2, command);
-        batch.push_back(command);
+  // Expiries of one burst, with the cycles of its first and last
+  function automatic void burst_span(input tmr_command burst[$], output int count, output longint first,
+                                     output longint last);
+    count = 0;
+    first = -1;
+    last = -1;
+    foreach (burst[i]) begin
+      if (burst[i].timer != null && burst[i].timer.delivered_cycle >= 0) begin
+        count++;
+        if (first < 0 || burst[i].timer.delivered_cycle < first) first = burst[i].timer.delivered_cycle;
+        if (burst[i].timer.delivered_cycle > last) last = burst[i].timer.delivered_cycle;
       end
     end
-    wait_answers("slice batch");
-    drain_batch_frozen(batch, 4000, "slice batch");
-    $display("FIGURE %s %0.3f", figure, batch_rate(batch));
-    if (batch_rate(batch) < 0.5) begin
-      fail($sformatf("slice %0d with one due timer per tenant gave %0.3f expiries per cycle, below 0.5", slice,
-                     batch_rate(batch)));
+  endfunction
+
+  // Add one burst to a slice's pooled span. A burst is counted from its first expiry to its last,
+  // as (expiries - 1) / (last - first), so that its rate is the slice's spacing of expiries and
+  // leaves out the latency from the due tick to the first expiry.
+  task automatic add_burst(input tmr_command burst[$], input int slice, input string label, inout longint intervals,
+                           inout longint cycles, inout longint previous_last);
+    int count;
+    longint first;
+    longint last;
+    burst_span(burst, count, first, last);
+    note($sformatf("slice %0d %s: %0d expiries in cycles %0d to %0d, %0.3f a cycle", slice, label, count, first, last,
+                   count > 1 ? rate(count - 1, last - first) : 0.0));
+    if (count != burst.size()) begin
+      fail($sformatf("slice %0d %s: %0d of %0d timers expired", slice, label, count, burst.size()));
+    end
+    if (count > 0 && first <= previous_last) begin
+      fail($sformatf("slice %0d %s: first expiry in cycle %0d, before the last of the previous tick in cycle %0d, so a tenant held two due timers",
+                     slice, label, first, previous_last));
+    end
+    if (count > 1) begin
+      intervals += count - 1;
+      cycles += last - first;
+    end
+    if (last > previous_last) previous_last = last;
+  endtask
+
+  // Expiry rate of one slice with one due timer per tenant at a time. A tick of 100 counts
+  // (about 480 cycles) lets each tick's timers leave well before the next tick is due. The
+  // slice's rate pools the spans of its bursts and must be at least 0.5 for each input.
+  task automatic one_due_drain(input int slice);
+    tmr_command burst[$];
+    tmr_command ticks[$];
+    tmr_command command;
+    longint intervals;
+    longint cycles;
+    longint previous_last;
+    real burst_rate;
+    real tick_rate;
+
+    // Insert each burst with NIC time stopped, so that all its timers are due at one tick
+    note($sformatf("slice %0d: six bursts of one timer per tenant, delay 2", slice));
+    intervals = 0;
+    cycles = 0;
+    previous_last = -1;
+    for (int k = 0; k < 6; k++) begin
+      burst.delete();
+      freeze_time();
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(slice, i), 2);
+        send(i % 2, command);
+        burst.push_back(command);
+      end
+      wait_answers("one-due burst");
+      thaw_time();
+      wait_batch(burst, 3000, "one-due burst");
+      add_burst(burst, slice, $sformatf("burst %0d", k), intervals, cycles, previous_last);
+    end
+    burst_rate = rate(intervals, cycles);
+
+    // Insert twelve ticks' timers at one tick, then let NIC time run through them
+    note($sformatf("slice %0d: one timer per tenant at each of 12 successive ticks", slice));
+    freeze_time();
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(slice, i), 2 + k);
+        send((k + i) % 2, command);
+        ticks.push_back(command);
+      end
+    end
+    wait_answers("one-due ticks", 8000);
+    thaw_time();
+    intervals = 0;
+    cycles = 0;
+    previous_last = -1;
+    for (int k = 0; k < 12; k++) begin
+      burst = ticks[k * model.tenants_per_slice : (k + 1) * model.tenants_per_slice - 1];
+      wait_batch(burst, 3000, "one-due ticks");
+      add_burst(burst, slice, $sformatf("tick %0d", k + 1), intervals, cycles, previous_last);
+    end
+    tick_rate = rate(intervals, cycles);
+
+    $display("FIGURE slice%0d_burst_rate %0.3f", slice, burst_rate);
+    $display("FIGURE slice%0d_tick_rate %0.3f", slice, tick_rate);
+    $display("FIGURE slice%0d_one_due_rate %0.3f", slice, burst_rate < tick_rate ? burst_rate : tick_rate);
+    if (burst_rate < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant in bursts of delay 2 gave %0.3f expiries a cycle, below 0.5",
+                     slice, burst_rate));
+    end
+    if (tick_rate < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant at 12 successive ticks gave %0.3f expiries a cycle, below 0.5",
+                     slice, tick_rate));
     end
   endtask
 
@@ -1398,8 +1484,6 @@ module tmr_tb;
     end
     wait_answers("bucket cancels");
     thaw_time();
-
-    steady_slice_drain(2, "slice_expiry_rate");
 
     note("one due timer for every tenant");
     batch.delete();
@@ -1562,10 +1646,6 @@ module tmr_tb;
     drain_batch_frozen(batch, 4000, "ordered batch");
     check_due_order(batch, "ordered batch");
 
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice != 2) steady_slice_drain(slice, $sformatf("slice%0d_expiry_rate", slice));
-    end
-
     note("one tenant of slice 0 takes the whole pool at its reset quota");
     // Wait a lap of the wheel, so that slice 0 has freed every cancelled timer
     wait_counts(260 * model.tick_length);
@@ -1586,6 +1666,12 @@ module tmr_tb;
     expect_insert(0, make_insert(slice_tenant(0, 5), 2), ST_POOL);
     expect_insert(1, make_insert(slice_tenant(0, 6), 2), ST_QUOTA);
     drain_batch_frozen(batch, 6000, "one tenant's pool");
+
+    note("one due timer per tenant at a time, tick length 100");
+    write_register(0, REG_TICK_LENGTH, 100);
+    probe_tick();
+    exp_ready_percent = '{100, 100};
+    for (int slice = 0; slice < SLICES; slice++) one_due_drain(slice);
 
     drain("capacity");
   endtask
@@ -2251,6 +2337,7 @@ module tmr_tb;
     end
 
     merge_order(8, 24, '{2, 3, 5, 8}, '{1, 17, 5, 12}, 25);
+    idle_slice_credit();
   endtask
 
   // Record the order in which lane 0 gives the merge's picks. Each slice's labels are taken as
@@ -2369,6 +2456,118 @@ module tmr_tb;
     for (int s = 0; s < SLICES; s++) begin
       write_register(slice_tenant(s, locals[s]), REG_WEIGHT, 1, s % 2);
     end
+  endtask
+
+  // Hold a tenant's backlog at a fixed count of delay-1 timers, one insert for each expiry
+  task automatic keep_backlog(input int tenant, input int count);
+    int replaced;
+    replaced = model.tenant_expiries[tenant];
+    for (int i = 0; i < count; i++) begin
+      send(i % 2, make_insert(tenant, 1));
+    end
+    while (!backlog_stop) begin
+      @(cycle_done);
+      while (replaced < model.tenant_expiries[tenant]) begin
+        send(replaced % 2, make_insert(tenant, 1));
+        replaced++;
+      end
+    end
+  endtask
+
+  // Idle slice credit: tenant A of slice 0 keeps the throttled lanes busy for 3,000 expiries
+  // while slice 1 serves nothing, then tenant B of slice 1 joins with the same weight and
+  // backlog. Each must get 40% to 60% of the 600 expiries from B's first on. The window starts
+  // there because up to 256 of A's words still wait in the expiry FIFOs when B becomes due. The
+  // margin covers A's words left in the other lane's FIFO at that point (about 11 from the
+  // lanes' random draws), the slices' candidate buffers and the scheduler's slip of one stride.
+  task automatic idle_slice_credit();
+    tmr_command command;
+    int tenants[2];
+    int start[2];
+    int previous[2];
+    int counts[2];
+    int total;
+    int streak;
+    int longest;
+    longint wait_start;
+    real share;
+    real period;
+    period = (high_ps + low_ps) * 0.001;
+    note("idle slice credit: a tenant of slice 0 backlogged while slice 1 serves nothing");
+    core_reset(8 * period);
+    init_engine(100, 0);
+    command = make_insert(slice_tenant(3, 16), 1);
+    send_wait(0, command);
+    wait_expiry(command.timer, 12000);
+    tenants[0] = slice_tenant(0, 12);
+    tenants[1] = slice_tenant(1, 12);
+
+    // Run tenant A alone behind lanes ready one cycle in ten
+    exp_ready_percent = '{10, 10};
+    backlog_stop = 1'b0;
+    start[0] = model.tenant_expiries[tenants[0]];
+    fork
+      keep_backlog(tenants[0], 500);
+    join_none
+    wait_start = cycle;
+    while (model.tenant_expiries[tenants[0]] - start[0] < 3000 && cycle - wait_start < 40000) @(cycle_done);
+    if (model.tenant_expiries[tenants[0]] - start[0] < 3000) begin
+      fail($sformatf("idle slice credit: tenant %0d took only %0d expiries in 40000 cycles", tenants[0],
+                     model.tenant_expiries[tenants[0]] - start[0]));
+    end
+    note($sformatf("idle slice credit: tenant %0d took %0d expiries in %0d cycles; tenant %0d joins",
+                   tenants[0], model.tenant_expiries[tenants[0]] - start[0], cycle - wait_start, tenants[1]));
+    fork
+      keep_backlog(tenants[1], 500);
+    join_none
+
+    // Start the window in the cycle of tenant B's first expiry
+    wait_start = cycle;
+    forever begin
+      for (int t = 0; t < 2; t++) start[t] = model.tenant_expiries[tenants[t]];
+      @(cycle_done);
+      if (model.tenant_expiries[tenants[1]] != start[1]) break;
+      if (cycle - wait_start > 12000) begin
+        fail($sformatf("idle slice credit: tenant %0d had no expiry within 12000 cycles", tenants[1]));
+        break;
+      end
+    end
+
+    // Count the next 600 expiries, and the longest run of B's without one of A's
+    previous = start;
+    total = 0;
+    streak = 0;
+    longest = 0;
+    wait_start = cycle;
+    forever begin
+      if (model.tenant_expiries[tenants[0]] != previous[0]) begin
+        streak = 0;
+      end else begin
+        streak += model.tenant_expiries[tenants[1]] - previous[1];
+      end
+      if (streak > longest) longest = streak;
+      total = 0;
+      for (int t = 0; t < 2; t++) begin
+        previous[t] = model.tenant_expiries[tenants[t]];
+        counts[t] = previous[t] - start[t];
+        total += counts[t];
+      end
+      if (total >= 600 || cycle - wait_start > 20000) break;
+      @(cycle_done);
+    end
+    backlog_stop = 1'b1;
+    $display("FIGURE idle_credit_count_a %0d", counts[0]);
+    $display("FIGURE idle_credit_count_b %0d", counts[1]);
+    $display("FIGURE idle_credit_longest_b_run %0d", longest);
+    for (int t = 0; t < 2; t++) begin
+      share = rate(counts[t], total);
+      if (total < 600 || share < 0.4 || share > 0.6) begin
+        fail($sformatf("idle slice credit: tenant %0d (slice %0d, weight 1) got %0d of %0d expiries, expected 40%% to 60%%",
+                       tenants[t], t, counts[t], total));
+      end
+    end
+    wait_cycles(2);
+    drain("idle slice credit");
   endtask
 
   // Fail if the bounds do not allow every slice's labels an offset of zero
@@ -2726,11 +2925,11 @@ module tmr_tb;
       "partial": watchdog_ns = 25000;
       "resets": watchdog_ns = 50000;
       "time": watchdog_ns = 25000;
-      "capacity": watchdog_ns = 50000;
+      "capacity": watchdog_ns = 110000;
       "cancel": watchdog_ns = 30000;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
-      "fairness": watchdog_ns = 45000;
+      "fairness": watchdog_ns = 80000;
       "labels": watchdog_ns = 20000;
       default: watchdog_ns = 30000;
     endcase
