@@ -1119,9 +1119,9 @@ module tmr_scheduler
     extra_write_refund_q <= extra_refund_q;
   end
 
-  function automatic logic [VT_BITS-1:0] report_step();
-    return extra_write_refund_q ? -VT_BITS'(extra_write_stride_q) : VT_BITS'(extra_write_stride_q);
-  endfunction
+  logic [VT_BITS-1:0] report_step;
+
+  assign report_step = extra_write_refund_q ? -VT_BITS'(extra_write_stride_q) : VT_BITS'(extra_write_stride_q);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     charge_valid && !(extra_write_q && extra_write_tenant_q == charge_tenant)
@@ -1130,12 +1130,12 @@ module tmr_scheduler
 
   assert property (@(posedge clk) disable iff (!rst_n)
     charge_valid && extra_write_q && extra_write_tenant_q == charge_tenant
-    |=> vt_q[$past(charge_tenant)] == $past(vt_q[charge_tenant] + VT_BITS'(recent_stride_q[1]) + report_step()))
+    |=> vt_q[$past(charge_tenant)] == $past(vt_q[charge_tenant] + VT_BITS'(recent_stride_q[1]) + report_step))
   else $error("charge with a report not written");
 
   assert property (@(posedge clk) disable iff (!rst_n)
     extra_write_q && !(charge_valid && extra_write_tenant_q == charge_tenant)
-    |=> vt_q[$past(extra_write_tenant_q)] == $past(vt_q[extra_write_tenant_q] + report_step()))
+    |=> vt_q[$past(extra_write_tenant_q)] == $past(vt_q[extra_write_tenant_q] + report_step))
   else $error("extra charge not written");
 
   // The upkeep port writes only a time that nothing else changed since its read
