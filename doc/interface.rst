@@ -137,33 +137,40 @@ Bits       Field        Content
 
 Every accepted insert gives exactly one expiry, unless a cancel of it is
 acknowledged as a hit. An expiry leaves no earlier than the cycle in which the
-engine's tick count (the held count of Time) reaches the due tick, and normally within a few hundred
-cycles after it. One tenant's expiries leave in the order of their due ticks;
-expiries with the same due tick leave in any order. The order between
-tenants follows their weights (see Fairness), and the order between the two
-lanes is free. A held-off lane never stops the other one.
+engine's tick count (the held count of Time) reaches the due tick. The delay
+after the due tick is free under load. With no other timer due, both expiry
+lanes ready and a tick length of 2, a timer of delay 1 leaves within 3,000
+cycles of its insert's acknowledgement. One tenant's expiries leave in the
+order of their due ticks; expiries with the same due tick leave in any order.
+The order between tenants follows their weights (see Fairness), and the order
+between the two lanes is free. A held-off lane never stops the other one.
 
 Configuration registers
 -----------------------
 
-=========  ============  =====  =========  ==============================================
+=========  ============  =====  =========  =====================================================================
 Register   Name          Bits   Reset      Function
-=========  ============  =====  =========  ==============================================
+=========  ============  =====  =========  =====================================================================
 0          enable        0      1          the tenant accepts inserts
 1          weight        7:0    1          the tenant's share of expiry service, 1 to 255
 2          quota         10:0   1024       most timers the tenant may hold, 0 to 1024
-3          tick_length   11:0   2000       NIC counts per tick, 1 to 4095; tenant ignored
-=========  ============  =====  =========  ==============================================
+3          tick_length   11:0   2000       NIC counts per tick, 2 to 4095 (at 1, owed ticks are never paid back);
+                                           tenant ignored
+=========  ============  =====  =========  =====================================================================
 
-A write of weight 0 is stored as 1, a quota above 1024 as 1024, and a tick
-length of 0 as 1. The write acknowledge and a later read return the stored
-value. A configuration command for a tenant beyond the engine is answered with
-status 15. A write takes effect for every command that the engine accepts
-after the write is acknowledged; commands already accepted may see the old or
-the new value. Clearing ``enable`` stops new inserts only; the tenant's armed
-timers still expire, and cancels still work. A lower quota rejects inserts
-until the tenant's timer count falls below it. A new weight applies from the
-tenant's next turn. A new tick length applies from the next tick.
+A write takes enable from data bit 0, weight from bits 7:0 and tick length
+from bits 11:0, and stores a weight or tick length of 0 as 1. Quota takes all
+12 bits and stores a value above 1024 as 1024. The write acknowledge and a
+later read return the stored value. A configuration command for a tenant
+beyond the engine is answered with status 15, except for register 3. A write
+takes effect for every command that the engine accepts after the write is
+acknowledged; commands already accepted may see the old or the new value.
+Clearing ``enable`` stops new inserts only; the tenant's armed timers still
+expire, and cancels still work. A lower quota rejects inserts until the
+tenant's timer count falls below it. A new weight applies from the tenant's
+next turn. A new tick length applies at once. The tick in progress keeps its
+count and ends at the first increment that brings the count to the new length
+or beyond.
 
 Time
 ----
@@ -188,6 +195,7 @@ in three cases, and timers then expire late:
   count plus the owed ticks, so it is never due early, and it is rejected with
   status 3 if the owed ticks plus its delay exceed 261,888.
 
+A time reset or a NIC time step keeps the count within the current tick.
 The tick length and time reset apply to all tenants together.
 
 Fairness
@@ -238,7 +246,7 @@ Cases that meet on one resource
 ==========================================================  =========================================================
 Case                                                        Outcome
 ==========================================================  =========================================================
-Both lanes offer commands for one slice in one cycle        both are taken; the slice serves them in either order
+Commands of the two lanes in the engine at the same time    served in either order, taken in one cycle or not
 Both lanes insert for one tenant at its quota less one      one is accepted and the other gets status 2; which is free
 Both lanes cancel one handle in one cycle                   at most one hit; the other is a miss
 Insert into a bucket that is being drained                  the timer is kept and expires at its own due tick

@@ -378,7 +378,9 @@ The tenant has pending ticks while its drain position is behind ``walk_tick``.
 The walker searches from the drain position in tick order. The summary bits
 pick the leaf word, one leaf read and a 64-bit find-first give the bucket, and
 the head read follows. The next nonempty bucket's head must be read within 6
-cycles of the last entry of the previous bucket.
+cycles of the last entry of the previous bucket, counted inside the walker from
+the decision on that entry to the next head read. The expiry lanes do not show
+this gap.
 
 Draining the bucket of tick ``t`` expires the entries whose round equals
 t[17:8] and re-files the rest. Storing the due round, instead of a count to
@@ -391,7 +393,9 @@ While a slice reports ``lag``, the top holds ``tick_count`` and counts the
 ticks that it owes in ``tick_owed`` (saturating at 2\ :sup:`18` − 1). Once
 ``lag`` is low in every slice, the top releases owed ticks at most one per 8
 cycles, raising ``tick_count`` and lowering ``tick_owed`` together. Timers
-then expire late but never early.
+then expire late but never early. At one NIC count a tick comes every 4.8
+cycles, faster than this release, so a tick must last at least two counts
+(9.6 cycles).
 
 The following rules close the races that a review of the plan found between
 inserts, drains and the held count. Each is part of the design, and the

@@ -58,7 +58,7 @@ otherwise.
 | Channels between slices | at most 12 um | 9.996 um | floorplan check |
 | Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 490,589 (4 x 112,299 + 41,393) | final netlists |
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
-| Next bucket's head read after the last entry | within 6 cycles | 11 cycles raw in the capacity run, 7 in the workload (open) | `scripts/six_cycle.sh` |
+| Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 11 cycles raw in the capacity run, 7 in the workload (open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
 | Scheduler's time after a stride write under queued grants | one stride above the last label | one grant stride above in all 4 rounds; none of 88 grants picked after a stride write keeps the old stride | `scripts/stride_refunds.sh`, `scripts/stride_regrant.sh` |
 | Every scan chain shifts | every chain of both levels | all shift: slice 5,600, 5,600, 5,600 flops; top 3,456, 3,456, 3,455 and 48 | `scripts/scan_shift.sh` |
