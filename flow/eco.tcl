@@ -232,6 +232,43 @@ if {[info exists eco_hold_margin]} {
   read_flow_sdc
 }
 
+# Win back setup that the hold buffers took, with hold kept
+# Hold repair puts its buffers at the driver's end, so one for a short path's endpoint can sit ahead of a long
+# path's fan-out as well (run 68: three buffers on exp0_ready's net before the expiry word's enables, -17 ps).
+# Setup repair removes or resizes such buffers where hold allows. The nets of removed buffers are noted for
+# rerouting, since their surviving net gains the loads.
+set removed_nets {}
+if {[info exists eco_setup_margin]} {
+  estimate_parasitics -global_routing
+  set buffer_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [llength [$inst getITerms]] > 4} {
+      continue
+    }
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+    dict set buffer_nets [$inst getName] $names
+  }
+  puts "eco: setup before its repair [format %.1f [expr {[worst_slack -max]}]] ps"
+  repair_timing -setup -setup_margin $eco_setup_margin
+  puts "eco: setup after its repair [format %.1f [expr {[worst_slack -max]}]] ps"
+  dict for {name names} $buffer_nets {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net_name $names {
+        if {[$block findNet $net_name] ne "NULL"} {
+          lappend removed_nets $net_name
+        }
+      }
+    }
+  }
+  puts "eco: [llength [lsort -unique $removed_nets]] nets of removed buffers"
+}
+
 # Find the new and resized cells
 set changed {}
 foreach inst [$block getInsts] {
@@ -282,6 +319,12 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {

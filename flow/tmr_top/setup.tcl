@@ -66,6 +66,8 @@ set eco_clock_slew 58.0
 set eco_hold_margin 21
 set eco_hold_setup_margin 10
 set eco_hold_extra {time_clk 6}
+# Setup is then repaired to 8 ps on the estimates, which removes or resizes hold buffers where hold allows
+set eco_setup_margin 8
 
 # Scan chains: the top's clk flops on three chains, its time_clk flops on one of their own
 # Chains 0 to 11 run through the slices, three each.
