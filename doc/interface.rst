@@ -210,8 +210,8 @@ turns. A stride write applies to the turns picked after it; a turn picked
 before it is charged, and its expiries labelled, at the stride it was picked
 with. A tenant that had nothing due comes back at no less than the virtual
 time of its slice's last pick, and, when no tenant of its slice had due work,
-at no less than the virtual time of the last expiry that the merge took, so it
-gains no credit for idle time. The slices' expiries are merged in order of
+at no less than the virtual time of the last expiry that the merge took a few
+cycles before its timers fell due, so it gains no credit for idle time. The slices' expiries are merged in order of
 virtual time. A tenant with weight 8 and four tenants with weight 1, all with
 long backlogs in one slice, get 8/12 and 1/12 of that slice's expiries.
 

@@ -505,9 +505,9 @@ apart. Three rules keep them so.
   not the bottleneck drift apart, and a resume at ``vt_system`` would put a
   tenant on the other slice's scale, far from the tenants it competes with.
 * Floor sweep. In each sweep cycle of the port below, one tenant, in turn,
-  is raised to ``vt_system - 2^30`` if it is behind that value. At one sweep
-  cycle in 16, each of 64 tenants is visited at least every 1,024 cycles,
-  in which ``vt_system`` moves by less than 2\ :sup:`27`. ``vt_system`` is the
+  is raised to ``vt_system - 2^30`` if it is behind that value. A sweep
+  step whose tenant is written between its read and its write is dropped,
+  and the tenant is taken again on the next round. ``vt_system`` is the
   virtual time of the last candidate that the merge took, across the four
   slices. Every tenant therefore stays within 2\ :sup:`30` of it, and the
   merge's comparisons between slices never reverse.

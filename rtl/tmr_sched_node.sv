@@ -20,7 +20,7 @@ module tmr_sched_node
 
   // Each side is a pair, in_swap[s] set when its raw slot 1 is ahead of raw slot 0. Valid,
   // phantom, kill, data and the compares in_first[i][j] (side 0 raw slot i is ahead of
-  // side 1 raw slot j, side 0 winning ties) all come in raw order, so that the pair order
+  // side 1 raw slot j, ties settled by the caller's rule) all come in raw order, so that the pair order
   // only steers single bits and each output takes its data through one select.
   // in_more says that the side's subtree held further entries, all behind its slot 1. A
   // phantom entry stands for such hidden entries: its time is a lower bound, and it is

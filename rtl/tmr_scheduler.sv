@@ -44,7 +44,7 @@ module tmr_scheduler
     return diff[VT_BITS-1];
   endfunction
 
-  // Ahead in the pick order: a wins a tie
+  // Not behind: true on a tie, which the tree's tie rule then settles
   function automatic logic vt_ahead(input logic [VT_BITS-1:0] a, input logic [VT_BITS-1:0] b);
     return !vt_before(b, a);
   endfunction
@@ -293,7 +293,7 @@ module tmr_scheduler
   end
 
   // Resume and floor port, one operation a cycle through read, rule, decide and apply.
-  // A resume is served first, but every third cycle the floor sweep goes ahead, so the
+  // A resume is served first, but one cycle in 16 the floor sweep goes ahead, so the
   // sweep is never starved. An operation whose tenant is written by anything else
   // between its read and its write is dropped, and a dropped resume is tried again.
   logic [VT_BITS-1:0]    vt_floor;
