@@ -181,9 +181,10 @@ Second review
        The modular difference reads as ahead, so the tenant is not raised
        and loses every comparison for almost 2\ :sup:`31` more.
      - high
-     - A resuming tenant restarts at its slice's last pick if it is behind
-       it or leads it by more than 2\ :sup:`24`. A floor sweep also keeps
-       every tenant within 2\ :sup:`30` of ``vt_system``.
+     - A resuming tenant restarts at its slice time (the slice's last pick,
+       raised to ``vt_system`` while no tenant of the slice has due work) if
+       it is behind it or leads it by more than 2\ :sup:`24`. A floor sweep
+       also keeps every tenant within 2\ :sup:`30` of ``vt_system``.
      - The slice bench (``tb/tmr_slice_tb.sv``), which drives ``vt_system``
        to ``0xc0001234`` so that the floor lies past 2\ :sup:`31`: a tenant
        idle at 0 since ``rst_n`` and three that were served before must each
@@ -267,11 +268,15 @@ Found since
        the tenants that the merge is serving, and while the expiry lanes are
        the bottleneck it takes every slot until it has spent D.
      - medium
-     - None beyond the floor sweep, which bounds D at 2\ :sup:`30` (16,384
-       weight-1 strides). Resuming at ``vt_system`` instead reopens case 19,
-       where the slices run at their own rates with the lanes not the
-       bottleneck. The choice keeps case 19 closed.
-     - No run covers it. Open as a weakness.
+     - Done: while no tenant of a slice has due work, its slice time is
+       raised to ``vt_system`` whenever it lies behind it, so the tenant
+       resumes at the merge's time. A slice with due work keeps its own
+       frame, so case 19, where both slices always have due work, is not
+       changed. (Before, B took 560 of the 600 expiries below.)
+     - ``+test=fairness``: tenant A of slice 0 keeps 500 timers of delay 1
+       for 3,000 expiries with the lanes ready in 10% of cycles while slice
+       1 is idle, then tenant B of slice 1 gets the same backlog, and of the
+       next 600 expiries each must take 40% to 60% (299 and 301, run 68).
    * - 23
      - A slice drains one due timer per tenant for many tenants at once
        (bench ``+test=capacity``). A walk engine that ends a bucket's list
@@ -289,7 +294,9 @@ Found since
        six bursts of one timer of delay 2 for every tenant, and one timer
        for every tenant at each of 12 successive ticks with NIC time
        running. A burst is measured from its first expiry to its last, and
-       each slice must reach 0.5 expiries a cycle with both inputs. Open.
+       each slice must reach 0.5 expiries a cycle with both inputs (slices 0
+       to 3: 0.553, 0.570, 0.570 and 0.597, run 68; 0.299 to 0.305 before
+       the tie order of row 38). The head-read gap is open.
    * - 24
      - The bench's fault models are narrow. Only the 256x64 memory model
        can hold a fault (bit 0 of word 5 stuck at 0), and ``+sram_fault``
@@ -306,15 +313,17 @@ Found since
        pool wrapper's compare. The mutation check of the CI trial of
        commit ``6f15d7f`` catches both (top: 24 of 30).
    * - 25
-     - The steady-drain check of ``+test=capacity`` holds each slice to at
-       least 0.5 expiries a cycle, and the slowest slice drains 0.517. With
-       unequal weights (1, 3, 5 and 7) the same load drains at 0.41 to 0.48
-       a cycle, because the end-to-end rate includes a slow tail.
+     - ``+test=capacity`` holds each slice to at least 0.5 expiries a cycle
+       with one due timer per tenant, and the slowest slice drains 0.553
+       (run 68). Tenants with unequal weights are not measured with that
+       load. With the ten-timer load that the run used before, weights 1,
+       3, 5 and 7 drained at 0.41 to 0.48 a cycle, because the end-to-end
+       rate includes a slow tail.
      - low
      - None: the target is one grant every two cycles while due timers
        remain, which the tail does not contradict. The bench checks equal
        weights only.
-     - ``+test=capacity``; the thin margin is listed so that a change that
+     - ``+test=capacity``; the margin is listed so that a change that
        moves it is read as a design change, not noise.
    * - 28
      - Expiry credits come back to the slice at random, held in 77% of the
@@ -707,3 +716,120 @@ Synthesis and timing were not run either. The decode cycle now negates the
 report's stride and adds it to the pick's, and the two shared step registers
 feed all 24 adders of the slice, where each adder read its own stride
 register before.
+
+Review of the tie order and the idle slice time
+-----------------------------------------------
+
+The change that settles ties in the pick tree by a pass counter and against
+busy tenants, issues a resume every cycle and raises an idle slice's time to
+``vt_system`` (commits ``0765d7b`` and ``f11b8c5``) was reviewed from the
+requirements and the specification, by working cases through the RTL and by
+probes in the slice bench, and against the RTL before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The 24 tenants of a slice each have one timer due at one tick, so all
+       24 rise together. The resume port issued one resume every three
+       cycles (the tenant just issued blocked the next cycle, and every
+       third cycle went to the floor sweep), so the last tenant competed
+       about 70 cycles after the tick. All 24 then held the slice time, and
+       with ties going to the lower slot every pass in flight showed the
+       same two tenants, so the grant stage filled the gaps by granting
+       recent picks again, which found nothing and were refunded. 24
+       expiries took 78 cycles (0.295 a cycle) and 55 grants.
+     - high
+     - Done: ties go against a busy tenant (grant register or an engine)
+       and otherwise to the lower or upper slot by a bit of a pass counter
+       for each tree level, and the port issues a resume every cycle and
+       gives one cycle in 16 to the sweep.
+     - ``+test=capacity`` (0.553 to 0.597 a cycle over the four slices,
+       run 68) and the slice bench's ``+test=burst`` (0.548 to 0.676, 29
+       to 37 grants; 0.277 to 0.295 with 55 to 57 grants before). With 64
+       tenants a slice (the package's count changed for the run only)
+       ``+test=burst`` gave 0.568 to 0.618.
+   * - 39
+     - A backlogged tenant's grants follow one another on its engine, and
+       each goes on from the engine's own time. A floor raise of the
+       tenant (or a lift of a grant that follows on a busy engine) is
+       therefore not seen by its labels: in a slice bench probe with
+       ``vt_system`` moving on by 200,000 a cycle, the scheduler raised the
+       tenant to the floor within 11 cycles while its labels stayed on the
+       old frame, and after about 2,800 cycles the label read as
+       2\ :sup:`31` ahead of ``vt_system``. The RTL before the change
+       behaves the same. In case 19 the slow slice's labels then read as
+       ahead at the merge.
+     - high
+     - None yet. The proposed fix applies the take's rule at a follow-up
+       start and at the hand-over from a waiting grant: go on from the
+       engine's time only if it lies less than 2\ :sup:`24` ahead of the
+       grant's own. Open.
+     - No run of the project's benches reaches it; the probe is not kept.
+   * - 40
+     - ``+test=fairness +then=labels`` fails its merge-order checks on other
+       seeds: "the labels of slice N fit no fixed offset against the other
+       slices" or "a word of slice 0 left after one of slice 1 whose label
+       was 22,191 higher". Seeds 31, 37, 39 and 40 of 13 seeds (10 to 12,
+       31 to 40) fail on this RTL, and 8 of 14 failed on the RTL before the
+       change. A grant that is refunded still sets the slice time, and a
+       probe saw a tenant's resume lift it over its own refunds, but that
+       was also seen in passing seeds, so the cause is not shown.
+     - medium
+     - None yet. Open, with the failing seeds as the test.
+     - ``+test=fairness +seed=9 +then=labels`` passes; the failing seeds
+       are not in the run list.
+   * - 41
+     - The specification said that each tenant is visited by the sweep at
+       least every 1,024 cycles, in which ``vt_system`` moves by less than
+       2\ :sup:`27`. A sweep step that clashes with a write is dropped and
+       not retried (92 of 221 in the probe of row 39), and ``vt_system``
+       jumps between the slices' frames. Comments still gave the old tie
+       and sweep rules.
+     - low
+     - Done: the specification says that a dropped sweep step is taken on
+       the next round, and the comments follow the RTL.
+     - Reading.
+
+The following cases were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How it was checked
+   * - The tie rule gives every node a consistent total order: time, then
+       busy, then the leaf index with each level's bit flipped by that
+       level's counter bit. A phantom carries its killed entry's key, at or
+       below every hidden entry on its side.
+     - Reasoning, and a probe that re-sorted the leaves at each pass start
+       and checked the top pair: about 7,900 top slots over the slice
+       bench's runs, 1,900 of them decided by a tie, no mismatch.
+   * - The resume port's same-cycle exclusion loses no resume and starves
+       none: a dropped resume keeps its pending rise and is found again
+       after the apply stage, and lowest-index-first could starve a tenant
+       only if rises came at more than 15 in 16 cycles.
+     - Reasoning, and a probe: no rise lost, the longest rise to ready 7
+       cycles alone and 31 in ``+test=burst``.
+   * - The idle raise moves the slice time only up, only while no tenant is
+       eligible, and stops in the cycle after a rise.
+     - Reasoning, and a probe with an idle slice: the tenant came back at
+       exactly ``vt_system``.
+   * - Labels never step back, and a picked tenant competes again three
+       cycles after its pick.
+     - ``make label-holds``, ``make stride-refunds``, ``make
+       stride-regrant`` and the slice bench's runs pass; the six-cycle
+       monitors give at most 2 cycles from the pick to recent slot 1.
+   * - The scheduler's assertions.
+     - Every slice bench run and the 12 top runs with assertions compiled
+       in: none fired.
+
+Not checked: synthesis and timing of the tie compares were not part of the
+review (the layout of run 68 times them).
