@@ -1037,9 +1037,10 @@ Every bench run applies the three resets together at power-on. The
 exactly its minimum length. The other runs start from zeros and hold ``rst_n`` for about 35
 cycles. The slice's sign-off makes the same runs.
 
-In every run, from the third ``clk`` edge of ``rst_n``, the bench checks that
-``cmd*_ready``, ``ack*_valid`` and ``exp*_valid`` are low and the lane data
-0. After the release no valid may rise before the lanes are ready, and they
+In every run the bench checks that ``cmd*_ready``, ``ack*_valid`` and
+``exp*_valid`` are low from 1 ps after ``rst_n`` falls and at every ``clk``
+edge while it is low, and from the third edge that the lane data is 0. After
+the release no valid may rise before the lanes are ready, and they
 must be ready within 3,000 cycles. A command accepted before ``rst_n`` must
 get no acknowledge, and a timer armed before it must not expire. The bench
 counts no NIC time while ``time_rst_n`` is asserted, so a tick counted during

@@ -52,6 +52,8 @@ module tmr_top
 
   // Core reset and BIST control
   logic                                  rst_sync_n;
+  logic                                  host_rst_sync_n;
+  logic                                  expiry_rst_sync_n;
   logic                                  tap_bist_en;
   logic                                  tap_bist_run;
   logic                                  bist_en_sync;
@@ -62,6 +64,11 @@ module tmr_top
   logic                                  bist_start;
   logic [SLICES:0]                       bist_done;
   logic [SLICES:0]                       bist_fail;
+
+  // Lane handshakes ahead of the reset gate
+  logic [1:0]                            cmd_ready;
+  logic [1:0]                            ack_valid;
+  logic [1:0]                            exp_valid;
 
   // Top memory BIST bus
   logic                                  mbist_we;
@@ -176,6 +183,32 @@ module tmr_top
     .rst_sync_n  (rst_sync_n)
   );
 
+  // Gate the lane handshakes with resets of their own
+  // The registers behind them clear only on the next clk edge, so without the gates a transfer could
+  // complete at the first edge of rst_n. Each synchronizer asserts at once and drives only the gates of
+  // the lanes on its side of the band (command and acknowledge west, expiry east), which keeps the
+  // core's large reset net and any cross-die wire off the lane output paths.
+  tmr_reset_sync u_host_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (host_rst_sync_n)
+  );
+
+  tmr_reset_sync u_expiry_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (expiry_rst_sync_n)
+  );
+
+  assign cmd0_ready = cmd_ready[0] & host_rst_sync_n;
+  assign cmd1_ready = cmd_ready[1] & host_rst_sync_n;
+  assign ack0_valid = ack_valid[0] & host_rst_sync_n;
+  assign ack1_valid = ack_valid[1] & host_rst_sync_n;
+  assign exp0_valid = exp_valid[0] & expiry_rst_sync_n;
+  assign exp1_valid = exp_valid[1] & expiry_rst_sync_n;
+
   // Test access port
   tmr_tap u_tap (
     .tck       (tck),
@@ -255,7 +288,7 @@ module tmr_top
     .bist_en       (bist_en),
     .config_ready  (config_ready),
     .cmd_valid     ({cmd1_valid, cmd0_valid}),
-    .cmd_ready     ({cmd1_ready, cmd0_ready}),
+    .cmd_ready     (cmd_ready),
     .cmd_data      ({cmd1_data, cmd0_data}),
     .alloc         (alloc),
     .alloc_tag     (alloc_tag),
@@ -350,7 +383,7 @@ module tmr_top
     .cfg_ack_lane  (cfg_ack_lane),
     .cfg_ack_tag   (cfg_ack_tag),
     .cfg_ack_data  (cfg_ack_data),
-    .ack_valid     ({ack1_valid, ack0_valid}),
+    .ack_valid     (ack_valid),
     .ack_ready     ({ack1_ready, ack0_ready}),
     .ack_data      ({ack1_data, ack0_data})
   );
@@ -395,7 +428,7 @@ module tmr_top
     .push_valid  (lane_valid[0]),
     .push_data   (lane_data[0]),
     .room        (lane_room[0]),
-    .exp_valid   (exp0_valid),
+    .exp_valid   (exp_valid[0]),
     .exp_ready   (exp0_ready),
     .exp_data    (exp0_data),
     .bist_en     (bist_en),
@@ -414,7 +447,7 @@ module tmr_top
     .push_valid  (lane_valid[1]),
     .push_data   (lane_data[1]),
     .room        (lane_room[1]),
-    .exp_valid   (exp1_valid),
+    .exp_valid   (exp_valid[1]),
     .exp_ready   (exp1_ready),
     .exp_data    (exp1_data),
     .bist_en     (bist_en),

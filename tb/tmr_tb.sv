@@ -102,6 +102,7 @@ module tmr_tb;
   int reset_edges;
   bit in_init;
   longint release_cycle;
+  real reset_fell_ns;
   bit init_late_reported;
   bit ignore_outputs;
   bit expect_not_ready;
@@ -199,14 +200,15 @@ module tmr_tb;
       ack_waiting = '0;
       exp_waiting = '0;
     end
-    // Allow two edges for the reset to pass its synchronizer and reach the port registers,
-    // which covers a power-on from any start state
+    // Check that no transfer completes at any edge of rst_n; the lane data registers get two edges for the
+    // reset to pass its synchronizer, which covers a power-on from any start state. An edge at the very
+    // instant of the assertion is left out, since the order of the two is undefined there.
     if (rst_n !== 1'b1) begin
       reset_edges++;
-      if (reset_edges >= 3 && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
-        fail($sformatf("during rst_n: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
+      if ($realtime > reset_fell_ns && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
+        fail($sformatf("during rst_n, edge %0d: cmd_ready %b ack_valid %b exp_valid %b (cmd_valid %b ack_ready %b exp_ready %b)",
+                       reset_edges, cmd_ready, ack_valid, exp_valid, cmd_valid, ack_ready, exp_ready));
       end
-      // Check that rst_n clears the lane data registers
       if (reset_edges >= 3) begin
         for (int lane = 0; lane < 2; lane++) begin
           if (ack_data[lane] !== '0 || exp_data[lane] !== '0) begin
@@ -309,6 +311,14 @@ module tmr_tb;
       end
       ack_ready[lane] = random.chance(ack_ready_percent[lane]);
       exp_ready[lane] = random.chance(exp_ready_percent[lane]);
+    end
+  end
+
+  // Check the handshakes just after rst_n falls, between clk edges
+  always @(negedge rst_n) begin
+    #1ps;
+    if (rst_n === 1'b0 && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
+      fail($sformatf("1 ps after rst_n fell: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
     end
   end
 
@@ -457,6 +467,7 @@ module tmr_tb;
 
   // Resets
   task automatic assert_core_reset();
+    reset_fell_ns = $realtime;
     rst_n = 1'b0;
     model.core_reset_assert();
   endtask
@@ -2673,6 +2684,7 @@ module tmr_tb;
     rst_n = 1'b1;
     time_rst_n = 1'b1;
     #1ps;
+    reset_fell_ns = $realtime;
     rst_n = 1'b0;
     time_rst_n = 1'b0;
     test_mode = 1'b0;
