@@ -267,17 +267,22 @@ Resets
 
 Every reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain inside the block, so you may drive it from
-any clock or none. The clock of its domain must run for the whole minimum
-length. ``rst_n`` goes from the pin to the top's synchronizer and to one in
-each slice, and the block bounds its release to one ``clk`` period from the
-pin to every synchronizer (600 ps in the top and 233 ps in the slice).
+any clock or none. ``clk`` must run for the whole minimum length of
+``rst_n``, and ``time_clk`` for that of ``time_rst_n``. ``trst_n`` needs no
+``tck`` edge, because it clears the TAP and ``BIST_CTRL`` as soon as it
+falls. After it rises, the TAP ignores TMS on the first two rising edges of
+``tck`` and follows it from the third. ``rst_n`` goes from the pin to the
+top's synchronizer and to one in each slice, and the block bounds its
+release to one ``clk`` period from the pin to every synchronizer (600 ps in
+the top and 233 ps in the slice).
 
 At power-up, assert all three resets together. ``trst_n`` must be among them,
 because the TAP's BIST select is unknown until it is cleared. The three may
-be released in any order. The testbench's resets run asserts them together at
-their minimum lengths and at random lengths and starting times. After a BIST
-run you must assert ``rst_n`` again, because the memories then hold test
-patterns.
+be released in any order, and ``tck`` may stay idle throughout, as on a
+board with no JTAG host. The testbench's resets run asserts them together at
+their minimum lengths, with ``tck`` idle or starting only after ``rst_n``
+ends, and at random lengths and starting times. After a BIST run you must
+assert ``rst_n`` again, because the memories then hold test patterns.
 
 Supply
 ------

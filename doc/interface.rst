@@ -229,6 +229,11 @@ the engine is ready and is then taken. Commands that were accepted before
 ``time_rst_n`` alone changes no timer, configuration or queue. Commands,
 acknowledges and expiries go on; only the tick count stops.
 
+``trst_n`` clears the test access port and the BIST control as soon as it
+falls, whether or not ``tck`` runs. After ``trst_n`` rises, the port stays in
+Test-Logic-Reset for two rising edges of ``tck`` and follows TMS from the
+third.
+
 ``trst_n`` alone changes nothing outside the test access port, unless BIST
 was selected: clearing the BIST select returns the memories to the functional
 logic, whose contents are then undefined, so ``rst_n`` must follow a BIST run.

@@ -62,7 +62,9 @@ at 1 by case analysis). The resets are ``rst_n``, ``time_rst_n`` and
 ``trst_n``. Each is active low, asserted asynchronously and released through
 a two-flop synchronizer (``tmr_reset_sync``) in its own domain. Registers use
 the synchronized reset synchronously, because the kit's scan flop has no
-asynchronous reset. Data path registers have no reset.
+asynchronous reset. The TAP, which is off the scan chains, is the exception:
+the synchronized ``trst_n`` clears its controller, instruction and BIST
+controls asynchronously. Data path registers have no reset.
 
 Top units
 ---------
@@ -1013,8 +1015,8 @@ each reset clears the following.
        count and forces a re-seed. The capture register has no reset.
    * - ``trst_n``
      - the TAP state, the instruction register (IDCODE) and ``BIST_CTRL``
-       (0). Clearing the BIST select hands the memories back to the
-       functional logic.
+       (0), as soon as it falls. Clearing the BIST select hands the memories
+       back to the functional logic.
 
 The pin of ``rst_n`` feeds each slice's reset pin directly, and each slice
 synchronizes it. Its assertion is asynchronous; its release is bounded to one
@@ -1033,9 +1035,10 @@ Reset tests
 
 Every bench run applies the three resets together at power-on. The
 ``+test=resets`` run starts from random register values
-(``+verilator+rand+reset+2`` among its arguments) and releases each reset at
-exactly its minimum length. The other runs start from zeros and hold ``rst_n`` for about 35
-cycles. The slice's sign-off makes the same runs.
+(``+verilator+rand+reset+2`` among its arguments), keeps ``tck`` idle and
+releases each reset at exactly its minimum length. The other runs start from
+zeros and hold ``rst_n`` for about 35 cycles. The slice's sign-off makes the
+same runs.
 
 In every run the bench checks that ``cmd*_ready``, ``ack*_valid`` and
 ``exp*_valid`` are low from 1 ps after ``rst_n`` falls and at every ``clk``
@@ -1088,8 +1091,16 @@ a time reset shows as an early expiry.
        ``rst_n`` ends, then an IDCODE read
    * - All three together from a random start, at their minimum lengths
      - ``resets``
-     - The power-on resets. BIST is then selected, and ``BIST_STATUS`` must
-       read 0.
+     - The power-on resets, with no ``tck`` edge until ``check_power_up`` has
+       seen the lanes ready within 300 cycles, every tenant's registers at
+       their reset values and two timers on every tenant each expire once.
+       BIST is then selected, and ``BIST_STATUS`` must read 0.
+   * - All three together with ``tck`` stopped and the BIST select set
+     - ``resets``
+     - ``power_up_mid_run`` selects BIST (and starts it half the time), stops
+       ``tck`` and asserts the three. ``tck`` then stays idle with ``trst_n``
+       low, or starts 40 ns after the assertion, after ``rst_n`` has ended.
+       ``check_power_up`` follows in both.
    * - Each reset alone from a random start
      - none
      - Not tested, because the three must be asserted together at power-up

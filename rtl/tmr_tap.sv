@@ -93,7 +93,10 @@ module tmr_tap
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  // Clear the controller, the instruction and the BIST controls at once on trst_n, with no tck edge
+  // The BIST select reaches the memory wrappers, so it must be 0 before rst_n ends even when tck
+  // is idle. Release still waits for two tck edges in the synchronizer.
+  always_ff @(posedge tck or negedge trst_sync_n) begin
     if (!trst_sync_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -110,7 +113,7 @@ module tmr_tap
     end
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_sync_n) begin
     if (!trst_sync_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -140,7 +143,7 @@ module tmr_tap
   end
 
   // Apply BIST control writes
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_sync_n) begin
     if (!trst_sync_n) begin
       bist_en <= 1'b0;
       bist_run <= 1'b0;
@@ -164,7 +167,7 @@ module tmr_tap
     endcase
   end
 
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or negedge trst_sync_n) begin
     if (!trst_sync_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin

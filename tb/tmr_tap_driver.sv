@@ -13,25 +13,47 @@ module tmr_tap_driver (
   bit checking;
   bit shifting;
   logic tdo_held;
+  bit clock_on = 1'b1;
 
-  // Run the test clock at 10 ns
+  // Run the test clock at 10 ns while clock_on is set; it stops low
   initial begin
     tck = 1'b0;
     forever begin
       #5ns;
-      tck = ~tck;
+      if (clock_on || tck) begin
+        tck = ~tck;
+      end
     end
   end
 
+  // Start trst_n high for a picosecond, so that it falls once even with tck idle
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
     abort = 1'b0;
     errors = 0;
     checking = 1'b0;
     shifting = 1'b0;
+    #1ps;
+    trst_n = 1'b0;
   end
+
+  // Stop tck low, or start it on the next 5 ns step
+  task automatic stop_clock();
+    clock_on = 1'b0;
+    wait (tck === 1'b0);
+  endtask
+
+  task automatic start_clock();
+    clock_on = 1'b1;
+  endtask
+
+  // Assert trst_n without a tck edge
+  task automatic assert_reset();
+    checking = 1'b0;
+    trst_n = 1'b0;
+  endtask
 
   // Check that tdo holds outside the shift states. The port has no high-impedance state, so
   // tdo keeps the last bit shifted; checking starts once the driver has left reset.

@@ -102,6 +102,7 @@ module tmr_tb;
   int reset_edges;
   bit in_init;
   longint release_cycle;
+  longint ready_cycle;
   real reset_fell_ns;
   bit init_late_reported;
   bit ignore_outputs;
@@ -231,6 +232,7 @@ module tmr_tb;
         end
         if (cmd_ready !== 2'b00) begin
           in_init = 1'b0;
+          ready_cycle = cycle;
           note($sformatf("engine ready %0d cycles after rst_n", cycle - release_cycle));
         end else if (cycle - release_cycle > 3000 && !init_late_reported) begin
           fail("command lanes not ready 3000 cycles after rst_n");
@@ -964,6 +966,101 @@ module tmr_tb;
     traffic_pause = 1'b0;
   endtask
 
+  // Check the engine after a power-up: ready within 300 cycles of rst_n, every tenant's registers at
+  // their reset values, and empty calendars, so that timers on every tenant each expire once
+  task automatic check_power_up(input string label);
+    wait_ready();
+    if (in_init || ready_cycle - release_cycle > 300) begin
+      fail($sformatf("%s: command lanes not ready within 300 cycles of rst_n", label));
+      return;
+    end
+    init_engine(2, 1);
+
+    note($sformatf("%s: reading the registers of all %0d tenants", label, model.engine_tenants()));
+    for (int tenant = 0; tenant < model.engine_tenants(); tenant++) begin
+      send(tenant % 2, make_read(tenant, REG_ENABLE));
+      send(tenant % 2, make_read(tenant, REG_WEIGHT));
+      send(tenant % 2, make_read(tenant, REG_QUOTA));
+    end
+    wait_answers($sformatf("%s register reads", label));
+
+    note($sformatf("%s: two timers on every tenant", label));
+    for (int tenant = 0; tenant < model.engine_tenants(); tenant++) begin
+      send(tenant % 2, make_insert(tenant, random.range(1, 40)));
+      send((tenant + 1) % 2, make_insert(tenant, random.range(1, 40)));
+    end
+    drain(label);
+  endtask
+
+  // Assert all three resets with tck stopped, as at a power-up, with the TAP's BIST select set and a
+  // BIST run started or not. With late_tck, tck starts 40 ns after the assertion and trst_n is held for
+  // two tck cycles from then, so rst_n ends before the first tck edge; otherwise tck stays idle and
+  // trst_n low until the engine has been checked.
+  task automatic power_up_mid_run(input bit late_tck, input string label);
+    logic [63:0] out;
+    real period;
+    int ack_percent[2];
+    int exp_percent[2];
+    period = (high_ps + low_ps) * 0.001;
+    ack_percent = ack_ready_percent;
+    exp_percent = exp_ready_percent;
+    traffic_pause = 1'b1;
+    drain($sformatf("before %s", label));
+
+    // Leave values other than the reset ones where the init passes begin
+    write_register(0, REG_ENABLE, 0);
+    write_register(0, REG_WEIGHT, 201, 1);
+    write_register(1, REG_QUOTA, 1000);
+    write_register(1, REG_WEIGHT, 37, 1);
+    wait_answers($sformatf("writes before %s", label));
+
+    // Select BIST, start it or not, and stop tck
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b01, out);
+    if (random.chance(50)) begin
+      u_tap.shift_dr(2, 64'b11, out);
+      note($sformatf("%s: BIST selected and started", label));
+      wait_cycles(random.range(100, 2000));
+    end else begin
+      note($sformatf("%s: BIST selected", label));
+      wait_cycles(random.range(10, 100));
+    end
+    u_tap.stop_clock();
+    wait_ns(random.range(0, 999) * 0.001);
+
+    note($sformatf("%s: all resets asserted with tck stopped", label));
+    fork
+      begin
+        assert_core_reset();
+        wait_ns(8 * period);
+        release_core_reset();
+      end
+      begin
+        time_reset(12.0);
+      end
+      begin
+        u_tap.assert_reset();
+        if (late_tck) begin
+          wait_ns(40.0);
+          u_tap.start_clock();
+          wait_ns(20.0);
+          u_tap.release_reset();
+        end
+      end
+    join
+
+    check_power_up(label);
+    if (!late_tck) begin
+      u_tap.release_reset();
+      u_tap.start_clock();
+    end
+    u_tap.leave_reset();
+    read_idcode($sformatf("after %s", label));
+    ack_ready_percent = ack_percent;
+    exp_ready_percent = exp_percent;
+    traffic_pause = 1'b0;
+  endtask
+
   // Select BIST without a start, read the status that the power-on rst_n cleared, and reset the
   // core again after the select
   task automatic bist_status_after_power_on();
@@ -1042,7 +1139,8 @@ module tmr_tb;
   task automatic test_resets();
     real period;
     period = (high_ps + low_ps) * 0.001;
-    init_engine(2, 1);
+    check_power_up("power-on with tck idle");
+    u_tap.start_clock();
     u_tap.reset_state();
     read_idcode("after power-on");
     bist_status_after_power_on();
@@ -1083,6 +1181,14 @@ module tmr_tb;
 
     note("all resets, random lengths and starts");
     all_resets(random.range(8, 30) * period + 0.3, random.range(12, 30) * 1.0, random.range(20, 50) * 1.0, 10.0);
+    wait_cycles(300);
+
+    note("all resets with tck idle and trst_n held");
+    power_up_mid_run(1'b0, "power-up with tck idle");
+    wait_cycles(300);
+
+    note("all resets with the first tck edge after rst_n");
+    power_up_mid_run(1'b1, "power-up with late tck");
     wait_cycles(300);
 
     note("rst_n at its minimum length in each cycle of the time crossing");
@@ -2736,7 +2842,7 @@ module tmr_tb;
       "workload": watchdog_ns = 25000;
       "idle": watchdog_ns = quiet_after_ns + 12000;
       "partial": watchdog_ns = 25000;
-      "resets": watchdog_ns = 50000;
+      "resets": watchdog_ns = 70000;
       "time": watchdog_ns = 25000;
       "capacity": watchdog_ns = 50000;
       "cancel": watchdog_ns = 30000;
@@ -2755,8 +2861,10 @@ module tmr_tb;
       end
     join_none
 
-    // Power-on resets, in the resets run each at its minimum length
+    // Power-on resets, in the resets run each at its minimum length and with tck idle until the
+    // engine has been checked
     if (test_name == "resets") begin
+      u_tap.clock_on = 1'b0;
       fork
         begin
           wait_ns(12.0);
@@ -2771,7 +2879,7 @@ module tmr_tb;
           release_core_reset();
         end
       join
-      note("power-on resets released at their minimum lengths");
+      note("power-on resets released at their minimum lengths, with no tck edge");
     end else begin
       wait_ns(12.0);
       time_rst_n = 1'b1;
