@@ -82,7 +82,7 @@
       "+test=range +seed=7",
       "+test=walk +seed=8",
       "+test=fairness +seed=9 +then=labels",
-      "+test=bist_isolated +fault_in=u_slice0.g_leaf[0],u_slice2.g_pool[2] +fault_after_ns=6000",
+      "+test=bist_isolated +fault_in=u_slice0.g_leaf[0],u_slice2.g_pool[2] +coupling_in=u_config.u_table +fault_after_ns=6000",
       "+test=bist_fault +sram_fault"
     ]
   },

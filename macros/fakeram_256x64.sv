@@ -32,6 +32,20 @@ module fakeram_256x64 (
     end
   end
 
+  // Select a coupling fault in the instances that +coupling_in lists, from +fault_after_ns on: a write
+  // that takes bit 0 of word 0 from 1 to 0 sets bit 0 of word 255. March C- finds it at its last read
+  // alone, since only its down (r1, w0) element writes word 0 after word 255.
+  string  coupling_list;
+  logic   coupling_fault;
+
+  initial begin
+    coupling_fault = $value$plusargs("coupling_in=%s", coupling_list) && coupling_list.len() > 0
+                     && listed($sformatf("%m"), coupling_list);
+    if (coupling_fault) begin
+      $display("fakeram_256x64: bit 0 of word 0 falling sets bit 0 of word 255 in %m");
+    end
+  end
+
   // Tell whether an entry of a comma-separated list names this instance. Each dotted level of an
   // entry is looked for as part of a name, in order, because a flattened netlist renames the
   // levels that it merges (u_calendar stands as u_u_calendar in the slice's netlist).
@@ -69,6 +83,9 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (coupling_fault && $time >= fault_after_ns && addr_in == 8'd0 && mem[0][0] === 1'b1 && !wd_in[0]) begin
+          mem[255][0] <= 1'b1;
+        end
       end else begin
         rd_out <= mem[addr_in];
         // Hold bit 0 of word 5 at 0 while a fault is selected

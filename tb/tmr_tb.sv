@@ -2717,17 +2717,22 @@ module tmr_tb;
     return units;
   endfunction
 
-  // Run memory BIST clean, then with a fault in each memory that +fault_in lists
+  // Run memory BIST clean, then with a fault in each memory that +fault_in or +coupling_in lists
   // The memory models hold the faults from +fault_after_ns on, so the clean pass, its trst_n
   // exit and traffic must end before then. Give each listed memory a unit of its own: a second
-  // fault in one unit would hide a wrapper that fails to report its memory.
+  // fault in one unit would hide a wrapper that fails to report its memory. A coupling fault is
+  // found by the last read alone, where the engine sets its done and fail bits together.
   task automatic test_bist_isolated();
     string list;
+    string coupled;
     longint after_ns;
     logic [4:0] units;
     if (!$value$plusargs("fault_in=%s", list) || !$value$plusargs("fault_after_ns=%d", after_ns)) begin
       fail("bist_isolated needs +fault_in and +fault_after_ns");
       return;
+    end
+    if ($value$plusargs("coupling_in=%s", coupled)) begin
+      list = {list, ",", coupled};
     end
     units = units_of(list);
 
