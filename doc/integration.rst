@@ -461,15 +461,18 @@ state, since it has no high-impedance state.
 Each of the five engines runs March C- (10 operations on 256 addresses) on
 all of its memories at once, at core speed, and finishes 2,563 ``clk``
 cycles after the start. The status crosses into ``tck`` through two
-flip-flops. It reads 0 while BIST is not selected, and ``rst_n`` and each
+flip-flops for each bit. A unit's done bit is raised two ``clk`` cycles after
+its fail bit has settled, which is longer than the 833 ps bound on the
+crossing, so every capture that shows a unit done also shows its final fail
+bit. The status reads 0 while BIST is not selected, and ``rst_n`` and each
 start clear it. To run BIST, with ``test_mode`` and ``scan_en`` low and
 ``clk`` at 833 ps:
 
 1. Load ``BIST_CTRL`` and write ``01`` to select BIST. The command lanes are
    not ready while BIST is selected.
 2. Write ``11`` to start the five engines.
-3. Load ``BIST_STATUS`` and poll it until bits 4:0 are all 1. Bits 9:5 then
-   name the units with a failing memory.
+3. Load ``BIST_STATUS`` and poll it until bits 4:0 are all 1. Bits 9:5 of
+   that same capture name the units with a failing memory.
 4. Write ``00`` to ``BIST_CTRL``, or reset the TAP, and then assert
    ``rst_n``.
 

@@ -980,11 +980,14 @@ The select and a start toggle cross into ``clk`` through ``tmr_sync``, the top
 makes a one-cycle start pulse, and each slice captures both on its free clock.
 Each of the five engines runs March C- (10 operations on 256 addresses) on all
 of its macros at once at core speed and finishes 2,563 cycles after the start.
-The done and fail bits cross back into ``tck`` inside the TAP. Two bench runs
-take BIST through the TAP, on the RTL and on both netlists. One runs it with
-clean memories and then with a stuck bit in one leaf memory of slice 0 and
-one pool memory of slice 2, which must fail slices 0 and 2 and no other unit;
-the other runs it with a stuck bit in every 256x64 macro.
+The done and fail bits cross back into ``tck`` inside the TAP, and the top
+raises each done bit two cycles after its fail bit, so that the fail bit is
+settled at the TAP first. Two bench runs take BIST through the TAP, on the
+RTL and on both netlists. One runs it with clean memories and then with a
+stuck bit in one leaf memory of slice 0 and one pool memory of slice 2 and a
+coupling fault in the top's tenant table that only the last read finds, which
+must fail slices 0 and 2 and the top and no other unit; the other runs it
+with a stuck bit in every 256x64 macro.
 
 Resets
 ------

@@ -64,6 +64,9 @@ module tmr_top
   logic                                  bist_start;
   logic [SLICES:0]                       bist_done;
   logic [SLICES:0]                       bist_fail;
+  logic [SLICES:0]                       unit_done;
+  logic [SLICES:0]                       unit_done_seen;
+  logic [SLICES:0]                       unit_done_held;
 
   // Lane handshakes ahead of the reset gate
   logic [1:0]                            cmd_ready;
@@ -250,14 +253,29 @@ module tmr_top
   end
 
   // Register the five engines' results for the TAP
+  // An engine sets done and its last fail together, and the TAP synchronizes each bit on its own within
+  // the 833 ps crossing bound. Done therefore waits two cycles more than fail, so that every fail bit is
+  // settled at the TAP before its done bit can arrive there.
+  assign unit_done = {mbist_done, slice_bist_done};
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      unit_done_seen <= '0;
+      unit_done_held <= '0;
       bist_done <= '0;
       bist_fail <= '0;
     end else begin
-      bist_done <= {mbist_done, slice_bist_done};
+      unit_done_seen <= unit_done;
+      unit_done_held <= unit_done_seen & unit_done;
+      bist_done <= unit_done_held & unit_done;
       bist_fail <= {mbist_fail, slice_bist_fail};
     end
+  end
+
+  // Every fail bit has held for two cycles when its done bit rises
+  for (genvar unit = 0; unit <= SLICES; unit++) begin : g_status_check
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+      $rose(bist_done[unit]) |-> bist_fail[unit] == $past(bist_fail[unit]) && bist_fail[unit] == $past(bist_fail[unit], 2));
   end
 
   // BIST engine for the tenant table and both expiry lanes
