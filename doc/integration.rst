@@ -267,17 +267,22 @@ Resets
 
 Every reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain inside the block, so you may drive it from
-any clock or none. The clock of its domain must run for the whole minimum
-length. ``rst_n`` goes from the pin to the top's synchronizer and to one in
-each slice, and the block bounds its release to one ``clk`` period from the
-pin to every synchronizer (600 ps in the top and 233 ps in the slice).
+any clock or none. ``clk`` must run for the whole minimum length of
+``rst_n``, and ``time_clk`` for that of ``time_rst_n``. ``trst_n`` needs no
+``tck`` edge, because it clears the TAP and ``BIST_CTRL`` as soon as it
+falls. After it rises, the TAP ignores TMS on the first two rising edges of
+``tck`` and follows it from the third. ``rst_n`` goes from the pin to the
+top's synchronizer and to one in each slice, and the block bounds its
+release to one ``clk`` period from the pin to every synchronizer (600 ps in
+the top and 233 ps in the slice).
 
 At power-up, assert all three resets together. ``trst_n`` must be among them,
 because the TAP's BIST select is unknown until it is cleared. The three may
-be released in any order. The testbench's resets run asserts them together at
-their minimum lengths and at random lengths and starting times. After a BIST
-run you must assert ``rst_n`` again, because the memories then hold test
-patterns.
+be released in any order, and ``tck`` may stay idle throughout, as on a
+board with no JTAG host. The testbench's resets run asserts them together at
+their minimum lengths, with ``tck`` idle or starting only after ``rst_n``
+ends, and at random lengths and starting times. After a BIST run you must
+assert ``rst_n`` again, because the memories then hold test patterns.
 
 Supply
 ------
@@ -456,15 +461,18 @@ state, since it has no high-impedance state.
 Each of the five engines runs March C- (10 operations on 256 addresses) on
 all of its memories at once, at core speed, and finishes 2,563 ``clk``
 cycles after the start. The status crosses into ``tck`` through two
-flip-flops. It reads 0 while BIST is not selected, and ``rst_n`` and each
+flip-flops for each bit. A unit's done bit is raised two ``clk`` cycles after
+its fail bit has settled, which is longer than the 833 ps bound on the
+crossing, so every capture that shows a unit done also shows its final fail
+bit. The status reads 0 while BIST is not selected, and ``rst_n`` and each
 start clear it. To run BIST, with ``test_mode`` and ``scan_en`` low and
 ``clk`` at 833 ps:
 
 1. Load ``BIST_CTRL`` and write ``01`` to select BIST. The command lanes are
    not ready while BIST is selected.
 2. Write ``11`` to start the five engines.
-3. Load ``BIST_STATUS`` and poll it until bits 4:0 are all 1. Bits 9:5 then
-   name the units with a failing memory.
+3. Load ``BIST_STATUS`` and poll it until bits 4:0 are all 1. Bits 9:5 of
+   that same capture name the units with a failing memory.
 4. Write ``00`` to ``BIST_CTRL``, or reset the TAP, and then assert
    ``rst_n``.
 

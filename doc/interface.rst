@@ -229,13 +229,19 @@ Reset                   Minimum length         Effect
 Each reset is asserted asynchronously and released through two flip-flops in
 its own clock domain. While ``rst_n`` is asserted, and afterwards while the
 memories are cleared (about 300 cycles), ``cmd0_ready``, ``cmd1_ready``,
-``ack0_valid``, ``ack1_valid``, ``exp0_valid`` and ``exp1_valid`` are low. A
+``ack0_valid``, ``ack1_valid``, ``exp0_valid`` and ``exp1_valid`` are low, so
+no transfer completes at a ``clk`` edge while ``rst_n`` is low. A
 command offered in the first cycle after ``rst_n`` is released waits until
 the engine is ready and is then taken. Commands that were accepted before
 ``rst_n`` get no acknowledge.
 
 ``time_rst_n`` alone changes no timer, configuration or queue. Commands,
 acknowledges and expiries go on; only the tick count stops.
+
+``trst_n`` clears the test access port and the BIST control as soon as it
+falls, whether or not ``tck`` runs. After ``trst_n`` rises, the port stays in
+Test-Logic-Reset for two rising edges of ``tck`` and follows TMS from the
+third.
 
 ``trst_n`` alone changes nothing outside the test access port, unless BIST
 was selected: clearing the BIST select returns the memories to the functional

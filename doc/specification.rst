@@ -62,7 +62,9 @@ at 1 by case analysis). The resets are ``rst_n``, ``time_rst_n`` and
 ``trst_n``. Each is active low, asserted asynchronously and released through
 a two-flop synchronizer (``tmr_reset_sync``) in its own domain. Registers use
 the synchronized reset synchronously, because the kit's scan flop has no
-asynchronous reset. Data path registers have no reset.
+asynchronous reset. The TAP, which is off the scan chains, is the exception:
+the synchronized ``trst_n`` clears its controller, instruction and BIST
+controls asynchronously. Data path registers have no reset.
 
 Top units
 ---------
@@ -1003,11 +1005,14 @@ The select and a start toggle cross into ``clk`` through ``tmr_sync``, the top
 makes a one-cycle start pulse, and each slice captures both on its free clock.
 Each of the five engines runs March C- (10 operations on 256 addresses) on all
 of its macros at once at core speed and finishes 2,563 cycles after the start.
-The done and fail bits cross back into ``tck`` inside the TAP. Two bench runs
-take BIST through the TAP, on the RTL and on both netlists. One runs it with
-clean memories and then with a stuck bit in one leaf memory of slice 0 and
-one pool memory of slice 2, which must fail slices 0 and 2 and no other unit;
-the other runs it with a stuck bit in every 256x64 macro.
+The done and fail bits cross back into ``tck`` inside the TAP, and the top
+raises each done bit two cycles after its fail bit, so that the fail bit is
+settled at the TAP first. Two bench runs take BIST through the TAP, on the
+RTL and on both netlists. One runs it with clean memories and then with a
+stuck bit in one leaf memory of slice 0 and one pool memory of slice 2 and a
+coupling fault in the top's tenant table that only the last read finds, which
+must fail slices 0 and 2 and the top and no other unit; the other runs it
+with a stuck bit in every 256x64 macro.
 
 Resets
 ------
@@ -1038,8 +1043,8 @@ each reset clears the following.
        count and forces a re-seed. The capture register has no reset.
    * - ``trst_n``
      - the TAP state, the instruction register (IDCODE) and ``BIST_CTRL``
-       (0). Clearing the BIST select hands the memories back to the
-       functional logic.
+       (0), as soon as it falls. Clearing the BIST select hands the memories
+       back to the functional logic.
 
 The pin of ``rst_n`` feeds each slice's reset pin directly, and each slice
 synchronizes it. Its assertion is asynchronous; its release is bounded to one
@@ -1058,13 +1063,15 @@ Reset tests
 
 Every bench run applies the three resets together at power-on. The
 ``+test=resets`` run starts from random register values
-(``+verilator+rand+reset+2`` among its arguments) and releases each reset at
-exactly its minimum length. The other runs start from zeros and hold ``rst_n`` for about 35
-cycles. The slice's sign-off makes the same runs.
+(``+verilator+rand+reset+2`` among its arguments), keeps ``tck`` idle and
+releases each reset at exactly its minimum length. The other runs start from
+zeros and hold ``rst_n`` for about 35 cycles. The slice's sign-off makes the
+same runs.
 
-In every run, from the third ``clk`` edge of ``rst_n``, the bench checks that
-``cmd*_ready``, ``ack*_valid`` and ``exp*_valid`` are low and the lane data
-0. After the release no valid may rise before the lanes are ready, and they
+In every run the bench checks that ``cmd*_ready``, ``ack*_valid`` and
+``exp*_valid`` are low from 1 ps after ``rst_n`` falls and at every ``clk``
+edge while it is low, and from the third edge that the lane data is 0. After
+the release no valid may rise before the lanes are ready, and they
 must be ready within 3,000 cycles. A command accepted before ``rst_n`` must
 get no acknowledge, and a timer armed before it must not expire. The bench
 counts no NIC time while ``time_rst_n`` is asserted, so a tick counted during
@@ -1112,8 +1119,16 @@ a time reset shows as an early expiry.
        ``rst_n`` ends, then an IDCODE read
    * - All three together from a random start, at their minimum lengths
      - ``resets``
-     - The power-on resets. BIST is then selected, and ``BIST_STATUS`` must
-       read 0.
+     - The power-on resets, with no ``tck`` edge until ``check_power_up`` has
+       seen the lanes ready within 300 cycles, every tenant's registers at
+       their reset values and two timers on every tenant each expire once.
+       BIST is then selected, and ``BIST_STATUS`` must read 0.
+   * - All three together with ``tck`` stopped and the BIST select set
+     - ``resets``
+     - ``power_up_mid_run`` selects BIST (and starts it half the time), stops
+       ``tck`` and asserts the three. ``tck`` then stays idle with ``trst_n``
+       low, or starts 40 ns after the assertion, after ``rst_n`` has ended.
+       ``check_power_up`` follows in both.
    * - Each reset alone from a random start
      - none
      - Not tested, because the three must be asserted together at power-up

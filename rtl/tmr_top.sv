@@ -52,6 +52,8 @@ module tmr_top
 
   // Core reset and BIST control
   logic                                  rst_sync_n;
+  logic                                  host_rst_sync_n;
+  logic                                  expiry_rst_sync_n;
   logic                                  tap_bist_en;
   logic                                  tap_bist_run;
   logic                                  bist_en_sync;
@@ -62,6 +64,14 @@ module tmr_top
   logic                                  bist_start;
   logic [SLICES:0]                       bist_done;
   logic [SLICES:0]                       bist_fail;
+  logic [SLICES:0]                       unit_done;
+  logic [SLICES:0]                       unit_done_seen;
+  logic [SLICES:0]                       unit_done_held;
+
+  // Lane handshakes ahead of the reset gate
+  logic [1:0]                            cmd_ready;
+  logic [1:0]                            ack_valid;
+  logic [1:0]                            exp_valid;
 
   // Top memory BIST bus
   logic                                  mbist_we;
@@ -176,6 +186,32 @@ module tmr_top
     .rst_sync_n  (rst_sync_n)
   );
 
+  // Gate the lane handshakes with resets of their own
+  // The registers behind them clear only on the next clk edge, so without the gates a transfer could
+  // complete at the first edge of rst_n. Each synchronizer asserts at once and drives only the gates of
+  // the lanes on its side of the band (command and acknowledge west, expiry east), which keeps the
+  // core's large reset net and any cross-die wire off the lane output paths.
+  tmr_reset_sync u_host_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (host_rst_sync_n)
+  );
+
+  tmr_reset_sync u_expiry_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (expiry_rst_sync_n)
+  );
+
+  assign cmd0_ready = cmd_ready[0] & host_rst_sync_n;
+  assign cmd1_ready = cmd_ready[1] & host_rst_sync_n;
+  assign ack0_valid = ack_valid[0] & host_rst_sync_n;
+  assign ack1_valid = ack_valid[1] & host_rst_sync_n;
+  assign exp0_valid = exp_valid[0] & expiry_rst_sync_n;
+  assign exp1_valid = exp_valid[1] & expiry_rst_sync_n;
+
   // Test access port
   tmr_tap u_tap (
     .tck       (tck),
@@ -217,14 +253,29 @@ module tmr_top
   end
 
   // Register the five engines' results for the TAP
+  // An engine sets done and its last fail together, and the TAP synchronizes each bit on its own within
+  // the 833 ps crossing bound. Done therefore waits two cycles more than fail, so that every fail bit is
+  // settled at the TAP before its done bit can arrive there.
+  assign unit_done = {mbist_done, slice_bist_done};
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      unit_done_seen <= '0;
+      unit_done_held <= '0;
       bist_done <= '0;
       bist_fail <= '0;
     end else begin
-      bist_done <= {mbist_done, slice_bist_done};
+      unit_done_seen <= unit_done;
+      unit_done_held <= unit_done_seen & unit_done;
+      bist_done <= unit_done_held & unit_done;
       bist_fail <= {mbist_fail, slice_bist_fail};
     end
+  end
+
+  // Every fail bit has held for two cycles when its done bit rises
+  for (genvar unit = 0; unit <= SLICES; unit++) begin : g_status_check
+    assert property (@(posedge clk) disable iff (!rst_sync_n)
+      $rose(bist_done[unit]) |-> bist_fail[unit] == $past(bist_fail[unit]) && bist_fail[unit] == $past(bist_fail[unit], 2));
   end
 
   // BIST engine for the tenant table and both expiry lanes
@@ -255,7 +306,7 @@ module tmr_top
     .bist_en       (bist_en),
     .config_ready  (config_ready),
     .cmd_valid     ({cmd1_valid, cmd0_valid}),
-    .cmd_ready     ({cmd1_ready, cmd0_ready}),
+    .cmd_ready     (cmd_ready),
     .cmd_data      ({cmd1_data, cmd0_data}),
     .alloc         (alloc),
     .alloc_tag     (alloc_tag),
@@ -350,7 +401,7 @@ module tmr_top
     .cfg_ack_lane  (cfg_ack_lane),
     .cfg_ack_tag   (cfg_ack_tag),
     .cfg_ack_data  (cfg_ack_data),
-    .ack_valid     ({ack1_valid, ack0_valid}),
+    .ack_valid     (ack_valid),
     .ack_ready     ({ack1_ready, ack0_ready}),
     .ack_data      ({ack1_data, ack0_data})
   );
@@ -395,7 +446,7 @@ module tmr_top
     .push_valid  (lane_valid[0]),
     .push_data   (lane_data[0]),
     .room        (lane_room[0]),
-    .exp_valid   (exp0_valid),
+    .exp_valid   (exp_valid[0]),
     .exp_ready   (exp0_ready),
     .exp_data    (exp0_data),
     .bist_en     (bist_en),
@@ -414,7 +465,7 @@ module tmr_top
     .push_valid  (lane_valid[1]),
     .push_data   (lane_data[1]),
     .room        (lane_room[1]),
-    .exp_valid   (exp1_valid),
+    .exp_valid   (exp_valid[1]),
     .exp_ready   (exp1_ready),
     .exp_data    (exp1_data),
     .bist_en     (bist_en),

@@ -102,6 +102,8 @@ module tmr_tb;
   int reset_edges;
   bit in_init;
   longint release_cycle;
+  longint ready_cycle;
+  real reset_fell_ns;
   bit init_late_reported;
   bit ignore_outputs;
   bit expect_not_ready;
@@ -200,14 +202,15 @@ module tmr_tb;
       ack_waiting = '0;
       exp_waiting = '0;
     end
-    // Allow two edges for the reset to pass its synchronizer and reach the port registers,
-    // which covers a power-on from any start state
+    // Check that no transfer completes at any edge of rst_n; the lane data registers get two edges for the
+    // reset to pass its synchronizer, which covers a power-on from any start state. An edge at the very
+    // instant of the assertion is left out, since the order of the two is undefined there.
     if (rst_n !== 1'b1) begin
       reset_edges++;
-      if (reset_edges >= 3 && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
-        fail($sformatf("during rst_n: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
+      if ($realtime > reset_fell_ns && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
+        fail($sformatf("during rst_n, edge %0d: cmd_ready %b ack_valid %b exp_valid %b (cmd_valid %b ack_ready %b exp_ready %b)",
+                       reset_edges, cmd_ready, ack_valid, exp_valid, cmd_valid, ack_ready, exp_ready));
       end
-      // Check that rst_n clears the lane data registers
       if (reset_edges >= 3) begin
         for (int lane = 0; lane < 2; lane++) begin
           if (ack_data[lane] !== '0 || exp_data[lane] !== '0) begin
@@ -230,6 +233,7 @@ module tmr_tb;
         end
         if (cmd_ready !== 2'b00) begin
           in_init = 1'b0;
+          ready_cycle = cycle;
           note($sformatf("engine ready %0d cycles after rst_n", cycle - release_cycle));
         end else if (cycle - release_cycle > 3000 && !init_late_reported) begin
           fail("command lanes not ready 3000 cycles after rst_n");
@@ -310,6 +314,14 @@ module tmr_tb;
       end
       ack_ready[lane] = random.chance(ack_ready_percent[lane]);
       exp_ready[lane] = random.chance(exp_ready_percent[lane]);
+    end
+  end
+
+  // Check the handshakes just after rst_n falls, between clk edges
+  always @(negedge rst_n) begin
+    #1ps;
+    if (rst_n === 1'b0 && (cmd_ready !== 2'b00 || ack_valid !== 2'b00 || exp_valid !== 2'b00)) begin
+      fail($sformatf("1 ps after rst_n fell: cmd_ready %b ack_valid %b exp_valid %b", cmd_ready, ack_valid, exp_valid));
     end
   end
 
@@ -458,6 +470,7 @@ module tmr_tb;
 
   // Resets
   task automatic assert_core_reset();
+    reset_fell_ns = $realtime;
     rst_n = 1'b0;
     model.core_reset_assert();
   endtask
@@ -954,6 +967,101 @@ module tmr_tb;
     traffic_pause = 1'b0;
   endtask
 
+  // Check the engine after a power-up: ready within 300 cycles of rst_n, every tenant's registers at
+  // their reset values, and empty calendars, so that timers on every tenant each expire once
+  task automatic check_power_up(input string label);
+    wait_ready();
+    if (in_init || ready_cycle - release_cycle > 300) begin
+      fail($sformatf("%s: command lanes not ready within 300 cycles of rst_n", label));
+      return;
+    end
+    init_engine(2, 1);
+
+    note($sformatf("%s: reading the registers of all %0d tenants", label, model.engine_tenants()));
+    for (int tenant = 0; tenant < model.engine_tenants(); tenant++) begin
+      send(tenant % 2, make_read(tenant, REG_ENABLE));
+      send(tenant % 2, make_read(tenant, REG_WEIGHT));
+      send(tenant % 2, make_read(tenant, REG_QUOTA));
+    end
+    wait_answers($sformatf("%s register reads", label));
+
+    note($sformatf("%s: two timers on every tenant", label));
+    for (int tenant = 0; tenant < model.engine_tenants(); tenant++) begin
+      send(tenant % 2, make_insert(tenant, random.range(1, 40)));
+      send((tenant + 1) % 2, make_insert(tenant, random.range(1, 40)));
+    end
+    drain(label);
+  endtask
+
+  // Assert all three resets with tck stopped, as at a power-up, with the TAP's BIST select set and a
+  // BIST run started or not. With late_tck, tck starts 40 ns after the assertion and trst_n is held for
+  // two tck cycles from then, so rst_n ends before the first tck edge; otherwise tck stays idle and
+  // trst_n low until the engine has been checked.
+  task automatic power_up_mid_run(input bit late_tck, input string label);
+    logic [63:0] out;
+    real period;
+    int ack_percent[2];
+    int exp_percent[2];
+    period = (high_ps + low_ps) * 0.001;
+    ack_percent = ack_ready_percent;
+    exp_percent = exp_ready_percent;
+    traffic_pause = 1'b1;
+    drain($sformatf("before %s", label));
+
+    // Leave values other than the reset ones where the init passes begin
+    write_register(0, REG_ENABLE, 0);
+    write_register(0, REG_WEIGHT, 201, 1);
+    write_register(1, REG_QUOTA, 1000);
+    write_register(1, REG_WEIGHT, 37, 1);
+    wait_answers($sformatf("writes before %s", label));
+
+    // Select BIST, start it or not, and stop tck
+    u_tap.load(4'b0010);
+    u_tap.shift_dr(2, 64'b01, out);
+    if (random.chance(50)) begin
+      u_tap.shift_dr(2, 64'b11, out);
+      note($sformatf("%s: BIST selected and started", label));
+      wait_cycles(random.range(100, 2000));
+    end else begin
+      note($sformatf("%s: BIST selected", label));
+      wait_cycles(random.range(10, 100));
+    end
+    u_tap.stop_clock();
+    wait_ns(random.range(0, 999) * 0.001);
+
+    note($sformatf("%s: all resets asserted with tck stopped", label));
+    fork
+      begin
+        assert_core_reset();
+        wait_ns(8 * period);
+        release_core_reset();
+      end
+      begin
+        time_reset(12.0);
+      end
+      begin
+        u_tap.assert_reset();
+        if (late_tck) begin
+          wait_ns(40.0);
+          u_tap.start_clock();
+          wait_ns(20.0);
+          u_tap.release_reset();
+        end
+      end
+    join
+
+    check_power_up(label);
+    if (!late_tck) begin
+      u_tap.release_reset();
+      u_tap.start_clock();
+    end
+    u_tap.leave_reset();
+    read_idcode($sformatf("after %s", label));
+    ack_ready_percent = ack_percent;
+    exp_ready_percent = exp_percent;
+    traffic_pause = 1'b0;
+  endtask
+
   // Select BIST without a start, read the status that the power-on rst_n cleared, and reset the
   // core again after the select
   task automatic bist_status_after_power_on();
@@ -1032,7 +1140,8 @@ module tmr_tb;
   task automatic test_resets();
     real period;
     period = (high_ps + low_ps) * 0.001;
-    init_engine(2, 1);
+    check_power_up("power-on with tck idle");
+    u_tap.start_clock();
     u_tap.reset_state();
     read_idcode("after power-on");
     bist_status_after_power_on();
@@ -1073,6 +1182,14 @@ module tmr_tb;
 
     note("all resets, random lengths and starts");
     all_resets(random.range(8, 30) * period + 0.3, random.range(12, 30) * 1.0, random.range(20, 50) * 1.0, 10.0);
+    wait_cycles(300);
+
+    note("all resets with tck idle and trst_n held");
+    power_up_mid_run(1'b0, "power-up with tck idle");
+    wait_cycles(300);
+
+    note("all resets with the first tck edge after rst_n");
+    power_up_mid_run(1'b1, "power-up with late tck");
     wait_cycles(300);
 
     note("rst_n at its minimum length in each cycle of the time crossing");
@@ -2799,17 +2916,22 @@ module tmr_tb;
     return units;
   endfunction
 
-  // Run memory BIST clean, then with a fault in each memory that +fault_in lists
+  // Run memory BIST clean, then with a fault in each memory that +fault_in or +coupling_in lists
   // The memory models hold the faults from +fault_after_ns on, so the clean pass, its trst_n
   // exit and traffic must end before then. Give each listed memory a unit of its own: a second
-  // fault in one unit would hide a wrapper that fails to report its memory.
+  // fault in one unit would hide a wrapper that fails to report its memory. A coupling fault is
+  // found by the last read alone, where the engine sets its done and fail bits together.
   task automatic test_bist_isolated();
     string list;
+    string coupled;
     longint after_ns;
     logic [4:0] units;
     if (!$value$plusargs("fault_in=%s", list) || !$value$plusargs("fault_after_ns=%d", after_ns)) begin
       fail("bist_isolated needs +fault_in and +fault_after_ns");
       return;
+    end
+    if ($value$plusargs("coupling_in=%s", coupled)) begin
+      list = {list, ",", coupled};
     end
     units = units_of(list);
 
@@ -2872,6 +2994,7 @@ module tmr_tb;
     rst_n = 1'b1;
     time_rst_n = 1'b1;
     #1ps;
+    reset_fell_ns = $realtime;
     rst_n = 1'b0;
     time_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -2923,7 +3046,7 @@ module tmr_tb;
       "workload": watchdog_ns = 25000;
       "idle": watchdog_ns = quiet_after_ns + 12000;
       "partial": watchdog_ns = 25000;
-      "resets": watchdog_ns = 50000;
+      "resets": watchdog_ns = 70000;
       "time": watchdog_ns = 25000;
       "capacity": watchdog_ns = 110000;
       "cancel": watchdog_ns = 30000;
@@ -2942,8 +3065,10 @@ module tmr_tb;
       end
     join_none
 
-    // Power-on resets, in the resets run each at its minimum length
+    // Power-on resets, in the resets run each at its minimum length and with tck idle until the
+    // engine has been checked
     if (test_name == "resets") begin
+      u_tap.clock_on = 1'b0;
       fork
         begin
           wait_ns(12.0);
@@ -2958,7 +3083,7 @@ module tmr_tb;
           release_core_reset();
         end
       join
-      note("power-on resets released at their minimum lengths");
+      note("power-on resets released at their minimum lengths, with no tck edge");
     end else begin
       wait_ns(12.0);
       time_rst_n = 1'b1;
