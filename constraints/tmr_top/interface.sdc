@@ -60,6 +60,12 @@ set_max_delay 833 -ignore_clock_latency -from $async_ports -to [all_registers -a
 # Of that period the core reset gets 600 ps to the slices' pins, and each slice keeps 233 ps from its pin to its
 # synchronizer (its own constraints); the flat timing of run 33 saw 927 ps from the port to the far slices' synchronizers.
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
+
+# The core reset also takes the six lane handshakes low through the lane reset synchronizers' clear, so that no
+# transfer completes while it is asserted. That path gets the period less the lanes' output budget, which lets the
+# host see the handshakes low at the first edge that comes a period after the assertion.
+set lane_handshakes [get_ports {cmd0_ready cmd1_ready ack0_valid ack1_valid exp0_valid exp1_valid}]
+set_max_delay [expr {$clk_period - $lane_output_budget}] -ignore_clock_latency -from [get_ports rst_n] -to $lane_handshakes
 set_false_path -hold -from $async_ports
 
 # Give the core reset an edge of its clock, so that each slice's reset pin is a constrained endpoint
