@@ -772,18 +772,11 @@ module tmr_slice_tb;
   endtask
 
   // One due timer per tenant: every tenant's timer falls due at one tick, six times over
-  longint picks;
-
-  always @(posedge clk) begin
-    if (rst_n && dut.u_scheduler.pick) picks++;
-  end
-
   // The rate counts the cycles from a burst's first expiry to its last
   task automatic burst();
     longint start;
     longint first;
     longint base;
-    longint grants;
     real rate;
     for (int round = 0; round < 6; round++) begin
       wait_cycles(4);
@@ -791,7 +784,6 @@ module tmr_slice_tb;
       while (queue.size() > 0 || answered < sent) @(cycle_done);
       wait_cycles(40);
       base = expiries;
-      grants = picks;
       start = cycle;
       first = -1;
       tick_count = tick_count + TICK_BITS'(1);
@@ -804,8 +796,7 @@ module tmr_slice_tb;
         return;
       end
       rate = real'(SLICE_TENANTS - 1) / real'(cycle - first);
-      $display("FIGURE burst_%0d_rate %.3f (%0d expiries in %0d cycles, %0d grants)", round, rate, SLICE_TENANTS,
-               cycle - first, picks - grants);
+      $display("FIGURE burst_%0d_rate %.3f (%0d expiries in %0d cycles)", round, rate, SLICE_TENANTS, cycle - first);
       if (rate < 0.5) fail($sformatf("burst %0d: %.3f expiries a cycle, below 0.5", round, rate));
     end
     wait_drained("burst", 5000);

@@ -2718,7 +2718,9 @@ module tmr_tb;
     command = make_insert(slice_tenant(3, 16), 1);
     send_wait(0, command);
     wait_expiry(command.timer, 12000);
-    tenants = '{slice_tenant(1, 16), slice_tenant(0, 16)};
+    // Assign one element at a time: Verilator gave 0 for the second element of this pattern
+    tenants[0] = slice_tenant(1, 16);
+    tenants[1] = slice_tenant(0, 16);
     weights = '{1, 254};
     backlogs = '{2, 300};
 
