@@ -229,8 +229,10 @@ Reset                   Minimum length         Effect
 Each reset is asserted asynchronously and released through two flip-flops in
 its own clock domain. While ``rst_n`` is asserted, and afterwards while the
 memories are cleared (about 300 cycles), ``cmd0_ready``, ``cmd1_ready``,
-``ack0_valid``, ``ack1_valid``, ``exp0_valid`` and ``exp1_valid`` are low, so
-no transfer completes at a ``clk`` edge while ``rst_n`` is low. A
+``ack0_valid``, ``ack1_valid``, ``exp0_valid`` and ``exp1_valid`` are low.
+They fall within 503 ps of the assertion (a period less the lanes' output
+budget), so no transfer completes at a ``clk`` edge that comes a period or
+more after ``rst_n`` falls, nor at any later edge while it is low. A
 command offered in the first cycle after ``rst_n`` is released waits until
 the engine is ready and is then taken. Commands that were accepted before
 ``rst_n`` get no acknowledge.

@@ -62,10 +62,10 @@ set_max_delay 833 -ignore_clock_latency -from $async_ports -to [all_registers -a
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
 
 # The core reset also takes the six lane handshakes low through the lane reset synchronizers' clear, so that no
-# transfer completes while it is asserted. That path gets the period less the lanes' output budget, which lets the
-# host see the handshakes low at the first edge that comes a period after the assertion.
+# transfer completes while it is asserted. That path gets one core period, of which the ports' output delay takes
+# the lanes' budget, so the host sees the handshakes low at every edge a period or more after the assertion.
 set lane_handshakes [get_ports {cmd0_ready cmd1_ready ack0_valid ack1_valid exp0_valid exp1_valid}]
-set_max_delay [expr {$clk_period - $lane_output_budget}] -ignore_clock_latency -from [get_ports rst_n] -to $lane_handshakes
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to $lane_handshakes
 set_false_path -hold -from $async_ports
 
 # Give the core reset an edge of its clock, so that each slice's reset pin is a constrained endpoint
