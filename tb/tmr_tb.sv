@@ -1274,6 +1274,20 @@ module tmr_tb;
     wait_answers("time");
     probe_tick();
     drain("time");
+
+    // Offer an insert of delay 1 on both lanes every cycle for 600 cycles, to every slice in turn,
+    // so that inserts are in the pipeline at every tick boundary of both epochs. An insert that the
+    // walker's window passes before its head is written would not leave until its round came back.
+    note("delay-1 inserts across 125 tick boundaries");
+    for (int i = 0; i < 600; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (queue[lane].size() < 2) begin
+          send(lane, make_insert(slice_tenant((i + 2 * lane) % SLICES, random.range(0, model.tenants_per_slice - 1)), 1));
+        end
+      end
+      @(cycle_done);
+    end
+    drain("delay-1 inserts");
   endtask
 
   // Rate of one batch from first to last expiry
@@ -2699,13 +2713,14 @@ module tmr_tb;
     end
   endfunction
 
-  // Labels of grants that start from the scheduler's virtual time. Tenant 0 (slice 1) and
-  // tenant 1 (slice 0) get the same history of 24 expiries in the same cycles with the lanes
-  // open, so both come back from idle at the same virtual time. Tenant 1's weight then goes
-  // to 254, and each drains one backlog behind a throttled lane 0, the first grant of each
-  // starting from the virtual time read at its pick. Counted from that start, every label is
-  // the tenant's count of strides, and the merge order must fit offsets of zero.
-  task automatic test_labels();
+  // Labels of grants that start from the scheduler's virtual time. A light tenant and a heavy
+  // tenant, each the 17th of its slice, get the same history of 24 expiries in the same cycles
+  // with the lanes open, so both come back from idle at the same virtual time. The heavy
+  // tenant's weight then goes to 254, and each drains one backlog behind a throttled lane 0,
+  // the first grant of each starting from the virtual time read at its pick. Counted from that
+  // start, every label is the tenant's count of strides, and the merge order must fit offsets
+  // of zero. The run after a core reset takes the two slices each way round.
+  task automatic test_labels(input int light_slice, input int heavy_slice);
     tmr_command command;
     tmr_command history[$];
     tmr_command filler[$];
@@ -2719,8 +2734,8 @@ module tmr_tb;
     send_wait(0, command);
     wait_expiry(command.timer, 12000);
     // Assign one element at a time: Verilator gave 0 for the second element of this pattern
-    tenants[0] = slice_tenant(1, 16);
-    tenants[1] = slice_tenant(0, 16);
+    tenants[0] = slice_tenant(light_slice, 16);
+    tenants[1] = slice_tenant(heavy_slice, 16);
     weights = '{1, 254};
     backlogs = '{2, 300};
 
@@ -3058,7 +3073,7 @@ module tmr_tb;
       "labels": watchdog_ns = 20000;
       default: watchdog_ns = 30000;
     endcase
-    if (then_name == "labels") watchdog_ns += 20000;
+    if (then_name == "labels") watchdog_ns += 40000;
     fork
       begin
         wait_ns(watchdog_ns);
@@ -3106,7 +3121,7 @@ module tmr_tb;
       "range": test_range();
       "walk": test_walk();
       "fairness": test_fairness();
-      "labels": test_labels();
+      "labels": test_labels(1, 0);
       "bist_pass": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
       "bist_isolated": test_bist_isolated();
@@ -3118,7 +3133,8 @@ module tmr_tb;
       "": ;
       "labels": begin
         core_reset(8 * period_ns);
-        test_labels();
+        test_labels(1, 0);
+        test_labels(0, 1);
       end
       default: fail($sformatf("no test named %s", then_name));
     endcase
