@@ -205,30 +205,30 @@ Clocking). A trunk of buffers at most 116 um apart runs up the lower channel
 to a root at the middle of the four slice clock pins. The root drives an H to
 a buffer beside each slice's pin and a tap into the band's tree. Each slice
 gates its whole clock at its root behind the pin. The band's tap is delayed
-one buffer at a time until the mean arrival at the top's 1,548
+one buffer at a time until the mean arrival at the top's 1,558
 slice-interface registers (those that launch into a slice or capture from
 one) is within half a step of the arrival at the slice pins plus the slice's
 mean insertion delay. Both sides of every slice port then see nearly the same
-edge, 15.9 ps apart in run 67 (five delay buffers, each step about 33 ps).
+edge, 15.7 ps apart in run 68 (five delay buffers, each step about 33 ps).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Mean ``clk`` insertion delay (run 67)
+   * - Mean ``clk`` insertion delay (run 68)
      - SS
      - TT
      - FF
    * - slice, its clock pin to its registers
-     - 477.67 ps
-     - 343.19 ps
-     - 267.20 ps
+     - 427.87 ps
+     - 309.15 ps
+     - 242.09 ps
    * - top, its pin to the slice pins plus the slice's insertion
-     - 786.1 ps
+     - 736.9 ps
      - not recorded
      - not recorded
    * - top, its pin to the slice-interface registers
-     - 801.9 ps
+     - 752.6 ps
      - not recorded
      - not recorded
 

@@ -1215,12 +1215,12 @@ lowest accepted value, and the engine serves 96 tenants. At 24 tenants the
 slice also stays below 110,000 synthesized cells.
 
 The planned size is corrected to the count of the final layouts at 24
-tenants. The RTL that charges every grant at its own stride (`Scheduler`_)
-synthesizes to 91,834 cells a slice, and the final layouts of run 67 hold
-112,299 cells in each slice and 41,393 in the top. The walker's table of
-tenants' last times added about 3,900 cells to each slice (run 65), and the
-routed ECO's hold buffers in both levels and its larger clock drivers in the
-slice add the rest:
+tenants. The RTL with the pick tree's tie order (`Scheduler`_) synthesizes to
+96,380 cells a slice, and the final layouts of run 68 hold 117,831 cells in
+each slice and 40,327 in the top. The tie order's compares added about 5,500
+cells to each slice (run 68), the walker's table of tenants' last times about
+3,900 (run 65), and the routed ECO's hold buffers in both levels and its
+larger clock drivers in the slice add the rest:
 
 .. list-table::
    :header-rows: 1
@@ -1231,13 +1231,13 @@ slice add the rest:
      - Planned size
    * - Slice, placed cells
      - about 60,000
-     - 112,299 (run 67)
+     - 117,831 (run 68)
    * - Top, placed cells
      - about 25,000
-     - 41,393 (run 67)
+     - 40,327 (run 68)
    * - Engine, placed cells
      - about 265,000
-     - 4 × 112,299 + 41,393 = 490,589, about 491,000
+     - 4 × 117,831 + 40,327 = 511,651, about 512,000
 
 The design is neither padded nor cut to meet either figure. The size stays
 open against the requirements' estimate.
