@@ -549,10 +549,10 @@ slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 Open items
 ----------
 
-Both levels pass sign-off (run 67), but the engine is not signed off
-against its whole specification. The items below are still open in the
-sign-off record (``signoff/pending``) and the project status (``README.md``),
-and each says what it means for your integration.
+The engine is not signed off (run 68): the sign-off command's mutation bar is
+missed at both levels, and every other check passes. The items below are
+still open in the sign-off record (``signoff/pending``) and the project
+status (``README.md``), and each says what it means for your integration.
 
 .. list-table::
    :header-rows: 1
@@ -560,23 +560,23 @@ and each says what it means for your integration.
 
    * - Item
      - Status
+   * - Mutation bar
+     - The benches catch 23 of the 30 drawn mutants at each level against
+       26. This is a measure of the tests, not of the design.
    * - Walker's next head read
      - The next bucket's head is read up to 11 cycles after the previous
-       bucket's last entry (7 in the workload run), against 6. The insert
-       and expiry rates of 2.0 a cycle are still met. A walker change that
-       was tried is not in this design.
-   * - Top hold margin
-     - The top's worst hold path, ``exp1_ready`` into the second expiry lane,
-       has +1.9 ps at FF. Keep the expiry lanes' ready inputs to the
-       budgets of the specification; a faster ready path at the chip level
-       eats into it.
+       bucket's last entry (8 in the workload run), against 6. The insert
+       and expiry rates of 2.0 a cycle and the rate of 0.5 a cycle with one
+       due timer per tenant are still met. The walker changes that were
+       tried are not in this design.
    * - Size
-     - The engine places to 490,589 cells against the requirements' 265,000,
+     - The engine places to 511,651 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96
        tenants.
    * - Design weaknesses
      - The design review lists the scheduler's bounded slip of one weight-1
        stride, no bench run reaching a virtual-time span of 2\ :sup:`30`
-       (rows 18 and 19), a lone backlogged tenant walking a list a lap ahead
-       again (row 21), a slice whose picks lag resuming behind the others
-       (row 22), and the thin steady-drain margin (row 25).
+       (rows 18 and 19), labels of a backlogged tenant that do not follow a
+       raise to the floor (row 39), merge-order checks that fail on some
+       seeds of the fairness run (row 40), and a lone backlogged tenant
+       walking a list a lap ahead again (row 21).
