@@ -69,6 +69,14 @@ to = ["u_slice*.rst_n"]
 modes = ["func", "bist"]
 reason = "each slice releases the core reset through its own two-flop synchronizer, which the slice's sign-off checks; at the top its reset pin is a black box's input"
 
+# trst_n clears the TAP through its synchronizer's clear, so the test logic is reset with no tck edge
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state*", "u_tap.ir*", "u_tap.bist_en", "u_tap.bist_run", "u_tap.tdo"]
+modes = ["func", "bist"]
+reason = "IEEE 1149.1 resets the TAP on TRST* asynchronously: the synchronized trst_n clears the TAP's controller, instruction, BIST controls and tdo flop as soon as trst_n falls, through its synchronizer's clear, and releases them only through the two-flop synchronizer, whose chain the reset entry below checks; the bench's resets run powers up with tck idle and with its first edge after rst_n"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "time_rst_n", "trst_n"]
