@@ -200,3 +200,48 @@ buffer), scan shift through every chain, no control output unknown after
 reset, both levels EQUIVALENT, SLVT 0%, the next head read at 11 cycles
 (listed) and a picked tenant back in 2, label steps and stride writes as
 before.
+
+Top sign-off
+------------
+
+The top's whole run started at 07:00 after the slice's. When this record was
+written (08:40) it had passed 23 checks, among them slack, electrical, clocks,
+sdc, constrained, IR, power, LVS and gate-level simulation, and failed two;
+its DRC, coverage and levels checks were still running, and a run of DRC
+alone, started at 06:58, had not ended either. Its report is not kept, so the
+top's rows of ``runs/signoff.csv`` are not renewed.
+
+::
+
+    FAIL  crossings    8 of 9 items passed, 1198 s
+            fail reset/rst_n: trst_n to u_tap.bist_en: stage 1 of 2 (u_tap.bist_en) must feed one flip-flop of its own clock and nothing else
+    FAIL  mutants      1 of 2 items passed, 5878 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+The raw ``trst_n`` now reaches the TAP's state, instruction, BIST control and
+``tdo`` flops through its synchronizer's clear, and the reset scheme allows the
+raw reset to reach synchronizer chains alone. Commit ``b80a014`` lists that
+clear as a crossing of its own, with its reason, ahead of the reset entry,
+which keeps checking the synchronizer; a run of the crossings check alone on
+run 68's netlist then passes, with the new entry listed as not verified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top
+     - Run 67
+     - Run 68
+   * - setup slack, worst mode and corner (read from the timing tables)
+     - +18.3 ps
+     - +20.1 ps (``ack1_ready`` to ``u_ack.count[6]``, SS)
+   * - hold slack at FF
+     - +1.9 ps
+     - +16.5 ps (scan input of ``u_time.time_last_plus[3]``)
+   * - static IR drop, VDD / VSS (limit 1.9%)
+     - 1.29 / 1.34%
+     - 1.29 / 1.34%
+
+Not run or not read for run 68: the top's DRC and coverage (running), the
+top's IR with the slices' current spread, the power ratios (the top's idle and
+partial power runs ended, but the ratios need the top's whole report), and
+``make handoff-check``.

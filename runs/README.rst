@@ -1065,3 +1065,27 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,873
      - 90.6
      - make signoff from a clean clone of a470204, with no stop: SIGNOFF PASS, setup +18.3 ps, hold +1.9 ps at FF (record 67)
+   * - 68
+     - tmr_slice
+     - GDS, sign-off
+     - +4.5
+     - 0
+     - +18.8
+     - not read
+     - 0
+     - 117,831
+     - 16,187
+     - 67.9
+     - make signoff from a clean clone of 7f7ebeb with one due timer per tenant at over 0.5 a cycle: SIGNOFF FAIL on mutants alone (76.7%), setup +11.8 ps, hold +16.9 ps at FF (record 68)
+   * - 68
+     - tmr_top
+     - GDS, sign-off
+     - +16.0
+     - 0
+     - +20.5
+     - not read
+     - 0
+     - 40,327
+     - 6,841
+     - 90.6
+     - make signoff from a clean clone of 7f7ebeb: setup +20.1 ps, hold +16.5 ps at FF, IR 1.29% / 1.34%; the whole run failed crossings (the TAP's asynchronous clear, mended in b80a014), mutants (76.7%) and levels, and its DRC, coverage and levels checks had not ended at the time of record 68

@@ -11,26 +11,36 @@ each) under a top level (`tmr_top`, 3 SRAM macros).
 
 ## Status
 
-Both levels pass sign-off in run 67, `make signoff` from a clean clone of
-commit `a470204` with an empty build folder and an empty HOME: the sign-off
-command's whole run ends SIGNOFF PASS for `tmr_slice` and for `tmr_top`,
-every own check passes or reports a listed miss, and the script ran through
-without a stop (`runs/67-release-signoff.rst`). The commits after `a470204`
-change only documents, records and the layout pictures, and a CI trial from
-a clean clone of `5db42cf` with an empty HOME passed 13 of 13 checks.
+Run 68 rebuilt both levels with `make signoff` from a clean clone of commit
+`7f7ebeb`, with an empty build folder and an empty HOME
+(`runs/68-one-due-timer.rst`). Its RTL mends five faults of release 1.2: a
+slice drains one due timer per tenant at 0.553 to 0.597 a cycle (0.30
+before), a tenant of a slice that served nothing comes back at the merge's
+virtual time instead of with credit, the six lane handshakes fall with
+`rst_n` before a transfer can complete, `trst_n` clears the test access port
+without a `tck` edge, and each BIST done bit follows its fail bit by two
+cycles.
 
-Run 67 is the first sign-off of the RTL that charges every charge of a grant
-at the stride the grant was picked with and drops a tenant's recent picks
-when its stride is written, which closes design review rows 35 and 36
-(`runs/66-stride-layouts.rst`). The engine is still not signed off against
-its whole specification: one of its own targets is missed and listed (the
-walker's next head read), and `signoff run --release` passes at the top but
-fails at the slice on the mutation bar alone, since a release counts the
-design's own bench only (see Release 1.2 below).
+The sign-off command's whole run passes every check of the slice but the
+mutation bar (SIGNOFF FAIL, 26 passed, mutants 76.7% against 85%). The top's
+whole run had passed 23 checks when this was written, among them slack,
+electrical, clocks, IR, LVS and gate-level simulation, with its DRC, coverage
+and levels checks still running; it failed crossings and mutants. Crossings
+passes with an entry of its own for the TAP's asynchronous clear by `trst_n`,
+in a run of that check alone at commit `b80a014` on run 68's layout, and the
+levels check cannot pass while the slice's run fails. The mutation bar is
+missed at both levels: the draw of 30 mutants changed with the RTL, and the
+benches catch 23 of them at each level (26 on release 1.2's RTL). Later
+commits list both in `signoff/pending`, under which the command reports
+SIGNOFF OPEN. The CI trial from a clean clone of `e963b8b` with an empty HOME
+passed 13 of 13 checks; the commits after it change the top's crossing
+entries, records and documents. The engine is therefore not signed off. No
+release is named for this RTL; release 1.2 (below) is the last release, and it
+has the five faults.
 
 ## Targets and results
 
-Figures come from run 67, after detailed routing at the slow corner (SS,
+Figures come from run 68, after detailed routing at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and extracted wires unless a row says
 otherwise.
 
@@ -38,78 +48,79 @@ otherwise.
 |---|---|---|---|
 | Inserts accepted per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
 | Expiries delivered per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
-| One slice, one due timer per tenant | at least 0.5 a cycle | slices 0 to 3: 0.517, 0.554, 0.541, 0.544 | bench `+test=capacity` |
-| Weighted shares across slices (8:1) | 0.889 / 0.111 within 0.05 | 0.906 / 0.094 | bench `+test=fairness` |
-| Setup slack, sign-off, every mode and corner | at least 0 ps | slice +10.9 ps, top +18.3 ps | `signoff` slack |
-| Hold slack, sign-off, every mode and corner | at least 0 ps | slice +15.8 ps, top +1.9 ps (FF) | `signoff` slack |
+| One slice, one due timer per tenant | at least 0.5 a cycle | slices 0 to 3: 0.553, 0.570, 0.570, 0.597 (from each burst's first expiry to its last) | bench `+test=capacity` |
+| Weighted shares in a slice (8, 1, 1, 1, 1) | 8/12 and 1/12 each | 0.649 and 0.085 to 0.089 | bench `+test=fairness` |
+| Weighted shares across slices (8:1) | 0.889 / 0.111 within 0.05 | 0.889 / 0.111 | bench `+test=fairness` |
+| A tenant of an idle slice, share of the next 600 expiries against a backlogged tenant of another slice | about half (40% to 60%) | 301 and 299 of 600 | bench `+test=fairness` |
+| Lane handshakes while `rst_n` is asserted | low, so no transfer completes | low at every edge during 31 mid-traffic resets; the path from `rst_n` bounded to 503 ps | bench `+test=resets`, `signoff` sdc |
+| Power-up with `tck` idle or starting after `rst_n` | TAP and BIST select cleared without a `tck` edge | lanes ready, registers at reset values, every timer once | bench `+test=resets` |
+| BIST done and fail bits at the TAP | done never seen before its final fail | each done bit two cycles after its fail bit | assertion in `rtl/tmr_top.sv`, bench `+test=bist_isolated` |
+| Setup slack, sign-off, every mode and corner | at least 0 ps | slice +11.8 ps, top +20.1 ps | `signoff` slack |
+| Hold slack, sign-off, every mode and corner | at least 0 ps | slice +16.9 ps, top +16.5 ps (FF) | `signoff` slack |
 | Output slew and load, every mode and corner | Liberty limits | pass at both levels | `signoff` electrical |
-| Clock slew at clock pins (TT) | at most 60 ps | slice 27.0 ps, top 30.1 ps | `signoff` clocks |
-| Clock slew at every clock tree pin (SS) | at most 60 ps | 58.1 ps (a top memory clock buffer), every mode | `scripts/flat_timing.sh` |
-| Port-register skew (SS) | at most 41.65 ps | slice 30.4 ps, top 15.6 ps | `signoff` clocks |
-| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.34%; top 1.29% VDD / 1.34% VSS with the slices' current as the sign-off analysis draws it, 0.80% VDD / 0.72% VSS with it spread along the slices' straps | `signoff` ir, `scripts/ir_spread.sh` |
-| DRC (kit deck, sampled windows), LVS | no class beyond a stock block's | pass at both levels | `signoff` drc, lvs |
-| Full-load power (TT, with memories) | measured | slice 88.4 mW; top with its four slices 387.8 mW | `signoff` power |
-| Idle / partial standard-cell power | at most 15% / 35% of full load | 4.6% / 27.7% (engine standard cells 156.5 mW at full load) | `scripts/power_ratios.py` |
-| Flat timing across the levels, every mode | at least 0 ps | setup +6.1 ps at SS, hold +17.8 ps at FF | `scripts/flat_timing.sh` |
+| Clock slew at clock pins (TT) | at most 60 ps | slice 27.8 ps, top passes (figure not read) | `signoff` clocks |
+| Clock slew at every clock tree pin (SS) | at most 60 ps | 59.5 ps (a slice leaf buffer), every mode | `scripts/flat_timing.sh` |
+| Port-register skew (SS) | at most 41.65 ps | slice 19.2 ps, top passes (figure not read) | `signoff` clocks |
+| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.39%; top 1.29% VDD / 1.34% VSS with the slices' current as the sign-off analysis draws it (the spread analysis did not run) | `signoff` ir, `scripts/ir_spread.sh` |
+| DRC (kit deck, sampled windows), LVS | no class beyond a stock block's | LVS passes at both levels, DRC at the slice; the top's DRC had not ended | `signoff` drc, lvs |
+| Full-load power (TT, with memories) | measured | slice 88.5 mW; the top's figure not read (its whole run had not ended) | `signoff` power |
+| Idle / partial standard-cell power | at most 15% / 35% of full load | not measured in run 68 (run 67: 4.6% / 27.7%) | `scripts/power_ratios.py` |
+| Flat timing across the levels, every mode | at least 0 ps | setup +9.8 ps at SS, hold +17.4 ps at FF | `scripts/flat_timing.sh` |
 | Router DRC markers | none | 0 at both levels, after the ECO too | flow |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | `scripts/vt_share.py` |
-| Slice starting utilization | 62% | 62.95% at the frozen outline | `scripts/check_floorplan.tcl` |
+| Slice starting utilization | 62% | 63.96% at the frozen outline (listed) | `scripts/check_floorplan.tcl` |
 | Die area at the frozen outline | slice at most 46,268 um2, top at most 215,242 um2 | 46,268 and 215,242 um2 (225.774 x 204.930 and 463.752 x 464.130 um) | floorplan |
 | Channels between slices | at most 12 um | 9.996 um | floorplan check |
-| Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 490,589 (4 x 112,299 + 41,393) | final netlists |
+| Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 511,651 (4 x 117,831 + 40,327) | final netlists |
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
-| Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 11 cycles raw in the capacity run, 7 in the workload (open) | `scripts/six_cycle.sh` |
+| Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 11 cycles raw in the capacity run, 8 in the workload (open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
 | Scheduler's time after a stride write under queued grants | one stride above the last label | one grant stride above in all 4 rounds; none of 88 grants picked after a stride write keeps the old stride | `scripts/stride_refunds.sh`, `scripts/stride_regrant.sh` |
-| Every scan chain shifts | every chain of both levels | all shift: slice 5,600, 5,600, 5,600 flops; top 3,456, 3,456, 3,455 and 48 | `scripts/scan_shift.sh` |
+| Every scan chain shifts | every chain of both levels | all shift: slice 5,631, 5,631, 5,629 flops; top 3,459, 3,459, 3,459 and 48 | `scripts/scan_shift.sh` |
 | No control output unknown after reset | none | none | `scripts/four_state.sh` |
 | Final netlists equal to the RTL | proved | both levels EQUIVALENT | `tools/equivalence.sh` |
-| Mutants caught, all modules / control | 85% / 70% | slice 86.7% / 80%, top 86.7% / 75% | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
-| Line and branch coverage | 90% | slice 99.9% / 99.9%, top 99.8% / 98.5% | `signoff` coverage |
-| Gate-level simulation, BIST clean and fault runs | every run passes | pass at both levels, on the synthesized and final netlists | `signoff` gatesim |
+| Mutants caught, all modules / control | 85% / 70% | slice 76.7% / 75%, top 76.7% / control passes (listed, open) | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
+| Line and branch coverage | 90% | slice 99.9% / 99.9%, top not finished | `signoff` coverage |
+| Gate-level simulation, BIST clean and fault runs | every run passes | pass at both levels | `signoff` gatesim |
 | No SRAM enable in idle outside BIST | none | none | bench `+test=idle` |
-| Hand-off views read back, top's port paths at SS | no negative slack | setup +15.0 ps in, +87.6 ps out; hold +18.9 ps in, +81.4 ps out | `make handoff-check` |
+| Hand-off views read back, top's port paths at SS | no negative slack | not run on run 68's layouts | `make handoff-check` |
 
 ## Release 1.2
 
-Release 1.2 is commit `a470204`, the commit of run 67. It contains the RTL of
-both levels at full size (four slices of 24 tenants and the top, 490,589
-placed cells and 59 memories), in which every charge of a grant uses the
-stride it was picked with, both layouts to GDS at the frozen outlines with
-the routed ECO stage at both levels, the sign-off configuration with both
-levels at SIGNOFF PASS, the hand-off views (`make handoff`, read back by
-`make handoff-check` on run 67's layouts), the integration notes
-(`doc/integration.rst`) and the benches. It replaces release 1.1 (commit
-`034701d`, run 65), whose RTL refunded and charged further expiries at the
-stride of the moment after a stride write while the tenant's grants were
-queued.
+Release 1.2 is commit `a470204`, the commit of run 67, with both levels at
+SIGNOFF PASS (`runs/67-release-signoff.rst`). It contains the five faults
+that run 68's RTL mends (see Status): one due timer per tenant drained at
+about 0.30 a cycle, a tenant of an idle slice came back with credit for its
+idle time, the lane handshakes stayed high at the first edge of `rst_n`,
+`trst_n` acted only on a `tck` edge, and a BIST capture could show done
+before fail. No release has been named since.
 
-It leaves open:
+## Open
 
+- Mutation bar at both levels: 76.7% (23 of 30) against 85%. Two of the
+  top's survivors and one of the slice's change nothing that the ports show
+  (a clock gate held open or its test enable held on, and an address bit of
+  a head memory inverted for its functional and BIST accesses alike); three
+  of the slice's change only which of two tenants with equal times goes
+  first or when the walker drops a tenant's eligibility; the rest need
+  directed tests that are not written (`signoff/pending`).
 - The next bucket's head is read up to 11 cycles after the previous bucket's
-  last entry, against 6. Three walker changes were tried and stay out. The
-  third, which also widens an engine's window at each list end, reached
-  9 cycles across a grant's end (`runs/63-walker-window.rst`, design review
-  rows 29 to 33).
-- `signoff run --release` fails at the slice. On release 1.1's layouts the
-  slice's release run ended SIGNOFF FAIL on the mutation check alone (73.3%,
-  22 of 30, against 85%), with the other 27 checks passing: a release counts
-  the design's own bench alone, which is the top's bench seen through
-  `u_slice0`, and the slice's own bench `tb/tmr_slice_tb.sv`, which brings
-  the figure to 86.7%, counts only outside a release. The same run on
-  release 1.2 was stopped by the memory guard when run 67's top stage
-  started, after 8 checks had passed. The top's release run on release 1.2,
-  run after run 67 and a CI trial, ends SIGNOFF PASS with 29 checks passed
-  (`runs/67-release-signoff.rst`).
-- The top's hold margin is +1.9 ps at FF, on `exp1_ready` into
-  `u_expiry1.spare_count[1]`, below the slice's +15.8 ps. On that path a
-  delay cell costs about 2.5 times at SS what it gains at FF, and setup and
-  hold together leave about 33 ps, so the two ECO changes that were tried
-  stay out (`runs/66-stride-layouts.rst`).
-- The slice's setup after detailed placement is -8.2 ps, on the walker's
-  take path; the routed layout meets timing (listed as
-  `placed_setup_tmr_slice` for CI's placed-stage rule).
-- Size: the engine places to 490,589 cells against the requirements'
+  last entry, against 6. Three walker changes were tried and stay out
+  (`runs/63-walker-window.rst`, design review rows 29 to 33).
+- A backlogged tenant's labels do not follow a raise of its virtual time to
+  the floor while its grants follow one another on an engine, so after
+  about 2^30 of drift between slices the merge's compare can reverse
+  (design review row 39, found by review; the RTL of release 1.2 has it
+  too). No bench run reaches that drift.
+- `+test=fairness +then=labels` fails its merge-order checks on seeds 31,
+  37, 39 and 40 of the 13 seeds tried (design review row 40); the listed seed
+  9 passes.
+- The slice's setup after detailed placement is -18.5 ps, on the scheduler's
+  top node, and its starting utilization is 63.96% against 62% within 1
+  point at the frozen outline (both listed; the routed layout meets timing).
+- The bench's time, capacity, range, walk and fairness runs use a tick length
+  of 1, below the documented range of 2 to 4095.
+- Size: the engine places to 511,651 cells against the requirements'
   estimate of 265,000, at 24 tenants a slice, the lowest accepted value
   (`doc/specification.rst`, Cell budget).
 - Weaknesses listed in `doc/design_review.rst`.
@@ -136,17 +147,24 @@ It leaves open:
 - The routed ECO stage (`flow/eco.tcl`, `runs/61-routed-eco.rst`) upsizes
   drivers over the slew limit, upsizes clock drivers whose loads read over
   58 ps at SS, splits a clock driver that stays over at its largest size
-  (`runs/66-stride-layouts.rst`), and pads hold where setup keeps its
-  margin.
+  (`runs/66-stride-layouts.rst`), pads hold where setup keeps its margin,
+  and at the top repairs setup after that with hold kept
+  (`runs/68-one-due-timer.rst`).
 - A stride write applies to every grant picked after it, and every charge
   of a grant uses the grant's own stride (design review rows 35 and 36).
-- Mutation checks pass at both levels, with a paced-credit run, a word-end
-  run and a held-credit run in the slice's bench and a labels test in the
-  top's fairness run.
+- One due timer per tenant drains at over 0.5 a cycle in every slice: the
+  pick tree settles ties by a pass counter and against busy tenants, and
+  the resume port issues a resume every cycle (design review row 38).
+- A tenant of a slice that served nothing comes back at the merge's virtual
+  time (design review row 22).
+- The lane handshakes fall with `rst_n`, `trst_n` clears the test access port
+  and the BIST select without a `tck` edge, and a BIST done bit follows its
+  fail bit by two cycles, each with a bench check that failed on the RTL
+  before.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, final
   netlists, SPEF per corner and stand-alone constraints per mode of both
   levels, read back in a fresh timing session with no negative port path at
-  SS (`make handoff-check`).
+  SS (`make handoff-check`, last run on run 67's layouts).
 - Own checks, each seen to fail once on a bad input: scan shift, four-state
   after reset, flat timing in every mode and corner with the clock slew at
   every tree pin, SLVT share, the 6-cycle targets, the label step under held
@@ -182,7 +200,7 @@ to the RTL. Other targets:
 | `make ir-spread` | the top's static IR drop with the slices' current spread along their straps (after the top's sign-off run) |
 | `make label-holds` | the label step of a tenant's turn with expiry credits held back at random |
 | `make stride-refunds` | the scheduler's time one grant stride above the last label after stride writes under queued grants (closed, design review row 35) |
-| `make stride-regrant` | the new stride on every grant picked after a stride write, also from the scheduler's recent picks (closed, design review row 36; not in `make own-checks`) |
+| `make stride-regrant` | the new stride on every grant picked after a stride write, also from the scheduler's recent picks (closed, design review row 36) |
 
 `build/` holds every result and may be a link to a cache folder; a stage is
 redone when the content of its inputs changes.
