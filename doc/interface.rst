@@ -206,7 +206,10 @@ virtual time among those with due work is served next, for up to eight
 timers. Its virtual time grows by its stride, ``65535 / weight`` rounded
 down, when it is picked, and by one more stride for each expiry after the
 first that the turn sends, so service follows the weight in expiries, not in
-turns. A stride write applies to the turns picked after it; a turn picked
+turns. A tenant is picked again only once its turn has ended, or once the
+turn has shown more due timers than it can take; until then its virtual time
+counts as 65,536 higher, so a tenant whose time lies less than that above it
+may be served first. A stride write applies to the turns picked after it; a turn picked
 before it is charged, and its expiries labelled, at the stride it was picked
 with. A tenant that had nothing due comes back at no less than the virtual
 time of its slice's last pick, and, when no tenant of its slice had due work,

@@ -465,30 +465,46 @@ corner after placement.
 With 24 to 32 tenants the tree has one merge stage fewer. A tenant is
 excluded only while it is being charged. Because each node carries two
 candidates and the grant stage also sees the recent picks, a pass that started
-before an earlier pick still yields a grant. A tenant is not excluded while it
-has grants queued in the walker. It may hold several queued grants, which the
-walker serves in order, each starting from the resume pointer and drain
-position that the previous one left. A grant is issued only while the
+before an earlier pick still yields a grant. A grant is issued only while the
 walker's grant queue has room.
 
+A tenant is busy while its grant waits in the grant register, in the cycle
+after the walker takes it, and while an engine serves it, until that engine's
+turn has shown more work than it can take: half of the turn's entries decided
+and the list going on past the last one decided. A busy tenant is not granted
+again. Its grant may take all of its due work, and a second grant would find
+nothing, be refunded, and hold a grant slot and an engine that a waiting
+tenant needs. Its charges also lag the expiries that its turn is sending, so
+a tenant granted again while busy could take several turns in flight and run
+ahead of the tenants of its slice, with labels far ahead of theirs, which the
+merge, comparing only each slice's head, cannot put back in order. The tree orders a
+busy tenant 2\ :sup:`16` above its virtual time, about one weight-1 stride,
+and its entry only bounds: no grant is made while it is least, and a tenant
+less than 2\ :sup:`16` above it passes it. The same holds for the recent
+picks, whose tenants are busy while their grants are in flight: slot 0 always,
+and the other slots by the busy flags of the cycle before, taken as busy after
+any pick. The slip is bounded as for the lower bounds below, and the weights
+still hold over many turns, since every charge lands in full. A tenant whose
+turn has shown more work is granted one follow-up, which waits in the engine's
+follow-up slot and goes on from the turn's resume pointer without a gap when
+the turn ends, so one tenant with a long list keeps its engine busy.
+
 Equal virtual times are common, because tenants that resume together all take
-the slice time. A tie goes against a tenant that is busy, which means that its
-grant waits in the grant register or an engine serves it, since that grant may
-take all of its due work. Between two tenants that are both busy or both not
-busy, a bit of a free-running pass counter, a different bit at each level of
-the tree, gives the tie to the lower or the upper slot. Passes that are in
-flight together then carry different tenants to the top. With a fixed order
-every pass would show the same two tenants, and a slice with one due timer per
-tenant would drain only about 0.3 of them a cycle.
+the slice time. A tie goes against a tenant that is busy. Between two tenants
+that are both busy or both not busy, a bit of a free-running pass counter, a
+different bit at each level of the tree, gives the tie to the lower or the
+upper slot. Passes that are in flight together then carry different tenants
+to the top. With a fixed order every pass would show the same two tenants, and
+a slice with one due timer per tenant would drain only about 0.3 of them a
+cycle.
 
 When a tree entry was dropped, its node passes up a lower bound in its place,
 which is never granted. A recent pick may pass such a bound only if it is less
 than 2\ :sup:`16` above it, so a grant can go to a tenant whose virtual time
-is up to one weight-1 stride above the true least. This keeps the grant rate
-above one grant every two cycles (0.53 with 64 equally weighted tenants, 0.67
-with weights 8, 1, 1, 1, 1) at the cost of that bounded slip. Assertions in
-the RTL hold the 6-cycle target (re-entry three cycles after the pick) and
-that no grant names a tenant being charged.
+is up to one weight-1 stride above the true least. Waiting for the next pass
+instead would halve the grant rate. Assertions in the RTL hold the 6-cycle
+target (re-entry three cycles after the pick), that no grant names a tenant
+being charged, and that no grant names a busy tenant.
 
 Virtual times are compared as 32-bit modular differences read as signed
 numbers, which is exact while two virtual times lie less than 2\ :sup:`31`

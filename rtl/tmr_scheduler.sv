@@ -83,16 +83,36 @@ module tmr_scheduler
   logic [SLOTS-1:0]                    busy;
   logic [SLOTS-1:0][VT_BITS-1:0]       leaf_vt;
 
-  // A tenant with a grant in the grant register or on an engine is busy. Its grant may take
-  // all the work that it has, so it loses a tie against a tenant that is not busy.
+  // A tenant with a grant in the grant register, taken by the walker in the cycle before, or
+  // on an engine is busy. Its grant may take all the work that it has, so it is not granted
+  // again until that grant ends. The tree orders it 2^SLACK_BITS above its virtual time, so it
+  // bounds the grants of tenants further above it but lets those less far above it pass, and
+  // it loses a tie against a tenant that is not busy.
+  logic                  taken_q;
+  logic [LOCAL_BITS-1:0] taken_tenant_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= grant_valid & grant_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_tenant_q <= grant_tenant;
+  end
+
   always_comb begin
     ready = '0;
     busy = '0;
     leaf_vt = '0;
     for (int t = 0; t < TENANTS; t++) begin
       ready[t] = eligible_q[t] & !rise_pending[t];
-      busy[t] = engaged[t] | (grant_valid & (grant_tenant == LOCAL_BITS'(t)));
-      leaf_vt[t] = vt_q[t];
+      busy[t] = engaged[t] | (grant_valid & (grant_tenant == LOCAL_BITS'(t)))
+              | (taken_q & (taken_tenant_q == LOCAL_BITS'(t)));
+      leaf_vt[t][SLACK_BITS-1:0] = vt_q[t][SLACK_BITS-1:0];
+      leaf_vt[t][VT_BITS-1:SLACK_BITS] = vt_q[t][VT_BITS-1:SLACK_BITS] + HIGH_BITS'(busy[t]);
     end
   end
 
@@ -729,21 +749,31 @@ module tmr_scheduler
     logic [LATER:1]                     empty_ahead;
     logic [LATER:1]                     empty_near;
 
-    // Order every input against the recent slots it will meet. An empty output slot
-    // holds time 0, which still bounds the grant stage as a hidden entry, so it gets the
-    // order of time 0.
+    // Order every input against the recent slots it will meet. The tenant of a recent slot is
+    // busy while its grant is in flight, which is nearly always, so an input is first when it
+    // lies less than 2^SLACK_BITS above the slot, as the tree orders a busy tenant; a slot whose
+    // turn has already ended is passed by up to that much too. The compare needs no carry
+    // chain. An empty output slot holds time 0, which still bounds the grant stage as a hidden
+    // entry, so it gets the order of time 0.
     always_comb begin
       for (int r = 1; r <= LATER; r++) begin
-        empty_ahead[r] = !recent_vt_q[r-1][VT_BITS-1];
+        logic [1:0] zero_order;
         empty_near[r] = recent_vt_q[r-1][VT_BITS-1] | (recent_vt_q[r-1][VT_BITS-1:SLACK_BITS] == '0);
+        zero_order = vt_order(VT_BITS'(0), recent_vt_q[r-1]);
+        empty_ahead[r] = zero_order[1];
       end
       for (int s = 0; s < 2; s++) begin
         more[s] = node_more_q[2+s];
         for (int i = 0; i < 2; i++) begin
           logic [LATER:1]                 ahead;
           logic [LATER:1]                 near;
+          logic [1:0]                     forward;
+          logic [1:0]                     reverse;
           for (int r = 1; r <= LATER; r++) begin
-            {near[r], ahead[r]} = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
+            forward = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
+            reverse = vt_order(node_data_q[2+s][i][VT_BITS-1:0], recent_vt_q[r-1]);
+            near[r] = forward[1];
+            ahead[r] = reverse[1];
           end
 
           // Carry the stride that the node below looked up; the grant stage adds it
@@ -833,14 +863,20 @@ module tmr_scheduler
     end
   end
 
+  // Recent slots whose tenant is busy
+  logic [RECENT-1:1] recent_busy_q;
+
   // Grant stage: the least of the top pair and the recent picks.
   // Candidates 0 and 1 are the top pair, candidate 2 + s is recent slot s. Slot 0 is
-  // being charged and a phantom stands for entries not seen, so neither is granted, but
-  // both bound the others: no grant is made while one of them is least.
-  // The least is found without slot 0, whose compares are the only wide ones left in this
-  // cycle. Slot 0 then only gates the grant, so the wide select does not wait for them.
+  // being charged, a phantom stands for entries not seen, and a busy tenant's entry or slot
+  // is not granted again, so none of them is granted, but all bound the others: no grant is
+  // made while one of them is least. A busy tenant's entry bounds from 2^SLACK_BITS above
+  // its time, which the tree adds to it, and so do the recent slots against the top pair.
+  // The least is found without slot 0, whose compares are the last ones made in this cycle.
+  // Slot 0 then only gates the grant, so the wide select does not wait for them.
   logic [1:0]                            top_kill;
   logic [1:0]                            top_live;
+  logic [1:0]                            top_held;
   logic [1:0][LOCAL_BITS-1:0]            top_tenant;
   logic [1:0][VT_BITS-1:0]               top_vt;
   logic [1:0][VT_BITS-1:0]               top_next;
@@ -879,16 +915,20 @@ module tmr_scheduler
       top_stride[i] = top_stride_q[i];
       top_next[i] = top_vt[i] + VT_BITS'(top_stride_q[i]);
     end
+    // A phantom, or the entry of a tenant that was busy when its pass read it, only bounds
+    for (int i = 0; i < 2; i++) begin
+      top_held[i] = node_phantom_q[1][i] | node_data_q[1][i][NODE_BITS-1];
+    end
     cand_live[0] = top_live[0] | top_live[1] | node_more_q[1];
     cand_live[1] = (top_live[0] & (top_live[1] | node_more_q[1])) | (!top_live[0] & top_live[1] & node_more_q[1]);
-    cand_grantable[0] = top_live[0] ? !node_phantom_q[1][0] : (top_live[1] & !node_phantom_q[1][1]);
-    cand_grantable[1] = top_live[0] & top_live[1] & !node_phantom_q[1][1];
+    cand_grantable[0] = top_live[0] ? !top_held[0] : (top_live[1] & !top_held[1]);
+    cand_grantable[1] = top_live[0] & top_live[1] & !top_held[1];
 
     // Take the recent picks that still have due work
     for (int s = 0; s < RECENT; s++) begin
       cand_live[2+s] = recent_valid_q[s] & ready[recent_tenant_q[s][LEVELS-1:0]]
                      & !(upkeep_wrote & (recent_tenant_q[s] == upkeep_tenant));
-      cand_grantable[2+s] = (s > 0);
+      cand_grantable[2+s] = (s > 0) && !recent_busy_q[s];
     end
     for (int s = 1; s < RECENT; s++) begin
       cand_live[2+s] = cand_live[2+s] & !stride_kill_q[s];
@@ -897,7 +937,12 @@ module tmr_scheduler
     // Order every pair; the older recent slots keep the order found when they were slot 0,
     // and the top pair's order against slots 1 and up came with it from the top node
     for (int i = 0; i < 2; i++) begin
-      {top_near[i][0], top_first[i][0]} = vt_order(recent_vt_q[0], top_vt[i]);
+      logic [1:0] forward;
+      logic [1:0] reverse;
+      forward = vt_order(recent_vt_q[0], top_vt[i]);
+      reverse = vt_order(top_vt[i], recent_vt_q[0]);
+      top_near[i][0] = forward[1];
+      top_first[i][0] = reverse[1];
       for (int s = 1; s < RECENT; s++) begin
         top_first[i][s] = top_first_q[i][s];
         top_near[i][s] = top_near_q[i][s];
@@ -984,6 +1029,18 @@ module tmr_scheduler
         end else begin
           order_next[order_index(a, b)] = recent_order_q[order_index(a - 1, b - 1)];
         end
+      end
+    end
+  end
+
+  // Flag the recent slots whose tenant is busy, from the busy flags of the cycle before. A pick
+  // in the cycle before may have made any of them busy, so every slot is taken as busy then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_busy_q <= '1;
+    end else begin
+      for (int s = 1; s < RECENT; s++) begin
+        recent_busy_q[s] <= pick | busy[recent_tenant_q[s-1][LEVELS-1:0]];
       end
     end
   end
@@ -1081,6 +1138,11 @@ module tmr_scheduler
   assert property (@(posedge clk) disable iff (!rst_n)
     pick && !(pick_one[0] || pick_one[1]) |-> pick_stride == stride_q[pick_tenant])
   else $error("grant from a recent slot with a stale stride");
+
+  // No grant names a busy tenant
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pick |-> !busy[pick_tenant[LEVELS-1:0]])
+  else $error("grant to a busy tenant");
 
   // No grant names the tenant being charged or a tenant without due work
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -420,22 +420,6 @@ module tmr_walker
     end
   end
 
-  // Flag the tenants that an engine serves, so that the scheduler can break ties against them
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      engaged <= '0;
-    end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        logic hit;
-        hit = 1'b0;
-        for (int e = 0; e < ENGINES; e++) begin
-          hit = hit | (!idle[e] & (tenant[e] == LOCAL_BITS'(t)));
-        end
-        engaged[t] <= hit;
-      end
-    end
-  end
-
   // Flag a tenant whose tables are being written or were written a cycle ago
   function automatic logic recent(input logic [LOCAL_BITS-1:0] who, input logic [3:0] valid,
                                   input logic [3:0][LOCAL_BITS-1:0] writer);
@@ -935,6 +919,43 @@ module tmr_walker
         end else if (attach[e]) begin
           follow_valid[e] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Flag the tenants whose turn on an engine may take all of their due work, so that the
+  // scheduler does not grant them again until the turn ends. A turn has shown more work than it
+  // can take once it has decided half of its entries and the list goes on past the entry decided;
+  // its tenant may then be granted one follow-up, which waits in the engine's follow-up slot and
+  // goes on without a gap when the turn ends.
+  logic [ENGINES-1:0] deep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deep <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (take[e] || follow_start[e]) begin
+          deep[e] <= 1'b0;
+        end else if (decide_done && decide_engine == 3'(e) && !decide_last
+                     && count[e] >= 4'(GRANT_ENTRIES / 2 - 1)) begin
+          deep[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engaged <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int e = 0; e < ENGINES; e++) begin
+          hit = hit | (!idle[e] & (tenant[e] == LOCAL_BITS'(t)) & !(deep[e] & !follow_valid[e]));
+        end
+        engaged[t] <= hit;
       end
     end
   end

@@ -1419,6 +1419,51 @@ module tmr_tb;
     if (last > previous_last) previous_last = last;
   endtask
 
+  // Six bursts of one due timer per tenant of a slice, with the slice's tenants at unequal
+  // weights, and the pooled rate of the bursts. The weights go back to 1 afterwards.
+  function automatic int ramp_weight(input int local_tenant);
+    return 1 + 10 * local_tenant;
+  endfunction
+
+  task automatic weighted_bursts(input int slice, input bit random_weights, output real burst_rate);
+    tmr_command burst[$];
+    tmr_command command;
+    longint intervals;
+    longint cycles;
+    longint previous_last;
+    int weight;
+    string label;
+    label = random_weights ? "random weights from 1 to 255" : "weights 1 + 10 i";
+    note($sformatf("slice %0d: six bursts of one timer per tenant, delay 2, %s", slice, label));
+    for (int i = 0; i < model.tenants_per_slice; i++) begin
+      weight = random_weights ? random.range(1, 255) : ramp_weight(i);
+      if (weight > 255) weight = 255;
+      write_register(slice_tenant(slice, i), REG_WEIGHT, weight, i % 2);
+    end
+    wait_answers("burst weights");
+    intervals = 0;
+    cycles = 0;
+    previous_last = -1;
+    for (int k = 0; k < 6; k++) begin
+      burst.delete();
+      freeze_time();
+      for (int i = 0; i < model.tenants_per_slice; i++) begin
+        command = make_insert(slice_tenant(slice, i), 2);
+        send(i % 2, command);
+        burst.push_back(command);
+      end
+      wait_answers("weighted burst");
+      thaw_time();
+      wait_batch(burst, 3000, "weighted burst");
+      add_burst(burst, slice, $sformatf("%s, burst %0d", label, k), intervals, cycles, previous_last);
+    end
+    burst_rate = rate(intervals, cycles);
+    for (int i = 0; i < model.tenants_per_slice; i++) begin
+      write_register(slice_tenant(slice, i), REG_WEIGHT, 1, i % 2);
+    end
+    wait_answers("burst weights back to 1");
+  endtask
+
   // Expiry rate of one slice with one due timer per tenant at a time. A tick of 100 counts
   // (about 480 cycles) lets each tick's timers leave well before the next tick is due. The
   // slice's rate pools the spans of its bursts and must be at least 0.5 for each input.
@@ -1430,6 +1475,8 @@ module tmr_tb;
     longint cycles;
     longint previous_last;
     real burst_rate;
+    real ramp_rate;
+    real random_rate;
     real tick_rate;
 
     // Insert each burst with NIC time stopped, so that all its timers are due at one tick
@@ -1451,6 +1498,11 @@ module tmr_tb;
       add_burst(burst, slice, $sformatf("burst %0d", k), intervals, cycles, previous_last);
     end
     burst_rate = rate(intervals, cycles);
+
+    // The same bursts with unequal weights: local tenant i at weight 1 + 10 i, then each
+    // tenant at a random weight from 1 to 255
+    weighted_bursts(slice, 1'b0, ramp_rate);
+    weighted_bursts(slice, 1'b1, random_rate);
 
     // Insert twelve ticks' timers at one tick, then let NIC time run through them
     note($sformatf("slice %0d: one timer per tenant at each of 12 successive ticks", slice));
@@ -1475,8 +1527,18 @@ module tmr_tb;
     tick_rate = rate(intervals, cycles);
 
     $display("FIGURE slice%0d_burst_rate %0.3f", slice, burst_rate);
+    $display("FIGURE slice%0d_ramp_weight_rate %0.3f", slice, ramp_rate);
+    $display("FIGURE slice%0d_random_weight_rate %0.3f", slice, random_rate);
     $display("FIGURE slice%0d_tick_rate %0.3f", slice, tick_rate);
     $display("FIGURE slice%0d_one_due_rate %0.3f", slice, burst_rate < tick_rate ? burst_rate : tick_rate);
+    if (ramp_rate < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant at weights 1 + 10 i gave %0.3f expiries a cycle, below 0.5",
+                     slice, ramp_rate));
+    end
+    if (random_rate < 0.5) begin
+      fail($sformatf("slice %0d with one due timer per tenant at random weights gave %0.3f expiries a cycle, below 0.5",
+                     slice, random_rate));
+    end
     if (burst_rate < 0.5) begin
       fail($sformatf("slice %0d with one due timer per tenant in bursts of delay 2 gave %0.3f expiries a cycle, below 0.5",
                      slice, burst_rate));
@@ -2232,6 +2294,106 @@ module tmr_tb;
   endtask
 
   // Weighted shares in one slice
+  // A burst of equal-weight timers spread over every tenant: 3,600 inserts of delay 1, insert k
+  // for slice k mod 4 and local tenant (k / 4) mod 24, so each tenant holds about 37, all due
+  // at one tick. Every tenant takes its turns of up to eight timers in order of virtual time, so
+  // no tenant runs more than two turns (16 expiries) ahead of a tenant of its slice that still
+  // has timers, and the four slices drain together at two expiries a cycle.
+  task automatic even_burst();
+    localparam int COUNT = 3600;
+    localparam int SPREAD_BOUND = 16;
+    tmr_command batch[$];
+    tmr_command command;
+    int members[$];
+    int base[int];
+    int total[int];
+    int done;
+    int spread;
+    int worst_spread;
+    int worst_slice;
+    longint mark_first;
+    longint mark_last;
+    real burst_rate;
+    note("a burst of 3,600 equal-weight timers, delay 1, spread over every tenant");
+    exp_ready_percent = '{100, 100};
+    write_register(0, REG_TICK_LENGTH, 400);
+    probe_tick();
+    freeze_time();
+    for (int k = 0; k < COUNT; k++) begin
+      int tenant;
+      tenant = slice_tenant(k % SLICES, (k / SLICES) % model.tenants_per_slice);
+      command = make_insert(tenant, 1);
+      send(k % 2, command);
+      batch.push_back(command);
+      if (!total.exists(tenant)) begin
+        total[tenant] = 0;
+        members.push_back(tenant);
+      end
+      total[tenant]++;
+    end
+    wait_answers("even burst", 12000);
+    foreach (batch[i]) begin
+      if (batch[i].ack_status != ST_INSERTED) begin
+        fail($sformatf("even burst: insert %0d got status %0d", i, batch[i].ack_status));
+        break;
+      end
+    end
+    foreach (members[i]) base[members[i]] = model.tenant_expiries[members[i]];
+    thaw_time();
+    worst_spread = 0;
+    worst_slice = 0;
+    mark_first = -1;
+    mark_last = -1;
+    done = 0;
+    while (done < COUNT) begin
+      int most[SLICES];
+      int least[SLICES];
+      @(cycle_done);
+      done = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        most[s] = 0;
+        least[s] = COUNT;
+      end
+      foreach (members[i]) begin
+        int tenant;
+        int sent;
+        int s;
+        tenant = members[i];
+        sent = model.tenant_expiries[tenant] - base[tenant];
+        s = model.slice_of(tenant);
+        done += sent;
+        if (sent > most[s]) most[s] = sent;
+        if (sent < total[tenant] && sent < least[s]) least[s] = sent;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        spread = least[s] == COUNT ? 0 : most[s] - least[s];
+        if (spread > worst_spread) begin
+          worst_spread = spread;
+          worst_slice = s;
+        end
+      end
+      if (mark_first < 0 && done >= 300) mark_first = cycle;
+      if (mark_last < 0 && done >= 3300) mark_last = cycle;
+      if (cycle - (mark_first < 0 ? cycle : mark_first) > 20000) begin
+        fail($sformatf("even burst: %0d of %0d expiries after 20000 cycles", done, COUNT));
+        break;
+      end
+    end
+    burst_rate = rate(3000, mark_last - mark_first);
+    $display("FIGURE even_burst_spread %0d", worst_spread);
+    $display("FIGURE even_burst_rate %0.3f", burst_rate);
+    if (worst_spread > SPREAD_BOUND) begin
+      fail($sformatf("even burst: a tenant of slice %0d ran %0d expiries ahead of a tenant of its slice with timers left, over %0d",
+                     worst_slice, worst_spread, SPREAD_BOUND));
+    end
+    if (burst_rate < 1.99) begin
+      fail($sformatf("even burst: expiries 300 to 3300 left at %0.3f a cycle, below 2.0", burst_rate));
+    end
+    drain("even burst");
+    write_register(0, REG_TICK_LENGTH, 1);
+    probe_tick();
+  endtask
+
   task automatic test_fairness();
     tmr_command command;
     tmr_command filler[$];
@@ -2251,6 +2413,7 @@ module tmr_tb;
     int expected_count;
     int bound;
     init_engine(1, 1);
+    even_burst();
 
     for (int i = 0; i < 5; i++) begin
       tenants[i] = slice_tenant(1, 5 + i);
@@ -3065,7 +3228,7 @@ module tmr_tb;
       "partial": watchdog_ns = 25000;
       "resets": watchdog_ns = 70000;
       "time": watchdog_ns = 25000;
-      "capacity": watchdog_ns = 110000;
+      "capacity": watchdog_ns = 150000;
       "cancel": watchdog_ns = 30000;
       "range": watchdog_ns = 40000;
       "walk": watchdog_ns = 40000;
