@@ -49,12 +49,13 @@ module tmr_scheduler
     return !vt_before(b, a);
   endfunction
 
-  // Order a top entry against a recent slot: ahead when it is not behind the slot, near
-  // when it lies less than 2^SLACK_BITS below the slot or above it. The upper half of the
-  // difference is zero exactly when the upper halves are equal or, with a borrow from the
+  // Near: the entry lies less than 2^SLACK_BITS below the slot or above it. The upper half of
+  // the difference is zero exactly when the upper halves are equal or, with a borrow from the
   // lower half, differ by one. Both tests are made on the inputs without a carry chain and
-  // only the borrow selects between them, so near settles with the sign.
-  function automatic logic [1:0] vt_order(input logic [VT_BITS-1:0] slot, input logic [VT_BITS-1:0] entry);
+  // only the borrow selects between them, so near settles with the sign. With the arguments
+  // swapped it tells that the entry lies less than 2^SLACK_BITS above the slot or below it,
+  // which is the order of an entry against a busy tenant's slot.
+  function automatic logic vt_near(input logic [VT_BITS-1:0] slot, input logic [VT_BITS-1:0] entry);
     logic [VT_BITS-1:0]   lead;
     logic                 borrow;
     logic [HIGH_BITS-1:0] slot_high, entry_high;
@@ -67,7 +68,7 @@ module tmr_scheduler
     same = ~(slot_high ^ entry_high);
     equal = &same;
     one_above = same == {slot_high[HIGH_BITS-2:0] | ~entry_high[HIGH_BITS-2:0], 1'b0};
-    return {lead[VT_BITS-1] | (borrow ? one_above : equal), !lead[VT_BITS-1]};
+    return lead[VT_BITS-1] | (borrow ? one_above : equal);
   endfunction
 
   function automatic int order_index(input int a, input int b);
@@ -752,28 +753,21 @@ module tmr_scheduler
     // Order every input against the recent slots it will meet. The tenant of a recent slot is
     // busy while its grant is in flight, which is nearly always, so an input is first when it
     // lies less than 2^SLACK_BITS above the slot, as the tree orders a busy tenant; a slot whose
-    // turn has already ended is passed by up to that much too. The compare needs no carry
-    // chain. An empty output slot holds time 0, which still bounds the grant stage as a hidden
-    // entry, so it gets the order of time 0.
+    // turn has already ended is passed by up to that much too. An empty output slot holds time
+    // 0, which still bounds the grant stage as a hidden entry, so it gets the order of time 0.
     always_comb begin
       for (int r = 1; r <= LATER; r++) begin
-        logic [1:0] zero_order;
         empty_near[r] = recent_vt_q[r-1][VT_BITS-1] | (recent_vt_q[r-1][VT_BITS-1:SLACK_BITS] == '0);
-        zero_order = vt_order(VT_BITS'(0), recent_vt_q[r-1]);
-        empty_ahead[r] = zero_order[1];
+        empty_ahead[r] = vt_near(VT_BITS'(0), recent_vt_q[r-1]);
       end
       for (int s = 0; s < 2; s++) begin
         more[s] = node_more_q[2+s];
         for (int i = 0; i < 2; i++) begin
           logic [LATER:1]                 ahead;
           logic [LATER:1]                 near;
-          logic [1:0]                     forward;
-          logic [1:0]                     reverse;
           for (int r = 1; r <= LATER; r++) begin
-            forward = vt_order(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
-            reverse = vt_order(node_data_q[2+s][i][VT_BITS-1:0], recent_vt_q[r-1]);
-            near[r] = forward[1];
-            ahead[r] = reverse[1];
+            near[r] = vt_near(recent_vt_q[r-1], node_data_q[2+s][i][VT_BITS-1:0]);
+            ahead[r] = vt_near(node_data_q[2+s][i][VT_BITS-1:0], recent_vt_q[r-1]);
           end
 
           // Carry the stride that the node below looked up; the grant stage adds it
@@ -937,12 +931,8 @@ module tmr_scheduler
     // Order every pair; the older recent slots keep the order found when they were slot 0,
     // and the top pair's order against slots 1 and up came with it from the top node
     for (int i = 0; i < 2; i++) begin
-      logic [1:0] forward;
-      logic [1:0] reverse;
-      forward = vt_order(recent_vt_q[0], top_vt[i]);
-      reverse = vt_order(top_vt[i], recent_vt_q[0]);
-      top_near[i][0] = forward[1];
-      top_first[i][0] = reverse[1];
+      top_near[i][0] = vt_near(recent_vt_q[0], top_vt[i]);
+      top_first[i][0] = vt_near(top_vt[i], recent_vt_q[0]);
       for (int s = 1; s < RECENT; s++) begin
         top_first[i][s] = top_first_q[i][s];
         top_near[i][s] = top_near_q[i][s];
