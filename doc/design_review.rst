@@ -781,8 +781,21 @@ probes in the slice bench, and against the RTL before the change.
        change. A grant that is refunded still sets the slice time, and a
        probe saw a tenant's resume lift it over its own refunds, but that
        was also seen in passing seeds, so the cause is not shown.
+       With the busy rule of row 43 a trace of seed 11 (a bench copy with
+       monitors, not kept) shows the labels phase's cause: the heavy
+       tenant's slice walks one list with one engine, one entry every three
+       cycles through the pool read, 8 expiries in 29 cycles with the turn
+       change; when expiry FIFO 0 has drained its filler it takes words
+       faster than that (33 in 80 cycles), the merge's buffer for that slice
+       runs empty, and the merge, which takes the least of the heads
+       present, takes the light tenant's later label. The RTL before the
+       change walks at the same rate (8 in 29 cycles in the same trace). On
+       this RTL 10 of the 13 seeds fail (10, 12 and 34 pass), and seed 33
+       also fails the fairness run's own merge-order test.
      - medium
-     - None yet. Open, with the failing seeds as the test.
+     - None yet. Open, with the failing seeds as the test: the merge takes
+       from the slices that have a candidate, so the order holds only while
+       each backlogged slice supplies as fast as the lanes take.
      - ``+test=fairness +seed=9 +then=labels`` passes; the failing seeds
        are not in the run list.
    * - 41
@@ -833,3 +846,54 @@ The following cases were worked through and found sound.
 
 Not checked: synthesis and timing of the tie compares were not part of the
 review (the layout of run 68 times them).
+
+Review of the busy rule
+-----------------------
+
+Two faults of the scheduler were found by running the engine against the
+interface, the targets and the requirements, and were mended by the busy rule
+(specification, Scheduler). The rows below give each case and the test that
+failed before the change and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - One due timer per tenant with unequal weights: a tenant was granted
+       again while its grant waited or was walked, from its recent slot and
+       within the slip past a lower bound, and those grants found nothing.
+       The capacity run's bursts at weights 1 + 10 i gave 0.291 to 0.426
+       expiries a cycle per slice, and at random weights 0.434 to 0.533,
+       against at least 0.5.
+     - high
+     - Done: a busy tenant is not granted again until its turn ends or has
+       shown more work than it can take, and the tree orders it
+       2\ :sup:`16` above its time. The same bursts give 0.639 to 0.697.
+     - ``+test=capacity`` (``FIGURE sliceN_ramp_weight_rate`` and
+       ``sliceN_random_weight_rate``), and the assertion that no grant
+       names a busy tenant.
+   * - 43
+     - A burst of 3,600 equal-weight timers, about 37 a tenant: a tenant was
+       picked again while its earlier turns were in the grant register or
+       on engines, since their further charges had not landed, so it took
+       several turns in flight and ran ahead of the tenants of its slice,
+       with labels far ahead of theirs. One tenant ran 24 expiries ahead of
+       one of its slice that still had timers.
+     - high
+     - Done by the same rule. The tenant with a long list gets one
+       follow-up once its turn has decided half of its entries, so its
+       engine goes on without a gap. The burst now gives a spread of 8 and
+       two expiries a cycle (2.000) over expiries 300 to 3,300.
+     - ``+test=fairness`` (``FIGURE even_burst_spread`` and
+       ``even_burst_rate``, bound 16 and 2.0).
+
+Not checked: the merge-order seeds of row 40 still fail, for the cause given
+there. A tenant's follow-up is granted on its time less the charges of the
+turn still in flight, so a long list can run up to about half a turn further
+ahead than its time shows; the even burst stays within 8.

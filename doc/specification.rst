@@ -480,10 +480,12 @@ ahead of the tenants of its slice, with labels far ahead of theirs, which the
 merge, comparing only each slice's head, cannot put back in order. The tree orders a
 busy tenant 2\ :sup:`16` above its virtual time, about one weight-1 stride,
 and its entry only bounds: no grant is made while it is least, and a tenant
-less than 2\ :sup:`16` above it passes it. The same holds for the recent
-picks, whose tenants are busy while their grants are in flight: slot 0 always,
-and the other slots by the busy flags of the cycle before, taken as busy after
-any pick. The slip is bounded as for the lower bounds below, and the weights
+less than 2\ :sup:`16` above it passes it. The top pair is ordered the same
+way against the recent picks, whose tenants are busy while their grants are
+in flight; a recent pick whose turn has already ended is passed by up to
+2\ :sup:`16` too. A recent pick is granted only when the busy flags of the
+cycle before show its tenant not busy and no pick was made in that cycle.
+The slip is bounded as for the lower bounds below, and the weights
 still hold over many turns, since every charge lands in full. A tenant whose
 turn has shown more work is granted one follow-up, which waits in the engine's
 follow-up slot and goes on from the turn's resume pointer without a gap when
