@@ -88,12 +88,14 @@ module tmr_scheduler
   // on an engine is busy. Its grant may take all the work that it has, so it is not granted
   // again until that grant ends. The tree orders it 2^SLACK_BITS above its virtual time, so it
   // bounds the grants of tenants further above it but lets those less far above it pass, and
-  // it loses a tie against a tenant that is not busy. The leaves read the busy flags of the
-  // cycle before, from a register: a pass that reads a tenant in the cycle after its pick
-  // also reads its time before the pick's charge, so the grant stage drops it as stale.
+  // it loses a tie against a tenant that is not busy. The leaves take the walker's flags as
+  // they are and the grant register's part from a register, a cycle late: a pass that reads a
+  // tenant in the cycle after its pick also reads its time before the pick's charge, so the
+  // grant stage drops it as stale.
   logic                  taken_q;
   logic [LOCAL_BITS-1:0] taken_tenant_q;
-  logic [SLOTS-1:0]      leaf_busy_q;
+  logic [SLOTS-1:0]      granted_q;
+  logic [SLOTS-1:0]      leaf_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,22 +111,26 @@ module tmr_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      leaf_busy_q <= '0;
+      granted_q <= '0;
     end else begin
-      leaf_busy_q <= busy;
+      for (int t = 0; t < TENANTS; t++) begin
+        granted_q[t] <= (grant_valid & (grant_tenant == LOCAL_BITS'(t))) | (taken_q & (taken_tenant_q == LOCAL_BITS'(t)));
+      end
     end
   end
 
   always_comb begin
     ready = '0;
     busy = '0;
+    leaf_busy = '0;
     leaf_vt = '0;
     for (int t = 0; t < TENANTS; t++) begin
       ready[t] = eligible_q[t] & !rise_pending[t];
       busy[t] = engaged[t] | (grant_valid & (grant_tenant == LOCAL_BITS'(t)))
               | (taken_q & (taken_tenant_q == LOCAL_BITS'(t)));
+      leaf_busy[t] = engaged[t] | granted_q[t];
       leaf_vt[t][SLACK_BITS-1:0] = vt_q[t][SLACK_BITS-1:0];
-      leaf_vt[t][VT_BITS-1:SLACK_BITS] = vt_q[t][VT_BITS-1:SLACK_BITS] + HIGH_BITS'(leaf_busy_q[t]);
+      leaf_vt[t][VT_BITS-1:SLACK_BITS] = vt_q[t][VT_BITS-1:SLACK_BITS] + HIGH_BITS'(leaf_busy[t]);
     end
   end
 
@@ -557,17 +563,17 @@ module tmr_scheduler
     always_comb begin
       for (int s = 0; s < 2; s++) begin
         swap[s] = vt_before(leaf_vt[BASE+2*s+1], leaf_vt[BASE+2*s])
-                | (tie_lost(leaf_busy_q[BASE+2*s], leaf_busy_q[BASE+2*s+1], tie_q[LEVELS-1])
+                | (tie_lost(leaf_busy[BASE+2*s], leaf_busy[BASE+2*s+1], tie_q[LEVELS-1])
                    & (leaf_vt[BASE+2*s+1] == leaf_vt[BASE+2*s]));
         for (int i = 0; i < 2; i++) begin
           valid[s][i] = ready[BASE+2*s+i];
-          data[s][i] = {leaf_busy_q[BASE+2*s+i], LEVELS'(BASE+2*s+i), leaf_vt[BASE+2*s+i]};
+          data[s][i] = {leaf_busy[BASE+2*s+i], LEVELS'(BASE+2*s+i), leaf_vt[BASE+2*s+i]};
         end
       end
       for (int i = 0; i < 2; i++) begin
         for (int j = 0; j < 2; j++) begin
           first[i][j] = vt_ahead(leaf_vt[BASE+i], leaf_vt[BASE+2+j])
-                      & !(tie_lost(leaf_busy_q[BASE+i], leaf_busy_q[BASE+2+j], tie_q[LEVELS-2])
+                      & !(tie_lost(leaf_busy[BASE+i], leaf_busy[BASE+2+j], tie_q[LEVELS-2])
                           & (leaf_vt[BASE+i] == leaf_vt[BASE+2+j]));
         end
       end
