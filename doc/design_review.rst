@@ -781,8 +781,9 @@ probes in the slice bench, and against the RTL before the change.
        change. A grant that is refunded still sets the slice time, and a
        probe saw a tenant's resume lift it over its own refunds, but that
        was also seen in passing seeds, so the cause is not shown.
-       With the busy rule of row 43 a trace of seed 11 (a bench copy with
-       monitors, not kept) shows the labels phase's cause: the heavy
+       With the busy rule of row 43 (commit ``215acf1``; the leaves' busy
+       flags were timed differently after it) a trace of seed 11 (a bench
+       copy with monitors, not kept) shows the labels phase's cause: the heavy
        tenant's slice walks one list with one engine, one entry every three
        cycles through the pool read, 8 expiries in 29 cycles with the turn
        change; when expiry FIFO 0 has drained its filler it takes words
@@ -790,8 +791,9 @@ probes in the slice bench, and against the RTL before the change.
        runs empty, and the merge, which takes the least of the heads
        present, takes the light tenant's later label. The RTL before the
        change walks at the same rate (8 in 29 cycles in the same trace). On
-       this RTL 10 of the 13 seeds fail (10, 12 and 34 pass), and seed 33
-       also fails the fairness run's own merge-order test.
+       the RTL of run 69 8 of the 13 seeds fail (10, 12, 31, 32 and 34
+       pass), against 4 of 13 before the change, and seed 33 also fails the
+       fairness run's own merge-order test.
      - medium
      - None yet. Open, with the failing seeds as the test: the merge takes
        from the slices that have a candidate, so the order holds only while
@@ -874,7 +876,8 @@ failed before the change and passes after it.
      - high
      - Done: a busy tenant is not granted again until its turn ends or has
        shown more work than it can take, and the tree orders it
-       2\ :sup:`16` above its time. The same bursts give 0.639 to 0.697.
+       2\ :sup:`16` above its time. The same bursts give 0.654 to 0.670 at
+       the ramp and 0.663 to 0.676 at random weights (run 69's RTL).
      - ``+test=capacity`` (``FIGURE sliceN_ramp_weight_rate`` and
        ``sliceN_random_weight_rate``), and the assertion that no grant
        names a busy tenant.

@@ -209,26 +209,26 @@ one buffer at a time until the mean arrival at the top's 1,558
 slice-interface registers (those that launch into a slice or capture from
 one) is within half a step of the arrival at the slice pins plus the slice's
 mean insertion delay. Both sides of every slice port then see nearly the same
-edge, 15.7 ps apart in run 68 (five delay buffers, each step about 33 ps).
+edge, 14.2 ps apart in run 69 (seven delay buffers, each step about 33 ps).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Mean ``clk`` insertion delay (run 68)
+   * - Mean ``clk`` insertion delay (run 69)
      - SS
      - TT
      - FF
    * - slice, its clock pin to its registers
-     - 427.87 ps
-     - 309.15 ps
-     - 242.09 ps
+     - 479.62 ps
+     - 343.06 ps
+     - 265.50 ps
    * - top, its pin to the slice pins plus the slice's insertion
-     - 736.9 ps
+     - 794.1 ps
      - not recorded
      - not recorded
    * - top, its pin to the slice-interface registers
-     - 752.6 ps
+     - 808.2 ps
      - not recorded
      - not recorded
 
@@ -570,7 +570,7 @@ status (``README.md``), and each says what it means for your integration.
        due timer per tenant are still met. The walker changes that were
        tried are not in this design.
    * - Size
-     - The engine places to 511,651 cells against the requirements' 265,000,
+     - The engine places to 540,928 cells against the requirements' 265,000,
        at 24 tenants a slice, the lowest accepted value, so it serves 96
        tenants.
    * - Design weaknesses
@@ -578,5 +578,8 @@ status (``README.md``), and each says what it means for your integration.
        stride, no bench run reaching a virtual-time span of 2\ :sup:`30`
        (rows 18 and 19), labels of a backlogged tenant that do not follow a
        raise to the floor (row 39), merge-order checks that fail on some
-       seeds of the fairness run (row 40), and a lone backlogged tenant
+       seeds of the fairness run (row 40; a slice whose one backlogged
+       tenant walks one list supplies 8 expiries in about 29 cycles, so a
+       lane that takes words faster than that sees another slice's later
+       labels first), and a lone backlogged tenant
        walking a list a lap ahead again (row 21).

@@ -1233,12 +1233,13 @@ lowest accepted value, and the engine serves 96 tenants. At 24 tenants the
 slice also stays below 110,000 synthesized cells.
 
 The planned size is corrected to the count of the final layouts at 24
-tenants. The RTL with the pick tree's tie order (`Scheduler`_) synthesizes to
-96,380 cells a slice, and the final layouts of run 68 hold 117,831 cells in
-each slice and 40,327 in the top. The tie order's compares added about 5,500
-cells to each slice (run 68), the walker's table of tenants' last times about
-3,900 (run 65), and the routed ECO's hold buffers in both levels and its
-larger clock drivers in the slice add the rest:
+tenants. The RTL with the busy rule (`Scheduler`_) synthesizes to 103,220
+cells a slice, and the final layouts of run 69 hold 125,161 cells in each
+slice and 40,284 in the top. The busy rule's leaf offsets and second order
+compares added about 6,800 synthesized cells to each slice (run 69), the tie
+order's compares about 5,500 (run 68), the walker's table of tenants' last
+times about 3,900 (run 65), and the routed ECO's hold buffers in both levels
+and its larger clock drivers in the slice add the rest:
 
 .. list-table::
    :header-rows: 1
@@ -1249,13 +1250,13 @@ larger clock drivers in the slice add the rest:
      - Planned size
    * - Slice, placed cells
      - about 60,000
-     - 117,831 (run 68)
+     - 125,161 (run 69)
    * - Top, placed cells
      - about 25,000
-     - 40,327 (run 68)
+     - 40,284 (run 69)
    * - Engine, placed cells
      - about 265,000
-     - 4 × 117,831 + 40,327 = 511,651, about 512,000
+     - 4 × 125,161 + 40,284 = 540,928, about 541,000
 
 The design is neither padded nor cut to meet either figure. The size stays
 open against the requirements' estimate.

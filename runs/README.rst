@@ -1089,3 +1089,27 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 6,841
      - 90.6
      - make signoff from a clean clone of 7f7ebeb: setup +20.1 ps, hold +16.5 ps at FF, IR 1.29% / 1.34%; the whole run failed crossings (the TAP's asynchronous clear, mended in b80a014), mutants (76.7%) and levels, and its DRC, coverage and levels checks had not ended at the time of record 68
+   * - 69
+     - tmr_slice
+     - GDS, sign-off
+     - +7.1
+     - 0
+     - +20.0
+     - not read
+     - 0
+     - 125,161
+     - 16,901
+     - 69.5
+     - make final from a clean clone of 7f44f2f with the busy rule; the sign-off command's whole run beside it (record 69)
+   * - 69
+     - tmr_top
+     - GDS, sign-off
+     - +2.4
+     - 0
+     - +18.0
+     - not read
+     - 0
+     - 40,284
+     - 6,812
+     - 90.6
+     - make final from a clean clone of 7f44f2f over run 69's slice; the sign-off command's whole run beside the slice's (record 69)

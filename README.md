@@ -11,36 +11,38 @@ each) under a top level (`tmr_top`, 3 SRAM macros).
 
 ## Status
 
-Run 68 rebuilt both levels with `make signoff` from a clean clone of commit
-`7f7ebeb`, with an empty build folder and an empty HOME
-(`runs/68-one-due-timer.rst`). Its RTL mends five faults of release 1.2: a
-slice drains one due timer per tenant at 0.553 to 0.597 a cycle (0.30
-before), a tenant of a slice that served nothing comes back at the merge's
-virtual time instead of with credit, the six lane handshakes fall with
-`rst_n` before a transfer can complete, `trst_n` clears the test access port
-without a `tck` edge, and each BIST done bit follows its fail bit by two
-cycles.
+Run 69 rebuilt both levels from a clean clone of commit `7f44f2f`, with an
+empty build folder and an empty HOME (`runs/69-busy-rule.rst`). Its RTL adds
+the scheduler's busy rule to run 68's: a tenant whose turn is in the grant
+register or on an engine is not granted again until the turn ends or shows
+more work than it can take. This mends two faults of run 68's RTL (design
+review rows 42 and 43): with one due timer per tenant and unequal weights a
+slice drained 0.29 to 0.53 expiries a cycle, and in a burst of equal-weight
+timers a tenant took several turns at once and ran 24 expiries ahead of the
+tenants of its slice. Run 69's RTL drains 0.654 to 0.676 a cycle in every
+slice at equal, ramped and random weights, and the burst keeps every tenant
+within 8 expiries of its slice and leaves at 2.000 a cycle. Run 68's five
+mends (one due timer per tenant, idle-slice credit, lane handshakes in
+`rst_n`, the TAP reset, BIST status order) are kept.
 
-The sign-off command's whole run passes every check of the slice but the
-mutation bar (SIGNOFF FAIL, 26 passed, mutants 76.7% against 85%). The top's
-whole run had passed 23 checks when this was written, among them slack,
-electrical, clocks, IR, LVS and gate-level simulation, with its DRC, coverage
-and levels checks still running; it failed crossings and mutants. Crossings
-passes with an entry of its own for the TAP's asynchronous clear by `trst_n`,
-in a run of that check alone at commit `b80a014` on run 68's layout, and the
-levels check cannot pass while the slice's run fails. The mutation bar is
-missed at both levels: the draw of 30 mutants changed with the RTL, and the
-benches catch 23 of them at each level (26 on release 1.2's RTL). Later
-commits list both in `signoff/pending`, under which the command reports
-SIGNOFF OPEN. The CI trial from a clean clone of `e963b8b` with an empty HOME
-passed 13 of 13 checks; the commits after it change the top's crossing
-entries, records and documents. The engine is therefore not signed off. No
-release is named for this RTL; release 1.2 (below) is the last release, and it
-has the five faults.
+Run 69's layouts route with no router marker and meet setup and hold on the
+router's estimates (slice +7.1 / +20.0 ps, top +2.4 / +18.0 ps after the
+routed ECO). The sign-off command's whole runs of both levels on them were
+still running at this commit, so the sign-off rows of the table below are
+run 68's, on run 68's layouts, until the record of run 69 gives its own.
+Run 68's slice run failed the mutation bar alone (76.7% against 85%), and
+its top run failed crossings (since mended by an entry of its own),
+mutants and levels.
+
+The engine is therefore not signed off. No release is named for this RTL;
+release 1.2 (below) is the last release, and it has the faults that runs 68
+and 69 mend.
+
 
 ## Targets and results
 
-Figures come from run 68, after detailed routing at the slow corner (SS,
+Figures of the bench rows come from run 69's RTL; the layout and sign-off
+rows come from run 68 unless a row names run 69. Layout figures are taken after detailed routing at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and extracted wires unless a row says
 otherwise.
 
@@ -48,9 +50,11 @@ otherwise.
 |---|---|---|---|
 | Inserts accepted per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
 | Expiries delivered per cycle, sustained | at least 2.0 | 2.000 | bench `+test=workload` |
-| One slice, one due timer per tenant | at least 0.5 a cycle | slices 0 to 3: 0.553, 0.570, 0.570, 0.597 (from each burst's first expiry to its last) | bench `+test=capacity` |
-| Weighted shares in a slice (8, 1, 1, 1, 1) | 8/12 and 1/12 each | 0.649 and 0.085 to 0.089 | bench `+test=fairness` |
-| Weighted shares across slices (8:1) | 0.889 / 0.111 within 0.05 | 0.889 / 0.111 | bench `+test=fairness` |
+| One slice, one due timer per tenant | at least 0.5 a cycle | slices 0 to 3: 0.654, 0.660, 0.659, 0.659 (from each burst's first expiry to its last) | bench `+test=capacity` |
+| One slice, one due timer per tenant, unequal weights | at least 0.5 a cycle | 0.654 to 0.670 at weights 1 + 10 i, 0.663 to 0.676 at random weights from 1 to 255 | bench `+test=capacity` |
+| Burst of 3,600 equal-weight timers, about 37 a tenant | tenants of a slice within two turns (16 expiries) of one another; two expiries a cycle | 8 expiries at most; 2.000 a cycle over expiries 300 to 3,300 | bench `+test=fairness` |
+| Weighted shares in a slice (8, 1, 1, 1, 1) | 8/12 and 1/12 each | 0.644 and 0.089 | bench `+test=fairness` |
+| Weighted shares across slices (8:1) | 0.889 / 0.111 within 0.05 | 0.887 / 0.113 | bench `+test=fairness` |
 | A tenant of an idle slice, share of the next 600 expiries against a backlogged tenant of another slice | about half (40% to 60%) | 301 and 299 of 600 | bench `+test=fairness` |
 | Lane handshakes while `rst_n` is asserted | low, so no transfer completes | low at every edge during 31 mid-traffic resets; the path from `rst_n` bounded to 503 ps | bench `+test=resets`, `signoff` sdc |
 | Power-up with `tck` idle or starting after `rst_n` | TAP and BIST select cleared without a `tck` edge | lanes ready, registers at reset values, every timer once | bench `+test=resets` |
@@ -68,10 +72,10 @@ otherwise.
 | Flat timing across the levels, every mode | at least 0 ps | setup +9.8 ps at SS, hold +17.4 ps at FF | `scripts/flat_timing.sh` |
 | Router DRC markers | none | 0 at both levels, after the ECO too | flow |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | `scripts/vt_share.py` |
-| Slice starting utilization | 62% | 63.96% at the frozen outline (listed) | `scripts/check_floorplan.tcl` |
+| Slice starting utilization | 62% | 65.54% at the frozen outline (run 69, listed) | `scripts/check_floorplan.tcl` |
 | Die area at the frozen outline | slice at most 46,268 um2, top at most 215,242 um2 | 46,268 and 215,242 um2 (225.774 x 204.930 and 463.752 x 464.130 um) | floorplan |
 | Channels between slices | at most 12 um | 9.996 um | floorplan check |
-| Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 511,651 (4 x 117,831 + 40,327) | final netlists |
+| Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 540,928 (4 x 125,161 + 40,284, run 69) | final netlists |
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
 | Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 11 cycles raw in the capacity run, 8 in the workload (open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
@@ -93,7 +97,8 @@ that run 68's RTL mends (see Status): one due timer per tenant drained at
 about 0.30 a cycle, a tenant of an idle slice came back with credit for its
 idle time, the lane handshakes stayed high at the first edge of `rst_n`,
 `trst_n` acted only on a `tck` edge, and a BIST capture could show done
-before fail. No release has been named since.
+before fail. It also has the two faults that run 69's RTL mends (see
+Status). No release has been named since.
 
 ## Open
 
@@ -112,15 +117,20 @@ before fail. No release has been named since.
   about 2^30 of drift between slices the merge's compare can reverse
   (design review row 39, found by review; the RTL of release 1.2 has it
   too). No bench run reaches that drift.
-- `+test=fairness +then=labels` fails its merge-order checks on seeds 31,
-  37, 39 and 40 of the 13 seeds tried (design review row 40); the listed seed
-  9 passes.
-- The slice's setup after detailed placement is -18.5 ps, on the scheduler's
-  top node, and its starting utilization is 63.96% against 62% within 1
-  point at the frozen outline (both listed; the routed layout meets timing).
+- `+test=fairness +then=labels` fails its merge-order checks on 8 of the 13
+  seeds tried (11, 33 and 35 to 40; 4 of 13 on run 68's RTL); the listed
+  seed 9 passes. A trace shows a slice whose one backlogged tenant walks one
+  list at 8 expiries in 29 cycles while the expiry FIFO takes words faster,
+  so the merge takes another slice's later label (design review row 40).
+- A tenant's follow-up grant is picked on its time less the charges of the
+  turn still in flight, so a tenant with a long list can run about half a
+  turn further ahead than its time shows (design review, review of the busy
+  rule; 8 expiries at most in the burst test).
+- The slice's starting utilization is 65.54% against 62% within 1 point at
+  the frozen outline (listed; 66.8% placed, 69.5% routed).
 - The bench's time, capacity, range, walk and fairness runs use a tick length
   of 1, below the documented range of 2 to 4095.
-- Size: the engine places to 511,651 cells against the requirements'
+- Size: the engine places to 540,928 cells against the requirements'
   estimate of 265,000, at 24 tenants a slice, the lowest accepted value
   (`doc/specification.rst`, Cell budget).
 - Weaknesses listed in `doc/design_review.rst`.
@@ -157,6 +167,10 @@ before fail. No release has been named since.
   the resume port issues a resume every cycle (design review row 38).
 - A tenant of a slice that served nothing comes back at the merge's virtual
   time (design review row 22).
+- A busy tenant is not granted again: one due timer per tenant drains at
+  over 0.5 a cycle at any weights, and a burst of equal-weight timers keeps
+  the tenants of a slice within two turns of one another and drains at two
+  expiries a cycle (design review rows 42 and 43).
 - The lane handshakes fall with `rst_n`, `trst_n` clears the test access port
   and the BIST select without a `tck` edge, and a BIST done bit follows its
   fail bit by two cycles, each with a bench check that failed on the RTL
