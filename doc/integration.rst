@@ -564,8 +564,8 @@ status (``README.md``), and each says what it means for your integration.
      - The benches catch 23 of the 30 drawn mutants at each level against
        26. This is a measure of the tests, not of the design.
    * - Walker's next head read
-     - The next bucket's head is read up to 11 cycles after the previous
-       bucket's last entry (8 in the workload run), against 6. The insert
+     - The next bucket's head is read up to 20 cycles after the previous
+       bucket's last entry (7 in the workload run), against 6. The insert
        and expiry rates of 2.0 a cycle and the rate of 0.5 a cycle with one
        due timer per tenant are still met. The walker changes that were
        tried are not in this design.

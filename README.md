@@ -77,7 +77,7 @@ otherwise.
 | Channels between slices | at most 12 um | 9.996 um | floorplan check |
 | Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 540,928 (4 x 125,161 + 40,284, run 69) | final netlists |
 | A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
-| Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 11 cycles raw in the capacity run, 8 in the workload (open) | `scripts/six_cycle.sh` |
+| Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 20 cycles raw in the capacity run, 7 in the workload (run 69's RTL, open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
 | Scheduler's time after a stride write under queued grants | one stride above the last label | one grant stride above in all 4 rounds; none of 88 grants picked after a stride write keeps the old stride | `scripts/stride_refunds.sh`, `scripts/stride_regrant.sh` |
 | Every scan chain shifts | every chain of both levels | all shift: slice 5,631, 5,631, 5,629 flops; top 3,459, 3,459, 3,459 and 48 | `scripts/scan_shift.sh` |
@@ -109,7 +109,7 @@ Status). No release has been named since.
   of the slice's change only which of two tenants with equal times goes
   first or when the walker drops a tenant's eligibility; the rest need
   directed tests that are not written (`signoff/pending`).
-- The next bucket's head is read up to 11 cycles after the previous bucket's
+- The next bucket's head is read up to 20 cycles (run 69; 11 in run 68) after the previous bucket's
   last entry, against 6. Three walker changes were tried and stay out
   (`runs/63-walker-window.rst`, design review rows 29 to 33).
 - A backlogged tenant's labels do not follow a raise of its virtual time to
