@@ -63,26 +63,26 @@ otherwise.
 | Hold slack, sign-off, every mode and corner | at least 0 ps | slice +16.9 ps, top +16.5 ps (FF) | `signoff` slack |
 | Output slew and load, every mode and corner | Liberty limits | pass at both levels | `signoff` electrical |
 | Clock slew at clock pins (TT) | at most 60 ps | slice 27.8 ps, top passes (figure not read) | `signoff` clocks |
-| Clock slew at every clock tree pin (SS) | at most 60 ps | 59.5 ps (a slice leaf buffer), every mode | `scripts/flat_timing.sh` |
+| Clock slew at every clock tree pin (SS) | at most 60 ps | 59.6 ps (a slice memory clock buffer), every mode (run 69) | `scripts/flat_timing.sh` |
 | Port-register skew (SS) | at most 41.65 ps | slice 19.2 ps, top passes (figure not read) | `signoff` clocks |
 | Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.39%; top 1.29% VDD / 1.34% VSS with the slices' current as the sign-off analysis draws it (the spread analysis did not run) | `signoff` ir, `scripts/ir_spread.sh` |
 | DRC (kit deck, sampled windows), LVS | no class beyond a stock block's | LVS passes at both levels, DRC at the slice; the top's DRC had not ended | `signoff` drc, lvs |
 | Full-load power (TT, with memories) | measured | slice 88.5 mW; the top's figure not read (its whole run had not ended) | `signoff` power |
 | Idle / partial standard-cell power | at most 15% / 35% of full load | not measured in run 68 (run 67: 4.6% / 27.7%) | `scripts/power_ratios.py` |
-| Flat timing across the levels, every mode | at least 0 ps | setup +9.8 ps at SS, hold +17.4 ps at FF | `scripts/flat_timing.sh` |
+| Flat timing across the levels, every mode | at least 0 ps | setup +14.6 ps at SS, hold +14.6 ps at FF (run 69) | `scripts/flat_timing.sh` |
 | Router DRC markers | none | 0 at both levels, after the ECO too | flow |
-| SLVT share of cells | at most 25% | 0% (LVT and RVT only) | `scripts/vt_share.py` |
+| SLVT share of cells | at most 25% | 0% (LVT and RVT only; run 69) | `scripts/vt_share.py` |
 | Slice starting utilization | 62% | 65.54% at the frozen outline (run 69, listed) | `scripts/check_floorplan.tcl` |
 | Die area at the frozen outline | slice at most 46,268 um2, top at most 215,242 um2 | 46,268 and 215,242 um2 (225.774 x 204.930 and 463.752 x 464.130 um) | floorplan |
 | Channels between slices | at most 12 um | 9.996 um | floorplan check |
 | Placed cells, engine | about 265,000 (estimate; `doc/specification.rst`, Cell budget) | 540,928 (4 x 125,161 + 40,284, run 69) | final netlists |
-| A picked tenant competes again | within 6 cycles | 2 cycles | `scripts/six_cycle.sh` |
+| A picked tenant competes again | within 6 cycles | 2 cycles (run 69's RTL) | `scripts/six_cycle.sh` |
 | Next bucket's head read, counted inside the walker from the decision on a bucket's last entry (not seen on the expiry lanes) | within 6 cycles | 20 cycles raw in the capacity run, 7 in the workload (run 69's RTL, open) | `scripts/six_cycle.sh` |
 | A turn's first label after the tenant's last | at least one stride up (labels never step back) | one stride up at least in every run, with 77% of expiry credits held | `scripts/label_holds.sh` |
 | Scheduler's time after a stride write under queued grants | one stride above the last label | one grant stride above in all 4 rounds; none of 88 grants picked after a stride write keeps the old stride | `scripts/stride_refunds.sh`, `scripts/stride_regrant.sh` |
-| Every scan chain shifts | every chain of both levels | all shift: slice 5,631, 5,631, 5,629 flops; top 3,459, 3,459, 3,459 and 48 | `scripts/scan_shift.sh` |
-| No control output unknown after reset | none | none | `scripts/four_state.sh` |
-| Final netlists equal to the RTL | proved | both levels EQUIVALENT | `tools/equivalence.sh` |
+| Every scan chain shifts | every chain of both levels | all shift (run 69): slice 5,646, 5,646, 5,645 flops; top 3,459, 3,459, 3,459 and 48 | `scripts/scan_shift.sh` |
+| No control output unknown after reset | none | none (run 69) | `scripts/four_state.sh` |
+| Final netlists equal to the RTL | proved | both levels EQUIVALENT (run 69) | `tools/equivalence.sh` |
 | Mutants caught, all modules / control | 85% / 70% | slice 76.7% / 75%, top 76.7% / control passes (listed, open) | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
 | Line and branch coverage | 90% | slice 99.9% / 99.9%, top not finished | `signoff` coverage |
 | Gate-level simulation, BIST clean and fault runs | every run passes | pass at both levels | `signoff` gatesim |
