@@ -549,8 +549,9 @@ slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 Open items
 ----------
 
-The engine is not signed off (run 68): the sign-off command's mutation bar is
-missed at both levels, and every other check passes. The items below are
+The engine is not signed off: run 68's sign-off missed the mutation bar at
+both levels, and run 69's whole runs, on the RTL with the busy rule, did not
+end (see ``runs/69-busy-rule.rst`` for what they judged). The items below are
 still open in the sign-off record (``signoff/pending``) and the project
 status (``README.md``), and each says what it means for your integration.
 

@@ -155,4 +155,31 @@ slice's placed setup is met, so its pending row is dropped.
 Sign-off
 --------
 
-(The whole runs were running when this record was first written.)
+The whole runs started at 18:55 (slice) and 18:57 (top) and had not ended
+when this record was last written, at 20:45; the session stopped them there.
+What they had judged by then, read from their logs:
+
+* Slice: lvs, bench (15 runs), coverage, rtl, equiv, crossings, grid,
+  placement, power, macros, ir, electrical, parasitics, slack (60 of 60
+  items in every mode and corner), corners, gatesim (24 of 24) and routing
+  passed, with size, structure and design. Not judged: drc, clocks, sdc,
+  constrained, exceptions, mutants, goals and record. The slice's figures
+  of run 68 in ``runs/signoff.csv`` stay as they were.
+* Top: size, structure, design, equiv, crossings (10 of 10, with the TAP
+  reset's entry) and grid passed. Every other check, bench and slack among
+  them, had not been judged.
+
+Own checks on run 69's layouts (``make own-checks``, one at a time beside the
+runs): every scan chain shifts (slice 5,646, 5,646 and 5,645 flops; top
+3,459 three times and 48), no control output is unknown after reset, both
+levels are EQUIVALENT, SLVT 0% at both levels, flat timing +14.6 ps setup at
+SS and +14.6 ps hold at FF in the worst mode, the clock slew at every tree
+pin at most 59.6 ps at SS, a picked tenant back in the comparison within 2
+cycles, the next head read within 20 cycles raw (listed), labels step at
+least one stride under held credits, and the scheduler's time one stride
+above the last label after stride writes. ``make early`` and ``make
+check-route`` pass at both levels (the routed-layout check reads +6.0 ps
+setup at the slice and +8.4 ps at the top, at SS).
+
+Not run for run 69: the idle and partial power runs, the power ratios, the
+top's IR with the slices' current spread, and ``make handoff-check``.

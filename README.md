@@ -27,12 +27,17 @@ mends (one due timer per tenant, idle-slice credit, lane handshakes in
 
 Run 69's layouts route with no router marker and meet setup and hold on the
 router's estimates (slice +7.1 / +20.0 ps, top +2.4 / +18.0 ps after the
-routed ECO). The sign-off command's whole runs of both levels on them were
-still running at this commit, so the sign-off rows of the table below are
-run 68's, on run 68's layouts, until the record of run 69 gives its own.
-Run 68's slice run failed the mutation bar alone (76.7% against 85%), and
-its top run failed crossings (since mended by an entry of its own),
-mutants and levels.
+routed ECO). The sign-off command's whole runs of both levels on them had not
+ended when the session stopped them: the slice's had passed 20 checks, among
+them bench, coverage, gate-level simulation, equivalence, LVS, routing, IR,
+power, electrical and slack in every mode and corner, with DRC, clocks, SDC
+and mutants not yet judged; the top's had passed 6 (equivalence, crossings
+and the grid among them), with bench, slack, DRC and the rest not judged
+(`runs/69-busy-rule.rst`). The project's own checks pass on run 69's
+layouts. The sign-off rows of the table below therefore stay run 68's, on
+run 68's layouts, unless a row names run 69. Run 68's slice run failed the
+mutation bar alone (76.7% against 85%); the draw changes with the RTL, and
+run 69's mutants were not judged.
 
 The engine is therefore not signed off. No release is named for this RTL;
 release 1.2 (below) is the last release, and it has the faults that runs 68
@@ -102,7 +107,8 @@ Status). No release has been named since.
 
 ## Open
 
-- Mutation bar at both levels: 76.7% (23 of 30) against 85%. Two of the
+- Mutation bar at both levels: 76.7% (23 of 30) against 85% on run 68's RTL;
+  run 69's draw was not judged. Two of the
   top's survivors and one of the slice's change nothing that the ports show
   (a clock gate held open or its test enable held on, and an address bit of
   a head memory inverted for its functional and BIST accesses alike); three
