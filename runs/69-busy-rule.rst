@@ -156,7 +156,7 @@ Sign-off
 --------
 
 The whole runs started at 18:55 (slice) and 18:57 (top) and had not ended
-when this record was last written, at 20:45; the session stopped them there.
+when they were stopped at 20:45, unfinished.
 What they had judged by then, read from their logs:
 
 * Slice: lvs, bench (15 runs), coverage, rtl, equiv, crossings, grid,

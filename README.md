@@ -27,8 +27,8 @@ mends (one due timer per tenant, idle-slice credit, lane handshakes in
 
 Run 69's layouts route with no router marker and meet setup and hold on the
 router's estimates (slice +7.1 / +20.0 ps, top +2.4 / +18.0 ps after the
-routed ECO). The sign-off command's whole runs of both levels on them had not
-ended when the session stopped them: the slice's had passed 20 checks, among
+routed ECO). The sign-off command's whole runs of both levels on them were
+stopped before they ended: the slice's had passed 20 checks, among
 them bench, coverage, gate-level simulation, equivalence, LVS, routing, IR,
 power, electrical and slack in every mode and corner, with DRC, clocks, SDC
 and mutants not yet judged; the top's had passed 6 (equivalence, crossings
