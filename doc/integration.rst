@@ -420,7 +420,8 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register, which
 captures ``0001``. It has no boundary scan register. Test-Logic-Reset selects
 IDCODE and clears the BIST select. ``tdo`` changes on the falling edge of
 ``tck``, only in Shift-IR and Shift-DR, and holds its last bit in every other
-state, since it has no high-impedance state.
+state, since it has no high-impedance state, except that ``trst_n`` clears it
+to 0.
 
 .. list-table::
    :header-rows: 1

@@ -282,7 +282,8 @@ Test access port
 The port follows IEEE 1149.1 with a four-bit instruction register, which
 captures ``0001``. Test-Logic-Reset selects IDCODE. The port has no
 high-impedance state, so ``tdo`` changes only in Shift-IR and Shift-DR and
-holds the last bit shifted out in every other state.
+holds the last bit shifted out in every other state, except that ``trst_n``
+clears it to 0.
 
 =============  ======  ====================================================================
 Instruction    Code    Data register
