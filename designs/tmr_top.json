@@ -76,7 +76,7 @@
       "+test=idle +sram_quiet_after_ns=10000",
       "+test=partial +seed=2",
       "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=time +seed=4",
+      "+test=time +seed=4 +then=floor",
       "+test=capacity +seed=5",
       "+test=cancel +seed=6",
       "+test=range +seed=7",

@@ -2864,6 +2864,107 @@ module tmr_tb;
     drain("idle slice credit");
   endtask
 
+  // A tenant that stays idle while its slice's time moves on by more than the floor gap of 2^30
+  // comes back at the slice time. In every slice, tenant B drains 38 rounds of 500 timers at
+  // weight 1, about 1.16 * 2^30 of virtual time, and eleven tenants C take one timer each round,
+  // which keeps them within 2^25 of the slice time, while tenant A has nothing armed, so the
+  // floor sweep raises A's time as it falls behind. A, B and the Cs of every slice then get 30
+  // timers each, due at one tick. With 13 tenants on 8 engines the order of their times decides
+  // who is granted: coming back at the slice time, A gets about half of its 30 into the first
+  // half of its slice's 390 expiries (14 to 16 over six seeds); coming back at the floor, 2^30
+  // behind the others, it would be granted whenever it is not busy and finish its 30 early, so
+  // more than 20 in the first half fails.
+  localparam int FLOOR_OTHERS = 12;
+
+  task automatic test_floor();
+    tmr_command command;
+    tmr_command batch[$];
+    tmr_command next[$];
+    tmr_command back[$];
+    longint cycles[$];
+    longint cutoff;
+    int tenants[SLICES][FLOOR_OTHERS + 1];
+    int idle_first;
+    init_engine(16, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t <= FLOOR_OTHERS; t++) tenants[s][t] = slice_tenant(s, 5 + t);
+    end
+
+    // Each round's inserts go in while the round before drains with NIC time stopped. The 30
+    // timers of each tenant for the comeback go in while B's last round drains, so the floor
+    // moves on between A's rise at its insert and its rise when its timers fall due.
+    freeze_time();
+    for (int round = 0; round <= 38; round++) begin
+      next.delete();
+      if (round < 38) begin
+        for (int i = 0; i < 500; i++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            command = make_insert(tenants[s][1], 1);
+            send(s % 2, command);
+            next.push_back(command);
+          end
+        end
+        for (int t = 2; t <= FLOOR_OTHERS; t++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            command = make_insert(tenants[s][t], 1);
+            send(s % 2, command);
+            next.push_back(command);
+          end
+        end
+      end else begin
+        for (int i = 0; i < 30; i++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            for (int t = 0; t <= FLOOR_OTHERS; t++) begin
+              command = make_insert(tenants[s][t], 1);
+              send((s + t) % 2, command);
+              back.push_back(command);
+            end
+          end
+        end
+      end
+      if (round > 0) begin
+        wait_batch(batch, 6000, $sformatf("floor round %0d", round - 1));
+      end
+      wait_answers($sformatf("floor round %0d inserts", round), 6000);
+      batch = next;
+      if (round < 38) begin
+        settle_batch(batch);
+      end
+    end
+    note("floor: in every slice tenant B drained 19,000 timers and the Cs 38 each, tenant A idle throughout");
+
+    // All 13 tenants of every slice due at one tick
+    drain_batch_frozen(back, 6000, "floor comeback");
+
+    // Count each slice's idle tenant among the first half of its slice's expiries
+    for (int s = 0; s < SLICES; s++) begin
+      cycles.delete();
+      foreach (back[i]) begin
+        if (back[i].timer != null && back[i].timer.delivered_cycle >= 0 && back[i].tenant / model.tenants_per_slice == s) begin
+          cycles.push_back(back[i].timer.delivered_cycle);
+        end
+      end
+      if (cycles.size() != 30 * (FLOOR_OTHERS + 1)) begin
+        fail($sformatf("floor comeback, slice %0d: %0d of %0d timers expired", s, cycles.size(), 30 * (FLOOR_OTHERS + 1)));
+        continue;
+      end
+      cycles.sort();
+      cutoff = cycles[cycles.size() / 2 - 1];
+      idle_first = 0;
+      foreach (back[i]) begin
+        if (back[i].tenant == tenants[s][0] && back[i].timer.delivered_cycle <= cutoff) idle_first++;
+      end
+      $display("FIGURE slice%0d_floor_comeback_idle_first %0d", s, idle_first);
+      note($sformatf("floor comeback, slice %0d: tenant A took %0d of the first %0d expiries", s, idle_first,
+                     cycles.size() / 2));
+      if (idle_first > 20) begin
+        fail($sformatf("floor comeback, slice %0d: tenant A took %0d of its 30 expiries in the first half, more than 20: it came back behind the slice time",
+                       s, idle_first));
+      end
+    end
+    drain("floor");
+  endtask
+
   // Fail if the bounds do not allow every slice's labels an offset of zero
   function automatic void check_order_from_zero();
     for (int a = 0; a < SLICES; a++) begin
@@ -3237,6 +3338,7 @@ module tmr_tb;
       default: watchdog_ns = 30000;
     endcase
     if (then_name == "labels") watchdog_ns += 40000;
+    if (then_name == "floor") watchdog_ns += 60000;
     fork
       begin
         wait_ns(watchdog_ns);
@@ -3298,6 +3400,10 @@ module tmr_tb;
         core_reset(8 * period_ns);
         test_labels(1, 0);
         test_labels(0, 1);
+      end
+      "floor": begin
+        core_reset(8 * period_ns);
+        test_floor();
       end
       default: fail($sformatf("no test named %s", then_name));
     endcase
