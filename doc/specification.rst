@@ -530,7 +530,13 @@ apart. Three rules keep them so.
   and the tenant is taken again on the next round. ``vt_system`` is the
   virtual time of the last candidate that the merge took, across the four
   slices. Every tenant therefore stays within 2\ :sup:`30` of it, and the
-  merge's comparisons between slices never reverse.
+  merge's comparisons between slices never reverse. A tenant raised by the
+  sweep while idle still comes back at the slice time, not at the floor:
+  the bench's ``time`` run ends with a phase (``+then=floor``) in which one
+  tenant of each slice idles while its slice moves on by about
+  1.16 x 2\ :sup:`30`, then competes with 12 tenants that kept up, 30
+  timers each, and may take no more than 20 of its 30 in the first half of
+  its slice's expiries.
 * Charge by expiry. The stride charged at the pick pays for the first expiry
   of the turn. The walker reports each further expiry of the turn, and each
   report adds one more stride. A turn that finds nothing to expire is
