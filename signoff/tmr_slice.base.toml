@@ -2,6 +2,9 @@
 
 include = "signoff/tmr_slice.limits.toml"
 design = "designs/tmr_slice.json"
+# Every tool's time-out times 5: the timing audit of the slice's func mode at SS took 80 minutes
+# beside other runs, over the 60 that the default allows
+patience = 5
 
 [files]
 synth = "build/tmr_slice/1_synth.v"

@@ -2,6 +2,9 @@
 
 include = ["signoff/tmr_top.limits.toml", "signoff/tmr_top.bumps.toml"]
 design = "designs/tmr_top.json"
+# Every tool's time-out times 5: the timing audit of the slice's func mode at SS took 80 minutes
+# beside other runs, over the 60 that the default allows
+patience = 5
 
 [vars]
 slice_views = "build/tmr_slice/views"
