@@ -319,20 +319,20 @@ points a net (``signoff/tmr_top.bumps.toml``).
      - Value
      - Source
    * - engine, the top with its four slices
-     - 387.8 mW
-     - run 67, whole sign-off run
+     - 390.7 mW
+     - run 69, whole sign-off run
    * - each slice
-     - 88.4 mW
-     - run 67
+     - 89.2 mW
+     - run 69
    * - the top alone
-     - 34.2 mW
-     - run 67
+     - 33.7 mW
+     - run 69
    * - engine standard cells
-     - 156.5 mW (top 17.6, slices 4 × 34.7)
-     - run 67
+     - 159.4 mW (top 17.0, slices 4 × 35.6)
+     - run 69
    * - idle and partial load, standard cells
-     - 4.6% and 27.7% of full load
-     - run 67
+     - 4.3% and 27.2% of full load
+     - run 69
 
 Full load means all four slices inserting and draining at full rate. The
 memory figures rest on abstract macro models, so they, and every timing and
@@ -354,11 +354,11 @@ outside it and is yours to budget.
    * - ``tmr_slice``
      - slice supply pins to every cell and macro pin
      - 0.5%
-     - 0.34% (run 67)
+     - 0.34% (run 69)
    * - ``tmr_top``
      - bumps to every top cell and slice supply pin
      - 1.9%
-     - 1.34% (run 67), 0.80% with the slices' current spread along their
+     - 1.35% (run 69), 0.79% with the slices' current spread along their
        straps
    * - engine
      - bumps to every cell
@@ -550,9 +550,10 @@ slack, or if the top's models or LEF lack a port of the netlist or a bump pin.
 Open items
 ----------
 
-The engine is not signed off: run 68's sign-off missed the mutation bar at
-both levels, and run 69's whole runs, on the RTL with the busy rule, did not
-end (see ``runs/69-busy-rule.rst`` for what they judged). The items below are
+The engine is not signed off: run 69's sign-off, on the RTL with the busy
+rule, missed the mutation bar at both levels, and the slice's clock and
+constraint checks timed out, so the top's check of the slice's report fails
+too (see ``runs/69-busy-rule.rst`` for what the runs judged). The items below are
 still open in the sign-off record (``signoff/pending``) and the project
 status (``README.md``), and each says what it means for your integration.
 
@@ -563,8 +564,8 @@ status (``README.md``), and each says what it means for your integration.
    * - Item
      - Status
    * - Mutation bar
-     - The benches catch 23 of the 30 drawn mutants at each level against
-       26. This is a measure of the tests, not of the design.
+     - The benches catch 21 (slice) and 22 (top) of the 30 drawn mutants
+       against 26. This is a measure of the tests, not of the design.
    * - Walker's next head read
      - The next bucket's head is read up to 20 cycles after the previous
        bucket's last entry (7 in the workload run), against 6. The insert

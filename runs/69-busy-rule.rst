@@ -1,11 +1,10 @@
 Run 69: the busy rule
 =====================
 
-Run 69 laid out both levels with the scheduler's busy rule and signed them off
-with the sign-off command's whole run at each level, from a fresh clone of
-commit ``7f44f2f`` with an empty build folder and an empty HOME. The flow ran
-with 8 threads; the slice's whole run (``-j 5``) and the top's (``-j 4``) ran
-side by side, with the project's own checks one at a time beside them.
+Run 69 laid out both levels with the scheduler's busy rule, from a fresh
+clone of commit ``7f44f2f`` with an empty build folder and an empty HOME, and
+judged them with the sign-off command's whole run at each level and the
+project's own checks. The flow ran with 8 threads.
 
 The faults
 ----------
@@ -97,6 +96,20 @@ commit ``215acf1`` shows a slice whose one backlogged tenant walks one list at
 faster after its filler drains; the merge then takes the other slice's head.
 The row stays open.
 
+Commit ``0aec81a`` adds a floor phase to the ``time`` run (``+then=floor``):
+in every slice one tenant idles while another drains 19,000 timers at weight
+1 (about 1.16 x 2\ :sup:`30` of virtual time) and eleven more take one timer
+a round, then all 13 get 30 timers due at one tick. The idle tenant takes 14
+to 16 of its 30 in the first half of its slice's 390 expiries, over seeds 1
+to 7 (24 slice figures). With the resume rule's raise taken from the
+tenant's time instead of the slice time's it takes 30 in every slice (an RTL
+copy with the two arms swapped), and 24 to 30 in slice 3 with the sign-off's
+drawn mutant 93 in the synthesized RTL; the check fails above 20. A first
+form of the phase, with one busy and one idle tenant in a slice, did not
+tell the two apart: with 8 engines both are served whatever their times.
+The run takes about 20 s in Verilator. With it the top's control-logic
+mutants pass (14 of 20, against 13 of 20 before).
+
 Flow
 ----
 
@@ -155,22 +168,54 @@ slice's placed setup is met, so its pending row is dropped.
 Sign-off
 --------
 
-The whole runs started at 18:55 (slice) and 18:57 (top) and had not ended
-when they were stopped at 20:45, unfinished.
-What they had judged by then, read from their logs:
+The first whole runs (from 18:55, slice ``-j 5`` and top ``-j 4`` side by
+side) were stopped unfinished at 20:45; the slice had passed 20 checks and
+the top 6. The runs below judged the same layouts again in a clone of the
+repository, one level at a time, with ``--record``.
 
-* Slice: lvs, bench (15 runs), coverage, rtl, equiv, crossings, grid,
-  placement, power, macros, ir, electrical, parasitics, slack (60 of 60
-  items in every mode and corner), corners, gatesim (24 of 24) and routing
-  passed, with size, structure and design. Not judged: drc, clocks, sdc,
-  constrained, exceptions, mutants, goals and record. The slice's figures
-  of run 68 in ``runs/signoff.csv`` stay as they were.
-* Top: size, structure, design, equiv, crossings (10 of 10, with the TAP
-  reset's entry) and grid passed. Every other check, bench and slack among
-  them, had not been judged.
+* Slice, whole run at commit ``c0f508a`` (``-j 5``, 21:27 to 00:38, beside
+  the bench and mutant work of this run): 22 checks passed, among them
+  bench (15 runs), coverage (99.76% of lines, 99.73% of branches), gatesim
+  (24 of 24), equiv, lvs, drc (0 violations in the 97 sampled windows),
+  routing, power (89.25 mW at TT, 53.66 mW of it in the memories), ir
+  (0.344%), electrical, and slack in every mode and corner (setup +14.6 ps
+  at SS, hold +12.4 ps at FF). Mutants stayed open at 21 of 30 over all
+  modules (5 others proved equivalent) and passed in control logic (15 of
+  20). Clocks, sdc, constrained and exceptions failed because the timing
+  audit of the func mode at SS had not finished after the 60 minutes that
+  the command allows by default (its report had grown to 4.3 of the 5.8 MB
+  that run 67's audit wrote in 80 minutes). Verdict SIGNOFF FAIL.
+* Slice, those four checks again at commit ``fd4a652`` with ``patience =
+  5`` in a run of their own (``--only clocks,sdc,constrained,exceptions``,
+  ``-j 2``, from 00:40): the func audit at SS ended after 70 minutes
+  (02:57); the shift audit was still running when this record was written,
+  so these four checks stay unjudged for run 69.
+* Top, whole run at commit ``fd4a652`` (``-j 5``, 00:40 to 03:31): 26
+  checks passed: bench (17 runs, with the floor phase), coverage (99.73% of
+  lines, 98.43% of branches), gatesim (24 of 24; the ``time`` run with its
+  floor phase takes 52 to 163 s on the netlists), equiv, crossings, lvs, drc
+  (0 violations in 442 sampled windows), routing, macros, power (390.65 mW
+  at TT, 373.63 mW of it in the slices and memories), ir (1.35%), clocks
+  (clock slew 24.9 ps, port skew 17.3 ps), sdc, constrained, exceptions,
+  electrical, and slack in every mode and corner (setup +4.7 ps at SS, hold
+  +15.2 ps at FF). Mutants stayed open at 22 of 30 over all modules and
+  passed in control logic (14 of 20). Levels failed: the slice's report of
+  its whole run says FAIL. Verdict SIGNOFF FAIL.
+* Idle and partial load (``--only power``): slice 2.02 mW idle and 88.62 mW
+  partial (macros 1.80 and 53.58 mW), top 379.44 mW idle and 381.21 mW
+  partial, each with the slices counted as the command counts them.
+  Engine standard cells (``scripts/power_ratios.py``): 159.36 mW at full
+  load, 6.78 mW idle (4.3%, limit 15%) and 43.35 mW partial (27.2%, limit
+  35%).
+* The top's static IR with each slice's current spread along its M6 straps
+  (``scripts/ir_spread.sh``): 0.788% on VDD and 0.709% on VSS, at a
+  ``u_expiry1`` memory, against 1.9%.
+
+The slice's run list does not hold ``+then=floor``, so the bench change of
+commit ``0aec81a`` does not change what the slice's run simulated.
 
 Own checks on run 69's layouts (``make own-checks``, one at a time beside the
-runs): every scan chain shifts (slice 5,646, 5,646 and 5,645 flops; top
+first runs): every scan chain shifts (slice 5,646, 5,646 and 5,645 flops; top
 3,459 three times and 48), no control output is unknown after reset, both
 levels are EQUIVALENT, SLVT 0% at both levels, flat timing +14.6 ps setup at
 SS and +14.6 ps hold at FF in the worst mode, the clock slew at every tree
@@ -181,5 +226,4 @@ above the last label after stride writes. ``make early`` and ``make
 check-route`` pass at both levels (the routed-layout check reads +6.0 ps
 setup at the slice and +8.4 ps at the top, at SS).
 
-Not run for run 69: the idle and partial power runs, the power ratios, the
-top's IR with the slices' current spread, and ``make handoff-check``.
+Not run for run 69: ``make handoff-check``.

@@ -1100,7 +1100,7 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 125,161
      - 16,901
      - 69.5
-     - make final from a clean clone of 7f44f2f with the busy rule; the sign-off command's whole run beside it (record 69)
+     - make final from a clean clone of 7f44f2f with the busy rule; sign-off whole run at c0f508a: setup +14.6 ps, hold +12.4 ps at FF, IR 0.344%, 89.25 mW; failed clocks, sdc, constrained and exceptions on a time-out of the func audit at SS, mutants open (70%) (record 69)
    * - 69
      - tmr_top
      - GDS, sign-off
@@ -1112,4 +1112,4 @@ its rows are never edited by hand (record 43 says which run gave each level's).
      - 40,284
      - 6,812
      - 90.6
-     - make final from a clean clone of 7f44f2f over run 69's slice; the sign-off command's whole run beside the slice's (record 69)
+     - make final from a clean clone of 7f44f2f over run 69's slice; sign-off whole run at fd4a652: setup +4.7 ps, hold +15.2 ps at FF, IR 1.35% (0.788% with the slices' current spread), 390.65 mW; failed levels (the slice's report), mutants open (73.3%) (record 69)

@@ -27,17 +27,19 @@ mends (one due timer per tenant, idle-slice credit, lane handshakes in
 
 Run 69's layouts route with no router marker and meet setup and hold on the
 router's estimates (slice +7.1 / +20.0 ps, top +2.4 / +18.0 ps after the
-routed ECO). The sign-off command's whole runs of both levels on them were
-stopped before they ended: the slice's had passed 20 checks, among
-them bench, coverage, gate-level simulation, equivalence, LVS, routing, IR,
-power, electrical and slack in every mode and corner, with DRC, clocks, SDC
-and mutants not yet judged; the top's had passed 6 (equivalence, crossings
-and the grid among them), with bench, slack, DRC and the rest not judged
-(`runs/69-busy-rule.rst`). The project's own checks pass on run 69's
-layouts. The sign-off rows of the table below therefore stay run 68's, on
-run 68's layouts, unless a row names run 69. Run 68's slice run failed the
-mutation bar alone (76.7% against 85%); the draw changes with the RTL, and
-run 69's mutants were not judged.
+routed ECO). The sign-off command's whole runs judged them one level at a
+time (`runs/69-busy-rule.rst`, Sign-off). The slice's run, at commit
+`c0f508a`, passed 22 checks, slack among them at +14.6 ps setup (SS) and
++12.4 ps hold (FF), with mutants open and its four timing-audit checks
+(clocks, sdc, constrained, exceptions) failed on a time-out of the func
+audit at SS (those four again in a run of their own, with the time-outs
+five times the default, had not ended at this commit). The top's run, at
+commit `fd4a652`, passed 26 checks, bench, gatesim, coverage, DRC, LVS,
+power, IR, clocks and slack among them (+4.7 ps setup at SS, +15.2 ps hold
+at FF), with mutants open and levels failed because the slice's report says
+FAIL. Idle and partial load take 4.3% and 27.2% of the full-load cell power,
+and the top's IR with the slices' current spread is 0.788%. The project's own
+checks pass on run 69's layouts.
 
 The engine is therefore not signed off. No release is named for this RTL;
 release 1.2 (below) is the last release, and it has the faults that runs 68
@@ -46,8 +48,9 @@ and 69 mend.
 
 ## Targets and results
 
-Figures of the bench rows come from run 69's RTL; the layout and sign-off
-rows come from run 68 unless a row names run 69. Layout figures are taken after detailed routing at the slow corner (SS,
+Figures of the bench rows come from run 69's RTL, and the layout and
+sign-off rows from run 69's layouts (commit `7f44f2f`'s RTL) unless a row
+says otherwise. Layout figures are taken after detailed routing at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and extracted wires unless a row says
 otherwise.
 
@@ -64,16 +67,16 @@ otherwise.
 | Lane handshakes while `rst_n` is asserted | low, so no transfer completes | low at every edge during 31 mid-traffic resets; the path from `rst_n` bounded to 503 ps | bench `+test=resets`, `signoff` sdc |
 | Power-up with `tck` idle or starting after `rst_n` | TAP and BIST select cleared without a `tck` edge | lanes ready, registers at reset values, every timer once | bench `+test=resets` |
 | BIST done and fail bits at the TAP | done never seen before its final fail | each done bit two cycles after its fail bit | assertion in `rtl/tmr_top.sv`, bench `+test=bist_isolated` |
-| Setup slack, sign-off, every mode and corner | at least 0 ps | slice +11.8 ps, top +20.1 ps | `signoff` slack |
-| Hold slack, sign-off, every mode and corner | at least 0 ps | slice +16.9 ps, top +16.5 ps (FF) | `signoff` slack |
-| Output slew and load, every mode and corner | Liberty limits | pass at both levels | `signoff` electrical |
-| Clock slew at clock pins (TT) | at most 60 ps | slice 27.8 ps, top passes (figure not read) | `signoff` clocks |
+| Setup slack, sign-off, every mode and corner | at least 0 ps | slice +14.6 ps, top +4.7 ps (SS, run 69) | `signoff` slack |
+| Hold slack, sign-off, every mode and corner | at least 0 ps | slice +12.4 ps, top +15.2 ps (FF, run 69) | `signoff` slack |
+| Output slew and load, every mode and corner | Liberty limits | pass at both levels (run 69) | `signoff` electrical |
+| Clock slew at clock pins (TT) | at most 60 ps | top 24.9 ps (run 69); the slice's not judged in run 69 (its clocks check timed out; run 68: 27.8 ps) | `signoff` clocks |
 | Clock slew at every clock tree pin (SS) | at most 60 ps | 59.6 ps (a slice memory clock buffer), every mode (run 69) | `scripts/flat_timing.sh` |
-| Port-register skew (SS) | at most 41.65 ps | slice 19.2 ps, top passes (figure not read) | `signoff` clocks |
-| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.39%; top 1.29% VDD / 1.34% VSS with the slices' current as the sign-off analysis draws it (the spread analysis did not run) | `signoff` ir, `scripts/ir_spread.sh` |
-| DRC (kit deck, sampled windows), LVS | no class beyond a stock block's | LVS passes at both levels, DRC at the slice; the top's DRC had not ended | `signoff` drc, lvs |
-| Full-load power (TT, with memories) | measured | slice 88.5 mW; the top's figure not read (its whole run had not ended) | `signoff` power |
-| Idle / partial standard-cell power | at most 15% / 35% of full load | not measured in run 68 (run 67: 4.6% / 27.7%) | `scripts/power_ratios.py` |
+| Port-register skew (SS) | at most 41.65 ps | top 17.3 ps (run 69); the slice's not judged in run 69 (run 68: 19.2 ps) | `signoff` clocks |
+| Static IR drop at full-load power | slice at most 0.5%, top at most 1.9% | slice 0.344%; top 1.35% with the slices' current as the sign-off analysis draws it, 0.788% VDD / 0.709% VSS with it spread along the slices' straps (run 69) | `signoff` ir, `scripts/ir_spread.sh` |
+| DRC (kit deck, sampled windows), LVS | no class beyond a stock block's | pass at both levels, 0 violations in 97 slice and 442 top windows (run 69) | `signoff` drc, lvs |
+| Full-load power (TT, with memories) | measured | slice 89.25 mW; top 390.65 mW with the four slices (run 69) | `signoff` power |
+| Idle / partial standard-cell power | at most 15% / 35% of full load | 4.3% / 27.2% of 159.4 mW (run 69) | `scripts/power_ratios.py` |
 | Flat timing across the levels, every mode | at least 0 ps | setup +14.6 ps at SS, hold +14.6 ps at FF (run 69) | `scripts/flat_timing.sh` |
 | Router DRC markers | none | 0 at both levels, after the ECO too | flow |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only; run 69) | `scripts/vt_share.py` |
@@ -88,11 +91,11 @@ otherwise.
 | Every scan chain shifts | every chain of both levels | all shift (run 69): slice 5,646, 5,646, 5,645 flops; top 3,459, 3,459, 3,459 and 48 | `scripts/scan_shift.sh` |
 | No control output unknown after reset | none | none (run 69) | `scripts/four_state.sh` |
 | Final netlists equal to the RTL | proved | both levels EQUIVALENT (run 69) | `tools/equivalence.sh` |
-| Mutants caught, all modules / control | 85% / 70% | slice 76.7% / 75%, top 76.7% / control passes (listed, open) | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
-| Line and branch coverage | 90% | slice 99.9% / 99.9%, top not finished | `signoff` coverage |
-| Gate-level simulation, BIST clean and fault runs | every run passes | pass at both levels | `signoff` gatesim |
+| Mutants caught, all modules / control | 85% / 70% | slice 70% / 75%, top 73.3% / 70% (run 69's RTL; all modules listed, open) | `signoff` mutants, with the slice's own bench `tb/tmr_slice_tb.sv` |
+| Line and branch coverage | 90% | slice 99.76% / 99.73%, top 99.73% / 98.43% (run 69) | `signoff` coverage |
+| Gate-level simulation, BIST clean and fault runs | every run passes | pass at both levels, 24 of 24 each (run 69) | `signoff` gatesim |
 | No SRAM enable in idle outside BIST | none | none | bench `+test=idle` |
-| Hand-off views read back, top's port paths at SS | no negative slack | not run on run 68's layouts | `make handoff-check` |
+| Hand-off views read back, top's port paths at SS | no negative slack | not run on run 69's layouts (last passed on run 67's) | `make handoff-check` |
 
 ## Release 1.2
 
@@ -107,14 +110,27 @@ Status). No release has been named since.
 
 ## Open
 
-- Mutation bar at both levels: 76.7% (23 of 30) against 85% on run 68's RTL;
-  run 69's draw was not judged. Two of the
-  top's survivors and one of the slice's change nothing that the ports show
-  (a clock gate held open or its test enable held on, and an address bit of
-  a head memory inverted for its functional and BIST accesses alike); three
-  of the slice's change only which of two tenants with equal times goes
-  first or when the walker drops a tenant's eligibility; the rest need
-  directed tests that are not written (`signoff/pending`).
+- Run 69's slice sign-off did not judge clocks, sdc, constrained and
+  exceptions: the timing audit of the func mode at SS ran past the 60
+  minutes that the command allows by default, beside other runs. The
+  configurations now give every tool five times the default; a run of those
+  four checks alone had finished the func audit (70 minutes) but not the
+  shift audit at this commit. The top's levels check fails while the slice's
+  whole run says FAIL, so a new whole run of the slice, then of the top, is
+  needed. `make handoff-check` was not run on run 69's layouts.
+- Mutation bar over all modules at both levels (run 69's RTL): slice 70%
+  (21 of 30, 5 others proved equivalent), top 73.3% (22 of 30), against
+  85%; the control-logic bar passes at both (slice 15 of 20, top 14 of 20,
+  the top's with the `time` run's floor phase). One survivor at each level
+  and a second at the top change nothing that the ports show (a clock gate
+  held open or its test enable held on, and an address bit of a head memory
+  inverted for its functional and BIST accesses alike). Most of the others
+  are in the pick tree, the scheduler's grant register and refunds, and the
+  walker's drain hint, busy flags and refunds. With 8 engines a tenant's
+  place in the scheduler's order decides little unless more than 8 tenants
+  compete, which the floor phase showed (a first form with two tenants
+  could not tell the mutant from the design); directed tests with more
+  tenants than engines are not written (`signoff/pending`).
 - The next bucket's head is read up to 20 cycles (run 69; 11 in run 68) after the previous bucket's
   last entry, against 6. Three walker changes were tried and stay out
   (`runs/63-walker-window.rst`, design review rows 29 to 33).
@@ -181,6 +197,10 @@ Status). No release has been named since.
   and the BIST select without a `tck` edge, and a BIST done bit follows its
   fail bit by two cycles, each with a bench check that failed on the RTL
   before.
+- A tenant raised to the floor while idle comes back at the slice time, not
+  at the floor: the `time` run's floor phase checks it in every slice with 13
+  tenants competing for the 8 engines, and fails on the resume rule's raise
+  taken from the tenant's time.
 - Hand-off views (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, final
   netlists, SPEF per corner and stand-alone constraints per mode of both
   levels, read back in a fresh timing session with no negative port path at
