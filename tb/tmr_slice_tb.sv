@@ -169,6 +169,12 @@ module tmr_slice_tb;
   bit drained_since_write[SLICE_TENANTS];
   int armed_timers[SLICE_TENANTS];
 
+  // Fair order of the labels against the tenants of lead_group
+  bit check_lead;
+  bit floor_moving;
+  bit [SLICE_TENANTS-1:0] lead_group;
+  longint worst_lead;
+
   // Due tick of every timer not yet expired, by flow
   logic [TICK_BITS-1:0] due_tick[int];
 
@@ -281,6 +287,35 @@ module tmr_slice_tb;
     end
   endfunction
 
+  // Hold a label to the fair order. A pick takes the least virtual time within one weight-1
+  // stride, and a busy tenant is ordered one such stride above its time, so the pick's time lies
+  // less than 2^17 above that of any tenant with due work. The labels of a turn and its follow-up
+  // run at most 2 * GRANT_ENTRIES - 1 strides past the pick's time. The other tenant's time is
+  // taken from its last label, which trails the scheduler by the expiries still in flight (a
+  // queued grant, a turn, its follow-up and the expiry queue, fewer than 3 * GRANT_ENTRIES), or
+  // from the floor while the floor moves. Tenants with fewer timers left may be out of due work.
+  function automatic void check_fair_lead(input int tenant);
+    logic [VT_BITS-1:0] floor_now;
+    floor_now = vt_system - (VT_BITS'(1) << 30);
+    for (int other = 0; other < SLICE_TENANTS; other++) begin
+      logic [VT_BITS-1:0] estimate;
+      longint lead;
+      longint allowed;
+      if (lead_group[other] && other != tenant && seen[other] && armed_timers[other] > 3 * GRANT_ENTRIES) begin
+        estimate = last_vt[other] + stride[other];
+        if (floor_moving && $signed(floor_now - estimate) > 0) estimate = floor_now;
+        lead = longint'($signed(exp_vt - estimate));
+        allowed = (longint'(1) << 17) + longint'(2 * GRANT_ENTRIES - 1) * longint'(stride[tenant])
+                + longint'(3 * GRANT_ENTRIES) * longint'(stride[other]);
+        if (lead - allowed > worst_lead) worst_lead = lead - allowed;
+        if (lead > allowed) begin
+          fail($sformatf("tenant %0d label %h leads tenant %0d, due at %h and %0d timers behind, by %0d, above %0d",
+                         tenant, exp_vt, other, estimate, armed_timers[other], lead, allowed));
+        end
+      end
+    end
+  endfunction
+
   // Check each candidate's label against its tenant's stride
   function automatic void take_candidate();
     int tenant;
@@ -293,6 +328,7 @@ module tmr_slice_tb;
     end
     tenant_expiries[tenant]++;
     armed_timers[tenant]--;
+    if (check_lead) check_fair_lead(tenant);
 
     // Check the due field, and that the tick count has reached the due tick
     if (!due_tick.exists(int'(exp_flow))) begin
@@ -311,7 +347,7 @@ module tmr_slice_tb;
         fail($sformatf("tenant %0d resumed at %h, not within 2^24 above the floor %h", tenant, exp_vt, floor_vt));
       end
       above_floor[tenant] = 1'b1;
-    end else if (seen[tenant]) begin
+    end else if (seen[tenant] && !floor_moving) begin
       step = exp_vt - last_vt[tenant];
       if (exp_due == last_due[tenant]) begin
         if (step == stride[tenant]) begin
@@ -475,6 +511,10 @@ module tmr_slice_tb;
     held_known = 1'b0;
     check_floor = 1'b0;
     above_floor = '0;
+    check_lead = 1'b0;
+    floor_moving = 1'b0;
+    lead_group = '0;
+    worst_lead = -(longint'(1) << 40);
     for (int t = 0; t < SLICE_TENANTS; t++) begin
       stride[t] = VT_BITS'(16'hffff);
       prior_stride[t] = stride[t];
@@ -552,6 +592,8 @@ module tmr_slice_tb;
       stride_regrant();
     end else if (test_name == "burst") begin
       burst();
+    end else if (test_name == "fair_lead") begin
+      fair_lead();
     end else begin
       fail($sformatf("no test named %s", test_name));
     end
@@ -800,6 +842,83 @@ module tmr_slice_tb;
       if (rate < 0.5) fail($sformatf("burst %0d: %.3f expiries a cycle, below 0.5", round, rate));
     end
     wait_drained("burst", 5000);
+  endtask
+
+  // Give each tenant of the group its stride and timers, the first due_now of them due at the
+  // next tick and the rest a tick later, then move the tick onto the first
+  task automatic fill_group(input int tenants[$], input int strides[$], input int counts[$], input int due_now[$]);
+    lead_group = '0;
+    foreach (tenants[i]) begin
+      set_stride(tenants[i], strides[i]);
+      seen[tenants[i]] = 1'b0;
+      lead_group[tenants[i]] = 1'b1;
+    end
+    wait_cycles(4);
+    foreach (tenants[i]) begin
+      for (int m = 0; m < counts[i]; m++) insert(tenants[i], m < due_now[i] ? 1 : 2);
+    end
+    while (queue.size() > 0 || answered < sent) @(cycle_done);
+    wait_cycles(8);
+    tick_count = tick_count + TICK_BITS'(1);
+  endtask
+
+  // A weight-1 tenant runs eight strides ahead in its first turn and must then wait while the
+  // weight-64 tenants of its slice catch up. Two events drop entries from the scheduler's passes
+  // meanwhile: stride writes of an unchanged value, which drop the tenant's top entries and
+  // recent picks, and floor raises, which rewrite the times under the passes in flight. Every
+  // label is held to the fair order.
+  task automatic fair_lead();
+    int unsigned seed;
+    longint start;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    hold_state = seed * 32'h9e3779b9 + 32'h7f4a7c15;
+    if (hold_state == 0) hold_state = 1;
+    check_lead = 1'b1;
+
+    // Rewrite the stride of one of two weight-64 tenants that share a leaf group. The written
+    // tenant leaves the comparison until a pass reads the new stride, so it bounds no one.
+    note($sformatf("stride writes under a backlog of weights 1 and 64, seed %0d", seed));
+    fill_group('{16, 20, 21}, '{65535, 1023, 1023}, '{40, 160, 160}, '{40, 160, 160});
+    lead_group[20] = 1'b0;
+    wait_cycles(40 + int'(next_random() % 16));
+    for (int k = 0; k < 60; k++) begin
+      set_stride(20, 1023);
+      wait_cycles(3 + int'(next_random() % 5));
+    end
+    wait_drained("stride writes", 20000);
+    $display("FIGURE fair_lead_stride_margin %0d", -worst_lead);
+
+    // Give the weight-1 tenant weight 64 once its first turn is done and nothing else of it is
+    // due, so that every later grant of it carries the new stride and its labels step finely
+    // while it waits. It keeps its own time when its other timers fall due a tick later.
+    note("floor raises under a backlog of weights 1 and 64");
+    worst_lead = -(longint'(1) << 40);
+    start = tenant_expiries[12];
+    fill_group('{12, 8, 9, 10, 11}, '{65535, 1023, 1023, 1023, 1023}, '{40, 150, 150, 150, 150},
+               '{GRANT_ENTRIES, 150, 150, 150, 150});
+    lead_group[12] = 1'b0;
+    while (tenant_expiries[12] == start) @(cycle_done);
+    floor_moving = 1'b1;
+    vt_system = last_vt[12] + (VT_BITS'(1) << 30);
+    while (tenant_expiries[12] < start + GRANT_ENTRIES) @(cycle_done);
+    set_stride(12, 1023);
+    wait_cycles(8);
+    tick_count = tick_count + TICK_BITS'(1);
+
+    // Raise the floor past the others six times by about 40,000, which keeps it more than
+    // 2^17 + 2^16 below the waiting tenant. Hold the expiry credits around each raise, so that
+    // no charge lands and the sweep rewrites all four in consecutive cycles.
+    for (int k = 0; k < 6; k++) begin
+      hold_percent = 100;
+      wait_cycles(16);
+      vt_system = vt_system + VT_BITS'(36864 + next_random() % 8192);
+      wait_cycles(32);
+      hold_percent = 0;
+      wait_cycles(24 + int'(next_random() % 24));
+    end
+    wait_drained("floor raises", 20000);
+    floor_moving = 1'b0;
+    $display("FIGURE fair_lead_floor_margin %0d", -worst_lead);
   endtask
 
   task automatic finish_run();
