@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=idle +sram_quiet_after_ns=10000",
-      "+test=partial +seed=2",
+      "+test=partial +seed=2 +then=wrap",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=time +seed=4 +then=floor",
       "+test=capacity +seed=5",

@@ -2285,6 +2285,57 @@ module tmr_tb;
     drain("walk");
   endtask
 
+  // Timers on both sides of the wheel's wrap
+  // One tenant of every slice at a time gets a timer near the end of the wheel and one in the
+  // next lap's word 2, which keeps it armed. Once the first has left, the tenant's next walk
+  // starts in the last leaf word, finds it empty and goes on into word 0. A timer inserted into
+  // word 0 just after that walk must still expire.
+  task automatic wheel_wrap(input int tenants);
+    tmr_command last[SLICES];
+    longint now;
+    longint wrap;
+    int delay;
+    write_register(0, REG_TICK_LENGTH, 2);
+    probe_tick();
+    for (int index = 0; index < tenants; index++) begin
+      now = model.tick_lo();
+      delay = int'((240 - now % 256 + 256) % 256);
+      if (delay < 8) delay += 256;
+      note($sformatf("wheel wrap, local tenant %0d: tick %0d..%0d, last bucket due in %0d ticks", index,
+                     model.tick_lo(), model.tick_hi(), delay));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        last[slice] = make_insert(slice_tenant(slice, index), delay);
+        send(slice % 2, last[slice]);
+        send(1 - slice % 2, make_insert(slice_tenant(slice, index), delay + 160));
+      end
+      wait_answers("wheel wrap");
+
+      // Wait for the walk into word 0, then insert there
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (last[slice].timer != null && last[slice].timer.status == 0) begin
+          wait_expiry(last[slice].timer, 8000);
+        end
+      end
+      wrap = (model.tick_hi() / 256 + 1) * 256;
+      while (model.tick_lo() < wrap + 4) @(cycle_done);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send(slice % 2, make_insert(slice_tenant(slice, index), random.range(2, 40)));
+      end
+    end
+
+    // Give two more tenants timers due in the next lap, nine buckets apart so that they cover
+    // every bucket-head bank, and each alone in its list. The first pass over a bucket re-files
+    // its timer into an empty list, and the second pass must still find it.
+    note("timers due one lap ahead");
+    for (int step = 0; step < 8; step++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send(slice % 2, make_insert(slice_tenant(slice, 8), 272 + 9 * step));
+        send(1 - slice % 2, make_insert(slice_tenant(slice, 9), 276 + 9 * step));
+      end
+    end
+    drain("wheel wrap");
+  endtask
+
   // Let NIC time run until a frozen backlog is due, then stop it again, so that no drain
   // lags while the shares are measured
   task automatic settle_due(input int ticks);
@@ -3339,6 +3390,7 @@ module tmr_tb;
     endcase
     if (then_name == "labels") watchdog_ns += 40000;
     if (then_name == "floor") watchdog_ns += 60000;
+    if (then_name == "wrap") watchdog_ns += 40000;
     fork
       begin
         wait_ns(watchdog_ns);
@@ -3404,6 +3456,11 @@ module tmr_tb;
       "floor": begin
         core_reset(8 * period_ns);
         test_floor();
+      end
+      "wrap": begin
+        core_reset(8 * period_ns);
+        init_engine(0, 0);
+        wheel_wrap(6);
       end
       default: fail($sformatf("no test named %s", then_name));
     endcase
